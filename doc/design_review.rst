@@ -1,0 +1,211 @@
+==========================
+Seedeater-JD design review
+==========================
+
+The plan was reviewed before design work against the requirements alone.
+Each finding below was shown with a concrete failing case, and the plan was
+fixed before the RTL. A second review covered the plan with those fixes in.
+The tables give each failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. Bench runs are named as in the
+testbench.
+
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With the factor words interleaved as bank n mod 6, lanes four rows
+       apart read words whose indices differ by 66, so they always meet in
+       one bank (column 200, group 1, cycle 9 reads words 3227 and 3293,
+       both in bank 5). One wait per conflict takes a timeslot to about
+       50,000 cycles against 36,000. At 12 lanes the back substitution also
+       stays at 8 cycles per row, because a column falls on four banks.
+     - serious
+     - Rotated map, bank (n + 2 floor(n / 48)) mod 6 at address
+       floor(n / 6). The model proves it free of read conflicts at 4, 8 and
+       12 lanes, with write-backs and pivot-scaler reads counted.
+     - model schedule check at 4, 8 and 12 lanes; RTL assertion of one
+       access per bank per cycle; ``workload`` timeslot figure
+   * - R2
+     - Every lane of a group ended on the same pivot entry, so with a fixed
+       latency a group's eight results arrived together (column 200,
+       group 2, rows 207 to 214 into banks 3, 2, 0, 5, 3, 2, 0, 5). Six
+       single-port banks can take at most six.
+     - serious
+     - All lanes of a group start on the newest column and step to the
+       oldest, so jobs of different length finish in different cycles. A
+       write that meets a read waits in a two-entry queue per bank.
+     - model check of queue depth and of reads of queued addresses; RTL
+       assertions on both; ``workload``
+   * - R3
+     - Both z jobs fell into the first group and read z_k of both fields
+       from the single-port matched-filter bank, 62 reads in 31 cycles, and
+       both z results were written in one cycle. The z lanes also need the
+       raw L[j][k], not the broadcast pivot entry.
+     - serious
+     - The z operands come from registers, a copy of row j and a window of
+       the last 31 z values per field, so both z jobs share the first group
+       (see S2). The z lanes take row j from the row copy.
+     - model cycle count; ``workload`` timeslot figure against the goal
+   * - R4
+     - Taking 62% over the core less macros and keep-out gave a
+       2,399 by 2,087 um core for 1.8 mm2 of cells, but the south wall with
+       an 80 um channel needs 2,433 um. That rule also counted the blocked
+       pocket and the halos as placeable, so the true density was 65%.
+     - serious
+     - Utilization is taken over the placeable area (core less macros with
+       halos, keep-out and pocket), which gives a core about 2,460 um wide.
+       The south banks sit at minimum spacing with a 50 um pin channel at
+       the wall's east end. If the measured cells give a narrower core, the
+       wall sets the width and the lower utilization is listed.
+     - floorplan check in CI (utilization, macro places, channel width);
+       outline goal at RTL freeze
+   * - R5
+     - Hold was planned at the fast corner only, but the 1024x64 data and
+       mask pins need about 1.0 ns of hold at the slow corner (0.39 ns at
+       the fast one). A 300 ps SRAM clock lead leaves about -0.40 ns at the
+       slow corner on about 1,150 macro inputs.
+     - serious
+     - Setup and hold are repaired and signed off at both corners. The
+       SRAM clock lead is sized for slow-corner hold, delay cells pad where
+       the lead is not enough, and the enables' setup (up to 0.97 ns) is
+       rechecked.
+     - sign-off hold slack in both modes at the slow and fast corners;
+       the clock script's lead figure
+   * - R6
+     - Sixteen stages for about 40 ns of logic put several stages near 40%
+       of the period, so the balance result (every stage 75% to 100%)
+       cannot hold. Select plus a two-stage multiply hold about 11.7 ns
+       where three stages need 20.2 ns.
+     - serious
+     - Six ranks, ``ep01_`` to ``ep06_``, each loaded to 6.74 to 8.98 ns at
+       the slow corner.
+     - balance script on sign-off timing
+   * - R7
+     - With toggle-based crossings, the meaning of the toggle depends on
+       parity across a reset of one domain. After four configuration
+       writes the toggle is 0, a core reset alone restores the disabled
+       defaults with no edge to reload them, the register still reads
+       enabled, and the streams stall.
+     - serious
+     - Four-phase request and acknowledge whose idle state both resets
+       restore. After a core reset the core asks for the committed set
+       before it starts a timeslot. After a control reset the control side
+       sends its reset values once.
+     - each reset alone in mid-traffic after an odd and an even number of
+       commits; an access in the first cycle after each reset
+   * - R8
+     - The streams had no framing. A core reset after 300 of 512 Gram words
+       and 500 of 704 matched-filter words built every later timeslot from
+       two timeslots, with nothing to detect it.
+     - serious
+     - ``gram_last``, ``mf_last`` and ``sym_last`` mark a timeslot's final
+       word. A count mismatch at ``last`` sets a sticky framing error and
+       drops that timeslot, so the stream realigns at the next ``last``.
+     - core reset in mid-stream; short and long timeslots
+   * - R9
+     - Configuration took effect register by register. Writing the active
+       mask and then the 16QAM mask across a timeslot start slices codes 4
+       to 7 as QPSK for one timeslot, and the wrong decisions feed back into
+       the other codes.
+     - serious
+     - Shadow registers and a commit that sends the whole set in one
+       transfer, active at the next timeslot start, with a
+       ``commit_pending`` bit.
+     - commits during a timeslot and across its start
+   * - R10
+     - With asynchronous assertion, the bank write enable and fill logic
+       clear at once while ``gram_ready`` falls only after the reset tree
+       and the output path, so the source sees a word taken that the
+       detector never stored.
+     - serious
+     - Each reset is asserted and released on its own clock's edge through
+       its synchronizer, so the ports and the logic behind them enter reset
+       in the same cycle. The specification gives the minimum reset length
+       (208.3 ns).
+     - each reset asserted during a transfer in every phase, at the minimum
+       length; gate-level runs
+   * - R11
+     - The slice cycle also held the r_i z_i multiply and the lanes' sum,
+       about 10.5 ns against 8.98 ns.
+     - minor
+     - r_i z_i minus the lanes' sum is registered a cycle ahead. The loop
+       keeps only the newest decision's multiple of L[i+1][i] (3L
+       precomputed), the subtraction and the slicer.
+     - sign-off setup slack on the loop path
+   * - R12
+     - The library's fanout limit of 8 means a clone with 32 loads needs a
+       buffer level, which the plan had not budgeted.
+     - minor
+     - Loads are counted through the buffers, and the ``ep03_`` budget
+       allows for that level.
+     - cloning report
+
+
+Second review
+=============
+
+Each case held for the plan, and each was fixed before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A core reset or a framing error in one stream only leaves the two
+       streams one timeslot apart. From then on every timeslot is built
+       from one timeslot's Gram matrix and another's data, with no way back.
+     - serious
+     - Two-bit timeslot tags on both input streams (``gram_slot``,
+       ``mf_slot``), recorded with each complete bank. A timeslot runs only
+       on banks with equal tags. When the oldest banks differ, the one that
+       completed first is discarded and ``slot_mismatch`` is set.
+     - core reset in mid-stream; a framing error on one stream; a skipped
+       timeslot on one stream
+   * - S2
+     - Factorization did not scale with the lane count. Because the two z
+       jobs had to run in different groups to share the single-port
+       matched-filter bank, 12 lanes missed the locked cycle limit.
+     - serious
+     - A 31-entry z window per field in registers from the start, so both z
+       jobs share the first group at every lane count.
+     - model cycle count at 4, 8 and 12 lanes; ``workload`` timeslot
+       figure against the goal
+   * - S3
+     - Nothing stopped the back substitution when the output FIFO was
+       full, so a long ``sym_ready`` stall dropped soft symbols.
+     - serious
+     - A row is issued only when the FIFO has room for its words and for
+       those of every row in flight. A stall of any length loses nothing.
+     - ``stalls``; RTL assertion that the FIFO never overflows
+   * - S4
+     - A reset of the sending domain changed the held bus of a crossing
+       while the other domain was capturing it.
+     - serious
+     - The source reset clears only the request. The bus registers load
+       only when the handshake is idle at both ends.
+     - each reset alone in every cycle of a configuration and a status
+       transfer
+   * - S5
+     - In the first 31 columns, one write-back per cycle and a reciprocal
+       ready on time do not both hold, so the fixed schedule breaks.
+     - serious
+     - Results wait in per-bank write queues. A column starts only when its
+       pivot vector and reciprocal are ready. The model's cycle count
+       includes these waits.
+     - model schedule check and cycle count; RTL assertions on the queues;
+       ``workload``

@@ -1,0 +1,505 @@
+====================================
+Seedeater-JD interface specification
+====================================
+
+The detector has three streams on ``core_clk`` and a register port on
+``ctl_clk``. The Gram and matched-filter streams enter on the west edge,
+where the channel estimator and the despreader abut. The soft symbols leave
+on the east edge towards the demapper. The register port, the clocks, the
+resets and scan are on the south edge.
+
+Everything here is seen at the ports of ``seedeater``. The arithmetic that
+produces the soft symbols is defined in the Seedeater-JD specification.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 10 6 50
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - S
+     - detector clock, 108 MHz
+   * - ``ctl_clk``
+     - in
+     - 1
+     -
+     - S
+     - register clock, 38.4 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core
+     - S
+     - core reset, active low, synchronized inside
+   * - ``ctl_rst_n``
+     - in
+     - 1
+     - ctl
+     - S
+     - control reset, active low, synchronized inside
+   * - ``gram_valid``
+     - in
+     - 1
+     - core
+     - W
+     - Gram word offered
+   * - ``gram_ready``
+     - out
+     - 1
+     - core
+     - W
+     - Gram word accepted
+   * - ``gram_last``
+     - in
+     - 1
+     - core
+     - W
+     - final word of a timeslot
+   * - ``gram_slot``
+     - in
+     - 2
+     - core
+     - W
+     - timeslot tag, sampled with the ``last`` word
+   * - ``gram_data``
+     - in
+     - 32
+     - core
+     - W
+     - [31:16] I, [15:0] Q, signed
+   * - ``mf_valid``, ``mf_ready``, ``mf_last``
+     - in, out, in
+     - 1
+     - core
+     - W
+     - as for the Gram stream
+   * - ``mf_slot``
+     - in
+     - 2
+     - core
+     - W
+     - timeslot tag, sampled with the ``last`` word
+   * - ``mf_data``
+     - in
+     - 32
+     - core
+     - W
+     - [31:16] I, [15:0] Q, signed
+   * - ``sym_valid``
+     - out
+     - 1
+     - core
+     - E
+     - soft-symbol word offered
+   * - ``sym_ready``
+     - in
+     - 1
+     - core
+     - E
+     - soft-symbol word accepted
+   * - ``sym_last``
+     - out
+     - 1
+     - core
+     - E
+     - final word of a timeslot
+   * - ``sym_data``
+     - out
+     - 32
+     - core
+     - E
+     - soft-symbol word
+   * - ``reg_req``
+     - in
+     - 1
+     - ctl
+     - S
+     - register request
+   * - ``reg_we``
+     - in
+     - 1
+     - ctl
+     - S
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 12
+     - ctl
+     - S
+     - byte address, bits [1:0] ignored
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ctl
+     - S
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ctl
+     - S
+     - one-cycle acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ctl
+     - S
+     - read data, valid with ``reg_ack``
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - S
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - S
+     - opens the clock gates and bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - S
+     - chain inputs (chains 0 to 6 on ``core_clk``, 7 on ``ctl_clk``)
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - S
+     - chain outputs, low in the RTL until the chains are stitched
+
+The south edge has 101 pins: 4 for clocks and resets, 79 for the register
+port and 18 for scan.
+
+Timing budgets
+--------------
+
+An external delay is the part of the period that the neighbouring block
+takes. The internal budget is what is left for the path from the port to
+the first register, or from the last register to the port, after the
+setup uncertainty of 3%. Minimum external delays are zero, so hold is
+checked at the port itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay
+     - internal budget
+     - modelled driver and load
+   * - ``gram_*``, ``mf_*`` in and out
+     - ``core_clk``
+     - 40%, 3.704 ns
+     - 5.277 ns
+     - ``sg13g2_buf_2``, 10 fF
+   * - ``sym_*`` in and out
+     - ``core_clk``
+     - 50%, 4.630 ns
+     - 4.351 ns
+     - ``sg13g2_buf_2``, 30 fF
+   * - ``reg_*`` in and out
+     - ``ctl_clk``
+     - 45%, 11.719 ns
+     - 13.542 ns
+     - ``sg13g2_buf_2``, 20 fF
+   * - ``scan_in``, ``scan_out`` (``shift`` mode)
+     - chain clock at 40 ns
+     - 40%, 16 ns
+     - 22.8 ns
+     - ``sg13g2_buf_2``, 20 fF
+   * - ``core_rst_n``, ``ctl_rst_n``
+     - asynchronous
+     - 
+     - 9.259 ns to the synchronizer
+     - ``sg13g2_buf_2``
+   * - ``core_clk``, ``ctl_clk``
+     -
+     -
+     -
+     - ``sg13g2_buf_8``
+
+``scan_en`` and ``test_mode`` are constant in each mode.
+
+
+Input streams
+=============
+
+A word transfers on a rising ``core_clk`` edge at which ``valid`` and
+``ready`` are both high. The source may raise ``valid`` at any time and must
+hold the word until it transfers. ``ready`` does not depend on ``valid``.
+
+A timeslot is 512 Gram words and 704 matched-filter words, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - words
+     - order
+   * - Gram
+     - 0 to 255
+     - R0[a][b], row-major (word 16a + b)
+   * - Gram
+     - 256 to 511
+     - R1[a][b], row-major
+   * - matched filter
+     - 0 to 351
+     - field 1, rows 0 to 351
+   * - matched filter
+     - 352 to 703
+     - field 2, rows 0 to 351
+
+``last`` is high on the final word of a timeslot, and ``*_slot`` carries
+the timeslot's tag. Only the tag of the ``last`` word is used. Row i of a
+field belongs to code i mod 16.
+
+Each stream has two banks. It fills one while the detector may own the
+other. ``ready`` is low when neither bank can take a word, which happens
+when both are full or one is full and the detector owns the other, and
+while the core is in reset. The detector runs a timeslot only from a Gram
+bank and a matched-filter bank with equal tags. It compares the oldest
+complete bank of each stream.
+
+Framing
+-------
+
+- A ``last`` word that ends a count of exactly 512 (704) completes the
+  bank, which records the tag.
+- A ``last`` word at any other count sets the sticky framing-error bit of
+  that stream, and the words since the previous ``last`` are dropped. The
+  next word starts a new timeslot in the same bank.
+- Words beyond 512 (704) without ``last`` are accepted and dropped, and the
+  timeslot is dropped at its ``last`` with the framing error set.
+
+A stream therefore realigns at the next ``last`` after any error.
+
+
+Soft-symbol stream
+==================
+
+For each timeslot the words leave in this order:
+
+- rows i = 351 down to 0;
+- within a row, field 1 and then field 2;
+- only rows whose code c = i mod 16 is active.
+
+A timeslot therefore has 2 x 22 x (number of active codes) words, at most
+704. With no active code it has none. ``sym_last`` is high on its final
+word.
+
+.. list-table:: sym_data
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [31:20]
+     - soft I, signed, 2^-8 of a symbol
+   * - [19:8]
+     - soft Q, signed, 2^-8 of a symbol
+   * - [7:6]
+     - hard I
+   * - [5:4]
+     - hard Q
+   * - [3:0]
+     - code c
+
+The hard code of an axis is 0, 1, 2 or 3 for the decision -3, -1, 1 or 3.
+A QPSK code uses only 1 and 2. ``sym_valid`` stays high until the word
+transfers, and the word does not change while it waits. A ``sym_ready``
+stall of any length loses no word, because the back substitution issues a
+row only when the output FIFO has room for it and for every row in flight.
+
+
+Register port
+=============
+
+The port is a request and acknowledge handshake on ``ctl_clk``. The master
+raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds
+them until ``reg_ack``. The port answers with ``reg_ack`` high for one cycle
+and, for a read, ``reg_rdata`` valid in that cycle. The transfer completes on
+the edge at which ``reg_req`` and ``reg_ack`` are both high. The master may
+keep ``reg_req`` high to start the next transfer. ``reg_ack`` follows the
+request by 1 to 2 control cycles.
+
+Register map
+------------
+
+All registers are 32 bits wide. Unused bits read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 14 14 48
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5EED0100
+     - identity
+   * - 0x004
+     - ``LANES``
+     - RO
+     - ``LANES`` (8)
+     - [3:0] lane count
+   * - 0x008
+     - ``CTRL``
+     - RW, shadow
+     - 0
+     - [0] enable, [1] mmse (0 selects ZF)
+   * - 0x00C
+     - ``ACTIVE``
+     - RW, shadow
+     - 0xFFFF
+     - [15:0] active-code mask
+   * - 0x010
+     - ``QAM16``
+     - RW, shadow
+     - 0
+     - [15:0] 1 selects 16QAM for the code, 0 QPSK
+   * - 0x014
+     - ``NOISE``
+     - RW, shadow
+     - 0
+     - [15:0] noise variance, unsigned, in Gram LSBs
+   * - 0x018
+     - ``COMMIT``
+     - W; R
+     - 0
+     - write [0] = 1 commits the shadows; read [0] is ``commit_pending``
+   * - 0x01C
+     - ``STATUS``
+     - RO, sticky, W1C
+     - 0
+     - [0] ``nonpos_pivot``, [1] ``gram_framing``, [2] ``mf_framing``,
+       [3] ``slot_mismatch``, [4] saturation seen
+   * - 0x020
+     - ``SAT_COUNT``
+     - RO
+     - 0
+     - [15:0] saturated stored values in the last timeslot
+   * - 0x024
+     - ``SLOT_COUNT``
+     - RO
+     - 0
+     - timeslots completed since the core reset
+   * - 0x028
+     - ``SLOT_CYCLES``
+     - RO
+     - 0
+     - core cycles of the last timeslot, from its start to the ``sym_last``
+       handshake
+   * - 0x02C
+     - ``FACTOR_CYCLES``
+     - RO
+     - 0
+     - core cycles of the last timeslot's factorization
+   * - other
+     -
+     - RO
+     - 0
+     - reads 0, writes are ignored
+
+Configuration
+-------------
+
+``CTRL``, ``ACTIVE``, ``QAM16`` and ``NOISE`` are shadows. Writing them has
+no effect on the detector until a commit. Writing 1 to ``COMMIT[0]`` sends
+the whole set to the core in one transfer and sets ``commit_pending``. The
+core makes the set active at the next timeslot start, or at once while no
+timeslot runs, and ``commit_pending`` then clears. A timeslot always runs
+with one set from start to end.
+
+With enable clear the core finishes the running timeslot and starts no
+further one. The input streams keep filling their banks, and ``ready``
+falls when both banks are full.
+
+Status
+------
+
+The core sends a status snapshot after every timeslot end and after a core
+reset. ``SAT_COUNT``, ``SLOT_COUNT``, ``SLOT_CYCLES`` and ``FACTOR_CYCLES``
+are loaded from one snapshot in one control cycle. The ``STATUS`` bits are
+set by the events in the snapshot and by the stream events, and stay set
+until software writes 1 to them.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - commit while ``commit_pending`` is set
+     - The commit is held and sent after the core has taken the pending
+       set. Only the last held commit is kept, and shadows written
+       meanwhile go with it. ``commit_pending`` stays set until the core has
+       taken the held set.
+   * - shadow write while a commit is in transfer
+     - The transfer carries the set as it was at the commit. The write
+       changes only the shadow.
+   * - commit during a timeslot
+     - The set becomes active at the next timeslot start.
+   * - status read while a snapshot arrives
+     - The read returns all values of one snapshot, either the old or the
+       new one. Which one is free.
+   * - W1C write to ``STATUS`` in the cycle an event sets the same bit
+     - The bit stays set.
+   * - write to a read-only register
+     - Acknowledged, no effect.
+   * - write with ``COMMIT[0]`` = 0
+     - Acknowledged, no effect.
+   * - unmapped address
+     - Acknowledged. A read returns 0, and a write has no effect.
+   * - register request during a control reset
+     - Not acknowledged while the reset lasts. A request still held when
+       the reset ends is served normally.
+   * - stream word during a core reset
+     - Not taken, because ``ready`` is low.
+   * - stream word in the cycle a core reset is released
+     - Not taken. ``ready`` rises at the first edge after release, so the
+       source keeps the word and it transfers at the next edge.
+   * - ``last`` with a count other than 512 (704)
+     - Framing error set, the timeslot is dropped, and the stream realigns
+       at the next word.
+   * - more than 512 (704) words without ``last``
+     - The extra words are taken and dropped, and the timeslot is dropped at
+       its ``last`` with the framing error set.
+   * - oldest complete Gram and matched-filter banks with different tags
+     - The bank that completed first is discarded, the Gram bank when both
+       completed in the same cycle. ``slot_mismatch`` is set and the
+       comparison repeats.
+   * - ``last`` on both streams in the same cycle
+     - Both banks complete. Order matters only when their tags differ, as
+       above.
+   * - ``sym_ready`` held low for long
+     - Nothing is lost. The detector waits for room in the output FIFO, the
+       input streams fill their free banks, and then their ``ready`` falls.
+   * - core reset during a timeslot
+     - The timeslot is abandoned without ``sym_last``, both bank pairs
+       become free, and a partly received timeslot is discarded. The core
+       then asks for the committed set before it starts a timeslot.
+   * - control reset during a timeslot
+     - The timeslot finishes with the active set. The core takes the reset
+       values, with enable clear, at the next timeslot start.

@@ -1,0 +1,928 @@
+==========================
+Seedeater-JD specification
+==========================
+
+Seedeater-JD is the block decision-feedback joint detector of the
+TD-SCDMA/HSDPA modem. It is one flat hard macro, ``seedeater``, in IHP SG13G2,
+with the detector on ``core_clk`` (108 MHz) and the register port on
+``ctl_clk`` (38.4 MHz, asynchronous).
+
+For each timeslot the detector takes the two 16-by-16 Gram blocks R0 and R1
+and the matched-filter outputs of both data fields. It expands the Gram
+blocks into the 352-row banded Hermitian matrix A (32 bands, diagonal
+included), adds the noise variance on the diagonal in MMSE mode, and factors
+A as L D L^H. The forward substitution that whitens both fields is folded
+into the factorization. A back substitution then slices every symbol (QPSK
+or 16QAM) from row 351 down to row 0 and feeds each decision into the rows
+still to be sliced. The soft symbols leave on the east stream.
+
+The lane count ``LANES`` is the sizing parameter. We plan 8, and the design
+works at every even value from 4 to 12 (the back substitution splits the
+lanes between the two fields). Factorization time scales
+inversely with it. At eight lanes a full timeslot must take at most 36,000
+core cycles.
+
+The block contains:
+
+- the Gram expander (``gram_expander``);
+- ``LANES`` complex multiply-accumulate lanes (``cmac_lane``) with their adder
+  tree, in ``lane_array``;
+- the reciprocal unit (``recip_unit``), which also forms the pivot vector and
+  the column exponent;
+- the slice-and-substitute unit (``slice_unit``) with the output FIFO;
+- the sequencer (``sequencer``), which runs the column schedule and the back
+  substitution;
+- the stream inputs (``gram_input``, ``mf_input``), the register file
+  (``reg_port``) and the clock-domain crossings (``cdc``);
+- ten single-port SRAM macros behind wrappers.
+
+The ports, handshakes and registers are specified in the Seedeater-JD
+interface specification.
+
+
+Arithmetic
+==========
+
+The reference model fixes the arithmetic, and the RTL matches it bit for
+bit. Every value is an integer. Complex values are stored as I and Q with
+the same format, and every rule below applies to both parts.
+
+Rounding and saturation
+-----------------------
+
+Every stored result rounds to nearest with ties away from zero and then
+saturates. For n >= 1::
+
+    rnd(x, n) = (x + 2^(n-1)) >> n          for x >= 0
+    rnd(x, n) = -((-x + 2^(n-1)) >> n)      for x < 0
+    sat(x, w) = x clamped to [-2^(w-1), 2^(w-1) - 1]
+
+A saturation event is counted once per stored value when either part is
+clamped. Only the stores named as counted below add to the count.
+
+Indices
+-------
+
+The band has N = 352 rows and B = 32 bands, so L[i][j] is nonzero only for
+0 <= i - j <= 31. Row i belongs to code c = i mod 16 and symbol block
+p = i div 16.
+
+Gram expansion
+--------------
+
+For 0 <= i - j <= 31 let p = i >> 4, a = i & 15, q = j >> 4, b = j & 15.
+The raw element is R0[a][b] when p = q and R1[a][b] when p = q + 1. The
+expander then applies, in this order:
+
+- If code a or code b is inactive, A[i][j] is 16384 on the diagonal and 0
+  elsewhere (Q = 0). The rows of inactive codes become identity rows, so the
+  factorization stays regular.
+- On the diagonal, A.I = sat(R0[a][a].I + noise, 18) in MMSE mode and
+  sat(R0[a][a].I, 18) in ZF mode, and A.Q = 0. This saturation is not
+  counted.
+- Elsewhere A[i][j] is the raw element.
+
+A is 18-bit signed. Before the first column, a 16-cycle pre-pass forms
+Amax = max(1, max over the 16 codes of A[c][c].I).
+
+Factorization of column j
+-------------------------
+
+The factorization works one column at a time, j = 0 to 351. In the
+following, k runs over max(0, j - 31) to j - 1, and the values dm_k, s_k,
+e_k, rm_k and the shifts belong to the earlier column k.
+
+The pivot vector for column j is formed from row j::
+
+    wm_k = sat(rnd(conj(Lm[j][k]) * dm_k, 17), 18)        (not counted)
+
+The diagonal is accumulated at full precision in units of 2^-30::
+
+    D_j = A[j][j].I * 2^30 - sum_k Re(Lm[j][k] * wm_k) << sh_el_k
+
+It is normalized to an 18-bit mantissa dm and a signed exponent s, so that
+d_j = dm * 2^(s - 17):
+
+- If D_j <= 0 the ``nonpos_pivot`` flag is set and dm = 2^17, s = -16.
+- Otherwise let n = bitlen(D_j) and s = n - 31. If s < -16, then dm = 2^17
+  and s = -16, with no flag.
+- Otherwise dm = rnd(D_j, n - 18) when n > 18 and D_j << (18 - n) when not.
+  A rounded mantissa of 2^18 becomes dm = 2^17 with s = s + 1. Should s
+  exceed 17, it is held at 17 with dm = 2^18 - 1.
+
+The reciprocal r_j = rm * 2^(-18 - s) comes from a 256-entry table and one
+Newton step::
+
+    x    = dm[16:9]
+    y0   = T[x],   T[x] = (2^28 + (513 + 2x)) div (2 (513 + 2x))
+    err  = 2^35 - dm * y0
+    y1   = y0 + rnd(y0 * err, 35)
+    rm   = y1 clamped to [2^17, 2^18 - 1]
+
+The table entry is round(2^27 / (513 + 2x)), the reciprocal at the centre
+of the mantissa interval that x selects.
+
+The column exponent comes from the reciprocal and the largest Gram
+diagonal, so no element waits for the end of its column::
+
+    P   = Amax * rm,   b = bitlen(P)
+    e_j = clamp((b + 11 - s) >> 1, 0, 31)                 (= ceil((b + 10 - s) / 2))
+    L[i][j] = Lm[i][j] * 2^(e_j - 29)
+
+with Lm 16-bit signed complex. The shifts derived from the column are::
+
+    v_j     = 2 e_j + s_j
+    sh_el_j = clamp(v_j - 28, 0, 31)
+    sh_z_j  = clamp(e_j - 6, 0, 31)
+    pre_j   = clamp(s_j + e_j - 1, 1, 63)
+
+Each element job L[i][j], for i = j + 1 to min(j + 31, 351), is::
+
+    acc      = sum over k = max(0, i - 31) .. j - 1 of (Lm[i][k] * wm_k) << sh_el_k
+    val      = A[i][j] * 2^30 - acc
+    t        = sat(rnd(val, pre_j), 20)                   (not counted)
+    Lm[i][j] = sat(rnd(t * rm_j, 20), 16)                 (counted)
+
+The product in acc is the full complex product, and the accumulator keeps
+full precision.
+
+Forward substitution
+--------------------
+
+Column j also computes z_j of both fields f from row j, the row that the
+pivot vector is formed from::
+
+    z_j(f) = sat(rnd(y_j(f) * 2^23 - sum_k (Lm[j][k] * z_k(f)) << sh_z_k, 23), 16)   (counted)
+
+z_j(f) is written over y_j(f) in the matched-filter bank.
+
+Back substitution
+-----------------
+
+Rows are sliced from i = 351 down to 0, for both fields. Values are in
+units of 2^-24 of a symbol::
+
+    rz = (rm_i * z_i) << (6 - s_i)          when 6 - s_i >= 0
+    rz = rnd(rm_i * z_i, s_i - 6)           otherwise
+    S  = sum over k = i + 2 .. min(i + 31, 351) of conj(Lm[k][i]) * xh_k
+    Nn = conj(Lm[i + 1][i]) * xh_(i+1)      (0 for i = 351)
+    sf = rz - ((S + Nn) << (e_i - 5))
+
+The decision xh has components in {-3, -1, 1, 3}. Each axis is sliced on
+its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - modulation
+     - decision
+   * - QPSK
+     - -1 when sf < 0, else +1
+   * - 16QAM
+     - 3 when sf >= 2^25; 1 when 0 <= sf < 2^25; -1 when -2^25 <= sf < 0;
+       -3 when sf < -2^25
+
+Inactive codes are still sliced, by their own QAM16 bit, and their L terms
+are zero, so their decisions feed back nothing. The soft value is
+sat(rnd(sf, 16), 12), counted only for words that are sent. The hard code
+of an axis is (x + 3) / 2, so -3, -1, 1, 3 give 0, 1, 2, 3.
+
+Saturation count and flags
+--------------------------
+
+Each slot counts the element stores, the z stores and the sent soft words
+that saturated, once per stored value, in a 16-bit counter. At most 10,416
+element stores, 704 z stores and 704 soft words occur in a slot (11,824 in
+all), so the counter never wraps. ``nonpos_pivot`` is set by any column with
+D_j <= 0.
+
+
+Range analysis and widths
+=========================
+
+We set every width by interval propagation from the input formats, in the
+manner of the interval and range analysis of *Bitwidth-Aware Analytical
+Modeling* (section 2). An integer range [r_min, r_max] needs
+ceil(log2(max(abs(r_min), abs(r_max)) + 1)) + 1 bits in two's complement. The
+per-column exponent is a block floating-point format whose shared exponent
+is amortized over a column (the same document, section 4). Multiplier cost
+grows with the square of the width (section 4), so the analysis aims at the
+narrowest operands and leaves full precision to the accumulators, which are
+adders.
+
+Two bounds carry most of the analysis:
+
+- A is Hermitian positive definite in exact arithmetic, so every term of
+  A[i][i] = sum_k abs(L[i][k])^2 d_k + d_i is non-negative. Hence
+  abs(L[i][j])^2 d_j <= A[i][i] <= Amax.
+- By the same argument each term of an element sum obeys
+  abs(L[i][k] d_k L[j][k]) <= sqrt(A[i][i] A[j][j]) <= Amax.
+
+The column exponent follows from the first bound. With r_j = rm 2^(-18-s)
+and P = Amax rm < 2^b, abs(L[i][j]) < 2^((b - 18 - s) / 2). The mantissa
+Lm = L 2^(29 - e) stays below 2^15 when e >= (b + 10 - s) / 2, which is the
+rule above. Because b lies in 18 to 35 and s in -16 to 17, e_j lies in 6 to
+31, so the 5-bit exponent is exactly wide enough and neither clamp of e ever
+acts. It also follows that v = 2e + s is b + 10 or b + 11, so v lies in 28
+to 46 and sh_el in 0 to 18, and the lower clamps of sh_el, sh_z and pre
+never act.
+
+.. list-table:: Widths and ranges
+   :header-rows: 1
+   :widths: 22 16 22 40
+
+   * - quantity
+     - format
+     - range
+     - reason
+   * - R0, R1, y (inputs)
+     - 16-bit signed I, Q
+     - full
+     - stream format
+   * - A[i][j]
+     - 18-bit signed
+     - diagonal below 2^17
+     - 2^15 - 1 plus a 16-bit unsigned noise variance
+   * - Amax
+     - 17-bit unsigned
+     - 1 to 2^17 - 1
+     - largest positive diagonal
+   * - D_j
+     - accumulator, units 2^-30
+     - below 2^47
+     - D_j <= A[j][j] 2^30
+   * - dm
+     - 18-bit unsigned
+     - 2^17 to 2^18 - 1
+     - normalized mantissa
+   * - s
+     - 6-bit signed
+     - -16 to 17
+     - n <= 47 gives s <= 16, plus one for a rounding carry; pivots below
+       2^-16 are floored
+   * - T[x]
+     - 18-bit unsigned
+     - 131,200 to 261,633
+     - round(2^27 / (513 + 2x)) over x = 0 to 255
+   * - err
+     - 27-bit signed
+     - below 2^26
+     - table error of about 2^-10 relative
+   * - y0 err
+     - 45-bit signed
+     - below 2^44
+     - product of the above
+   * - Newton correction
+     - 11-bit signed
+     - -510 to 510
+     - rnd(y0 err, 35)
+   * - rm
+     - 18-bit unsigned
+     - 2^17 to 2^18 - 1
+     - within 1.45 LSB of 2^35 / dm for every mantissa, and the clamp never
+       acts
+   * - e_j
+     - 5-bit unsigned
+     - 6 to 31
+     - column exponent bound above
+   * - Lm
+     - 16-bit signed I, Q
+     - below 2^15
+     - abs(L)^2 d <= Amax with the exponent rule; a rounding carry saturates
+       and is counted
+   * - wm
+     - 18-bit signed I, Q
+     - below 2^16
+     - 2^15 times dm / 2^17; 17 bits suffice, and 18 gives the lane the
+       same operand width as the reciprocal
+   * - sh_el, sh_z, pre
+     - 5, 5 and 6 bits
+     - 0 to 18, 0 to 25, 5 to 30
+     - derived from e and s
+   * - element and D accumulator
+     - 64-bit signed
+     - below 2^58
+     - 31 terms below 2^52 each (34-bit product shifted by at most 18),
+       plus A 2^30
+   * - t
+     - 20-bit signed
+     - below 2^18
+     - abs(Lm) < 2^15 and rm >= 2^17 give abs(t) < 2^18; the top bit is margin
+       for rounding and the reciprocal error
+   * - t rm
+     - 38-bit signed
+     - below 2^36
+     - 20 by 18 bits
+   * - z accumulator
+     - 64-bit signed
+     - below 2^62
+     - 31 terms of a 32-bit product shifted by at most 25, plus y 2^23
+   * - z
+     - 16-bit signed I, Q
+     - saturating, counted
+     - whitened matched-filter output in input units
+   * - rz, S, sf
+     - 64-bit signed, units 2^-24
+     - below 2^56
+     - rm z shifted by at most 22; S below 2^24 shifted by at most 26
+   * - soft value
+     - 12-bit signed
+     - -8 to 8 symbols
+     - units 2^-8 of a symbol; covers the outer 16QAM points with margin
+   * - saturation count
+     - 16-bit unsigned
+     - at most 11,824
+     - stores per slot
+
+
+
+Column schedule
+===============
+
+Jobs
+----
+
+Column j holds up to 33 lane jobs:
+
+- two z jobs, fields 1 and 2, with min(j, 31) terms each;
+- one element job for each row i = j + 1 to min(j + 31, 351), with
+  min(j, 31 - (i - j)) terms.
+
+Each term is one complex multiply-accumulate. The schedule is a list
+schedule under a resource limit, of the kind described in *Scheduling and
+Binding Algorithms for High-Level Synthesis* (section 2), with the lanes as
+the only resource and job length as the priority:
+
+- The jobs are sorted longest first. The two z jobs always share the first
+  group, because the z operands come from registers (a copy of row j and a
+  window of the last 31 z values of each field) and not from the
+  single-port matched-filter bank.
+- Jobs are issued in groups of ``LANES``. A group lasts as long as its
+  longest job, and at least one cycle.
+- Every lane of a group starts at k = j - 1 and steps towards older k, one
+  term per cycle. The broadcast pivot entry wm_k is then the same for every
+  lane in a cycle, and jobs of different length finish in different cycles.
+- Element operands come from the factor banks. One 64-bit word holds two
+  successive terms, so a lane reads a word every second cycle.
+- The pivot scaler follows the operand stream of the lane that runs row
+  j + 1 and forms wm^(j+1) and D_(j+1) from it. The last term, L[j+1][j], is
+  that lane's own result.
+
+Column j + 1 starts only when its pivot vector, its reciprocal and its
+exponent are ready. The element L[j+1][j] is the longest element job of
+column j, so it is in the first group. It leaves the pipeline at most 16
+cycles after its last read, the pivot scaler needs about 5 cycles more, and
+the reciprocal reaches the lanes at most 8 cycles after the diagonal. With
+30 terms that gives about 59 cycles, against 80 cycles per full column at
+eight lanes.
+
+Results wait in a two-entry write queue per factor bank and retire when the
+bank has no read in that cycle. A read of an address that is still queued,
+or a write into a full queue, stalls the lanes. These stalls are counted.
+
+Cycle count
+-----------
+
+The group lengths of a full column (31 <= j <= 320) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - groups
+     - cycles per column
+   * - 4
+     - 31, 28, 24, 20, 16, 12, 8, 4, 1
+     - 144
+   * - 8
+     - 31, 24, 16, 8, 1
+     - 80
+   * - 12
+     - 31, 20, 8
+     - 59
+
+The back substitution takes ceil(31 / (LANES / 2)) cycles per row.
+
+Our estimate sums the group lengths of all 352 columns, holds each column
+until the previous one has made its pivot ready, and adds the back
+substitution. It has no write-queue stalls, no pipeline fill at the ends of
+the phases and no pre-pass.
+
+.. list-table:: Timeslot cycles, our estimate
+   :header-rows: 1
+
+   * - lanes
+     - factorization
+     - back substitution
+     - timeslot
+     - normalized to 8 lanes
+   * - 4
+     - 47,879
+     - 5,632
+     - 53,511
+     - 29,571
+   * - 8
+     - 26,915
+     - 2,816
+     - 29,731
+     - 29,731
+   * - 12
+     - 20,275
+     - 2,112
+     - 22,387
+     - 32,524
+
+The locked goal scales the factorization cycles to eight lanes and keeps
+the rest, so a timeslot at 12 lanes counts as 22,387 + 0.5 x 20,275. Every
+lane count meets the limit of 36,000 with at least 3,400 cycles left for
+stalls.
+
+**The model's counts.** The schedule model's cycle counts, with the
+write-queue stalls and the readiness waits included, replace the estimate
+above when they are available. They are not yet entered here.
+
+Back substitution
+-----------------
+
+Row i uses ``LANES / 2`` lanes per field. Each lane takes one element of
+column i per cycle, and each element is read once and serves one lane of
+each field. The adder tree sums each field's terms. The register ahead of
+the loop holds rz minus the lanes' sum one cycle early. The one-cycle loop
+is then only the selection of the newest decision's multiple of
+conj(L[i+1][i]) (with 3L precomputed), the subtraction and the slicer. The
+term with the decision x_(i+2) is issued last in each row's passes.
+
+A row is issued only when the output FIFO has room for its two words and
+for those of every row already in flight, so a ``sym_ready`` stall of any
+length loses nothing.
+
+
+Element pipeline
+================
+
+The element pipeline runs from the factor-bank read to the write queue. Its
+latency is at most 16 cycles, and the column schedule depends on that
+number, so no stage is added to close timing. Each rank is named
+``ep<NN>_`` so that the balance script finds it by query.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rank
+     - work
+   * - ``ep01_``
+     - read capture at the bank's pins (7.3 to 7.5 ns access, about 7.9 ns
+       with OCV)
+   * - ``ep02_``
+     - bank-to-lane select across the band and the first half of the
+       multiply
+   * - ``ep03_``
+     - rest of the multiply, alignment by sh_el and accumulation
+   * - ``ep04_``
+     - subtraction from the Gram element, rnd(val, pre) and the 20-bit
+       saturation
+   * - ``ep05_``
+     - multiply by the broadcast reciprocal
+   * - ``ep06_``
+     - rounding and saturation to 16 bits and the write data into the
+       bank's queue
+
+Every stage must have its worst path between 75% and 100% of the period
+after uncertainty, which is 6.74 to 8.98 ns at the slow corner. A stage that
+is short takes logic from its neighbours. The path into the factor banks
+counts as the last stage.
+
+The registers that steer every lane (pivot entry, reciprocal, shifts,
+column exponent and group control) are named ``bc_``. After global
+placement a scripted step clones each of them from placed timing, so that
+no clone drives more than 32 load pins, counted through the buffers that
+the library's fanout limit of 8 needs. The ``ep03_`` budget leaves room for
+that buffer level. Equivalence is proven after cloning.
+
+
+Memories
+========
+
+All ten macros are single-port IHP SRAMs behind wrappers that tie the BIST
+inputs off and hold ``A_DLY`` high. Read data is captured in a register
+placed at the macro's pins, with no logic before it, because the slow-corner
+access time is 7.3 to 7.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - use
+   * - ``u_factor_bank[0..5]``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 784.48 x 336.46
+     - factor band and per-row reciprocal and exponent
+   * - ``u_gram_bank[0..1]``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - Gram blocks, ping-pong
+   * - ``u_mf_bank[0..1]``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 416.64 x 336.46
+     - matched-filter outputs, ping-pong, overwritten by z
+
+Factor-bank words
+-----------------
+
+The band is packed by row. Row i has 16 words, and word q holds offsets 2q
+and 2q + 1, where offset o means L[i][i - o]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - q = 0
+     - q = 1 to 15
+   * - [63:32]
+     - L[i][i-1]
+     - L[i][i-2q-1]
+   * - [31:0]
+     - {3'b0, s[5:0], e[4:0], rm[17:0]} of row i
+     - L[i][i-2q]
+
+An element is {I[15:0], Q[15:0]} with I in the upper half. Writes use the
+bit mask to write one half of a word. The band takes 352 x 16 = 5,632 words.
+
+Bank map
+--------
+
+The word index is n = 16i + q. A plain interleave, bank n mod 6, fails,
+because lanes four rows apart then hit the same bank on every read
+(16 x 4 + 2 = 66 is a multiple of 6). The bank is rotated inside each block
+of 48 words instead::
+
+    bank    = (n + 2 floor(n / 48)) mod 6 = (4i + q + 2 floor(i / 3)) mod 6
+    address = floor(n / 6)
+
+Six successive words share floor(n / 48), so they fall into six different
+banks at one address, and the map is one to one. The highest address is
+938, so each bank holds 938 or 939 words. The bank of word q of row i is
+(base + q) mod 6, with the base repeating every nine rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i mod 9
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - base bank
+     - 0
+     - 4
+     - 2
+     - 2
+     - 0
+     - 4
+     - 4
+     - 2
+     - 0
+
+The schedule model proves that no bank is read twice in one cycle at any
+lane count from 4 to 12, with the pivot scaler's reads and the
+back-substitution reads counted.
+
+Gram and matched-filter banks
+-----------------------------
+
+R0[a][b] is at address 16a + b of a Gram bank and R1[a][b] at 256 + 16a + b.
+Field f (0 or 1) row i is at address 512f + i of a matched-filter bank, and
+z overwrites y there. The input streams fill one bank of each pair while the
+detector works on the other.
+
+Write-back queues
+-----------------
+
+Each factor bank has a two-entry write queue in front of it. A result
+enters the queue of its bank when it leaves ``ep06_``. The queue retires its
+oldest entry in a cycle when the bank has no read. A read of an address that
+is still queued stalls the lanes until the entry has retired, so a read
+never returns stale data, and a write into a full queue stalls them as well.
+The model proves that no queue overflows and counts the stall cycles. The
+RTL asserts one access per bank per cycle, no queue overflow and no read of
+a queued address.
+
+
+Floorplan
+=========
+
+The outline is fixed at RTL freeze from the measured cell area. Until then
+the figures below are this plan's estimate, from the requirement's 1.8 mm2
+of cells and the macro sizes in the kit's LEF views.
+
+Outline
+-------
+
+We define the 62% starting utilization as standard-cell area, before the
+clock tree and repair, over the placeable area. The placeable area is the
+core less the macros with their halos, the keep-out and the blocked pocket.
+We take a 20 um margin between die and core and a 10 um halo on every macro
+side that faces cells, with neighbouring macros one halo apart.
+
+.. list-table:: Blocked area in the core
+   :header-rows: 1
+
+   * - item
+     - size (um)
+     - area (mm2)
+   * - north wall, banks 0 and 1 with halos
+     - 1,588.96 x 346.46
+     - 0.551
+   * - bank 2 with halos
+     - 794.48 x 356.46
+     - 0.283
+   * - south wall, banks 3 to 5 with halos
+     - 2,383.44 x 346.46
+     - 0.826
+   * - west column, four macros with halos
+     - 426.64 wide
+     - 0.484
+   * - keep-out inside the core
+     - 280 x 280
+     - 0.078
+   * - pocket above bank 2
+     - 504.48 x 280
+     - 0.141
+   * - total
+     -
+     - 2.364
+
+The macros alone cover 2.02 mm2. For 1.8 mm2 of cells the placeable area is
+1.8 / 0.62 = 2.903 mm2, so the core is 5.267 mm2. With the die at 1.15:1
+and the 20 um margin that gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - width (um)
+     - height (um)
+     - area (mm2)
+   * - die
+     - 2,504
+     - 2,177
+     - 5.45
+   * - core
+     - 2,464
+     - 2,137
+     - 5.27
+
+South-wall width check
+----------------------
+
+Banks 3 to 5 sit flush with the south core edge at the 10 um spacing,
+mirrored so that their pins face north. A pin channel of at least 50 um lies
+between the wall's east end and the core edge. It carries the register
+port, clocks, resets and scan (101 pins) to the control block at its north
+mouth. The south pins are on Metal2 and Metal4 at 0.96 um on each layer, so
+50 um holds 104 pins.
+
+The wall and channel need 3 x 784.48 + 2 x 10 + 50 = 2,423 um of core width,
+which leaves 41 um in the 2,464 um core. A core that narrow follows from
+about 1.69 mm2 of cells. If the measured cells are fewer, the wall sets the
+width, and the lower utilization is listed with its figure.
+
+Placement
+---------
+
+- North wall. Banks 0 and 1 sit flush with the north core edge, pins facing
+  south, from the west edge.
+- Bank 2 sits flush with the east core edge, directly below the keep-out,
+  so the band is narrower at its east end (about 1,165 um against 1,445 um).
+  The pocket above it and west of the keep-out (504 by 280 um) is a hard
+  placement blockage, because it could be reached only through the gap
+  between banks 1 and 2.
+- Keep-out. The 300 um square at the north-east corner of the die has hard
+  placement and routing blockages on Metal1 to Metal5.
+- West column. The Gram pair and the matched-filter pair are stacked
+  against the west edge in the band, each pair facing across a channel that
+  holds its stream logic. The stack is 1,056 um of macros in a 1,445 um
+  band, which leaves 349 um for the two channels and halos. The stream pins
+  are on the west edge beside their pair.
+- Band. Two rows of ``LANES / 2`` lanes sit against the north and south
+  walls. A horizontal spine between the rows carries the ``bc_`` registers,
+  with the reciprocal unit at its centre, the Gram expander at its west end,
+  and the slice unit and output FIFO at its east end next to the ``sym_*``
+  pins.
+
+Macros block Metal1 to Metal4 and Metal5 runs east-west, so no signal
+crosses a wall north to south except through a gap. Signals use Metal1 to
+Metal5. West and east pins are on Metal3, south pins on Metal2 and Metal4.
+
+
+Clocks and clock gating
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - domain
+   * - ``core_clk``
+     - 9.259 ns (108 MHz)
+     - 40 ns (25 MHz)
+     - detector, streams, memories
+   * - ``ctl_clk``
+     - 26.042 ns (38.4 MHz)
+     - 40 ns (25 MHz)
+     - register port, asynchronous to ``core_clk``
+
+Setup uncertainty is 3% of each period (0.278 ns, 0.781 ns and 1.2 ns) and
+hold uncertainty is 50 ps, in both modes. Setup and hold are signed off at
+the slow (1.08 V, 125 C) and the fast corner with 5% OCV, and the flow
+repairs both.
+
+Both clocks enter at the south channel. The SRAMs are clocked early by a
+planned lead. The lead is sized against the slow-corner hold of about
+1.0 ns on the data and mask pins and the setup of up to 0.97 ns on the
+enables, and it also helps the 7.3 ns read. Where the lead alone does not
+close hold, delay cells pad the SRAM inputs. The clock script measures the
+lead and reports it.
+
+Clock gates (``cg_cell``, built on ``sg13g2_slgcp_1``) turn off the clocks
+of idle lanes, the pivot and window registers, the reciprocal unit and the
+slice unit. ``test_mode`` forces every gate open.
+
+
+Scan
+====
+
+Full scan uses eight chains stitched by location after the first global
+placement. Chains 0 to 6 shift on ``core_clk`` and chain 7 on ``ctl_clk``,
+so no chain mixes domains. No chain ends on the first stage of a
+synchronizer. In ``test_mode`` the reset synchronizers pass the reset pins
+straight through and the clock gates are open. Shift runs at 25 MHz with
+``scan_en`` and ``test_mode`` high. The RTL has the scan ports with
+``scan_out`` tied low. The chains are connected when they are stitched.
+
+
+Power grid and IR drop
+======================
+
+The grid has Metal1 followpins, horizontal Metal5 straps and vertical
+TopMetal1 straps. The Metal5 straps also cross the SRAMs' Metal4 supply
+pins. The TopMetal1 straps are the block's power pins. TopMetal2 stays with
+the chip, which feeds the grid where its TopMetal2 rails cross our
+TopMetal1 straps.
+
+This level owns the whole 3% static drop on VDD and on VSS, measured from
+those feed points. The chip's own drop down to them is not part of it.
+
+For the plan we take 150 mW at 1.2 V (about 125 mA). The SRAMs draw 92 to
+118 pJ per access of a 1024x64 bank, so the factor banks alone account for
+about 55 mW at five accesses per cycle, and the estimate doubles that for
+the logic and clocks. The current density over the core is then about
+2.4e-8 A/um2, twice that under the factor banks.
+
+.. list-table:: IR budget per rail (3% of 1.2 V is 36 mV)
+   :header-rows: 1
+
+   * - part
+     - budget (mV)
+     - plan estimate
+   * - TopMetal1 straps between feed points
+     - 12
+     - below 1 mV with feed points 500 um apart; about 12 mV if the chip
+       fed them only at the die edge
+   * - Metal5 straps and TopVia1
+     - 10
+     - strap current of one TopMetal1 pitch over the SRAMs
+   * - via stacks and Metal1 followpins
+     - 10
+     - about 0.1 mV along a followpin (0.44 um, 0.135 ohm per square)
+       between TopMetal1 straps 150 um apart
+   * - margin
+     - 4
+     -
+
+A followpin carries the current of one row height (3.78 um), so its drop is
+J h (R_sq / w) P^2 / 8 for strap pitch P. The same form with the TopMetal1
+sheet resistance of 0.021 ohm per square gives the strap drop. The sign-off
+IR figure at the workload's power replaces these estimates.
+
+
+Resets
+======
+
+Each domain has its own active-low reset pin. The pin is sampled as data by
+a two-stage synchronizer on its own clock, so the reset is asserted and
+released on that clock's edge, and every port and the logic behind it enter
+and leave reset in the same cycle. The synchronized reset goes to every flop
+of its domain. In ``test_mode`` the synchronizer is bypassed and the pin
+drives the resets directly.
+
+Core reset alone
+----------------
+
+- The detector stops. The slot in progress and its partial results are
+  abandoned, the element pipeline, the write queues and the output FIFO are
+  emptied, and ``sym_valid`` is low.
+- Both bank pairs become free. Words of a partly received timeslot are
+  discarded, and ``gram_ready`` and ``mf_ready`` are low during reset.
+- The core has no active configuration. After release it asks the control
+  side for the committed set and starts no slot until it has it.
+- The core-side counters (slot count and cycle counts) restart, and the core
+  sends a status snapshot after release.
+- The register file keeps every value, including the shadows, the sticky
+  status and a commit that is pending.
+
+Control reset alone
+-------------------
+
+- The register file returns to its reset values, ``commit_pending`` is
+  clear, and ``reg_ack`` is low during reset.
+- After release the control side sends its reset values to the core once,
+  as a commit. The core keeps running its active set until the next
+  timeslot start and then takes the reset values (enable clear), so it
+  finishes the running slot and starts no further one until a new commit.
+- The detector, the streams and the memories are not affected.
+
+Minimum length
+--------------
+
+A reset must clear its own synchronizer, every pipeline of its domain, and
+its side of both crossings. We count the worst case for each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core reset
+     - control reset
+   * - pin caught by its synchronizer (phase plus two edges)
+     - 3 core periods
+     - 3 control periods
+   * - every flop of the domain cleared (one edge)
+     - 1 core period
+     - 1 control period
+   * - cleared crossing outputs reach the far side (``set_max_delay``)
+     - 1 core period
+     - 1 core period
+   * - far side synchronizes them (phase plus two edges)
+     - 3 control periods
+     - 3 core periods
+   * - far side's handshake state returns to idle
+     - 1 control period
+     - 1 core period
+   * - total
+     - 5 x 9.259 + 4 x 26.042 = 150.5 ns
+     - 4 x 26.042 + 5 x 9.259 = 150.5 ns
+
+Pipelines clear in one edge because the synchronized reset reaches every
+flop, not only the first stage. The bus registers of a crossing are not
+cleared by their source's reset and load only when the handshake is idle at
+both ends, so the reset need not cover a transfer in progress beyond the
+steps above.
+
+We specify 8 control periods (208.3 ns) as the minimum for each reset. That
+leaves about two control periods over the 150.5 ns for the pin's skew
+against either clock and for the insertion delay of the reset trees. The
+resets are tested at exactly this length, alone and together.
+
+
+Crossings
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - direction
+     - method
+   * - configuration
+     - ``ctl_clk`` to ``core_clk``
+     - held bus with a four-phase request and acknowledge through
+       ``sync_2ff``
+   * - configuration request after a core reset
+     - ``core_clk`` to ``ctl_clk``
+     - level request through ``sync_2ff``, answered by a configuration
+       transfer
+   * - status snapshot
+     - ``core_clk`` to ``ctl_clk``
+     - held bus with a four-phase request and acknowledge, after every slot
+       end and after a core reset
+   * - reset pins
+     - pin to each clock
+     - ``reset_sync``
+
+A source loads its bus registers only when the handshake is idle at both
+ends, and its reset clears only the request, not the bus. A reset of the
+sending domain therefore never changes a bus while the other side captures
+it. The idle state of each handshake is the state that both resets restore.
+
+Every crossing path is bounded by ``set_max_delay`` of one core period
+(9.259 ns) with ``set_false_path -hold``, and the reset pins likewise.
