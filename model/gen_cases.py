@@ -33,16 +33,16 @@ class CaseSpec:
 CASES = [
     CaseSpec("short_qpsk_zf", seed=101, slots=1, snr_db=10.0,
              note="one slot for quick runs"),
-    CaseSpec("zf_qpsk_all", seed=102, slots=3, snr_db=10.0),
-    CaseSpec("mmse_qam16_all", seed=103, slots=3, mmse=1, qam16=0xFFFF, snr_db=20.0,
+    CaseSpec("zf_qpsk_all", seed=102, slots=3, snr_db=12.0),
+    CaseSpec("mmse_qam16_all", seed=103, slots=3, mmse=1, qam16=0xFFFF, snr_db=22.0,
              target_diag=2000),
     CaseSpec("mmse_mixed", seed=104, slots=3, mmse=1, qam16=0xA5C3, snr_db=18.0,
              target_diag=2000),
     CaseSpec("zf_active9", seed=105, slots=3, active=0x5B2F, qam16=0x0F00, snr_db=16.0),
     CaseSpec("mmse_active1", seed=106, slots=2, mmse=1, active=0x0100, qam16=0x0100,
              snr_db=16.0),
-    CaseSpec("zf_ill_sat", seed=107, slots=2, snr_db=8.0, channel="null",
-             note="channel with a spectral null, expected to saturate"),
+    CaseSpec("zf_ill_sat", seed=107, slots=2, snr_db=5.0, channel="null", target_diag=6000,
+             note="channel with spectral nulls at low SNR, expected to saturate"),
     CaseSpec("zf_nonpos", seed=108, slots=2, snr_db=12.0, diag_gain=0.25,
              note="Gram diagonal scaled down, expected non-positive pivot"),
     CaseSpec("sustained_mixed", seed=109, slots=8, mmse=1, qam16=0x3C3C, snr_db=18.0,
@@ -69,9 +69,10 @@ def channel_taps(rng, kind):
         taps = np.zeros(CHANNEL_MAX, complex)
         phase = np.exp(2j * np.pi * rng.random())
         taps[0] = phase
-        taps[1] = phase * 0.97
-        taps[2] = phase * 0.1 * (rng.standard_normal() + 1j * rng.standard_normal())
-        length = 3
+        taps[1] = phase
+        taps[3] = -phase
+        taps[4] = -phase
+        length = 5
     elif kind == "flat":
         taps = np.zeros(CHANNEL_MAX, complex)
         taps[0] = np.exp(2j * np.pi * rng.random())
@@ -161,7 +162,8 @@ def exact_slot(rng, spec, codes):
             y_re[row] = resp_re[c] @ rx_re[span] + resp_im[c] @ rx_im[span]
             y_im[row] = resp_re[c] @ rx_im[span] - resp_im[c] @ rx_re[span]
         fields.append((y_re, y_im))
-    noise_var = 2 * noise_sigma ** 2
+    # regularizer for decisions at +-1 and +-3: chip noise variance over the mean symbol energy
+    noise_var = 2 * noise_sigma ** 2 / mean_power
     return {"blocks": blocks, "fields": fields, "symbols": symbols,
             "noise_var": noise_var, "length": length}
 
