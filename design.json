@@ -1,0 +1,45 @@
+{
+  "top": "seedeater",
+  "files": [
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/cg_cell.sv",
+    "rtl/sram_1024x64.sv",
+    "rtl/sram_512x32.sv",
+    "rtl/sram_1024x32.sv",
+    "rtl/gram_input.sv",
+    "rtl/mf_input.sv",
+    "rtl/slot_pairing.sv",
+    "rtl/stream_banks.sv",
+    "rtl/reg_port.sv",
+    "rtl/cdc.sv",
+    "rtl/seedeater.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 9.259, "target_ns": 9.259},
+    {"port": "ctl_clk", "period_ns": 26.042, "target_ns": 26.042}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ctl_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "seedeater_tb",
+    "files": ["tb/seedeater_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/detector.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/seedeater_func.sdc", "flow/seedeater_shift.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
