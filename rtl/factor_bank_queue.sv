@@ -1,0 +1,87 @@
+// Write queue and port control of one factor bank, with the read capture at its pins.
+module factor_bank_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        rd_en,
+  input  logic [9:0]  rd_addr,
+
+  input  logic        push,
+  input  logic [9:0]  push_addr,
+  input  logic        push_half,
+  input  logic [31:0] push_data,
+
+  output logic [1:0]  count,
+  output logic [1:0]  entry_valid,
+  output logic [9:0]  entry_addr [2],
+
+  output logic        sram_en,
+  output logic        sram_we,
+  output logic [9:0]  sram_addr,
+  output logic [63:0] sram_wdata,
+  output logic [63:0] sram_wmask,
+  input  logic [63:0] sram_rdata,
+
+  output logic [63:0] ep01_rdata
+);
+
+  // QUEUE
+  logic [9:0]  queue_addr [2];
+  logic        queue_half [2];
+  logic [31:0] queue_data [2];
+  logic [1:0]  fill;
+  logic        pop;
+
+  assign pop = ~rd_en & (fill != 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill <= 2'd0;
+    end else begin
+      fill <= fill + 2'(push) - 2'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      queue_addr[0] <= queue_addr[1];
+      queue_half[0] <= queue_half[1];
+      queue_data[0] <= queue_data[1];
+    end
+    if (push) begin
+      if (fill == 2'd0 || (fill == 2'd1 && pop)) begin
+        queue_addr[0] <= push_addr;
+        queue_half[0] <= push_half;
+        queue_data[0] <= push_data;
+      end else begin
+        queue_addr[1] <= push_addr;
+        queue_half[1] <= push_half;
+        queue_data[1] <= push_data;
+      end
+    end
+  end
+
+  assign count = fill;
+  assign entry_valid = {fill == 2'd2, fill != 2'd0};
+  assign entry_addr[0] = queue_addr[0];
+  assign entry_addr[1] = queue_addr[1];
+
+  // BANK PORT
+  assign sram_en = rd_en | (fill != 2'd0);
+  assign sram_we = pop;
+  assign sram_addr = rd_en ? rd_addr : queue_addr[0];
+  assign sram_wdata = {queue_data[0], queue_data[0]};
+  assign sram_wmask = queue_half[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+
+  // READ CAPTURE
+  always_ff @(posedge clk) begin
+    ep01_rdata <= sram_rdata;
+  end
+
+  // CHECKS
+  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    !(push && fill == 2'd2 && !pop));
+  queued_address_read: assert property (@(posedge clk) disable iff (!rst_n)
+    !(rd_en && ((fill != 2'd0 && queue_addr[0] == rd_addr) || (fill == 2'd2 && queue_addr[1] == rd_addr))));
+
+endmodule
