@@ -1,0 +1,76 @@
+# SYNTHESIS, LAYOUT AND SIMULATION COMMANDS
+# Included by the Makefile; everything that names the team's tools stays here.
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= $(shell command -v laypnr)
+IMAGE_EXE ?= openroad
+SYNTH_THREADS ?= 8
+PNR_THREADS ?= 8
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/seedeater/base
+ORFS_LOGS = $(FLOW_BUILD)/orfs/logs/ihp-sg13g2/seedeater/base
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+    WORK_HOME=$(FLOW_BUILD)/orfs \
+    PROJECT_DIR=$(PROJECT_DIR) FLOW_BUILD=$(FLOW_BUILD) \
+    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+    -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+# SYNTHESIS
+$(FLOW_BUILD)/synth/seedeater.v: $(RTL_FILES) flow/seedeater_func.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_OUT_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LANES=$(LANES) SDC_MODE=flow \
+	SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(PROJECT_DIR)/flow/seedeater_func.sdc \
+	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_EXE) tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-040|^cells|^area|worst slack" $(@D)/synth.log
+
+# LAYOUT STAGES
+# The stock flow takes the netlist as given; its own synthesis step is skipped.
+$(ORFS_RESULTS)/1_2_yosys.v: $(FLOW_BUILD)/synth/seedeater.v flow/seedeater_func.sdc
+	mkdir -p $(@D)
+	cp $(FLOW_BUILD)/synth/seedeater.v $@
+	cp flow/seedeater_func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+
+# The stock flow does not know the project's hooks and generated settings: a
+# changed one removes its stage's database, and the flow resumes from there.
+STAGE_INPUTS = \
+    1_synth:$(ORFS_RESULTS)/1_2_yosys.v,$(ORFS_RESULTS)/1_2_yosys.sdc \
+    2_1_floorplan:flow/config.mk,$(FLOW_BUILD)/floorplan/floorplan.mk,$(FLOW_BUILD)/floorplan/io.tcl \
+    2_4_floorplan_pdn:flow/scan_replace.tcl \
+    3_4_place_resized:flow/place_stage.tcl,flow/clone_broadcast.tcl,flow/scan_stitch.tcl
+pnr-stale:
+	@for entry in $(STAGE_INPUTS); do \
+	    stage=$${entry%%:*}; \
+	    for file in $$(echo $${entry#*:} | tr , ' '); do \
+	        if [ -f $(ORFS_RESULTS)/$$stage.odb ] && [ $$file -nt $(ORFS_RESULTS)/$$stage.odb ]; then \
+	            echo "$$file changed: $$stage runs again"; rm -f $(ORFS_RESULTS)/$$stage.odb; \
+	        fi; \
+	    done; \
+	done
+
+pnr-floorplan: $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/floorplan/floorplan.mk pnr-stale
+	$(ORFS_MAKE) floorplan
+
+pnr-place: pnr-floorplan
+	$(ORFS_MAKE) place
+
+# Each stage's database is also written as DEF, which the open tools and the
+# sign-off command read.
+PNR_STAGES = 2_floorplan 3_3_place_gp 3_4_place_resized 3_place
+pnr-defs:
+	for stage in $(PNR_STAGES); do \
+	    (cd $(ORFS_RESULTS) && STAGE=$$stage $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_DIR)/flow/stage_def.tcl) \
+	        > $(FLOW_BUILD)/stage_def.log 2>&1 || { tail -20 $(FLOW_BUILD)/stage_def.log; exit 1; }; \
+	done
+
+pnr-timing:
+	cd $(ORFS_RESULTS) && SDC_MODE=flow REPORT_DIR=$(FLOW_BUILD)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_DIR)/flow/report_placed.tcl \
+	    > $(FLOW_BUILD)/report_placed.log 2>&1 || { tail -20 $(FLOW_BUILD)/report_placed.log; exit 1; }
+
+image:
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/placed.def IMAGE=$(FLOW_BUILD)/floorplan.png \
+	    $(IMAGE_EXE) -exit flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1 || { tail $(FLOW_BUILD)/image.log; exit 1; }
+
+.PHONY: pnr-stale pnr-floorplan pnr-place pnr-defs pnr-timing image
