@@ -1,0 +1,80 @@
+# PLACED TIMING
+# Slow corner with ideal clocks, placement parasitics, scan flops, clock
+# gates, 5% OCV and 3% setup uncertainty, as the SDC sets them.
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach sram {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist} {
+    read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+}
+read_db 3_place.odb
+read_sdc $::env(PROJECT_DIR)/flow/seedeater_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set summary [open $report_dir/placed_summary.rpt w]
+proc note {text} {
+    global summary
+    puts $summary $text
+    puts $text
+}
+note "worst setup slack [format %.3f [sta::worst_slack -max]] ns"
+note "setup TNS [format %.2f [sta::total_negative_slack -max]] ns"
+note "worst hold slack [format %.3f [sta::worst_slack -min]] ns (ideal clocks, before repair)"
+
+# ELEMENT PIPELINE STAGES
+note ""
+note [format "%-8s %8s %12s %12s" stage flops worst_ns path_ns]
+set usable [expr {9.259 * 0.97}]
+foreach stage {ep01 ep02 ep03 ep04 ep05 ep06} {
+    set pins [get_pins -quiet -of_objects [get_cells -quiet *${stage}_*] -filter "direction == input && is_clock == 0"]
+    set pins [lsearch -all -inline -not -glob [lmap pin $pins { get_full_name $pin }] */SC?]
+    set pins [lsearch -all -inline -not -glob $pins */RESET_B]
+    if {![llength $pins]} {
+        note [format "%-8s %8d %12s %12s" $stage 0 - -]
+        continue
+    }
+    set worst [tcl::mathfunc::min {*}[lmap pin $pins { get_property [get_pins $pin] slack_max }]]
+    set flops [llength [get_cells -quiet *${stage}_*]]
+    note [format "%-8s %8d %12.3f %12.3f" $stage $flops $worst [expr {$usable - $worst}]]
+}
+
+# BROADCAST LOADS
+# Counted through buffers and inverters alike.
+proc loads_through_buffers {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        if {[[$iterm getMTerm] getName] in {SCD SCE}} { continue }
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    incr count [loads_through_buffers [$out getNet]]
+                }
+            }
+        } else {
+            incr count
+        }
+    }
+    return $count
+}
+set largest 0
+set copies 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {(^|\.)bc_} [$inst getName]] || ![[$inst getMaster] isSequential]} { continue }
+    set q [$inst findITerm Q]
+    if {$q eq "NULL" || [$q getNet] eq "NULL"} { continue }
+    set largest [expr {max($largest, [loads_through_buffers [$q getNet]])}]
+    incr copies
+}
+note ""
+note "broadcast registers and copies $copies, largest load count $largest (limit 32)"
+
+# WORST PATHS
+close $summary
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 \
+    > $report_dir/placed_setup_paths.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $report_dir/placed_setup_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/placed_electrical.rpt
