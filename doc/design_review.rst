@@ -33,8 +33,8 @@ First review
      - Rotated map, bank (n + 2 floor(n / 48)) mod 6 at address
        floor(n / 6). The model proves it free of read conflicts at 4, 8 and
        12 lanes, with write-backs and pivot-scaler reads counted.
-     - model schedule check at 4, 8 and 12 lanes; RTL assertion of one
-       access per bank per cycle; ``workload`` timeslot figure
+     - model schedule check at 4, 8 and 12 lanes; assertion
+       ``one_read_per_bank``; ``workload`` timeslot figure
    * - R2
      - Every lane of a group ended on the same pivot entry, so with a fixed
        latency a group's eight results arrived together (column 200,
@@ -44,8 +44,9 @@ First review
      - All lanes of a group start on the newest column and step to the
        oldest, so jobs of different length finish in different cycles. A
        write that meets a read waits in a two-entry queue per bank.
-     - model check of queue depth and of reads of queued addresses; RTL
-       assertions on both; ``workload``
+     - model check of queue depth and of reads of queued addresses; assertions
+       ``queue_overflow`` and ``queued_address_read``; ``workload`` and
+       ``stalls``
    * - R3
      - Both z jobs fell into the first group and read z_k of both fields
        from the single-port matched-filter bank, 62 reads in 31 cycles, and
@@ -101,8 +102,9 @@ First review
        restore. After a core reset the core asks for the committed set
        before it starts a timeslot. After a control reset the control side
        sends its reset values once.
-     - each reset alone in mid-traffic after an odd and an even number of
-       commits; an access in the first cycle after each reset
+     - ``core_reset`` and ``ctl_reset`` (each reset alone in mid-traffic
+       after one and after two commits, and an access in the first cycle
+       after it)
    * - R8
      - The streams had no framing. A core reset after 300 of 512 Gram words
        and 500 of 704 matched-filter words built every later timeslot from
@@ -111,7 +113,8 @@ First review
      - ``gram_last``, ``mf_last`` and ``sym_last`` mark a timeslot's final
        word. A count mismatch at ``last`` sets a sticky framing error and
        drops that timeslot, so the stream realigns at the next ``last``.
-     - core reset in mid-stream; short and long timeslots
+     - ``core_reset`` (the reset after 300 Gram and 500 matched-filter
+       words); ``tags`` (short, long and lost timeslots)
    * - R9
      - Configuration took effect register by register. Writing the active
        mask and then the 16QAM mask across a timeslot start slices codes 4
@@ -121,7 +124,8 @@ First review
      - Shadow registers and a commit that sends the whole set in one
        transfer, active at the next timeslot start, with a
        ``commit_pending`` bit.
-     - commits during a timeslot and across its start
+     - ``commit`` (commits during a timeslot, behind a pending one and
+       across a timeslot start); ``stalls``
    * - R10
      - With asynchronous assertion, the bank write enable and fill logic
        clear at once while ``gram_ready`` falls only after the reset tree
@@ -132,8 +136,10 @@ First review
        its synchronizer, so the ports and the logic behind them enter reset
        in the same cycle. The specification gives the minimum reset length
        (208.3 ns).
-     - each reset asserted during a transfer in every phase, at the minimum
-       length; gate-level runs
+     - ``core_reset`` and ``ctl_reset`` (the reset swept over stream,
+       register and crossing transfers); ``resets`` (both resets at their
+       minimum length, alone and together, at random instants); the bench
+       on the netlists
    * - R11
      - The slice cycle also held the r_i z_i multiply and the lanes' sum,
        about 10.5 ns against 8.98 ns.
@@ -174,8 +180,8 @@ Each case held for the plan, and each was fixed before the RTL.
        ``mf_slot``), recorded with each complete bank. A timeslot runs only
        on banks with equal tags. When the oldest banks differ, the one that
        completed first is discarded and ``slot_mismatch`` is set.
-     - core reset in mid-stream; a framing error on one stream; a skipped
-       timeslot on one stream
+     - ``tags`` (a short, a long and a lost timeslot on one stream);
+       ``core_reset``
    * - S2
      - Factorization did not scale with the lane count. Because the two z
        jobs had to run in different groups to share the single-port
@@ -191,15 +197,16 @@ Each case held for the plan, and each was fixed before the RTL.
      - serious
      - A row is issued only when the FIFO has room for its words and for
        those of every row in flight. A stall of any length loses nothing.
-     - ``stalls``; RTL assertion that the FIFO never overflows
+     - ``stalls`` (random stalls on all three streams and ``sym_ready`` held
+       low for 3,000 to 8,000 cycles); assertion ``fifo_overflow``
    * - S4
      - A reset of the sending domain changed the held bus of a crossing
        while the other domain was capturing it.
      - serious
      - The source reset clears only the request. The bus registers load
        only when the handshake is idle at both ends.
-     - each reset alone in every cycle of a configuration and a status
-       transfer
+     - ``core_reset`` and ``ctl_reset`` (each reset swept cycle by cycle
+       over a configuration and a status transfer)
    * - S5
      - In the first 31 columns, one write-back per cycle and a reciprocal
        ready on time do not both hold, so the fixed schedule breaks.
@@ -207,5 +214,5 @@ Each case held for the plan, and each was fixed before the RTL.
      - Results wait in per-bank write queues. A column starts only when its
        pivot vector and reciprocal are ready. The model's cycle count
        includes these waits.
-     - model schedule check and cycle count; RTL assertions on the queues;
-       ``workload``
+     - model schedule check and cycle count; assertions
+       ``queue_overflow`` and ``queued_address_read``; ``workload``

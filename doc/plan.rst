@@ -18,8 +18,8 @@ still to be sliced. The soft symbols leave on the east stream.
 
 The lane count ``LANES`` is the sizing parameter. We plan 8, and the design
 works at every even value from 4 to 12 (the back substitution splits the
-lanes between the two fields). Factorization time scales
-inversely with it. At eight lanes a full timeslot must take at most 36,000
+lanes between the two fields). Factorization time scales inversely with
+it. At eight lanes a full timeslot must take at most 36,000
 core cycles.
 
 The block contains:
@@ -71,8 +71,9 @@ Gram expansion
 --------------
 
 For 0 <= i - j <= 31 let p = i >> 4, a = i & 15, q = j >> 4, b = j & 15.
-The raw element is R0[a][b] when p = q and R1[a][b] when p = q + 1. The
-expander then applies, in this order:
+The raw element is R0[a][b] when p = q, R1[a][b] when p = q + 1, and 0
+when p = q + 2, outside the block tridiagonal. The expander then applies,
+in this order:
 
 - If code a or code b is inactive, A[i][j] is 16384 on the diagonal and 0
   elsewhere (Q = 0). The rows of inactive codes become identity rows, so the
@@ -378,7 +379,8 @@ eight lanes.
 
 Results wait in a two-entry write queue per factor bank and retire when the
 bank has no read in that cycle. A read of an address that is still queued,
-or a write into a full queue, stalls the lanes. These stalls are counted.
+or a write into a full queue, stalls the lanes (see the write-back queues
+below).
 
 Cycle count
 -----------
@@ -607,12 +609,14 @@ Write-back queues
 
 Each factor bank has a two-entry write queue in front of it. A result
 enters the queue of its bank when it leaves ``ep06_``. The queue retires its
-oldest entry in a cycle when the bank has no read. A read of an address that
-is still queued stalls the lanes until the entry has retired, so a read
-never returns stale data, and a write into a full queue stalls them as well.
-The model proves that no queue overflows and counts the stall cycles. The
-RTL asserts one access per bank per cycle, no queue overflow and no read of
-a queued address.
+oldest entry in a cycle when the bank has no read. The bank serves the
+write instead of the read when its queue is full, or when the address to be
+read is still in the queue or in ``ep06_``. The lanes then wait a step, so a
+read never returns stale data and no queue overflows. Should two lanes ask
+one bank in the same step, the lower lane is served first and the step
+waits as well. The model counts these stall cycles. The RTL asserts one
+read per bank per cycle, no queue overflow and no read of a queued
+address.
 
 
 Floorplan
