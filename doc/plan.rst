@@ -624,7 +624,9 @@ Floorplan
 
 The outline is fixed at RTL freeze from the measured cell area. Until then
 the figures below are this plan's estimate, from the requirement's 1.8 mm2
-of cells and the macro sizes in the kit's LEF views.
+of cells and the macro sizes in the kit's LEF views. The floorplan
+generator repeats this derivation on the synthesized netlist, with the scan
+flops counted at their own size.
 
 Outline
 -------
@@ -632,98 +634,107 @@ Outline
 We define the 62% starting utilization as standard-cell area, before the
 clock tree and repair, over the placeable area. The placeable area is the
 core less the macros with their halos, the keep-out and the blocked pocket.
-We take a 20 um margin between die and core and a 10 um halo on every macro
-side that faces cells, with neighbouring macros one halo apart.
+Every macro has a 10 um halo, and the macros of one wall stand 10 um apart.
+The core sits 21 sites (10.08 um) inside the die at the sides and three
+rows (11.34 um) at the top and bottom.
 
-.. list-table:: Blocked area in the core
+.. list-table:: Blocked area in the core, for 1.8 mm2 of cells
    :header-rows: 1
 
    * - item
      - size (um)
      - area (mm2)
    * - north wall, banks 0 and 1 with halos
-     - 1,588.96 x 346.46
+     - 1,589 x 346
      - 0.551
-   * - bank 2 with halos
-     - 794.48 x 356.46
-     - 0.283
+   * - bank 2 with halo
+     - 804 x 356
+     - 0.287
    * - south wall, banks 3 to 5 with halos
-     - 2,383.44 x 346.46
+     - 2,383 x 346
      - 0.826
    * - west column, four macros with halos
-     - 426.64 wide
-     - 0.484
+     - 427 wide
+     - 0.485
    * - keep-out inside the core
-     - 280 x 280
-     - 0.078
+     - 290 x 289
+     - 0.084
    * - pocket above bank 2
-     - 504.48 x 280
-     - 0.141
-   * - total
+     - 605 x 292
+     - 0.177
+   * - total, overlaps counted once
      -
-     - 2.364
+     - 2.405
 
-The macros alone cover 2.02 mm2. For 1.8 mm2 of cells the placeable area is
-1.8 / 0.62 = 2.903 mm2, so the core is 5.267 mm2. With the die at 1.15:1
-and the 20 um margin that gives:
+The macros alone cover 2.02 mm2. For 1.8 mm2 of cells the placeable area
+must be 1.8 / 0.62 = 2.903 mm2. We search the core height, with the die at
+1.15:1, for the smallest core that gives it, and round the core up to whole
+sites and rows:
 
 .. list-table::
    :header-rows: 1
 
-   * - 
+   * -
      - width (um)
      - height (um)
      - area (mm2)
    * - die
-     - 2,504
-     - 2,177
-     - 5.45
+     - 2,493.6
+     - 2,169.7
+     - 5.41
    * - core
-     - 2,464
-     - 2,137
-     - 5.27
+     - 2,473.4
+     - 2,147.0
+     - 5.31
+   * - placeable
+     -
+     -
+     - 2.906 (61.9% for 1.8 mm2)
 
 South-wall width check
 ----------------------
 
-Banks 3 to 5 sit flush with the south core edge at the 10 um spacing,
-mirrored so that their pins face north. A pin channel of at least 50 um lies
-between the wall's east end and the core edge. It carries the register
-port, clocks, resets and scan (101 pins) to the control block at its north
-mouth. The south pins are on Metal2 and Metal4 at 0.96 um on each layer, so
-50 um holds 104 pins.
+Banks 3 to 5 sit flush with the south core edge from its west end, 10 um
+apart, mirrored so that their pins face north. A pin channel of at least
+50 um lies between the wall's east end and the core edge. It carries the
+register port, clocks, resets and scan (101 pins) to the control block at
+its north mouth. The south pins are on Metal2 and Metal4 at 0.96 um on each
+layer, so 50 um holds 104 pins.
 
-The wall and channel need 3 x 784.48 + 2 x 10 + 50 = 2,423 um of core width,
-which leaves 41 um in the 2,464 um core. A core that narrow follows from
-about 1.69 mm2 of cells. If the measured cells are fewer, the wall sets the
-width, and the lower utilization is listed with its figure.
+The wall and channel need 3 x 784.48 + 2 x 10 + 50 = 2,423.4 um of core
+width. The 2,473.4 um core leaves a channel of 100 um. A core that narrow
+follows from about 1.68 mm2 of cells. If the measured cells are fewer, the
+wall sets the width, and the lower utilization is listed with its figure.
+The west column sets a least core height in the same way: four macros, four
+channels of at least 60 um and the halos need 1,989 um, against 2,147 um.
 
 Placement
 ---------
 
-- North wall. Banks 0 and 1 sit flush with the north core edge, pins facing
-  south, from the west edge.
-- Bank 2 sits flush with the east core edge, directly below the keep-out,
-  so the band is narrower at its east end (about 1,165 um against 1,445 um).
-  The pocket above it and west of the keep-out (504 by 280 um) is a hard
-  placement blockage, because it could be reached only through the gap
-  between banks 1 and 2.
-- Keep-out. The 300 um square at the north-east corner of the die has hard
-  placement and routing blockages on Metal1 to Metal5.
-- West column. The Gram pair and the matched-filter pair are stacked
-  against the west edge in the band, each pair facing across a channel that
-  holds its stream logic. The stack is 1,056 um of macros in a 1,445 um
-  band, which leaves 349 um for the two channels and halos. The stream pins
-  are on the west edge beside their pair.
+- North wall. Banks 0 and 1 sit flush with the north core edge from its west
+  end, pins facing south.
+- Bank 2 continues the north wall 10 um east of bank 1 but is lowered below
+  the keep-out and its halo, pins facing south. The band is therefore
+  narrower under bank 2 (1,172 um against 1,474 um at the west end).
+- Pocket. The strip above bank 2 and west of the keep-out (605 by 292 um)
+  is a hard placement blockage, because it has no room for a lane and is
+  closed in by bank 2, bank 1 and the keep-out.
+- Keep-out. The 300 um square at the north-east corner of the die has a
+  placement blockage and routing obstructions on Metal1 to Metal5, and the
+  rows that reach into it are cut back.
+- West column. The matched-filter pair sits below the Gram pair against the
+  west core edge. Each pair faces across its own channel (about 100 um),
+  which holds its stream logic, and its stream pins take 100 um of the west
+  edge level with that channel.
 - Band. Two rows of ``LANES / 2`` lanes sit against the north and south
   walls. A horizontal spine between the rows carries the ``bc_`` registers,
   with the reciprocal unit at its centre, the Gram expander at its west end,
-  and the slice unit and output FIFO at its east end next to the ``sym_*``
-  pins.
+  and the slice unit and output FIFO at its east end. The ``sym_*`` pins
+  take 100 um of the east edge at the middle of the band's east end.
 
 Macros block Metal1 to Metal4 and Metal5 runs east-west, so no signal
-crosses a wall north to south except through a gap. Signals use Metal1 to
-Metal5. West and east pins are on Metal3, south pins on Metal2 and Metal4.
+crosses a wall north to south except through a gap. Signals are routed on
+Metal2 to Metal5, with Metal1 used inside the cells. West and east pins are on Metal3, south pins on Metal2 and Metal4.
 
 
 Clocks and clock gating
@@ -757,9 +768,9 @@ enables, and it also helps the 7.3 ns read. Where the lead alone does not
 close hold, delay cells pad the SRAM inputs. The clock script measures the
 lead and reports it.
 
-Clock gates (``cg_cell``, built on ``sg13g2_slgcp_1``) turn off the clocks
-of idle lanes, the pivot and window registers, the reciprocal unit and the
-slice unit. ``test_mode`` forces every gate open.
+Clock gates (``cg_cell``, built on ``sg13g2_slgcp_1``) turn off the clock
+of each idle lane, of the reciprocal unit with its pivot and window
+registers, and of the slice unit. ``test_mode`` forces every gate open.
 
 
 Scan
@@ -777,20 +788,43 @@ straight through and the clock gates are open. Shift runs at 25 MHz with
 Power grid and IR drop
 ======================
 
-The grid has Metal1 followpins, horizontal Metal5 straps and vertical
-TopMetal1 straps. The Metal5 straps also cross the SRAMs' Metal4 supply
-pins. The TopMetal1 straps are the block's power pins. TopMetal2 stays with
-the chip, which feeds the grid where its TopMetal2 rails cross our
-TopMetal1 straps.
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width and pitch (um)
+     - where
+   * - Metal1
+     - horizontal
+     - 0.44, followpins
+     - every row
+   * - Metal5
+     - horizontal
+     - 2.0 at 25.2
+     - over the SRAMs, across their Metal4 supply stripes
+   * - TopMetal1
+     - vertical
+     - 4.0 at 75.6 per net
+     - whole core; the block's power pins
+
+The followpins connect straight up to the TopMetal1 straps at every
+crossing. Metal5 carries no straps over the standard cells, because it runs
+parallel to the followpins. TopMetal2 stays with the chip, which feeds the
+grid where its TopMetal2 rails cross our TopMetal1 straps.
 
 This level owns the whole 3% static drop on VDD and on VSS, measured from
 those feed points. The chip's own drop down to them is not part of it.
 
-For the plan we take 150 mW at 1.2 V (about 125 mA). The SRAMs draw 92 to
-118 pJ per access of a 1024x64 bank, so the factor banks alone account for
-about 55 mW at five accesses per cycle, and the estimate doubles that for
-the logic and clocks. The current density over the core is then about
-2.4e-8 A/um2, twice that under the factor banks.
+For the plan we take 150 mW at 1.2 V (about 125 mA). A 1024x64 bank draws
+92 to 118 pJ per access at the typical corner, so the factor banks alone
+account for about 55 mW at five accesses per cycle, and the estimate
+doubles that for the logic and the clocks. The current density over the
+core is then about 2.4e-8 A/um2, and we allow twice that anywhere.
+
+A wire of sheet resistance R_sq and width w that is fed at both ends,
+spaced P apart, and collects current J over a width a drops
+J a (R_sq / w) P^2 / 8 in its middle.
 
 .. list-table:: IR budget per rail (3% of 1.2 V is 36 mV)
    :header-rows: 1
@@ -799,24 +833,25 @@ the logic and clocks. The current density over the core is then about
      - budget (mV)
      - plan estimate
    * - TopMetal1 straps between feed points
-     - 12
-     - below 1 mV with feed points 500 um apart; about 12 mV if the chip
-       fed them only at the die edge
-   * - Metal5 straps and TopVia1
-     - 10
-     - strap current of one TopMetal1 pitch over the SRAMs
-   * - via stacks and Metal1 followpins
-     - 10
-     - about 0.1 mV along a followpin (0.44 um, 0.135 ohm per square)
-       between TopMetal1 straps 150 um apart
+     - 16
+     - 0.6 mV with feed points 500 um apart (0.021 ohm per square, a =
+       75.6 um); 11 mV if the chip fed them only at the north and south
+       edges
+   * - Metal1 followpins between straps
+     - 8
+     - 0.04 mV over 75.6 um (0.135 ohm per square, a = 3.78 um)
+   * - via stacks from Metal1 to TopMetal1
+     - 4
+     - below 0.1 mV at 14 uA per crossing
+   * - SRAM supply path (Metal5 straps)
+     - 4
+     - 0.04 mV for 11 mA per bank over 13 straps of each net
    * - margin
      - 4
      -
 
-A followpin carries the current of one row height (3.78 um), so its drop is
-J h (R_sq / w) P^2 / 8 for strap pitch P. The same form with the TopMetal1
-sheet resistance of 0.021 ohm per square gives the strap drop. The sign-off
-IR figure at the workload's power replaces these estimates.
+The estimate is far inside the budget. The sign-off IR figure at the
+workload's power replaces these estimates.
 
 
 Resets
