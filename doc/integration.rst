@@ -40,12 +40,14 @@ Outline and keep-out
 
 The outline is a rectangle at about 1.15:1, near 5.4 mm2. It is fixed at
 RTL freeze from the measured cell area, and the LEF of the release is the
-reference. Until then the plan's estimate is a die of about 2,504 by
-2,177 um.
+reference. Until then the plan's estimate is a die of 2,493.6 by 2,169.7 um
+for 1.8 mm2 of cells.
 
-A 300 um square at the north-east corner is kept out for the chip's process
-monitor. The block places no cells there and routes nothing below
-TopMetal1 in it. The chip places the monitor and reaches it from above.
+A 300 um square at the north-east corner of the die is kept out for the
+chip's process monitor. The block has no cells, rows or wires on Metal1 to
+Metal5 in it. Its TopMetal1 straps do cross the square at their usual
+pitch, so the monitor's connections come down between them (71.6 um clear
+between straps of one net).
 
 
 Pins
@@ -85,9 +87,10 @@ handshakes.
 Power
 =====
 
-The block's power pins are its TopMetal1 straps, vertical, for VDD and VSS.
-Below them the grid has horizontal Metal5 straps and Metal1 followpins, and
-the SRAMs connect through the Metal5 straps to their Metal4 supply pins.
+The block's power pins are its TopMetal1 straps, vertical, 4.0 um wide at a
+pitch of 75.6 um for each of VDD and VSS. Below them the Metal1 followpins
+connect straight up to the straps, and the SRAMs connect to them through
+Metal5 straps across their Metal4 supply stripes.
 
 We assume that the chip feeds the grid at the points where its TopMetal2
 rails cross our TopMetal1 straps, through TopVia2 at every crossing. The
