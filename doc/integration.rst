@@ -46,8 +46,7 @@ for 1.8 mm2 of cells.
 A 300 um square at the north-east corner of the die is kept out for the
 chip's process monitor. The block has no cells, rows or wires on Metal1 to
 Metal5 in it. Its TopMetal1 straps do cross the square at their usual
-pitch, so the monitor's connections come down between them (71.6 um clear
-between straps of one net).
+pitch, so the monitor's connections come down between them.
 
 
 Pins
