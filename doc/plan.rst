@@ -403,7 +403,8 @@ The group lengths of a full column (31 <= j <= 320) are:
      - 31, 20, 8
      - 59
 
-The back substitution takes ceil(31 / (LANES / 2)) cycles per row.
+The back substitution takes ceil(30 / (LANES / 2)) cycles per row, because
+the newest of the 31 terms stays in the one-cycle loop.
 
 Our estimate sums the group lengths of all 352 columns, holds each column
 until the previous one has made its pivot ready, and adds the back
@@ -420,9 +421,9 @@ the phases and no pre-pass.
      - normalized to 8 lanes
    * - 4
      - 47,879
-     - 5,632
-     - 53,511
-     - 29,571
+     - 5,280
+     - 53,159
+     - 29,220
    * - 8
      - 26,915
      - 2,816
@@ -430,13 +431,13 @@ the phases and no pre-pass.
      - 29,731
    * - 12
      - 20,275
-     - 2,112
-     - 22,387
-     - 32,524
+     - 1,760
+     - 22,035
+     - 32,173
 
 The locked goal scales the factorization cycles to eight lanes and keeps
-the rest, so a timeslot at 12 lanes counts as 22,387 + 0.5 x 20,275. Every
-lane count meets the limit of 36,000 with at least 3,400 cycles left for
+the rest, so a timeslot at 12 lanes counts as 22,035 + 0.5 x 20,275. Every
+lane count meets the limit of 36,000 with at least 3,800 cycles left for
 stalls.
 
 **The model's counts.** The schedule model's cycle counts, with the
@@ -454,9 +455,10 @@ is then only the selection of the newest decision's multiple of
 conj(L[i+1][i]) (with 3L precomputed), the subtraction and the slicer. The
 term with the decision x_(i+2) is issued last in each row's passes.
 
-A row is issued only when the output FIFO has room for its two words and
-for those of every row already in flight, so a ``sym_ready`` stall of any
-length loses nothing.
+The output FIFO holds 8 words, and at most three rows are in flight. A row
+is issued only when the FIFO has room for its two words and for those of
+every row already in flight, so a ``sym_ready`` stall of any length loses
+nothing.
 
 
 Element pipeline
