@@ -333,8 +333,14 @@ raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds
 them until ``reg_ack``. The port answers with ``reg_ack`` high for one cycle
 and, for a read, ``reg_rdata`` valid in that cycle. The transfer completes on
 the edge at which ``reg_req`` and ``reg_ack`` are both high. The master may
-keep ``reg_req`` high to start the next transfer. ``reg_ack`` follows the
-request by 1 to 2 control cycles.
+keep ``reg_req`` high, with new address and data, to start the next
+transfer.
+
+``reg_ack`` rises 1 to 2 control edges after the edge that first samples the
+request high. The port samples its inputs at every edge and skips the sample
+taken on the completing edge, so a held request gets its acknowledge two
+edges after the previous one completed. Only bits [15:0] of ``reg_wdata``
+are used, since no register is wider.
 
 Register map
 ------------
@@ -435,11 +441,18 @@ falls when both banks are full.
 Status
 ------
 
-The core sends a status snapshot after every timeslot end and after a core
-reset. ``SAT_COUNT``, ``SLOT_COUNT``, ``SLOT_CYCLES`` and ``FACTOR_CYCLES``
-are loaded from one snapshot in one control cycle. The ``STATUS`` bits are
-set by the events in the snapshot and by the stream events, and stay set
-until software writes 1 to them.
+The core sends a status snapshot after every timeslot, after every stream
+event (a framing error or a tag mismatch), after a core reset, and when the
+control side asks for one after a control reset. Events that occur while a
+snapshot is in transfer go with the next one. ``SAT_COUNT``,
+``SLOT_COUNT``, ``SLOT_CYCLES`` and ``FACTOR_CYCLES`` are loaded from one
+snapshot in one control cycle. The ``STATUS`` bits are set by the events in
+a snapshot and stay set until software writes 1 to them.
+
+After a core reset the snapshot holds zeros, so ``SLOT_COUNT`` and the
+cycle registers read 0 while ``STATUS`` keeps its bits. After a control
+reset every register reads its reset value until the requested snapshot
+arrives, and then the core's current counts.
 
 
 Where requests meet
@@ -503,3 +516,14 @@ Where requests meet
    * - control reset during a timeslot
      - The timeslot finishes with the active set. The core takes the reset
        values, with enable clear, at the next timeslot start.
+       ``commit_pending`` stays clear while the reset values are sent.
+   * - core reset during a configuration transfer
+     - The transfer completes after the reset. The core, having no set,
+       takes the offered set at once, and ``commit_pending`` then clears.
+   * - control reset during a configuration transfer
+     - The set the core is copying does not change, since the bus is not
+       cleared by the reset and loads only when both ends are idle. The
+       control side then sends its reset values.
+   * - core or control reset during a status transfer
+     - A new snapshot is sent after the reset, and the registers end with
+       its values. No register ever holds parts of two snapshots.
