@@ -869,27 +869,34 @@ drives the resets directly.
 Core reset alone
 ----------------
 
-- The detector stops. The slot in progress and its partial results are
-  abandoned, the element pipeline, the write queues and the output FIFO are
-  emptied, and ``sym_valid`` is low.
-- Both bank pairs become free. Words of a partly received timeslot are
-  discarded, and ``gram_ready`` and ``mf_ready`` are low during reset.
+- The detector stops. The timeslot in progress is abandoned without
+  ``sym_last``, the element pipeline, the write queues and the output FIFO
+  are emptied, and ``sym_valid`` is low.
+- Both bank pairs become free and their tags are forgotten. The rest of a
+  timeslot cut by the reset arrives as a short timeslot and is dropped with
+  a framing error at its ``last``, so the streams realign.
+- ``gram_ready`` and ``mf_ready`` are low during the reset and rise at the
+  first edge after its release.
 - The core has no active configuration. After release it asks the control
-  side for the committed set and starts no slot until it has it.
+  side for the committed set and starts no timeslot until it has it. A
+  configuration transfer cut by the reset completes after it.
 - The core-side counters (slot count and cycle counts) restart, and the core
-  sends a status snapshot after release.
-- The register file keeps every value, including the shadows, the sticky
-  status and a commit that is pending.
+  sends a status snapshot of zeros after release.
+- The register file keeps the shadows, the sticky status and a pending
+  commit.
 
 Control reset alone
 -------------------
 
 - The register file returns to its reset values, ``commit_pending`` is
-  clear, and ``reg_ack`` is low during reset.
+  clear, and ``reg_ack`` is low during the reset.
 - After release the control side sends its reset values to the core once,
-  as a commit. The core keeps running its active set until the next
-  timeslot start and then takes the reset values (enable clear), so it
-  finishes the running slot and starts no further one until a new commit.
+  without setting ``commit_pending``. The core keeps running its active set
+  until the next timeslot start and then takes the reset values (enable
+  clear), so it finishes the running timeslot and starts no further one
+  until a new commit.
+- The control side also asks the core for a fresh status snapshot, so the
+  count and cycle registers return to the core's values.
 - The detector, the streams and the memories are not affected.
 
 Minimum length
