@@ -7,6 +7,17 @@
     "rtl/sram_1024x64.sv",
     "rtl/sram_512x32.sv",
     "rtl/sram_1024x32.sv",
+    "rtl/factor_word_map.sv",
+    "rtl/recip_seed_table.sv",
+    "rtl/cmac_lane.sv",
+    "rtl/lane_array.sv",
+    "rtl/gram_expander.sv",
+    "rtl/recip_unit.sv",
+    "rtl/sym_fifo.sv",
+    "rtl/slice_unit.sv",
+    "rtl/factor_bank_queue.sv",
+    "rtl/sequencer.sv",
+    "rtl/detector_core.sv",
     "rtl/gram_input.sv",
     "rtl/mf_input.sv",
     "rtl/slot_pairing.sv",
@@ -17,19 +28,41 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 9.259, "target_ns": 9.259},
-    {"port": "ctl_clk", "period_ns": 26.042, "target_ns": 26.042}
+    {
+      "port": "core_clk",
+      "period_ns": 9.259,
+      "target_ns": 9.259
+    },
+    {
+      "port": "ctl_clk",
+      "period_ns": 26.042,
+      "target_ns": 26.042
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ctl_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ctl_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "seedeater_tb",
-    "files": ["tb/seedeater_tb.sv"],
+    "files": [
+      "tb/seedeater_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/detector.py",
@@ -39,7 +72,16 @@
     "RM_IHPSG13_1P_1024x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/seedeater_func.sdc", "flow/seedeater_shift.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/seedeater_func.sdc",
+      "flow/seedeater_shift.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
