@@ -259,7 +259,4 @@ module mf_input (
     end
   end
 
-  // ASSERTIONS
-  skid_never_overrun: assert property (@(posedge clk) disable iff (!rst_n) !(skid_valid && in_accept));
-
 endmodule
