@@ -38,6 +38,8 @@ module seedeater_tb;
   localparam int ACK_LATENCY_MAX = 2;
   localparam int STATUS_SETTLE_CYCLES = 200;    // core cycles for a snapshot to cross
   localparam int SLOT_CYCLES_SLACK = 24;        // start-of-slot latency inside the block
+  // SLOT_CYCLES may also count one or two cycles more than the ports show,
+  // by where the block puts the start and end edges
 
   // EXPECTED-SLOT MODES
   localparam int MODE_NORMAL = 0;               // every word as the case gives it
@@ -152,6 +154,7 @@ module seedeater_tb;
   int    slots_checked = 0;
   int    words_checked = 0;
   bit    checks_armed = 1'b0;
+  bit    verbose = 1'b0;
 
   // CLOCKS
   int core_cycle = 0;
@@ -492,6 +495,8 @@ module seedeater_tb;
   int         sticky_event_cycle [5];
 
   function automatic void sticky_event(int bit_index);
+    if (verbose)
+      note($sformatf("STATUS[%0d] event", bit_index));
     sticky_may[bit_index] = 1'b1;
     sticky_event_cycle[bit_index] = core_cycle;
   endfunction
@@ -518,6 +523,9 @@ module seedeater_tb;
         bank.uid = src_job[s].uid;
         bank_q[s].push_back(bank);
       end else begin
+        if (verbose)
+          note($sformatf("%s last word after %0d words (job slot %0d, index %0d)",
+                         s == GRAM ? "gram" : "mf", fill_count[s], src_job[s].slot, src_index[s]));
         framing_errors[s]++;
         sticky_event((s == GRAM) ? ST_GRAM_FRAMING : ST_MF_FRAMING);
       end
@@ -573,6 +581,7 @@ module seedeater_tb;
   bit    measure_valid = 1'b1;
   done_t done_q [$];
   int    core_count_model = 0;                  // slots ended since the core reset
+  int    finished_seq = -1;                     // newest pair that has ended
   bit    prev_sym_stalled = 1'b0;
   logic [31:0] prev_sym_data;
   logic  prev_sym_last;
@@ -592,6 +601,18 @@ module seedeater_tb;
     end
   end
 
+  // The snapshot of a slot's end may set nonpos_pivot and saturation seen.
+  function automatic void snapshot_events(int id, int slot, int mode);
+    logic [31:0] word;
+    if (mode == MODE_EMPTY && case_symbols[id] != 0)
+      return;
+    word = status_word(id, slot);
+    if (word[0])
+      sticky_event(ST_NONPOS);
+    if (word[1])
+      sticky_event(ST_SATURATION);
+  endfunction
+
   function automatic void finish_slot(expect_t entry, bit measured_ok);
     done_t record;
     int start;
@@ -606,8 +627,10 @@ module seedeater_tb;
     record.cycles = 32'(core_cycle - start);
     record.end_cycle = 32'(core_cycle);
     done_q.push_back(record);
+    snapshot_events(int'(entry.case_id), int'(entry.slot), int'(entry.mode));
     last_end_cycle = core_cycle;
     measure_valid = 1'b1;
+    finished_seq = int'(entry.seq);
     slots_checked++;
     core_count_model++;
   endfunction
@@ -728,6 +751,7 @@ module seedeater_tb;
   // REGISTER PORT MASTER
   bit reg_lock = 1'b0;
   int reg_transfers = 0;
+  int last_ack_cycle = 0;                       // core cycle at the last completing edge
 
   task automatic reg_lock_take();
     while (reg_lock)
@@ -754,6 +778,7 @@ module seedeater_tb;
       if (reg_ack === 1'b1 && ctl_sync2) begin
         ok = 1'b1;
         rdata = reg_rdata;
+        last_ack_cycle = core_cycle;
       end else if (ctl_sync2) begin
         edges++;
       end else begin
@@ -810,9 +835,10 @@ module seedeater_tb;
     commits++;
   endtask
 
-  // A stopped core may start a waiting slot from now on.
+  // A stopped core may start a waiting slot after the last register write,
+  // which takes effect at its ack edge.
   function automatic void mark_enable();
-    enable_cycle = core_cycle;
+    enable_cycle = last_ack_cycle - 1;
   endfunction
 
   // Poll COMMIT[0] until the core has taken the set.
@@ -850,6 +876,10 @@ module seedeater_tb;
 
   task automatic check_status_bits(input string what);
     logic [31:0] value;
+    // stream events set their bits directly, after the crossing
+    for (int b = ST_GRAM_FRAMING; b <= ST_MISMATCH; b++)
+      if (sticky_may[b] && sticky_event_cycle[b] + STATUS_SETTLE_CYCLES < core_cycle)
+        sticky_must[b] = 1'b1;
     reg_read(ADDR_STATUS, value);
     for (int b = 0; b < 5; b++) begin
       if (sticky_must[b] && !value[b])
@@ -864,6 +894,7 @@ module seedeater_tb;
     logic [31:0] slot_cycles;
     logic [31:0] factor_cycles;
     logic [31:0] expected_status;
+    string timing;
     reg_read(ADDR_SAT_COUNT, sat_count);
     reg_read(ADDR_SLOT_CYCLES, slot_cycles);
     reg_read(ADDR_FACTOR_CYCLES, factor_cycles);
@@ -883,10 +914,6 @@ module seedeater_tb;
       sticky_must[ST_SATURATION] = 1'b1;
       sticky_may[ST_SATURATION] = 1'b1;
     end
-    // stream errors long before this slot's end travel with its snapshot
-    for (int b = ST_GRAM_FRAMING; b <= ST_MISMATCH; b++)
-      if (sticky_may[b] && sticky_event_cycle[b] + STATUS_SETTLE_CYCLES < int'(record.end_cycle))
-        sticky_must[b] = 1'b1;
     check_status_bits($sformatf("after pair %0d", record.seq));
     if (factor_cycles == 0 || factor_cycles > slot_cycles)
       fail($sformatf("pair %0d: FACTOR_CYCLES %0d with SLOT_CYCLES %0d", record.seq,
@@ -894,7 +921,7 @@ module seedeater_tb;
     if (record.measured) begin
       int own;
       own = int'(record.cycles);
-      if (own < int'(slot_cycles) || own > int'(slot_cycles) + SLOT_CYCLES_SLACK)
+      if (own < int'(slot_cycles) - 2 || own > int'(slot_cycles) + SLOT_CYCLES_SLACK)
         fail($sformatf("pair %0d: SLOT_CYCLES %0d against %0d counted at the ports", record.seq,
                        slot_cycles, own));
       if (own > best_cycles) begin
@@ -903,9 +930,10 @@ module seedeater_tb;
         best_slot_register = int'(slot_cycles);
       end
     end
+    timing = record.measured ? "" : " (not timed)";
     note($sformatf("pair %0d (%s slot %0d) ended: SAT_COUNT %0d SLOT_CYCLES %0d FACTOR_CYCLES %0d own %0d%s",
                    record.seq, case_name[record.case_id], record.slot, sat_count[15:0],
-                   slot_cycles, factor_cycles, record.cycles, record.measured ? "" : " (not timed)"));
+                   slot_cycles, factor_cycles, record.cycles, timing));
     monitor_checked++;
   endtask
 
@@ -926,6 +954,7 @@ module seedeater_tb;
             fail($sformatf("pair %0d ended after %0d of its words", expect_q[0].seq, symbol_index));
           symbol_index = 0;
           entry = expect_q.pop_front();
+          finished_seq = int'(entry.seq);
           core_count_model++;
           record.seq = entry.seq;
           record.case_id = entry.case_id;
@@ -936,6 +965,7 @@ module seedeater_tb;
           record.end_cycle = 32'(core_cycle);
           measure_valid = 1'b0;
           empty_slots_seen++;
+          snapshot_events(int'(record.case_id), int'(record.slot), MODE_EMPTY);
         end else begin
           fail($sformatf("SLOT_COUNT went to %0d with no timeslot ended", count));
           record.mode = MODE_EMPTY;
@@ -1022,16 +1052,31 @@ module seedeater_tb;
     end
   endtask
 
-  // Wait until the pair with this number is the oldest still expected.
+  // Wait until the pair with this number has run for the given cycles, or
+  // has ended.
   task automatic wait_pair_running(input int seq, input int delay);
-    while (!(expect_q.size() > 0 && int'(expect_q[0].seq) == seq))
+    forever begin
+      if (finished_seq >= seq)
+        break;
+      if (expect_q.size() > 0 && int'(expect_q[0].seq) == seq &&
+          core_cycle >= int'(expect_q[0].ready_cycle) + delay && core_cycle >= last_end_cycle + delay)
+        break;
       @(negedge core_clk);
-    while (core_cycle < int'(expect_q[0].ready_cycle) + delay ||
-           core_cycle < last_end_cycle + delay)
-      @(negedge core_clk);
+    end
+    if (finished_seq >= seq)
+      note($sformatf("pair %0d ended before %0d cycles of it had passed", seq, delay));
   endtask
 
   // RESETS
+  // STATUS is cleared by the control reset; events close before it may
+  // still arrive after it.
+  function automatic void forget_ctl_state();
+    sticky_must = '0;
+    for (int b = 0; b < 5; b++)
+      if (sticky_event_cycle[b] + STATUS_SETTLE_CYCLES < core_cycle)
+        sticky_may[b] = 1'b0;
+  endfunction
+
   task automatic core_reset_pulse(input int ctl_periods);
     realtime release_time;
     @(negedge core_clk);
@@ -1048,6 +1093,7 @@ module seedeater_tb;
     repeat (ctl_periods) @(negedge ctl_clk);
     ctl_rst_n = 1'b1;
     commits = 0;
+    forget_ctl_state();
   endtask
 
   // Both pins low together, released at the minimum length of the later.
@@ -1067,19 +1113,19 @@ module seedeater_tb;
       @(posedge core_clk);
   endtask
 
-  // The model forgets what the reset of the control side changes.
-  function automatic void forget_ctl_state();
-    sticky_must = '0;
-  endfunction
-
   // STATUS CLEAR
   task automatic clear_status(input string what);
     logic [31:0] value;
     check_status_bits(what);
     reg_read(ADDR_STATUS, value);
     reg_write(ADDR_STATUS, {27'b0, value[4:0]});
-    sticky_must &= ~value[4:0];
-    sticky_may &= ~value[4:0];
+    for (int b = 0; b < 5; b++) begin
+      if (value[b]) begin
+        sticky_must[b] = 1'b0;
+        if (sticky_event_cycle[b] + STATUS_SETTLE_CYCLES < core_cycle)
+          sticky_may[b] = 1'b0;
+      end
+    end
     reg_expect(ADDR_STATUS, {27'b0, value[4:0]}, 32'h0, {what, ", STATUS after W1C"});
   endtask
 
@@ -1121,6 +1167,7 @@ module seedeater_tb;
     end
     if ($value$plusargs("max_cycles=%d", max_cycles)) begin
     end
+    verbose = $test$plusargs("verbose");
     if ($value$plusargs("cases=%s", list))
       split_cases(list);
     for (int i = 0; i < 4; i++)

@@ -48,22 +48,32 @@
     wait_core_out_of_reset();
   endtask
 
-  // Cycles from the core's release to the first word taken on each stream.
+  // A word offered through the reset must transfer at the second edge after
+  // the release: ready rises at the first.
   task automatic first_word_after_core_reset(input string what);
     int release_cycle;
     int sent [2];
+    int taken [2];
     wait_core_reset_end();
     release_cycle = core_cycle;
     sent[GRAM] = src_words_sent[GRAM];
     sent[MF] = src_words_sent[MF];
-    while ((src_words_sent[GRAM] == sent[GRAM] || src_words_sent[MF] == sent[MF]) &&
-           core_cycle - release_cycle < 200)
+    taken[GRAM] = -1;
+    taken[MF] = -1;
+    while ((taken[GRAM] < 0 || taken[MF] < 0) && core_cycle - release_cycle < 200) begin
       @(negedge core_clk);
-    if (core_cycle - release_cycle >= 200)
-      fail($sformatf("%s: no stream word taken within 200 cycles of the core reset's end", what));
-    else
-      note($sformatf("%s: first words taken %0d cycles after the core reset ended", what,
-                     core_cycle - release_cycle));
+      for (int s = 0; s < 2; s++)
+        if (taken[s] < 0 && src_words_sent[s] != sent[s])
+          taken[s] = core_cycle - 1 - release_cycle;
+    end
+    for (int s = 0; s < 2; s++) begin
+      if (taken[s] < 0)
+        fail($sformatf("%s: no %s word taken within 200 cycles of the release", what,
+                       s == GRAM ? "gram" : "mf"));
+      else if (taken[s] > 1)
+        fail($sformatf("%s: first %s word taken %0d edges after the first edge out of reset",
+                       what, s == GRAM ? "gram" : "mf", taken[s]));
+    end
   endtask
 
   // WORKLOAD
@@ -302,8 +312,8 @@
         src_pause[GRAM] = 1'b0;
         src_pause[MF] = 1'b0;
       end
+      first_word_after_core_reset("core reset mid-stream");
     join
-    sticky_must = '0;
     wait_ctl(60);
     monitor_start(0);
     wait_drain(70000, "after a core reset mid-stream");
@@ -321,7 +331,10 @@
     fork
       core_reset_pulse(RESET_CTL_CYCLES);
       begin
+        // offered from the first cycle the core is in reset
         wait (core_rst_n == 1'b0);
+        while (core_sync2 == 1'b1)
+          @(posedge core_clk);
         queue_slot(id, 1);
       end
       first_word_after_core_reset("mid-timeslot core reset");
@@ -427,7 +440,6 @@
       reg_expect(ADDR_SLOT_COUNT, 32'hFFFF_FFFF, 32'h0, "after a status transfer cut by a reset");
     end
     expect_reset_values("after the status sweep");
-    sticky_must = '0;
 
     // mid-timeslot after one commit: the running slot ends with its set, the
     // next starts only after the set is committed again
@@ -446,7 +458,6 @@
       end
     join
     expect_reset_values("after a control reset");
-    forget_ctl_state();
     monitor_resume_after_ctl_reset();
     while (!(expect_q.size() > 0 && int'(expect_q[0].seq) == pair + 1))
       @(negedge core_clk);
@@ -464,7 +475,6 @@
     monitor_stop();
     ctl_reset_pulse(RESET_CTL_CYCLES);
     expect_reset_values("after a second control reset");
-    forget_ctl_state();
     monitor_resume_after_ctl_reset();
     while (!(expect_q.size() > 0 && int'(expect_q[0].seq) == pair + 2))
       @(negedge core_clk);
@@ -497,7 +507,6 @@
         ctl_reset_pulse(RESET_CTL_CYCLES);
       end
       expect_reset_values($sformatf("control reset %0d cycles into a commit", p));
-      forget_ctl_state();
     end
     commit_case(other, 1'b0);
     monitor_resume_after_ctl_reset();
