@@ -218,34 +218,34 @@ module lane_array #(
     .residue (diag_residue)
   );
 
+  logic [5:0] bank_full;
+
   always_comb begin
-    bus_blocked = 1'b0;
     for (int bank = 0; bank < 6; bank++) begin
-      if (3'(queue_count[bank]) + 3'(ep06_valid && ep06_bank == 3'(bank)) >= 3'd2) begin
-        bus_blocked = 1'b1;
-      end
+      bank_full[bank] = (3'(queue_count[bank]) + 3'(ep06_valid && ep06_bank == 3'(bank)) >= 3'd2);
     end
   end
 
-  logic             lane_pick_valid;
-  logic [3:0]       lane_pick;
+  logic       lane_pick_valid;
+  logic [3:0] lane_pick;
 
   always_comb begin
     lane_pick_valid = 1'b0;
     lane_pick = 4'd0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (lane_res_valid[lane]) begin
+      if (lane_res_valid[lane] && !bank_full[res_bank[lane]]) begin
         lane_pick_valid = 1'b1;
         lane_pick = 4'(lane);
       end
     end
   end
 
+  assign bus_blocked = bank_full[diag_bank];
   assign diag_take = diag_req && !bus_blocked;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      res_take[lane] = !bus_blocked && !diag_req && lane_pick_valid && lane_pick == 4'(lane);
+      res_take[lane] = !diag_req && lane_pick_valid && lane_pick == 4'(lane);
     end
   end
 

@@ -312,6 +312,52 @@ module sequencer #(
     );
   end
 
+  // NEXT GROUP, REGISTERED
+  // The word maps of the next group are registered, so a group that follows
+  // a one-cycle group waits one cycle for them.
+  logic [LANES-1:0]      nxt_act;
+  logic [LANES-1:0]      nxt_z;
+  logic [4:0]            nxt_o [LANES];
+  logic [5:0]            nxt_len [LANES];
+  logic [2:0]            nxt_bank [LANES];
+  logic [9:0]            nxt_addr [LANES];
+  logic [2:0]            nxt_residue [LANES];
+  logic [2:0]            nxt_res_bank [LANES];
+  logic [9:0]            nxt_res_addr [LANES];
+  logic [5:0]            nxt_grp_len;
+  logic                  nxt_ok;
+  logic [LANES-1:0]      nxt_fetched;
+  logic                  group_load;
+
+  always_ff @(posedge clk) begin
+    nxt_act <= load_act;
+    nxt_z <= load_z;
+    nxt_grp_len <= load_grp_len;
+    for (int lane = 0; lane < LANES; lane++) begin
+      nxt_o[lane] <= load_o[lane];
+      nxt_len[lane] <= load_len[lane];
+      nxt_bank[lane] <= map_bank[lane];
+      nxt_addr[lane] <= map_addr[lane];
+      nxt_residue[lane] <= map_residue[lane];
+      nxt_res_bank[lane] <= map_res_bank[lane];
+      nxt_res_addr[lane] <= map_res_addr[lane];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nxt_ok <= 1'b0;
+      nxt_fetched <= '0;
+    end else begin
+      if (group_load || start_now) begin
+        nxt_fetched <= '0;
+      end else begin
+        nxt_fetched <= nxt_fetched | opt_next_grant;
+      end
+      nxt_ok <= !group_load && !start_now && (phase == Prepass || phase == Factor);
+    end
+  end
+
   // LANE STATE
   logic [LANES-1:0]      job_act;
   logic [LANES-1:0]      job_z;
@@ -437,14 +483,26 @@ module sequencer #(
   // BANK ARBITRATION
   // One read per bank; the lowest lane wins. A bank whose queue is full, or
   // whose queue or ep06 holds the winner's address, serves the write instead.
-  logic [LANES:0] grant;
-  logic [5:0]     bank_read;
-  logic [9:0]     bank_read_addr [6];
+  // Banks left free take early reads: the word of a lane's next step, or the
+  // first word of its next job once its current job is done.
+  logic [LANES:0]   grant;
+  logic [5:0]       bank_read;
+  logic [9:0]       bank_read_addr [6];
+  logic             all_granted;
+  logic             step_go;
+  logic             next_exists;
+  logic [LANES-1:0] lane_idle;
+  logic [LANES-1:0] opt_step_req;
+  logic [LANES-1:0] opt_next_req;
+  logic [LANES-1:0] opt_step_grant;
+  logic [LANES-1:0] opt_next_grant;
+  logic [5:0]       mandatory_found;
+  logic [5:0]       mandatory_clash;
+  logic [9:0]       mandatory_addr [6];
 
   always_comb begin
     logic       found;
     logic [3:0] winner;
-    logic       clash;
     grant = '0;
     for (int bank = 0; bank < 6; bank++) begin
       found = 1'b0;
@@ -455,32 +513,30 @@ module sequencer #(
           winner = 4'(lane);
         end
       end
-      bank_read_addr[bank] = 10'd0;
+      mandatory_addr[bank] = 10'd0;
       for (int lane = 0; lane <= LANES; lane++) begin
         if (winner == 4'(lane)) begin
-          bank_read_addr[bank] = req_addr[lane];
+          mandatory_addr[bank] = req_addr[lane];
         end
       end
-      clash = (queue_count[bank] == 2'd2)
-           || (queue_valid[bank][0] && queue_addr[bank][0] == bank_read_addr[bank])
-           || (queue_valid[bank][1] && queue_addr[bank][1] == bank_read_addr[bank])
-           || (ep06_valid && ep06_bank == 3'(bank) && ep06_addr == bank_read_addr[bank]);
-      bank_read[bank] = found && !clash;
+      mandatory_found[bank] = found;
+      mandatory_clash[bank] = (queue_count[bank] == 2'd2)
+                           || (queue_valid[bank][0] && queue_addr[bank][0] == mandatory_addr[bank])
+                           || (queue_valid[bank][1] && queue_addr[bank][1] == mandatory_addr[bank])
+                           || (ep06_valid && ep06_bank == 3'(bank) && ep06_addr == mandatory_addr[bank]);
       for (int lane = 0; lane <= LANES; lane++) begin
-        if (found && !clash && winner == 4'(lane)) begin
+        if (found && !mandatory_clash[bank] && winner == 4'(lane)) begin
           grant[lane] = 1'b1;
         end
       end
     end
   end
 
-  logic all_granted;
-  logic step_go;
-
   assign all_granted = ((lane_req & ~grant[LANES-1:0]) == '0);
   assign col_first_step = (grp == 4'd0) && (step == 6'd0);
   assign col_ok = !col_first_step
                || (col_ready && (z_count >= col) && out_count[col[0]] == 6'd0);
+  assign next_exists = (next_col <= 9'(LastRow));
 
   assign back_last_step = (back_step == 6'(BackSteps - 1));
   assign back_ok = (!back_last_step || back_diag_done || grant[LANES])
@@ -489,12 +545,72 @@ module sequencer #(
   always_comb begin
     step_go = 1'b0;
     if (phase == Factor && grp_valid) begin
-      step_go = all_granted && (lane_hazard == '0) && (lane_stall == '0) && col_ok;
+      step_go = all_granted && (lane_hazard == '0) && (lane_stall == '0) && col_ok
+             && (!(step + 6'd1 == grp_len) || !next_exists || nxt_ok);
     end else if (phase == Back && back_active) begin
       step_go = all_granted && back_ok;
       for (int pair = 0; pair < Half; pair++) begin
         if (walk_queue_fill[pair] == 2'd0) begin
           step_go = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    logic [5:0] offset_next;
+    offset_next = 6'd0;
+    lane_idle = '0;
+    opt_step_req = '0;
+    opt_next_req = '0;
+    if (phase == Factor && grp_valid) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        offset_next = 6'(job_o[lane]) + 6'd2 + step;
+        lane_idle[lane] = !job_act[lane] || job_z[lane] || (step >= job_len[lane]);
+        opt_step_req[lane] = step_go && job_act[lane] && !job_z[lane]
+                          && (step + 6'd1 < job_len[lane]) && !offset_next[0] && !lane_req[lane];
+        opt_next_req[lane] = nxt_ok && next_exists && lane_idle[lane]
+                          && nxt_act[lane] && !nxt_z[lane] && (nxt_len[lane] != 6'd0) && !nxt_fetched[lane]
+                          && done_mask[~next_col[0]][nxt_o[lane] + 5'd1]
+                          && ((next_col == col) || out_count[~col[0]] == 6'd0);
+      end
+    end
+  end
+
+  always_comb begin
+    logic       found;
+    logic [3:0] winner;
+    logic       use_next;
+    logic [9:0] address;
+    logic       clash;
+    opt_step_grant = '0;
+    opt_next_grant = '0;
+    for (int bank = 0; bank < 6; bank++) begin
+      found = 1'b0;
+      winner = 4'd0;
+      use_next = 1'b0;
+      address = 10'd0;
+      for (int lane = LANES - 1; lane >= 0; lane--) begin
+        if (opt_step_req[lane] && word_bank[lane] == 3'(bank)) begin
+          found = 1'b1;
+          winner = 4'(lane);
+          use_next = 1'b0;
+          address = word_addr[lane];
+        end else if (opt_next_req[lane] && nxt_bank[lane] == 3'(bank)) begin
+          found = 1'b1;
+          winner = 4'(lane);
+          use_next = 1'b1;
+          address = nxt_addr[lane];
+        end
+      end
+      clash = (queue_count[bank] != 2'd0)
+           || (ep06_valid && ep06_bank == 3'(bank));
+      bank_read[bank] = mandatory_found[bank] ? !mandatory_clash[bank] : (found && !clash);
+      bank_read_addr[bank] = mandatory_found[bank] ? mandatory_addr[bank] : address;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!mandatory_found[bank] && found && !clash && winner == 4'(lane)) begin
+          opt_step_grant[lane] = !use_next;
+          opt_next_grant[lane] = use_next;
         end
       end
     end
@@ -613,7 +729,7 @@ module sequencer #(
       s1_snoop <= 1'b0;
       s1_diag <= 1'b0;
       if (phase == Factor && grp_valid) begin
-        s1_arrive <= grant[LANES-1:0];
+        s1_arrive <= grant[LANES-1:0] | opt_step_grant | opt_next_grant;
         if (step_go) begin
           s1_term <= lane_term;
           s1_first <= lane_first;
@@ -657,7 +773,7 @@ module sequencer #(
       end
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        s1_bank[lane] <= word_bank[lane];
+        s1_bank[lane] <= opt_next_grant[lane] ? nxt_bank[lane] : word_bank[lane];
         s1_direct[lane] <= step_go && grant[lane];
         s1_half[lane] <= lane_half[lane];
         s1_mode[lane] <= job_z[lane] ? ModeZ : ModeElement;
@@ -733,9 +849,9 @@ module sequencer #(
         col <= next_col;
         grp <= next_grp;
         step <= 6'd0;
-        grp_len <= load_grp_len;
-        job_act <= load_act;
-        job_z <= load_z;
+        grp_len <= nxt_grp_len;
+        job_act <= nxt_act;
+        job_z <= nxt_z;
         next_grp <= (next_grp + 4'd1 == column_groups(next_col)) ? 4'd0 : next_grp + 4'd1;
         next_col <= (next_grp + 4'd1 == column_groups(next_col)) ? next_col + 9'd1 : next_col;
       end
@@ -748,9 +864,9 @@ module sequencer #(
         end else begin
           col <= next_col;
           grp <= next_grp;
-          grp_len <= load_grp_len;
-          job_act <= load_act;
-          job_z <= load_z;
+          grp_len <= nxt_grp_len;
+          job_act <= nxt_act;
+          job_z <= nxt_z;
           next_grp <= (next_grp + 4'd1 == column_groups(next_col)) ? 4'd0 : next_grp + 4'd1;
           next_col <= (next_grp + 4'd1 == column_groups(next_col)) ? next_col + 9'd1 : next_col;
         end
@@ -760,8 +876,6 @@ module sequencer #(
     end
   end
 
-  logic group_load;
-
   assign group_load = ((phase == Prepass) && prepass_done)
                    || ((phase == Factor) && grp_valid && grp_end && next_col <= 9'(LastRow));
 
@@ -769,10 +883,10 @@ module sequencer #(
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (group_load) begin
-        job_o[lane] <= load_o[lane];
-        job_len[lane] <= load_len[lane];
-        job_res_bank[lane] <= map_res_bank[lane];
-        job_res_addr[lane] <= map_res_addr[lane];
+        job_o[lane] <= nxt_o[lane];
+        job_len[lane] <= nxt_len[lane];
+        job_res_bank[lane] <= nxt_res_bank[lane];
+        job_res_addr[lane] <= nxt_res_addr[lane];
       end
     end
   end
@@ -789,15 +903,22 @@ module sequencer #(
     end else if (phase == Factor || phase == Prepass) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (group_load) begin
-          word_bank[lane] <= map_bank[lane];
-          word_addr[lane] <= map_addr[lane];
-          word_residue[lane] <= map_residue[lane];
-          word_early[lane] <= 1'b0;
-        end else if (grant[lane]) begin
+          if (nxt_fetched[lane] || opt_next_grant[lane]) begin
+            word_addr[lane] <= next_addr(nxt_addr[lane], nxt_residue[lane]);
+            word_residue[lane] <= next_residue(nxt_residue[lane]);
+            word_bank[lane] <= bank_of(next_addr(nxt_addr[lane], nxt_residue[lane]), next_residue(nxt_residue[lane]));
+            word_early[lane] <= 1'b1;
+          end else begin
+            word_bank[lane] <= nxt_bank[lane];
+            word_addr[lane] <= nxt_addr[lane];
+            word_residue[lane] <= nxt_residue[lane];
+            word_early[lane] <= 1'b0;
+          end
+        end else if (grant[lane] || opt_step_grant[lane]) begin
           word_addr[lane] <= next_addr(word_addr[lane], word_residue[lane]);
           word_residue[lane] <= next_residue(word_residue[lane]);
           word_bank[lane] <= bank_of(next_addr(word_addr[lane], word_residue[lane]), next_residue(word_residue[lane]));
-          word_early[lane] <= !step_go;
+          word_early[lane] <= !step_go || opt_step_grant[lane];
         end else if (step_go && lane_needs_word[lane]) begin
           word_early[lane] <= 1'b0;
         end
