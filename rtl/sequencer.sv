@@ -111,7 +111,7 @@ module sequencer #(
 
   localparam int LastRow = 351;
   localparam int Half = LANES / 2;
-  localparam int BackSteps = (30 + Half - 1) / Half;
+  localparam int BackSteps = (Half == 6) ? 6 : (30 + Half - 1) / Half;
   localparam logic [1:0] ModeElement = 2'd0;
   localparam logic [1:0] ModeZ = 2'd1;
   localparam logic [1:0] ModeBack = 2'd2;
@@ -246,34 +246,49 @@ module sequencer #(
   end
 
   // BACK-SUBSTITUTION WALKERS
-  // Lane pair p reads the elements o = 31 - (c Half + p) of row i in step c,
-  // so the term with x(i+2) is issued in the last step of the row.
-  function automatic logic [5:0] first_back_step(input logic [8:0] row);
-    int first;
-    first = (int'(row) > 320) ? (int'(row) - 320) / Half : 0;
-    if (first > BackSteps - 1) begin
-      first = BackSteps - 1;
-    end
-    return 6'(first);
+  // Lane pair p reads element o of row i in step c by a fixed order that
+  // keeps the pairs of a step on different banks and puts o = 2, the term
+  // with x(i+2), in the last step. All walkers move together.
+  function automatic logic [5:0] row_room(input logic [8:0] row);
+    return (row < 9'(LastRow - 63)) ? 6'd63 : 6'(9'(LastRow) - row);
   endfunction
 
   logic [8:0]  walk_row [Half];
   logic [5:0]  walk_step [Half];
   logic        walk_run [Half];
-  logic [1:0]  walk_fill [Half];
   logic        walk_term [Half];
   logic [8:0]  walk_k [Half];
   logic [4:0]  walk_o [Half];
+  logic [3:0]  walk_first [Half];
+  logic [3:0]  row_first;
+  logic [8:0]  diag_next_row;
 
-  always_comb begin
-    int offset;
-    for (int pair = 0; pair < Half; pair++) begin
-      offset = 31 - (int'(walk_step[pair]) * Half + pair);
-      walk_o[pair] = 5'(offset < 0 ? 0 : offset);
-      walk_term[pair] = (offset >= 2) && (int'(walk_row[pair]) + offset <= LastRow);
-      walk_k[pair] = walk_row[pair] + 9'(walk_o[pair]);
-    end
+  for (genvar pair = 0; pair < Half; pair++) begin : g_walk
+    back_order_table #(
+      .PAIRS (Half)
+    ) u_order (
+      .step       (walk_step[pair][3:0]),
+      .pair       (3'(pair)),
+      .room       (row_room(walk_row[pair] - 9'd1)),
+      .offset     (walk_o[pair]),
+      .first_step (walk_first[pair])
+    );
+
+    assign walk_term[pair] = (walk_o[pair] >= 5'd2) && (10'(walk_row[pair]) + 10'(walk_o[pair]) <= 10'(LastRow));
+    assign walk_k[pair] = walk_row[pair] + 9'(walk_o[pair]);
   end
+
+  logic [4:0] row_order_unused;
+
+  back_order_table #(
+    .PAIRS (Half)
+  ) u_row_order (
+    .step       (4'd0),
+    .pair       (3'd0),
+    .room       (row_room(diag_next_row)),
+    .offset     (row_order_unused),
+    .first_step (row_first)
+  );
 
   // WORD MAPS
   logic [2:0] map_bank [LANES];
@@ -396,6 +411,7 @@ module sequencer #(
   logic                  back_active;
   logic                  back_more;
   logic [5:0]            back_step;
+  logic [5:0]            back_first;
   logic [2:0]            back_inflight;
   logic                  back_diag_done;
   logic [2:0]            diag_cur_bank;
@@ -403,7 +419,6 @@ module sequencer #(
   logic [2:0]            diag_next_bank;
   logic [9:0]            diag_next_addr;
   logic [2:0]            diag_next_residue;
-  logic [8:0]            diag_next_row;
 
   factor_word_map u_diag_map (
     .row     (diag_next_row),
@@ -466,7 +481,7 @@ module sequencer #(
     end else if (phase == Back && back_active) begin
       for (int pair = 0; pair < Half; pair++) begin
         lane_term[pair] = bq_term[pair][0];
-        lane_first[pair] = (back_step == first_back_step(back_row));
+        lane_first[pair] = (back_step == back_first);
         lane_half[pair] = bq_half[pair][0];
         lane_needs_word[pair] = bq_term[pair][0];
         lane_req[pair] = bq_term[pair][0] && !word_early[pair] && walk_queue_fill[pair] != 2'd0;
@@ -1091,6 +1106,7 @@ module sequencer #(
       back_active <= 1'b0;
       back_more <= 1'b0;
       back_step <= 6'd0;
+      back_first <= 6'd0;
       back_inflight <= 3'd0;
       back_diag_done <= 1'b0;
       back_mf_pending <= 2'd0;
@@ -1116,7 +1132,8 @@ module sequencer #(
         end
         if (back_row_start) begin
           back_active <= 1'b1;
-          back_step <= first_back_step(diag_next_row);
+          back_step <= 6'(row_first);
+          back_first <= 6'(row_first);
           back_row <= diag_next_row;
           back_diag_done <= 1'b0;
           diag_cur_bank <= diag_next_bank;
@@ -1154,7 +1171,7 @@ module sequencer #(
         push = walk_run[pair] && (walk_queue_fill[pair] != 2'd2 || pop);
         if (back_start) begin
           walk_row[pair] <= 9'(LastRow);
-          walk_step[pair] <= first_back_step(9'(LastRow));
+          walk_step[pair] <= 6'(BackSteps - 1);
           walk_run[pair] <= 1'b1;
           walk_queue_fill[pair] <= 2'd0;
         end else begin
@@ -1165,7 +1182,7 @@ module sequencer #(
                 walk_run[pair] <= 1'b0;
               end else begin
                 walk_row[pair] <= walk_row[pair] - 9'd1;
-                walk_step[pair] <= first_back_step(walk_row[pair] - 9'd1);
+                walk_step[pair] <= 6'(walk_first[pair]);
               end
             end else begin
               walk_step[pair] <= walk_step[pair] + 6'd1;
