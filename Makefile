@@ -29,11 +29,23 @@ place: pnr-place
 	cp $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/placed.def
 
 # CHECKS
-check-floorplan: $(FLOW_BUILD)/placed.def
+STDCELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+check-floorplan:
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def --plan $(FLOW_BUILD)/floorplan/floorplan.json \
-	    --config flow/config.mk --lef $(SRAM_LEFS)
+	    --config flow/config.mk --lef $(STDCELL_LEF) $(SRAM_LEFS)
 
-early: $(FLOW_BUILD)/placed.def
-	signoff run signoff/seedeater.toml --early $(FLOW_BUILD)/placed.def --out $(FLOW_BUILD)/signoff_early
+early:
+	signoff run signoff/seedeater.toml --early $(FLOW_BUILD)/placed.def --out $(FLOW_BUILD)/signoff_early -j $(PNR_THREADS)
 
-.PHONY: all synth floorplan place check-floorplan early
+bench:
+	signoff run signoff/seedeater.toml --only lock,design,bench --out $(FLOW_BUILD)/signoff_bench -j $(PNR_THREADS)
+
+pytest:
+	python3 -m pytest -q tests
+
+# The landing test: bench, model and script tests, the flow at full size as
+# far as it reaches, the early sign-off run on its placed design, and the
+# floorplan check.
+test: bench pytest place early check-floorplan
+
+.PHONY: all synth floorplan place check-floorplan early bench pytest test

@@ -121,14 +121,19 @@ def plan(core_w, core_h, sizes):
         macros[f"factor{index}"] = (cx0 + slot * (fw + WALL_SPACING), cy0, "MX")
     wall_end = cx0 + 3 * fw + 2 * WALL_SPACING
 
-    # North wall, pins facing south; bank 2 drops below the keep-out
+    # North wall, pins facing south; bank 2 drops below the keep-out where
+    # the keep-out reaches over it, and the pocket above it is closed.
     for slot, index in enumerate((0, 1)):
         macros[f"factor{index}"] = (cx0 + slot * (fw + WALL_SPACING), cy1 - fh, "R0")
     bank2_x = cx0 + 2 * (fw + WALL_SPACING)
-    bank2_y = min(cy1, keepout[1] - HALO) - fh
-    bank2_y = math.floor(bank2_y / ROW_HEIGHT) * ROW_HEIGHT
+    if bank2_x + fw + HALO > keepout[0]:
+        bank2_y = min(cy1, keepout[1] - HALO) - fh
+        bank2_y = math.floor(bank2_y / ROW_HEIGHT) * ROW_HEIGHT
+        pocket = (bank2_x - HALO, bank2_y + fh + HALO, keepout[0], cy1)
+    else:
+        bank2_y = cy1 - fh
+        pocket = None
     macros["factor2"] = (bank2_x, bank2_y, "R0")
-    pocket = (bank2_x - HALO, bank2_y + fh + HALO, keepout[0], cy1)
 
     # West column: matched-filter pair below the Gram pair, each facing its channel
     band_low, band_high = cy0 + fh, cy1 - fh
@@ -156,7 +161,7 @@ def plan(core_w, core_h, sizes):
         "west_gram": window(gram_channel),
         "west_mf": window(mf_channel),
         "east_sym": (round(east_middle - STREAM_WINDOW / 2, 2), round(east_middle + STREAM_WINDOW / 2, 2)),
-        "south": (round(wall_end + 2.0, 2), round(cx1 - 2.0, 2)),
+        "south": (round(wall_end + 2.0, 2), round(min(cx1, wall_end + PIN_CHANNEL) - 2.0, 2)),
     }
 
     placed = {}
@@ -170,7 +175,7 @@ def plan(core_w, core_h, sizes):
         "die": [0.0, 0.0, round(die_w, 3), round(die_h, 3)],
         "core": [round(cx0, 3), round(cy0, 3), round(cx1, 3), round(cy1, 3)],
         "keepout": [round(v, 3) for v in keepout],
-        "pocket": [round(v, 3) for v in pocket],
+        "pocket": [round(v, 3) for v in pocket] if pocket else None,
         "macros": placed,
         "channel": round(channel, 2),
         "wall_end": round(wall_end, 3),
@@ -185,7 +190,8 @@ def placeable_area(layout):
         x0, y0, x1, y1 = macro["box"]
         blocked.append(clip((x0 - HALO, y0 - HALO, x1 + HALO, y1 + HALO), core))
     blocked.append(clip(tuple(layout["keepout"]), core))
-    blocked.append(clip(tuple(layout["pocket"]), core))
+    if layout["pocket"]:
+        blocked.append(clip(tuple(layout["pocket"]), core))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     return core_area - union_area([r for r in blocked if r])
 
@@ -277,6 +283,12 @@ def macro_tcl(layout):
     ]
     keepout = layout["keepout"]
     pocket = layout["pocket"]
+    pocket_lines = [
+        "",
+        "# POCKET",
+        "# The strip above the lowered bank is closed to cells, as it has no room for a lane.",
+        f"blockage_box $block {{{' '.join(str(v) for v in pocket)}}}",
+    ] if pocket else []
     lines += [
         f"set keepout {{{' '.join(str(v) for v in keepout)}}}",
         "blockage_box $block $keepout",
@@ -284,10 +296,7 @@ def macro_tcl(layout):
         "foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {",
         "    odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1",
         "}",
-        "",
-        "# POCKET",
-        "# The strip above the lowered bank is closed to cells, as it has no room for a lane.",
-        f"blockage_box $block {{{' '.join(str(v) for v in pocket)}}}",
+    ] + pocket_lines + [
         "",
         "# ROWS",
         "# Rows that reach into the keep-out are cut back, so that no rail runs there.",

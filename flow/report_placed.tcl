@@ -78,3 +78,29 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
     > $report_dir/placed_setup_paths.rpt
 report_checks -path_delay max -group_path_count 200 -format end > $report_dir/placed_setup_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/placed_electrical.rpt
+
+# FAILING ENDPOINTS BY UNIT
+# Units are the first two levels of the register's path, for the RTL owners.
+proc unit_of {pin} {
+    set name [get_full_name $pin]
+    set parts [split [regsub {/[^/]*$} $name ""] .]
+    if {[llength $parts] > 2} { set parts [lrange $parts 0 1] } else { set parts [lrange $parts 0 end-1] }
+    expr {[llength $parts] ? [join $parts .] : "(top)"}
+}
+set units [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    set slack [get_property $path_end slack]
+    set from [unit_of [get_property $path_end startpoint]]
+    set to [unit_of [get_property $path_end endpoint]]
+    set key "$from -> $to"
+    if {![dict exists $units $key]} { dict set units $key [list 0 $slack] }
+    lassign [dict get $units $key] count worst
+    dict set units $key [list [incr count] [expr {min($worst, $slack)}]]
+}
+set by_unit [open $report_dir/placed_failing_units.rpt w]
+puts $by_unit [format "%-70s %8s %10s" "start unit -> end unit" endpoints worst_ns]
+set rows [lmap key [dict keys $units] { list $key {*}[dict get $units $key] }]
+foreach row [lsort -real -index 2 $rows] {
+    puts $by_unit [format "%-70s %8d %10.3f" {*}$row]
+}
+close $by_unit

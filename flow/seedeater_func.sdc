@@ -21,8 +21,9 @@ if {$sdc_mode eq "shift"} {
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ctl_clk -period $ctl_period [get_ports ctl_clk]
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core_clk]
-set_clock_uncertainty -setup [expr {0.03 * $ctl_period}] [get_clocks ctl_clk]
+# Setup uncertainty is 3% of the period, rounded up to the picosecond.
+set_clock_uncertainty -setup [expr {ceil(30.0 * $core_period) / 1000.0}] [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {ceil(30.0 * $ctl_period) / 1000.0}] [get_clocks ctl_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk ctl_clk}]
 
 # OCV
@@ -49,7 +50,10 @@ set clock_ports [get_ports {core_clk ctl_clk}]
 set data_inputs [get_ports -filter "direction == input" {gram_* mf_* sym_* reg_* scan_* test_mode core_rst_n ctl_rst_n}]
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X $data_inputs
-set_load 0.010 [get_ports {gram_ready mf_ready}]
+# In shift the west neighbours are not assumed, so the west outputs see the
+# default 20 fF there.
+set west_load [expr {$sdc_mode eq "shift" ? 0.020 : 0.010}]
+set_load $west_load [get_ports {gram_ready mf_ready}]
 set_load 0.030 [get_ports {sym_valid sym_last sym_data[*]}]
 set_load 0.020 [get_ports {reg_ack reg_rdata[*] scan_out[*]}]
 

@@ -1,0 +1,431 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the flow settings to the seedeater floorplan and scan targets."""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+ROLE = re.compile(r"u_(factor|gram|mf)_bank\[(\d+)\]|\[(\d+)\]\.u_(factor|gram|mf)")
+TOLERANCE = 0.01               # um, for places and edges
+
+
+class Def:
+    """The parts of a DEF that the checks read."""
+
+    def __init__(self, path):
+        self.units = 1000
+        self.die = None
+        self.components = {}   # name: (master, x, y, orient)
+        self.pins = {}         # name: (layer, x, y, direction)
+        self.blockages = []    # (kind, layer, box)
+        self.rows = []         # (x, y, sites, step)
+        self.special = []      # (net, layer, box)
+        self.wires = []        # (net, layer, points)
+        self.nets = {}         # name: [(inst or PIN, pin)]
+        self.read(Path(path).read_text().split(";"))
+
+    def um(self, value):
+        return float(value) / self.units
+
+    def read(self, statements):
+        section = None
+        for statement in statements:
+            words = statement.split()
+            if not words:
+                continue
+            while words and words[0] == "END" and len(words) > 1:
+                section = None
+                words = words[2:]
+            if not words:
+                continue
+            if words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS") and len(words) == 2:
+                section = words[0]
+                continue
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                self.units = int(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [self.um(w) for w in words if re.fullmatch(r"-?\d+", w)]
+                self.die = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+            elif words[0] == "ROW":
+                self.rows.append((self.um(words[3]), self.um(words[4]), int(words[7]), self.um(words[11])))
+            elif section == "COMPONENTS" and words[0] == "-":
+                self.read_component(words)
+            elif section == "PINS" and words[0] == "-":
+                self.read_pin(words)
+            elif section == "BLOCKAGES" and words[0] == "-":
+                self.read_blockage(words)
+            elif section == "SPECIALNETS" and words[0] == "-":
+                self.read_special(words)
+            elif section == "NETS" and words[0] == "-":
+                self.read_net(words)
+
+    def read_component(self, words):
+        name, master = unescape(words[1]), words[2]
+        if "PLACED" in words or "FIXED" in words or "FIRM" in words:
+            at = next(i for i, w in enumerate(words) if w in ("PLACED", "FIXED", "FIRM"))
+            self.components[name] = (master, self.um(words[at + 2]), self.um(words[at + 3]), words[at + 5])
+        else:
+            self.components[name] = (master, None, None, None)
+
+    def read_pin(self, words):
+        name = unescape(words[1])
+        layer, box, place, direction = None, None, None, None
+        for i, word in enumerate(words):
+            if word == "LAYER":
+                layer = words[i + 1]
+                box = [self.um(words[i + 3]), self.um(words[i + 4]), self.um(words[i + 7]), self.um(words[i + 8])]
+            elif word in ("PLACED", "FIXED") and words[i + 1] == "(":
+                place = (self.um(words[i + 2]), self.um(words[i + 3]))
+            elif word == "DIRECTION":
+                direction = words[i + 1]
+        if layer is None or place is None:
+            self.pins[name] = (layer, None, None, direction)
+            return
+        centre = (place[0] + (box[0] + box[2]) / 2, place[1] + (box[1] + box[3]) / 2)
+        self.pins.setdefault(name, (layer, centre[0], centre[1], direction))
+
+    def read_blockage(self, words):
+        kind = "placement" if "PLACEMENT" in words else "routing"
+        layer = words[words.index("LAYER") + 1] if "LAYER" in words else None
+        if "RECT" in words:
+            at = words.index("RECT")
+            box = tuple(self.um(words[at + k]) for k in (2, 3, 6, 7))
+            self.blockages.append((kind, layer, (min(box[0], box[2]), min(box[1], box[3]), max(box[0], box[2]), max(box[1], box[3]))))
+
+    def read_special(self, words):
+        net = words[1]
+        layer = None
+        i = 0
+        while i < len(words):
+            if words[i] in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD"):
+                layer = words[i + 1]
+                width = self.um(words[i + 2])
+                points, i = self.read_points(words, i + 3)
+                if len(points) >= 2:
+                    (x0, y0), (x1, y1) = points[0], points[-1]
+                    half = width / 2
+                    self.special.append((net, layer, (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half)))
+                continue
+            i += 1
+
+    def read_points(self, words, i):
+        """Points of one wire; shape keywords and via names between them are passed over."""
+        points = []
+        last = [0.0, 0.0]
+        while i < len(words) and words[i] not in ("NEW", ";"):
+            if words[i] == "+" and i + 1 < len(words) and words[i + 1] not in ("SHAPE", "MASK", "STYLE"):
+                break
+            if words[i] != "(":
+                i += 1
+                continue
+            x, y = words[i + 1], words[i + 2]
+            last = [last[0] if x == "*" else self.um(x), last[1] if y == "*" else self.um(y)]
+            points.append(tuple(last))
+            i += 4 if words[i + 3] == ")" else 5
+        return points, i
+
+    def read_net(self, words):
+        name = unescape(words[1])
+        members = []
+        i = 2
+        while i < len(words):
+            if words[i] == "(":
+                members.append((unescape(words[i + 1]), words[i + 2]))
+                i += 4
+            elif words[i] in ("ROUTED", "NEW", "FIXED", "COVER"):
+                layer = words[i + 1]
+                points, i = self.read_points(words, i + 2)
+                self.wires.append((name, layer, points))
+            else:
+                i += 1
+        self.nets[name] = members
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - TOLERANCE and b[0] < a[2] - TOLERANCE and a[1] < b[3] - TOLERANCE and b[1] < a[3] - TOLERANCE
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_make_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def union_area(rects):
+    xs = sorted({x for r in rects for x in (r[0], r[2])})
+    total = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((r[1], r[3]) for r in rects if r[0] <= left and r[2] >= right)
+        covered, top = 0.0, float("-inf")
+        for low, high in spans:
+            if high <= top:
+                continue
+            covered += high - max(low, top)
+            top = high
+        total += covered * (right - left)
+    return total
+
+
+def clip(rect, bound):
+    box = (max(rect[0], bound[0]), max(rect[1], bound[1]), min(rect[2], bound[2]), min(rect[3], bound[3]))
+    return box if box[2] > box[0] and box[3] > box[1] else None
+
+
+class Checker:
+    def __init__(self, design, plan, settings, sizes):
+        self.design = design
+        self.plan = plan
+        self.settings = settings
+        self.sizes = sizes
+        self.failures = []
+        self.passes = 0
+
+    def expect(self, condition, message):
+        if condition:
+            self.passes += 1
+        else:
+            self.failures.append(message)
+
+    def macros(self):
+        found = {}
+        for name, (master, x, y, orient) in self.design.components.items():
+            match = ROLE.search(name)
+            if master.startswith("RM_IHPSG13") and match:
+                kind = match.group(1) or match.group(4)
+                index = match.group(2) or match.group(3)
+                found[f"{kind}{index}"] = (name, master, x, y, orient)
+        return found
+
+    def check_outline(self):
+        die = self.design.die
+        self.expect(die is not None, "outline: the DEF has no DIEAREA")
+        if die is None:
+            return
+        ratio = (die[2] - die[0]) / (die[3] - die[1])
+        self.expect(abs(ratio - self.plan["aspect"]) < 0.01, f"outline: aspect {ratio:.3f}, target {self.plan['aspect']}")
+        for planned, actual in zip(self.plan["die"], die):
+            self.expect(abs(planned - actual) < TOLERANCE, f"outline: die {die} differs from the plan {self.plan['die']}")
+
+    def check_macros(self):
+        found = self.macros()
+        self.expect(len(found) == len(self.plan["macros"]), f"macros: found {sorted(found)}, planned {sorted(self.plan['macros'])}")
+        for role, target in self.plan["macros"].items():
+            if role not in found:
+                self.failures.append(f"macros: no SRAM for {role}")
+                continue
+            name, master, x, y, orient = found[role]
+            self.expect(master == target["master"], f"macros: {name} is {master}, planned {target['master']}")
+            self.expect(x is not None and abs(x - target["x"]) < TOLERANCE and abs(y - target["y"]) < TOLERANCE,
+                        f"macros: {name} at ({x}, {y}), planned ({target['x']}, {target['y']})")
+            self.expect(ORIENT.get(orient) == target["orient"], f"macros: {name} is {orient}, planned {target['orient']}")
+        core = self.plan["core"]
+        south = [found[r] for r in ("factor3", "factor4", "factor5") if r in found]
+        self.expect(all(abs(m[3] - core[1]) < TOLERANCE and ORIENT.get(m[4]) == "MX" for m in south),
+                    "macros: the south wall is not flush with the core edge with its pins facing north")
+        keepout = self.plan["keepout"]
+        halo = self.plan["halo"]
+        for name, master, x, y, orient in found.values():
+            width, height = self.sizes[master]
+            self.expect(not overlaps((x - halo, y - halo, x + width + halo, y + height + halo), keepout),
+                        f"macros: {name} or its halo reaches into the keep-out")
+
+    def check_keepout(self):
+        keepout = tuple(self.plan["keepout"])
+        die = self.design.die
+        self.expect(die is not None and abs(keepout[2] - die[2]) < TOLERANCE and abs(keepout[3] - die[3]) < TOLERANCE
+                    and abs(keepout[2] - keepout[0] - 300) < TOLERANCE and abs(keepout[3] - keepout[1] - 300) < TOLERANCE,
+                    f"keep-out: {keepout} is not the 300 um square at the die's north-east corner")
+        for name, (master, x, y, orient) in self.design.components.items():
+            if x is None:
+                continue
+            width, height = self.sizes.get(master, (0.0, 0.0))
+            if orient in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            self.expect(not overlaps((x, y, x + width, y + height), keepout), f"keep-out: {name} ({master}) lies in it")
+        for x, y, sites, step in self.design.rows:
+            self.expect(not overlaps((x, y, x + sites * step, y + 3.78), keepout), f"keep-out: a row at ({x}, {y}) reaches into it")
+        for net, layer, box in self.design.special:
+            self.expect(layer not in SIGNAL_LAYERS or not overlaps(box, keepout), f"keep-out: {net} has {layer} supply wire in it")
+        for net, layer, points in self.design.wires:
+            if layer in SIGNAL_LAYERS and points:
+                xs, ys = [p[0] for p in points], [p[1] for p in points]
+                self.expect(not overlaps((min(xs), min(ys), max(xs) + 0.01, max(ys) + 0.01), keepout),
+                            f"keep-out: {net} has {layer} wire in it")
+        placement = [b for kind, layer, b in self.design.blockages if kind == "placement"]
+        self.expect(any(b[0] <= keepout[0] + TOLERANCE and b[1] <= keepout[1] + TOLERANCE and b[2] >= self.plan["core"][2] - TOLERANCE
+                        and b[3] >= self.plan["core"][3] - TOLERANCE for b in placement), "keep-out: no placement blockage covers it")
+        for layer in SIGNAL_LAYERS:
+            routing = [b for kind, blocked, b in self.design.blockages if kind == "routing" and blocked == layer]
+            self.expect(any(b[0] <= keepout[0] + TOLERANCE and b[1] <= keepout[1] + TOLERANCE for b in routing),
+                        f"keep-out: no {layer} routing blockage covers it")
+        pocket = self.plan["pocket"]
+        if pocket:
+            self.expect(any(abs(b[0] - pocket[0]) < TOLERANCE and abs(b[1] - pocket[1]) < TOLERANCE for b in placement),
+                        "pocket: no placement blockage above the lowered bank")
+
+    def check_utilization(self):
+        core = tuple(self.plan["core"])
+        halo = self.plan["halo"]
+        blocked = []
+        for name, master, x, y, orient in self.macros().values():
+            width, height = self.sizes[master]
+            blocked.append(clip((x - halo, y - halo, x + width + halo, y + height + halo), core))
+        blocked.append(clip(tuple(self.plan["keepout"]), core))
+        if self.plan["pocket"]:
+            blocked.append(clip(tuple(self.plan["pocket"]), core))
+        placeable = (core[2] - core[0]) * (core[3] - core[1]) - union_area([b for b in blocked if b])
+        utilization = self.plan["cell_area_um2"] / placeable
+        target = self.plan["target_utilization"]
+        if self.plan["sized_by"] == ["utilization"]:
+            self.expect(abs(utilization - target) < 0.005, f"utilization: {100 * utilization:.1f}%, target {100 * target:.0f}%")
+        else:
+            self.expect(utilization <= target + 0.005,
+                        f"utilization: {100 * utilization:.1f}% over the target where {self.plan['sized_by']} sets the size")
+        self.utilization = utilization
+
+    def check_pins(self):
+        die = self.design.die
+        pins = self.plan["pins"]
+        for name, (layer, x, y, direction) in self.design.pins.items():
+            if name in ("VDD", "VSS"):
+                self.expect(layer == "TopMetal1", f"pins: supply pin {name} on {layer}, not TopMetal1")
+                continue
+            if x is None:
+                self.failures.append(f"pins: {name} is not placed")
+                continue
+            if name.startswith(("gram_", "mf_")):
+                low, high = pins["west_gram"] if name.startswith("gram_") else pins["west_mf"]
+                self.expect(abs(x - die[0]) < 1.0 and layer == "Metal3" and low - 1 <= y <= high + 1,
+                            f"pins: {name} at ({x:.2f}, {y:.2f}) on {layer}, not on the west edge by its banks on Metal3")
+            elif name.startswith("sym_"):
+                low, high = pins["east_sym"]
+                self.expect(abs(x - die[2]) < 1.0 and layer == "Metal3" and low - 1 <= y <= high + 1,
+                            f"pins: {name} at ({x:.2f}, {y:.2f}) on {layer}, not on the east edge on Metal3")
+            else:
+                low, high = pins["south"]
+                self.expect(abs(y - die[1]) < 1.0 and layer in ("Metal2", "Metal4") and low - 1 <= x <= high + 1,
+                            f"pins: {name} at ({x:.2f}, {y:.2f}) on {layer}, not in the south pin channel on Metal2 or Metal4")
+
+    def check_layers(self):
+        self.expect(self.settings.get("MAX_ROUTING_LAYER") == "Metal5",
+                    f"layers: the flow routes signals up to {self.settings.get('MAX_ROUTING_LAYER')}, not Metal5")
+        for net, layer, points in self.design.wires:
+            self.expect(layer in SIGNAL_LAYERS, f"layers: signal net {net} has a wire on {layer}")
+        for net, layer, box in self.design.special:
+            self.expect(layer != "TopMetal2", f"layers: {net} has a TopMetal2 wire, which belongs to the chip")
+
+    def check_chains(self, chains):
+        masters = {name: master for name, (master, *_) in self.design.components.items()}
+        scan_flops = {name for name, master in masters.items() if master.startswith("sg13g2_sdf")}
+        loads = {}
+        drivers = {}
+        for net, members in self.design.nets.items():
+            for inst, pin in members:
+                if inst == "PIN":
+                    continue
+                if pin in ("Q", "Q_N", "X"):
+                    drivers[(inst, pin)] = net
+                else:
+                    loads.setdefault(net, []).append((inst, pin))
+        port_net = {}
+        for net, members in self.design.nets.items():
+            for inst, pin in members:
+                if inst == "PIN":
+                    port_net[pin] = net
+        def reached(net):
+            """Scan data pins and output ports behind a net, through buffers."""
+            pins, ports, stack, visited = [], [], [net], set()
+            while stack:
+                current = stack.pop()
+                if current is None or current in visited:
+                    continue
+                visited.add(current)
+                ports += [p for i, p in self.design.nets.get(current, []) if i == "PIN"]
+                for inst, pin in loads.get(current, []):
+                    if pin == "SCD":
+                        pins.append(inst)
+                    elif pin == "A" and masters.get(inst, "").startswith("sg13g2_buf_"):
+                        stack.append(drivers.get((inst, "X")))
+            return pins, ports
+
+        seen = set()
+        for chain in range(chains):
+            net = port_net.get(f"scan_in[{chain}]")
+            length = 0
+            last = None
+            ends = False
+            for _ in range(len(scan_flops) + 1):
+                pins, ports = reached(net)
+                if f"scan_out[{chain}]" in ports and not pins:
+                    ends = True
+                    break
+                if len(pins) != 1 or pins[0] in seen:
+                    break
+                last = pins[0]
+                seen.add(last)
+                length += 1
+                net = drivers.get((last, "Q")) or drivers.get((last, "Q_N"))
+            self.expect(length > 0 and ends, f"chains: scan_in[{chain}] does not reach scan_out[{chain}] through scan flops "
+                                             f"(broke after {length})")
+            self.expect(last is None or "sync_meta" not in last, f"chains: chain {chain} ends on a synchronizer's first stage {last}")
+        self.expect(seen == scan_flops, f"chains: {len(scan_flops - seen)} of {len(scan_flops)} scan flops are on no chain")
+        plain = [n for n, m in masters.items() if re.match(r"sg13g2_dfrbp", m)]
+        self.expect(not plain, f"chains: {len(plain)} flops are not scan flops, such as {plain[:3]}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--plan", required=True, help="floorplan.json written by flow/floorplan.py")
+    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
+    parser.add_argument("--chains", type=int, default=8)
+    args = parser.parse_args()
+
+    design = Def(args.def_path)
+    plan = json.loads(Path(args.plan).read_text())
+    checker = Checker(design, plan, read_make_settings(args.config), read_lef_sizes(args.lef))
+    checker.check_outline()
+    checker.check_macros()
+    checker.check_keepout()
+    checker.check_utilization()
+    checker.check_pins()
+    checker.check_layers()
+    checker.check_chains(args.chains)
+
+    for failure in checker.failures[:50]:
+        print(f"FAIL {failure}")
+    if len(checker.failures) > 50:
+        print(f"FAIL and {len(checker.failures) - 50} more")
+    print(f"floorplan check: utilization {100 * checker.utilization:.1f}% "
+          f"(target {100 * plan['target_utilization']:.0f}%, sized by {', '.join(plan['sized_by'])}), "
+          f"{checker.passes} passed, {len(checker.failures)} failed")
+    sys.exit(1 if checker.failures else 0)
+
+
+if __name__ == "__main__":
+    main()
