@@ -241,7 +241,8 @@ Input streams
 
 A word transfers on a rising ``core_clk`` edge at which ``valid`` and
 ``ready`` are both high. The source may raise ``valid`` at any time and must
-hold the word until it transfers. ``ready`` does not depend on ``valid``.
+hold the word until it transfers. ``ready`` comes from a register and does
+not depend on ``valid``.
 
 A timeslot is 512 Gram words and 704 matched-filter words, in this order:
 
@@ -268,21 +269,43 @@ A timeslot is 512 Gram words and 704 matched-filter words, in this order:
 the timeslot's tag. Only the tag of the ``last`` word is used. Row i of a
 field belongs to code i mod 16.
 
-Each stream has two banks. It fills one while the detector may own the
-other. ``ready`` is low when neither bank can take a word, which happens
-when both are full or one is full and the detector owns the other, and
-while the core is in reset. The detector runs a timeslot only from a Gram
-bank and a matched-filter bank with equal tags. It compares the oldest
-complete bank of each stream.
+Banks and ready
+---------------
+
+Each stream has two banks, each free, filling, full (complete and tagged) or
+owned by the detector. At most one bank fills at a time. After a core reset
+bank 0 fills and bank 1 is free. When the filling bank completes, the other
+bank starts filling at the same edge if it is free.
+
+``ready`` is high while a bank is filling. Because ``ready`` is registered,
+it is still high in the cycle after a ``last`` that closes the only free
+bank, so the stream takes exactly one more word. That word waits in a skid
+register and is written first when a bank frees, so nothing is lost.
+``ready`` is then low until a bank frees, and rises at the edge after the
+bank frees (one edge later if the skid register holds a word).
+
+The detector runs one timeslot at a time, from a Gram bank and a
+matched-filter bank with equal tags. It compares the oldest complete bank of
+each stream, once per cycle. When the tags differ, the bank that completed
+first is discarded (the Gram bank if both completed in the same cycle), the
+sticky ``slot_mismatch`` bit is set, and the comparison repeats in the next
+cycle.
+
+The sources must keep the two streams within one timeslot of each other.
+If one stream loses a timeslot and the other runs a whole timeslot ahead,
+the next good bank of the leading stream can complete before the orphan and
+be discarded, and losses can continue until the streams are back in step.
+With sources one timeslot period apart the orphan always completes first.
 
 Framing
 -------
 
 - A ``last`` word that ends a count of exactly 512 (704) completes the
   bank, which records the tag.
-- A ``last`` word at any other count sets the sticky framing-error bit of
-  that stream, and the words since the previous ``last`` are dropped. The
-  next word starts a new timeslot in the same bank.
+- A ``last`` word at any other count, including the first word, sets the
+  sticky framing-error bit of that stream, and the words since the previous
+  ``last`` are dropped. The bank keeps filling and the next word starts a
+  new timeslot at its first address.
 - Words beyond 512 (704) without ``last`` are accepted and dropped, and the
   timeslot is dropped at its ``last`` with the framing error set.
 
@@ -336,11 +359,24 @@ the edge at which ``reg_req`` and ``reg_ack`` are both high. The master may
 keep ``reg_req`` high, with new address and data, to start the next
 transfer.
 
-``reg_ack`` rises 1 to 2 control edges after the edge that first samples the
-request high. The port samples its inputs at every edge and skips the sample
-taken on the completing edge, so a held request gets its acknowledge two
-edges after the previous one completed. Only bits [15:0] of ``reg_wdata``
-are used, since no register is wider.
+All port inputs go straight into registers, and ``reg_ack`` and
+``reg_rdata`` come straight from registers. If ``reg_req`` is high at edge
+n, the access is executed at edge n + 1. A write lands in its register at
+that edge, and a read returns the register as it stood before it.
+``reg_ack`` is high from edge n + 1 to edge n + 2, and the transfer
+completes at edge n + 2.
+
+The sample taken on the completing edge still shows the old transfer and is
+ignored. With ``reg_req`` held high, the next transfer is sampled at n + 3
+and completes at n + 5, so back-to-back transfers take three control cycles
+each. The master must hold ``reg_we``, ``reg_addr`` and ``reg_wdata`` from
+raising ``reg_req`` to the completing edge. Once a request has been sampled
+the access executes, even if ``reg_req`` falls early.
+
+``reg_rdata`` holds its value between acknowledges and is 0 after reset.
+During a write it shows the addressed register before the write.
+``reg_addr[1:0]`` and ``reg_wdata[31:16]`` are not used, since no writable
+field lies above bit 15, so address 0x003 reads ``ID``.
 
 Register map
 ------------
@@ -427,12 +463,25 @@ All registers are 32 bits wide. Unused bits read 0 and ignore writes.
 Configuration
 -------------
 
-``CTRL``, ``ACTIVE``, ``QAM16`` and ``NOISE`` are shadows. Writing them has
-no effect on the detector until a commit. Writing 1 to ``COMMIT[0]`` sends
-the whole set to the core in one transfer and sets ``commit_pending``. The
-core makes the set active at the next timeslot start, or at once while no
-timeslot runs, and ``commit_pending`` then clears. A timeslot always runs
-with one set from start to end.
+``CTRL``, ``ACTIVE``, ``QAM16`` and ``NOISE`` are shadows. They read back
+what was written, not the set that the core runs, and writing them has no
+effect on the detector until a commit. Writing 1 to ``COMMIT[0]`` queues a
+commit and sets ``commit_pending``. When the crossing is idle at both ends,
+the shadows as they stand then are loaded into the crossing and sent to the
+core in one transfer. The core makes the set active at the next timeslot
+start, or at once while no timeslot runs. ``commit_pending`` clears when
+the core has taken the set, about one core cycle and two to three control
+cycles after it does. A timeslot always runs with one set from start to
+end.
+
+After a core reset the core has no set. It asks the control side, which
+resends the last set it sent, or a queued commit instead if one waits. The
+core starts no timeslot until it has a set.
+
+After a control reset the control side sends its reset values once (enable
+and mmse clear, ``ACTIVE`` 0xFFFF, ``QAM16`` and ``NOISE`` 0). This is not a
+commit, so ``commit_pending`` reads 0. A commit written just after the
+reset is queued behind the reset values and sent next.
 
 With enable clear the core finishes the running timeslot and starts no
 further one. The input streams keep filling their banks, and ``ready``
@@ -443,16 +492,27 @@ Status
 
 The core sends a status snapshot after every timeslot, after every stream
 event (a framing error or a tag mismatch), after a core reset, and when the
-control side asks for one after a control reset. Events that occur while a
-snapshot is in transfer go with the next one. ``SAT_COUNT``,
-``SLOT_COUNT``, ``SLOT_CYCLES`` and ``FACTOR_CYCLES`` are loaded from one
-snapshot in one control cycle. The ``STATUS`` bits are set by the events in
-a snapshot and stay set until software writes 1 to them.
+control side asks for one, which it does once after a control reset. Events
+that occur while a snapshot is in transfer go with the next one. An event
+reaches the registers about 3 core cycles and 3 control cycles (about
+110 ns) after it occurs when the crossing is idle, and up to one more round
+trip (4 core and 4 control cycles) later when a snapshot is in transfer.
 
-After a core reset the snapshot holds zeros, so ``SLOT_COUNT`` and the
-cycle registers read 0 while ``STATUS`` keeps its bits. After a control
-reset every register reads its reset value until the requested snapshot
-arrives, and then the core's current counts.
+``STATUS``, ``SAT_COUNT``, ``SLOT_COUNT``, ``SLOT_CYCLES`` and
+``FACTOR_CYCLES`` are loaded from one snapshot at one control edge.
+``SLOT_COUNT`` counts completed timeslots since the core reset in 32 bits
+and wraps. ``SAT_COUNT``, ``SLOT_CYCLES`` and ``FACTOR_CYCLES`` belong to
+the last completed timeslot. ``STATUS[4]`` is set by a timeslot with a
+nonzero saturation count and ``STATUS[0]`` by a timeslot with a
+non-positive pivot. The ``STATUS`` bits stay set until software writes 1 to
+them.
+
+After a core reset the snapshot holds zeros, so ``SLOT_COUNT``,
+``SAT_COUNT`` and the cycle registers read 0 while ``STATUS`` keeps its
+bits. After a control reset every status register reads 0 until the first
+snapshot arrives. A snapshot that was in transfer during the control reset
+is delivered again, so ``STATUS`` can show events from just before the
+reset.
 
 
 Where requests meet
@@ -465,18 +525,20 @@ Where requests meet
    * - case
      - outcome
    * - commit while ``commit_pending`` is set
-     - The commit is held and sent after the core has taken the pending
-       set. Only the last held commit is kept, and shadows written
-       meanwhile go with it. ``commit_pending`` stays set until the core has
-       taken the held set.
+     - The commit is queued. Several such commits collapse into one, which
+       is sent when the previous transfer has finished at both ends and
+       carries the shadows as they are then. ``commit_pending`` stays set
+       until the core has taken that last set.
    * - shadow write while a commit is in transfer
-     - The transfer carries the set as it was at the commit. The write
-       changes only the shadow.
+     - The set in transfer does not change. The write changes only the
+       shadow, which goes to the core with the next commit.
    * - commit during a timeslot
      - The set becomes active at the next timeslot start.
    * - status read while a snapshot arrives
-     - The read returns all values of one snapshot, either the old or the
-       new one. Which one is free.
+     - The read returns the old or the new value of that register, and
+       which one is free. Reads of two registers are two transfers and may
+       see two snapshots (a timeslot can end between reading
+       ``SLOT_COUNT`` and ``SLOT_CYCLES``).
    * - W1C write to ``STATUS`` in the cycle an event sets the same bit
      - The bit stays set.
    * - write to a read-only register
@@ -491,8 +553,15 @@ Where requests meet
    * - stream word during a core reset
      - Not taken, because ``ready`` is low.
    * - stream word in the cycle a core reset is released
-     - Not taken. ``ready`` rises at the first edge after release, so the
-       source keeps the word and it transfers at the next edge.
+     - Not taken. ``ready`` rises at the first edge after the internal reset
+       releases, three core edges after the pin rises, so the source keeps
+       the word and it transfers at the next edge.
+   * - stream word on the edge at which the internal core reset asserts
+     - It counts as transferred, since ``ready`` was still high, and is
+       discarded with the partly received timeslot.
+   * - stream word in the cycle after a ``last`` that closed the only free
+       bank
+     - Taken into the skid register and written first when a bank frees.
    * - ``last`` with a count other than 512 (704)
      - Framing error set, the timeslot is dropped, and the stream realigns
        at the next word.
@@ -510,9 +579,10 @@ Where requests meet
      - Nothing is lost. The detector waits for room in the output FIFO, the
        input streams fill their free banks, and then their ``ready`` falls.
    * - core reset during a timeslot
-     - The timeslot is abandoned without ``sym_last``, both bank pairs
-       become free, and a partly received timeslot is discarded. The core
-       then asks for the committed set before it starts a timeslot.
+     - The timeslot is abandoned without ``sym_last`` and all four stream
+       banks become free. The rest of a timeslot cut by the reset arrives
+       short and is dropped with a framing error. The core asks for the
+       committed set before it starts a timeslot.
    * - control reset during a timeslot
      - The timeslot finishes with the active set. The core takes the reset
        values, with enable clear, at the next timeslot start.
@@ -520,10 +590,16 @@ Where requests meet
    * - core reset during a configuration transfer
      - The transfer completes after the reset. The core, having no set,
        takes the offered set at once, and ``commit_pending`` then clears.
+   * - core reset after the core took a set but before ``commit_pending``
+       reads 0
+     - The core loses the set and ``commit_pending`` still clears. The core
+       fetches the same set again before it starts a timeslot.
    * - control reset during a configuration transfer
      - The set the core is copying does not change, since the bus is not
-       cleared by the reset and loads only when both ends are idle. The
-       control side then sends its reset values.
+       cleared by the reset and loads only when both ends are idle. A set
+       the core has copied stays offered and may still be taken. The reset
+       values follow and replace it.
    * - core or control reset during a status transfer
-     - A new snapshot is sent after the reset, and the registers end with
-       its values. No register ever holds parts of two snapshots.
+     - A snapshot is sent after the reset, and the registers end with its
+       values. After a control reset the snapshot that was in transfer is
+       delivered again first.

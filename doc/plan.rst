@@ -936,10 +936,15 @@ cleared by their source's reset and load only when the handshake is idle at
 both ends, so the reset need not cover a transfer in progress beyond the
 steps above.
 
-We specify 8 control periods (208.3 ns) as the minimum for each reset. That
-leaves about two control periods over the 150.5 ns for the pin's skew
-against either clock and for the insertion delay of the reset trees. The
-resets are tested at exactly this length, alone and together.
+We specify 8 control periods (208.3 ns, 23 core periods) as the minimum for
+each reset, with both clocks running. That leaves about two control periods
+over the 150.5 ns for the pin's skew against either clock and for the
+insertion delay of the reset trees. The synchronizer flops themselves have
+no reset, so a reset takes effect only after two edges of a running clock
+with the pin low. A core reset that is too short would show as a lost
+status snapshot (a stale ``SLOT_COUNT`` until the next timeslot end) rather
+than as a hang. The resets are tested at exactly this length, alone and
+together.
 
 
 Crossings
