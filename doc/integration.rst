@@ -160,3 +160,6 @@ What the chip provides
 - Neighbours that meet the port budgets: the estimator and the despreader
   abutting on the west edge, the demapper across a channel on the east edge,
   and the register master on ``ctl_clk`` at the south edge.
+- Gram and matched-filter sources that keep their streams within one
+  timeslot of each other and tag each timeslot with the same 2-bit number
+  on both streams, counting up from one timeslot to the next.
