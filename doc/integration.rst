@@ -162,4 +162,5 @@ What the chip provides
   and the register master on ``ctl_clk`` at the south edge.
 - Gram and matched-filter sources that keep their streams within one
   timeslot of each other and tag each timeslot with the same 2-bit number
-  on both streams, counting up from one timeslot to the next.
+  on both streams, a number that changes from one timeslot to the next
+  (t mod 4 for timeslot t).
