@@ -453,7 +453,9 @@ each field. The adder tree sums each field's terms. The register ahead of
 the loop holds rz minus the lanes' sum one cycle early. The one-cycle loop
 is then only the selection of the newest decision's multiple of
 conj(L[i+1][i]) (with 3L precomputed), the subtraction and the slicer. The
-term with the decision x_(i+2) is issued last in each row's passes.
+lane pairs of a step read their elements in a fixed order, chosen offline
+so that the pairs of every step fall on different banks, and the term with
+the decision x_(i+2) is issued in the last step.
 
 The output FIFO holds 8 words, and at most three rows are in flight. A row
 is issued only when the FIFO has room for its two words and for those of
@@ -609,6 +611,13 @@ detector works on the other.
 Write-back queues
 -----------------
 
+Finished products (``ep05_``) wait in their lane until the result bus
+takes them. The bus takes one result a cycle into ``ep06_``: the diagonal
+word of the new row first, and otherwise the lowest lane whose bank queue,
+counting the result already in ``ep06_``, is not full. A lane whose result
+waits cannot finish its next job, so a full queue slows only the lanes that
+write to that bank.
+
 Each factor bank has a two-entry write queue in front of it. A result
 enters the queue of its bank when it leaves ``ep06_``. The queue retires its
 oldest entry in a cycle when the bank has no read. The bank serves the
@@ -616,7 +625,8 @@ write instead of the read when its queue is full, or when the address to be
 read is still in the queue or in ``ep06_``. The lanes then wait a step, so a
 read never returns stale data and no queue overflows. Should two lanes ask
 one bank in the same step, the lower lane is served first and the step
-waits as well. The model counts these stall cycles. The RTL asserts one
+waits as well. A bank left free in a cycle takes an early read, either the
+word of a lane's next step or the first word of its next job. The model counts these stall cycles. The RTL asserts one
 read per bank per cycle, no queue overflow and no read of a queued
 address.
 
