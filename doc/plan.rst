@@ -614,9 +614,11 @@ Write-back queues
 Finished products (``ep05_``) wait in their lane until the result bus
 takes them. The bus takes one result a cycle into ``ep06_``: the diagonal
 word of the new row first, and otherwise the lowest lane whose bank queue,
-counting the result already in ``ep06_``, is not full. A lane whose result
-waits cannot finish its next job, so a full queue slows only the lanes that
-write to that bank.
+counting the result already in ``ep06_``, is not full. A lane that finishes a
+job while its previous result still waits holds the whole step. The first
+step of a job also waits until the element it reads from the previous
+column has left the bus, which a scoreboard of the last two columns
+tracks.
 
 Each factor bank has a two-entry write queue in front of it. A result
 enters the queue of its bank when it leaves ``ep06_``. The queue retires its
