@@ -629,7 +629,9 @@ module seedeater_tb;
     done_q.push_back(record);
     snapshot_events(int'(entry.case_id), int'(entry.slot), int'(entry.mode));
     last_end_cycle = core_cycle;
-    measure_valid = 1'b1;
+    // rows below the last active one are still sliced after sym_last, so the
+    // next start is known only when code 0 is active
+    measure_valid = case_active[entry.case_id][0];
     finished_seq = int'(entry.seq);
     slots_checked++;
     core_count_model++;

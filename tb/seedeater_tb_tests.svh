@@ -129,15 +129,17 @@
     end
     src_stall_pct[GRAM] = rand_range(RNG_TEST, 5, 40);
     src_stall_pct[MF] = rand_range(RNG_TEST, 5, 40);
-    sink_stall_pct = rand_range(RNG_TEST, 10, 50);
+    sink_stall_pct = setting("sym_stall", rand_range(RNG_TEST, 10, 50));
     note($sformatf("stall percentages: gram %0d mf %0d sym %0d", src_stall_pct[GRAM],
                    src_stall_pct[MF], sink_stall_pct));
     hold_pair = rand_range(RNG_TEST, 0, ids.size() * per_case - 1);
     if (case_symbols[ids[hold_pair / per_case]] == 0)
       hold_pair = 0;
-    fork
-      hold_sink_in_pair(hold_pair, rand_range(RNG_TEST, 3000, 8000));
-    join_none
+    if (setting("sym_hold", 1) != 0) begin
+      fork
+        hold_sink_in_pair(hold_pair, rand_range(RNG_TEST, 3000, 8000));
+      join_none
+    end
     commit_case(ids[0], 1'b1);
     monitor_start(0);
     previous_last = -1;
@@ -530,7 +532,7 @@
       return;
     src_stall_pct[GRAM] = rand_range(RNG_TEST, 0, 30);
     src_stall_pct[MF] = rand_range(RNG_TEST, 0, 30);
-    sink_stall_pct = rand_range(RNG_TEST, 0, 30);
+    sink_stall_pct = setting("sym_stall", rand_range(RNG_TEST, 0, 30));
     commit_case(id, 1'b0);
     for (int e = 0; e < events; e++) begin
       int kind;
