@@ -5,12 +5,14 @@ module cmac_lane (
 
   // Gram elements and matched-filter values, in job order
   input  logic              a_push,
-  input  logic [35:0]       a_data,
+  input  logic [37:0]       a_data,
   output logic [1:0]        a_count,
 
   // step control at the operand stage
   input  logic              op_arrive,
   input  logic [2:0]        op_bank,
+  input  logic              op_new,
+  input  logic              op_to_hold,
   input  logic              op_direct,
   input  logic              op_half,
   input  logic              op_term,
@@ -47,7 +49,9 @@ module cmac_lane (
   localparam logic [1:0] ModeBack = 2'd2;
 
   // ROUNDING
-  // rnd(value, shift) then clamp to width bits; flag is set when clamped.
+  // The accumulator holds -val, so t = -rnd(-val, shift) = -(q + inc) with
+  // q = -val >>> shift, computed as ~q + !inc. The result is clamped to 20
+  // bits, or 16 for a z value; the top bit flags a clamp.
   function automatic logic [20:0] round_sat(input logic signed [63:0] value,
                                             input logic [5:0] shift,
                                             input logic narrow);
@@ -56,6 +60,7 @@ module cmac_lane (
     logic               round_bit;
     logic               sticky;
     logic               increment;
+    logic signed [63:0] inverted;
     logic               big;
     logic signed [22:0] sum;
     logic signed [22:0] high;
@@ -67,13 +72,14 @@ module cmac_lane (
     round_bit = value[shift - 6'd1];
     sticky = |(value & below);
     increment = round_bit & (~value[63] | sticky);
-    big = (quotient[63:21] != {43{quotient[21]}});
-    sum = 23'(signed'(quotient[21:0])) + 23'(increment);
+    inverted = ~quotient;
+    big = (inverted[63:21] != {43{inverted[21]}});
+    sum = 23'(signed'(inverted[21:0])) + 23'(!increment);
     high = narrow ? 23'sd32767 : 23'sd524287;
     low = narrow ? -23'sd32768 : -23'sd524288;
     clamped = 1'b0;
     if (big) begin
-      result = quotient[63] ? 20'(low) : 20'(high);
+      result = inverted[63] ? 20'(low) : 20'(high);
       clamped = 1'b1;
     end else if (sum > high) begin
       result = 20'(high);
@@ -88,7 +94,7 @@ module cmac_lane (
   endfunction
 
   // A FIFO
-  logic [35:0] a_entry [2];
+  logic [37:0] a_entry [2];
   logic [1:0]  a_fill;
   logic        a_pop;
 
@@ -116,25 +122,36 @@ module cmac_lane (
   assign a_count = a_fill;
 
   // STAGE 2: OPERAND SELECT AND PARTIAL PRODUCTS
+  // A word serves two terms. It is used from the bank capture when it
+  // arrives in the cycle of its step, or else from the word register; its
+  // high half waits in the hold register for the next step.
   logic [63:0] arriving_word;
   logic [63:0] held_word;
+  logic [63:0] new_word;
+  logic [31:0] held_half;
   logic [31:0] half_word;
   logic [31:0] lm;
   logic [35:0] w;
 
   assign arriving_word = bank_data[op_bank];
+  assign new_word = op_direct ? arriving_word : held_word;
 
   always_ff @(posedge clk) begin
-    if (op_arrive) begin
+    if (op_arrive && !op_to_hold) begin
       held_word <= arriving_word;
+    end
+    if (op_arrive && op_to_hold) begin
+      held_half <= arriving_word[63:32];
+    end else if (op_new && !op_half) begin
+      held_half <= new_word[63:32];
     end
   end
 
   always_comb begin
-    if (op_direct) begin
-      half_word = op_half ? arriving_word[63:32] : arriving_word[31:0];
+    if (op_new) begin
+      half_word = op_half ? new_word[63:32] : new_word[31:0];
     end else begin
-      half_word = op_half ? held_word[63:32] : held_word[31:0];
+      half_word = held_half;
     end
   end
 
@@ -186,18 +203,19 @@ module cmac_lane (
   end
 
   // STAGE 3: PRODUCT, ALIGNMENT, ACCUMULATION
-  logic signed [35:0] product_re;
-  logic signed [35:0] product_im;
+  // The accumulator starts at minus the Gram element (or minus y for a z
+  // job) and adds the aligned products, so it ends at -val.
   logic [4:0]         shift;
   logic signed [63:0] term_re;
   logic signed [63:0] term_im;
+  logic signed [63:0] start_re;
+  logic signed [63:0] start_im;
+  logic signed [18:0] neg_base_re;
+  logic signed [18:0] neg_base_im;
   logic signed [63:0] ep03_acc_re;
   logic signed [63:0] ep03_acc_im;
   logic               ep03_finish;
   logic [1:0]         ep03_mode;
-
-  assign product_re = (36'(ep02_re_high) <<< 8) + 36'(ep02_re_low);
-  assign product_im = (36'(ep02_im_high) <<< 8) + 36'(ep02_im_low);
 
   always_comb begin
     case (ep02_mode)
@@ -207,13 +225,33 @@ module cmac_lane (
     endcase
   end
 
-  assign term_re = 64'(product_re) <<< shift;
-  assign term_im = 64'(product_im) <<< shift;
+  assign term_re = (64'(ep02_re_high) <<< (6'(shift) + 6'd8)) + (64'(ep02_re_low) <<< shift);
+  assign term_im = (64'(ep02_im_high) <<< (6'(shift) + 6'd8)) + (64'(ep02_im_low) <<< shift);
+
+  assign neg_base_re = a_entry[0][37:19];
+  assign neg_base_im = a_entry[0][18:0];
+
+  always_comb begin
+    case (ep02_mode)
+      ModeZ: begin
+        start_re = 64'(neg_base_re) <<< 23;
+        start_im = 64'(neg_base_im) <<< 23;
+      end
+      ModeBack: begin
+        start_re = 64'sd0;
+        start_im = 64'sd0;
+      end
+      default: begin
+        start_re = 64'(neg_base_re) <<< 30;
+        start_im = 64'(neg_base_im) <<< 30;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (ep02_first || ep02_term) begin
-      ep03_acc_re <= (ep02_first ? 64'sd0 : ep03_acc_re) + (ep02_term ? term_re : 64'sd0);
-      ep03_acc_im <= (ep02_first ? 64'sd0 : ep03_acc_im) + (ep02_term ? term_im : 64'sd0);
+      ep03_acc_re <= (ep02_first ? start_re : ep03_acc_re) + (ep02_term ? term_re : 64'sd0);
+      ep03_acc_im <= (ep02_first ? start_im : ep03_acc_im) + (ep02_term ? term_im : 64'sd0);
     end
   end
 
@@ -229,28 +267,20 @@ module cmac_lane (
 
   assign acc_re = ep03_acc_re;
   assign acc_im = ep03_acc_im;
+  assign a_pop = ep02_first && (ep02_mode != ModeBack);
 
-  // STAGE 4: SUBTRACTION FROM THE GRAM ELEMENT, ROUNDING, 20-BIT SATURATION
+  // STAGE 4: ROUNDING AND 20-BIT SATURATION
   logic               job_done;
   logic               job_z;
-  logic signed [17:0] base_re;
-  logic signed [17:0] base_im;
-  logic signed [63:0] value_re;
-  logic signed [63:0] value_im;
   logic [5:0]         pre_shift;
   logic [20:0]        rounded_re;
   logic [20:0]        rounded_im;
 
   assign job_done = ep03_finish && (ep03_mode != ModeBack);
   assign job_z = (ep03_mode == ModeZ);
-  assign a_pop = job_done;
-  assign base_re = a_entry[0][35:18];
-  assign base_im = a_entry[0][17:0];
-  assign value_re = (job_z ? (64'(base_re) <<< 23) : (64'(base_re) <<< 30)) - ep03_acc_re;
-  assign value_im = (job_z ? (64'(base_im) <<< 23) : (64'(base_im) <<< 30)) - ep03_acc_im;
   assign pre_shift = job_z ? 6'd23 : bc_pre;
-  assign rounded_re = round_sat(value_re, pre_shift, job_z);
-  assign rounded_im = round_sat(value_im, pre_shift, job_z);
+  assign rounded_re = round_sat(ep03_acc_re, pre_shift, job_z);
+  assign rounded_im = round_sat(ep03_acc_im, pre_shift, job_z);
 
   logic               ep04_valid;
   logic signed [19:0] ep04_t_re;
@@ -303,6 +333,8 @@ module cmac_lane (
   assign res_im = ep05_im;
 
   // CHECKS
+  hold_single_write: assert property (@(posedge clk) disable iff (!rst_n)
+    !(op_arrive && op_to_hold && op_new));
   result_kept: assert property (@(posedge clk) disable iff (!rst_n)
     !(ep04_valid && ep05_valid && !res_take));
   a_fifo_underflow: assert property (@(posedge clk) disable iff (!rst_n)

@@ -81,10 +81,12 @@ module detector_core #(
 
   // lanes
   logic [LANES-1:0]       a_push;
-  logic [35:0]            a_data;
+  logic [37:0]            a_data;
   logic [LANES-1:0][1:0]  a_count;
   logic [LANES-1:0]       op_arrive;
   logic [LANES-1:0][2:0]  op_bank;
+  logic [LANES-1:0]       op_new;
+  logic [LANES-1:0]       op_to_hold;
   logic [LANES-1:0]       op_direct;
   logic [LANES-1:0]       op_half;
   logic [LANES-1:0]       op_term;
@@ -196,6 +198,8 @@ module detector_core #(
     .a_push             (a_push),
     .op_arrive          (op_arrive),
     .op_bank            (op_bank),
+    .op_new             (op_new),
+    .op_to_hold         (op_to_hold),
     .op_direct          (op_direct),
     .op_half            (op_half),
     .op_term            (op_term),
@@ -277,6 +281,8 @@ module detector_core #(
     .a_count       (a_count),
     .op_arrive     (op_arrive),
     .op_bank       (op_bank),
+    .op_new        (op_new),
+    .op_to_hold    (op_to_hold),
     .op_direct     (op_direct),
     .op_half       (op_half),
     .op_term       (op_term),

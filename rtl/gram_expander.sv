@@ -25,7 +25,7 @@ module gram_expander #(
 
   input  logic [LANES-1:0][1:0]  lane_a_count,
   output logic [LANES-1:0]       a_push,
-  output logic [35:0]            a_data
+  output logic [37:0]            a_data
 );
 
   localparam int LastRow = 351;
@@ -208,6 +208,7 @@ module gram_expander #(
   end
 
   // EXPANSION
+  // Lanes take the values negated, as the start of their accumulators.
   logic signed [15:0] gram_re;
   logic signed [15:0] gram_im;
   logic signed [15:0] mf_re;
@@ -223,9 +224,9 @@ module gram_expander #(
       a_push[lane] = x3_valid && x3_kind != KindDiag && x3_lane == 4'(lane);
     end
     case (x3_kind)
-      KindGram: a_data = {18'(gram_re), 18'(gram_im)};
-      KindMf: a_data = {18'(mf_re), 18'(mf_im)};
-      default: a_data = 36'd0;
+      KindGram: a_data = {-19'(gram_re), -19'(gram_im)};
+      KindMf: a_data = {-19'(mf_re), -19'(mf_im)};
+      default: a_data = 38'd0;
     endcase
   end
 

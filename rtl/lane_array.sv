@@ -9,12 +9,14 @@ module lane_array #(
 
   // Gram and matched-filter values
   input  logic [LANES-1:0]       a_push,
-  input  logic [35:0]            a_data,
+  input  logic [37:0]            a_data,
   output logic [LANES-1:0][1:0]  a_count,
 
   // step control at the operand stage
   input  logic [LANES-1:0]       op_arrive,
   input  logic [LANES-1:0][2:0]  op_bank,
+  input  logic [LANES-1:0]       op_new,
+  input  logic [LANES-1:0]       op_to_hold,
   input  logic [LANES-1:0]       op_direct,
   input  logic [LANES-1:0]       op_half,
   input  logic [LANES-1:0]       op_term,
@@ -169,6 +171,8 @@ module lane_array #(
       .a_count     (a_count[lane]),
       .op_arrive   (op_arrive[lane]),
       .op_bank     (op_bank[lane]),
+      .op_new      (op_new[lane]),
+      .op_to_hold  (op_to_hold[lane]),
       .op_direct   (op_direct[lane]),
       .op_half     (op_half[lane]),
       .op_term     (op_term[lane]),

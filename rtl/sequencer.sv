@@ -60,6 +60,8 @@ module sequencer #(
   // lanes
   input  logic [LANES-1:0]       a_push,
   output logic [LANES-1:0]       op_arrive,
+  output logic [LANES-1:0]       op_new,
+  output logic [LANES-1:0]       op_to_hold,
   output logic [LANES-1:0][2:0]  op_bank,
   output logic [LANES-1:0]       op_direct,
   output logic [LANES-1:0]       op_half,
@@ -382,6 +384,7 @@ module sequencer #(
   logic [9:0]            word_addr [LANES];
   logic [2:0]            word_residue [LANES];
   logic [LANES-1:0]      word_early;
+  logic [LANES-1:0]      hold_ready;
   logic [2:0]            job_res_bank [LANES];
   logic [9:0]            job_res_addr [LANES];
   logic [LANES-1:0]      res_pending;
@@ -434,6 +437,7 @@ module sequencer #(
   logic [LANES-1:0] lane_finish;
   logic [LANES-1:0] lane_half;
   logic [LANES-1:0] lane_needs_word;
+  logic [LANES-1:0] lane_first_half;
   logic [LANES-1:0] lane_req;
   logic [LANES-1:0] lane_hazard;
   logic [LANES-1:0] lane_stall;
@@ -453,6 +457,7 @@ module sequencer #(
     lane_finish = '0;
     lane_half = '0;
     lane_needs_word = '0;
+    lane_first_half = '0;
     lane_req = '0;
     lane_hazard = '0;
     lane_stall = '0;
@@ -469,10 +474,11 @@ module sequencer #(
         lane_finish[lane] = job_act[lane] && ((job_len[lane] == 6'd0) ? (step == 6'd0) : (step == job_len[lane] - 6'd1));
         lane_half[lane] = offset_sum[0];
         lane_needs_word[lane] = lane_term[lane] && !job_z[lane] && ((step == 6'd0) || !offset_sum[0]);
-        lane_req[lane] = lane_needs_word[lane] && !word_early[lane];
+        lane_first_half[lane] = (step == 6'd0) && !job_o[lane][0];
+        lane_req[lane] = lane_needs_word[lane] && (lane_first_half[lane] ? !hold_ready[lane] : !word_early[lane]);
         lane_hazard[lane] = lane_req[lane] && lane_first[lane] && !done_mask[~col[0]][job_o[lane] + 5'd1];
         lane_stall[lane] = (lane_finish[lane] && !job_z[lane] && res_pending[lane])
-                        || (lane_finish[lane] && a_credit[lane] == 2'd0)
+                        || (lane_first[lane] && a_credit[lane] == 2'd0)
                         || (lane_finish[lane] && job_z[lane] && zbuf_valid != 2'd0);
         req_valid[lane] = lane_req[lane] && !lane_hazard[lane];
         req_bank[lane] = word_bank[lane];
@@ -573,17 +579,15 @@ module sequencer #(
   end
 
   always_comb begin
-    logic [5:0] offset_next;
-    offset_next = 6'd0;
     lane_idle = '0;
     opt_step_req = '0;
     opt_next_req = '0;
     if (phase == Factor && grp_valid) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        offset_next = 6'(job_o[lane]) + 6'd2 + step;
         lane_idle[lane] = !job_act[lane] || job_z[lane] || (step >= job_len[lane]);
-        opt_step_req[lane] = step_go && job_act[lane] && !job_z[lane]
-                          && (step + 6'd1 < job_len[lane]) && !offset_next[0] && !lane_req[lane];
+        opt_step_req[lane] = lane_term[lane] && !job_z[lane] && !word_early[lane]
+                          && (step + 6'd1 < job_len[lane])
+                          && (!lane_needs_word[lane] || (lane_first_half[lane] && hold_ready[lane]));
         opt_next_req[lane] = nxt_ok && next_exists && lane_idle[lane]
                           && nxt_act[lane] && !nxt_z[lane] && (nxt_len[lane] != 6'd0) && !nxt_fetched[lane]
                           && done_mask[~next_col[0]][nxt_o[lane] + 5'd1]
@@ -652,6 +656,8 @@ module sequencer #(
   // STEP ISSUE PIPELINE
   logic [LANES-1:0]      s1_arrive;
   logic [LANES-1:0][2:0] s1_bank;
+  logic [LANES-1:0]      s1_new;
+  logic [LANES-1:0]      s1_to_hold;
   logic [LANES-1:0]      s1_direct;
   logic [LANES-1:0]      s1_half;
   logic [LANES-1:0]      s1_term;
@@ -669,6 +675,8 @@ module sequencer #(
 
   logic [LANES-1:0]      s2_arrive;
   logic [LANES-1:0][2:0] s2_bank;
+  logic [LANES-1:0]      s2_new;
+  logic [LANES-1:0]      s2_to_hold;
   logic [LANES-1:0]      s2_direct;
   logic [LANES-1:0]      s2_half;
   logic [LANES-1:0]      s2_term;
@@ -686,6 +694,8 @@ module sequencer #(
 
   logic [LANES-1:0]      s3_arrive;
   logic [LANES-1:0][2:0] s3_bank;
+  logic [LANES-1:0]      s3_new;
+  logic [LANES-1:0]      s3_to_hold;
   logic [LANES-1:0]      s3_direct;
   logic [LANES-1:0]      s3_half;
   logic [LANES-1:0]      s3_term;
@@ -773,6 +783,8 @@ module sequencer #(
       for (int pair = 0; pair < Half; pair++) begin
         for (int copy = 0; copy < 2; copy++) begin
           s1_bank[pair + copy * Half] <= bq_bank[pair][0];
+          s1_new[pair + copy * Half] <= step_go && lane_term[pair];
+          s1_to_hold[pair + copy * Half] <= 1'b0;
           s1_direct[pair + copy * Half] <= step_go && grant[pair];
           s1_half[pair + copy * Half] <= bq_half[pair][0];
           s1_mode[pair + copy * Half] <= ModeBack;
@@ -781,6 +793,8 @@ module sequencer #(
       end
       for (int lane = 2 * Half; lane < LANES; lane++) begin
         s1_bank[lane] <= 3'd0;
+        s1_new[lane] <= 1'b0;
+        s1_to_hold[lane] <= 1'b0;
         s1_direct[lane] <= 1'b0;
         s1_half[lane] <= 1'b0;
         s1_mode[lane] <= ModeBack;
@@ -789,6 +803,8 @@ module sequencer #(
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         s1_bank[lane] <= opt_next_grant[lane] ? nxt_bank[lane] : word_bank[lane];
+        s1_new[lane] <= step_go && lane_needs_word[lane] && !(lane_first_half[lane] && hold_ready[lane]);
+        s1_to_hold[lane] <= (grant[lane] && !step_go && lane_first_half[lane]) || (opt_next_grant[lane] && !nxt_o[lane][0]);
         s1_direct[lane] <= step_go && grant[lane];
         s1_half[lane] <= lane_half[lane];
         s1_mode[lane] <= job_z[lane] ? ModeZ : ModeElement;
@@ -800,6 +816,8 @@ module sequencer #(
     s1_back <= (phase == Back);
     s1_diag_bank <= diag_cur_bank;
     s2_bank <= s1_bank;
+    s2_new <= s1_new;
+    s2_to_hold <= s1_to_hold;
     s2_direct <= s1_direct;
     s2_half <= s1_half;
     s2_mode <= s1_mode;
@@ -809,6 +827,8 @@ module sequencer #(
     s2_back <= s1_back;
     s2_diag_bank <= s1_diag_bank;
     s3_bank <= s2_bank;
+    s3_new <= s2_new;
+    s3_to_hold <= s2_to_hold;
     s3_direct <= s2_direct;
     s3_half <= s2_half;
     s3_mode <= s2_mode;
@@ -822,6 +842,8 @@ module sequencer #(
   assign look_x_k = s2_x_k;
   assign op_arrive = s3_arrive;
   assign op_bank = s3_bank;
+  assign op_new = s3_new;
+  assign op_to_hold = s3_to_hold;
   assign op_direct = s3_direct;
   assign op_half = s3_half;
   assign op_term = s3_term;
@@ -907,9 +929,14 @@ module sequencer #(
   end
 
   // read pointers of the lanes
+  // A word fetched ahead of its step waits in the lane's word register
+  // (word_early). The first word of a job that starts on a high half goes
+  // to the hold register instead (hold_ready), which frees the word
+  // register for the job's second word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_early <= '0;
+      hold_ready <= '0;
       for (int lane = 0; lane < LANES; lane++) begin
         word_bank[lane] <= 3'd0;
         word_addr[lane] <= 10'd0;
@@ -922,23 +949,41 @@ module sequencer #(
             word_addr[lane] <= next_addr(nxt_addr[lane], nxt_residue[lane]);
             word_residue[lane] <= next_residue(nxt_residue[lane]);
             word_bank[lane] <= bank_of(next_addr(nxt_addr[lane], nxt_residue[lane]), next_residue(nxt_residue[lane]));
-            word_early[lane] <= 1'b1;
+            word_early[lane] <= nxt_o[lane][0];
+            hold_ready[lane] <= !nxt_o[lane][0];
           end else begin
             word_bank[lane] <= nxt_bank[lane];
             word_addr[lane] <= nxt_addr[lane];
             word_residue[lane] <= nxt_residue[lane];
             word_early[lane] <= 1'b0;
+            hold_ready[lane] <= 1'b0;
           end
-        end else if (grant[lane] || opt_step_grant[lane]) begin
-          word_addr[lane] <= next_addr(word_addr[lane], word_residue[lane]);
-          word_residue[lane] <= next_residue(word_residue[lane]);
-          word_bank[lane] <= bank_of(next_addr(word_addr[lane], word_residue[lane]), next_residue(word_residue[lane]));
-          word_early[lane] <= !step_go || opt_step_grant[lane];
-        end else if (step_go && lane_needs_word[lane]) begin
-          word_early[lane] <= 1'b0;
+        end else begin
+          if (grant[lane] || opt_step_grant[lane]) begin
+            word_addr[lane] <= next_addr(word_addr[lane], word_residue[lane]);
+            word_residue[lane] <= next_residue(word_residue[lane]);
+            word_bank[lane] <= bank_of(next_addr(word_addr[lane], word_residue[lane]), next_residue(word_residue[lane]));
+          end
+          if (grant[lane] && !step_go) begin
+            if (lane_first_half[lane]) begin
+              hold_ready[lane] <= 1'b1;
+            end else begin
+              word_early[lane] <= 1'b1;
+            end
+          end else if (opt_step_grant[lane]) begin
+            word_early[lane] <= 1'b1;
+          end
+          if (step_go && lane_needs_word[lane]) begin
+            if (lane_first_half[lane]) begin
+              hold_ready[lane] <= 1'b0;
+            end else begin
+              word_early[lane] <= 1'b0;
+            end
+          end
         end
       end
     end else if (phase == Back) begin
+      hold_ready <= '0;
       for (int pair = 0; pair < Half; pair++) begin
         if (step_go) begin
           word_early[pair] <= 1'b0;
@@ -948,6 +993,7 @@ module sequencer #(
       end
     end else begin
       word_early <= '0;
+      hold_ready <= '0;
     end
   end
 
@@ -987,7 +1033,7 @@ module sequencer #(
         done_mask[col[0]] <= 32'd0;
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        a_credit[lane] <= a_credit[lane] + 2'(a_push[lane]) - 2'(phase == Factor && step_go && lane_finish[lane]);
+        a_credit[lane] <= a_credit[lane] + 2'(a_push[lane]) - 2'(phase == Factor && step_go && lane_first[lane]);
         if (phase == Factor && step_go && lane_finish[lane] && !job_z[lane]) begin
           res_pending[lane] <= 1'b1;
           res_parity[lane] <= col[0];
