@@ -38,7 +38,8 @@ STAGE_INPUTS = \
     1_synth:$(ORFS_RESULTS)/1_2_yosys.v,$(ORFS_RESULTS)/1_2_yosys.sdc \
     2_1_floorplan:flow/config.mk,$(FLOW_BUILD)/floorplan/floorplan.mk,$(FLOW_BUILD)/floorplan/io.tcl \
     2_4_floorplan_pdn:flow/scan_replace.tcl \
-    3_4_place_resized:flow/place_stage.tcl,flow/clone_broadcast.tcl,flow/scan_stitch.tcl
+    3_4_place_resized:flow/place_stage.tcl,flow/clone_broadcast.tcl,flow/scan_stitch.tcl \
+    3_5_place_dp:flow/repair_placed.tcl
 pnr-stale:
 	@for entry in $(STAGE_INPUTS); do \
 	    stage=$${entry%%:*}; \
