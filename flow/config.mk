@@ -44,10 +44,9 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.68
 export GPL_ROUTABILITY_DRIVEN = 1
-# Timing-driven placement rebuffers as it goes, with inverter pairs among the
-# repeaters; the cloning stage needs the broadcast nets as synthesis left them.
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 # The broadcast registers are cloned from placed timing, and the chains then
 # stitched by location, ahead of repair and legalization.
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/place_stage.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl
 export SKIP_REPORT_METRICS = 1

@@ -347,7 +347,7 @@ class Checker:
             for inst, pin in members:
                 if inst == "PIN":
                     continue
-                if pin in ("Q", "Q_N", "X"):
+                if pin in ("Q", "Q_N", "X", "Y"):
                     drivers[(inst, pin)] = net
                 else:
                     loads.setdefault(net, []).append((inst, pin))
@@ -357,7 +357,7 @@ class Checker:
                 if inst == "PIN":
                     port_net[pin] = net
         def reached(net):
-            """Scan data pins and output ports behind a net, through buffers."""
+            """Scan data pins and output ports behind a net, through buffers and inverters."""
             pins, ports, stack, visited = [], [], [net], set()
             while stack:
                 current = stack.pop()
@@ -370,6 +370,8 @@ class Checker:
                         pins.append(inst)
                     elif pin == "A" and masters.get(inst, "").startswith("sg13g2_buf_"):
                         stack.append(drivers.get((inst, "X")))
+                    elif pin == "A" and masters.get(inst, "").startswith("sg13g2_inv_"):
+                        stack.append(drivers.get((inst, "Y")))
             return pins, ports
 
         seen = set()
