@@ -120,6 +120,7 @@ module detector_core #(
   logic [LANES-1:0][9:0]  res_addr;
   logic [LANES-1:0]       res_half;
   logic [LANES-1:0]       res_pivot;
+  logic [LANES-1:0]       res_urgent;
   logic                   ep06_valid;
   logic [2:0]             ep06_bank;
   logic [9:0]             ep06_addr;
@@ -234,6 +235,7 @@ module detector_core #(
     .res_addr           (res_addr),
     .res_half           (res_half),
     .res_pivot          (res_pivot),
+    .res_urgent         (res_urgent),
     .slice_count        (slice_count),
     .row_done           (row_done),
     .fifo_free          (fifo_free),
@@ -311,6 +313,7 @@ module detector_core #(
     .res_half      (res_half),
     .res_pivot     (res_pivot),
     .res_take      (res_take),
+    .res_urgent    (res_urgent),
     .diag_req      (diag_req),
     .diag_row      (diag_row),
     .diag_word     (diag_word),

@@ -54,6 +54,7 @@ module lane_array #(
   input  logic [LANES-1:0]       res_half,
   input  logic [LANES-1:0]       res_pivot,
   output logic [LANES-1:0]       res_take,
+  input  logic [LANES-1:0]       res_urgent,
   input  logic                   diag_req,
   input  logic [8:0]             diag_row,
   input  logic [31:0]            diag_word,
@@ -233,11 +234,25 @@ module lane_array #(
   logic       lane_pick_valid;
   logic [3:0] lane_pick;
 
+  // a result that holds up its lane's next finishing step goes first
+  logic [LANES-1:0] lane_ready;
+  logic [LANES-1:0] lane_ready_urgent;
+
   always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_ready[lane] = lane_res_valid[lane] && !bank_full[res_bank[lane]];
+    end
+    lane_ready_urgent = lane_ready & res_urgent;
     lane_pick_valid = 1'b0;
     lane_pick = 4'd0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (lane_res_valid[lane] && !bank_full[res_bank[lane]]) begin
+      if (lane_ready[lane] && lane_ready_urgent == '0) begin
+        lane_pick_valid = 1'b1;
+        lane_pick = 4'(lane);
+      end
+    end
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (lane_ready_urgent[lane]) begin
         lane_pick_valid = 1'b1;
         lane_pick = 4'(lane);
       end

@@ -101,6 +101,7 @@ module sequencer #(
   output logic [LANES-1:0][9:0]  res_addr,
   output logic [LANES-1:0]       res_half,
   output logic [LANES-1:0]       res_pivot,
+  output logic [LANES-1:0]       res_urgent,
 
   // slice unit and output stream
   input  logic [9:0]             slice_count,
@@ -518,36 +519,64 @@ module sequencer #(
   logic [LANES-1:0] opt_step_grant;
   logic [LANES-1:0] opt_next_grant;
   logic [5:0]       mandatory_found;
-  logic [5:0]       mandatory_clash;
+  logic [5:0]       mandatory_granted;
   logic [9:0]       mandatory_addr [6];
 
+  // Each requester first checks its own address against its bank's queue
+  // and ep06; among those left, the lowest index takes the bank.
+  logic [LANES:0] req_ok;
+  logic [LANES:0] req_blocked;
+
   always_comb begin
-    logic       found;
-    logic [3:0] winner;
-    grant = '0;
-    for (int bank = 0; bank < 6; bank++) begin
-      found = 1'b0;
-      winner = 4'd0;
-      for (int lane = LANES; lane >= 0; lane--) begin
-        if (req_valid[lane] && req_bank[lane] == 3'(bank)) begin
-          found = 1'b1;
-          winner = 4'(lane);
+    for (int lane = 0; lane <= LANES; lane++) begin
+      logic [1:0] count;
+      logic [1:0] valid;
+      logic [9:0] entry0;
+      logic [9:0] entry1;
+      count = 2'd0;
+      valid = 2'd0;
+      entry0 = 10'd0;
+      entry1 = 10'd0;
+      for (int bank = 0; bank < 6; bank++) begin
+        if (req_bank[lane] == 3'(bank)) begin
+          count = queue_count[bank];
+          valid = queue_valid[bank];
+          entry0 = queue_addr[bank][0];
+          entry1 = queue_addr[bank][1];
         end
       end
+      req_ok[lane] = req_valid[lane]
+                  && (count != 2'd2)
+                  && !(valid[0] && entry0 == req_addr[lane])
+                  && !(valid[1] && entry1 == req_addr[lane])
+                  && !(ep06_valid && ep06_bank == req_bank[lane] && ep06_addr == req_addr[lane]);
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane <= LANES; lane++) begin
+      req_blocked[lane] = 1'b0;
+      for (int other = 0; other < lane; other++) begin
+        if (req_ok[other] && req_bank[other] == req_bank[lane]) begin
+          req_blocked[lane] = 1'b1;
+        end
+      end
+    end
+    grant = req_ok & ~req_blocked;
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 6; bank++) begin
+      mandatory_found[bank] = 1'b0;
+      mandatory_granted[bank] = 1'b0;
       mandatory_addr[bank] = 10'd0;
       for (int lane = 0; lane <= LANES; lane++) begin
-        if (winner == 4'(lane)) begin
-          mandatory_addr[bank] = req_addr[lane];
+        if (req_valid[lane] && req_bank[lane] == 3'(bank)) begin
+          mandatory_found[bank] = 1'b1;
         end
-      end
-      mandatory_found[bank] = found;
-      mandatory_clash[bank] = (queue_count[bank] == 2'd2)
-                           || (queue_valid[bank][0] && queue_addr[bank][0] == mandatory_addr[bank])
-                           || (queue_valid[bank][1] && queue_addr[bank][1] == mandatory_addr[bank])
-                           || (ep06_valid && ep06_bank == 3'(bank) && ep06_addr == mandatory_addr[bank]);
-      for (int lane = 0; lane <= LANES; lane++) begin
-        if (found && !mandatory_clash[bank] && winner == 4'(lane)) begin
-          grant[lane] = 1'b1;
+        if (grant[lane] && req_bank[lane] == 3'(bank)) begin
+          mandatory_granted[bank] = 1'b1;
+          mandatory_addr[bank] = mandatory_addr[bank] | req_addr[lane];
         end
       end
     end
@@ -624,7 +653,7 @@ module sequencer #(
       end
       clash = (queue_count[bank] != 2'd0)
            || (ep06_valid && ep06_bank == 3'(bank));
-      bank_read[bank] = mandatory_found[bank] ? !mandatory_clash[bank] : (found && !clash);
+      bank_read[bank] = mandatory_found[bank] ? mandatory_granted[bank] : (found && !clash);
       bank_read_addr[bank] = mandatory_found[bank] ? mandatory_addr[bank] : address;
       for (int lane = 0; lane < LANES; lane++) begin
         if (!mandatory_found[bank] && found && !clash && winner == 4'(lane)) begin
@@ -1380,6 +1409,8 @@ module sequencer #(
 
   assign recip_clock_en = start_now || (phase == Prepass) || (phase == Factor) || (phase == Drain);
   assign slice_clock_en = back_start || (phase == Back) || (phase == Flush);
+
+  assign res_urgent = lane_finish & res_pending & ~job_z;
 
   // CHECKS
   logic grant_clash;

@@ -172,6 +172,34 @@ module slice_unit #(
   assign near_re = sa_near[31:16];
   assign near_im = sa_near[15:0];
 
+  // rz, then rz minus the lane sum a cycle before the loop
+  logic               rz_valid;
+  logic signed [63:0] rz_value [4];
+  logic signed [31:0] rz_tree [4];
+  logic [4:0]         rz_shift;
+  logic signed [15:0] rz_near_re;
+  logic signed [15:0] rz_near_im;
+  logic [8:0]         rz_row;
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 4; part++) begin
+      rz_value[part] <= scale_rz(sa_prod[part], sa_s);
+      rz_tree[part] <= sa_tree[part];
+    end
+    rz_shift <= feedback_shift;
+    rz_near_re <= near_re;
+    rz_near_im <= near_im;
+    rz_row <= sa_row;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rz_valid <= 1'b0;
+    end else begin
+      rz_valid <= sa_valid && !back_start;
+    end
+  end
+
   logic               sb_valid;
   logic signed [63:0] sb_r [4];
   logic signed [63:0] sb_near_re1;
@@ -181,22 +209,22 @@ module slice_unit #(
   logic [8:0]         sb_row;
 
   always_ff @(posedge clk) begin
-    sb_r[0] <= scale_rz(sa_prod[0], sa_s) - (64'(sa_tree[0]) <<< feedback_shift);
-    sb_r[1] <= scale_rz(sa_prod[1], sa_s) + (64'(sa_tree[1]) <<< feedback_shift);
-    sb_r[2] <= scale_rz(sa_prod[2], sa_s) - (64'(sa_tree[2]) <<< feedback_shift);
-    sb_r[3] <= scale_rz(sa_prod[3], sa_s) + (64'(sa_tree[3]) <<< feedback_shift);
-    sb_near_re1 <= 64'(near_re) <<< feedback_shift;
-    sb_near_re3 <= (64'(near_re) * 64'sd3) <<< feedback_shift;
-    sb_near_im1 <= 64'(near_im) <<< feedback_shift;
-    sb_near_im3 <= (64'(near_im) * 64'sd3) <<< feedback_shift;
-    sb_row <= sa_row;
+    sb_r[0] <= rz_value[0] - (64'(rz_tree[0]) <<< rz_shift);
+    sb_r[1] <= rz_value[1] + (64'(rz_tree[1]) <<< rz_shift);
+    sb_r[2] <= rz_value[2] - (64'(rz_tree[2]) <<< rz_shift);
+    sb_r[3] <= rz_value[3] + (64'(rz_tree[3]) <<< rz_shift);
+    sb_near_re1 <= 64'(rz_near_re) <<< rz_shift;
+    sb_near_re3 <= (64'(rz_near_re) * 64'sd3) <<< rz_shift;
+    sb_near_im1 <= 64'(rz_near_im) <<< rz_shift;
+    sb_near_im3 <= (64'(rz_near_im) * 64'sd3) <<< rz_shift;
+    sb_row <= rz_row;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sb_valid <= 1'b0;
     end else begin
-      sb_valid <= sa_valid && !back_start;
+      sb_valid <= rz_valid && !back_start;
     end
   end
 
