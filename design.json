@@ -73,6 +73,7 @@
       "+test=ctl_reset +seed=6",
       "+test=resets +seed=7",
       "+test=resets +seed=8",
+      "+test=resets +seed=10 +test_mode",
       "+test=registers +seed=9"
     ]
   },

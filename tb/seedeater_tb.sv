@@ -108,7 +108,7 @@ module seedeater_tb;
   logic        reg_ack;
   logic [31:0] reg_rdata;
   logic        scan_en = 1'b0;
-  logic        test_mode = 1'b0;
+  logic        test_mode = 1'b0;                // +test_mode runs with the synchronizers bypassed
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
@@ -367,6 +367,12 @@ module seedeater_tb;
   bit ctl_sync2 = 1'b0;
   bit core_in_reset = 1'b1;
   bit ctl_in_reset = 1'b1;
+  logic core_live;                              // the core logic is out of reset at this edge
+  logic ctl_live;
+
+  // In test_mode the pins drive the resets directly.
+  assign core_live = test_mode ? core_rst_n : core_sync2;
+  assign ctl_live = test_mode ? ctl_rst_n : ctl_sync2;
   int core_resets = 0;                          // internal core resets seen
   int ctl_resets = 0;
 
@@ -689,7 +695,7 @@ module seedeater_tb;
   // CORE-CLOCK MONITOR
   always @(posedge core_clk) begin : core_edge
     bit in_reset;
-    in_reset = !core_sync2;
+    in_reset = !core_live;
     if (in_reset && !core_in_reset)
       core_resets++;
 
@@ -736,7 +742,7 @@ module seedeater_tb;
   // CONTROL-CLOCK MONITOR
   always @(posedge ctl_clk) begin : ctl_edge
     bit in_reset;
-    in_reset = !ctl_sync2;
+    in_reset = !ctl_live;
     if (in_reset && !ctl_in_reset)
       ctl_resets++;
     if (checks_armed) begin
@@ -777,11 +783,11 @@ module seedeater_tb;
     // edges at which the control side is in reset do not count
     while (!ok && edges <= ACK_LATENCY_MAX + 1) begin
       @(posedge ctl_clk);
-      if (reg_ack === 1'b1 && ctl_sync2) begin
+      if (reg_ack === 1'b1 && ctl_live) begin
         ok = 1'b1;
         rdata = reg_rdata;
         last_ack_cycle = core_cycle;
-      end else if (ctl_sync2) begin
+      end else if (ctl_live) begin
         edges++;
       end else begin
         edges = 0;
@@ -1111,7 +1117,7 @@ module seedeater_tb;
 
   // Wait for the first edge at which the core logic is out of reset.
   task automatic wait_core_out_of_reset();
-    while (core_sync2 == 1'b0)
+    while (core_live == 1'b0)
       @(posedge core_clk);
   endtask
 
@@ -1170,6 +1176,7 @@ module seedeater_tb;
     if ($value$plusargs("max_cycles=%d", max_cycles)) begin
     end
     verbose = $test$plusargs("verbose");
+    test_mode = $test$plusargs("test_mode");
     if ($value$plusargs("cases=%s", list))
       split_cases(list);
     for (int i = 0; i < 4; i++)

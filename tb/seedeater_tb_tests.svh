@@ -43,7 +43,7 @@
 
   // Wait until a core reset has begun inside the block and then ended.
   task automatic wait_core_reset_end();
-    while (core_sync2 == 1'b1)
+    while (core_live == 1'b1)
       @(posedge core_clk);
     wait_core_out_of_reset();
   endtask
@@ -260,17 +260,20 @@
     // tag 2: matched filter too long
     queue_stream(GRAM, id, 2, GRAM_WORDS, 2, 0);
     queue_stream(MF, id, 2, 800, 2, 0);
-    // tag 3: matched filter lost
-    queue_stream(GRAM, id, 0, GRAM_WORDS, 3, 0);
-    // tag 0 again: whole
-    queue_stream(GRAM, id, 1, GRAM_WORDS, 0, 0);
-    queue_stream(MF, id, 1, MF_WORDS, 0, 0);
-    slot_tag = 1;
+    // tag 3: Gram too long, matched filter a single word
+    queue_stream(GRAM, id, 0, 600, 3, 0);
+    queue_stream(MF, id, 0, 1, 3, 0);
+    // tag 0 again: matched filter lost
+    queue_stream(GRAM, id, 0, GRAM_WORDS, 0, 0);
+    // tag 1 again: whole
+    queue_stream(GRAM, id, 1, GRAM_WORDS, 1, 0);
+    queue_stream(MF, id, 1, MF_WORDS, 1, 0);
+    slot_tag = 2;
     wait_drain(3 * 60000, "tags");
     checked = slots_checked;
-    if (checked != 2)
-      fail($sformatf("%0d timeslots came out, expected 2", checked));
-    if (framing_errors[GRAM] != 1 || framing_errors[MF] != 1 || mismatches < 2)
+    if (checked != pair_seq || checked < 2)
+      fail($sformatf("%0d timeslots came out, %0d paired", checked, pair_seq));
+    if (framing_errors[GRAM] != 2 || framing_errors[MF] != 2 || mismatches < 2)
       fail($sformatf("bench: %0d/%0d framing errors and %0d mismatches modelled",
                      framing_errors[GRAM], framing_errors[MF], mismatches));
     for (int b = ST_GRAM_FRAMING; b <= ST_MISMATCH; b++)
@@ -284,9 +287,10 @@
     int id;
     int pair;
     int points;
+    int cut;
     default_cases("zf_qpsk_all");
-    points = setting("points", 24);
-    set_watchdog(260000 + points * 600);
+    points = setting("points", 48);
+    set_watchdog(260000 + points * 1200);
     id = load_case(run_cases[0]);
     if (id < 0)
       return;
@@ -323,19 +327,24 @@
       fail($sformatf("%0d timeslots after the core reset, expected 1", slots_checked));
     check_status_bits("after the realigned slot");
 
-    // mid-timeslot after two commits, with a stream word and a commit in the
-    // first cycle after the reset ends
+    // in the output phase after two commits, with sym_ready stalls, and with
+    // a stream word and a commit in the first cycle after the reset ends
     commit_case(id, 1'b1);
     pair = pair_seq;
     queue_slot(id, 0);
-    wait_pair_running(pair, rand_range(RNG_TEST, 100, 20000));
+    cut = rand_range(RNG_TEST, 1, 690);
+    sink_stall_pct = setting("sym_stall", 30);
+    while (!(expect_q.size() > 0 && int'(expect_q[0].seq) == pair && symbol_index >= cut))
+      @(negedge core_clk);
+    note($sformatf("core reset after %0d words of pair %0d, sym_valid %0d sym_ready %0d", cut,
+                   pair, sym_valid, sym_ready));
     monitor_stop();
     fork
       core_reset_pulse(RESET_CTL_CYCLES);
       begin
         // offered from the first cycle the core is in reset
         wait (core_rst_n == 1'b0);
-        while (core_sync2 == 1'b1)
+        while (core_live == 1'b1)
           @(posedge core_clk);
         queue_slot(id, 1);
       end
@@ -345,6 +354,7 @@
         commit();
       end
     join
+    sink_stall_pct = 0;
     wait_ctl(60);
     monitor_start(0);
     wait_drain(70000, "after a core reset mid-timeslot");
@@ -357,7 +367,7 @@
     monitor_stop();
     for (int p = 0; p < points; p++) begin
       int delay;
-      delay = p * 2 - 4;
+      delay = p - 4;
       if (p % 2 == 0)
         write_set(case_ctrl[id] | 32'h1, 32'h0, case_qam16[id], case_noise[id]);
       else
@@ -386,7 +396,7 @@
     end
 
     // sweep the reset over the status transfer that follows a core reset
-    for (int p = 0; p < points; p++) begin
+    for (int p = 0; p < 40; p++) begin
       core_reset_pulse(RESET_CTL_CYCLES);
       wait_core_reset_end();
       wait_core(p);
