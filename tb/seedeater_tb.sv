@@ -717,6 +717,11 @@ module seedeater_tb;
     else
       pair_banks();
 
+    // every core port is idle in reset, from the third edge of the first one
+    if (in_reset && core_cycle >= 3 && (gram_ready !== 1'b0 || mf_ready !== 1'b0 || sym_valid !== 1'b0))
+      fail($sformatf("core in reset with gram_ready %b mf_ready %b sym_valid %b", gram_ready,
+                     mf_ready, sym_valid));
+
     // output stream
     if (checks_armed && sym_valid === 1'b1 && sym_ready) begin
       if (in_reset)
@@ -740,17 +745,21 @@ module seedeater_tb;
   end
 
   // CONTROL-CLOCK MONITOR
+  logic [31:0] prev_rdata = '0;
+
   always @(posedge ctl_clk) begin : ctl_edge
     bit in_reset;
     in_reset = !ctl_live;
     if (in_reset && !ctl_in_reset)
       ctl_resets++;
-    if (checks_armed) begin
-      if (in_reset && reg_ack === 1'b1 && reg_req)
-        fail("register transfer completed while the control side is in reset");
-      else if (!in_reset && reg_ack === 1'b1 && !reg_req)
-        fail("reg_ack without reg_req");
-    end
+    if (in_reset && ctl_cycle >= 3 && reg_ack !== 1'b0)
+      fail("reg_ack high while the control side is in reset");
+    if (checks_armed && !in_reset && reg_ack === 1'b1 && !reg_req)
+      fail("reg_ack without reg_req");
+    // read data holds between acknowledges
+    if (checks_armed && !in_reset && !ctl_in_reset && reg_ack !== 1'b1 && reg_rdata !== prev_rdata)
+      fail($sformatf("reg_rdata changed from %08h to %08h without reg_ack", prev_rdata, reg_rdata));
+    prev_rdata = reg_rdata;
     ctl_in_reset <= in_reset;
     ctl_sync2 <= ctl_sync1;
     ctl_sync1 <= ctl_rst_n;
