@@ -26,9 +26,12 @@ module factor_bank_queue (
 );
 
   // QUEUE
-  logic [9:0]  queue_addr [2];
-  logic        queue_half [2];
-  logic [31:0] queue_data [2];
+  logic [9:0]  queue_addr0;
+  logic [9:0]  queue_addr1;
+  logic        queue_half0;
+  logic        queue_half1;
+  logic [31:0] queue_data0;
+  logic [31:0] queue_data1;
   logic [1:0]  fill;
   logic        pop;
 
@@ -44,34 +47,34 @@ module factor_bank_queue (
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      queue_addr[0] <= queue_addr[1];
-      queue_half[0] <= queue_half[1];
-      queue_data[0] <= queue_data[1];
+      queue_addr0 <= queue_addr1;
+      queue_half0 <= queue_half1;
+      queue_data0 <= queue_data1;
     end
     if (push) begin
       if (fill == 2'd0 || (fill == 2'd1 && pop)) begin
-        queue_addr[0] <= push_addr;
-        queue_half[0] <= push_half;
-        queue_data[0] <= push_data;
+        queue_addr0 <= push_addr;
+        queue_half0 <= push_half;
+        queue_data0 <= push_data;
       end else begin
-        queue_addr[1] <= push_addr;
-        queue_half[1] <= push_half;
-        queue_data[1] <= push_data;
+        queue_addr1 <= push_addr;
+        queue_half1 <= push_half;
+        queue_data1 <= push_data;
       end
     end
   end
 
   assign count = fill;
   assign entry_valid = {fill == 2'd2, fill != 2'd0};
-  assign entry_addr[0] = queue_addr[0];
-  assign entry_addr[1] = queue_addr[1];
+  assign entry_addr[0] = queue_addr0;
+  assign entry_addr[1] = queue_addr1;
 
   // BANK PORT
   assign sram_en = rd_en | (fill != 2'd0);
   assign sram_we = pop;
-  assign sram_addr = rd_en ? rd_addr : queue_addr[0];
-  assign sram_wdata = {queue_data[0], queue_data[0]};
-  assign sram_wmask = queue_half[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  assign sram_addr = rd_en ? rd_addr : queue_addr0;
+  assign sram_wdata = {queue_data0, queue_data0};
+  assign sram_wmask = queue_half0 ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
   // READ CAPTURE
   always_ff @(posedge clk) begin
@@ -82,6 +85,6 @@ module factor_bank_queue (
   queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     !(push && fill == 2'd2 && !pop));
   queued_address_read: assert property (@(posedge clk) disable iff (!rst_n)
-    !(rd_en && ((fill != 2'd0 && queue_addr[0] == rd_addr) || (fill == 2'd2 && queue_addr[1] == rd_addr))));
+    !(rd_en && ((fill != 2'd0 && queue_addr0 == rd_addr) || (fill == 2'd2 && queue_addr1 == rd_addr))));
 
 endmodule

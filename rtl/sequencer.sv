@@ -330,6 +330,22 @@ module sequencer #(
     );
   end
 
+  // ARBITRATION RESULTS
+  logic [LANES:0]   grant;
+  logic [5:0]       bank_read;
+  logic [9:0]       bank_read_addr [6];
+  logic             all_granted;
+  logic             step_go;
+  logic             next_exists;
+  logic [LANES-1:0] lane_idle;
+  logic [LANES-1:0] opt_step_req;
+  logic [LANES-1:0] opt_next_req;
+  logic [LANES-1:0] opt_step_grant;
+  logic [LANES-1:0] opt_next_grant;
+  logic [5:0]       mandatory_found;
+  logic [5:0]       mandatory_granted;
+  logic [9:0]       mandatory_addr [6];
+
   // NEXT GROUP, REGISTERED
   // The word maps of the next group are registered, so a group that follows
   // a one-cycle group waits one cycle for them.
@@ -507,20 +523,6 @@ module sequencer #(
   // whose queue or ep06 holds the winner's address, serves the write instead.
   // Banks left free take early reads: the word of a lane's next step, or the
   // first word of its next job once its current job is done.
-  logic [LANES:0]   grant;
-  logic [5:0]       bank_read;
-  logic [9:0]       bank_read_addr [6];
-  logic             all_granted;
-  logic             step_go;
-  logic             next_exists;
-  logic [LANES-1:0] lane_idle;
-  logic [LANES-1:0] opt_step_req;
-  logic [LANES-1:0] opt_next_req;
-  logic [LANES-1:0] opt_step_grant;
-  logic [LANES-1:0] opt_next_grant;
-  logic [5:0]       mandatory_found;
-  logic [5:0]       mandatory_granted;
-  logic [9:0]       mandatory_addr [6];
 
   // Each requester first checks its own address against its bank's queue
   // and ep06; among those left, the lowest index takes the bank.
@@ -1027,6 +1029,22 @@ module sequencer #(
   end
 
   // results, credits and the scoreboard
+  logic [5:0] out_count_next [2];
+
+  always_comb begin
+    for (int par = 0; par < 2; par++) begin
+      out_count_next[par] = out_count[par];
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (res_take[lane] && res_parity[lane] == par[0]) begin
+          out_count_next[par] = out_count_next[par] - 6'd1;
+        end
+        if (phase == Factor && step_go && lane_finish[lane] && !job_z[lane] && col[0] == par[0]) begin
+          out_count_next[par] = out_count_next[par] + 6'd1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_pending <= '0;
@@ -1040,19 +1058,8 @@ module sequencer #(
         res_offset[lane] <= 5'd0;
       end
     end else begin
-      for (int par = 0; par < 2; par++) begin
-        logic [5:0] count_next;
-        count_next = out_count[par];
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (res_take[lane] && res_parity[lane] == par[0]) begin
-            count_next = count_next - 6'd1;
-          end
-          if (phase == Factor && step_go && lane_finish[lane] && !job_z[lane] && col[0] == par[0]) begin
-            count_next = count_next + 6'd1;
-          end
-        end
-        out_count[par] <= count_next;
-      end
+      out_count[0] <= out_count_next[0];
+      out_count[1] <= out_count_next[1];
       for (int lane = 0; lane < LANES; lane++) begin
         if (res_take[lane]) begin
           done_mask[res_parity[lane]][res_offset[lane]] <= 1'b1;
@@ -1168,9 +1175,11 @@ module sequencer #(
   logic back_row_end;
   logic back_can_start;
 
+  // The output FIFO must hold the new row, the row still issuing and every
+  // row in flight, two words each.
   assign back_can_start = back_more
                        && (back_inflight < 3'd3)
-                       && (fifo_free >= 5'(2 * (int'(back_inflight) + 1)))
+                       && (fifo_free >= 5'(2 * (int'(back_inflight) + int'(back_active) + 1)))
                        && (back_mf_pending == 2'd0);
   assign back_row_end = (phase == Back) && back_active && step_go && back_last_step;
   assign back_row_start = (phase == Back) && back_can_start && (!back_active || back_row_end);
@@ -1230,6 +1239,17 @@ module sequencer #(
   end
 
   // back-substitution request queues
+  logic       walk_pop;
+  logic [Half-1:0] walk_push;
+
+  assign walk_pop = (phase == Back) && back_active && step_go;
+
+  always_comb begin
+    for (int pair = 0; pair < Half; pair++) begin
+      walk_push[pair] = walk_run[pair] && (walk_queue_fill[pair] != 2'd2 || walk_pop);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int pair = 0; pair < Half; pair++) begin
@@ -1240,18 +1260,14 @@ module sequencer #(
       end
     end else begin
       for (int pair = 0; pair < Half; pair++) begin
-        logic pop;
-        logic push;
-        pop = (phase == Back) && back_active && step_go;
-        push = walk_run[pair] && (walk_queue_fill[pair] != 2'd2 || pop);
         if (back_start) begin
           walk_row[pair] <= 9'(LastRow);
           walk_step[pair] <= 6'(BackSteps - 1);
           walk_run[pair] <= 1'b1;
           walk_queue_fill[pair] <= 2'd0;
         end else begin
-          walk_queue_fill[pair] <= walk_queue_fill[pair] + 2'(push) - 2'(pop);
-          if (push) begin
+          walk_queue_fill[pair] <= walk_queue_fill[pair] + 2'(walk_push[pair]) - 2'(walk_pop);
+          if (walk_push[pair]) begin
             if (walk_step[pair] == 6'(BackSteps - 1)) begin
               if (walk_row[pair] == 9'd0) begin
                 walk_run[pair] <= 1'b0;
@@ -1270,21 +1286,15 @@ module sequencer #(
 
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < Half; pair++) begin
-      logic pop;
-      logic push;
-      logic [1:0] slot;
-      pop = (phase == Back) && back_active && step_go;
-      push = walk_run[pair] && (walk_queue_fill[pair] != 2'd2 || pop);
-      if (pop) begin
+      if (walk_pop) begin
         bq_term[pair][0] <= bq_term[pair][1];
         bq_bank[pair][0] <= bq_bank[pair][1];
         bq_addr[pair][0] <= bq_addr[pair][1];
         bq_half[pair][0] <= bq_half[pair][1];
         bq_k[pair][0] <= bq_k[pair][1];
       end
-      slot = walk_queue_fill[pair] - 2'(pop);
-      if (push) begin
-        if (slot == 2'd0) begin
+      if (walk_push[pair]) begin
+        if (walk_queue_fill[pair] - 2'(walk_pop) == 2'd0) begin
           bq_term[pair][0] <= walk_term[pair];
           bq_bank[pair][0] <= map_bank[pair];
           bq_addr[pair][0] <= map_addr[pair];
@@ -1304,6 +1314,10 @@ module sequencer #(
   // PHASES
   logic [31:0] cycle_count;
   logic [15:0] sat_count;
+  logic [17:0] sat_sum;
+
+  assign sat_sum = 18'(sat_count) + 18'(ep06_valid && ep06_sat) + 18'(z_sat[0]) + 18'(z_sat[1]) + 18'(soft_sat);
+
   logic        nonpos_seen;
   logic        last_seen;
   logic        drain_done;
@@ -1340,11 +1354,7 @@ module sequencer #(
       if (phase != Idle) begin
         cycle_count <= cycle_count + 32'd1;
       end
-      begin
-        logic [17:0] sat_sum;
-        sat_sum = 18'(sat_count) + 18'(ep06_valid && ep06_sat) + 18'(z_sat[0]) + 18'(z_sat[1]) + 18'(soft_sat);
-        sat_count <= (sat_sum > 18'hFFFF) ? 16'hFFFF : sat_sum[15:0];
-      end
+      sat_count <= (sat_sum > 18'hFFFF) ? 16'hFFFF : sat_sum[15:0];
       if (nonpos_event) begin
         nonpos_seen <= 1'b1;
       end
