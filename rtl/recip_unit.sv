@@ -51,8 +51,11 @@ module recip_unit (
   localparam int LastRow = 351;
 
   // PIVOT, ROW AND WINDOW REGISTERS
+  // The row copy needs one buffer: row j+1 is snooped in the same steps,
+  // and one cycle later, as the z jobs of column j read row j, and a step
+  // never reads the slot that an earlier step wrote.
   logic [35:0] pivot_buffer [2][32];
-  logic [31:0] row_buffer [2][32];
+  logic [31:0] row_buffer [32];
   logic [17:0] dm_window [32];
   logic [4:0]  shift_el_window [32];
   logic [4:0]  shift_z_window [32];
@@ -60,7 +63,7 @@ module recip_unit (
   logic [31:0] z_window1 [32];
 
   assign look_wm = pivot_buffer[look_parity][look_k];
-  assign look_row = row_buffer[look_parity][look_k];
+  assign look_row = row_buffer[look_k];
   assign look_z0 = z_window0[look_k];
   assign look_z1 = z_window1[look_k];
   assign shift_el = shift_el_window[shift_k];
@@ -108,7 +111,7 @@ module recip_unit (
     ps0_k <= last_valid ? 5'(pivot_col - 9'd1) : snoop_k[4:0];
     ps0_lm <= last_valid ? last_lm : snoop_lm;
     if ((snoop_valid || last_valid) && pivot_active) begin
-      row_buffer[pivot_col[0]][last_valid ? 5'(pivot_col - 9'd1) : snoop_k[4:0]] <= last_valid ? last_lm : snoop_lm;
+      row_buffer[last_valid ? 5'(pivot_col - 9'd1) : snoop_k[4:0]] <= last_valid ? last_lm : snoop_lm;
     end
   end
 
