@@ -49,54 +49,53 @@ proc remove_unloaded {net} {
     }
 }
 
-# Net that carries a scan input into the core: behind the port buffer if there is one.
+# PORT BUFFERS
+# The ports were buffered before the chains existed, so each scan port gets
+# its own buffer here, placed at its pin. Repair would remove it as useless
+# for timing, so it is marked dont_touch.
+proc port_buffer {block port from to} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "${port}_buffer"]
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm X] connect $to
+    set box [[$block findBTerm $port] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    return $buffer
+}
+
+# The net behind a scan input's buffer; loads left on the port net by the
+# RTL (none are expected) stay there.
 proc scan_input_net {block port} {
     set bterm [$block findBTerm $port]
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $port]
-        $bterm connect $net
-        return $net
+    set port_net [$bterm getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block $port]
+        $bterm connect $port_net
     }
-    foreach iterm [$net getITerms] {
+    foreach iterm [$port_net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal]} {
-                    if {[$out getNet] eq "NULL"} { $out connect [odb::dbNet_create $block "${port}_buffered"] }
-                    return [$out getNet]
-                }
-            }
-        }
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { continue }
+        set output [$inst findITerm X]
+        if {[$output getNet] ne "NULL"} { remove_unloaded [$output getNet] }
     }
+    set net [odb::dbNet_create $block "${port}_buffered"]
+    port_buffer $block $port $port_net $net
     return $net
 }
 
-# The scan output port is driven from the last flop, through its port buffer
-# if there is one; the tie cell of the RTL goes.
+# The scan output port is driven through its buffer from the last flop; the
+# tie cell and port buffer of the RTL's constant go.
 proc drive_scan_output {block port net} {
     set bterm [$block findBTerm $port]
-    set port_net [$bterm getNet]
-    set driver NULL
-    if {$port_net ne "NULL"} {
-        foreach iterm [$port_net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
+    set old [$bterm getNet]
+    if {$old ne "NULL"} {
+        $bterm disconnect
+        remove_unloaded $old
     }
-    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-        foreach iterm [[$driver getInst] getITerms] {
-            if {[$iterm isInputSignal]} {
-                set old [$iterm getNet]
-                $iterm disconnect
-                $iterm connect $net
-                remove_unloaded $old
-                return
-            }
-        }
-    }
-    if {$port_net ne "NULL"} { $bterm disconnect }
-    $bterm connect $net
-    if {$port_net ne "NULL"} { remove_unloaded $port_net }
+    set port_net [odb::dbNet_create $block "${port}_port"]
+    $bterm connect $port_net
+    port_buffer $block $port $net $port_net
 }
 
 # FLOPS BY DOMAIN
