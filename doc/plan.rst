@@ -449,8 +449,8 @@ Back substitution
 
 Row i uses ``LANES / 2`` lanes per field. Each lane takes one element of
 column i per cycle, and each element is read once and serves one lane of
-each field. The adder tree sums each field's terms. The register ahead of
-the loop holds rz minus the lanes' sum one cycle early. The one-cycle loop
+each field. The adder tree sums each field's terms. The product rz is registered, and the register ahead of the
+loop then holds rz minus the lanes' sum. The one-cycle loop
 is then only the selection of the newest decision's multiple of
 conj(L[i+1][i]) (with 3L precomputed), the subtraction and the slicer. The
 lane pairs of a step read their elements in a fixed order, chosen offline
@@ -612,9 +612,10 @@ Write-back queues
 -----------------
 
 Finished products (``ep05_``) wait in their lane until the result bus
-takes them. The bus takes one result a cycle into ``ep06_``: the diagonal
-word of the new row first, and otherwise the lowest lane whose bank queue,
-counting the result already in ``ep06_``, is not full. A lane that finishes a
+takes them. The bus takes one result a cycle into ``ep06_``. The diagonal
+word of the new row goes first, then a result whose lane is about to finish
+its next job, and otherwise the lowest lane. A result is taken only when its
+bank queue, counting the result already in ``ep06_``, is not full. A lane that finishes a
 job while its previous result still waits holds the whole step. The first
 step of a job also waits until the element it reads from the previous
 column has left the bus, which a scoreboard of the last two columns
@@ -641,6 +642,12 @@ the figures below are this plan's estimate, from the requirement's 1.8 mm2
 of cells and the macro sizes in the kit's LEF views. The floorplan
 generator repeats this derivation on the synthesized netlist, with the scan
 flops counted at their own size.
+
+Note that the first synthesis of the full design at eight lanes gave about
+233,000 cells and 2.93 mm2 of cell area, 1.6 times the estimate. At 62%
+that gives a die of 2,941 by 2,559 um (7.5 mm2) instead of the 5.41 mm2
+below. The estimate stands here as the plan until the cell area is
+measured at RTL freeze.
 
 Outline
 -------
