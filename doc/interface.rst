@@ -322,8 +322,8 @@ For each timeslot the words leave in this order:
 - only rows whose code c = i mod 16 is active.
 
 A timeslot therefore has 2 x 22 x (number of active codes) words, at most
-704. With no active code it has none. ``sym_last`` is high on its final
-word.
+704. With no active code it has none, and the timeslot still counts as
+completed. ``sym_last`` is high on its final word.
 
 .. list-table:: sym_data
    :header-rows: 1
@@ -513,6 +513,33 @@ bits. After a control reset every status register reads 0 until the first
 snapshot arrives. A snapshot that was in transfer during the control reset
 is delivered again, so ``STATUS`` can show events from just before the
 reset.
+
+
+Resets at the ports
+===================
+
+Each reset pin must stay low for at least 208.3 ns (8 control periods) with
+both clocks running. Inside, each pin passes through a two-stage
+synchronizer on its own clock, so the internal reset asserts and releases
+two edges after the pin. While the internal reset is asserted, no port of
+that domain accepts a transfer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - ports held
+     - first transfer after release
+   * - core
+     - ``gram_ready``, ``mf_ready`` and ``sym_valid`` low
+     - input words at the second edge after the internal release
+   * - control
+     - ``reg_ack`` low, requests not sampled
+     - a held request is sampled at the first edge after the internal
+       release and acknowledged at the next
+
+In ``test_mode`` the pins drive the internal resets directly. What each
+reset does inside the block is given in the Seedeater-JD specification.
 
 
 Where requests meet
