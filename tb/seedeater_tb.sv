@@ -1106,6 +1106,11 @@ module seedeater_tb;
 
   task automatic ctl_reset_pulse(input int ctl_periods);
     @(negedge ctl_clk);
+    ctl_reset_hold(ctl_periods);
+  endtask
+
+  // Assert at once; the caller stands at a falling ctl_clk edge.
+  task automatic ctl_reset_hold(input int ctl_periods);
     ctl_rst_n = 1'b0;
     repeat (ctl_periods) @(negedge ctl_clk);
     ctl_rst_n = 1'b1;

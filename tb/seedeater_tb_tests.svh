@@ -430,14 +430,15 @@
     if (id < 0 || other < 0)
       return;
 
-    // the reset in every phase of a register transfer
+    // the reset in every phase of a register transfer, from the cycle the
+    // request rises
     for (int p = 0; p < 5; p++) begin
       fork
         reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "read across a control reset");
         begin
           wait (reg_req);
           repeat (p) @(negedge ctl_clk);
-          ctl_reset_pulse(RESET_CTL_CYCLES);
+          ctl_reset_hold(RESET_CTL_CYCLES);
         end
       join
     end
@@ -510,13 +511,14 @@
           begin
             wait (reg_req && reg_addr == ADDR_COMMIT);
             repeat (p) @(negedge ctl_clk);
-            ctl_reset_pulse(RESET_CTL_CYCLES);
+            ctl_reset_hold(RESET_CTL_CYCLES);
           end
         join
       end else begin
+        // the commit ends on the falling edge after its third rising edge
         commit();
         wait_ctl(p - 3);
-        ctl_reset_pulse(RESET_CTL_CYCLES);
+        ctl_reset_hold(RESET_CTL_CYCLES);
       end
       expect_reset_values($sformatf("control reset %0d cycles into a commit", p));
     end
@@ -565,12 +567,12 @@
         commit_case(id, 1'b0);
       end
     end
-    // drop the queued work, then one clean timeslot
+    // drop the queued work, then one clean timeslot after a core reset alone
     job_q[GRAM].delete();
     job_q[MF].delete();
     src_abort[GRAM] = 1'b1;
     src_abort[MF] = 1'b1;
-    wait_core(2);
+    wait_taken(200, "before the last core reset");
     core_reset_pulse(RESET_CTL_CYCLES);
     src_stall_pct[GRAM] = 0;
     src_stall_pct[MF] = 0;
