@@ -28,7 +28,6 @@ module cmac_lane (
   input  logic [4:0]        bc_shift_el,
   input  logic [4:0]        bc_shift_z,
   input  logic [5:0]        bc_pre,
-  input  logic [17:0]       bc_rm,
 
   output logic [31:0]       operand,
   output logic [63:0]       acc_re,
@@ -39,8 +38,8 @@ module cmac_lane (
   output logic              z_sat,
 
   output logic              res_valid,
-  output logic [37:0]       res_re,
-  output logic [37:0]       res_im,
+  output logic [19:0]       res_re,
+  output logic [19:0]       res_im,
   input  logic              res_take
 );
 
@@ -282,13 +281,16 @@ module cmac_lane (
   assign rounded_re = round_sat(ep03_acc_re, pre_shift, job_z);
   assign rounded_im = round_sat(ep03_acc_im, pre_shift, job_z);
 
+  // t waits in ep04 until the result bus takes it
   logic               ep04_valid;
   logic signed [19:0] ep04_t_re;
   logic signed [19:0] ep04_t_im;
 
   always_ff @(posedge clk) begin
-    ep04_t_re <= rounded_re[19:0];
-    ep04_t_im <= rounded_im[19:0];
+    if (job_done && !job_z) begin
+      ep04_t_re <= rounded_re[19:0];
+      ep04_t_im <= rounded_im[19:0];
+    end
     z_value <= {rounded_re[15:0], rounded_im[15:0]};
     z_sat <= rounded_re[20] | rounded_im[20];
   end
@@ -298,45 +300,24 @@ module cmac_lane (
       ep04_valid <= 1'b0;
       z_valid <= 1'b0;
     end else begin
-      ep04_valid <= job_done && !job_z;
       z_valid <= job_done && job_z;
+      if (job_done && !job_z) begin
+        ep04_valid <= 1'b1;
+      end else if (res_take) begin
+        ep04_valid <= 1'b0;
+      end
     end
   end
 
-  // STAGE 5: MULTIPLY BY THE RECIPROCAL
-  logic signed [18:0] rm_signed;
-  logic signed [37:0] ep05_re;
-  logic signed [37:0] ep05_im;
-  logic               ep05_valid;
-
-  assign rm_signed = {1'b0, bc_rm};
-
-  always_ff @(posedge clk) begin
-    if (ep04_valid) begin
-      ep05_re <= 38'(ep04_t_re * rm_signed);
-      ep05_im <= 38'(ep04_t_im * rm_signed);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ep05_valid <= 1'b0;
-    end else if (ep04_valid) begin
-      ep05_valid <= 1'b1;
-    end else if (res_take) begin
-      ep05_valid <= 1'b0;
-    end
-  end
-
-  assign res_valid = ep05_valid;
-  assign res_re = ep05_re;
-  assign res_im = ep05_im;
+  assign res_valid = ep04_valid;
+  assign res_re = ep04_t_re;
+  assign res_im = ep04_t_im;
 
   // CHECKS
   hold_single_write: assert property (@(posedge clk) disable iff (!rst_n)
     !(op_arrive && op_to_hold && op_new));
   result_kept: assert property (@(posedge clk) disable iff (!rst_n)
-    !(ep04_valid && ep05_valid && !res_take));
+    !(job_done && !job_z && ep04_valid && !res_take));
   a_fifo_underflow: assert property (@(posedge clk) disable iff (!rst_n)
     !(a_pop && a_fill == 2'd0));
   a_fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n)

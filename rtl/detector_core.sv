@@ -121,6 +121,11 @@ module detector_core #(
   logic [LANES-1:0]       res_half;
   logic [LANES-1:0]       res_pivot;
   logic [LANES-1:0]       res_urgent;
+  logic [LANES-1:0]       res_parity;
+  logic                   ep05_valid;
+  logic [2:0]             ep05_bank;
+  logic [9:0]             ep05_addr;
+  logic                   bus_busy;
   logic                   ep06_valid;
   logic [2:0]             ep06_bank;
   logic [9:0]             ep06_addr;
@@ -236,6 +241,11 @@ module detector_core #(
     .res_half           (res_half),
     .res_pivot          (res_pivot),
     .res_urgent         (res_urgent),
+    .res_parity         (res_parity),
+    .ep05_valid         (ep05_valid),
+    .ep05_bank          (ep05_bank),
+    .ep05_addr          (ep05_addr),
+    .bus_busy           (bus_busy),
     .slice_count        (slice_count),
     .row_done           (row_done),
     .fifo_free          (fifo_free),
@@ -303,6 +313,8 @@ module detector_core #(
     .shift_z       (shift_z),
     .col_rm        (col_rm),
     .col_pre       (col_pre),
+    .col_start     (col_start),
+    .col_parity    (col_index[0]),
     .snoop_operand (snoop_operand),
     .z_valid       (z_valid),
     .z_value0      (z_value0),
@@ -314,6 +326,7 @@ module detector_core #(
     .res_pivot     (res_pivot),
     .res_take      (res_take),
     .res_urgent    (res_urgent),
+    .res_parity    (res_parity),
     .diag_req      (diag_req),
     .diag_row      (diag_row),
     .diag_word     (diag_word),
@@ -326,6 +339,10 @@ module detector_core #(
     .ep06_data     (ep06_data),
     .ep06_sat      (ep06_sat),
     .ep06_pivot    (ep06_pivot),
+    .ep05_valid    (ep05_valid),
+    .ep05_bank     (ep05_bank),
+    .ep05_addr     (ep05_addr),
+    .bus_busy      (bus_busy),
     .tree_valid    (tree_valid),
     .tree_re0      (tree_re0),
     .tree_im0      (tree_im0),

@@ -39,6 +39,8 @@ module lane_array #(
   input  logic [4:0]             shift_z,
   input  logic [17:0]            col_rm,
   input  logic [5:0]             col_pre,
+  input  logic                   col_start,
+  input  logic                   col_parity,
 
   output logic [31:0]            snoop_operand,
 
@@ -53,6 +55,7 @@ module lane_array #(
   input  logic [LANES-1:0][9:0]  res_addr,
   input  logic [LANES-1:0]       res_half,
   input  logic [LANES-1:0]       res_pivot,
+  input  logic [LANES-1:0]       res_parity,
   output logic [LANES-1:0]       res_take,
   input  logic [LANES-1:0]       res_urgent,
   input  logic                   diag_req,
@@ -68,6 +71,10 @@ module lane_array #(
   output logic [31:0]            ep06_data,
   output logic                   ep06_sat,
   output logic                   ep06_pivot,
+  output logic                   ep05_valid,
+  output logic [2:0]             ep05_bank,
+  output logic [9:0]             ep05_addr,
+  output logic                   bus_busy,
 
   // adder tree
   output logic                   tree_valid,
@@ -85,30 +92,20 @@ module lane_array #(
   logic [31:0] bc_row;
   logic [4:0]  bc_shift_el;
   logic [4:0]  bc_shift_z;
-  logic [17:0] bc_rm_issue;
   logic [5:0]  bc_pre_issue;
-  logic [17:0] bc_rm_look;
   logic [5:0]  bc_pre_look;
-  logic [17:0] bc_rm_operand;
   logic [5:0]  bc_pre_operand;
-  logic [17:0] bc_rm_acc;
   logic [5:0]  bc_pre_acc;
-  logic [17:0] bc_rm_round;
 
   always_ff @(posedge clk) begin
     bc_wm <= look_wm;
     bc_row <= look_row;
     bc_shift_el <= shift_el;
     bc_shift_z <= shift_z;
-    bc_rm_issue <= col_rm;
     bc_pre_issue <= col_pre;
-    bc_rm_look <= bc_rm_issue;
     bc_pre_look <= bc_pre_issue;
-    bc_rm_operand <= bc_rm_look;
     bc_pre_operand <= bc_pre_look;
-    bc_rm_acc <= bc_rm_operand;
     bc_pre_acc <= bc_pre_operand;
-    bc_rm_round <= bc_rm_acc;
   end
 
   // second operand of z and back-substitution lanes
@@ -148,8 +145,8 @@ module lane_array #(
   logic [LANES-1:0][31:0]  lane_z_value;
   logic [LANES-1:0]        lane_z_sat;
   logic [LANES-1:0]        lane_res_valid;
-  logic [37:0]             lane_res_re [LANES];
-  logic [37:0]             lane_res_im [LANES];
+  logic [19:0]             lane_res_re [LANES];
+  logic [19:0]             lane_res_im [LANES];
   logic [63:0]             lane_acc_re [LANES];
   logic [63:0]             lane_acc_im [LANES];
   logic [31:0]             lane_operand [LANES];
@@ -187,7 +184,6 @@ module lane_array #(
       .bc_shift_el (bc_shift_el),
       .bc_shift_z  (bc_shift_z),
       .bc_pre      (bc_pre_acc),
-      .bc_rm       (bc_rm_round),
       .operand     (lane_operand[lane]),
       .acc_re      (lane_acc_re[lane]),
       .acc_im      (lane_acc_im[lane]),
@@ -208,9 +204,12 @@ module lane_array #(
   assign z_sat = {lane_z_sat[1] & lane_z_valid[1], lane_z_sat[0] & lane_z_valid[0]};
 
   // RESULT BUS
-  // One result a cycle leaves the lanes. The diagonal word goes first; the
-  // bus waits while any bank queue, counting the result in ep06, is full.
-  logic       bus_blocked;
+  // One result a cycle leaves the lanes. The bus grant is decided a cycle
+  // ahead from the valid bits alone, so ep05 only muxes t by a registered
+  // one-hot select before the multiply by the reciprocal of t's column. The
+  // diagonal word goes first, then a result that holds up its lane's next
+  // finishing step, then the lowest lane. A result whose bank queue would
+  // overflow, counting the ones granted, in ep05 and in ep06, waits.
   logic [2:0] diag_bank;
   logic [9:0] diag_addr;
   logic [2:0] diag_residue;
@@ -223,52 +222,146 @@ module lane_array #(
     .residue (diag_residue)
   );
 
-  logic [5:0] bank_full;
+  // reciprocal of each column parity
+  logic        rm_load;
+  logic        rm_load_parity;
+  logic [17:0] bc_rm [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rm_load <= 1'b0;
+      rm_load_parity <= 1'b0;
+    end else begin
+      rm_load <= col_start;
+      rm_load_parity <= col_parity;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rm_load) begin
+      bc_rm[rm_load_parity] <= col_rm;
+    end
+  end
+
+  // grant
+  logic             grant_valid;
+  logic             grant_diag;
+  logic [LANES-1:0] grant_lane;
+  logic [2:0]       grant_bank;
+  logic [9:0]       grant_addr;
+  logic             grant_half;
+  logic             grant_pivot;
+  logic             grant_parity;
+  logic [5:0]       bank_full;
 
   always_comb begin
     for (int bank = 0; bank < 6; bank++) begin
-      bank_full[bank] = (3'(queue_count[bank]) + 3'(ep06_valid && ep06_bank == 3'(bank)) >= 3'd2);
+      bank_full[bank] = (3'(queue_count[bank])
+                       + 3'(ep06_valid && ep06_bank == 3'(bank))
+                       + 3'(ep05_valid && ep05_bank == 3'(bank))
+                       + 3'(grant_valid && grant_bank == 3'(bank))) >= 3'd2;
     end
   end
 
-  logic       lane_pick_valid;
-  logic [3:0] lane_pick;
-
-  // a result that holds up its lane's next finishing step goes first
   logic [LANES-1:0] lane_ready;
   logic [LANES-1:0] lane_ready_urgent;
+  logic [LANES-1:0] pick;
+  logic             diag_ready;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_ready[lane] = lane_res_valid[lane] && !bank_full[res_bank[lane]];
+      lane_ready[lane] = lane_res_valid[lane] && !grant_lane[lane] && !bank_full[res_bank[lane]];
     end
     lane_ready_urgent = lane_ready & res_urgent;
-    lane_pick_valid = 1'b0;
-    lane_pick = 4'd0;
-    for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (lane_ready[lane] && lane_ready_urgent == '0) begin
-        lane_pick_valid = 1'b1;
-        lane_pick = 4'(lane);
-      end
-    end
-    for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (lane_ready_urgent[lane]) begin
-        lane_pick_valid = 1'b1;
-        lane_pick = 4'(lane);
+    diag_ready = diag_req && !grant_diag && !bank_full[diag_bank];
+    pick = '0;
+    if (!diag_ready) begin
+      for (int lane = LANES - 1; lane >= 0; lane--) begin
+        if ((lane_ready_urgent != '0) ? lane_ready_urgent[lane] : lane_ready[lane]) begin
+          pick = '0;
+          pick[lane] = 1'b1;
+        end
       end
     end
   end
 
-  assign bus_blocked = bank_full[diag_bank];
-  assign diag_take = diag_req && !bus_blocked;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_valid <= 1'b0;
+      grant_diag <= 1'b0;
+      grant_lane <= '0;
+    end else begin
+      grant_valid <= diag_ready || (pick != '0);
+      grant_diag <= diag_ready;
+      grant_lane <= pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant_bank <= diag_bank;
+    grant_addr <= diag_addr;
+    grant_half <= 1'b0;
+    grant_pivot <= 1'b0;
+    grant_parity <= 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (pick[lane]) begin
+        grant_bank <= res_bank[lane];
+        grant_addr <= res_addr[lane];
+        grant_half <= res_half[lane];
+        grant_pivot <= res_pivot[lane];
+        grant_parity <= res_parity[lane];
+      end
+    end
+  end
+
+  assign res_take = grant_lane;
+  assign diag_take = grant_diag;
+  assign bus_busy = grant_valid;
+
+  // STAGE 5: MULTIPLY BY THE RECIPROCAL
+  logic signed [19:0] picked_re;
+  logic signed [19:0] picked_im;
+  logic signed [18:0] rm_signed;
+  logic signed [37:0] ep05_re;
+  logic signed [37:0] ep05_im;
+  logic               ep05_diag;
+  logic               ep05_half;
+  logic               ep05_pivot;
+  logic [31:0]        ep05_word;
 
   always_comb begin
+    picked_re = 20'sd0;
+    picked_im = 20'sd0;
     for (int lane = 0; lane < LANES; lane++) begin
-      res_take[lane] = !diag_req && lane_pick_valid && lane_pick == 4'(lane);
+      picked_re = picked_re | (grant_lane[lane] ? lane_res_re[lane] : 20'sd0);
+      picked_im = picked_im | (grant_lane[lane] ? lane_res_im[lane] : 20'sd0);
     end
   end
 
-  // rnd(t rm, 20) saturated to 16 bits
+  assign rm_signed = {1'b0, bc_rm[grant_parity]};
+
+  always_ff @(posedge clk) begin
+    ep05_re <= 38'(picked_re * rm_signed);
+    ep05_im <= 38'(picked_im * rm_signed);
+    ep05_bank <= grant_bank;
+    ep05_addr <= grant_addr;
+    ep05_half <= grant_half;
+    ep05_word <= diag_word;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ep05_valid <= 1'b0;
+      ep05_diag <= 1'b0;
+      ep05_pivot <= 1'b0;
+    end else begin
+      ep05_valid <= grant_valid;
+      ep05_diag <= grant_diag;
+      ep05_pivot <= grant_valid && grant_pivot && !grant_diag;
+    end
+  end
+
+  // STAGE 6: ROUNDING AND SATURATION TO 16 BITS
   function automatic logic [16:0] element_value(input logic signed [37:0] value);
     logic signed [37:0] quotient;
     logic               increment;
@@ -285,36 +378,11 @@ module lane_array #(
     return {1'b0, sum[15:0]};
   endfunction
 
-  logic [37:0] pick_re;
-  logic [37:0] pick_im;
-  logic [2:0]  pick_bank;
-  logic [9:0]  pick_addr;
-  logic        pick_half;
-  logic        pick_pivot;
   logic [16:0] element_re;
   logic [16:0] element_im;
 
-  always_comb begin
-    pick_re = lane_res_re[0];
-    pick_im = lane_res_im[0];
-    pick_bank = res_bank[0];
-    pick_addr = res_addr[0];
-    pick_half = res_half[0];
-    pick_pivot = res_pivot[0];
-    for (int lane = 1; lane < LANES; lane++) begin
-      if (lane_pick == 4'(lane)) begin
-        pick_re = lane_res_re[lane];
-        pick_im = lane_res_im[lane];
-        pick_bank = res_bank[lane];
-        pick_addr = res_addr[lane];
-        pick_half = res_half[lane];
-        pick_pivot = res_pivot[lane];
-      end
-    end
-  end
-
-  assign element_re = element_value(pick_re);
-  assign element_im = element_value(pick_im);
+  assign element_re = element_value(ep05_re);
+  assign element_im = element_value(ep05_im);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -322,24 +390,17 @@ module lane_array #(
       ep06_sat <= 1'b0;
       ep06_pivot <= 1'b0;
     end else begin
-      ep06_valid <= diag_take || (|res_take);
-      ep06_sat <= !diag_req && (|res_take) && (element_re[16] || element_im[16]);
-      ep06_pivot <= !diag_req && (|res_take) && pick_pivot;
+      ep06_valid <= ep05_valid;
+      ep06_sat <= ep05_valid && !ep05_diag && (element_re[16] || element_im[16]);
+      ep06_pivot <= ep05_pivot;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (diag_req) begin
-      ep06_bank <= diag_bank;
-      ep06_addr <= diag_addr;
-      ep06_half <= 1'b0;
-      ep06_data <= diag_word;
-    end else begin
-      ep06_bank <= pick_bank;
-      ep06_addr <= pick_addr;
-      ep06_half <= pick_half;
-      ep06_data <= {element_re[15:0], element_im[15:0]};
-    end
+    ep06_bank <= ep05_bank;
+    ep06_addr <= ep05_addr;
+    ep06_half <= ep05_half;
+    ep06_data <= ep05_diag ? ep05_word : {element_re[15:0], element_im[15:0]};
   end
 
   // ADDER TREE

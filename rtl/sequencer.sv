@@ -96,11 +96,16 @@ module sequencer #(
   input  logic [2:0]             ep06_bank,
   input  logic [9:0]             ep06_addr,
   input  logic                   ep06_sat,
+  input  logic                   ep05_valid,
+  input  logic [2:0]             ep05_bank,
+  input  logic [9:0]             ep05_addr,
+  input  logic                   bus_busy,
   input  logic [LANES-1:0]       res_take,
   output logic [LANES-1:0][2:0]  res_bank,
   output logic [LANES-1:0][9:0]  res_addr,
   output logic [LANES-1:0]       res_half,
   output logic [LANES-1:0]       res_pivot,
+  output logic [LANES-1:0]       res_parity,
   output logic [LANES-1:0]       res_urgent,
 
   // slice unit and output stream
@@ -405,7 +410,6 @@ module sequencer #(
   logic [2:0]            job_res_bank [LANES];
   logic [9:0]            job_res_addr [LANES];
   logic [LANES-1:0]      res_pending;
-  logic [LANES-1:0]      res_parity;
   logic [4:0]            res_offset [LANES];
   logic [1:0]            a_credit [LANES];
 
@@ -551,7 +555,8 @@ module sequencer #(
                   && (count != 2'd2)
                   && !(valid[0] && entry0 == req_addr[lane])
                   && !(valid[1] && entry1 == req_addr[lane])
-                  && !(ep06_valid && ep06_bank == req_bank[lane] && ep06_addr == req_addr[lane]);
+                  && !(ep06_valid && ep06_bank == req_bank[lane] && ep06_addr == req_addr[lane])
+                  && !(ep05_valid && ep05_bank == req_bank[lane] && ep05_addr == req_addr[lane]);
     end
   end
 
@@ -653,8 +658,11 @@ module sequencer #(
           address = nxt_addr[lane];
         end
       end
-      clash = (queue_count[bank] != 2'd0)
-           || (ep06_valid && ep06_bank == 3'(bank));
+      clash = (queue_count[bank] == 2'd2)
+           || (queue_valid[bank][0] && queue_addr[bank][0] == address)
+           || (queue_valid[bank][1] && queue_addr[bank][1] == address)
+           || (ep06_valid && ep06_bank == 3'(bank) && ep06_addr == address)
+           || (ep05_valid && ep05_bank == 3'(bank) && ep05_addr == address);
       bank_read[bank] = mandatory_found[bank] ? mandatory_granted[bank] : (found && !clash);
       bank_read_addr[bank] = mandatory_found[bank] ? mandatory_addr[bank] : address;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -1327,6 +1335,8 @@ module sequencer #(
                    && out_count[0] == 6'd0 && out_count[1] == 6'd0
                    && queue_count == '0
                    && !ep06_valid
+                   && !ep05_valid
+                   && !bus_busy
                    && zbuf_valid == 2'd0
                    && z_count == 9'(LastRow + 1)
                    && !diag_req;
