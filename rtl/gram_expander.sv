@@ -187,14 +187,22 @@ module gram_expander #(
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gram_rd_addr <= 9'd0;
+    end else if (prepass_run) begin
+      gram_rd_addr <= {1'b0, prepass_code[3:0], prepass_code[3:0]};
+    end else begin
+      gram_rd_addr <= item_gram_addr;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (prepass_run) begin
-      gram_rd_addr <= {1'b0, prepass_code[3:0], prepass_code[3:0]};
       x1_kind <= KindDiag;
       x1_lane <= 4'd0;
       x1_code <= prepass_code[3:0];
     end else begin
-      gram_rd_addr <= item_gram_addr;
       x1_kind <= item_kind;
       x1_lane <= item_lane;
       x1_code <= 4'd0;

@@ -681,14 +681,12 @@ module sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_en <= 6'd0;
+      rd_addr <= '0;
     end else begin
       rd_en <= bank_read;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 6; bank++) begin
-      rd_addr[bank] <= bank_read_addr[bank];
+      for (int bank = 0; bank < 6; bank++) begin
+        rd_addr[bank] <= bank_read_addr[bank];
+      end
     end
   end
 
@@ -1154,8 +1152,11 @@ module sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (zbuf_valid[0]) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mf_addr <= 10'd0;
+      mf_wdata <= 32'd0;
+    end else if (zbuf_valid[0]) begin
       mf_addr <= {1'b0, zbuf_col};
       mf_wdata <= zbuf_data[0];
     end else if (zbuf_valid[1]) begin
@@ -1166,6 +1167,9 @@ module sequencer #(
     end else begin
       mf_addr <= exp_mf_addr;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (z_valid) begin
       zbuf_data[0] <= z_value0;
       zbuf_data[1] <= z_value1;

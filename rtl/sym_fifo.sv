@@ -57,7 +57,7 @@ module sym_fifo #(
 
   assign sym_valid = (fill != 5'd0);
   assign sym_data = entry[read_ptr][31:0];
-  assign sym_last = entry[read_ptr][32];
+  assign sym_last = sym_valid && entry[read_ptr][32];
   assign free = 5'(DEPTH) - fill;
 
   fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n)
