@@ -314,6 +314,19 @@ module cmac_lane (
   assign res_im = ep04_t_im;
 
   // CHECKS
+  // The aligned product must fit the 64-bit accumulator.
+  logic signed [35:0] product_re;
+  logic signed [35:0] product_im;
+  logic signed [99:0] aligned_re;
+  logic signed [99:0] aligned_im;
+
+  assign product_re = (36'(ep02_re_high) <<< 8) + 36'(ep02_re_low);
+  assign product_im = (36'(ep02_im_high) <<< 8) + 36'(ep02_im_low);
+  assign aligned_re = 100'(product_re) <<< shift;
+  assign aligned_im = 100'(product_im) <<< shift;
+
+  term_fits: assert property (@(posedge clk) disable iff (!rst_n)
+    !ep02_term || ((aligned_re[99:63] == {37{aligned_re[63]}}) && (aligned_im[99:63] == {37{aligned_im[63]}})));
   hold_single_write: assert property (@(posedge clk) disable iff (!rst_n)
     !(op_arrive && op_to_hold && op_new));
   result_kept: assert property (@(posedge clk) disable iff (!rst_n)
