@@ -572,6 +572,8 @@
     job_q[MF].delete();
     src_abort[GRAM] = 1'b1;
     src_abort[MF] = 1'b1;
+    // a running slot would hold the commit back: stop it first
+    core_reset_pulse(RESET_CTL_CYCLES);
     wait_taken(200, "before the last core reset");
     core_reset_pulse(RESET_CTL_CYCLES);
     src_stall_pct[GRAM] = 0;
