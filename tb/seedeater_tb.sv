@@ -37,7 +37,7 @@ module seedeater_tb;
   localparam int ACK_LATENCY_MIN = 1;           // ctl edges from the edge that samples req
   localparam int ACK_LATENCY_MAX = 2;
   localparam int STATUS_SETTLE_CYCLES = 200;    // core cycles for a snapshot to cross
-  localparam int SLOT_CYCLES_SLACK = 24;        // start-of-slot latency inside the block
+  localparam int SLOT_CYCLES_SLACK = 12;        // start-of-slot latency inside the block
   // SLOT_CYCLES may also count one or two cycles more than the ports show,
   // by where the block puts the start and end edges
 
@@ -202,17 +202,7 @@ module seedeater_tb;
     return $sformatf("%0.1f ns", $realtime);
   endfunction
 
-  function automatic void fail(string message);
-    errors = errors + 1;
-    if (errors <= 40)
-      $display("BENCH FAIL %s [%s] %s", now(), test_name, message);
-  endfunction
-
-  function automatic void note(string message);
-    $display("note %s [%s] %s", now(), test_name, message);
-  endfunction
-
-  task automatic finish_run();
+  function automatic void finish_run();
     $display("summary [%s]: %0d slots and %0d words checked, %0d errors",
              test_name, slots_checked, words_checked, errors);
     if (errors == 0)
@@ -220,12 +210,22 @@ module seedeater_tb;
     else
       $display("BENCH FAIL: %0d errors", errors);
     $finish;
-  endtask
+  endfunction
+
+  function automatic void fail(string message);
+    errors = errors + 1;
+    $display("BENCH FAIL %s [%s] %s", now(), test_name, message);
+    if (errors >= 20)
+      finish_run();
+  endfunction
+
+  function automatic void note(string message);
+    $display("note %s [%s] %s", now(), test_name, message);
+  endfunction
 
   // RANDOM NUMBERS
   // Own generators, one per process, so stimulus depends only on +seed.
-  localparam int RNG_GRAM = 0;
-  localparam int RNG_MF = 1;
+  // Generators 0 and 1 serve the Gram and matched-filter sources.
   localparam int RNG_SYM = 2;
   localparam int RNG_TEST = 3;
   logic [31:0] rng_state [4];

@@ -268,12 +268,21 @@
     // tag 1 again: whole
     queue_stream(GRAM, id, 1, GRAM_WORDS, 1, 0);
     queue_stream(MF, id, 1, MF_WORDS, 1, 0);
-    slot_tag = 2;
     wait_drain(3 * 60000, "tags");
+
+    // both matched-filter banks complete before the Gram stream catches up
+    queue_stream(MF, id, 0, MF_WORDS, 2, 0);
+    queue_stream(MF, id, 2, MF_WORDS, 3, 0);
+    while (bank_q[MF].size() < 2)
+      @(negedge core_clk);
+    wait_core(rand_range(RNG_TEST, 0, 50));
+    queue_stream(GRAM, id, 2, GRAM_WORDS, 3, 0);
+    slot_tag = 4;
+    wait_drain(60000, "tags with both matched-filter banks waiting");
     checked = slots_checked;
-    if (checked != pair_seq || checked < 2)
+    if (checked != pair_seq || checked < 3)
       fail($sformatf("%0d timeslots came out, %0d paired", checked, pair_seq));
-    if (framing_errors[GRAM] != 2 || framing_errors[MF] != 2 || mismatches < 2)
+    if (framing_errors[GRAM] != 2 || framing_errors[MF] != 2 || mismatches < 3)
       fail($sformatf("bench: %0d/%0d framing errors and %0d mismatches modelled",
                      framing_errors[GRAM], framing_errors[MF], mismatches));
     for (int b = ST_GRAM_FRAMING; b <= ST_MISMATCH; b++)
