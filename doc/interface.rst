@@ -448,7 +448,7 @@ All registers are 32 bits wide. Unused bits read 0 and ignore writes.
      - RO
      - 0
      - core cycles of the last timeslot, from its start to the ``sym_last``
-       handshake
+       handshake (see Status)
    * - 0x02C
      - ``FACTOR_CYCLES``
      - RO
@@ -501,7 +501,11 @@ trip (4 core and 4 control cycles) later when a snapshot is in transfer.
 ``STATUS``, ``SAT_COUNT``, ``SLOT_COUNT``, ``SLOT_CYCLES`` and
 ``FACTOR_CYCLES`` are loaded from one snapshot at one control edge.
 ``SLOT_COUNT`` counts completed timeslots since the core reset in 32 bits
-and wraps. ``SAT_COUNT``, ``SLOT_CYCLES`` and ``FACTOR_CYCLES`` belong to
+and wraps. A timeslot is complete when its last row is sliced, which can be
+a few rows after the ``sym_last`` handshake when code 0 is inactive, and
+the next timeslot starts only then. ``SLOT_CYCLES`` counts from the
+timeslot's start to its ``sym_last`` handshake, both cycles included, or to
+its end when it has no words. ``SAT_COUNT``, ``SLOT_CYCLES`` and ``FACTOR_CYCLES`` belong to
 the last completed timeslot. ``STATUS[4]`` is set by a timeslot with a
 nonzero saturation count and ``STATUS[0]`` by a timeslot with a
 non-positive pivot. The ``STATUS`` bits stay set until software writes 1 to

@@ -486,9 +486,10 @@ number, so no stage is added to close timing. Each rank is named
      - rest of the multiply, alignment by sh_el and accumulation
    * - ``ep04_``
      - subtraction from the Gram element, rnd(val, pre) and the 20-bit
-       saturation
+       saturation, held in the lane until the result bus grants it
    * - ``ep05_``
-     - multiply by the broadcast reciprocal
+     - selection of the granted t and its multiply by the reciprocal of its
+       column, one multiplier pair shared by all lanes
    * - ``ep06_``
      - rounding and saturation to 16 bits and the write data into the
        bank's queue
@@ -611,27 +612,29 @@ detector works on the other.
 Write-back queues
 -----------------
 
-Finished products (``ep05_``) wait in their lane until the result bus
-takes them. The bus takes one result a cycle into ``ep06_``. The diagonal
-word of the new row goes first, then a result whose lane is about to finish
-its next job, and otherwise the lowest lane. A result is taken only when its
-bank queue, counting the result already in ``ep06_``, is not full. A lane that finishes a
-job while its previous result still waits holds the whole step. The first
-step of a job also waits until the element it reads from the previous
-column has left the bus, which a scoreboard of the last two columns
-tracks.
+Each lane holds its finished value t (``ep04_``) until the result bus
+grants it. The bus grants one result a cycle, decided a cycle ahead, and
+``ep05_`` multiplies it by the reciprocal of its column (kept for the two
+newest columns). The diagonal word of the new row goes first, then a result
+whose lane is about to finish its next job, and otherwise the lowest lane.
+A result is granted only when its bank queue, counting the results already
+in ``ep05_`` and ``ep06_``, is not full. A lane that finishes a job while
+its previous result still waits holds the whole step. The first step of a
+job also waits until the element it reads from the previous column has been
+granted, which a scoreboard of the last two columns tracks.
 
 Each factor bank has a two-entry write queue in front of it. A result
 enters the queue of its bank when it leaves ``ep06_``. The queue retires its
 oldest entry in a cycle when the bank has no read. The bank serves the
 write instead of the read when its queue is full, or when the address to be
-read is still in the queue or in ``ep06_``. The lanes then wait a step, so a
-read never returns stale data and no queue overflows. Should two lanes ask
-one bank in the same step, the lower lane is served first and the step
-waits as well. A bank left free in a cycle takes an early read, either the
-word of a lane's next step or the first word of its next job. The model counts these stall cycles. The RTL asserts one
-read per bank per cycle, no queue overflow and no read of a queued
-address.
+read is still in the queue, in ``ep05_`` or in ``ep06_``. The lanes then
+wait a step, so a read never returns stale data and no queue overflows.
+Should two lanes ask one bank in the same step, the lower lane is served
+first and the step waits as well. A bank with no read in a cycle and room in
+its queue takes an early read, either the word of a lane's next step or the
+first word of its next job. The model counts these stall cycles. The RTL
+asserts one read per bank per cycle, no queue overflow and no read of a
+queued address.
 
 
 Floorplan
