@@ -2,9 +2,10 @@
 Seedeater-JD design review
 ==========================
 
-The plan was reviewed before design work against the requirements alone.
-Each finding below was shown with a concrete failing case, and the plan was
-fixed before the RTL. A second review covered the plan with those fixes in.
+Before design work the plan was reviewed with nothing but the requirements
+and the plan itself at hand. Each finding below was shown with a concrete
+failing case, and the plan was fixed before the RTL. A second review
+covered the plan with those fixes in.
 The tables give each failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Bench runs are named as in the
 testbench.
