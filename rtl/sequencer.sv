@@ -208,7 +208,6 @@ module sequencer #(
   logic [5:0]            load_len [LANES];
   logic [8:0]            load_row [LANES];
   logic [3:0]            load_word [LANES];
-  logic [3:0]            load_res_word [LANES];
   logic [5:0]            load_grp_len;
 
   always_comb begin
@@ -247,8 +246,7 @@ module sequencer #(
       load_o[lane] = 5'(offset);
       load_len[lane] = 6'(length);
       load_row[lane] = next_col + 9'(offset);
-      load_word[lane] = 4'((offset + 1) >> 1);
-      load_res_word[lane] = 4'(offset >> 1);
+      load_word[lane] = (offset == 31) ? 4'd15 : 4'((offset + 1) >> 1);
     end
     load_grp_len = (longest == 0) ? 6'd1 : 6'(longest);
   end
@@ -326,13 +324,16 @@ module sequencer #(
       .residue (map_residue[lane])
     );
 
-    factor_word_map u_result_map (
-      .row     (load_row[lane]),
-      .word    (load_res_word[lane]),
-      .bank    (map_res_bank[lane]),
-      .addr    (map_res_addr[lane]),
-      .residue (map_res_residue[lane])
-    );
+    // The result word is the first word read, or the one before it when the
+    // job starts on a high half. Offset 31 (no terms) maps its result word
+    // directly.
+    logic res_before;
+
+    assign res_before = load_o[lane][0] && (load_o[lane] != 5'd31);
+    assign map_res_addr[lane] = (res_before && map_residue[lane] == 3'd0) ? map_addr[lane] - 10'd1 : map_addr[lane];
+    assign map_res_residue[lane] = !res_before ? map_residue[lane]
+                                 : (map_residue[lane] == 3'd0) ? 3'd5 : map_residue[lane] - 3'd1;
+    assign map_res_bank[lane] = bank_of(map_res_addr[lane], map_res_residue[lane]);
   end
 
   // ARBITRATION RESULTS
