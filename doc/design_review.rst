@@ -32,9 +32,12 @@ First review
        stays at 8 cycles per row, because a column falls on four banks.
      - serious
      - Rotated map, bank (n + 2 floor(n / 48)) mod 6 at address
-       floor(n / 6). The model proves it free of read conflicts at 4, 8 and
-       12 lanes, with write-backs and pivot-scaler reads counted.
-     - model schedule check at 4, 8 and 12 lanes; assertion
+       floor(n / 6), which removes the conflict between lanes four rows
+       apart. The reads that still meet at the first step of a group are
+       arbitrated, with early reads into idle banks, and cost cycles, never
+       a wrong value. The back substitution reads in an order that keeps the
+       lane pairs of a step on different banks.
+     - schedule model's stall count at 4, 8 and 12 lanes; assertion
        ``one_read_per_bank``; ``workload`` timeslot figure
    * - R2
      - Every lane of a group ended on the same pivot entry, so with a fixed

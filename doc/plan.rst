@@ -597,9 +597,15 @@ banks at one address, and the map is one to one. The highest address is
      - 2
      - 0
 
-The schedule model proves that no bank is read twice in one cycle at any
-lane count from 4 to 12, with the pivot scaler's reads and the
-back-substitution reads counted.
+The rotation removes the conflict between lanes four rows apart in the
+middle of a job. It does not make every cycle conflict-free. The schedule
+model finds reads that still meet in one bank at the first step of a group,
+where each lane reads the first word of its new job (column 1, step 0 reads
+L[2][0] and L[3][0], both in bank 3), and more of them at 12 lanes. The
+sequencer therefore arbitrates every bank (the lower lane first, the step
+waits) and moves reads into idle banks early, and the cycles this costs are
+part of the counts above. The back substitution reads its elements in a
+fixed order chosen so that the lane pairs of a step never share a bank.
 
 Gram and matched-filter banks
 -----------------------------
