@@ -604,8 +604,7 @@ where each lane reads the first word of its new job (column 1, step 0 reads
 L[2][0] and L[3][0], both in bank 3), and more of them at 12 lanes. The
 sequencer therefore arbitrates every bank (the lower lane first, the step
 waits) and moves reads into idle banks early, and the cycles this costs are
-part of the counts above. The back substitution reads its elements in a
-fixed order chosen so that the lane pairs of a step never share a bank.
+part of the counts above.
 
 Gram and matched-filter banks
 -----------------------------
