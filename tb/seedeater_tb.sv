@@ -619,6 +619,9 @@ module seedeater_tb;
       sticky_event(ST_SATURATION);
   endfunction
 
+  // A timeslot starts at the last of: the cycle its last Gram and last
+  // matched-filter words have both been taken, the sym_last handshake of the
+  // timeslot before, and the commit that enabled a stopped core.
   function automatic void finish_slot(expect_t entry, bit measured_ok);
     done_t record;
     int start;
