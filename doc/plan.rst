@@ -209,7 +209,9 @@ per-column exponent is a block floating-point format whose shared exponent
 is amortized over a column (the same document, section 4). Multiplier cost
 grows with the square of the width (section 4), so the analysis aims at the
 narrowest operands and leaves full precision to the accumulators, which are
-adders.
+adders. Worst-case interval bounds are conservative (section 7). We keep
+them where they cost only accumulator bits, and rely on a tighter derived
+bound only where a stored value saturates.
 
 Two bounds carry most of the analysis:
 
@@ -219,122 +221,230 @@ Two bounds carry most of the analysis:
 - By the same argument each term of an element sum obeys
   abs(L[i][k] d_k L[j][k]) <= sqrt(A[i][i] A[j][j]) <= Amax.
 
+Both rest on exact arithmetic. An ill-conditioned or indefinite matrix can
+exceed them through the fixed-point error, and the saturating stores, which
+are counted, cover that case.
+
 The column exponent follows from the first bound. With r_j = rm 2^(-18-s)
 and P = Amax rm < 2^b, abs(L[i][j]) < 2^((b - 18 - s) / 2). The mantissa
 Lm = L 2^(29 - e) stays below 2^15 when e >= (b + 10 - s) / 2, which is the
-rule above. Because b lies in 18 to 35 and s in -16 to 17, e_j lies in 6 to
-31, so the 5-bit exponent is exactly wide enough and neither clamp of e ever
-acts. It also follows that v = 2e + s is b + 10 or b + 11, so v lies in 28
-to 46 and sh_el in 0 to 18, and the lower clamps of sh_el, sh_z and pre
-never act.
+rule above, and the ceiling leaves between 1 and sqrt(2) of headroom.
+Because b lies in 18 to 35 and s in -16 to 17, e_j lies in 6 to 31, so the
+5-bit exponent is exactly wide enough and neither clamp of e ever acts. It
+also follows that v = 2e + s is b + 10 or b + 11, so v lies in 28 to 46,
+sh_el in 0 to 18 and pre = s + e - 1 in 5 to 30, and the lower clamps of
+sh_el, sh_z and pre never act.
+
+Amax is taken over all 16 codes, and an inactive code's diagonal is 16,384.
+With few active codes at a small diagonal, e is then one step larger than
+the active codes need, and Lm loses up to one bit.
+
+The table gives each width, its bound and the largest magnitude that the
+reference model reaches over the test cases. The regular cases have a
+positive definite Gram matrix. The stress cases are an ill-conditioned ZF
+case with spectral nulls and an indefinite case whose Gram diagonal is
+scaled to a quarter.
 
 .. list-table:: Widths and ranges
    :header-rows: 1
-   :widths: 22 16 22 40
+   :widths: 16 14 30 16 24
 
    * - quantity
      - format
-     - range
-     - reason
-   * - R0, R1, y (inputs)
+     - bound and reason
+     - largest seen, regular
+     - largest seen, stress
+   * - R0, R1, y
      - 16-bit signed I, Q
-     - full
      - stream format
-   * - A[i][j]
+     - 15 bits
+     - 13 bits
+   * - A, diagonal
      - 18-bit signed
-     - diagonal below 2^17
-     - 2^15 - 1 plus a 16-bit unsigned noise variance
-   * - Amax
-     - 17-bit unsigned
-     - 1 to 2^17 - 1
-     - largest positive diagonal
+     - 32,767 plus a 16-bit noise value gives 98,302 < 2^17
+     - 16,384 (inactive row)
+     - 6,000
    * - D_j
      - accumulator, units 2^-30
-     - below 2^47
-     - D_j <= A[j][j] 2^30
+     - D_j <= A[j][j] 2^30 < 2^47
+     - 2^44
+     - 2^45.9
    * - dm
      - 18-bit unsigned
-     - 2^17 to 2^18 - 1
-     - normalized mantissa
+     - 2^17 to 2^18 - 1 by construction
+     -
+     -
    * - s
      - 6-bit signed
-     - -16 to 17
-     - n <= 47 gives s <= 16, plus one for a rounding carry; pivots below
-       2^-16 are floored
+     - n <= 47 gives s <= 16, one more for a rounding carry, floor -16
+     - 7 to 14
+     - -16 to 12
    * - T[x]
      - 18-bit unsigned
-     - 131,200 to 261,633
-     - round(2^27 / (513 + 2x)) over x = 0 to 255
-   * - err
-     - 27-bit signed
-     - below 2^26
-     - table error of about 2^-10 relative
-   * - y0 err
-     - 45-bit signed
-     - below 2^44
-     - product of the above
-   * - Newton correction
-     - 11-bit signed
-     - -510 to 510
-     - rnd(y0 err, 35)
+     - 131,200 to 261,633, round(2^27 / (513 + 2x))
+     -
+     -
+   * - err, y0 err, correction
+     - 27, 45 and 11 bits signed
+     - table error below 2^-9 relative gives abs(err) < 2^26; the correction
+       stays within 510
+     -
+     -
    * - rm
      - 18-bit unsigned
-     - 2^17 to 2^18 - 1
-     - within 1.45 LSB of 2^35 / dm for every mantissa, and the clamp never
-       acts
+     - within one LSB of round(2^35 / dm) for every mantissa, and the clamp
+       never acts
+     - 131,139 to 262,143
+     - same
    * - e_j
      - 5-bit unsigned
-     - 6 to 31
-     - column exponent bound above
-   * - Lm
-     - 16-bit signed I, Q
-     - below 2^15
-     - abs(L)^2 d <= Amax with the exponent rule; a rounding carry saturates
-       and is counted
+     - 6 to 31, as above
+     - 14 to 16
+     - 15 to 27
    * - wm
      - 18-bit signed I, Q
-     - below 2^16
-     - 2^15 times dm / 2^17; 17 bits suffice, and 18 gives the lane the
-       same operand width as the reciprocal
-   * - sh_el, sh_z, pre
-     - 5, 5 and 6 bits
-     - 0 to 18, 0 to 25, 5 to 30
-     - derived from e and s
+     - abs(Lm) dm 2^-17 < 2^16; 17 bits suffice, and 18 gives the lanes one
+       operand width with the reciprocal
+     - 19,834
+     - 50,655
+   * - pre
+     - 6-bit unsigned
+     - 5 to 30
+     - 22 to 27
+     - 10 to 26
+   * - element term
+     - 52-bit signed
+     - 2 x 2^15 x 2^17 shifted by at most 18 gives < 2^51
+     - 2^38.9
+     - 2^41.6
    * - element and D accumulator
      - 64-bit signed
-     - below 2^58
-     - 31 terms below 2^52 each (34-bit product shifted by at most 18),
-       plus A 2^30
+     - 30 terms plus A 2^30 < 2^57; 31 Amax 2^30 < 2^52 in exact
+       arithmetic
+     - 2^39.7
+     - 2^45.9
    * - t
      - 20-bit signed
-     - below 2^18
-     - abs(Lm) < 2^15 and rm >= 2^17 give abs(t) < 2^18; the top bit is margin
-       for rounding and the reciprocal error
-   * - t rm
-     - 38-bit signed
-     - below 2^36
-     - 20 by 18 bits
+     - abs(Lm) < 2^15 and rm >= 2^17 give abs(t) < 2^18; the top bit is
+       margin for rounding and the reciprocal error
+     - 79,332
+     - clamped
+   * - Lm
+     - 16-bit signed I, Q
+     - abs(Lm) < 2^15 by the exponent rule; saturates and is counted
+       otherwise
+     - 10,509
+     - clamped
    * - z accumulator
      - 64-bit signed
-     - below 2^62
-     - 31 terms of a 32-bit product shifted by at most 25, plus y 2^23
+     - 31 terms of 2 x 2^15 x 2^15 shifted by at most 25, plus y 2^23,
+       < 2^62
+     -
+     -
    * - z
      - 16-bit signed I, Q
-     - saturating, counted
-     - whitened matched-filter output in input units
-   * - rz, S, sf
+     - scales with y, saturates and is counted
+     - 10,905
+     - clamped
+   * - rz
      - 64-bit signed, units 2^-24
-     - below 2^56
-     - rm z shifted by at most 22; S below 2^24 shifted by at most 26
+     - 2^18 x 2^15 shifted by at most 22 gives < 2^55
+     - 2^27.4
+     - 2^55
+   * - S + Nn
+     - 24-bit signed
+     - 31 x 3 x 2 x 2^15 < 2^23
+     - 125,544
+     - 1,966,048
+   * - sf
+     - 64-bit signed, units 2^-24
+     - rz plus (S + Nn) 2^(e-5) < 2^56
+     - 2^26.0 (4.1 symbols)
+     - 2^55
    * - soft value
-     - 12-bit signed
-     - -8 to 8 symbols
-     - units 2^-8 of a symbol; covers the outer 16QAM points with margin
+     - 12-bit signed, units 2^-8
+     - -8 to 8 symbols, covers the outer 16QAM points with noise
+     - 1,052 (4.1 symbols)
+     - clamped
    * - saturation count
      - 16-bit unsigned
-     - at most 11,824
-     - stores per slot
+     - at most 11,824 stores per slot
+     -
+     -
 
+The rz shift is the only left shift of the back substitution. Regular cases
+have s >= 7, so rz is rounded down and stays below 2^28. A pivot on the
+floor (s = -16, which a non-positive pivot gives) shifts by 22, so rz and sf
+are carried at 64 bits, not at the 35 bits that regular cases need.
+
+The whitened value z has no bound below the accumulator width that is
+independent of the input, because it scales with y. The test cases keep
+abs(y) and the Gram diagonal below 30,000, and abs(z) then stays below
+abs(y) in every regular slot (10,905 against 17,089). A 16-bit z therefore
+needs the same headroom as the 16-bit matched-filter input.
+
+Accuracy
+--------
+
+The model's tests compare the fixed-point factor with a double-precision
+L D L^H of the same A. A stored element carries at most half an LSB of its
+own rounding, an eighth of an LSB from the rounding of t, and under a
+quarter of an LSB from the reciprocal, so under one LSB. Earlier columns
+add error through the pivots in proportion to the condition number kappa(A).
+The tolerance is 2 LSB plus kappa(A) / 8 LSB for L (in LSBs of its column)
+and for z (in y units), and 2^-12 (1 + kappa(A) / 8) for the relative error
+of d.
+
+.. list-table:: Error against double precision, first timeslot of each case
+   :header-rows: 1
+
+   * - case
+     - kappa(A)
+     - d, relative
+     - L (LSB)
+     - z (y units)
+   * - short_qpsk_zf
+     - 18
+     - 1.4e-4
+     - 1.99
+     - 1.66
+   * - zf_qpsk_all
+     - 80
+     - 4.1e-4
+     - 3.84
+     - 1.74
+   * - mmse_qam16_all
+     - 32
+     - 9.8e-5
+     - 1.66
+     - 1.57
+   * - mmse_mixed
+     - 49
+     - 1.6e-4
+     - 2.63
+     - 1.80
+   * - zf_active9
+     - 53
+     - 1.9e-4
+     - 1.70
+     - 2.17
+   * - mmse_active1
+     - 10
+     - 5.3e-6
+     - 0.32
+     - 0.84
+   * - sustained_mixed
+     - 12
+     - 6.2e-5
+     - 1.29
+     - 1.82
+   * - zf_ill_sat
+     - 44,000
+     - 6.7e-3
+     - 49.8
+     - 60.1
+
+The regular cases keep 11 to 14 good bits of a 16-bit element.
 
 
 Column schedule
@@ -404,12 +514,17 @@ The group lengths of a full column (31 <= j <= 320) are:
      - 59
 
 The back substitution takes ceil(30 / (LANES / 2)) cycles per row, because
-the newest of the 31 terms stays in the one-cycle loop.
+the newest of the 31 terms stays in the one-cycle loop. The diagonal word of
+the row, which also brings L[i][i-1] for the next row, is read beside the
+lanes in one of those steps. The schedule model counts that word as one of
+the lanes' reads, so its rows take ceil(31 / (LANES / 2)) cycles (16, 8 and
+6 at 4, 8 and 12 lanes, against 15, 8 and 5).
 
 Our estimate sums the group lengths of all 352 columns, holds each column
 until the previous one has made its pivot ready, and adds the back
-substitution. It has no write-queue stalls, no pipeline fill at the ends of
-the phases and no pre-pass.
+substitution. It has no stalls, no pipeline fill at the ends of the phases
+and no pre-pass, so it is a lower bound. The schedule model's counts below
+include all of these.
 
 .. list-table:: Timeslot cycles, our estimate
    :header-rows: 1
@@ -436,13 +551,83 @@ the phases and no pre-pass.
      - 32,173
 
 The locked goal scales the factorization cycles to eight lanes and keeps
-the rest, so a timeslot at 12 lanes counts as 22,035 + 0.5 x 20,275. Every
-lane count meets the limit of 36,000 with at least 3,800 cycles left for
-stalls.
+the rest, so a timeslot at 12 lanes counts as 22,035 + 0.5 x 20,275. Without
+stalls every lane count meets the limit of 36,000 with at least 3,800
+cycles to spare.
 
-**The model's counts.** The schedule model's cycle counts, with the
-write-queue stalls and the readiness waits included, replace the estimate
-above when they are available. They are not yet entered here.
+Schedule model
+--------------
+
+The schedule model runs one timeslot cycle by cycle: the column schedule
+with the folded forward substitution, the six banks under the bank map with
+their write queues, the readiness rule, the Gram prefetch, the single
+matched-filter port, and the back substitution. It fails on two accesses to
+one bank in a cycle or a queue above two entries, and counts every stall.
+It takes a result as writable seven cycles after its last term issues, and
+lets column j + 1 issue no earlier than 14 cycles after L[j+1][j] leaves
+``ep06_`` (5 for the pivot scaler, 8 for the reciprocal and one into the
+``bc_`` registers).
+
+The model shows three places where the schedule as first written cannot
+hold, and how the design resolves each:
+
+- At the first step of a group every lane reads the first word of its new
+  job, and rows i and i + 1 then read the same word index. A group of more
+  than six element jobs cannot be served by six banks under any map (column
+  1, step 0 reads L[2][0] and L[3][0], both in bank 3). At 12 lanes, rows
+  eight apart also meet at later steps. The sequencer arbitrates these
+  reads, and the step waits.
+- Near the end of a timeslot the columns are short, and column j + 1 can
+  read an element of column j that has not yet left the pipeline (at 8
+  lanes, column 338 reads L[344][337]). A queued-address check cannot see
+  it. The scoreboard of the last two columns holds such a read.
+- At 12 lanes all jobs of column 0 have no term and end together, so four
+  results for bank 4 arrive in one cycle. The result bus grants a result
+  only when its queue has room, so the surplus waits in its lane.
+
+Both z results of a column leave the lanes in the same cycle, and the
+single-port matched-filter bank writes one of them a cycle later.
+
+.. list-table:: Timeslot cycles, the schedule model's counts
+   :header-rows: 1
+
+   * - lanes
+     - factorization
+     - back substitution
+     - timeslot
+     - normalized to 8 lanes
+     - read-conflict stalls
+   * - 4
+     - 49,636
+     - 5,639
+     - 55,275
+     - 30,457
+     - 1,680
+   * - 8
+     - 28,363
+     - 2,932
+     - 31,295
+     - 31,295
+     - 1,350
+   * - 12
+     - 29,290
+     - 2,121
+     - 31,411
+     - 46,056
+     - 9,023
+
+In these counts the model serializes the conflicting reads with no early
+reads. The limit is met at 4 and 8 lanes. At 12 lanes the conflicts make
+the factorization slower than at 8, and the normalized figure misses the
+limit. The RTL's early reads into idle banks recover part of that loss, and
+the ``workload`` run measures the RTL's own figure at each lane count.
+
+The model also evaluates a change that removes every read conflict: the
+first term of a job whose first offset is odd comes from a register window
+of the newest column, so that no more than ``LANES / 2`` lanes read in a
+cycle, and the bank becomes (n + 2 floor(n / 6)) mod 6 at the same address.
+Its normalized figures are 29,632, 29,868 and 32,925 at 4, 8 and 12 lanes.
+The design keeps the map above and does not use this change.
 
 Back substitution
 -----------------
