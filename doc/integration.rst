@@ -160,6 +160,10 @@ What the chip provides
 - Neighbours that meet the port budgets: the estimator and the despreader
   abutting on the west edge, the demapper across a channel on the east edge,
   and the register master on ``ctl_clk`` at the south edge.
+- Input scaling with headroom. z has the 16-bit format of the
+  matched-filter input and saturates (counted) when the whitened value
+  outgrows it. The test cases keep the matched-filter values and the Gram
+  diagonal below 30,000, and the estimator should scale to the same rule.
 - Gram and matched-filter sources that keep their streams within one
   timeslot of each other and tag each timeslot with the same 2-bit number
   on both streams, a number that changes from one timeslot to the next

@@ -421,7 +421,8 @@ All registers are 32 bits wide. Unused bits read 0 and ignore writes.
      - ``NOISE``
      - RW, shadow
      - 0
-     - [15:0] noise variance, unsigned, in Gram LSBs
+     - [15:0] value added to the Gram diagonal in MMSE mode, unsigned, in
+       Gram LSBs (see Configuration)
    * - 0x018
      - ``COMMIT``
      - W; R
@@ -482,6 +483,12 @@ After a control reset the control side sends its reset values once (enable
 and mmse clear, ``ACTIVE`` 0xFFFF, ``QAM16`` and ``NOISE`` 0). This is not a
 commit, so ``commit_pending`` reads 0. A commit written just after the
 reset is queued behind the reset values and sent next.
+
+In MMSE mode the core adds ``NOISE`` to every diagonal element of the Gram
+matrix. Because the decisions lie at -3, -1, 1 and 3, software writes the
+complex noise variance of the matched-filter outputs divided by the mean
+symbol energy of the active codes (2 for a QPSK code, 10 for a 16QAM code),
+in the units of the Gram stream. ``NOISE`` has no effect in ZF mode.
 
 With enable clear the core finishes the running timeslot and starts no
 further one. The input streams keep filling their banks, and ``ready``
