@@ -30,18 +30,22 @@ Hand-off views
    * - reference model
      - bit-exact model of the arithmetic, with its vectors
 
-The Makefile builds every view from the repository. The Liberty models are
+The Makefile builds the views from the repository. The Liberty models are
 made from the routed block at each corner. Figures that rest on the SRAMs'
-abstract models are estimates.
+abstract models are estimates. The flow currently runs as far as detailed
+placement, so the GDS, LEF, Liberty, routed netlist and SPEF do not exist
+yet.
 
 
 Outline and keep-out
 ====================
 
-The outline is a rectangle at about 1.15:1, near 5.4 mm2. It is fixed at
-RTL freeze from the measured cell area, and the LEF of the release is the
-reference. Until then the plan's estimate is a die of 2,493.6 by 2,169.7 um
-for 1.8 mm2 of cells.
+The outline is a rectangle at about 1.15:1. It is fixed at RTL freeze from
+the measured cell area, and the LEF of the release is the reference. The
+plan's estimate is a die of 2,493.6 by 2,169.7 um (5.4 mm2) for 1.8 mm2 of
+cells. The first synthesis of the full design measured 2.93 mm2 of cells,
+which would give about 2,941 by 2,559 um (7.5 mm2), so the chip should
+reserve room for the larger figure until the outline is fixed.
 
 A 300 um square at the north-east corner of the die is kept out for the
 chip's process monitor. The block has no cells, rows or wires on Metal1 to
