@@ -1178,8 +1178,11 @@ Crossings
        transfer
    * - status snapshot
      - ``core_clk`` to ``ctl_clk``
-     - held bus with a four-phase request and acknowledge, after every slot
-       end and after a core reset
+     - held bus with a four-phase request and acknowledge, after every
+       timeslot, every stream event and a core reset
+   * - status request after a control reset
+     - ``ctl_clk`` to ``core_clk``
+     - level request through ``sync_2ff``, answered by a snapshot
    * - reset pins
      - pin to each clock
      - ``reset_sync``
