@@ -215,7 +215,7 @@ checked at the port itself.
    * - ``reg_*`` in and out
      - ``ctl_clk``
      - 45%, 11.719 ns
-     - 13.542 ns
+     - 13.541 ns
      - ``sg13g2_buf_2``, 20 fF
    * - ``scan_in``, ``scan_out`` (``shift`` mode)
      - chain clock at 40 ns

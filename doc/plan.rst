@@ -970,8 +970,9 @@ Clocks and clock gating
      - 40 ns (25 MHz)
      - register port, asynchronous to ``core_clk``
 
-Setup uncertainty is 3% of each period (0.278 ns, 0.781 ns and 1.2 ns) and
-hold uncertainty is 50 ps, in both modes. Setup and hold are signed off at
+Setup uncertainty is 3% of each period, rounded up to the picosecond
+(0.278 ns, 0.782 ns and 1.2 ns), and hold uncertainty is 50 ps, in both
+modes. Setup and hold are signed off at
 the slow (1.08 V, 125 C) and the fast corner with 5% OCV, and the flow
 repairs both.
 
