@@ -343,7 +343,8 @@ completed. ``sym_last`` is high on its final word.
 
 The hard code of an axis is 0, 1, 2 or 3 for the decision -3, -1, 1 or 3.
 A QPSK code uses only 1 and 2. ``sym_valid`` stays high until the word
-transfers, and the word does not change while it waits. A ``sym_ready``
+transfers, and the word does not change while it waits. ``sym_last`` is low
+whenever ``sym_valid`` is low. A ``sym_ready``
 stall of any length loses no word, because the back substitution issues a
 row only when the output FIFO has room for it and for every row in flight.
 
