@@ -16,6 +16,7 @@
     "rtl/sym_fifo.sv",
     "rtl/slice_unit.sv",
     "rtl/factor_bank_queue.sv",
+    "rtl/back_order_table.sv",
     "rtl/sequencer.sv",
     "rtl/detector_core.sv",
     "rtl/gram_input.sv",
