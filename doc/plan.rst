@@ -16,11 +16,12 @@ into the factorization. A back substitution then slices every symbol (QPSK
 or 16QAM) from row 351 down to row 0 and feeds each decision into the rows
 still to be sliced. The soft symbols leave on the east stream.
 
-The lane count ``LANES`` is the sizing parameter. We plan 8, and the design
-works at every even value from 4 to 12 (the back substitution splits the
-lanes between the two fields). Factorization time scales inversely with
-it. At eight lanes a full timeslot must take at most 36,000
-core cycles.
+The lane count ``LANES`` is the sizing parameter. The design works at every
+even value from 4 to 12 (the back substitution splits the lanes between the
+two fields), and factorization time scales inversely with it. The default
+is 4, chosen from the measured cell count (see Lane count and area). At
+eight lanes a full timeslot must take at most 36,000 core cycles, and the
+goal scales the factorization part of that figure to the lane count.
 
 The block contains:
 
