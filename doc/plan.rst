@@ -662,28 +662,44 @@ number, so no stage is added to close timing. Each rank is named
 
    * - rank
      - work
+     - worst path, placed at 8 lanes (ns)
    * - ``ep01_``
      - read capture at the bank's pins (7.3 to 7.5 ns access, about 7.9 ns
        with OCV)
+     - 8.85
    * - ``ep02_``
-     - bank-to-lane select across the band and the first half of the
-       multiply
+     - bank-to-lane select across the band and the four half-products of
+       the complex multiply (upper and lower halves of the element)
+     - 8.55
    * - ``ep03_``
-     - rest of the multiply, alignment by sh_el and accumulation
+     - alignment by sh_el and a three-input 64-bit accumulate, which starts
+       at -A[i][j] 2^30 (or -y 2^23 for a z job)
+     - 8.52
    * - ``ep04_``
-     - subtraction from the Gram element, rnd(val, pre) and the 20-bit
-       saturation, held in the lane until the result bus grants it
+     - rnd(val, pre) and the 20-bit saturation, held in the lane until the
+       result bus grants it
+     - 7.61
    * - ``ep05_``
      - selection of the granted t and its multiply by the reciprocal of its
        column, one multiplier pair shared by all lanes
+     - 8.49
    * - ``ep06_``
-     - rounding and saturation to 16 bits and the write data into the
-       bank's queue
+     - rounding and saturation to 16 bits, the write data
+     - 5.90
+
+The Gram element is subtracted at the start of the accumulation, so the
+accumulator holds -val and ``ep04_`` forms t from it with the sign turned.
+After ``ep06_`` the result enters the write queue of its bank and is written
+into the SRAM when the bank has no read.
 
 Every stage must have its worst path between 75% and 100% of the period
 after uncertainty, which is 6.74 to 8.98 ns at the slow corner. A stage that
 is short takes logic from its neighbours. The path into the factor banks
-counts as the last stage.
+counts as the last stage. The figures above come from the placement run of
+the core at commit 3e057d1 at eight lanes (ideal clocks, slow corner), the
+last run before the default became four lanes. Five stages are inside
+the window, but ``ep06_`` is below its floor, so the balance requirement is
+not yet met. It is judged on the sign-off timing after routing.
 
 The registers that steer every lane (pivot entry, reciprocal, shifts,
 column exponent and group control) are named ``bc_``. After global
