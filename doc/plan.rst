@@ -488,10 +488,26 @@ the reciprocal reaches the lanes at most 8 cycles after the diagonal. With
 30 terms that gives about 59 cycles, against 80 cycles per full column at
 eight lanes.
 
-Results wait in a two-entry write queue per factor bank and retire when the
-bank has no read in that cycle. A read of an address that is still queued,
-or a write into a full queue, stalls the lanes (see the write-back queues
-below).
+The sequencer keeps these rules, which the cycle counts below include:
+
+- Early reads. A factor bank that no lane reads in a cycle, and that has
+  room in its write queue, takes the word of a lane's next step or the first
+  word of its next job. Reads that meet in one bank are served lowest lane
+  first, and the step waits for the rest.
+- One result per lane. A lane holds its finished t in ``ep04_`` until the
+  result bus grants it, and a lane that finishes a job while its previous
+  result still waits holds the whole step.
+- Shared reciprocal multiply. The result bus grants one result a cycle, and
+  ``ep05_`` and ``ep06_`` multiply it by the reciprocal of its column and
+  round it, one multiplier pair for all lanes.
+- Gram term first. The accumulator of an element job starts at
+  -A[i][j] 2^30, so no subtraction follows the last term.
+- Column scoreboard. The first step of a job waits until the element that
+  it reads from the previous column has been granted, which a scoreboard of
+  the last two columns tracks.
+- Write queues. Results wait in a two-entry queue per factor bank and retire
+  when the bank has no read. A read of an address that is still queued, or a
+  write into a full queue, stalls the lanes (see Write-back queues).
 
 Cycle count
 -----------
@@ -514,17 +530,15 @@ The group lengths of a full column (31 <= j <= 320) are:
      - 31, 20, 8
      - 59
 
-The back substitution takes ceil(30 / (LANES / 2)) cycles per row, because
-the newest of the 31 terms stays in the one-cycle loop. The diagonal word of
-the row, which also brings L[i][i-1] for the next row, is read beside the
-lanes in one of those steps. The schedule model counts that word as one of
-the lanes' reads, so its rows take ceil(31 / (LANES / 2)) cycles (16, 8 and
-6 at 4, 8 and 12 lanes, against 15, 8 and 5).
+The back substitution takes ceil(30 / (LANES / 2)) steps per row (15, 8
+and 5 at 4, 8 and 12 lanes), because the newest of the 31 terms stays in
+the one-cycle loop. The diagonal word of the row, which also brings
+L[i][i-1] for the next row, is read beside the lanes in one of those steps.
 
 Our estimate sums the group lengths of all 352 columns, holds each column
 until the previous one has made its pivot ready, and adds the back
 substitution. It has no stalls, no pipeline fill at the ends of the phases
-and no pre-pass, so it is a lower bound. The schedule model's counts below
+and no pre-pass, so it is a lower bound. The measured counts below
 include all of these.
 
 .. list-table:: Timeslot cycles, our estimate
@@ -556,6 +570,40 @@ the rest, so a timeslot at 12 lanes counts as 22,035 + 0.5 x 20,275. Without
 stalls every lane count meets the limit of 36,000 with at least 3,800
 cycles to spare.
 
+Measured cycle counts
+---------------------
+
+The schedule does not depend on the data, so one run per lane count gives
+its figure. The counts below come from the core testbench on the RTL of
+commit 2d5ac72 with ``sym_ready`` held high, every case bit-exact against
+the reference model. The goal figure is the timeslot less
+factorization x (1 - LANES / 8).
+
+.. list-table:: Timeslot cycles, RTL
+   :header-rows: 1
+
+   * - lanes
+     - factorization
+     - timeslot
+     - normalized to 8 lanes
+   * - 4
+     - 50,925
+     - 56,072
+     - 30,610
+   * - 8
+     - 27,713
+     - 30,491
+     - 30,491
+   * - 12
+     - 22,381
+     - 24,494
+     - 35,685
+
+The limit of 36,000 is met at every lane count, with 5,390 cycles to spare
+at the default of four lanes and 315 at twelve. The top-level ``workload``
+run at eight lanes printed ``timeslot_cycles`` 30494 and ``factor_cycles``
+27713. The four-lane figure of that run is in the README's results table.
+
 Schedule model
 --------------
 
@@ -564,71 +612,34 @@ with the folded forward substitution, the six banks under the bank map with
 their write queues, the readiness rule, the Gram prefetch, the single
 matched-filter port, and the back substitution. It fails on two accesses to
 one bank in a cycle or a queue above two entries, and counts every stall.
-It takes a result as writable seven cycles after its last term issues, and
-lets column j + 1 issue no earlier than 14 cycles after L[j+1][j] leaves
-``ep06_`` (5 for the pivot scaler, 8 for the reciprocal and one into the
-``bc_`` registers).
+It follows the first written form of the schedule, in which every lane of a
+group reads at its first step and no read is moved early.
 
-The model shows three places where the schedule as first written cannot
-hold, and how the design resolves each:
+Under those rules the model finds read conflicts at the first step of a
+group that no bank map avoids. Every lane then reads the first word of its
+new job, and rows i and i + 1 read the same word index, so a group of more
+than six element jobs needs more than six banks (column 1, step 0 reads
+L[2][0] and L[3][0], both in bank 3). At 12 lanes, rows eight apart also
+meet at later steps. The model serializes these reads and counts 1,680,
+1,350 and 9,023 stall cycles at 4, 8 and 12 lanes, which gives normalized
+figures of 30,457, 31,295 and 46,056. It also finds the two cases that the
+RTL covers by the scoreboard and by the result bus (column 338 reading
+L[344][337] at 8 lanes before it left the pipeline, and four results of
+column 0 for bank 4 in one cycle at 12 lanes).
 
-- At the first step of a group every lane reads the first word of its new
-  job, and rows i and i + 1 then read the same word index. A group of more
-  than six element jobs cannot be served by six banks under any map (column
-  1, step 0 reads L[2][0] and L[3][0], both in bank 3). At 12 lanes, rows
-  eight apart also meet at later steps. The sequencer arbitrates these
-  reads, and the step waits.
-- Near the end of a timeslot the columns are short, and column j + 1 can
-  read an element of column j that has not yet left the pipeline (at 8
-  lanes, column 338 reads L[344][337]). A queued-address check cannot see
-  it. The scoreboard of the last two columns holds such a read.
-- At 12 lanes all jobs of column 0 have no term and end together, so four
-  results for bank 4 arrive in one cycle. The result bus grants a result
-  only when its queue has room, so the surplus waits in its lane.
-
-Both z results of a column leave the lanes in the same cycle, and the
-single-port matched-filter bank writes one of them a cycle later.
-
-.. list-table:: Timeslot cycles, the schedule model's counts
-   :header-rows: 1
-
-   * - lanes
-     - factorization
-     - back substitution
-     - timeslot
-     - normalized to 8 lanes
-     - read-conflict stalls
-   * - 4
-     - 49,636
-     - 5,639
-     - 55,275
-     - 30,457
-     - 1,680
-   * - 8
-     - 28,363
-     - 2,932
-     - 31,295
-     - 31,295
-     - 1,350
-   * - 12
-     - 29,290
-     - 2,121
-     - 31,411
-     - 46,056
-     - 9,023
-
-In these counts the model serializes the conflicting reads with no early
-reads. The limit is met at 4 and 8 lanes. At 12 lanes the conflicts make
-the factorization slower than at 8, and the normalized figure misses the
-limit. The RTL's early reads into idle banks recover part of that loss, and
-the ``workload`` run measures the RTL's own figure at each lane count.
-
-The model also evaluates a change that removes every read conflict: the
+The model also evaluates a change that removes every read conflict. The
 first term of a job whose first offset is odd comes from a register window
-of the newest column, so that no more than ``LANES / 2`` lanes read in a
-cycle, and the bank becomes (n + 2 floor(n / 6)) mod 6 at the same address.
-Its normalized figures are 29,632, 29,868 and 32,925 at 4, 8 and 12 lanes.
-The design keeps the map above and does not use this change.
+of the newest column, so no more than ``LANES / 2`` lanes read in a cycle,
+and the bank becomes (n + 2 floor(n / 6)) mod 6 at the same address. Its
+normalized figures are 29,632, 29,868 and 32,925 at 4, 8 and 12 lanes. The
+change is not adopted. The RTL keeps the rotated map and recovers the
+conflicts with its early reads instead.
+
+The model does not yet follow the RTL's early reads, its single result per
+lane or its back-substitution read order, and its counts differ from the
+RTL's by up to 10,371 cycles (12 lanes). This difference is an open item,
+so the model's counts are a check of the first rules only, and the RTL's
+counts above are the design's figures.
 
 Back substitution
 -----------------
@@ -639,9 +650,10 @@ each field. The adder tree sums each field's terms. The product rz is registered
 loop then holds rz minus the lanes' sum. The one-cycle loop
 is then only the selection of the newest decision's multiple of
 conj(L[i+1][i]) (with 3L precomputed), the subtraction and the slicer. The
-lane pairs of a step read their elements in a fixed order, chosen offline
-so that the pairs of every step fall on different banks, and the term with
-the decision x_(i+2) is issued in the last step.
+lane pairs of a step read their elements in a fixed order, searched
+offline for each lane count so that the reads of every step fall on
+different banks, and the term with the decision x_(i+2) is issued in the
+last step. A row takes ceil(30 / (LANES / 2)) steps.
 
 The output FIFO holds 8 words, and at most three rows are in flight. A row
 is issued only when the FIFO has room for its two words and for those of
