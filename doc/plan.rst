@@ -856,20 +856,75 @@ asserts one read per bank per cycle, no queue overflow and no read of a
 queued address.
 
 
+Lane count and area
+===================
+
+The requirements estimate about 100,000 cells and accept 4 to 12 lanes once
+trial synthesis gives the area. Sign-off on this machine fits about 150,000
+cells at 130 nm. Synthesis of the full design at the slow corner gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - lanes
+     - cells, SRAMs included
+   * - first committed core (runs, Synthesis cell counts)
+     - 8
+     - 232,335
+   * - core at commit 3e057d1
+     - 8
+     - 213,513
+   * - current core
+     - 4
+     - 148,324
+
+The four-lane netlist has 4.04 mm2 of total area, of which the ten SRAMs
+take 2.02 mm2. The two runs of one core differ by 65,189 cells over four
+lanes, so a lane costs about 16,300 cells. Four lanes is the setting in the
+accepted range nearest the estimate, and it also stays within what sign-off
+fits. It is the default in the RTL and the Makefile. No function was cut to
+reach it, and every lane count from 4 to 12 still builds.
+
+The estimate is still missed by about 48%. The part that does not scale
+with the lanes is larger than the estimate assumed, mainly the per-column
+windows and broadcast registers of the reciprocal unit, the slice unit with
+its one-cycle loop and 64-bit rz and sf, and the sequencer with its bank
+arbitration and read-order tables. A synthesis of each unit alone to
+generic gates, at an earlier core, gives this split (an estimate, because
+generic gates are not library cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - generic gates
+   * - one ``cmac_lane``
+     - 13,887
+   * - ``recip_unit``
+     - 36,750
+   * - ``slice_unit``
+     - 25,624
+   * - ``sequencer``
+     - 24,091
+   * - ``gram_expander``
+     - 1,670
+
+Four lanes cost 56,072 cycles per timeslot, which the goal normalizes to
+30,610 against the limit of 36,000 (see Measured cycle counts).
+
+
 Floorplan
 =========
 
-The outline is fixed at RTL freeze from the measured cell area. Until then
-the figures below are this plan's estimate, from the requirement's 1.8 mm2
-of cells and the macro sizes in the kit's LEF views. The floorplan
-generator repeats this derivation on the synthesized netlist, with the scan
-flops counted at their own size.
-
-Note that the first synthesis of the full design at eight lanes gave about
-233,000 cells and 2.93 mm2 of cell area, 1.6 times the estimate. At 62%
-that gives a die of 2,941 by 2,559 um (7.5 mm2) instead of the 5.41 mm2
-below. The estimate stands here as the plan until the cell area is
-measured at RTL freeze.
+The outline is fixed at RTL freeze from the measured cell area. The
+floorplan generator (``flow/floorplan.py``) derives it from the synthesized
+netlist at the default of four lanes, with every flop counted at the size of
+its scan twin, and writes the die size, the macro places and the pin
+windows for the flow. The derivation is the one below, and the README gives
+the die size of the current run. The tables below show it for the
+requirement's 1.8 mm2 of cells, which is close to the logic area of the
+four-lane netlist (about 2.0 mm2 before the scan flops).
 
 Outline
 -------
