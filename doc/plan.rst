@@ -872,10 +872,10 @@ cells at 130 nm. Synthesis of the full design at the slow corner gave:
    * - first committed core (runs, Synthesis cell counts)
      - 8
      - 232,335
-   * - core at commit 3e057d1
+   * - current core (commit 3e057d1)
      - 8
      - 213,513
-   * - current core
+   * - current core (commit 3e057d1)
      - 4
      - 148,324
 
@@ -887,10 +887,9 @@ fits. It is the default in the RTL and the Makefile. No function was cut to
 reach it, and every lane count from 4 to 12 still builds.
 
 The estimate is still missed by about 48%. The part that does not scale
-with the lanes is larger than the estimate assumed, mainly the per-column
-windows and broadcast registers of the reciprocal unit, the slice unit with
-its one-cycle loop and 64-bit rz and sf, and the sequencer with its bank
-arbitration and read-order tables. A synthesis of each unit alone to
+with the lanes is larger than the estimate assumed. The per-column windows
+and broadcast buffers of the reciprocal unit, the slice unit and the
+sequencer are the same at every lane count. A synthesis of each unit alone to
 generic gates, at an earlier core, gives this split (an estimate, because
 generic gates are not library cells):
 
