@@ -869,7 +869,7 @@ cells at 130 nm. Synthesis of the full design at the slow corner gave:
    * - run
      - lanes
      - cells, SRAMs included
-   * - first committed core (runs, Synthesis cell counts)
+   * - first committed core (run record Synthesis cell counts)
      - 8
      - 232,335
    * - current core (commit 3e057d1)
@@ -884,7 +884,8 @@ take 2.02 mm2. The two runs of one core differ by 65,189 cells over four
 lanes, so a lane costs about 16,300 cells. Four lanes is the setting in the
 accepted range nearest the estimate, and it also stays within what sign-off
 fits. It is the default in the RTL and the Makefile. No function was cut to
-reach it, and every lane count from 4 to 12 still builds.
+reach it, and the RTL still runs bit-exact at every even lane count from 4
+to 12.
 
 The estimate is still missed by about 48%. The part that does not scale
 with the lanes is larger than the estimate assumed. The per-column windows
