@@ -42,10 +42,11 @@ Outline and keep-out
 
 The outline is a rectangle at about 1.15:1. It is fixed at RTL freeze from
 the measured cell area, and the LEF of the release is the reference. The
-plan's estimate is a die of 2,493.6 by 2,169.7 um (5.4 mm2) for 1.8 mm2 of
-cells. The first synthesis of the full design measured 2.93 mm2 of cells,
-which would give about 2,941 by 2,559 um (7.5 mm2), so the chip should
-reserve room for the larger figure until the outline is fixed.
+block is built at four lanes, and the floorplan generator derives the die
+from the four-lane netlist (148,324 cells, 2.02 mm2 of logic). The README
+gives the die size of the current run. The plan's estimate of 2,493.6 by
+2,169.7 um (5.4 mm2) was for 1.8 mm2 of cells, so the chip should reserve
+room for a somewhat larger die until the outline is fixed.
 
 A 300 um square at the north-east corner of the die is kept out for the
 chip's process monitor. The block has no cells, rows or wires on Metal1 to
