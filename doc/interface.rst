@@ -401,7 +401,7 @@ All registers are 32 bits wide. Unused bits read 0 and ignore writes.
    * - 0x004
      - ``LANES``
      - RO
-     - ``LANES`` (8)
+     - ``LANES`` (4 by default)
      - [3:0] lane count
    * - 0x008
      - ``CTRL``
