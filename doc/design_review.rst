@@ -37,8 +37,10 @@ First review
        arbitrated, with early reads into idle banks, and cost cycles, never
        a wrong value. The back substitution reads in an order that keeps the
        lane pairs of a step on different banks.
-     - schedule model's stall count at 4, 8 and 12 lanes; assertion
-       ``one_read_per_bank``; ``workload`` timeslot figure
+     - RTL cycle counts at 4, 8 and 12 lanes; assertion
+       ``one_read_per_bank``; ``workload`` timeslot figure. The schedule
+       model still follows the first rules without early reads, which is
+       an open item.
    * - R2
      - Every lane of a group ended on the same pivot entry, so with a fixed
        latency a group's eight results arrived together (column 200,
@@ -193,8 +195,8 @@ Each case held for the plan, and each was fixed before the RTL.
      - serious
      - A 31-entry z window per field in registers from the start, so both z
        jobs share the first group at every lane count.
-     - model cycle count at 4, 8 and 12 lanes; ``workload`` timeslot
-       figure against the goal
+     - RTL cycle count at 4, 8 and 12 lanes (30,610, 30,491 and 35,685
+       normalized); ``workload`` timeslot figure against the goal
    * - S3
      - Nothing stopped the back substitution when the output FIFO was
        full, so a long ``sym_ready`` stall dropped soft symbols.
