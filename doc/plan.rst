@@ -1279,3 +1279,19 @@ it. The idle state of each handshake is the state that both resets restore.
 
 Every crossing path is bounded by ``set_max_delay`` of one core period
 (9.259 ns) with ``set_false_path -hold``, and the reset pins likewise.
+
+
+Open items
+==========
+
+- The schedule model follows the first rules of the column schedule, not
+  the RTL's early reads, single result per lane and back-substitution read
+  order, so its counts differ from the RTL's (30,457 against 30,610
+  normalized at four lanes, 46,056 against 35,685 at twelve).
+- The ``ep06_`` stage is below the floor of the balance window (5.90 ns
+  against 6.74 ns, placed at eight lanes). Balance is judged on sign-off
+  timing after routing, at four lanes.
+- The four-lane design holds about 48% more cells than the requirement's
+  estimate of 100,000 (see Lane count and area).
+- The outline is derived from the four-lane netlist by the floorplan
+  generator. Its figures stand in the README until RTL freeze fixes them.
