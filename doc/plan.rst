@@ -837,10 +837,7 @@ grants it. The bus grants one result a cycle, decided a cycle ahead, and
 newest columns). The diagonal word of the new row goes first, then a result
 whose lane is about to finish its next job, and otherwise the lowest lane.
 A result is granted only when its bank queue, counting the results already
-in ``ep05_`` and ``ep06_``, is not full. A lane that finishes a job while
-its previous result still waits holds the whole step. The first step of a
-job also waits until the element it reads from the previous column has been
-granted, which a scoreboard of the last two columns tracks.
+in ``ep05_`` and ``ep06_``, is not full.
 
 Each factor bank has a two-entry write queue in front of it. A result
 enters the queue of its bank when it leaves ``ep06_``. The queue retires its
@@ -848,11 +845,7 @@ oldest entry in a cycle when the bank has no read. The bank serves the
 write instead of the read when its queue is full, or when the address to be
 read is still in the queue, in ``ep05_`` or in ``ep06_``. The lanes then
 wait a step, so a read never returns stale data and no queue overflows.
-Should two lanes ask one bank in the same step, the lower lane is served
-first and the step waits as well. A bank with no read in a cycle and room in
-its queue takes an early read, either the word of a lane's next step or the
-first word of its next job. The model counts these stall cycles. The RTL
-asserts one read per bank per cycle, no queue overflow and no read of a
+The measured cycle counts include these stalls. The RTL asserts one read per bank per cycle, no queue overflow and no read of a
 queued address.
 
 
