@@ -2,7 +2,7 @@
 PROJECT_DIR := $(CURDIR)
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
 export PROJECT_DIR FLOW_BUILD
-LANES ?= 8
+LANES ?= 4
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 SRAM_LEFS = $(SRAM_LEF_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \

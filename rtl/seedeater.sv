@@ -1,6 +1,6 @@
 // Seedeater-JD decision-feedback joint detector, top level.
 module seedeater #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic        core_clk,
   input  logic        ctl_clk,
