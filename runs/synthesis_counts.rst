@@ -47,3 +47,26 @@ Not checked
 - A synthesis at four lanes, to split the lanes' share from the rest, did
   not run, because the detector core was being edited at the time.
 - No equivalence check of this netlist against the RTL was run.
+
+Lane count
+----------
+
+A synthesis of the detector at four lanes (commit 93fc97c, same script and
+corner) gave the counts below, next to eight lanes at commit 3e057d1.
+
+======================================  ==========  ==========
+Figure                                  LANES = 8   LANES = 4
+======================================  ==========  ==========
+All cells (10 SRAMs included)              213,513     148,324
+Buffers                                     12,039       8,648
+Flip-flops                                  18,857      16,109
+Total area (um2, SRAMs included)         4,767,000   4,041,556
+======================================  ==========  ==========
+
+Each lane costs about 16,300 cells, so four lanes is the setting in the
+accepted range of 4 to 12 that comes nearest the 100,000-cell estimate. The
+estimate is still missed by about 48%, because the reciprocal unit's pivot
+and window buffers, the slice unit and the sequencer do not scale with the
+lane count. No function was removed. At four lanes the bench's workload run
+gives 56,075 cycles a timeslot and 50,925 for the factorization, 30,612
+cycles once normalized to eight lanes by the locked goal, against 36,000.

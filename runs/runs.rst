@@ -1,0 +1,21 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are at the slow
+corner (1.08 V, 125 C) with 5% OCV and 3% setup uncertainty, ideal clocks, on
+placement parasitics. Hold is before any hold repair. Overflow and DRC need a
+routed layout, which no run has yet. Area is the synthesized standard-cell
+area (SRAMs excluded).
+
+=====  ========  =====  ==========  =======  =======  =========  ==========  ===========  ===================
+Run    RTL       LANES  Stage       WNS ns   TNS ns   Hold ns    Overflow    Router DRC   Cell area mm2
+=====  ========  =====  ==========  =======  =======  =========  ==========  ===========  ===================
+P1     16fee5d   8      placement   -2.23    -2,605   n/a        not routed  not routed   2.934
+P2     3fb7da9   8      placement   -0.942   -88.7    n/a        not routed  not routed   2.96 (233,806 cells)
+P3     3fb7da9   8      placement   +0.081   0.00     n/a        not routed  not routed   2.96
+P4     3e057d1   8      placement   +0.132   0.00     -0.60      not routed  not routed   2.74 (213,513 cells)
+P5     93fc97c   4      placement   +0.412   0.00     -0.592     not routed  not routed   2.018 (148,324 cells)
+=====  ========  =====  ==========  =======  =======  =========  ==========  ===========  ===================
+
+Records: ``synthesis_counts.rst`` (cell counts and the lane count),
+``placement.rst`` (P1 to P5 and the early sign-off run).
