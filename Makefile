@@ -38,7 +38,7 @@ early:
 	signoff run signoff/seedeater.toml --early $(FLOW_BUILD)/placed.def --out $(FLOW_BUILD)/signoff_early -j $(PNR_THREADS)
 
 bench:
-	signoff run signoff/seedeater.toml --only lock,design,bench --out $(FLOW_BUILD)/signoff_bench -j $(PNR_THREADS)
+	signoff run signoff/seedeater.toml --only lock,design,bench,mutants --out $(FLOW_BUILD)/signoff_bench -j $(PNR_THREADS)
 
 pytest:
 	python3 -m pytest -q tests

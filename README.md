@@ -31,6 +31,7 @@ Run names refer to `runs/runs.rst`.
 | outline | about 1.15:1, 62% start utilization | 2,669.3 x 2,324.7 um (1.148:1), 61.85% | P5 | met at placement |
 | keep-out, pins, macro orientation, layers | architecture floorplan | floorplan check: 189,069 passed, 0 failed | P5 | met at placement |
 | bench on RTL | pass | 15 of 15 items (11 runs) | bench at 93fc97c | met |
+| mutants | 85% of 30, 70% of 20 in control | pass, 5 survivors | mutants at 14cb2e9 | met, survivors open |
 | stage balance | every ep stage 75% to 100% | ep06 6.50 ns below the 6.74 ns floor | P5 (placement) | open |
 | broadcast cloning | no clone above 32 loads, equivalence | largest 21 loads; eqcheck not finished | P5 | open |
 | static IR drop | <= 3% per rail | not run | | open |
@@ -47,8 +48,8 @@ stage and placement, and the lane count.
 
 Open: clock tree and hold repair at both corners, routing, ECO, GDS, the
 full sign-off run, the balance and cloning reports on sign-off timing, the
-equivalence proof of the placed netlist, static IR drop, coverage and
-mutants in CI, the scan shift and four-state simulation scripts, and RTL
+equivalence proof of the placed netlist, static IR drop, coverage in CI,
+better tests for the five surviving mutants, the scan shift and four-state simulation scripts, and RTL
 freeze. The area estimate of 100,000 cells is missed (see
 `runs/synthesis_counts.rst`). The schedule model does not yet follow the
 RTL's read rules (`doc/plan.rst`, open items).
@@ -60,7 +61,7 @@ The test command is
     make test
 
 It runs the sign-off command on the lock, design and testbench
-(`signoff run signoff/seedeater.toml --only lock,design,bench`), the model's
+(`signoff run signoff/seedeater.toml --only lock,design,bench,mutants`), the model's
 tests (`pytest`), synthesis and the layout flow at full size through
 detailed placement, `signoff run --early` on the placed design, and the
 project's floorplan check. `.ci/run` installs what it needs and calls it.
