@@ -373,7 +373,7 @@ def back_substitution(lanes, start, counts, in_bank, block=48):
 
 
 def run(lanes, block=48, forward=False):
-    """Run one timeslot's schedule; block=48 and forward=False is the contract's rule."""
+    """Run one timeslot's schedule; block=48 and forward=False are the specification's first rules."""
     counts = Counts(lanes=lanes)
     factor = Factorization(lanes, counts, block, forward)
     factor_end = factor.run()
@@ -403,7 +403,7 @@ def report(counts):
         f"deepest write queue {counts.max_queue}",
     ]
     for rule, case in counts.violations.items():
-        lines.append(f"  CONTRACT RULE BROKEN: {rule}, {counts.violation_counts[rule]} times; "
+        lines.append(f"  SCHEDULE RULE BROKEN: {rule}, {counts.violation_counts[rule]} times; "
                      f"first: {case}")
     return "\n".join(lines)
 
