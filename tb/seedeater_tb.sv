@@ -41,6 +41,21 @@ module seedeater_tb;
   // SLOT_CYCLES may also count one or two cycles more than the ports show,
   // by where the block puts the start and end edges
 
+  // SPECIFIED CYCLE COUNTS
+  // Factorization and timeslot cycles by lane count, with sym_ready held
+  // high. The schedule does not depend on the data, so they are exact.
+  function automatic bit specified_cycles(input int lanes, output int factor, output int slot);
+    factor = 0;
+    slot = 0;
+    case (lanes)
+      4: begin factor = 50925; slot = 56072; end
+      8: begin factor = 27713; slot = 30491; end
+      12: begin factor = 22381; slot = 24494; end
+      default: return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
+
   // EXPECTED-SLOT MODES
   localparam int MODE_NORMAL = 0;               // every word as the case gives it
   localparam int MODE_EMPTY = 1;                // no word at all (no active code)
@@ -892,6 +907,9 @@ module seedeater_tb;
   int   best_factor = 0;
   int   best_slot_register = 0;
   int   empty_slots_seen = 0;
+  bit   exact_cycles = 1'b0;                    // every snapshot must give the specified counts
+  int   exact_factor = 0;
+  int   exact_slot = 0;
   bit   monitor_zero_ok = 1'b0;                 // control side reset, SLOT_COUNT may read 0
 
   task automatic check_status_bits(input string what);
@@ -938,6 +956,12 @@ module seedeater_tb;
     if (factor_cycles == 0 || factor_cycles > slot_cycles)
       fail($sformatf("pair %0d: FACTOR_CYCLES %0d with SLOT_CYCLES %0d", record.seq,
                      factor_cycles, slot_cycles));
+    if (exact_cycles && factor_cycles != 32'(exact_factor))
+      fail($sformatf("pair %0d: FACTOR_CYCLES %0d, specified %0d", record.seq, factor_cycles,
+                     exact_factor));
+    if (exact_cycles && slot_cycles != 32'(exact_slot))
+      fail($sformatf("pair %0d: SLOT_CYCLES %0d, specified %0d", record.seq, slot_cycles,
+                     exact_slot));
     if (record.measured) begin
       int own;
       own = int'(record.cycles);

@@ -88,12 +88,20 @@
     id = load_case(run_cases[0]);
     if (id < 0)
       return;
+    reg_read(ADDR_LANES, lanes);
+    if (!specified_cycles(int'(lanes[3:0]), exact_factor, exact_slot)) begin
+      fail($sformatf("no specified cycle counts at %0d lanes, so the timeslot figures cannot be checked",
+                     lanes[3:0]));
+      return;
+    end
+    exact_cycles = 1'b1;
+    note($sformatf("%0d lanes: FACTOR_CYCLES must read %0d and SLOT_CYCLES %0d", lanes[3:0],
+                   exact_factor, exact_slot));
     commit_case(id, 1'b1);
     monitor_start(0);
     for (int t = 0; t < slots; t++)
       queue_slot(id, t % case_slots[id]);
     wait_drain(slots * 60000, "workload");
-    reg_read(ADDR_LANES, lanes);
     if (slots_checked != slots || monitor_checked != slots)
       fail($sformatf("%0d of %0d timeslots checked, %0d snapshots", slots_checked, slots,
                      monitor_checked));
