@@ -16,8 +16,9 @@ P3     3fb7da9   8      placement   +0.081   0.00     n/a        not routed  not
 P4     3e057d1   8      placement   +0.132   0.00     -0.60      not routed  not routed   2.74 (213,513 cells)
 P5     93fc97c   4      placement   +0.412   0.00     -0.592     not routed  not routed   2.018 (148,324 cells)
 T1     93fc97c   4      global rt   n/a      n/a      n/a        0           not routed   2.018
+T2     93fc97c   4      det. route  n/a      n/a      n/a        0           0            2.018
 =====  ========  =====  ==========  =======  =======  =========  ==========  ===========  ===================
 
 Records: ``synthesis_counts.rst`` (cell counts and the lane count),
 ``placement.rst`` (P1 to P5 and the early sign-off run), ``route_trial.rst``
-(T1, the stock clock tree and global route on P5).
+(T1 and T2, the stock clock tree and routing on P5).

@@ -11,8 +11,10 @@ lanes, about 148,000 synthesized cells.
 
 ![placed design at four lanes](runs/placed_lanes4.png)
 
-The design is **not signed off**. The flow reaches detailed placement. Clock
-tree, routing, GDS and the full sign-off run are the next work; every open
+The design is **not signed off**. The flow reaches detailed placement; a
+trial with the stock clock tree and router routed it with no violations
+(`runs/route_trial.rst`). The project's own clock tree, hold repair, GDS and
+the full sign-off run are the next work; every open
 check stands in `signoff/pending`.
 
 ## Targets and results
@@ -30,11 +32,12 @@ Run names refer to `runs/runs.rst`.
 | cells (estimate) | about 100,000 | 148,324 with SRAMs | synthesis at 93fc97c | 48% over the estimate |
 | outline | about 1.15:1, 62% start utilization | 2,669.3 x 2,324.7 um (1.148:1), 61.85% | P5 | met at placement |
 | keep-out, pins, macro orientation, layers | architecture floorplan | floorplan check: 189,069 passed, 0 failed | P5 | met at placement |
-| bench on RTL | pass | 15 of 15 items (11 runs) | bench at 93fc97c | met |
-| mutants | 85% of 30, 70% of 20 in control | pass, 5 survivors | mutants at 14cb2e9 | met, survivors open |
+| bench on RTL | pass | 15 of 15 items (11 runs, 11.4 s) | bench at 5999162 | met |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (one proved equal), 16 of 20; 5 survivors show nothing at the ports at four lanes | mutants at 5999162 | met, survivors open |
 | stage balance | every ep stage 75% to 100% | ep06 6.50 ns below the 6.74 ns floor | P5 (placement) | open |
 | broadcast cloning | no clone above 32 loads, equivalence | largest 21 loads; eqcheck not finished | P5 | open |
 | static IR drop | <= 3% per rail | not run | | open |
+| router DRC | none | 0 violations with the stock tree and router (trial, not yet in the flow) | T2 | open until in the flow |
 | DRC, LVS, antennas | clean | not run (no GDS) | | open |
 
 ## What is closed and what is open
