@@ -11,6 +11,7 @@ ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 ROLE = re.compile(r"u_(factor|gram|mf)_bank\[(\d+)\]|\[(\d+)\]\.u_(factor|gram|mf)")
 TOLERANCE = 0.01               # um, for places and edges
+CHAIN_SPREAD = 3               # flops between the longest and shortest core_clk chain
 
 
 class Def:
@@ -153,17 +154,40 @@ def overlaps(a, b):
     return a[0] < b[2] - TOLERANCE and b[0] < a[2] - TOLERANCE and a[1] < b[3] - TOLERANCE and b[1] < a[3] - TOLERANCE
 
 
-def read_lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        for line in Path(path).read_text().splitlines():
+class Library:
+    """Sizes and signal pin directions of the LEF macros."""
+
+    def __init__(self, paths):
+        self.sizes = {}
+        self.pins = {}         # master: {pin: direction}
+        for path in paths:
+            self.read(Path(path).read_text().splitlines())
+
+    def read(self, lines):
+        name, pin, direction = None, None, None
+        for line in lines:
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 name = words[1]
-            elif name and len(words) >= 4 and words[0] == "SIZE":
-                sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
+                self.pins[name] = {}
+            elif name and len(words) >= 4 and words[0] == "SIZE" and pin is None:
+                self.sizes[name] = (float(words[1]), float(words[3]))
+            elif name and len(words) >= 2 and words[0] == "PIN":
+                pin, direction = words[1], None
+            elif pin and len(words) >= 2 and words[0] == "DIRECTION":
+                direction = words[1]
+            elif pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                direction = "SUPPLY"
+            elif pin and words[:2] == ["END", pin]:
+                if direction in ("INPUT", "OUTPUT", "INOUT"):
+                    self.pins[name][pin] = direction
+                pin = None
+
+    def inputs(self, master):
+        return [pin for pin, direction in self.pins.get(master, {}).items() if direction == "INPUT"]
+
+    def outputs(self, master):
+        return [pin for pin, direction in self.pins.get(master, {}).items() if direction == "OUTPUT"]
 
 
 def read_make_settings(path):
@@ -196,11 +220,12 @@ def clip(rect, bound):
 
 
 class Checker:
-    def __init__(self, design, plan, settings, sizes):
+    def __init__(self, design, plan, settings, library):
         self.design = design
         self.plan = plan
         self.settings = settings
-        self.sizes = sizes
+        self.library = library
+        self.sizes = library.sizes
         self.failures = []
         self.passes = 0
 
@@ -339,64 +364,188 @@ class Checker:
             self.expect(layer != "TopMetal2", f"layers: {net} has a TopMetal2 wire, which belongs to the chip")
 
     def check_chains(self, chains):
-        masters = {name: master for name, (master, *_) in self.design.components.items()}
-        scan_flops = {name for name, master in masters.items() if master.startswith("sg13g2_sdf")}
-        loads = {}
-        drivers = {}
-        for net, members in self.design.nets.items():
-            for inst, pin in members:
-                if inst == "PIN":
-                    continue
-                if pin in ("Q", "Q_N", "X", "Y"):
-                    drivers[(inst, pin)] = net
-                else:
-                    loads.setdefault(net, []).append((inst, pin))
-        port_net = {}
-        for net, members in self.design.nets.items():
-            for inst, pin in members:
-                if inst == "PIN":
-                    port_net[pin] = net
-        def reached(net):
-            """Scan data pins and output ports behind a net, through buffers and inverters."""
-            pins, ports, stack, visited = [], [], [net], set()
-            while stack:
-                current = stack.pop()
-                if current is None or current in visited:
-                    continue
-                visited.add(current)
-                ports += [p for i, p in self.design.nets.get(current, []) if i == "PIN"]
-                for inst, pin in loads.get(current, []):
-                    if pin == "SCD":
-                        pins.append(inst)
-                    elif pin == "A" and masters.get(inst, "").startswith("sg13g2_buf_"):
-                        stack.append(drivers.get((inst, "X")))
-                    elif pin == "A" and masters.get(inst, "").startswith("sg13g2_inv_"):
-                        stack.append(drivers.get((inst, "Y")))
-            return pins, ports
+        scan = ScanTrace(self.design, self.library)
+        inputs = sorted(p for p in self.design.pins if re.fullmatch(r"scan_in\[\d+\]", p))
+        outputs = sorted(p for p in self.design.pins if re.fullmatch(r"scan_out\[\d+\]", p))
+        self.expect(len(inputs) == chains and len(outputs) == chains,
+                    f"chains: {len(inputs)} scan inputs and {len(outputs)} scan outputs, planned {chains} chains")
 
-        seen = set()
+        owner = {}
+        self.chains = []
         for chain in range(chains):
-            net = port_net.get(f"scan_in[{chain}]")
-            length = 0
-            last = None
-            ends = False
-            for _ in range(len(scan_flops) + 1):
-                pins, ports = reached(net)
-                if f"scan_out[{chain}]" in ports and not pins:
-                    ends = True
-                    break
-                if len(pins) != 1 or pins[0] in seen:
-                    break
-                last = pins[0]
-                seen.add(last)
-                length += 1
-                net = drivers.get((last, "Q")) or drivers.get((last, "Q_N"))
-            self.expect(length > 0 and ends, f"chains: scan_in[{chain}] does not reach scan_out[{chain}] through scan flops "
-                                             f"(broke after {length})")
+            clock = "ctl_clk" if chain == chains - 1 else "core_clk"
+            found = scan.follow(chain)
+            self.chains.append(found)
+            self.expect(found.end == f"scan_out[{chain}]",
+                        f"chains: scan_in[{chain}] does not reach scan_out[{chain}] through scan flops "
+                        f"(broke after {len(found.flops)}: {found.problem})")
+            for flop in found.flops:
+                self.expect(flop not in owner, f"chains: {flop} is on chain {owner.get(flop)} and chain {chain}")
+                owner.setdefault(flop, chain)
+            roots = found.clocks(scan)
+            for root, flops in roots.items():
+                self.expect(root == clock, f"chains: chain {chain} has {len(flops)} flop{'s' * (len(flops) != 1)} clocked from "
+                                           f"{root}, not {clock}, such as {flops[0]}")
+            last = found.flops[-1] if found.flops else None
             self.expect(last is None or "sync_meta" not in last, f"chains: chain {chain} ends on a synchronizer's first stage {last}")
-        self.expect(seen == scan_flops, f"chains: {len(scan_flops - seen)} of {len(scan_flops)} scan flops are on no chain")
-        plain = [n for n, m in masters.items() if re.match(r"sg13g2_dfrbp", m)]
+
+        lengths = [len(c.flops) for c in self.chains[:chains - 1]]
+        if lengths:
+            self.expect(max(lengths) - min(lengths) <= CHAIN_SPREAD,
+                        f"chains: core_clk chains hold {min(lengths)} to {max(lengths)} flops, more than {CHAIN_SPREAD} apart")
+        orphans = sorted(scan.flops - set(owner))
+        self.expect(not orphans, f"chains: {len(orphans)} of {len(scan.flops)} scan flops are on no chain, such as {orphans[:3]}")
+        plain = sorted(n for n, (m, *_) in self.design.components.items() if m.startswith("sg13g2_df"))
         self.expect(not plain, f"chains: {len(plain)} flops are not scan flops, such as {plain[:3]}")
+
+    def chain_table(self):
+        lines = [f"{'chain':<6} {'flops':>6} {'lockups':>7} {'inverting':>9}  {'end':<12} {'first / last':<40} clock roots"]
+        for index, chain in enumerate(self.chains):
+            clocks = ", ".join(f"{root} {len(flops)}" for root, flops in chain.roots.items()) or "-"
+            first = chain.flops[0] if chain.flops else "-"
+            last = chain.flops[-1] if chain.flops else "-"
+            lines.append(f"{index:<6} {len(chain.flops):>6} {chain.lockups:>7} {chain.inversions:>9}  "
+                         f"{chain.end or 'none':<12} {first + ' / ' + last:<40} {clocks}")
+        return lines
+
+
+class Chain:
+    def __init__(self):
+        self.flops = []
+        self.lockups = 0
+        self.inversions = 0
+        self.end = None
+        self.problem = ""
+        self.roots = {}
+
+    def clocks(self, scan):
+        for flop in self.flops:
+            self.roots.setdefault(scan.clock_root(flop), []).append(flop)
+        return self.roots
+
+
+class ScanTrace:
+    """Scan paths and clock roots through the DEF's nets."""
+
+    def __init__(self, design, library):
+        self.design = design
+        self.library = library
+        self.masters = {name: master for name, (master, *_) in design.components.items()}
+        self.flops = {name for name, master in self.masters.items() if master.startswith("sg13g2_sdf")}
+        self.connections = {}  # inst: {pin: net}
+        self.loads = {}        # net: [(inst, pin)]
+        self.driver = {}       # net: (inst, pin) or (PIN, port)
+        self.ports = {}        # net: [port]
+        self.port_net = {}
+        self.roots = {}
+        directions = {name: direction for name, (*_, direction) in design.pins.items()}
+        for net, members in design.nets.items():
+            for inst, pin in members:
+                if inst == "PIN":
+                    self.port_net[pin] = net
+                    self.ports.setdefault(net, []).append(pin)
+                    if directions.get(pin) == "INPUT":
+                        self.driver[net] = ("PIN", pin)
+                    continue
+                self.connections.setdefault(inst, {})[pin] = net
+                if pin in library.outputs(self.masters.get(inst, "")):
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads.setdefault(net, []).append((inst, pin))
+
+    def single_stage(self, master):
+        """Input and output pin of a buffer, inverter or delay cell, else None."""
+        inputs, outputs = self.library.inputs(master), self.library.outputs(master)
+        if len(inputs) == 1 and len(outputs) == 1 and not master.startswith("sg13g2_sdf"):
+            return inputs[0], outputs[0]
+        return None
+
+    def is_latch(self, master):
+        pins = self.library.pins.get(master, {})
+        return "D" in pins and ("GATE" in pins or "GATE_N" in pins) and "CLK" not in pins
+
+    def ahead(self, net):
+        """Scan flops and scan output ports that a net reaches through buffers, inverters and lockup latches."""
+        reached, stack, visited = [], [(net, 0, 0)], set()
+        while stack:
+            current, inversions, lockups = stack.pop()
+            if current is None or current in visited:
+                continue
+            visited.add(current)
+            reached += [("port", p, inversions, lockups) for p in self.ports.get(current, []) if p.startswith("scan_out")]
+            for inst, pin in self.loads.get(current, []):
+                master = self.masters.get(inst, "")
+                outputs = self.connections.get(inst, {})
+                stage = self.single_stage(master)
+                if inst in self.flops and pin == "SCD":
+                    reached.append(("flop", inst, inversions, lockups))
+                elif stage and pin == stage[0]:
+                    inverting = master.startswith("sg13g2_inv")
+                    stack.append((outputs.get(stage[1]), inversions + inverting, lockups))
+                elif self.is_latch(master) and pin == "D":
+                    stack.append((outputs.get("Q"), inversions, lockups + 1))
+                    stack.append((outputs.get("Q_N"), inversions + 1, lockups + 1))
+        return reached
+
+    def follow(self, index):
+        chain = Chain()
+        net = self.port_net.get(f"scan_in[{index}]")
+        visited = set()
+        while True:
+            if net is None:
+                chain.problem = "no net"
+                return chain
+            reached = self.ahead(net)
+            if len(reached) != 1:
+                names = [name for kind, name, *_ in reached]
+                chain.problem = f"{len(reached)} scan loads {names[:3]}" if reached else "no scan load"
+                return chain
+            kind, name, inversions, lockups = reached[0]
+            chain.inversions += inversions % 2
+            chain.lockups += lockups
+            if kind == "port":
+                chain.end = name
+                if name != f"scan_out[{index}]":
+                    chain.problem = f"ends at {name}"
+                return chain
+            if name in visited:
+                chain.problem = f"loops back to {name}"
+                return chain
+            visited.add(name)
+            chain.flops.append(name)
+            outputs = self.connections.get(name, {})
+            net = outputs.get("Q") or outputs.get("Q_N")
+
+    def clock_root(self, flop):
+        """The clock port behind a flop's CLK pin, through buffers, inverters and clock gates."""
+        net = self.connections.get(flop, {}).get("CLK")
+        path = []
+        root = None
+        while root is None:
+            if net is None:
+                root = "no clock net"
+            elif net in self.roots:
+                root = self.roots[net]
+            elif net in path or len(path) > 1000:
+                root = f"a loop at {net}"
+            else:
+                path.append(net)
+                inst, pin = self.driver.get(net, (None, None))
+                master = self.masters.get(inst, "")
+                stage = self.single_stage(master)
+                if inst == "PIN":
+                    root = pin
+                elif inst is None:
+                    root = f"undriven net {net}"
+                elif stage and pin == stage[1]:
+                    net = self.connections[inst].get(stage[0])
+                elif pin == "GCLK":
+                    net = self.connections[inst].get("CLK")
+                else:
+                    root = f"{inst} ({master})"
+        for visited in path:
+            self.roots[visited] = root
+        return root
 
 
 def main():
@@ -410,7 +559,7 @@ def main():
 
     design = Def(args.def_path)
     plan = json.loads(Path(args.plan).read_text())
-    checker = Checker(design, plan, read_make_settings(args.config), read_lef_sizes(args.lef))
+    checker = Checker(design, plan, read_make_settings(args.config), Library(args.lef))
     checker.check_outline()
     checker.check_macros()
     checker.check_keepout()
@@ -419,6 +568,8 @@ def main():
     checker.check_layers()
     checker.check_chains(args.chains)
 
+    for line in checker.chain_table():
+        print(line)
     for failure in checker.failures[:50]:
         print(f"FAIL {failure}")
     if len(checker.failures) > 50:

@@ -1,5 +1,3 @@
-"""The floorplan check passes the small reference layout and fails the broken one."""
-
 import os
 import subprocess
 import sys
@@ -27,6 +25,7 @@ def test_reference_layout_passes():
     result = run_check("floorplan_small.def")
     assert result.returncode == 0, result.stdout + result.stderr
     assert "0 failed" in result.stdout
+    assert "6           2       1         0  scan_out[6]" in result.stdout
 
 
 def test_broken_layout_fails():
@@ -41,3 +40,19 @@ def test_broken_layout_fails():
     ]
     for text in expected:
         assert text in result.stdout, f"missing: {text}\n{result.stdout}"
+
+
+def test_chain_faults_fail():
+    result = run_check("floorplan_chains.def")
+    assert result.returncode == 1, result.stdout + result.stderr
+    expected = [
+        "chain 2 has 1 flop clocked from ctl_clk, not core_clk, such as u_core.chain2_b_reg",
+        "scan_in[4] does not reach scan_out[4] through scan flops (broke after 1: no scan load)",
+        "chain 6 has 1 flop clocked from u_core.clock_and (sg13g2_and2_1), not core_clk",
+        "chain 7 ends on a synchronizer's first stage u_ctl_reset_sync.u_sync.sync_meta_reg",
+        "core_clk chains hold 1 to 6 flops, more than 3 apart",
+        "1 of 20 scan flops are on no chain, such as ['u_core.chain4_b_reg']",
+    ]
+    for text in expected:
+        assert text in result.stdout, f"missing: {text}\n{result.stdout}"
+    assert "6 failed" in result.stdout

@@ -5,7 +5,7 @@ DESIGN seedeater ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 2493600 2169720 ) ;
 ROW ROW_0 CoreSite 10080 11340 N DO 4950 BY 1 STEP 480 0 ;
-COMPONENTS 26 ;
+COMPONENTS 35 ;
     - u_core.u_factor_bank\[0\].u_macro RM_IHPSG13_1P_1024x64_c2_bm_bist + FIXED ( 10080 1821920 ) N + HALO 10000 10000 10000 10000 ;
     - u_core.u_factor_bank\[1\].u_macro RM_IHPSG13_1P_1024x64_c2_bm_bist + FIXED ( 804560 1821920 ) N + HALO 10000 10000 10000 10000 ;
     - u_core.u_factor_bank\[2\].u_macro RM_IHPSG13_1P_1024x64_c2_bm_bist + FIXED ( 1599040 1519560 ) N + HALO 10000 10000 10000 10000 ;
@@ -32,8 +32,17 @@ COMPONENTS 26 ;
     - u_core.chain6_b_reg sg13g2_sdfrbpq_1 + PLACED ( 1820000 403780 ) N ;
     - u_core.chain7_a_reg sg13g2_sdfrbpq_1 + PLACED ( 2000000 400000 ) N ;
     - u_core.chain7_b_reg sg13g2_sdfrbpq_1 + PLACED ( 2020000 403780 ) N ;
+    - scan_in[0]_buffer sg13g2_buf_4 + PLACED ( 2389440 11340 ) N ;
+    - clkbuf_0_core_clk sg13g2_buf_16 + PLACED ( 1200000 600000 ) N ;
+    - clkbuf_1_0__f_core_clk sg13g2_buf_8 + PLACED ( 1400000 600000 ) N ;
+    - u_core.u_lane_gate.u_gate sg13g2_slgcp_1 + PLACED ( 1300000 600000 ) N ;
+    - clkbuf_0_ctl_clk sg13g2_buf_8 + PLACED ( 2000000 600000 ) N ;
+    - hold1 sg13g2_dlygate4sd3_1 + PLACED ( 810000 420000 ) N ;
+    - u_core.scan_inv_a sg13g2_inv_1 + PLACED ( 1010000 420000 ) N ;
+    - u_core.scan_inv_b sg13g2_inv_1 + PLACED ( 1012000 420000 ) N ;
+    - u_core.lockup6 sg13g2_dlhq_1 + PLACED ( 1810000 420000 ) N ;
 END COMPONENTS
-PINS 21 ;
+PINS 23 ;
     - gram_data[0] + NET gram_data[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -100 -360 ) ( 100 360 )
@@ -114,6 +123,14 @@ PINS 21 ;
       + PORT
         + LAYER Metal4 ( -100 -360 ) ( 100 360 )
         + PLACED ( 2419520 360 ) N ;
+    - core_clk + NET core_clk + DIRECTION INPUT + USE CLOCK
+      + PORT
+        + LAYER Metal2 ( -100 -360 ) ( 100 360 )
+        + PLACED ( 2421520 360 ) N ;
+    - ctl_clk + NET ctl_clk + DIRECTION INPUT + USE CLOCK
+      + PORT
+        + LAYER Metal2 ( -100 -360 ) ( 100 360 )
+        + PLACED ( 2423520 360 ) N ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
         + LAYER TopMetal1 ( -2000 -1000000 ) ( 2000 1000000 )
@@ -133,15 +150,19 @@ SPECIALNETS 1 ;
       + ROUTED TopMetal1 4000 + SHAPE STRIPE ( 100000 11340 ) ( 100000 2158380 )
       NEW Metal5 2000 + SHAPE STRIPE ( 10080 500000 ) ( 426720 500000 ) + USE POWER ;
 END SPECIALNETS
-NETS 24 ;
-    - scan_in[0] ( PIN scan_in[0] ) ( u_core.chain0_a_reg SCD ) + USE SIGNAL ;
+NETS 35 ;
+    - scan_in[0] ( PIN scan_in[0] ) ( scan_in[0]_buffer A ) + USE SIGNAL ;
+    - scan_in[0]_buffered ( scan_in[0]_buffer X ) ( u_core.chain0_a_reg SCD ) + USE SIGNAL ;
     - u_core.chain0_a ( u_core.chain0_a_reg Q ) ( u_core.chain0_b_reg SCD ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( u_core.chain0_b_reg Q ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( u_core.chain1_a_reg SCD ) + USE SIGNAL ;
-    - u_core.chain1_a ( u_core.chain1_a_reg Q ) ( u_core.chain1_b_reg SCD ) + USE SIGNAL ;
+    - u_core.chain1_a ( u_core.chain1_a_reg Q ) ( hold1 A ) + USE SIGNAL ;
+    - hold_net1 ( hold1 X ) ( u_core.chain1_b_reg SCD ) + USE SIGNAL ;
     - scan_out[1] ( PIN scan_out[1] ) ( u_core.chain1_b_reg Q ) + USE SIGNAL ;
     - scan_in[2] ( PIN scan_in[2] ) ( u_core.chain2_a_reg SCD ) + USE SIGNAL ;
-    - u_core.chain2_a ( u_core.chain2_a_reg Q ) ( u_core.chain2_b_reg SCD ) + USE SIGNAL ;
+    - u_core.chain2_a ( u_core.chain2_a_reg Q ) ( u_core.scan_inv_a A ) + USE SIGNAL ;
+    - u_core.chain2_a_n ( u_core.scan_inv_a Y ) ( u_core.scan_inv_b A ) + USE SIGNAL ;
+    - u_core.chain2_a_p ( u_core.scan_inv_b Y ) ( u_core.chain2_b_reg SCD ) + USE SIGNAL ;
     - scan_out[2] ( PIN scan_out[2] ) ( u_core.chain2_b_reg Q ) + USE SIGNAL ;
     - scan_in[3] ( PIN scan_in[3] ) ( u_core.chain3_a_reg SCD ) + USE SIGNAL ;
     - u_core.chain3_a ( u_core.chain3_a_reg Q ) ( u_core.chain3_b_reg SCD ) + USE SIGNAL ;
@@ -153,10 +174,17 @@ NETS 24 ;
     - u_core.chain5_a ( u_core.chain5_a_reg Q ) ( u_core.chain5_b_reg SCD ) + USE SIGNAL ;
     - scan_out[5] ( PIN scan_out[5] ) ( u_core.chain5_b_reg Q ) + USE SIGNAL ;
     - scan_in[6] ( PIN scan_in[6] ) ( u_core.chain6_a_reg SCD ) + USE SIGNAL ;
-    - u_core.chain6_a ( u_core.chain6_a_reg Q ) ( u_core.chain6_b_reg SCD ) + USE SIGNAL ;
+    - u_core.chain6_a ( u_core.chain6_a_reg Q ) ( u_core.lockup6 D ) + USE SIGNAL ;
+    - u_core.chain6_lockup ( u_core.lockup6 Q ) ( u_core.chain6_b_reg SCD ) + USE SIGNAL ;
     - scan_out[6] ( PIN scan_out[6] ) ( u_core.chain6_b_reg Q ) + USE SIGNAL ;
     - scan_in[7] ( PIN scan_in[7] ) ( u_core.chain7_a_reg SCD ) + USE SIGNAL ;
     - u_core.chain7_a ( u_core.chain7_a_reg Q ) ( u_core.chain7_b_reg SCD ) + USE SIGNAL ;
     - scan_out[7] ( PIN scan_out[7] ) ( u_core.chain7_b_reg Q ) + USE SIGNAL ;
+    - core_clk ( PIN core_clk ) ( clkbuf_0_core_clk A ) + USE CLOCK ;
+    - clknet_0_core_clk ( clkbuf_0_core_clk X ) ( u_core.u_lane_gate.u_gate CLK ) ( u_core.lockup6 GATE ) ( u_core.chain0_a_reg CLK ) ( u_core.chain0_b_reg CLK ) ( u_core.chain1_a_reg CLK ) ( u_core.chain1_b_reg CLK ) ( u_core.chain2_a_reg CLK ) ( u_core.chain2_b_reg CLK ) + USE CLOCK ;
+    - u_core.gclk ( u_core.u_lane_gate.u_gate GCLK ) ( clkbuf_1_0__f_core_clk A ) + USE CLOCK ;
+    - clknet_1_0__leaf_core_clk ( clkbuf_1_0__f_core_clk X ) ( u_core.chain3_a_reg CLK ) ( u_core.chain3_b_reg CLK ) ( u_core.chain4_a_reg CLK ) ( u_core.chain4_b_reg CLK ) ( u_core.chain5_a_reg CLK ) ( u_core.chain5_b_reg CLK ) ( u_core.chain6_a_reg CLK ) ( u_core.chain6_b_reg CLK ) + USE CLOCK ;
+    - ctl_clk ( PIN ctl_clk ) ( clkbuf_0_ctl_clk A ) + USE CLOCK ;
+    - clknet_0_ctl_clk ( clkbuf_0_ctl_clk X ) ( u_core.chain7_a_reg CLK ) ( u_core.chain7_b_reg CLK ) + USE CLOCK ;
 END NETS
 END DESIGN
