@@ -17,6 +17,7 @@ export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 # Placement is judged at the slow corner.
 export LIB_FILES = $(SLOW_LIB_FILES)
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
@@ -50,3 +51,25 @@ export GPL_TIMING_DRIVEN = 1
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/place_stage.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl
 export SKIP_REPORT_METRICS = 1
+
+# CORNERS
+# Setup and hold are repaired at both sign-off corners from the clock tree on.
+export CORNERS = slow fast
+
+# CLOCK TREE
+# The cell library limits fanout to 8, which binds the tree's leaves too.
+# The skew bound keeps the port registers near the mean arrival that the
+# port budgets count from.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_stage.tcl
+export FLOW_SDC = $(PROJECT_DIR)/flow/seedeater_func.sdc
+# The SRAM data and mask pins need about 1 ns of hold at the slow corner; a
+# small margin above zero keeps them clear after extraction.
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+# Fillers go in ahead of detailed routing, so that the router sees every
+# row full. The kit's decap cells are left out: they break rule M1.b.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_route_stage.tcl

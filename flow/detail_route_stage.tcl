@@ -1,0 +1,3 @@
+# FILLERS
+filler_placement $::env(FILL_CELLS)
+check_placement
