@@ -32,22 +32,27 @@ $(ORFS_RESULTS)/1_2_yosys.v: $(FLOW_BUILD)/synth/seedeater.v flow/seedeater_func
 	cp $(FLOW_BUILD)/synth/seedeater.v $@
 	cp flow/seedeater_func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 
-# The stock flow does not know the project's hooks and generated settings: a
-# changed one removes its stage's database, and the flow resumes from there.
+# The stock flow does not know the project's hooks and generated settings.
+# Each stage keeps a checksum of its inputs beside its database: when the
+# content changes, the database is removed and the flow resumes from there.
 STAGE_INPUTS = \
     1_synth:$(ORFS_RESULTS)/1_2_yosys.v,$(ORFS_RESULTS)/1_2_yosys.sdc \
-    2_1_floorplan:flow/config.mk,$(FLOW_BUILD)/floorplan/floorplan.mk,$(FLOW_BUILD)/floorplan/io.tcl \
-    2_4_floorplan_pdn:flow/scan_replace.tcl \
+    2_1_floorplan:flow/config.mk,$(FLOW_BUILD)/floorplan/floorplan.mk,$(FLOW_BUILD)/floorplan/io.tcl,$(FLOW_BUILD)/floorplan/macros.tcl,flow/seedeater_func.sdc \
+    2_3_floorplan_tapcell:flow/tapcell.tcl \
+    2_4_floorplan_pdn:flow/pdn.tcl,flow/scan_replace.tcl \
     3_4_place_resized:flow/place_stage.tcl,flow/clone_broadcast.tcl,flow/scan_stitch.tcl \
-    3_5_place_dp:flow/repair_placed.tcl
+    3_5_place_dp:flow/repair_placed.tcl \
+    4_1_cts:flow/cts_stage.tcl,flow/sram_clock_lead.tcl \
+    5_2_route:flow/detail_route_stage.tcl
 pnr-stale:
+	@mkdir -p $(ORFS_RESULTS)
 	@for entry in $(STAGE_INPUTS); do \
 	    stage=$${entry%%:*}; \
-	    for file in $$(echo $${entry#*:} | tr , ' '); do \
-	        if [ -f $(ORFS_RESULTS)/$$stage.odb ] && [ $$file -nt $(ORFS_RESULTS)/$$stage.odb ]; then \
-	            echo "$$file changed: $$stage runs again"; rm -f $(ORFS_RESULTS)/$$stage.odb; \
-	        fi; \
-	    done; \
+	    sum=$$(cat $$(echo $${entry#*:} | tr , ' ') | sha256sum | cut -c1-64) || exit 1; \
+	    if [ -f $(ORFS_RESULTS)/$$stage.odb ] && [ "$$(cat $(ORFS_RESULTS)/$$stage.inputs 2>/dev/null)" != "$$sum" ]; then \
+	        echo "inputs of $$stage changed: it runs again"; rm -f $(ORFS_RESULTS)/$$stage.odb; \
+	    fi; \
+	    echo $$sum > $(ORFS_RESULTS)/$$stage.inputs; \
 	done
 
 pnr-floorplan: $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/floorplan/floorplan.mk pnr-stale
@@ -55,6 +60,15 @@ pnr-floorplan: $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/floorplan/floorplan.mk 
 
 pnr-place: pnr-floorplan
 	$(ORFS_MAKE) place
+
+pnr-cts: pnr-place
+	$(ORFS_MAKE) cts
+
+pnr-route: pnr-cts
+	$(ORFS_MAKE) route
+
+pnr-final: pnr-route
+	$(ORFS_MAKE) finish
 
 # Each stage's database is also written as DEF, which the open tools and the
 # sign-off command read.
@@ -74,4 +88,14 @@ image:
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/placed.def IMAGE=$(FLOW_BUILD)/floorplan.png \
 	    $(IMAGE_EXE) -exit flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1 || { tail $(FLOW_BUILD)/image.log; exit 1; }
 
-.PHONY: pnr-stale pnr-floorplan pnr-place pnr-defs pnr-timing image
+.PHONY: pnr-stale pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-clock-report pnr-defs pnr-timing image
+
+# CLOCK REPORT
+# One session a corner, on the routed layout and its extracted parasitics.
+pnr-clock-report:
+	for corner in slow fast; do \
+	    (cd $(ORFS_RESULTS) && CORNER=$$corner STAGE=6_final SPEF=6_final.spef RESULTS_DIR=. PLATFORM_DIR=$(PLATFORM_DIR) \
+	        CLOCK_REPORT=$(FLOW_BUILD)/clock_$$corner.rpt $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_DIR)/flow/clock_report.tcl) \
+	        > $(FLOW_BUILD)/clock_$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/clock_$$corner.log; exit 1; }; \
+	done
+	cat $(FLOW_BUILD)/clock_slow.rpt $(FLOW_BUILD)/clock_fast.rpt
