@@ -13,6 +13,7 @@ STDCELL_SLOW_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p0
 all: place
 
 include tools/flow.mk
+include tools/sim.mk
 
 # SYNTHESIS
 synth: $(FLOW_BUILD)/synth/seedeater.v
@@ -28,6 +29,14 @@ place: pnr-place
 	$(MAKE) --no-print-directory pnr-defs pnr-timing
 	cp $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/placed.def
 
+# CLOCK TREE, ROUTING, GDS
+# The routed DEF, netlist and GDS are the sign-off command's inputs.
+layout: pnr-final
+	cp $(ORFS_RESULTS)/6_final.def $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_final.v $(FLOW_BUILD)/
+
+clock-report: layout
+	$(MAKE) --no-print-directory pnr-clock-report
+
 # CHECKS
 STDCELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 check-floorplan:
@@ -38,14 +47,30 @@ early:
 	signoff run signoff/seedeater.toml --early $(FLOW_BUILD)/placed.def --out $(FLOW_BUILD)/signoff_early -j $(PNR_THREADS)
 
 bench:
-	signoff run signoff/seedeater.toml --only lock,design,bench,mutants --out $(FLOW_BUILD)/signoff_bench -j $(PNR_THREADS)
+	signoff run signoff/seedeater.toml --only lock,design,bench,coverage,mutants --out $(FLOW_BUILD)/signoff_bench -j $(PNR_THREADS)
+
+# The routed layout's constraints, macros, grid, wiring and timing. Known
+# misses stand in signoff/pending, so the run fails only on a new one.
+ROUTED_CHECKS = sdc,constrained,exceptions,macros,grid,placement,routing,antenna,parasitics,slack,clocks,electrical
+routed: layout
+	signoff run signoff/seedeater.toml --only $(ROUTED_CHECKS) --out $(FLOW_BUILD)/signoff_routed -j $(PNR_THREADS)
+
+# SIGN-OFF
+# The whole sign-off run on the routed layout, then the project's own
+# checks of what the command does not measure.
+signoff: layout
+	signoff run signoff/seedeater.toml --out $(FLOW_BUILD)/signoff -j $(PNR_THREADS)
+	python3 scripts/balance.py $(FLOW_BUILD)/signoff
+	$(MAKE) --no-print-directory clock-report scan-shift four-state check-floorplan
 
 pytest:
 	python3 -m pytest -q tests
 
-# The landing test: bench, model and script tests, the flow at full size as
-# far as it reaches, the early sign-off run on its placed design, and the
-# floorplan check.
-test: bench pytest place early check-floorplan
+# The landing test: bench, coverage and mutants, model and script tests, the
+# flow at full size to GDS, the early sign-off run on its placed design, the
+# floorplan and scan check, the netlist simulations (each also on a broken
+# copy), the clock report, and the routed layout's checks.
+test: bench pytest place early check-floorplan layout scan-shift scan-shift-broken four-state four-state-broken \
+    clock-report routed
 
-.PHONY: all synth floorplan place check-floorplan early bench pytest test
+.PHONY: all synth floorplan place layout clock-report check-floorplan early bench routed signoff pytest test
