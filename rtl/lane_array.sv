@@ -319,11 +319,17 @@ module lane_array #(
   assign bus_busy = grant_valid;
 
   // STAGE 5: MULTIPLY BY THE RECIPROCAL
+  // The 18-bit reciprocal is split in two 9-bit halves. Stage 5 forms the
+  // two partial products and stage 6 adds them, so that the product's final
+  // addition falls in the shorter stage.
   logic signed [19:0] picked_re;
   logic signed [19:0] picked_im;
-  logic signed [18:0] rm_signed;
-  logic signed [37:0] ep05_re;
-  logic signed [37:0] ep05_im;
+  logic signed [9:0]  rm_low;
+  logic signed [9:0]  rm_high;
+  logic signed [29:0] ep05_re_low;
+  logic signed [29:0] ep05_re_high;
+  logic signed [29:0] ep05_im_low;
+  logic signed [29:0] ep05_im_high;
   logic               ep05_diag;
   logic               ep05_half;
   logic               ep05_pivot;
@@ -338,11 +344,14 @@ module lane_array #(
     end
   end
 
-  assign rm_signed = {1'b0, bc_rm[grant_parity]};
+  assign rm_low = {1'b0, bc_rm[grant_parity][8:0]};
+  assign rm_high = {1'b0, bc_rm[grant_parity][17:9]};
 
   always_ff @(posedge clk) begin
-    ep05_re <= 38'(picked_re * rm_signed);
-    ep05_im <= 38'(picked_im * rm_signed);
+    ep05_re_low <= picked_re * rm_low;
+    ep05_re_high <= picked_re * rm_high;
+    ep05_im_low <= picked_im * rm_low;
+    ep05_im_high <= picked_im * rm_high;
     ep05_bank <= grant_bank;
     ep05_addr <= grant_addr;
     ep05_half <= grant_half;
@@ -361,7 +370,7 @@ module lane_array #(
     end
   end
 
-  // STAGE 6: ROUNDING AND SATURATION TO 16 BITS
+  // STAGE 6: PRODUCT, ROUNDING AND SATURATION TO 16 BITS
   function automatic logic [16:0] element_value(input logic signed [37:0] value);
     logic signed [37:0] quotient;
     logic               increment;
@@ -378,11 +387,15 @@ module lane_array #(
     return {1'b0, sum[15:0]};
   endfunction
 
-  logic [16:0] element_re;
-  logic [16:0] element_im;
+  logic signed [37:0] product_re;
+  logic signed [37:0] product_im;
+  logic [16:0]        element_re;
+  logic [16:0]        element_im;
 
-  assign element_re = element_value(ep05_re);
-  assign element_im = element_value(ep05_im);
+  assign product_re = 38'(ep05_re_low) + (38'(ep05_re_high) <<< 9);
+  assign product_im = 38'(ep05_im_low) + (38'(ep05_im_high) <<< 9);
+  assign element_re = element_value(product_re);
+  assign element_im = element_value(product_im);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -443,11 +456,11 @@ module lane_array #(
   end
 
   // CHECKS
-  z_pair: assert property (@(posedge clk) disable iff (!rst_n)
+  z_pair: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     lane_z_valid[0] == lane_z_valid[1]);
-  z_lanes_only: assert property (@(posedge clk) disable iff (!rst_n)
+  z_lanes_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (lane_z_valid >> 2) == '0);
-  bank_mode: assert property (@(posedge clk) disable iff (!rst_n)
+  bank_mode: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(op_mode[LANES-1] == ModeZ));
 
 endmodule
