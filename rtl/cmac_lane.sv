@@ -325,15 +325,15 @@ module cmac_lane (
   assign aligned_re = 100'(product_re) <<< shift;
   assign aligned_im = 100'(product_im) <<< shift;
 
-  term_fits: assert property (@(posedge clk) disable iff (!rst_n)
+  term_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !ep02_term || ((aligned_re[99:63] == {37{aligned_re[63]}}) && (aligned_im[99:63] == {37{aligned_im[63]}})));
-  hold_single_write: assert property (@(posedge clk) disable iff (!rst_n)
+  hold_single_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(op_arrive && op_to_hold && op_new));
-  result_kept: assert property (@(posedge clk) disable iff (!rst_n)
+  result_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(job_done && !job_z && ep04_valid && !res_take));
-  a_fifo_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_fifo_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(a_pop && a_fill == 2'd0));
-  a_fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_fifo_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(a_push && a_fill == 2'd2 && !a_pop));
 
 endmodule

@@ -82,9 +82,9 @@ module factor_bank_queue (
   end
 
   // CHECKS
-  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(push && fill == 2'd2 && !pop));
-  queued_address_read: assert property (@(posedge clk) disable iff (!rst_n)
+  queued_address_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(rd_en && ((fill != 2'd0 && queue_addr0 == rd_addr) || (fill == 2'd2 && queue_addr1 == rd_addr))));
 
 endmodule

@@ -559,9 +559,9 @@ module recip_unit (
   end
 
   // CHECKS
-  pending_kept: assert property (@(posedge clk) disable iff (!rst_n)
+  pending_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(r7_valid && pend_valid && !col_start));
-  diag_word_kept: assert property (@(posedge clk) disable iff (!rst_n)
+  diag_word_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(r7_valid && diag_req && !diag_take));
 
 endmodule

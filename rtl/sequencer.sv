@@ -1451,9 +1451,9 @@ module sequencer #(
     end
   end
 
-  one_read_per_bank: assert property (@(posedge clk) disable iff (!rst_n)
+  one_read_per_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !grant_clash);
-  z_buffer_free: assert property (@(posedge clk) disable iff (!rst_n)
+  z_buffer_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(z_valid && zbuf_valid != 2'd0));
 
 endmodule

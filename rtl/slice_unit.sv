@@ -401,7 +401,7 @@ module slice_unit #(
   );
 
   // CHECKS
-  queues_ready: assert property (@(posedge clk) disable iff (!rst_n)
+  queues_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(take && (diag_wr == diag_rd || z_wr == z_rd)));
 
 endmodule

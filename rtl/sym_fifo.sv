@@ -60,7 +60,7 @@ module sym_fifo #(
   assign sym_last = sym_valid && entry[read_ptr][32];
   assign free = 5'(DEPTH) - fill;
 
-  fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  fifo_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (5'(push0) + 5'(push1) <= free + 5'(pop)));
 
 endmodule
