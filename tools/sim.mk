@@ -65,6 +65,6 @@ four-state-broken: $(NETLIST) tb/four_state_tb.sv scripts/break_netlist.py | $(S
 # reset is still unknown, and disable iff (!rst_n) does not hold them off.
 four-state-rtl: $(RTL_FILES) tb/four_state_tb.sv | $(SIM_DIR)
 	test -n "$(RTL_FILES)"
-	$(call sim_pass,four_state_tb,--no-assert $(abspath $(RTL_FILES)),,$(SIM_DIR)/four_state_rtl.log,four-state: PASS)
+	$(call sim_pass,four_state_tb,$(abspath $(RTL_FILES)),,$(SIM_DIR)/four_state_rtl.log,four-state: PASS)
 
 .PHONY: scan-shift scan-shift-broken four-state four-state-broken four-state-rtl
