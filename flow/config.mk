@@ -73,3 +73,5 @@ export HOLD_SLACK_MARGIN = 0.1
 # row full. The kit's decap cells are left out: they break rule M1.b.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_route_stage.tcl
+# The last setup and hold misses are repaired on the routed database.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/eco_stage.tcl

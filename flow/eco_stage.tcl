@@ -1,0 +1,48 @@
+# ROUTED TIMING
+# Parasitics come from the routed wires. What repair at global route left
+# behind is mended here, on the routed database, before the final stage.
+set hold_margin 0.05
+set setup_margin 0.0
+set block [ord::get_db_block]
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set hold_before [sta::worst_slack -min]
+set setup_before [sta::worst_slack -max]
+puts "eco: routed worst setup [format %.3f $setup_before] ns, hold [format %.3f $hold_before] ns"
+
+if {$hold_before < $hold_margin || $setup_before < $setup_margin} {
+    remove_fillers
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
+
+    # REPAIR
+    global_route -start_incremental
+    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+    detailed_placement
+
+    # Every net of a new, resized or moved cell loses its wires and is routed again.
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: [dict size $touched] nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    puts "eco: after repair worst setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+}
