@@ -43,7 +43,7 @@ STAGE_INPUTS = \
     3_4_place_resized:flow/place_stage.tcl,flow/clone_broadcast.tcl,flow/scan_stitch.tcl \
     3_5_place_dp:flow/repair_placed.tcl \
     4_1_cts:flow/cts_stage.tcl,flow/sram_clock_lead.tcl \
-    5_2_route:flow/detail_route_stage.tcl
+    5_2_route:flow/detail_route_stage.tcl,flow/eco_stage.tcl
 pnr-stale:
 	@mkdir -p $(ORFS_RESULTS)
 	@for entry in $(STAGE_INPUTS); do \
