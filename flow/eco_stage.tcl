@@ -33,7 +33,10 @@ if {$hold_before < $hold_margin || $setup_before < $setup_margin} {
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
         }
     }
+    # The incremental router passes over dont_touch nets and leaves them
+    # open, so their flag is cleared. No later step sizes or buffers them.
     foreach net [dict values $touched] {
+        $net setDoNotTouch 0
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
