@@ -95,7 +95,7 @@ foreach inst $srams {
     set from $node
     for {set stage 1} {$stage <= $stages} {incr stage} {
         set buffer [odb::dbInst_create $block [$db findMaster $chain_buffer] "${stem}_$stage"]
-        set to [odb::dbNet_create $block "${stem}_$stage"]
+        set to [odb::dbNet_create $block "${stem}_net_$stage"]
         $to setSigType CLOCK
         set share [expr {double($stage - 1) / ($stages - 1)}]
         $buffer setLocation [expr {int($anchor_x + $share * ($pin_x - $anchor_x))}] [expr {int($anchor_y + $share * ($pin_y - $anchor_y))}]
@@ -108,7 +108,7 @@ foreach inst $srams {
     $clock_pin connect $from
     for {set stage 1} {$stage <= $stages} {incr stage} {
         set_dont_touch [get_cells "${stem}_$stage"]
-        set_dont_touch [get_nets "${stem}_$stage"]
+        set_dont_touch [get_nets "${stem}_net_$stage"]
     }
     remove_unloaded_clock $leaf_net
     puts "sram_clock_lead: [$inst getName] on [$node getName], $stages buffers"

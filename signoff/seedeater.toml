@@ -3,11 +3,12 @@ design = "design.json"
 
 [vars]
 layout = "6_final"             # -D layout=placed judges the placed design
+flow = "build/flow"            # -D flow=FOLDER judges another build of the flow
 
 [files]
-synth = "build/flow/synth/seedeater.v"
-def = "build/flow/$layout.def"
-gds = "build/flow/6_final.gds"
+synth = "$flow/synth/seedeater.v"
+def = "$flow/$layout.def"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
