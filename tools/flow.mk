@@ -84,8 +84,9 @@ pnr-timing:
 	    $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_DIR)/flow/report_placed.tcl \
 	    > $(FLOW_BUILD)/report_placed.log 2>&1 || { tail -20 $(FLOW_BUILD)/report_placed.log; exit 1; }
 
+IMAGE_DEF ?= $(FLOW_BUILD)/6_final.def
 image:
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/placed.def IMAGE=$(FLOW_BUILD)/floorplan.png \
+	QT_QPA_PLATFORM=offscreen DEF=$(IMAGE_DEF) IMAGE=$(FLOW_BUILD)/layout.png \
 	    $(IMAGE_EXE) -exit flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1 || { tail $(FLOW_BUILD)/image.log; exit 1; }
 
 .PHONY: pnr-stale pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-clock-report pnr-defs pnr-timing image
