@@ -52,9 +52,14 @@ proc remove_unloaded {net} {
 # PORT BUFFERS
 # The ports were buffered before the chains existed, so each scan port gets
 # its own buffer here, placed at its pin. Repair would remove it as useless
-# for timing, so it is marked dont_touch.
+# for timing, so it is marked dont_touch. New names carry no brackets:
+# a parasitics file names scan_in[2]_buffer as a bus bit and loses the pin.
+proc plain_name {port} {
+    string map {[ _ ] {}} $port
+}
+
 proc port_buffer {block port from to} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "${port}_buffer"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "[plain_name $port]_buffer"]
     [$buffer findITerm A] connect $from
     [$buffer findITerm X] connect $to
     set box [[$block findBTerm $port] getBBox]
@@ -79,7 +84,7 @@ proc scan_input_net {block port} {
         set output [$inst findITerm X]
         if {[$output getNet] ne "NULL"} { remove_unloaded [$output getNet] }
     }
-    set net [odb::dbNet_create $block "${port}_buffered"]
+    set net [odb::dbNet_create $block "[plain_name $port]_buffered"]
     port_buffer $block $port $port_net $net
     return $net
 }
@@ -93,7 +98,7 @@ proc drive_scan_output {block port net} {
         $bterm disconnect
         remove_unloaded $old
     }
-    set port_net [odb::dbNet_create $block "${port}_port"]
+    set port_net [odb::dbNet_create $block "[plain_name $port]_port"]
     $bterm connect $port_net
     port_buffer $block $port $net $port_net
 }

@@ -67,3 +67,8 @@ reason = "test mode bypasses the reset synchronizers, so the pins drive the clea
 name = "*"
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are addressed by word, so reg_addr[1:0] are ignored, and no writable field is wider than 16 bits, so reg_wdata[31:16] are not used (interface note, register port)"
