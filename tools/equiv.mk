@@ -1,0 +1,89 @@
+# EQUIVALENCE AND CLONING CHECKS
+# Included by the Makefile. The layout netlist is proved equal to the RTL in
+# three eqcheck jobs, each a link of one chain:
+#   rtl_to_synthesis    the RTL against the synthesis netlist, guided by the
+#                       stages that synthesis writes
+#   synthesis_to_merged the synthesis netlist against the layout netlist with
+#                       its cloned registers merged back, register by register
+#   merged_to_layout    that merged netlist against the layout netlist, with
+#                       each clone paired with its source by hints
+# Scan is held off (scan_en = 0) in the last two, and the scan outputs, which
+# the RTL ties low and the layout stitches, are taken off both netlists there.
+EQ_EXE ?= eqcheck
+EQ_THREADS ?= 4
+EQ_BUDGET_S ?= 600
+EQ_BUILD ?= $(PROJECT_DIR)/build/eq
+NETLIST ?= $(FLOW_BUILD)/6_final.v
+LAYOUT_DEF ?= $(FLOW_BUILD)/6_final.def
+CLONE_LOG ?= $(FLOW_BUILD)/clone_broadcast.rpt
+SYNTH_NETLIST ?= $(FLOW_BUILD)/synth/seedeater.v
+SYNTH_STAGES ?= $(FLOW_BUILD)/synth/stages
+
+EQ_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+EQ_SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
+EQ_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach sram,$(EQ_SRAMS),$(EQ_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+EQ_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    $(foreach sram,$(EQ_SRAMS),$(EQ_SRAM_DIR)/lef/$(sram).lef)
+EQ_REFERENCE = $(EQ_BUILD)/reference/seedeater.v
+
+# A job folder holds its inputs in in/, as eqcheck wants them one level down.
+# The job file is the template with the libraries, threads and budget filled in.
+define eq_job
+	rm -rf $(EQ_BUILD)/$(1)
+	mkdir -p $(EQ_BUILD)/$(1)/in
+	sed -e "s|@LIBRARIES@|$(shell echo $(EQ_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")|" \
+	    -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" \
+	    tools/equiv/$(2).yaml > $(EQ_BUILD)/$(1)/job.yaml
+endef
+
+# REFERENCE
+# The RTL as word-level cells, nothing optimised.
+$(EQ_REFERENCE): $(RTL_FILES)
+	mkdir -p $(@D)
+	gatesyn ref --top seedeater -G LANES=$(LANES) $(addprefix --lib ,$(EQ_LIBS)) \
+	    -o $@ --findings $(@D)/findings.txt $(RTL_FILES) > $(@D)/ref.log 2>&1 \
+	    || { tail -20 $(@D)/ref.log; exit 1; }
+
+# EQUIVALENCE
+equiv-inputs: $(EQ_REFERENCE)
+	test -f $(NETLIST) && test -f $(SYNTH_NETLIST) && test -d $(SYNTH_STAGES)
+	$(call eq_job,rtl_to_synthesis,rtl_to_synthesis)
+	cp $(EQ_REFERENCE) $(EQ_REFERENCE).boxes $(EQ_BUILD)/rtl_to_synthesis/in/
+	mv $(EQ_BUILD)/rtl_to_synthesis/in/seedeater.v $(EQ_BUILD)/rtl_to_synthesis/in/reference.v
+	mv $(EQ_BUILD)/rtl_to_synthesis/in/seedeater.v.boxes $(EQ_BUILD)/rtl_to_synthesis/in/reference.v.boxes
+	cp $(SYNTH_NETLIST) $(EQ_BUILD)/rtl_to_synthesis/in/synthesis.v
+	cp -r $(SYNTH_STAGES) $(EQ_BUILD)/rtl_to_synthesis/in/stages
+	$(call eq_job,synthesis_to_merged,synthesis_to_merged)
+	python3 tools/equiv/strip_netlist.py $(SYNTH_NETLIST) $(EQ_BUILD)/synthesis_to_merged/in/synthesis.v --remove-port scan_out
+	python3 tools/equiv/strip_netlist.py $(NETLIST) $(EQ_BUILD)/layout.v --remove-port scan_out
+	python3 tools/equiv/merge_clones.py $(EQ_BUILD)/layout.v $(EQ_BUILD)/synthesis_to_merged/in/merged.v
+	$(call eq_job,merged_to_layout,merged_to_layout)
+	mkdir -p $(EQ_BUILD)/merged_to_layout/in/clones
+	cp $(EQ_BUILD)/synthesis_to_merged/in/merged.v $(EQ_BUILD)/merged_to_layout/in/merged.v
+	mv $(EQ_BUILD)/layout.v $(EQ_BUILD)/merged_to_layout/in/layout.v
+	python3 tools/equiv/clone_hints.py $(EQ_BUILD)/merged_to_layout/in/layout.v $(EQ_BUILD)/merged_to_layout/in/clones/hints.lec
+
+equiv: equiv-inputs
+	status=0; \
+	for job in rtl_to_synthesis synthesis_to_merged merged_to_layout; do \
+	    EQ_EXE=$(EQ_EXE) tools/equiv/prove.sh $(EQ_BUILD)/$$job || status=1; \
+	done; \
+	exit $$status
+
+# A copy of the layout netlist with one NAND turned into a NOR must fail the
+# register-by-register job with a difference.
+equiv-broken: equiv-inputs
+	$(call eq_job,broken,synthesis_to_merged)
+	cp $(EQ_BUILD)/synthesis_to_merged/in/synthesis.v $(EQ_BUILD)/broken/in/
+	sed '0,/^ *sg13g2_nand2_1 /s//  sg13g2_nor2_1 /' $(EQ_BUILD)/merged_to_layout/in/layout.v > $(EQ_BUILD)/broken/layout.v
+	! cmp -s $(EQ_BUILD)/broken/layout.v $(EQ_BUILD)/merged_to_layout/in/layout.v
+	python3 tools/equiv/merge_clones.py $(EQ_BUILD)/broken/layout.v $(EQ_BUILD)/broken/in/merged.v
+	EQ_EXE=$(EQ_EXE) tools/equiv/prove.sh --expect-difference $(EQ_BUILD)/broken
+
+# CLONING REPORT
+cloning-report: $(EQ_REFERENCE)
+	python3 scripts/cloning_report.py --def $(LAYOUT_DEF) --lef $(EQ_LEFS) --reference $(EQ_REFERENCE) \
+	    --clone-log $(CLONE_LOG) --out $(EQ_BUILD)/cloning_report.rpt
+
+.PHONY: equiv-inputs equiv equiv-broken cloning-report
