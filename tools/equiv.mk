@@ -71,6 +71,15 @@ equiv: equiv-inputs
 	done; \
 	exit $$status
 
+# The first two links alone: the RTL against synthesis, and synthesis
+# against the layout netlist with its clones merged back.
+equiv-synthesis: equiv-inputs
+	status=0; \
+	for job in rtl_to_synthesis synthesis_to_merged; do \
+	    EQ_EXE=$(EQ_EXE) tools/equiv/prove.sh $(EQ_BUILD)/$$job || status=1; \
+	done; \
+	exit $$status
+
 # A copy of the layout netlist with one NAND turned into a NOR must fail the
 # register-by-register job with a difference.
 equiv-broken: equiv-inputs
@@ -86,4 +95,4 @@ cloning-report: $(EQ_REFERENCE)
 	python3 scripts/cloning_report.py --def $(LAYOUT_DEF) --lef $(EQ_LEFS) --reference $(EQ_REFERENCE) \
 	    --clone-log $(CLONE_LOG) --out $(EQ_BUILD)/cloning_report.rpt
 
-.PHONY: equiv-inputs equiv equiv-broken cloning-report
+.PHONY: equiv-inputs equiv equiv-synthesis equiv-broken cloning-report
