@@ -14,6 +14,7 @@ all: place
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/equiv.mk
 
 # SYNTHESIS
 synth: $(FLOW_BUILD)/synth/seedeater.v
@@ -61,7 +62,7 @@ routed: layout
 signoff: layout
 	signoff run signoff/seedeater.toml --out $(FLOW_BUILD)/signoff -j $(PNR_THREADS)
 	python3 scripts/balance.py $(FLOW_BUILD)/signoff
-	$(MAKE) --no-print-directory clock-report scan-shift four-state check-floorplan
+	$(MAKE) --no-print-directory clock-report scan-shift four-state check-floorplan equiv cloning-report
 
 pytest:
 	python3 -m pytest -q tests
@@ -69,8 +70,9 @@ pytest:
 # The landing test: bench, coverage and mutants, model and script tests, the
 # flow at full size to GDS, the early sign-off run on its placed design, the
 # floorplan and scan check, the netlist simulations (each also on a broken
-# copy), the clock report, and the routed layout's checks.
+# copy), the equivalence links that prove and the cloning report, the clock
+# report, and the routed layout's checks.
 test: bench pytest place early check-floorplan layout scan-shift scan-shift-broken four-state four-state-broken \
-    clock-report routed
+    four-state-rtl equiv-synthesis equiv-broken cloning-report clock-report routed
 
 .PHONY: all synth floorplan place layout clock-report check-floorplan early bench routed signoff pytest test
