@@ -87,7 +87,7 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential]} { continue }
     lappend registers $inst
 }
-puts $report [format "%-48s %6s %6s %8s %9s" register loads copies largest slack_ns]
+set rows {}
 
 # CLONES
 # The register and its repeaters are replaced by copies that drive their
@@ -114,7 +114,7 @@ foreach inst $registers {
     set count [llength $loads]
     set slack [q_slack $inst]
     if {$count <= $clone_limit} {
-        puts $report [format "%-48s %6d %6d %8d %9s" $name $count 1 $count $slack]
+        lappend rows [list $name $count 1 $count $slack [list $name]]
         set largest_after [expr {max($largest_after, $count)}]
         continue
     }
@@ -147,11 +147,13 @@ foreach inst $registers {
 
     set largest 0
     set index 0
+    set copy_names {}
     foreach part $parts {
         set copy_name [expr {$index == 0 ? $name : "${name}_clone$index"}]
         set inverted [lsearch -all -inline -index 1 $part 1]
         set master [expr {[llength $inverted] ? [dict get $with_inverted_output $master_name] : $master_name}]
         set copy [odb::dbInst_create $block [$db findMaster $master] $copy_name]
+        lappend copy_names $copy_name
         foreach {pin net} $inputs { [$copy findITerm $pin] connect $net }
         if {$index == 0 && $kept_net ne "NULL"} {
             set true_net $kept_net
@@ -179,12 +181,21 @@ foreach inst $registers {
     }
     set largest_after [expr {max($largest_after, $largest)}]
     incr cloned
-    puts $report [format "%-48s %6d %6d %8d %9s" $name $count $groups $largest $slack]
+    lappend rows [list $name $count $groups $largest $slack $copy_names]
 }
 global_connect
 
 # SUMMARY
+# Slack after cloning is the worst over a register's copies, before repair.
 estimate_parasitics -placement
+puts $report [format "%-48s %6s %6s %8s %9s %14s" register loads copies largest slack_ns slack_after_ns]
+foreach row $rows {
+    lassign $row name count groups largest slack copy_names
+    set after [lmap copy_name $copy_names { q_slack [$block findInst $copy_name] }]
+    set after [lsearch -all -inline -not $after -]
+    set after [expr {[llength $after] ? [format %.3f [tcl::mathfunc::min {*}$after]] : "-"}]
+    puts $report [format "%-48s %6d %6d %8d %9s %14s" $name $count $groups $largest $slack $after]
+}
 puts $report ""
 puts $report "registers [llength $registers], cloned $cloned, copies added $copies_made"
 puts $report "largest load count per copy $largest_after (limit $clone_limit)"
