@@ -89,7 +89,7 @@ image:
 	QT_QPA_PLATFORM=offscreen DEF=$(IMAGE_DEF) IMAGE=$(FLOW_BUILD)/layout.png \
 	    $(IMAGE_EXE) -exit flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1 || { tail $(FLOW_BUILD)/image.log; exit 1; }
 
-.PHONY: pnr-stale pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-clock-report pnr-defs pnr-timing image
+.PHONY: pnr-stale pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-clock-report pnr-views pnr-defs pnr-timing image
 
 # CLOCK REPORT
 # One session a corner, on the routed layout and its extracted parasitics.
@@ -100,3 +100,23 @@ pnr-clock-report:
 	        > $(FLOW_BUILD)/clock_$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/clock_$$corner.log; exit 1; }; \
 	done
 	cat $(FLOW_BUILD)/clock_slow.rpt $(FLOW_BUILD)/clock_fast.rpt
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own, since with
+# both corners loaded the fast model takes the slow clock-to-output times.
+# The models come from a copy of the final SDC without its driving cells,
+# which name the slow library and would count into every arc.
+VIEW_DIR = $(FLOW_BUILD)/views
+pnr-views:
+	cp $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_views.odb
+	cp $(ORFS_RESULTS)/6_final.spef $(ORFS_RESULTS)/6_views.spef
+	grep -v '^set_driving_cell' $(ORFS_RESULTS)/6_final.sdc > $(ORFS_RESULTS)/6_views.sdc
+	$(ORFS_MAKE) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=6_views
+	$(ORFS_MAKE) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=6_views
+	mkdir -p $(VIEW_DIR)
+	cp $(ORFS_RESULTS)/seedeater_slow.lib $(ORFS_RESULTS)/seedeater_fast.lib $(ORFS_RESULTS)/seedeater.lef $(VIEW_DIR)/
+	cp $(ORFS_RESULTS)/6_final.gds $(VIEW_DIR)/seedeater.gds
+	cp $(ORFS_RESULTS)/6_final.v $(VIEW_DIR)/seedeater.v
+	cp $(ORFS_RESULTS)/6_final.spef $(VIEW_DIR)/seedeater.spef
+	cp $(ORFS_RESULTS)/6_final.sdc $(VIEW_DIR)/seedeater.sdc
+	ls -l $(VIEW_DIR)
