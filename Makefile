@@ -35,6 +35,10 @@ place: pnr-place
 layout: pnr-final
 	cp $(ORFS_RESULTS)/6_final.def $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_final.v $(FLOW_BUILD)/
 
+# GDS, LEF, Liberty at each corner, routed netlist, SPEF and SDC.
+views: layout
+	$(MAKE) --no-print-directory pnr-views
+
 clock-report: layout
 	$(MAKE) --no-print-directory pnr-clock-report
 
@@ -59,7 +63,7 @@ routed: layout
 # SIGN-OFF
 # The whole sign-off run on the routed layout, then the project's own
 # checks of what the command does not measure.
-signoff: layout
+signoff: layout views
 	signoff run signoff/seedeater.toml --out $(FLOW_BUILD)/signoff -j $(PNR_THREADS)
 	python3 scripts/balance.py $(FLOW_BUILD)/signoff
 	$(MAKE) --no-print-directory clock-report scan-shift four-state check-floorplan equiv cloning-report
@@ -75,4 +79,4 @@ pytest:
 test: bench pytest place early check-floorplan layout scan-shift scan-shift-broken four-state four-state-broken \
     four-state-rtl equiv-synthesis equiv-broken cloning-report clock-report routed
 
-.PHONY: all synth floorplan place layout clock-report check-floorplan early bench routed signoff pytest test
+.PHONY: all synth floorplan place layout views clock-report check-floorplan early bench routed signoff pytest test
