@@ -30,23 +30,23 @@ Hand-off views
    * - reference model
      - bit-exact model of the arithmetic, with its vectors
 
-The Makefile builds the views from the repository. The Liberty models are
-made from the routed block at each corner. Figures that rest on the SRAMs'
-abstract models are estimates. The flow currently runs as far as detailed
-placement, so the GDS, LEF, Liberty, routed netlist and SPEF do not exist
-yet.
+``make views`` builds them from the repository into ``build/flow/views``.
+The Liberty models are written from the routed block, one corner to a
+session, from a copy of the final SDC without its driving cells. The SDC of
+the views is the flow's final one, in which the test controls are free; the
+``func`` and ``shift`` modes are ``flow/seedeater_func.sdc`` and
+``flow/seedeater_shift.sdc``. Figures that rest on the SRAMs' abstract
+models are estimates.
 
 
 Outline and keep-out
 ====================
 
-The outline is a rectangle at about 1.15:1. It is fixed at RTL freeze from
-the measured cell area, and the LEF of the release is the reference. The
-block is built at four lanes, and the floorplan generator derives the die
-from the four-lane netlist (148,324 cells, 2.02 mm2 of logic). The README
-gives the die size of the current run. The plan's estimate of 2,493.6 by
-2,169.7 um (5.4 mm2) was for 1.8 mm2 of cells, so the chip should reserve
-room for a somewhat larger die until the outline is fixed.
+The outline is fixed at RTL freeze: the die is 2,673.12 by 2,324.70 um
+(6.214 mm2, 1.150:1), with the core 10.08 um inside it at the sides and
+11.34 um at the top and bottom. The block is built at four lanes, and the
+floorplan generator derives the die from the four-lane netlist at 62%
+starting utilization (``doc/plan.rst``, Outline at RTL freeze).
 
 A 300 um square at the north-east corner of the die is kept out for the
 chip's process monitor. The block has no cells, rows or wires on Metal1 to
@@ -131,6 +131,13 @@ Clocks and resets
      - active low, asynchronous
      - direct in ``test_mode``
      - held low at least 208.3 ns
+
+The block's clock trees start at the ports. Their insertion delay on the
+routed layout is 1.82 to 1.98 ns for ``core_clk`` and 0.74 to 0.79 ns for
+``ctl_clk`` at the slow corner, and 0.79 to 0.87 ns and 0.33 to 0.34 ns at
+the fast corner (run R1). The port budgets count from the registers' mean
+arrival, so the chip's tree should balance to that mean: 1.90 ns for
+``core_clk`` and 0.78 ns for ``ctl_clk`` at the slow corner.
 
 Each reset pin is synchronized to its own clock inside the block. A reset
 shorter than the minimum may leave a crossing out of step. The clocks must

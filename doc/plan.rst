@@ -914,10 +914,9 @@ The outline is fixed at RTL freeze from the measured cell area. The
 floorplan generator (``flow/floorplan.py``) derives it from the synthesized
 netlist at the default of four lanes, with every flop counted at the size of
 its scan twin, and writes the die size, the macro places and the pin
-windows for the flow. The derivation is the one below, and the README gives
-the die size of the current run. The tables below show it for the
-requirement's 1.8 mm2 of cells, which is close to the logic area of the
-four-lane netlist (about 2.0 mm2 before the scan flops).
+windows for the flow. The first tables show the derivation for the
+requirement's 1.8 mm2 of cells; the frozen outline follows from the same
+steps with the measured cells.
 
 Outline
 -------
@@ -982,6 +981,38 @@ sites and rows:
      -
      - 2.906 (61.9% for 1.8 mm2)
 
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen (see RTL freeze below), so the outline is fixed from the
+measured cells of the four-lane netlist. Synthesis gives 2.027 mm2 of
+standard cells, and the scan twins add 0.236 mm2, so 2.263 mm2 is placed
+against the 62% target. The floorplan generator finds the smallest core at
+1.15:1 whose placeable area holds it:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - width (um)
+     - height (um)
+     - area (mm2)
+   * - die
+     - 2,673.12
+     - 2,324.70
+     - 6.214 (``die_area_um2`` = 6,214,202)
+   * - core
+     - 2,652.96
+     - 2,302.02
+     - 6.107
+   * - placeable
+     -
+     -
+     - 3.650 (62.0% for 2.263 mm2)
+
+The die is 1.150:1. The figures are those of the flow run at the frozen
+RTL (runs R1 and R2 in ``runs/runs.rst``).
+
 South-wall width check
 ----------------------
 
@@ -992,12 +1023,12 @@ register port, clocks, resets and scan (101 pins) to the control block at
 its north mouth. The south pins are on Metal2 and Metal4 at 0.96 um on each
 layer, so 50 um holds 104 pins.
 
-The wall and channel need 3 x 784.48 + 2 x 10 + 50 = 2,423.4 um of core
-width. The 2,473.4 um core leaves a channel of 100 um. A core that narrow
-follows from about 1.68 mm2 of cells. If the measured cells are fewer, the
-wall sets the width, and the lower utilization is listed with its figure.
-The west column sets a least core height in the same way: four macros, four
-channels of at least 60 um and the halos need 1,989 um, against 2,147 um.
+The wall takes 3 x 784.48 + 2 x 10 = 2,373.44 um, and with the 50 um
+channel it needs 2,423.44 um of core width. The frozen core is 2,652.96 um
+wide, so the channel is 279.5 um and utilization, not the wall, sets the
+outline. The west column sets a least core height in the same way: four
+macros, four channels of at least 60 um and the halos need 1,989 um,
+against 2,302 um.
 
 Placement
 ---------
@@ -1060,6 +1091,69 @@ enables, and it also helps the 7.3 ns read. Where the lead alone does not
 close hold, delay cells pad the SRAM inputs. The clock script measures the
 lead and reports it.
 
+Clock tree
+----------
+
+The tree builder runs after placement with leaf clusters of at most eight
+sinks, since the library limits every net to a fanout of 8, and with a skew
+bound of 0.2 ns. The bound keeps the registers at the ports near the mean
+arrival that the port budgets count from. Both trees are then built from
+buffers alone.
+
+The SRAM lead is built after the tree (``flow/sram_clock_lead.tcl``). Each
+SRAM clock pin leaves its leaf and hangs on an upper node of the register
+tree through a chain of buffers of its own, one every 400 um and the last
+one at the pin. The chain ends at the pin because a slow edge raises the
+SRAM's hold time: a first version that drove the pin over a long wire from
+the node saw 1.85 ns of hold on an address pin and needed 1,826 hold
+buffers. The node is the first one, walking up from the leaf, from which
+the chain arrives 0.7 ns before the registers' mean at the slow corner. We
+aimed at 0.7 ns because the hold of about 1.0 ns, less the 0.44 ns
+clock-to-output of the launching flop and plus the 50 ps hold uncertainty,
+asks for 0.61 ns.
+
+After the tree the SDC is read again with the tree in place, so that the
+port budgets count from the registers' mean arrival, and setup and hold are
+repaired at the slow and the fast corner together, with a hold margin of
+0.1 ns. The clock report (``flow/clock_report.tcl``) measures each clock at
+each corner on the routed layout, one corner to a session. On the frozen
+RTL (run R1) it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - insertion delay (ns)
+     - skew (ns)
+     - port registers, worst from mean (ns)
+     - SRAM lead (ns)
+   * - ``core_clk``, slow
+     - 1.815 to 1.983
+     - 0.168
+     - 0.073 (393 registers)
+     - 0.27 to 0.78
+   * - ``core_clk``, fast
+     - 0.789 to 0.870
+     - 0.080
+     - 0.038
+     - 0.14 to 0.35
+   * - ``ctl_clk``, slow
+     - 0.738 to 0.788
+     - 0.050
+     - 0.040 (62 registers)
+     -
+   * - ``ctl_clk``, fast
+     - 0.329 to 0.343
+     - 0.015
+     - 0.011
+     -
+
+The lead falls short of the aim on the Gram banks and factor bank 0
+(0.27 to 0.31 ns), whose chains start far from their node, so the hold
+repair pads their inputs. The clock report reads the flow's own extraction
+at both corners, so its fast-corner figures use the slow corner's wiring
+values.
+
 Clock gates (``cg_cell``, built on ``sg13g2_slgcp_1``) turn off the clock
 of each idle lane, of the reciprocal unit with its pivot and window
 registers, and of the slice unit. ``test_mode`` forces every gate open.
@@ -1076,6 +1170,26 @@ straight through and the clock gates are open. Shift runs at 25 MHz with
 ``scan_en`` and ``test_mode`` high. The RTL has the scan ports with
 ``scan_out`` tied low. The chains are connected when they are stitched.
 
+
+Routing and ECO
+===============
+
+Global routing repairs slew, capacitance, setup and hold once more on its
+own estimates at both corners and then repairs antennas. Fillers (no decap
+cells, which break rule M1.b) go in before detailed routing, so the router
+sees every row full. Signals use Metal2 to Metal5; TopMetal1 carries only
+the grid.
+
+The ECO stage (``flow/eco_stage.tcl``) runs on the routed database. It
+reads timing on extracted parasitics, and where hold is under 0.05 ns or
+setup is negative it takes the fillers out, repairs, removes the wires of
+every net of a new, resized or moved cell, and routes them again before the
+fillers go back. The incremental router passes over ``dont_touch`` nets,
+which then stay open, so the stage clears that flag on every net it
+reroutes. On the frozen RTL the routed layout read -0.549 ns of hold before
+the stage and +0.050 ns after it, with setup +0.557 ns, and the router
+ended with no violation. The flow from synthesis to GDS takes 4 to 8
+minutes on eight threads.
 
 Power grid and IR drop
 ======================
@@ -1274,6 +1388,18 @@ Every crossing path is bounded by ``set_max_delay`` of one core period
 (9.259 ns) with ``set_false_path -hold``, and the reset pins likewise.
 
 
+RTL freeze
+==========
+
+The RTL is frozen at the commit that the README names. The last changes
+came from the first routed runs: the reciprocal product's final addition
+moved from ``ep05_`` into ``ep06_``, because the routed sign-off timing put
+``ep06_`` below the floor of the stage window, and the RTL assertions wait
+for a known reset, because the four-state simulation of the RTL failed
+them while the synchronized reset was still unknown. From freeze on, an
+RTL change needs a reason from a report, a review or a failing test, and
+its commit message gives that reason. The outline above is fixed with it.
+
 Open items
 ==========
 
@@ -1281,10 +1407,8 @@ Open items
   the RTL's early reads, single result per lane and back-substitution read
   order, so its counts differ from the RTL's (30,457 against 30,610
   normalized at four lanes, 46,056 against 35,685 at twelve).
-- The ``ep06_`` stage is below the floor of the balance window (5.90 ns
-  against 6.74 ns, placed at eight lanes). Balance is judged on sign-off
-  timing after routing, at four lanes.
+- Stage balance is judged by ``scripts/balance.py`` on the sign-off timing;
+  its result and the other misses of the sign-off run stand in
+  ``runs/signoff_first.rst`` and ``signoff/pending``.
 - The four-lane design holds about 48% more cells than the requirement's
   estimate of 100,000 (see Lane count and area).
-- The outline is derived from the four-lane netlist by the floorplan
-  generator. Its figures stand in the README until RTL freeze fixes them.
