@@ -120,3 +120,10 @@ pnr-views:
 	cp $(ORFS_RESULTS)/6_final.spef $(VIEW_DIR)/seedeater.spef
 	cp $(ORFS_RESULTS)/6_final.sdc $(VIEW_DIR)/seedeater.sdc
 	ls -l $(VIEW_DIR)
+
+# TOOL CHECK
+check-tools:
+	for tool in gatesyn laypnr poppy eqcheck openroad klayout signoff; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+.PHONY: check-tools
