@@ -1,11 +1,13 @@
 Runs
 ====
 
-One row for each run that decided something. Slack figures are at the slow
-corner (1.08 V, 125 C) with 5% OCV and 3% setup uncertainty, ideal clocks, on
-placement parasitics. Hold is before any hold repair. Overflow and DRC need a
-routed layout, which no run has yet. Area is the synthesized standard-cell
-area (SRAMs excluded).
+One row for each run that decided something. Placement rows (P) are at the
+slow corner (1.08 V, 125 C) with 5% OCV and 3% setup uncertainty, ideal
+clocks, on placement parasitics, with hold before any repair. Routed rows
+(R) are the sign-off command's timing of the routed layout: setup is the
+worst of both modes at the slow corner, hold the worst at either corner, on
+its own extraction. Area is the synthesized standard-cell area (SRAMs
+excluded).
 
 =====  ========  =====  ==========  =======  =======  =========  ==========  ===========  ===================
 Run    RTL       LANES  Stage       WNS ns   TNS ns   Hold ns    Overflow    Router DRC   Cell area mm2
@@ -17,8 +19,16 @@ P4     3e057d1   8      placement   +0.132   0.00     -0.60      not routed  not
 P5     93fc97c   4      placement   +0.412   0.00     -0.592     not routed  not routed   2.018 (148,324 cells)
 T1     93fc97c   4      global rt   n/a      n/a      n/a        0           not routed   2.018
 T2     93fc97c   4      det. route  n/a      n/a      n/a        0           0            2.018
+R0     870619c   4      GDS         +0.468   0.00     -0.013     0           0            2.018
+R1     8eba272   4      GDS         +0.365   0.00     +0.052     0           0            2.027 (148,645 cells)
 =====  ========  =====  ==========  =======  =======  =========  ==========  ===========  ===================
+
+R0 is the first run of the project's own clock tree, SRAM lead, routing and
+GDS, on the RTL before freeze; its two hold misses were on the scan-in port
+paths. R1 is the frozen RTL with the ECO stage and the renamed scan port
+buffers, and it is the layout of the full sign-off run S2.
 
 Records: ``synthesis_counts.rst`` (cell counts and the lane count),
 ``placement.rst`` (P1 to P5 and the early sign-off run), ``route_trial.rst``
-(T1 and T2, the stock clock tree and routing on P5).
+(T1 and T2, the stock clock tree and routing on P5), ``signoff_runs.rst``
+(R0, R1 and the full sign-off runs S1 and S2).
