@@ -76,6 +76,3 @@ what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "registers are addressed by word, so reg_addr[1:0] are ignored, and no writable field is wider than 16 bits, so reg_wdata[31:16] are not used (interface note, register port)"
 
-[[retimed]]
-registers = ["u_core.u_sequencer.bq_addr", "u_core.u_sequencer.bq_bank", "u_core.u_sequencer.bq_k", "u_core.u_sequencer.g_walk*.u_order.step", "u_core.u_sequencer.walk_queue_fill", "u_core.u_sequencer.walk_row", "u_core.u_sequencer.walk_step"]
-reason = "synthesis re-encodes the back-substitution walk queue, so these registers have no partner of their name; the equivalence check proves the synthesized netlist equal to the RTL, and the equiv check the final netlist equal to the synthesized one"
