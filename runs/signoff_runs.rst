@@ -1,0 +1,123 @@
+Routed layouts and full sign-off runs
+=====================================
+
+The flow now runs from synthesis to a merged GDS in 3.5 to 8 minutes on
+eight threads. After placement the tree builder builds both clock trees
+with a 0.2 ns skew bound, the SRAM clock lead is hung on the register tree,
+the SDC is read again on the built tree and setup and hold are repaired at
+both corners. Routing repairs once more and fixes antennas, fillers go in
+before detailed routing, and the ECO stage mends what is left on the routed
+database.
+
+R0, the first routed layout
+---------------------------
+
+The first version of the SRAM lead drove each SRAM clock pin from an upper
+tree node over one long wire. Its slow edge raised the SRAM's hold time on
+an address pin to 1.85 ns at the slow corner, and hold repair needed 1,826
+buffers, against 1,225 with no lead at all. With a buffer every 400 um and
+the last one at the pin, repair needed 231. A check of the sign-off
+command's timing, electrical, clock and constraint groups on this layout
+passed all but hold at the fast corner::
+
+    fail hold/func/fast_1p32V_m40C: -0.013446 ns (at least 0), scan_in[2] to
+      u_core.u_slice.sb_near_im3[62]$_DFF_P_/SCD; 2 of 33392 endpoints miss
+    figures: period_ns=9.259 setup_slack_ns=0.46824 hold_slack_ns=-0.013446
+
+The stage balance of a routed trial on the same RTL put ``ep06_`` at
++2.42 ns of slack, outside the window of 0 to 2.245 ns, so the product's
+final addition moved from ``ep05_`` into ``ep06_``. That and the assertion
+fix were the last RTL changes; the RTL was frozen at bef10c7.
+
+S1, the first full run
+----------------------
+
+S1 ran every check on the layout of the frozen RTL with the first ECO stage
+(commit da936e1, ``[decks] extra_rules`` at its default). It found two
+faults of the flow:
+
+- The netlist written from the layout named each SRAM lead buffer and its
+  output net alike, which the command's netlist reader refused, so rtl,
+  structure, equiv, crossings, gatesim, power and IR could not run.
+- 95 nets had partial parasitics: every net at a scan port buffer and the
+  lead nets. The parasitics file named ``scan_in[2]_buffer`` as a bus bit
+  and lost the pin. The hold miss of R0 was on such a net.
+
+Both were fixed in the flow (the nets and buffers got plain names), and the
+RTL check's 106 re-encoded walk-queue registers were listed as retimed,
+since the equivalence check proves the synthesized netlist equal to the
+RTL. S1 passed lock, design, size, bench, coverage, mutants, placement,
+antenna, grid, electrical, corners, constrained, exceptions, clocks, sdc,
+routing, macros and LVS. Seven of the nine DRC decks ended with no
+violation; the kit's extra rules ``extra0`` and ``extra3`` had not ended
+after 60 and 30 minutes on one core each when the run was stopped. The next
+runs take the main decks alone (``[decks] extra_rules = false``), which the
+command prints on every run; the extra rules are left for release.
+
+R1 and S2
+---------
+
+R1 is the frozen RTL with both fixes (commit 8eba272). A check of
+parasitics and slack on it passed both, with setup +0.365 ns and hold
++0.052 ns, and the balance script put every stage in its window::
+
+    stage  endpoints  worst ns in window  endpoint <- startpoint
+    ep01         384     0.758 yes        ...ep01_rdata[33] <- u_factor_bank[0] A_DOUT[33]
+    ep02         460     0.404 yes        ...ep02_im_low[27] <- u_lanes.bc_wm[14]
+    ep03         524     0.623 yes        ...ep03_acc_re[63] <- u_lanes.bc_shift_z[3]
+    ep04         164     1.096 yes        ...ep04_t_im[18] <- bc_pre_acc[0] clone 15
+    ep05         167     0.802 yes        ...ep05_re_high[28] <- u_lanes.grant_lane[3]
+    ep06          49     0.906 yes        ...ep06_data[25] <- ep05_re_high[1]
+    balance: PASS, 0 stages outside the window, without a path or unplanned
+
+S2, the full run on R1 (``signoff run signoff/seedeater.toml -D flow=build/flow3
+--record``, the folder of the R1 build) ended with 28 checks passed and one
+failed::
+
+    SIGNOFF FAIL seedeater (not signed off): 28 passed; failed: rtl;
+      not applicable: frozen, rebuilt, levels, faults, record
+
+==========================  ==================================================================
+Check                       S2
+==========================  ==================================================================
+slack                       39 of 39; setup +0.365 ns (slow), hold +0.052 ns, both modes
+SRAM pins                   hold +0.136 ns slow, +0.085 ns fast; setup +3.47 ns (1,024 pins)
+clocks                      port registers at most 0.065 ns from the mean (393 on core_clk)
+electrical, sdc, etc.       electrical 19, sdc 23, constrained 19, exceptions 3, corners 12
+parasitics                  every loaded net annotated at all three corners
+routing, antenna            6 of 6, 1 of 1
+drc, lvs                    main decks clean (extra rules not run), LVS 12 of 12
+grid, ir                    VDD 0.042%, VSS 0.058% drop, fed at all 35 TopMetal1 pin shapes
+power                       106.5 mW on the workload at the typical corner (internal 76.8)
+bench, gatesim              15 of 15; 22 of 22 on the synthesized and the final netlist
+coverage                    lines 99.43% (1,913 of 1,924), branches 98.15% (744 of 758)
+mutants                     29 of 30 (one proved equal), 16 of 20 in control
+equiv, structure            6 of 6; 7 of 7 with 18 unread register-port inputs listed
+rtl                         fail: 250 of 16,167 next states unproved
+==========================  ==================================================================
+
+The rtl check pairs registers by name. It could not pair 106 registers of
+the sequencer's two-dimensional arrays (``walk_row``, ``walk_step``,
+``walk_queue_fill``, ``bq_addr``, ``bq_bank``, ``bq_k`` and the walk-order
+step), which the RTL reader flattens into one vector and the netlist names
+by element, so 250 next states that depend on them stay unproved. The run
+listed them under ``[[retimed]]``, which did not clear the check, and the
+entry is taken out again. The function of these registers is covered by
+two proofs in a chain: eqcheck proves the synthesized netlist equal to the
+RTL (2,439 of 2,439 points), and the equiv check of S2 proves the final
+netlist equal to the synthesized one. Declaring the arrays as plain
+vectors is the RTL change still to make.
+
+The figures of S2 are in ``runs/signoff.csv``, written by the run itself
+(``--record``), which later runs compare against.
+
+What was not run or not judged:
+
+- The kit's extra DRC rules and the density rules.
+- IR drop is fed at every TopMetal1 pin shape; the chip's real feed points
+  will give a higher figure (``doc/integration.rst``).
+- The bank-conflict and queue assertions are in the RTL alone, so the
+  gate-level runs of the bench do not carry them; they were not checked at
+  gate level.
+- The clone link of the equivalence chain gives no answer (see
+  ``signoff/pending``, cloning).
