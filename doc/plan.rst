@@ -1011,7 +1011,7 @@ against the 62% target. The floorplan generator finds the smallest core at
      - 3.650 (62.0% for 2.263 mm2)
 
 The die is 1.150:1. The figures are those of the flow run at the frozen
-RTL (runs R1 and R2 in ``runs/runs.rst``).
+RTL (run R1 in ``runs/runs.rst``).
 
 South-wall width check
 ----------------------
