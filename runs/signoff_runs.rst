@@ -103,10 +103,14 @@ step), which the RTL reader flattens into one vector and the netlist names
 by element, so 250 next states that depend on them stay unproved. The run
 listed them under ``[[retimed]]``, which did not clear the check, and the
 entry is taken out again. The function of these registers is covered by
-two proofs in a chain: eqcheck proves the synthesized netlist equal to the
+two proofs in a chain: the equivalence checker proves the synthesized netlist equal to the
 RTL (2,439 of 2,439 points), and the equiv check of S2 proves the final
-netlist equal to the synthesized one. Declaring the arrays as plain
-vectors is the RTL change still to make.
+netlist equal to the synthesized one. A trial with the arrays declared
+packed (the same flow on that RTL, checked for rtl, equiv, structure,
+parasitics and slack) passed all but rtl, which then left 5,196 of 15,986
+next states unproved, with the clones and registers far from the sequencer
+unpaired as well. The change was not kept, and the RTL stays as frozen;
+``signoff/pending`` marks the row as a limit of the command.
 
 The figures of S2 are in ``runs/signoff.csv``, written by the run itself
 (``--record``), which later runs compare against.

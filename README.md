@@ -33,7 +33,7 @@ lands this README). Run names refer to `runs/runs.rst` and
 | port registers near the mean arrival | 500 ps with macros | 65 ps worst of 393 (core_clk), 32 ps of 62 (ctl_clk) | S2 | met |
 | clock skew, insertion delay (own report) | | core_clk 0.168 ns skew, 1.82 to 1.98 ns; SRAM lead 0.27 to 0.78 ns (slow) | R1 | measured |
 | stage balance (own script) | every ep stage at 0 to 2.245 ns slack | 0.404 to 1.096 ns, all six inside | R1 | met |
-| broadcast cloning (own report) | no copy above 32 loads; equivalence | largest 32 of 217 copies; clone link of eqcheck unproved | R1 | open |
+| broadcast cloning (own report) | no copy above 32 loads; equivalence | largest 32 of 217 copies; clone link of the equivalence check unproved | R1 | open |
 | timeslot at 8 lanes (locked goal) | <= 36,000 cycles | 30,612.5 (56,075 at 4 lanes, normalized) | S2 | met |
 | lane count | 4 to 12 | 4 | S2 | met |
 | cells | about 100,000 (estimate) | 148,635 synthesized | S2 | 49% over the estimate |
@@ -41,7 +41,7 @@ lands this README). Run names refer to `runs/runs.rst` and
 | static IR drop | <= 3% per rail | 0.058% (fed at every TopMetal1 pin) | S2 | met |
 | power | | 106.5 mW on the workload (typical corner) | S2 | measured |
 | routing, antennas, DRC, LVS | clean | 0 router violations; routing, antenna, main DRC decks, LVS pass | S2 | met (extra DRC rules not run) |
-| equivalence | final netlist equal to the RTL | eqcheck RTL to synthesis proved; equiv (final to synthesized) pass; rtl check fails | S2 | open |
+| equivalence | final netlist equal to the RTL | equivalence check RTL to synthesis proved; equiv (final to synthesized) pass; rtl check fails | S2 | open |
 | bench, gate-level runs | pass | 15 of 15 on RTL; 22 of 22 on the two netlists | S2 | met |
 | coverage | 90% lines and branches | 99.43% lines, 98.15% branches | S2 | met |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20; 5 survivors show nothing at the ports at four lanes | S2 | met, survivors listed |
@@ -62,11 +62,14 @@ shift and four-state simulations, each seen to fail on a bad input.
 Open, each with its reason in `signoff/pending` or `runs/signoff_runs.rst`:
 
 - The RTL check of the sign-off command fails on 106 registers of the
-  sequencer's two-dimensional arrays, which it cannot pair by name. The fix
-  is to declare them as plain vectors, an RTL change after freeze.
-- The equivalence chain proves the RTL equal to synthesis with eqcheck, and
+  sequencer's two-dimensional arrays, which it cannot pair by name. Declaring
+  the arrays packed made it worse (5,196 unproved), so the RTL stays as
+  frozen and the row is marked as a limit of the command; the equivalence
+  checker (RTL to synthesis) and the equiv check (synthesis to final)
+  stand in.
+- The equivalence chain proves the RTL equal to synthesis with the equivalence checker, and
   the sign-off command proves the final netlist equal to synthesis, but
-  eqcheck gives no answer on the link through the cloned registers.
+  the equivalence checker gives no answer on the link through the cloned registers.
 - The kit's extra DRC rules did not finish within an hour and were left
   for release; density was not checked. IR drop is fed at every TopMetal1
   pin shape, not at the chip's real feed points.
