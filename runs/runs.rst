@@ -20,7 +20,7 @@ P5     93fc97c   4      placement   +0.412   0.00     -0.592     not routed  not
 T1     93fc97c   4      global rt   n/a      n/a      n/a        0           not routed   2.018
 T2     93fc97c   4      det. route  n/a      n/a      n/a        0           0            2.018
 R0     870619c   4      GDS         +0.468   0.00     -0.013     0           0            2.018
-R1     8eba272   4      GDS         +0.365   0.00     +0.052     0           0            2.027 (148,645 cells)
+R1     8eba272   4      GDS         +0.365   0.00     +0.052     0           0            2.027 (148,645 cells with SRAMs)
 =====  ========  =====  ==========  =======  =======  =========  ==========  ===========  ===================
 
 R0 is the first run of the project's own clock tree, SRAM lead, routing and

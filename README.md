@@ -7,16 +7,16 @@ matched-filter outputs of both data fields, factors the 352-row banded
 Hermitian matrix as L D L^H, whitens both fields by forward substitution and
 slices every QPSK or 16QAM symbol in a back substitution that feeds each
 decision into the rows still to come. It holds ten SRAM macros and, at four
-lanes, 148,645 synthesized cells.
+lanes, 148,635 synthesized standard cells.
 
 ![routed layout at four lanes](runs/layout_routed.png)
 
 The RTL is frozen (see below). The flow runs from synthesis to a merged GDS
 with the project's own clock tree, SRAM clock lead, hold repair at both
-corners and an ECO stage on the routed database. The design is **not signed off**: the full sign-off
-run S2 passed 28 checks and failed one, the RTL check, which cannot pair the
-registers of two-dimensional arrays in the sequencer by name (see
-`signoff/pending`).
+corners and an ECO stage on the routed database. The design is **not
+signed off**: the full sign-off run S2 passed 28 checks and failed one, the
+RTL check, which cannot pair the registers of two-dimensional arrays in the
+sequencer by name (see `signoff/pending`).
 
 Figures come from the full sign-off run S2 on layout R1 (commit 8eba272,
 which holds the frozen RTL; the layout is unchanged at the commit that
