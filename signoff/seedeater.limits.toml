@@ -81,3 +81,20 @@ max = 12
 figure = "timeslot_cycles_at_8_lanes"
 value = "bench_timeslot_cycles - bench_factor_cycles * (1 - bench_lanes / 8)"
 max = 36000
+
+# Outline fixed at RTL freeze: 2,673.12 x 2,324.70 um, 1.150:1, from the
+# measured cells at 62% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 6214000
+max = 6214400
+
+[[goal]]
+figure = "die_width_um"
+min = 2673.0
+max = 2673.2
+
+[[goal]]
+figure = "die_height_um"
+min = 2324.6
+max = 2324.8
