@@ -3,7 +3,7 @@ import dataclasses
 import numpy as np
 import pytest
 
-from model import detector, gen_cases, schedule, vectors
+from model import detector, gen_cases, schedule_first, vectors
 
 
 # HELPERS
@@ -165,20 +165,20 @@ def test_flipped_bit_in_status_is_detected():
 
 @pytest.mark.parametrize("lanes", [4, 8, 12])
 def test_schedule_assertions_hold(lanes):
-    counts = schedule.run(lanes)
-    assert counts.max_queue <= schedule.QUEUE_DEPTH
+    counts = schedule_first.run(lanes)
+    assert counts.max_queue <= schedule_first.QUEUE_DEPTH
     assert counts.writes == sum(min(31, 351 - j) for j in range(352)) + 352
     if lanes == 8:
-        assert counts.total <= schedule.CYCLE_LIMIT
+        assert counts.total <= schedule_first.CYCLE_LIMIT
 
 
 @pytest.mark.parametrize("lanes", [4, 8, 12])
 def test_proposed_map_has_no_read_conflict(lanes):
-    counts = schedule.run(lanes, block=6, forward=True)
+    counts = schedule_first.run(lanes, block=6, forward=True)
     assert "two reads of one factor bank in a cycle" not in counts.violations
-    assert counts.goal() <= schedule.CYCLE_LIMIT
+    assert counts.goal() <= schedule_first.CYCLE_LIMIT
 
 
 def test_plain_interleave_is_caught():
-    counts = schedule.run(8, block=1 << 30)
+    counts = schedule_first.run(8, block=1 << 30)
     assert counts.violation_counts["two reads of one factor bank in a cycle"] > 1000
