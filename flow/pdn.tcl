@@ -12,11 +12,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # cross them. TopMetal2 itself is left to the chip.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
-# Metal5 carries no core straps: it runs parallel to the rails, and the grid
-# builder then finds channels that it cannot repair. The rails go straight up
-# to TopMetal1.
+
+# Each Metal5 strap lies over a rail of its own net, 20 rows apart for each
+# net and VDD 9 rows above VSS, so that the rail stacks up to TopMetal1 never
+# pass through a strap of the other net. One small stack per strap segment
+# joins it to its rail; without it the grid builder takes the rails under the
+# straps for unconnected channels.
+add_pdn_stripe -grid core_grid -layer Metal5 -width 2.0 -pitch 75.6 -offset 15.12 -spacing 32.02
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6
+add_pdn_connect -grid core_grid -layers {Metal1 Metal5} -max_rows 1 -max_columns 4
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
 # SRAM GRID
 # The SRAMs bring their supplies up on Metal4 stripes; Metal5 straps across
