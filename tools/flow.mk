@@ -64,6 +64,16 @@ pnr-place: pnr-floorplan
 pnr-cts: pnr-place
 	$(ORFS_MAKE) cts
 
+# Global route alone, where floorplan and grid changes are judged.
+pnr-grt: pnr-cts
+	$(ORFS_MAKE) grt
+
+pnr-grt-report:
+	cd $(ORFS_RESULTS) && REPORT_DIR=$(FLOW_BUILD)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_DIR)/flow/report_grt.tcl \
+	    > $(FLOW_BUILD)/report_grt.log 2>&1 || { tail -20 $(FLOW_BUILD)/report_grt.log; exit 1; }
+	cat $(FLOW_BUILD)/reports/grt_summary.rpt
+
 pnr-route: pnr-cts
 	$(ORFS_MAKE) route
 
@@ -89,7 +99,7 @@ image:
 	QT_QPA_PLATFORM=offscreen DEF=$(IMAGE_DEF) IMAGE=$(FLOW_BUILD)/layout.png \
 	    $(IMAGE_EXE) -exit flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1 || { tail $(FLOW_BUILD)/image.log; exit 1; }
 
-.PHONY: pnr-stale pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-clock-report pnr-views pnr-defs pnr-timing image
+.PHONY: pnr-stale pnr-floorplan pnr-place pnr-cts pnr-grt pnr-grt-report pnr-route pnr-final pnr-clock-report pnr-views pnr-defs pnr-timing image
 
 # CLOCK REPORT
 # One session a corner, on the routed layout and its extracted parasitics.
