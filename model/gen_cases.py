@@ -2,6 +2,7 @@ import argparse
 import dataclasses
 import pathlib
 import sys
+import tempfile
 
 import numpy as np
 
@@ -233,12 +234,52 @@ def generate(spec):
     return case, ser
 
 
+def check(wanted, reference, scratch):
+    """Regenerate into scratch and compare byte for byte with the reference folder."""
+    problems = []
+    for spec in wanted:
+        case, _ = generate(spec)
+        fresh = scratch / f"{spec.name}.hex"
+        fresh.write_text(vectors.format_case(case))
+        committed = reference / f"{spec.name}.hex"
+        if not committed.exists():
+            problems.append(f"{spec.name}: no {committed}")
+        elif committed.read_bytes() != fresh.read_bytes():
+            old, new = committed.read_bytes(), fresh.read_bytes()
+            line = old[:next((i for i, (a, b) in enumerate(zip(old, new)) if a != b),
+                             min(len(old), len(new)))].count(b"\n") + 1
+            problems.append(f"{spec.name}: {committed} differs from the generated file "
+                            f"from line {line}")
+        else:
+            print(f"{spec.name:18s} equal ({len(fresh.read_bytes())} bytes)")
+    known = {f"{spec.name}.hex" for spec in CASES}
+    for path in sorted(reference.glob("*.hex")):
+        if path.name not in known:
+            problems.append(f"{path.name}: in {reference} but made by no case")
+    return problems
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Generate tests/cases/*.hex")
     parser.add_argument("names", nargs="*", help="case names (default: all)")
     parser.add_argument("--out", default=str(vectors.CASES_DIR))
+    parser.add_argument("--check", action="store_true",
+                        help="generate into a scratch folder and compare with the committed files")
+    parser.add_argument("--reference", default=str(vectors.CASES_DIR),
+                        help="folder that --check compares with (default tests/cases)")
     args = parser.parse_args(argv)
     wanted = [spec for spec in CASES if not args.names or spec.name in args.names]
+    unknown = set(args.names) - {spec.name for spec in CASES}
+    if unknown:
+        print(f"unknown case {', '.join(sorted(unknown))}")
+        return 1
+    if args.check:
+        with tempfile.TemporaryDirectory(prefix="cases_") as scratch:
+            problems = check(wanted, pathlib.Path(args.reference), pathlib.Path(scratch))
+        for text in problems:
+            print(f"DIFFERENT: {text}")
+        print(f"{len(wanted)} cases generated, {len(problems)} differences")
+        return 1 if problems else 0
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     for spec in wanted:
