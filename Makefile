@@ -15,6 +15,7 @@ all: place
 include tools/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
+include tools/model.mk
 
 # SYNTHESIS
 synth: $(FLOW_BUILD)/synth/seedeater.v
