@@ -1038,9 +1038,20 @@ Placement
 - Bank 2 continues the north wall 10 um east of bank 1 but is lowered below
   the keep-out and its halo, pins facing south. The band is therefore
   narrower under bank 2 (1,172 um against 1,474 um at the west end).
-- Pocket. The strip above bank 2 and west of the keep-out (605 by 292 um)
-  is a hard placement blockage, because it has no room for a lane and is
-  closed in by bank 2, bank 1 and the keep-out.
+- Pocket. Bank 2 cannot stay in the north wall. The three banks with their
+  gaps take 3 x 784.48 + 2 x 10 = 2,373.44 um, and with the 300 um keep-out
+  that is 2,673.44 um, more than the core width of 2,652.96 um (and the die
+  width of 2,673.12 um). Bank 2 is therefore lowered until its halo clears
+  the keep-out (top edge at 2,011.0 um). The strip above it, from bank 1's
+  halo to the keep-out (x 1,589.04 to 2,373.12 um, y 2,021.0 to 2,313.36 um,
+  784.08 by 292.36 um), is closed in by bank 1, bank 2, the keep-out and the
+  die edge, so a cell there could only be reached on Metal5 over a macro. It
+  is a hard placement blockage.
+- Pocket cost. The pocket is 0.229 mm2, 6.3% of the 3.650 mm2 of placeable
+  area, or 0.142 mm2 of cells at 62% utilization. Because the outline search
+  adds placeable area nearly one for one with core area, an open pocket
+  would have let the same cells fit a die about 0.23 mm2 (3.7%) smaller.
+  This is an estimate from the outline derivation, not from a layout run.
 - Keep-out. The 300 um square at the north-east corner of the die has a
   placement blockage and routing obstructions on Metal1 to Metal5, and the
   rows that reach into it are cut back.
