@@ -1,4 +1,4 @@
-include = "signoff/seedeater.limits.toml"
+include = ["signoff/seedeater.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
 [vars]
