@@ -39,8 +39,8 @@ First review
        lane pairs of a step on different banks.
      - RTL cycle counts at 4, 8 and 12 lanes; assertion
        ``one_read_per_bank``; ``workload`` timeslot figure. The schedule
-       model still follows the first rules without early reads, which is
-       an open item.
+       model follows these rules and gives the RTL's counts exactly
+       (``make model-check``).
    * - R2
      - Every lane of a group ended on the same pivot entry, so with a fixed
        latency a group's eight results arrived together (column 200,

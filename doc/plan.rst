@@ -573,10 +573,11 @@ cycles to spare.
 Measured cycle counts
 ---------------------
 
-The schedule does not depend on the data, so one run per lane count gives
-its figure. The counts below come from the core testbench on the RTL of
-commit 2d5ac72 with ``sym_ready`` held high, every case bit-exact against
-the reference model. The goal figure is the timeslot less
+The factorization count does not depend on the data, and the timeslot
+count depends only on the active codes (see Schedule model). The counts
+below are those of a full active set. They come from the core testbench on
+the RTL of commit 2d5ac72 with ``sym_ready`` held high, every case bit-exact
+against the reference model. The goal figure is the timeslot less
 factorization x (1 - LANES / 8).
 
 .. list-table:: Timeslot cycles, RTL
@@ -607,39 +608,108 @@ run at eight lanes printed ``timeslot_cycles`` 30494 and ``factor_cycles``
 Schedule model
 --------------
 
-The schedule model runs one timeslot cycle by cycle: the column schedule
-with the folded forward substitution, the six banks under the bank map with
-their write queues, the readiness rule, the Gram prefetch, the single
-matched-filter port, and the back substitution. It fails on two accesses to
-one bank in a cycle or a queue above two entries, and counts every stall.
-It follows the first written form of the schedule, in which every lane of a
-group reads at its first step and no read is moved early.
+The schedule model (``model/schedule.py``) runs one timeslot cycle by cycle
+under the sequencer's rules above: early reads, the column scoreboard, one
+result per lane on the shared result bus with the diagonal word first, the
+write queues, the registered group load, the reciprocal latency, the Gram
+expander's lane credits, the single matched-filter port, the walk order of
+the back substitution and the output FIFO. It gives the two counts that the
+status registers report, ``FACTOR_CYCLES`` and ``SLOT_CYCLES``, and fails
+where the RTL asserts (a queue overflow or a result overwritten). Its use
+and file formats are described in the Seedeater-JD reference model.
 
-Under those rules the model finds read conflicts at the first step of a
-group that no bank map avoids. Every lane then reads the first word of its
-new job, and rows i and i + 1 read the same word index, so a group of more
-than six element jobs needs more than six banks (column 1, step 0 reads
-L[2][0] and L[3][0], both in bank 3). At 12 lanes, rows eight apart also
-meet at later steps. The model serializes these reads and counts 1,680,
-1,350 and 9,023 stall cycles at 4, 8 and 12 lanes, which gives normalized
-figures of 30,457, 31,295 and 46,056. It also finds the two cases that the
-RTL covers by the scoreboard and by the result bus (column 338 reading
-L[344][337] at 8 lanes before it left the pipeline, and four results of
-column 0 for bank 4 in one cycle at 12 lanes).
+We measured the RTL's counts with ``make model-figures``, which runs the
+testbench's ``workload`` test on timeslot 0 of all ten cases at 4, 8 and
+12 lanes on the frozen RTL (commit bef10c7) and writes
+``tests/cases/cycle_counts.txt``. ``python3 -m model.schedule --check``
+then gives all 30 figures exactly:
 
-The model also evaluates a change that removes every read conflict. The
-first term of a job whose first offset is odd comes from a register window
-of the newest column, so no more than ``LANES / 2`` lanes read in a cycle,
-and the bank becomes (n + 2 floor(n / 6)) mod 6 at the same address. Its
-normalized figures are 29,632, 29,868 and 32,925 at 4, 8 and 12 lanes. The
-change is not adopted. The RTL keeps the rotated map and recovers the
-conflicts with its early reads instead.
+.. list-table:: Cycle counts, model and RTL
+   :header-rows: 1
 
-The model does not yet follow the RTL's early reads, its single result per
-lane or its back-substitution read order, and its counts differ from the
-RTL's by up to 10,371 cycles (12 lanes). This difference is an open item,
-so the model's counts are a check of the first rules only, and the RTL's
-counts above are the design's figures.
+   * - lanes
+     - factorization, model = RTL
+     - timeslot, model = RTL, every code active
+     - code 8 alone
+     - no code
+   * - 4
+     - 50,925
+     - 56,072
+     - 55,952
+     - 56,071
+   * - 8
+     - 27,713
+     - 30,491
+     - 30,426
+     - 30,489
+   * - 12
+     - 22,381
+     - 24,494
+     - 24,445
+     - 24,491
+
+The factorization count does not depend on the data or the configuration.
+The timeslot count depends on the active codes, because the timeslot ends
+with the ``sym_last`` handshake of the last word sent and the output FIFO's
+room decides when a back-substitution row may start. With code 8 alone
+(``mmse_active1``) the last word leaves with row 8, and with no active code
+the count runs to the end of the last row. The FIFO's room can move the end
+by a cycle even when code 0 is active: ``zf_active9`` (codes 5b2f) counts
+24,493 at 12 lanes against 24,494, and the full-active figures at 4 and 8
+lanes. The other seven
+cases have every code active and give the figures of the first column.
+
+The model also tells where the lanes wait. Cycles in which a loaded group
+issued no step, every code active:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - 4 lanes
+     - 8 lanes
+     - 12 lanes
+   * - a lane's previous result not yet granted by the result bus
+     - 2,985
+     - 424
+     - 1,133
+   * - a read lost to another lane or to a queued address
+     - 74
+     - 180
+     - 1,294
+   * - next group's word maps not yet registered
+     - 0
+     - 319
+     - 0
+   * - column not ready (pivot, reciprocal or scoreboard)
+     - 41
+     - 120
+     - 200
+   * - element of the previous column not yet granted
+     - 28
+     - 56
+     - 84
+   * - Gram value not yet in the lane
+     - 7
+     - 12
+     - 16
+
+Early reads take 76,905, 75,571 and 60,460 of the 89,922 factor-bank reads
+at 4, 8 and 12 lanes, and no write queue holds more than two entries.
+
+The first written form of the schedule, in which every lane of a group
+reads at the group's first step and conflicting reads wait one per bank and
+cycle, is kept as ``model/schedule_first.py``. Under those rules a group of
+more than six element jobs needs more than six banks at its first step,
+because rows i and i + 1 read the same word index (column 1, step 0 reads
+L[2][0] and L[3][0], both in bank 3). That model counts 1,680, 1,350 and
+9,023 stall cycles at 4, 8 and 12 lanes (normalized figures 30,457, 31,295
+and 46,056). It also evaluates a change that removes every read conflict:
+the first term of a job whose first offset is odd comes from a register
+window of the newest column, and the bank becomes (n + 2 floor(n / 6)) mod 6
+at the same address, which gives normalized figures of 29,632, 29,868 and
+32,925. The change is not adopted, because the RTL recovers the conflicts
+with its early reads at the rotated map.
 
 Back substitution
 -----------------
@@ -1414,10 +1484,6 @@ its commit message gives that reason. The outline above is fixed with it.
 Open items
 ==========
 
-- The schedule model follows the first rules of the column schedule, not
-  the RTL's early reads, single result per lane and back-substitution read
-  order, so its counts differ from the RTL's (30,457 against 30,610
-  normalized at four lanes, 46,056 against 35,685 at twelve).
 - Stage balance is judged by ``scripts/balance.py`` on the sign-off timing;
   its result and the other misses of the sign-off run stand in
   ``runs/signoff_first.rst`` and ``signoff/pending``.
