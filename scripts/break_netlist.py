@@ -19,6 +19,7 @@ class Netlist:
         self.text = text
         self.cells = {}                                  # instance -> cell
         self.pins = {}                                   # instance -> {pin: (net, start, end)}
+        self.spans = {}                                  # instance -> (start, end) of its connections
         self.drivers = {}                                # net -> (instance, pin)
         self.loads = defaultdict(list)                   # net -> [(instance, pin)]
         self.aliases = {}                                # assigned net -> source net
@@ -40,6 +41,7 @@ class Netlist:
                 else:
                     self.loads[net].append((name, pin.group(1)))
             self.pins[name] = connections
+            self.spans[name] = (match.start(3), match.end(3))
         for match in ASSIGN.finditer(text):
             self.aliases[match.group(1).strip()] = match.group(2).strip()
         self.outputs = outputs
@@ -157,6 +159,47 @@ class Netlist:
         return None
 
 
+def pin_bits(netlist, instance, pin):
+    # The nets on a pin, least significant bit first, each with its place in
+    # the text. A bus pin is connected by a concatenation, which the scalar
+    # parse above does not read.
+    start, end = netlist.spans[instance]
+    opening = re.compile(r"\.%s\(\s*" % re.escape(pin)).search(netlist.text, start, end)
+    if opening is None:
+        sys.exit(f"{instance} has no pin {pin}")
+    closing = netlist.text.find(")", opening.end(), end)
+    if closing < 0:
+        sys.exit(f"{instance} pin {pin}: connection not closed")
+    content_start = opening.end()
+    content = netlist.text[content_start:closing]
+    if content.startswith("{"):
+        content_start += 1
+        content = content[1:content.rindex("}")]
+    bits = []
+    offset = content_start
+    for element in content.split(","):
+        stripped = element.strip()
+        place = offset + element.index(stripped) if stripped else offset
+        offset += len(element) + 1
+        if not stripped or ":" in stripped or re.match(r"\d+'", stripped) and not stripped.startswith("1'"):
+            sys.exit(f"{instance} pin {pin}: element '{stripped}' is not one bit")
+        bits.append((stripped, place, place + len(stripped)))
+    return bits[::-1]
+
+
+def macro_pin(netlist, instance, spec):
+    match = re.fullmatch(r"(\w+)(?:\[(\d+)\])?", spec)
+    if match is None:
+        sys.exit(f"pin {spec} is neither NAME nor NAME[BIT]")
+    if match.group(1) in netlist.outputs.get(netlist.cells[instance], ()):
+        sys.exit(f"{spec} is an output of {instance}")
+    bits = pin_bits(netlist, instance, match.group(1))
+    index = int(match.group(2) or 0)
+    if index >= len(bits) or match.group(2) is None and len(bits) != 1:
+        sys.exit(f"{instance} pin {match.group(1)} has {len(bits)} bits, so {spec} does not name one")
+    return bits[index]
+
+
 def read_outputs(paths):
     outputs = {}
     for path in paths:
@@ -195,6 +238,8 @@ def main():
                        help="exchange the middle links of two chains")
     fault.add_argument("--free-reset", metavar="PORT",
                        help="tie inactive the reset of the nearest state-holding flop behind an output port")
+    fault.add_argument("--swap-pins", nargs=3, metavar=("INSTANCE", "PIN", "PIN"),
+                       help="exchange the nets on two input pins or bus bits of one instance, e.g. A_ADDR[3] A_ADDR[4]")
     fault.add_argument("--report", action="store_true", help="only print every chain as traced")
     args = parser.parse_args()
 
@@ -218,6 +263,18 @@ def main():
         edits.append(pin_edit(netlist, follower, SCAN_DATA, netlist.net(skipped, SCAN_DATA)))
         print(f"chain {args.skip_flop}: {follower} now follows the predecessor of {skipped}, "
               f"{len(chain)} -> {len(chain) - 1} flops")
+    elif args.swap_pins:
+        wanted, first_pin, second_pin = args.swap_pins
+        found = [name for name in netlist.cells if name.lstrip("\\") == wanted.lstrip("\\")]
+        if len(found) != 1:
+            sys.exit(f"no instance {wanted} in {args.netlist}")
+        instance = found[0]
+        first, second = macro_pin(netlist, instance, first_pin), macro_pin(netlist, instance, second_pin)
+        if first[0] == second[0]:
+            sys.exit(f"{first_pin} and {second_pin} of {instance} carry the same net {first[0]}")
+        for (net, start, end), (other, _, _) in ((first, second), (second, first)):
+            edits.append((start, end, other + " " if other.startswith("\\") else other))
+        print(f"{wanted}: {first_pin} ({first[0]}) and {second_pin} ({second[0]}) exchanged")
     elif args.swap_links:
         first, second = [netlist.trace_chain(index)[0] for index in args.swap_links]
         first_flop = first[len(first) // 2]
