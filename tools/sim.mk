@@ -67,4 +67,58 @@ four-state-rtl: $(RTL_FILES) tb/four_state_tb.sv | $(SIM_DIR)
 	test -n "$(RTL_FILES)"
 	$(call sim_pass,four_state_tb,$(abspath $(RTL_FILES)),,$(SIM_DIR)/four_state_rtl.log,four-state: PASS)
 
-.PHONY: scan-shift scan-shift-broken four-state four-state-broken four-state-rtl
+# SRAM PIN TRACE
+# The bench's workload for two timeslots, so that both stream bank pairs are
+# used, with a probe on every macro. The netlist must drive the same inputs
+# into each macro as the RTL does, in every cycle.
+SRAM_TRACE_MACROS = 10
+SRAM_TRACE_MIN_CYCLES = 112144                  # two timeslots of 56,072 cycles at four lanes
+SRAM_TRACE_PLUSARGS = +test=workload +slots=2 +case_dir=$(PROJECT_DIR)/tests/cases
+SRAM_TRACE_BENCH = +incdir+$(PROJECT_DIR)/tb $(PROJECT_DIR)/tb/seedeater_tb.sv
+SRAM_TRACE_RTL = $(SIM_DIR)/sram_trace_rtl.trace
+COMPARE_SRAM_TRACE = python3 $(PROJECT_DIR)/scripts/compare_sram_trace.py \
+    --macros $(SRAM_TRACE_MACROS) --min-cycles $(SRAM_TRACE_MIN_CYCLES)
+
+# sram_trace NAME, DESIGN FILES: writes $(SIM_DIR)/NAME.trace
+# The file is removed first, so that a run that stops early leaves none.
+define sram_trace
+	rm -f $(SIM_DIR)/$(1).trace
+	$(call sim_pass,sram_trace_tb,$(2) $(SRAM_TRACE_BENCH),$(SRAM_TRACE_PLUSARGS) +trace=$(SIM_DIR)/$(1).trace,$(SIM_DIR)/$(1).log,BENCH PASS)
+endef
+
+# sram_trace_differs NAME: passes only where the comparison ran to its end
+# and found traces that differ, so that a short or unreadable trace does not
+# count as caught.
+define sram_trace_differs
+	$(COMPARE_SRAM_TRACE) $(SRAM_TRACE_RTL) $(SIM_DIR)/$(1).trace > $(SIM_DIR)/$(1).compare 2>&1; \
+	    status=$$?; [ $$status -eq 1 ] && grep -q "instance-cycles differ" $(SIM_DIR)/$(1).compare \
+	    || { cat $(SIM_DIR)/$(1).compare; echo "$(1): the trace comparison did not catch the fault"; exit 1; }
+	grep -A3 "instance-cycles differ" $(SIM_DIR)/$(1).compare
+endef
+
+$(SRAM_TRACE_RTL): $(RTL_FILES) tb/sram_trace_tb.sv tb/seedeater_tb.sv tb/seedeater_tb_tests.svh \
+    tests/cases/sustained_mixed.hex | $(SIM_DIR)
+	test -n "$(RTL_FILES)"
+	$(call sram_trace,sram_trace_rtl,$(abspath $(RTL_FILES)))
+
+sram-trace: $(SRAM_TRACE_RTL) $(NETLIST) scripts/compare_sram_trace.py | $(SIM_DIR)
+	$(call sram_trace,sram_trace_netlist,$(abspath $(NETLIST)))
+	$(COMPARE_SRAM_TRACE) $(SRAM_TRACE_RTL) $(SIM_DIR)/sram_trace_netlist.trace
+
+# Two address bits of a factor bank exchanged, which the bench cannot see,
+# because every read and write goes through the same exchange. And the
+# write and chip enables of a matched-filter bank exchanged, on which the
+# bench reports errors, so that run is not held to a pass.
+sram-trace-broken: $(SRAM_TRACE_RTL) $(NETLIST) scripts/compare_sram_trace.py scripts/break_netlist.py | $(SIM_DIR)
+	$(BREAK_NETLIST) --netlist $(NETLIST) --out $(SIM_DIR)/sram_swap_address.v \
+	    --swap-pins 'u_core.u_factor_bank[2].u_macro' 'A_ADDR[3]' 'A_ADDR[4]'
+	$(call sram_trace,sram_swap_address,$(SIM_DIR)/sram_swap_address.v)
+	$(call sram_trace_differs,sram_swap_address)
+	$(BREAK_NETLIST) --netlist $(NETLIST) --out $(SIM_DIR)/sram_swap_enable.v \
+	    --swap-pins 'u_stream_banks.u_mf_bank[1].u_sram.u_macro' A_WEN A_MEN
+	rm -f $(SIM_DIR)/sram_swap_enable.trace
+	-cd $(SIM_DIR) && $(SIM_RUN) $(SIM_DIR)/sram_swap_enable.v $(SRAM_TRACE_BENCH) $(PROJECT_DIR)/tb/sram_trace_tb.sv \
+	    --top sram_trace_tb $(SRAM_TRACE_PLUSARGS) +trace=$(SIM_DIR)/sram_swap_enable.trace > $(SIM_DIR)/sram_swap_enable.log 2>&1
+	$(call sram_trace_differs,sram_swap_enable)
+
+.PHONY: scan-shift scan-shift-broken four-state four-state-broken four-state-rtl sram-trace sram-trace-broken
