@@ -112,23 +112,33 @@ pnr-clock-report:
 	cat $(FLOW_BUILD)/clock_slow.rpt $(FLOW_BUILD)/clock_fast.rpt
 
 # HAND-OFF VIEWS
-# Each corner's timing model is written in a session of its own, since with
-# both corners loaded the fast model takes the slow clock-to-output times.
-# The models come from a copy of the final SDC without its driving cells,
-# which name the slow library and would count into every arc.
+# Each corner's parasitics, timing model and (at the slow corner) abstract are
+# written in a laypnr session of its own, since with both corners loaded the
+# fast model takes the slow clock-to-output times. The abstract is then
+# opened over the process monitor keep-out.
 VIEW_DIR = $(FLOW_BUILD)/views
+VIEW_WORK = $(FLOW_BUILD)/view_sessions
+KIT_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
 pnr-views:
-	cp $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_views.odb
-	cp $(ORFS_RESULTS)/6_final.spef $(ORFS_RESULTS)/6_views.spef
-	grep -v '^set_driving_cell' $(ORFS_RESULTS)/6_final.sdc > $(ORFS_RESULTS)/6_views.sdc
-	$(ORFS_MAKE) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=6_views
-	$(ORFS_MAKE) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=6_views
-	mkdir -p $(VIEW_DIR)
-	cp $(ORFS_RESULTS)/seedeater_slow.lib $(ORFS_RESULTS)/seedeater_fast.lib $(ORFS_RESULTS)/seedeater.lef $(VIEW_DIR)/
+	rm -rf $(VIEW_DIR) $(VIEW_WORK)
+	mkdir -p $(VIEW_DIR) $(VIEW_WORK)
+	grep -v '^set_driving_cell' flow/seedeater_func.sdc > $(VIEW_WORK)/model.sdc
+	for corner in slow fast; do \
+	    rules=$$(if [ $$corner = slow ]; then echo max; else echo min; fi); \
+	    python3 scripts/corner_rules.py --nominal $(PLATFORM_DIR)/rcx_patterns.rules \
+	        --kit-nominal $(KIT_RULES)/ihp-sg13g2.nom.magic.rules --kit-corner $(KIT_RULES)/ihp-sg13g2.$$rules.magic.rules \
+	        --out $(VIEW_WORK)/$$corner.rules || exit 1; \
+	    lef=$$(if [ $$corner = slow ]; then echo ABSTRACT_LEF=$(VIEW_WORK)/seedeater.lef; fi); \
+	    env CORNER=$$corner VIEW_DIR=$(VIEW_DIR) RESULTS_DIR=$(ORFS_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	        EXTRACTION_RULES=$(VIEW_WORK)/$$corner.rules MODEL_SDC=$(VIEW_WORK)/model.sdc $$lef \
+	        $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_DIR)/flow/write_views.tcl \
+	        > $(VIEW_WORK)/$$corner.log 2>&1 || { tail -20 $(VIEW_WORK)/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/lef_keepout.py --lef $(VIEW_WORK)/seedeater.lef --plan $(FLOW_BUILD)/floorplan/floorplan.json \
+	    --out $(VIEW_DIR)/seedeater.lef
 	cp $(ORFS_RESULTS)/6_final.gds $(VIEW_DIR)/seedeater.gds
 	cp $(ORFS_RESULTS)/6_final.v $(VIEW_DIR)/seedeater.v
-	cp $(ORFS_RESULTS)/6_final.spef $(VIEW_DIR)/seedeater.spef
-	cp $(ORFS_RESULTS)/6_final.sdc $(VIEW_DIR)/seedeater.sdc
+	cp flow/seedeater_func.sdc flow/seedeater_shift.sdc $(VIEW_DIR)/
 	ls -l $(VIEW_DIR)
 
 # TOOL CHECK
