@@ -190,6 +190,30 @@ class Library:
         return [pin for pin, direction in self.pins.get(master, {}).items() if direction == "OUTPUT"]
 
 
+def read_abstract(path):
+    """Obstruction and pin rectangles of a block abstract, as (owner, layer, box)."""
+    shapes = []
+    owner, layer = None, None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "PIN":
+            owner = words[1]
+        elif words[0] == "OBS":
+            owner = "OBS"
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT":
+            if len(words) != 5 or owner is None or layer is None:
+                raise ValueError(f"{path} line {number}: a rectangle that is not plain or has no owner: {line.strip()}")
+            box = [float(w) for w in words[1:5]]
+            shapes.append((owner, layer, (min(box[0], box[2]), min(box[1], box[3]), max(box[0], box[2]), max(box[1], box[3]))))
+        elif words[0] in ("POLYGON", "VIA"):
+            raise ValueError(f"{path} line {number}: a {words[0]} shape, which this check does not read")
+    return shapes
+
+
 def read_make_settings(path):
     settings = {}
     for line in Path(path).read_text().splitlines():
@@ -311,6 +335,14 @@ class Checker:
         if pocket:
             self.expect(any(abs(b[0] - pocket[0]) < TOLERANCE and abs(b[1] - pocket[1]) < TOLERANCE for b in placement),
                         "pocket: no placement blockage above the lowered bank")
+
+    def check_abstract(self, path):
+        keepout = tuple(self.plan["keepout"])
+        shapes = read_abstract(path)
+        self.expect(any(owner == "OBS" for owner, _, _ in shapes), f"abstract: {path} has no obstruction")
+        for layer in SIGNAL_LAYERS:
+            inside = [f"{owner} {box}" for owner, blocked, box in shapes if blocked == layer and overlaps(box, keepout)]
+            self.expect(not inside, f"abstract: the keep-out is not open on {layer}: {', '.join(inside[:2])}")
 
     def check_utilization(self):
         core = tuple(self.plan["core"])
@@ -555,6 +587,7 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--abstract", help="the block's LEF abstract, whose keep-out must be open on Metal1 to Metal5")
     args = parser.parse_args()
 
     design = Def(args.def_path)
@@ -567,6 +600,11 @@ def main():
     checker.check_pins()
     checker.check_layers()
     checker.check_chains(args.chains)
+    if args.abstract:
+        try:
+            checker.check_abstract(args.abstract)
+        except (OSError, ValueError) as error:
+            checker.failures.append(f"abstract: {error}")
 
     for line in checker.chain_table():
         print(line)

@@ -8,7 +8,7 @@ CASES = ROOT / "tests" / "cases"
 SRAMS = ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_1024x32_c2_bm_bist"]
 
 
-def run_check(def_name):
+def run_check(def_name, *extra):
     sram_lef = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lef"
     cell_lef = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2" / "lef" / "sg13g2_stdcell.lef"
     command = [
@@ -16,7 +16,7 @@ def run_check(def_name):
         "--def", str(CASES / def_name),
         "--plan", str(CASES / "floorplan_small.json"),
         "--config", str(ROOT / "flow" / "config.mk"),
-        "--lef", str(cell_lef), *[str(sram_lef / f"{sram}.lef") for sram in SRAMS],
+        "--lef", str(cell_lef), *[str(sram_lef / f"{sram}.lef") for sram in SRAMS], *extra,
     ]
     return subprocess.run(command, capture_output=True, text=True, check=False)
 
@@ -56,3 +56,17 @@ def test_chain_faults_fail():
     for text in expected:
         assert text in result.stdout, f"missing: {text}\n{result.stdout}"
     assert "6 failed" in result.stdout
+
+
+def test_open_abstract_passes():
+    result = run_check("floorplan_small.def", "--abstract", str(CASES / "floorplan_abstract_open.lef"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "0 failed" in result.stdout
+
+
+def test_blocked_abstract_fails():
+    result = run_check("floorplan_small.def", "--abstract", str(CASES / "floorplan_abstract_blocked.lef"))
+    assert result.returncode == 1, result.stdout + result.stderr
+    for layer in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
+        assert f"abstract: the keep-out is not open on {layer}: OBS (0.0, 0.0, 2493.6, 2169.72)" in result.stdout
+    assert "5 failed" in result.stdout
