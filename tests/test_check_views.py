@@ -1,0 +1,90 @@
+import importlib.util
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+spec = importlib.util.spec_from_file_location("check_views", ROOT / "scripts" / "check_views.py")
+check_views = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(check_views)
+
+
+def run_abstract(views):
+    command = [sys.executable, str(ROOT / "scripts" / "check_views.py"), "--views", str(views),
+               "--def", str(CASES / "views_small.def"), "--plan", str(CASES / "views_small.json"),
+               "--sdc", str(ROOT / "flow" / "seedeater_func.sdc"), "--corners"]
+    return subprocess.run(command, capture_output=True, text=True, check=False)
+
+
+def arcs(name):
+    return check_views.read_arcs((CASES / name).read_text().splitlines(), name)
+
+
+# ABSTRACT
+
+def test_abstract_passes():
+    result = run_abstract(CASES / "views_small")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "views check: PASS" in result.stdout
+    assert "shapes in it on TopMetal1" in result.stdout
+
+
+def test_moved_pin_fails():
+    result = run_abstract(CASES / "views_moved_pin")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "pins: sym_data[0] has LEF shapes [('Metal3', (599.28, 109.9, 600.0, 110.1))]" in result.stdout
+
+
+def test_obstruction_in_keepout_fails():
+    result = run_abstract(CASES / "views_stock_abstract")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "keep-out: OBS has a Metal3 shape (0.0, 0.0, 600.0, 500.0) in it" in result.stdout
+
+
+def test_unknown_lef_statement_fails(tmp_path):
+    text = (CASES / "views_small" / "seedeater.lef").read_text()
+    (tmp_path / "seedeater.lef").write_text(text.replace("  CLASS BLOCK ;", "  CLASS BLOCK ;\n  PROPERTY monitor 1 ;"))
+    result = run_abstract(tmp_path)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "LEF line 11 not understood: PROPERTY monitor 1 ;" in result.stdout
+
+
+def test_missing_lef_fails(tmp_path):
+    result = run_abstract(tmp_path)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "missing file" in result.stdout
+
+
+# TIMING COMPARISON
+
+def test_matching_arcs_pass():
+    rows, failures = check_views.compare_arcs(arcs("views_model.arcs"), arcs("views_routed.arcs"))
+    assert not failures
+    assert [round(row[5], 1) for row in rows] == [-2.0, 3.0, 2.0, 1.0]
+
+
+def test_changed_arc_fails():
+    model = arcs("views_model.arcs")
+    model[("sym_data[0]", "core_clk", "max")]["arrival"] += 60.0
+    _, failures = check_views.compare_arcs(model, arcs("views_routed.arcs"))
+    assert failures == ["sym_data[0] clock to output max at core_clk: model 4562.0 ps, layout 4500.0 ps, "
+                        "+62.0 ps over the 45.0 ps allowed"]
+
+
+def test_missing_arc_fails():
+    model = arcs("views_model.arcs")
+    del model[("gram_data[0]", "core_clk", "min")]
+    _, failures = check_views.compare_arcs(model, arcs("views_routed.arcs"))
+    assert failures == ["gram_data[0] min at core_clk: the layout has the arc, the model not"]
+
+
+def test_unparsed_arc_line_fails():
+    lines = (CASES / "views_routed.arcs").read_text().splitlines()
+    with pytest.raises(check_views.CheckError, match="unparsed arc line"):
+        check_views.read_arcs(lines[:1] + ["ARC|gram_data[0]|input|max"] + lines[1:], "garbled")
+    with pytest.raises(check_views.CheckError, match="ends early"):
+        check_views.read_arcs(lines[:-1], "cut")
