@@ -49,6 +49,14 @@ check-floorplan:
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def --plan $(FLOW_BUILD)/floorplan/floorplan.json \
 	    --config flow/config.mk --lef $(STDCELL_LEF) $(SRAM_LEFS)
 
+# The hand-off views against the routed layout, with a doctored abstract
+# and model that must be caught.
+check-views:
+	python3 scripts/check_views.py --views $(FLOW_BUILD)/views --def $(FLOW_BUILD)/6_final.def \
+	    --plan $(FLOW_BUILD)/floorplan/floorplan.json --sdc flow/seedeater_func.sdc \
+	    --work $(FLOW_BUILD)/check_views --selftest
+.PHONY: check-views
+
 early:
 	signoff run signoff/seedeater.toml --early $(FLOW_BUILD)/placed.def --out $(FLOW_BUILD)/signoff_early -j $(PNR_THREADS)
 
