@@ -7,36 +7,126 @@ SG13G2. It uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for
 its grid. TopMetal2 over the macro belongs to the chip.
 
 
-Hand-off views
-==============
+Views
+=====
+
+``make views`` builds the hand-off views from the routed layout into
+``build/flow/views``, after building the layout itself. Each corner is
+written in a session of its own, because with both corners loaded the fast
+model takes the slow clock-to-output times.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - content
+     - file
+     - how it is made
    * - GDS
-     - full layout, macros merged
+     - ``seedeater.gds``
+     - the flow's final GDS, SRAMs merged
    * - LEF
-     - outline, pins, obstructions on Metal1 to TopMetal1
+     - ``seedeater.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, then
+       ``scripts/lef_keepout.py`` opens the keep-out
    * - Liberty
-     - timing models at the slow (1.08 V, 125 C) and fast corners
-   * - netlist
-     - routed, with scan stitched
+     - ``seedeater_slow.lib``, ``seedeater_fast.lib``
+     - ``write_timing_model`` with one corner loaded, from
+       ``flow/seedeater_func.sdc`` in the ``flow`` mode without its
+       ``set_driving_cell`` lines
    * - SPEF
-     - extracted parasitics of the routed design
+     - ``seedeater_slow.spef``, ``seedeater_fast.spef``
+     - ``extract_parasitics`` with the flow's rules spread to maximum RC
+       (slow) and minimum RC (fast) by ``scripts/corner_rules.py``
+   * - netlist
+     - ``seedeater.v``
+     - the routed netlist, scan stitched, without the antenna diodes
    * - SDC
-     - the block's constraints for the ``func`` and ``shift`` modes
+     - ``seedeater_func.sdc``, ``seedeater_shift.sdc``
+     - the block's constraints of both modes, copied from ``flow/``
    * - reference model
+     - ``model/`` in the repository
      - bit-exact model of the arithmetic, with its vectors
 
-``make views`` builds them from the repository into ``build/flow/views``.
-The Liberty models are written from the routed block, one corner to a
-session, from a copy of the final SDC without its driving cells. The SDC of
-the views is the flow's final one, in which the test controls are free; the
-``func`` and ``shift`` modes are ``flow/seedeater_func.sdc`` and
-``flow/seedeater_shift.sdc``. Figures that rest on the SRAMs' abstract
-models are estimates.
+The models are written in the ``flow`` mode, in which ``scan_en`` and
+``test_mode`` are free, so they hold the shift paths as well as the
+functional ones. The chip sets the mode by its own case analysis. The
+driving cells are left out because they name the slow library and would
+count into every arc. The SDC files source the sign-off command's port
+budget helper (``at_mean_arrival``), which the chip's timing run needs as
+well.
+
+The kit's own corner rules extract about three times the capacitance of the
+flow's rules on this layout (0.49 against 0.16 pF on ``sym_data[15]``), so
+only their spread is used: the flow's rules are scaled by the median ratio
+of corner to nominal, for coupling (x1.105 and x0.896), fringe (x1.155 and
+x0.852) and resistance (x1.170 and x0.830).
+
+The stock abstract obstructs Metal1 to TopMetal1 over the whole outline,
+the keep-out included. ``scripts/lef_keepout.py`` cuts every obstruction
+back to the outline less the 300 um square, so the square is open on
+Metal1 to Metal5. On TopMetal1 only the VDD and VSS straps cross it, as pin
+shapes, and the monitor's connections can come down between them.
+
+
+Views check
+-----------
+
+``make check-views`` runs ``scripts/check_views.py`` on the views folder.
+
+- The LEF's SIZE and ORIGIN must match the routed DEF's die, and every pin
+  its name, direction, layer, shapes and edge. No obstruction or pin shape
+  below TopMetal1 may enter the keep-out.
+- Each corner's model is read into sta under a top that holds it as its one
+  instance. The routed DEF with that corner's SPEF is read into openroad.
+  Both read ``flow/seedeater_func.sdc`` in the ``flow`` mode without the
+  driving cells, as the models were written. A driving cell would give a
+  different delay into the model's lumped pin than into the routed net.
+- For every port, clock and side, the worst path gives the arc: setup and
+  hold time for an input, early and late clock-to-output time for an
+  output. The model's arc must be within 5 ps or 1% of the layout's.
+  Port budgets drop out of the comparison, because the model session
+  counts them from the model's clock pin and the layout from the
+  registers' mean arrival.
+- With ``--selftest`` the check also runs on a copy of the LEF with one pin
+  moved by 10 um and a Metal3 obstruction put into the keep-out, and on a
+  copy of the slow model with one output's clock-to-output table raised by
+  50 ps. It fails unless both are caught.
+
+On layout R1b (the routed layout in ``build/flow`` when the views were
+added) the LEF matches the DEF's outline and all 212 pins, and the keep-out
+is open on Metal1 to Metal5. The timing part fails on eight arcs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs
+     - slow
+     - fast
+   * - compared
+     - 380
+     - 380
+   * - within the limit
+     - 376, largest difference 6.2 ps (``sym_last``, clock to output)
+     - 376, largest difference 1.5 ps (``sym_data[8]``, clock to output)
+   * - over the limit
+     - 4, by 657 to 1,809 ps
+     - 4, by 264 to 707 ps
+
+The self-test caught the moved pin and the obstruction in the keep-out, and
+the doctored slow model (``reg_rdata[31]`` 53.6 ps late against 26.5 ps
+allowed). The fast model was not doctored.
+
+Every miss is an arc that the constraints bound by ``set_max_delay
+-ignore_clock_latency``: ``core_rst_n`` and ``ctl_rst_n``, and ``scan_en``
+and ``test_mode`` into ``ctl_clk`` registers, which cross from their
+``core_clk`` budget. The layout holds the raw delay to that bound. A
+Liberty check arc always has the block's clock latency taken off, so the
+model is optimistic there by that latency (1.81 ns at ``core_clk`` and
+0.66 ns at ``ctl_clk``, slow corner). No timing model of this kind can
+carry such a bound, so the chip can't take these bounds from the models. It
+should time the resets and the test controls into the block by recovery and
+setup checks against the propagated clock at the block's pin, or flat. The
+check keeps failing on these arcs until that is settled.
 
 
 Outline and keep-out
