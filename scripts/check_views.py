@@ -16,6 +16,8 @@ SIDE_REACH = 1.0               # um from an edge for a pin to sit on it
 DELAY_FLOOR = 5.0              # ps
 DELAY_SHARE = 0.01
 SESSION_TIMEOUT = 1800         # s
+GDS_TOP_METAL = 126            # TopMetal1 in the kit's layer map
+GDS_BOUNDARY = (189, 4)        # prBoundary
 
 SRAMS = ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_1024x32_c2_bm_bist"]
 CELL_CORNER = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
@@ -257,6 +259,49 @@ def check_abstract(lef, design, keepout):
                       {layer for pin in lef.pins.values() for layer, box in pin["shapes"] if overlaps(box, square)})
     summary.append(f"keep-out: {square}; obstructions on {', '.join(layers)}; shapes in it on {', '.join(crossing) or 'no layer'}")
     return failures, summary
+
+
+def read_gds(path):
+    try:
+        import klayout.db as db
+    except ImportError:
+        raise CheckError("the KLayout Python module is missing, so the GDS can't be read") from None
+    if not Path(path).is_file():
+        raise CheckError(f"missing file {path}")
+    layout = db.Layout()
+    layout.read(str(path))
+    return layout
+
+
+def check_gds_keepout(layout, lef, keepout):
+    """Failures of the GDS in the keep-out: nothing but TopMetal1, and that exactly the LEF's pin shapes."""
+    import klayout.db as db
+    unit = layout.dbu
+    square = db.Box(*[round(v / unit) for v in keepout])
+    inner = square.enlarged(-1, -1)
+    top = layout.top_cell()
+    failures, metal = [], db.Region()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        shapes = db.Region(top.begin_shapes_rec_overlapping(index, inner))
+        if shapes.is_empty() or (info.layer, info.datatype) == GDS_BOUNDARY:
+            continue
+        if info.layer == GDS_TOP_METAL:
+            if info.datatype == 0:
+                metal += shapes
+            continue
+        failures.append(f"gds: layer {info.layer}/{info.datatype} has {shapes.count()} shapes in the keep-out")
+    metal = (metal & db.Region(square)).merged()
+    pins = db.Region()
+    for pin in lef.pins.values():
+        for layer, box in pin["shapes"]:
+            if layer == "TopMetal1":
+                pins.insert(db.Box(*[round(v / unit) for v in box]))
+    pins = (pins & db.Region(square)).merged()
+    if not (metal ^ pins).is_empty():
+        failures.append(f"gds: TopMetal1 in the keep-out ({metal.count()} shapes) is not exactly the LEF's TopMetal1 pins "
+                        f"there ({pins.count()} shapes)")
+    return failures, metal.count()
 
 
 # TIMING
@@ -525,6 +570,7 @@ def main():
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--work", help="folder for the sessions' scripts and logs")
+    parser.add_argument("--gds", help="the views' GDS, whose keep-out holds only TopMetal1 (default: the views' seedeater.gds)")
     parser.add_argument("--selftest", action="store_true", help="also run on a doctored LEF and a doctored model, which must fail")
     args = parser.parse_args()
     args.netlist = args.netlist or str(Path(args.views) / "seedeater.v")
@@ -538,10 +584,25 @@ def main():
         if not lef_path.is_file():
             raise CheckError(f"missing file {lef_path}")
         design = DefPins(args.def_path)
-        problems, summary = check_abstract(Lef(lef_path), design, keepout)
+        lef = Lef(lef_path)
+        problems, summary = check_abstract(lef, design, keepout)
         for line in summary:
             print(f"abstract: {line}")
         failures += [f"abstract: {problem}" for problem in problems]
+
+        layout = read_gds(args.gds or Path(args.views) / "seedeater.gds")
+        problems, straps = check_gds_keepout(layout, lef, keepout)
+        print(f"gds: keep-out holds {straps} TopMetal1 shapes, the LEF's pins, and nothing else" if not problems else
+              f"gds: {len(problems)} faults in the keep-out")
+        failures += problems
+        if args.selftest:
+            west = (keepout[0] - 600, keepout[1], keepout[2] - 600, keepout[3])
+            caught, _ = check_gds_keepout(layout, lef, west)
+            print(f"self-test: keep-out square moved 600 um west into the logic: {len(caught)} GDS faults")
+            for problem in caught[:3]:
+                print(f"self-test:   {problem}")
+            if not caught:
+                failures.append("self-test: the GDS part found nothing in a square full of logic")
 
         if args.selftest:
             text, pin = doctored_lef(lef_path.read_text(), keepout)

@@ -13,10 +13,25 @@ check_views = importlib.util.module_from_spec(spec)
 spec.loader.exec_module(check_views)
 
 
-def run_abstract(views):
+def write_gds(path, stray=False):
+    """The small case's layout: its outline, the two TopMetal1 straps and, if asked, a Metal3 wire in the keep-out."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("seedeater")
+    top.shapes(layout.layer(189, 4)).insert(db.Box(0, 0, 600000, 500000))
+    for x in (198000, 498000):
+        top.shapes(layout.layer(126, 0)).insert(db.Box(x, 10000, x + 4000, 490000))
+    if stray:
+        top.shapes(layout.layer(30, 0)).insert(db.Box(400000, 300000, 420000, 300200))
+    layout.write(str(path))
+    return path
+
+
+def run_abstract(views, gds):
     command = [sys.executable, str(ROOT / "scripts" / "check_views.py"), "--views", str(views),
                "--def", str(CASES / "views_small.def"), "--plan", str(CASES / "views_small.json"),
-               "--sdc", str(ROOT / "flow" / "seedeater_func.sdc"), "--corners"]
+               "--sdc", str(ROOT / "flow" / "seedeater_func.sdc"), "--gds", str(gds), "--corners"]
     return subprocess.run(command, capture_output=True, text=True, check=False)
 
 
@@ -26,21 +41,28 @@ def arcs(name):
 
 # ABSTRACT
 
-def test_abstract_passes():
-    result = run_abstract(CASES / "views_small")
+def test_abstract_passes(tmp_path):
+    result = run_abstract(CASES / "views_small", write_gds(tmp_path / "small.gds"))
     assert result.returncode == 0, result.stdout + result.stderr
     assert "views check: PASS" in result.stdout
     assert "shapes in it on TopMetal1" in result.stdout
+    assert "gds: keep-out holds 1 TopMetal1 shapes, the LEF's pins, and nothing else" in result.stdout
 
 
-def test_moved_pin_fails():
-    result = run_abstract(CASES / "views_moved_pin")
+def test_wire_in_keepout_fails(tmp_path):
+    result = run_abstract(CASES / "views_small", write_gds(tmp_path / "stray.gds", stray=True))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "gds: layer 30/0 has 1 shapes in the keep-out" in result.stdout
+
+
+def test_moved_pin_fails(tmp_path):
+    result = run_abstract(CASES / "views_moved_pin", write_gds(tmp_path / "small.gds"))
     assert result.returncode == 1, result.stdout + result.stderr
     assert "pins: sym_data[0] has LEF shapes [('Metal3', (599.28, 109.9, 600.0, 110.1))]" in result.stdout
 
 
-def test_obstruction_in_keepout_fails():
-    result = run_abstract(CASES / "views_stock_abstract")
+def test_obstruction_in_keepout_fails(tmp_path):
+    result = run_abstract(CASES / "views_stock_abstract", write_gds(tmp_path / "small.gds"))
     assert result.returncode == 1, result.stdout + result.stderr
     assert "keep-out: OBS has a Metal3 shape (0.0, 0.0, 600.0, 500.0) in it" in result.stdout
 
@@ -48,13 +70,13 @@ def test_obstruction_in_keepout_fails():
 def test_unknown_lef_statement_fails(tmp_path):
     text = (CASES / "views_small" / "seedeater.lef").read_text()
     (tmp_path / "seedeater.lef").write_text(text.replace("  CLASS BLOCK ;", "  CLASS BLOCK ;\n  PROPERTY monitor 1 ;"))
-    result = run_abstract(tmp_path)
+    result = run_abstract(tmp_path, write_gds(tmp_path / "small.gds"))
     assert result.returncode == 1, result.stdout + result.stderr
     assert "LEF line 11 not understood: PROPERTY monitor 1 ;" in result.stdout
 
 
 def test_missing_lef_fails(tmp_path):
-    result = run_abstract(tmp_path)
+    result = run_abstract(tmp_path, write_gds(tmp_path / "small.gds"))
     assert result.returncode == 1, result.stdout + result.stderr
     assert "missing file" in result.stdout
 
