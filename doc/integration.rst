@@ -76,6 +76,9 @@ Views check
 - The LEF's SIZE and ORIGIN must match the routed DEF's die, and every pin
   its name, direction, layer, shapes and edge. No obstruction or pin shape
   below TopMetal1 may enter the keep-out.
+- The GDS may hold nothing in the keep-out but TopMetal1, and that exactly
+  the LEF's TopMetal1 pin shapes, so opening TopMetal1 there hides no
+  metal.
 - Each corner's model is read into sta under a top that holds it as its one
   instance. The routed DEF with that corner's SPEF is read into openroad.
   Both read ``flow/seedeater_func.sdc`` in the ``flow`` mode without the
@@ -88,13 +91,15 @@ Views check
   counts them from the model's clock pin and the layout from the
   registers' mean arrival.
 - With ``--selftest`` the check also runs on a copy of the LEF with one pin
-  moved by 10 um and a Metal3 obstruction put into the keep-out, and on a
-  copy of the slow model with one output's clock-to-output table raised by
-  50 ps. It fails unless both are caught.
+  moved by 10 um and a Metal3 obstruction put into the keep-out, on the
+  GDS with the square moved 600 um west into the logic, and on a copy of
+  the slow model with one output's clock-to-output table raised by 50 ps.
+  It fails unless all three are caught.
 
 On layout R1b (the routed layout in ``build/flow`` when the views were
 added) the LEF matches the DEF's outline and all 212 pins, and the keep-out
-is open on Metal1 to Metal5. The timing part fails on eight arcs:
+is open on Metal1 to Metal5. In the GDS the square holds the seven
+TopMetal1 straps and nothing else. The timing part fails on eight arcs:
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +117,8 @@ is open on Metal1 to Metal5. The timing part fails on eight arcs:
      - 4, by 657 to 1,809 ps
      - 4, by 264 to 707 ps
 
-The self-test caught the moved pin and the obstruction in the keep-out, and
-the doctored slow model (``reg_rdata[31]`` 53.6 ps late against 26.5 ps
+The self-test caught the moved pin and the obstruction in the keep-out, the
+logic in the moved square, and the doctored slow model (``reg_rdata[31]`` 53.6 ps late against 26.5 ps
 allowed). The fast model was not doctored.
 
 Every miss is an arc that the constraints bound by ``set_max_delay
