@@ -13,14 +13,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 
-# Each Metal5 strap lies over a rail of its own net, 20 rows apart for each
-# net and VDD 9 rows above VSS, so that the rail stacks up to TopMetal1 never
-# pass through a strap of the other net. One small stack per strap segment
-# joins it to its rail; without it the grid builder takes the rails under the
-# straps for unconnected channels.
-add_pdn_stripe -grid core_grid -layer Metal5 -width 2.0 -pitch 75.6 -offset 15.12 -spacing 32.02
+# Each Metal5 strap lies in the middle of a row, between a VDD and a VSS
+# rail, 20 rows apart for each net. The rail stacks up to TopMetal1 then pass
+# 0.58 um beside the straps. A strap over a rail of its own net makes the
+# grid builder drop that rail's stacks, and the rail is then fed only along
+# its Metal1.
+add_pdn_stripe -grid core_grid -layer Metal5 -width 2.0 -pitch 75.6 -offset 17.01 -spacing 35.8
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6
-add_pdn_connect -grid core_grid -layers {Metal1 Metal5} -max_rows 1 -max_columns 4
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
