@@ -11,6 +11,7 @@ set lead 0.7
 set repeat_distance 400.0
 set repeat_delay 0.16
 set chain_buffer sg13g2_buf_8
+set max_fanout 8
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -45,6 +46,28 @@ proc remove_unloaded_clock {net} {
         set net $next
     }
 }
+
+# A node whose driver already has the library's fanout limit hands its
+# chains to a hub, a buffer of the same kind beside that driver and fed from
+# the same net, so that the chains start at the node's arrival.
+proc lead_hub {net} {
+    if {[dict exists $::lead_hubs [$net getName]]} { return [dict get $::lead_hubs [$net getName]] }
+    set block [ord::get_db_block]
+    set driver [[driver_iterm $net] getInst]
+    set feed [[$driver findITerm A] getNet]
+    set hub [odb::dbInst_create $block [$driver getMaster] "[$net getName]_lead_hub"]
+    set hub_net [odb::dbNet_create $block "[$net getName]_lead_hub_net"]
+    $hub_net setSigType CLOCK
+    $hub setLocation {*}[$driver getLocation]
+    $hub setPlacementStatus PLACED
+    [$hub findITerm A] connect $feed
+    [$hub findITerm X] connect $hub_net
+    dict set ::lead_hubs [$net getName] $hub_net
+    puts "sram_clock_lead: hub [$hub getName] beside [$driver getName]"
+    return $hub_net
+}
+# Hook scripts are sourced inside a procedure, so the table is global.
+set ::lead_hubs [dict create]
 
 # MEAN REGISTER ARRIVAL
 set times {}
@@ -93,6 +116,7 @@ foreach inst $srams {
     # The chain runs straight from the node's driver to the pin.
     set stem "[string map {. _ \\ {} [ _ ] _} [$inst getName]]_clock_lead"
     set from $node
+    while {[llength [$from getITerms]] - 1 >= $max_fanout} { set from [lead_hub $from] }
     for {set stage 1} {$stage <= $stages} {incr stage} {
         set buffer [odb::dbInst_create $block [$db findMaster $chain_buffer] "${stem}_$stage"]
         set to [odb::dbNet_create $block "${stem}_net_$stage"]
@@ -112,5 +136,9 @@ foreach inst $srams {
     }
     remove_unloaded_clock $leaf_net
     puts "sram_clock_lead: [$inst getName] on [$node getName], $stages buffers"
+}
+dict for {node hub_net} $::lead_hubs {
+    set_dont_touch [get_cells [[[driver_iterm $hub_net] getInst] getName]]
+    set_dont_touch [get_nets [$hub_net getName]]
 }
 global_connect
