@@ -7,9 +7,10 @@ set block [ord::get_db_block]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set hold_before [sta::worst_slack -min]
 set setup_before [sta::worst_slack -max]
-puts "eco: routed worst setup [format %.3f $setup_before] ns, hold [format %.3f $hold_before] ns"
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts "eco: routed worst setup [format %.3f $setup_before] ns, hold [format %.3f $hold_before] ns, $electrical_before slew, capacitance and fanout misses"
 
-if {$hold_before < $hold_margin || $setup_before < $setup_margin} {
+if {$hold_before < $hold_margin || $setup_before < $setup_margin || $electrical_before > 0} {
     remove_fillers
     set before {}
     foreach inst [$block getInsts] {
@@ -18,6 +19,10 @@ if {$hold_before < $hold_margin || $setup_before < $setup_margin} {
 
     # REPAIR
     global_route -start_incremental
+    # Routed loads can exceed what repair at global route allowed for. The
+    # sign-off corner extraction gives up to about 15% more capacitance than
+    # the flow's nominal rules, so the margins keep that far from the limits.
+    repair_design -slew_margin 10 -cap_margin 20
     repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
     detailed_placement
 
@@ -47,5 +52,6 @@ if {$hold_before < $hold_margin || $setup_before < $setup_margin} {
     check_placement
 
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    puts "eco: after repair worst setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+    puts "eco: after repair worst setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns, $electrical slew, capacitance and fanout misses"
 }
