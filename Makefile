@@ -69,23 +69,45 @@ ROUTED_CHECKS = sdc,constrained,exceptions,macros,grid,placement,routing,antenna
 routed: layout
 	signoff run signoff/seedeater.toml --only $(ROUTED_CHECKS) --out $(FLOW_BUILD)/signoff_routed -j $(PNR_THREADS)
 
+# FEED POINTS AND PICTURES
+# The IR check's feed points follow the routed grid; the committed list must
+# match the layout.
+feed-points:
+	python3 scripts/feed_points.py --def $(FLOW_BUILD)/6_final.def --out signoff/feed_points.toml --check
+
+# Each rail's drop from a sign-off run's IR folder, at the typical corner's 1.2 V.
+SIGNOFF_OUT ?= $(FLOW_BUILD)/signoff
+ir-map:
+	python3 scripts/ir_map.py --ir-dir $(SIGNOFF_OUT)/ir --supply 1.2 --out $(FLOW_BUILD)/pictures
+
+placement-picture:
+	python3 scripts/placement_picture.py --def $(FLOW_BUILD)/6_final.def --netlist $(FLOW_BUILD)/6_final.v \
+	    --lef $(STDCELL_LEF) $(SRAM_LEFS) --out $(FLOW_BUILD)/pictures/placement_units.png
+
 # SIGN-OFF
 # The whole sign-off run on the routed layout, then the project's own
-# checks of what the command does not measure.
+# checks of what the command does not measure. SIGNOFF_ARGS=--record writes
+# the run's figures into runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: layout views
-	signoff run signoff/seedeater.toml --out $(FLOW_BUILD)/signoff -j $(PNR_THREADS)
-	python3 scripts/balance.py $(FLOW_BUILD)/signoff
-	$(MAKE) --no-print-directory clock-report scan-shift four-state check-floorplan equiv cloning-report
+	$(MAKE) --no-print-directory feed-points
+	signoff run signoff/seedeater.toml --out $(SIGNOFF_OUT) -j $(PNR_THREADS) $(SIGNOFF_ARGS)
+	python3 scripts/balance.py $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory ir-map clock-report scan-shift four-state check-floorplan equiv cloning-report \
+	    sram-trace check-views model-check placement-picture
 
 pytest:
 	python3 -m pytest -q tests
 
 # The landing test: bench, coverage and mutants, model and script tests, the
-# flow at full size to GDS, the early sign-off run on its placed design, the
-# floorplan and scan check, the netlist simulations (each also on a broken
-# copy), the equivalence links that prove and the cloning report, the clock
-# report, and the routed layout's checks.
-test: bench pytest place early check-floorplan layout scan-shift scan-shift-broken four-state four-state-broken \
-    four-state-rtl equiv-synthesis equiv-broken cloning-report clock-report routed
+# model check, the flow at full size to GDS, the early sign-off run on its
+# placed design, the floorplan and scan check, the netlist simulations (each
+# also on a broken copy), the equivalence links that prove and the cloning
+# report, the clock report, the feed points, the views and their check, and
+# the routed layout's checks.
+test: bench pytest model-check place early check-floorplan layout feed-points scan-shift scan-shift-broken \
+    four-state four-state-broken four-state-rtl sram-trace sram-trace-broken equiv-synthesis equiv-broken \
+    cloning-report clock-report views check-views routed
 
-.PHONY: all synth floorplan place layout views clock-report check-floorplan early bench routed signoff pytest test
+.PHONY: all synth floorplan place layout views clock-report check-floorplan early bench routed feed-points ir-map \
+    placement-picture signoff pytest test

@@ -2,6 +2,7 @@
 """Draw the placed cells of the routed DEF coloured by unit, without wires or grid."""
 import argparse
 import collections
+import os
 import re
 import struct
 import sys
@@ -178,6 +179,7 @@ def main():
     die, placed = read_def(args.def_file)
     unit = assign_units([name for name, *_ in placed], read_netlist(args.netlist))
     image, counts = draw(die, placed, sizes, unit, args.width)
+    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     write_png(args.out, image)
     for label, count in counts.most_common():
         print(f"{label:24s} {count:8d}")
