@@ -10,6 +10,9 @@ import sys
 import tempfile
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from model_sdc import SdcError, model_constraints  # noqa: E402
+
 BELOW_TOP_METAL = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4", "TopVia1"}
 POSITION_TOLERANCE = 0.005     # um
 SIDE_REACH = 1.0               # um from an edge for a pin to sit on it
@@ -307,28 +310,34 @@ def check_gds_keepout(layout, lef, keepout):
 # TIMING
 
 # Each port's worst path at each clock and check, with what the comparison
-# needs of it. Both sessions run the same procedure.
+# needs of it. Both sessions run the same procedure. An input is searched one
+# capture clock at a time, because the layout puts recovery and removal
+# checks in a path group of their own, which would otherwise give one path
+# for all clocks, while the model holds them as setup and hold arcs in each
+# clock's group.
 ARC_PROC = r"""
 proc write_port_arcs {file_name} {
     set out [open $file_name w]
     foreach port [get_ports *] {
         set direction [get_property $port direction]
         if {$direction eq "input"} {
-            set option -from
+            set searches [lmap clock [all_clocks] {list -from $port -to $clock}]
         } elseif {$direction eq "output"} {
-            set option -to
+            set searches [list [list -to $port]]
         } else {
             continue
         }
         foreach side {max min} {
-            foreach end [find_timing_paths $option $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
-                if {[$end is_unconstrained]} continue
-                set clock [$end target_clk]
-                set clock_name [expr {$clock eq "NULL" ? "-" : [get_name $clock]}]
-                set start [[$end path] start_path]
-                puts $out [join [list ARC [get_full_name $port] $direction $side $clock_name [$end check_role] \
-                    [$end is_path_delay] [$end slack] [$end data_arrival_time] [$end data_required_time] \
-                    [$start arrival] [$end target_clk_delay] [$end margin]] "|"]
+            foreach search $searches {
+                foreach end [find_timing_paths {*}$search -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+                    if {[$end is_unconstrained]} continue
+                    set clock [$end target_clk]
+                    set clock_name [expr {$clock eq "NULL" ? "-" : [get_name $clock]}]
+                    set start [[$end path] start_path]
+                    puts $out [join [list ARC [get_full_name $port] $direction $side $clock_name [$end check_role] \
+                        [$end is_path_delay] [$end slack] [$end data_arrival_time] [$end data_required_time] \
+                        [$start arrival] [$end target_clk_delay] [$end margin]] "|"]
+                }
             }
         }
     }
@@ -358,15 +367,21 @@ def constraints(sdc, mode):
     return f"set ::clock_tree_built 1\nset ::SDC_MODE {mode}\nread_sdc {tcl_path(sdc)}\n"
 
 
-def without_drivers(sdc, path):
-    """A copy of the constraints without set_driving_cell, as the models were written.
+def model_copy(sdc, path):
+    """The constraints as the models were written from them: see scripts/model_sdc.py.
 
-    A driving cell at a port gives a different delay into the model's lumped
-    pin than into the routed net, which is the top's business, not the
-    model's.
+    Both sessions read this copy. It has no driving cells, since a driving
+    cell gives a different delay into the model's lumped pin than into the
+    routed net, which is the top's business, not the model's. The resets and
+    test controls are timed against each clock as ordinary checks rather
+    than by the block's raw-delay bounds, which the layout would report with
+    the clock latency left in and a model always has it taken off.
     """
-    lines = Path(sdc).read_text().splitlines(keepends=True)
-    Path(path).write_text("".join(line for line in lines if not line.startswith("set_driving_cell")))
+    try:
+        text, _, _ = model_constraints(Path(sdc).read_text())
+    except SdcError as error:
+        raise CheckError(f"constraints {sdc}: {error}") from None
+    Path(path).write_text(text)
     return path
 
 
@@ -475,7 +490,7 @@ def compare_arcs(model, routed):
         reference = arc_value(theirs, side)
         difference = comparable(ours, side) - comparable(theirs, side)
         limit = max(DELAY_FLOOR, DELAY_SHARE * abs(reference))
-        kind = ("clock to output " if theirs["direction"] == "output" else "setup " if side == "max" else "hold ") + side
+        kind = ("clock to output" if theirs["direction"] == "output" else theirs["role"]) + " " + side
         rows.append((port, clock, kind, reference, reference + difference, difference, limit))
         if abs(difference) > limit:
             failures.append(f"{port} {kind} at {clock}: model {reference + difference:.1f} ps, layout {reference:.1f} ps, "
@@ -491,7 +506,7 @@ def check_corner(corner, args, work):
         if not path.is_file():
             raise CheckError(f"{corner}: missing file {path}")
 
-    sdc = without_drivers(args.sdc, work / "constraints.sdc")
+    sdc = model_copy(args.sdc, work / "constraints.sdc")
     wrapper(args.netlist, work / "model_top.v")
     model_script = f"read_liberty {tcl_path(cells)}\nread_liberty {tcl_path(model_lib)}\n" \
                    f"read_verilog {tcl_path(work / 'model_top.v')}\nlink_design seedeater_top\n" + constraints(sdc, args.mode)
@@ -571,7 +586,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--work", help="folder for the sessions' scripts and logs")
     parser.add_argument("--gds", help="the views' GDS, whose keep-out holds only TopMetal1 (default: the views' seedeater.gds)")
-    parser.add_argument("--selftest", action="store_true", help="also run on a doctored LEF and a doctored model, which must fail")
+    parser.add_argument("--selftest", action="store_true", help="also run on a doctored LEF and a doctored model of each corner, which must fail")
     args = parser.parse_args()
     args.netlist = args.netlist or str(Path(args.views) / "seedeater.v")
 
@@ -625,7 +640,7 @@ def main():
             failures += [f"{corner}: {problem}" for problem in problems]
             if not rows:
                 failures.append(f"{corner}: no arc was compared")
-            if args.selftest and corner == args.corners[0]:
+            if args.selftest:
                 failures += selftest_model(corner, args, corner_work)
     except CheckError as error:
         failures.append(str(error))

@@ -110,3 +110,30 @@ def test_unparsed_arc_line_fails():
         check_views.read_arcs(lines[:1] + ["ARC|gram_data[0]|input|max"] + lines[1:], "garbled")
     with pytest.raises(check_views.CheckError, match="ends early"):
         check_views.read_arcs(lines[:-1], "cut")
+
+
+# CONSTRAINTS COPY
+
+def test_model_constraints_replace_bounds():
+    text, bounds, holds = check_views.model_constraints((ROOT / "flow" / "seedeater_func.sdc").read_text())
+    assert (bounds, holds) == (3, 3)
+    assert "-ignore_clock_latency" not in text
+    assert "set_driving_cell" not in text
+    assert "set_false_path -hold" not in text
+    assert "set_false_path -from [get_clocks core_clk] -to [get_clocks ctl_clk]" in text
+    assert "set asynchronous_inputs [get_ports {core_rst_n ctl_rst_n scan_en test_mode}]" in text
+
+
+def test_constraints_without_bounds_fail():
+    text = (ROOT / "flow" / "seedeater_func.sdc").read_text()
+    kept = "".join(line for line in text.splitlines(keepends=True) if not line.startswith("set_max_delay"))
+    with pytest.raises(check_views.SdcError, match="found 0 latency-free bounds"):
+        check_views.model_constraints(kept)
+
+
+def test_bound_over_two_lines_fails():
+    text = (ROOT / "flow" / "seedeater_func.sdc").read_text()
+    split = text.replace("set_max_delay -ignore_clock_latency 9.259 -from $reset_ports",
+                         "set_max_delay -ignore_clock_latency 9.259 \\\n    -from $reset_ports")
+    with pytest.raises(check_views.SdcError, match="not a one-line set_max_delay"):
+        check_views.model_constraints(split)
