@@ -114,15 +114,17 @@ pnr-clock-report:
 # HAND-OFF VIEWS
 # Each corner's parasitics, timing model and (at the slow corner) abstract are
 # written in a laypnr session of its own, since with both corners loaded the
-# fast model takes the slow clock-to-output times. The abstract is then
-# opened over the process monitor keep-out.
+# fast model takes the slow clock-to-output times. The models are written
+# from the constraints as scripts/model_sdc.py copies them, with the resets
+# and test controls as clocked checks. The abstract is then opened over the
+# process monitor keep-out.
 VIEW_DIR = $(FLOW_BUILD)/views
 VIEW_WORK = $(FLOW_BUILD)/view_sessions
 KIT_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
 pnr-views:
 	rm -rf $(VIEW_DIR) $(VIEW_WORK)
 	mkdir -p $(VIEW_DIR) $(VIEW_WORK)
-	grep -v '^set_driving_cell' flow/seedeater_func.sdc > $(VIEW_WORK)/model.sdc
+	python3 scripts/model_sdc.py --sdc flow/seedeater_func.sdc --out $(VIEW_WORK)/model.sdc
 	for corner in slow fast; do \
 	    rules=$$(if [ $$corner = slow ]; then echo max; else echo min; fi); \
 	    python3 scripts/corner_rules.py --nominal $(PLATFORM_DIR)/rcx_patterns.rules \
