@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
+import json
 import re
 import sys
 from collections import defaultdict
@@ -252,6 +254,81 @@ def format_slack(value):
     return "-" if value is None else "%.3f" % value
 
 
+# PROOFS
+# A link report is the equivalence checker's report.json of one job; a
+# sign-off report is the report.json of a sign-off run, read for its equiv
+# check. Only a decided pass counts, so an undecided link fails as well.
+PROOF_KINDS = ("link", "signoff")
+
+
+def proof_argument(text):
+    kind, _, path = text.partition(":")
+    if kind not in PROOF_KINDS or not path:
+        raise argparse.ArgumentTypeError("%s is not KIND:FILE with KIND one of %s" % (text, ", ".join(PROOF_KINDS)))
+    return kind, path
+
+
+def read_proof(kind, path, layout_hash):
+    """(passed, text, notes) of one proof report."""
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        return False, "cannot be read: %s" % error, []
+    if not isinstance(report, dict):
+        return False, "holds no report", []
+    if kind == "link":
+        return link_verdict(report)
+    return signoff_verdict(report, layout_hash)
+
+
+def link_verdict(report):
+    verdict = report.get("verdict")
+    code = report.get("exit_code")
+    comparison = report.get("comparison") if isinstance(report.get("comparison"), dict) else {}
+    text = "%s, exit %s" % (verdict or "no verdict", "missing" if code is None else code)
+    if "compare_points_compared" in comparison:
+        text += ", %s of %s compare points" % (
+            comparison["compare_points_compared"], comparison.get("compare_points_comparable"))
+    passed = verdict == "EQUIVALENT" and code == 0
+    if not passed and report.get("why"):
+        text += ": %s" % report["why"]
+    assumes = report.get("assumes")
+    return passed, text, assumes if isinstance(assumes, list) else []
+
+
+def signoff_verdict(report, layout_hash):
+    checks = report.get("checks")
+    check = checks.get("equiv") if isinstance(checks, dict) else None
+    if not isinstance(check, dict):
+        return False, "the run holds no equiv check", []
+    status = check.get("status")
+    items = check.get("items") if isinstance(check.get("items"), list) else []
+    failing = ["%s %s" % (item.get("name"), item.get("status")) for item in items
+               if not isinstance(item, dict) or item.get("status") != "pass"]
+    text = "equiv check %s, %d items" % (status or "without a status", len(items))
+    passed = status == "pass" and bool(items) and not failing
+    if failing:
+        text += ", not passed: %s" % ", ".join(failing)
+    elif not items:
+        text += ", so nothing was proved"
+    inputs = report.get("inputs")
+    hashes = inputs.values() if isinstance(inputs, dict) else []
+    if layout_hash not in hashes:
+        passed = False
+        text += ", but the run did not read this DEF"
+    notes = check.get("notes")
+    return passed, text, notes if isinstance(notes, list) else []
+
+
+def file_hash(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as source:
+        for block in iter(lambda: source.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
 # REPORT
 def build_report(args):
     macros = read_lef_pins(args.lef)
@@ -316,7 +393,18 @@ def build_report(args):
         lines.append("FAIL: %s drives %d load pins, over the limit of %d" % (instance, loads, args.limit))
     if not rtl_bits:
         lines.append("FAIL: the reference holds no register that matches %s" % args.pattern)
-    failed = bool(missing or over_limit or not rtl_bits)
+
+    layout_hash = file_hash(args.layout)
+    failed_proofs = []
+    for kind, path in args.proofs:
+        passed, text, notes = read_proof(kind, path, layout_hash)
+        lines.append("proof %s %s: %s" % (kind, path, text))
+        lines.extend("note: %s" % note for note in notes)
+        if not passed:
+            failed_proofs.append(path)
+    for path in failed_proofs:
+        lines.append("FAIL: the proof in %s is not a pass" % path)
+    failed = bool(missing or over_limit or not rtl_bits or failed_proofs)
     lines.append("cloning report %s" % ("FAILED" if failed else "passed"))
     return lines, failed
 
@@ -334,6 +422,9 @@ def main():
     parser.add_argument("--clone-log", required=True, help="report of the cloning step")
     parser.add_argument("--pattern", default=r"(^|\.)bc_", help="names of the broadcast registers")
     parser.add_argument("--limit", type=int, default=32, help="load pins allowed per copy")
+    parser.add_argument("--proof", dest="proofs", type=proof_argument, action="append", required=True,
+                        metavar="KIND:FILE", help="report of a proof that the copies rest on, link:FILE for an "
+                        "equivalence job, signoff:FILE for a sign-off run's equiv check; repeatable")
     parser.add_argument("--out", help="file for the report")
     args = parser.parse_args()
 
