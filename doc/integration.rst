@@ -3,8 +3,265 @@ Seedeater-JD integration notes
 ==============================
 
 Seedeater-JD is delivered as one flat hard macro, ``seedeater``, in IHP
-SG13G2. It uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for
-its grid. TopMetal2 over the macro belongs to the chip.
+SG13G2. It uses Metal1 to Metal5 for signals and Metal1, Metal5 and
+TopMetal1 for its grid. TopMetal2 over the macro belongs to the chip.
+Figures marked layout R4 were measured on the routed layout of that name
+with the views and reports built from it.
+
+
+Outline and keep-out
+====================
+
+The outline is fixed at RTL freeze: the die is 2,673.12 by 2,324.70 um
+(6.214 mm2, 1.150:1), with the core 10.08 um inside it at the sides and
+11.34 um at the top and bottom. The block is built at four lanes, and the
+floorplan generator derives the die from the four-lane netlist at 62%
+starting utilization (``doc/plan.rst``, Outline at RTL freeze).
+
+A 300 um square at the north-east corner of the die (x from 2,373.12 um,
+y from 2,024.70 um) is kept out for the chip's process monitor. The block
+has no cells, rows or wires on Metal1 to Metal5 in it. Its TopMetal1 straps
+cross the square at their usual pitch, and the monitor's connections come
+down between them.
+
+
+Pins
+====
+
+Positions are pin centres in die coordinates, on layout R4. Every input
+is modelled as driven by ``sg13g2_buf_2`` and every clock by
+``sg13g2_buf_8``. An external delay is the part of the period that the
+neighbour takes, counted from the registers' mean clock arrival. Minimum
+external delays are zero, so hold is checked at the port. Sign-off holds
+every external delay to at least 40% of its period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge, layer
+     - position (um)
+     - clock
+     - external delay
+     - output load
+     - neighbour
+   * - ``gram_*`` (37)
+     - west, Metal3
+     - y 1,528.80 to 1,627.68
+     - ``core_clk``
+     - 40%, 3.704 ns
+     - 10 fF
+     - channel estimator, abutting
+   * - ``mf_*`` (37)
+     - west, Metal3
+     - y 842.40 to 941.28
+     - ``core_clk``
+     - 40%, 3.704 ns
+     - 10 fF
+     - despreader, abutting
+   * - ``sym_*`` (35)
+     - east, Metal3
+     - y 961.44 to 994.08
+     - ``core_clk``
+     - 50%, 4.630 ns
+     - 30 fF
+     - demapper, across a channel
+   * - ``reg_*`` (79)
+     - south, Metal2 and Metal4
+     - x 2,386.86 to 2,431.38
+     - ``ctl_clk``
+     - 45%, 11.719 ns
+     - 20 fF
+     - register master
+   * - ``scan_in``, ``scan_out`` (16)
+     - south, Metal2 and Metal4
+     - x 2,387.70 to 2,401.98
+     - chain clock, 40 ns in shift
+     - 40%, 16 ns
+     - 20 fF
+     - test access
+   * - ``core_clk``, ``ctl_clk``
+     - south, Metal2
+     - x 2,386.86 and 2,413.74
+     -
+     -
+     -
+     - clock generation
+   * - ``core_rst_n``, ``ctl_rst_n``, ``scan_en``, ``test_mode``
+     - south, Metal2 and Metal4
+     - x 2,386.02 to 2,397.78
+     - see Resets
+     -
+     -
+     - reset generation, test access
+
+The west pins sit beside their SRAM pairs in the west column. The south
+pins lie at the mouth of the 50 um channel at the east end of the south
+wall. In shift the west outputs see 20 fF, as no neighbour is assumed. The
+handshakes are given in the interface specification.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - registers
+     - arrival, slow (ns)
+     - arrival, fast (ns)
+   * - ``core_clk``
+     - 108 MHz
+     - 25 MHz
+     - 15,937
+     - 1.655, 1.774, 1.865
+     - 0.749, 0.786, 0.825
+   * - ``ctl_clk``
+     - 38.4 MHz, asynchronous to ``core_clk``
+     - 25 MHz
+     - 293
+     - 0.756, 0.762, 0.770
+     - 0.337, 0.340, 0.342
+
+The arrivals are the earliest, mean and latest at the registers' clock
+pins, from ``make clock-report`` on layout R4 (``func`` mode, clock pins
+driven by ``sg13g2_buf_8``, the flow's own extraction). The block's clock
+trees start at the clock pins, and the port budgets count from the
+registers' mean arrival, so the chip's tree should treat each clock pin as
+a sink with the mean as its insertion delay. The timing models carry the
+trees as ``max_clock_tree_path`` and ``min_clock_tree_path``: at zero
+input slew the latest register is reached after 1.858 ns (``core_clk``) and
+0.704 ns (``ctl_clk``) at the slow corner, and 0.754 and 0.296 ns at the
+fast corner (layout R4).
+
+The SRAM clock pins are reached ahead of the registers on purpose, by
+0.09 to 1.00 ns at the slow corner and 0.06 to 0.46 ns at the fast corner
+(layout R4), to cover the SRAMs' hold time of about 1.0 ns on their data
+and mask pins (``doc/plan.rst``, Clock tree). The models'
+``min_clock_tree_path`` includes them.
+
+
+Resets
+======
+
+Each reset pin is active low and must stay low for at least 208.3 ns (8
+control periods) with both clocks running (``doc/plan.rst``, Resets,
+Minimum length). Inside, each pin is sampled as data by a two-stage
+synchronizer on its own clock, so the domain enters and leaves reset two
+edges after the pin. Either reset may be applied alone, and the interface
+specification states what each does at the ports. In ``test_mode`` the
+pins drive the internal resets directly.
+
+The block's constraints bound the reset pins by a raw delay of 9.259 ns
+(``set_max_delay -ignore_clock_latency``), and in the ``flow`` mode the
+crossing bound between the clocks does the same for ``scan_en`` and
+``test_mode`` into ``ctl_clk`` registers. A timing model can't carry such a
+bound, because its check arcs always have the block's clock latency taken
+off. The chip must therefore time the resets and the test controls into the
+block against the propagated clock at the block's clock pin, using the
+recovery/removal and setup/hold arcs that the models give for them at both
+clocks (Views).
+
+
+Power
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - position (um, die coordinates)
+   * - Metal1
+     - horizontal
+     - 0.44
+     - rails along every row
+   * - Metal5
+     - horizontal
+     - 2.0
+     - over the standard cells, mid-row: VSS at y = 28.35 + 75.6k, VDD at
+       y = 66.15 + 75.6k
+   * - Metal5
+     - horizontal
+     - 2.0
+     - over each SRAM at a pitch of 25.2, across its Metal4 supply stripes
+   * - TopMetal1
+     - vertical
+     - 4.0
+     - 35 straps of each net from y = 10.7 to 2,314.0: VSS at
+       x = 23.68 + 75.6k, VDD at x = 61.48 + 75.6k
+
+The TopMetal1 straps are the block's supply pins. The Metal1 rails and both
+sets of Metal5 straps are joined to them by via stacks at every crossing of
+the same net.
+
+The IR drop figure assumes that the chip feeds the grid from horizontal
+TopMetal2 rails 10 um wide, each net every 150 um, with VDD first at
+y = 37.5 um and VSS first at y = 112.5 um. There is one feed point, through
+TopVia2, at each crossing of a rail with a TopMetal1 strap of the same net:
+560 for VDD and 525 for VSS. ``scripts/feed_points.py`` writes them from
+the routed DEF into ``signoff/feed_points.toml``. The static drop limit of
+3% per rail is owned wholly by this block and measured from those points.
+The chip's drop down to them comes out of its own budget. If the chip's
+rails lie elsewhere, the figure no longer holds and must be run again with
+the real feed points.
+
+- Static IR drop on layout R4: see ``runs/``.
+- Power on the workload, with its corner: see ``runs/``.
+
+
+Fill and density
+================
+
+The block carries no metal fill. Its rows are closed with filler cells
+only. The chip fills the block with the kit's filler script along with
+the rest of the die and meets the density rules at chip level. The
+keep-out is part of the monitor and must be filled by its own rules.
+
+
+Scan
+====
+
+Full scan uses eight chains, stitched by location, from ``scan_in[n]`` to
+``scan_out[n]``. Shift runs at 25 MHz on both clocks with ``scan_en`` and
+``test_mode`` high. ``test_mode`` opens every clock gate and passes the
+reset pins straight to the flops. In functional operation both are low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0, 3
+     - ``core_clk``
+     - 2,276
+   * - 1, 2, 4, 5, 6
+     - ``core_clk``
+     - 2,277
+   * - 7
+     - ``ctl_clk``
+     - 293
+
+The lengths are from the stitching report of layout R4 (16,230 flops in
+all), so a full load takes 2,277 shift cycles. Chain 7 holds every
+``ctl_clk`` flop, so no chain mixes the clocks.
+
+
+SRAM models
+===========
+
+The ten SRAMs are the kit's macros, and their Liberty, LEF and GDS views
+are the kit's own. Their Liberty views are abstract models, not a
+characterization of this layout, so every figure that passes through an
+SRAM is an estimate from them: the slack of paths to and from the SRAMs,
+the SRAM clock pins' lead in the clock report, the SRAM share of the power
+figure and the SRAM currents in the IR drop figure. The fast SRAM view is
+at -55 C, against -40 C for the standard cells.
 
 
 Views
@@ -30,9 +287,9 @@ model takes the slow clock-to-output times.
        ``scripts/lef_keepout.py`` opens the keep-out
    * - Liberty
      - ``seedeater_slow.lib``, ``seedeater_fast.lib``
-     - ``write_timing_model`` with one corner loaded, from
-       ``flow/seedeater_func.sdc`` in the ``flow`` mode without its
-       ``set_driving_cell`` lines
+     - ``write_timing_model`` with one corner loaded, from the copy of
+       ``flow/seedeater_func.sdc`` that ``scripts/model_sdc.py`` writes, in
+       the ``flow`` mode
    * - SPEF
      - ``seedeater_slow.spef``, ``seedeater_fast.spef``
      - ``extract_parasitics`` with the flow's rules spread to maximum RC
@@ -50,10 +307,17 @@ model takes the slow clock-to-output times.
 The models are written in the ``flow`` mode, in which ``scan_en`` and
 ``test_mode`` are free, so they hold the shift paths as well as the
 functional ones. The chip sets the mode by its own case analysis. The
-driving cells are left out because they name the slow library and would
-count into every arc. The SDC files source the sign-off command's port
-budget helper (``at_mean_arrival``), which the chip's timing run needs as
-well.
+constraints copy differs from the block's constraints in two ways:
+
+- The driving cells are left out, because they name the slow library and
+  would count into every arc.
+- The raw-delay bounds and the hold false paths that go with them are
+  replaced by clocked checks. The two clocks are false to each other, and
+  the reset pins and test controls get input delays at both clocks, so the
+  models carry recovery/removal and setup/hold arcs for them (Resets).
+
+The SDC files source the sign-off command's port budget helper
+(``at_mean_arrival``), which the chip's timing run needs as well.
 
 The kit's own corner rules extract about three times the capacitance of the
 flow's rules on this layout (0.49 against 0.16 pF on ``sym_data[15]``), so
@@ -65,7 +329,7 @@ The stock abstract obstructs Metal1 to TopMetal1 over the whole outline,
 the keep-out included. ``scripts/lef_keepout.py`` cuts every obstruction
 back to the outline less the 300 um square, so the square is open on
 Metal1 to Metal5. On TopMetal1 only the VDD and VSS straps cross it, as pin
-shapes, and the monitor's connections can come down between them.
+shapes.
 
 
 Views check
@@ -81,25 +345,30 @@ Views check
   metal.
 - Each corner's model is read into sta under a top that holds it as its one
   instance. The routed DEF with that corner's SPEF is read into openroad.
-  Both read ``flow/seedeater_func.sdc`` in the ``flow`` mode without the
-  driving cells, as the models were written. A driving cell would give a
-  different delay into the model's lumped pin than into the routed net.
-- For every port, clock and side, the worst path gives the arc: setup and
-  hold time for an input, early and late clock-to-output time for an
-  output. The model's arc must be within 5 ps or 1% of the layout's.
-  Port budgets drop out of the comparison, because the model session
-  counts them from the model's clock pin and the layout from the
-  registers' mean arrival.
+  Both read the constraints copy from which the models were written.
+- For every port, clock and side, the worst path gives the arc: setup or
+  recovery and hold or removal time for an input, early and late
+  clock-to-output time for an output. The model's arc must be within 5 ps
+  or 1% of the layout's. Port budgets drop out of the comparison, because
+  the model session counts them from the model's clock pin and the layout
+  from the registers' mean arrival.
 - With ``--selftest`` the check also runs on a copy of the LEF with one pin
   moved by 10 um and a Metal3 obstruction put into the keep-out, on the
   GDS with the square moved 600 um west into the logic, and on a copy of
-  the slow model with one output's clock-to-output table raised by 50 ps.
-  It fails unless all three are caught.
+  each corner's model with one output's clock-to-output table raised by
+  50 ps. It fails unless all are caught.
 
-On layout R1b (the routed layout in ``build/flow`` when the views were
-added) the LEF matches the DEF's outline and all 212 pins, and the keep-out
-is open on Metal1 to Metal5. In the GDS the square holds the seven
-TopMetal1 straps and nothing else. The timing part fails on eight arcs:
+The resets and test controls are compared as clocked checks in both
+sessions. Under the block's own constraints the layout reports their raw
+delay against the 9.259 ns bound, while the model's arc has the clock
+latency taken off, so the two differ by that latency (1.81 ns at
+``core_clk`` and 0.66 ns at ``ctl_clk``, slow corner, layout R1b) and
+can't be compared.
+
+On layout R4 the LEF matches the DEF's outline and all 212 pins, and the
+keep-out is open on Metal1 to Metal5. In the GDS the square holds the
+seven TopMetal1 straps and nothing else. Every timing arc is within the
+limit:
 
 .. list-table::
    :header-rows: 1
@@ -107,166 +376,26 @@ TopMetal1 straps and nothing else. The timing part fails on eight arcs:
    * - arcs
      - slow
      - fast
-   * - compared
-     - 380
-     - 380
-   * - within the limit
-     - 376, largest difference 6.2 ps (``sym_last``, clock to output)
-     - 376, largest difference 1.5 ps (``sym_data[8]``, clock to output)
-   * - over the limit
-     - 4, by 657 to 1,809 ps
-     - 4, by 264 to 707 ps
+   * - compared, within the limit
+     - 384, 384
+     - 384, 384
+   * - largest difference
+     - 6.1 ps of 42.3 allowed (``scan_out[2]``, clock to output)
+     - 2.3 ps of 15.6 allowed (``scan_out[2]``, clock to output)
+   * - resets and test controls (12 arcs)
+     - at most 1.6 ps
+     - at most 0.7 ps
+   * - doctored model, ``reg_rdata[31]``
+     - caught, 54.7 ps against 28.7 allowed
+     - caught, 52.9 ps against 10.5 allowed
 
-The self-test caught the moved pin and the obstruction in the keep-out, the
-logic in the moved square, and the doctored slow model (``reg_rdata[31]`` 53.6 ps late against 26.5 ps
-allowed). The fast model was not doctored.
-
-Every miss is an arc that the constraints bound by ``set_max_delay
--ignore_clock_latency``: ``core_rst_n`` and ``ctl_rst_n``, and ``scan_en``
-and ``test_mode`` into ``ctl_clk`` registers, which cross from their
-``core_clk`` budget. The layout holds the raw delay to that bound. A
-Liberty check arc always has the block's clock latency taken off, so the
-model is optimistic there by that latency (1.81 ns at ``core_clk`` and
-0.66 ns at ``ctl_clk``, slow corner). No timing model of this kind can
-carry such a bound, so the chip can't take these bounds from the models. It
-should time the resets and the test controls into the block by recovery and
-setup checks against the propagated clock at the block's pin, or flat. The
-check keeps failing on these arcs until that is settled.
+The self-test also caught the moved pin and the obstruction in the
+keep-out, and the logic in the moved square.
 
 
-Outline and keep-out
-====================
+Other requirements on the chip
+==============================
 
-The outline is fixed at RTL freeze: the die is 2,673.12 by 2,324.70 um
-(6.214 mm2, 1.150:1), with the core 10.08 um inside it at the sides and
-11.34 um at the top and bottom. The block is built at four lanes, and the
-floorplan generator derives the die from the four-lane netlist at 62%
-starting utilization (``doc/plan.rst``, Outline at RTL freeze).
-
-A 300 um square at the north-east corner of the die is kept out for the
-chip's process monitor. The block has no cells, rows or wires on Metal1 to
-Metal5 in it. Its TopMetal1 straps do cross the square at their usual
-pitch, so the monitor's connections come down between them.
-
-
-Pins
-====
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - layer
-     - pins
-     - neighbour
-   * - west
-     - Metal3
-     - ``gram_*``, ``mf_*``
-     - channel estimator and despreader, abutting
-   * - east
-     - Metal3
-     - ``sym_*``
-     - demapper, across a channel
-   * - south
-     - Metal2 and Metal4
-     - ``reg_*``, clocks, resets, ``scan_*``, ``test_mode`` (101 pins)
-     - modem control, clock and reset generation, test access
-
-The west pins sit beside their SRAM pairs in the west column. The south
-pins lie at the mouth of the 50 um channel at the east end of the south
-wall. The port budgets assume that the estimator and despreader drive the
-west inputs with 40% of the core period left, that the demapper takes 50%
-of it at the east edge, and that the register master takes 45% of the
-control period. Inputs are modelled as driven by ``sg13g2_buf_2``.
-Outputs are modelled with 10 fF on the west edge, 30 fF on the east edge
-and 20 fF on the south edge. The interface specification gives the
-handshakes.
-
-
-Power
-=====
-
-The block's power pins are its TopMetal1 straps, vertical, 4.0 um wide at a
-pitch of 75.6 um for each of VDD and VSS. Below them the Metal1 followpins
-connect straight up to the straps, and the SRAMs connect to them through
-Metal5 straps across their Metal4 supply stripes.
-
-We assume that the chip feeds the grid at the points where its TopMetal2
-rails cross our TopMetal1 straps, through TopVia2 at every crossing. The
-static IR drop limit of 3% per rail is owned wholly by this level and
-measured from those feed points. The chip's drop down to the feed points
-adds to it and must come out of the chip's own budget. If the chip's rails
-do not cross every strap, the block's figure no longer holds and must be
-rerun with the real feed points.
-
-
-Clocks and resets
-=================
-
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - ``func``
-     - ``shift``
-     - notes
-   * - ``core_clk``
-     - 108 MHz
-     - 25 MHz
-     - driven as by ``sg13g2_buf_8``
-   * - ``ctl_clk``
-     - 38.4 MHz, asynchronous to ``core_clk``
-     - 25 MHz
-     - driven as by ``sg13g2_buf_8``
-   * - ``core_rst_n``
-     - active low, asynchronous
-     - direct in ``test_mode``
-     - held low at least 208.3 ns
-   * - ``ctl_rst_n``
-     - active low, asynchronous
-     - direct in ``test_mode``
-     - held low at least 208.3 ns
-
-The block's clock trees start at the ports. Their insertion delay on the
-routed layout is 1.82 to 1.98 ns for ``core_clk`` and 0.74 to 0.79 ns for
-``ctl_clk`` at the slow corner, and 0.79 to 0.87 ns and 0.33 to 0.34 ns at
-the fast corner (run R1). The port budgets count from the registers' mean
-arrival, so the chip's tree should balance to that mean: 1.90 ns for
-``core_clk`` and 0.78 ns for ``ctl_clk`` at the slow corner.
-
-Each reset pin is synchronized to its own clock inside the block. A reset
-shorter than the minimum may leave a crossing out of step. The clocks must
-run while a reset is held, because the synchronizers and the reset of every
-flop need clock edges. Either reset may be applied alone, and the
-specification states what each does.
-
-
-Scan
-====
-
-Full scan uses eight chains, stitched by location. Chains 0 to 6 shift on
-``core_clk`` and chain 7 on ``ctl_clk``, each from ``scan_in[n]`` to
-``scan_out[n]``. Shift runs at 25 MHz with ``scan_en`` and ``test_mode``
-high. ``test_mode`` opens every clock gate and passes the reset pins
-straight to the flops. The chain lengths are in the stitching report of the
-release.
-
-
-What the chip provides
-======================
-
-- ``core_clk`` at 108 MHz and ``ctl_clk`` at 38.4 MHz, both at 25 MHz for
-  scan shift, entering at the south edge.
-- Resets held low for at least 208.3 ns with the clocks running.
-- ``scan_en`` and ``test_mode`` low in functional operation.
-- TopMetal2 rails crossing the block's TopMetal1 straps, with TopVia2 at
-  each crossing, and an IR budget at chip level that excludes this block's
-  3%.
-- The process monitor in the north-east keep-out, with its connections
-  from TopMetal1 or above.
-- Neighbours that meet the port budgets: the estimator and the despreader
-  abutting on the west edge, the demapper across a channel on the east edge,
-  and the register master on ``ctl_clk`` at the south edge.
 - Input scaling with headroom. z has the 16-bit format of the
   matched-filter input and saturates (counted) when the whitened value
   outgrows it. The test cases keep the matched-filter values and the Gram
