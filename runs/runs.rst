@@ -21,6 +21,9 @@ T1     93fc97c   4      global rt   n/a      n/a      n/a        0           not
 T2     93fc97c   4      det. route  n/a      n/a      n/a        0           0            2.018
 R0     870619c   4      GDS         +0.468   0.00     -0.013     0           0            2.018
 R1     8eba272   4      GDS         +0.365   0.00     +0.052     0           0            2.027 (148,645 cells with SRAMs)
+R2     a25c726   4      GDS         +0.278   0.00     +0.041     0           0            2.027
+R3     trial     4      GDS         +0.439   0.00     +0.049     0           0            2.027
+R4     2a4c4f1   4      GDS         +0.396   0.00     +0.066     1 edge (a)  0            2.027
 =====  ========  =====  ==========  =======  =======  =========  ==========  ===========  ===================
 
 R0 is the first run of the project's own clock tree, SRAM lead, routing and
@@ -28,7 +31,15 @@ GDS, on the RTL before freeze; its two hold misses were on the scan-in port
 paths. R1 is the frozen RTL with the ECO stage and the renamed scan port
 buffers, and it is the layout of the full sign-off run S2.
 
-Records: ``synthesis_counts.rst`` (cell counts and the lane count),
+R2 to R4 add the core Metal5 straps and feed the IR check at the chip's
+TopMetal2 crossings. R2 put the straps over rails of their own net and
+failed IR (4.4%) and two electrical items; R3 mended the clock root's fanout
+with the R2 grid and a 5% ECO margin, from scripts that were not committed
+as run; R4 has the straps mid-row and passed the command's layout and
+timing groups with 0.052% drop. The RTL column gives the commit of the
+flow as well. (a) At global route, cleared by detailed routing.
+
+Records: ``grid_and_feed.rst`` (R2 to R4), ``synthesis_counts.rst`` (cell counts and the lane count),
 ``placement.rst`` (P1 to P5 and the early sign-off run), ``route_trial.rst``
 (T1 and T2, the stock clock tree and routing on P5), ``signoff_runs.rst``
 (R0, R1 and the full sign-off runs S1 and S2).
