@@ -1288,6 +1288,11 @@ Power grid and IR drop
      - every row
    * - Metal5
      - horizontal
+     - 2.0 at 75.6 per net
+     - over the standard cells, mid-row: VSS at y = 28.35 + 75.6k, VDD at
+       y = 66.15 + 75.6k (die coordinates)
+   * - Metal5
+     - horizontal
      - 2.0 at 25.2
      - over the SRAMs, across their Metal4 supply stripes
    * - TopMetal1
@@ -1296,9 +1301,14 @@ Power grid and IR drop
      - whole core; the block's power pins
 
 The followpins connect straight up to the TopMetal1 straps at every
-crossing. Metal5 carries no straps over the standard cells, because it runs
-parallel to the followpins. TopMetal2 stays with the chip, which feeds the
-grid where its TopMetal2 rails cross our TopMetal1 straps.
+crossing, and the Metal5 straps join the TopMetal1 straps at every crossing
+of the same net. Metal5 runs parallel to the followpins, so each strap lies
+in the middle of a row, where the rail stacks of both nets pass 0.58 um
+beside it. A strap over a rail of its own net was tried first (R2): the
+grid builder then left out that rail's stacks to TopMetal1, and the drop
+rose to 4.4%. TopMetal2 stays with the chip, which feeds the grid where its
+TopMetal2 rails cross our TopMetal1 straps. For the IR check we assume
+rails 10 um wide, each net every 150 um (``scripts/feed_points.py``).
 
 This level owns the whole 3% static drop on VDD and on VSS, measured from
 those feed points. The chip's own drop down to them is not part of it.
@@ -1338,7 +1348,8 @@ J a (R_sq / w) P^2 / 8 in its middle.
      -
 
 The estimate is far inside the budget. The sign-off IR figure at the
-workload's power replaces these estimates.
+workload's power replaces these estimates: 0.052% on VDD and 0.046% on VSS
+on layout R4 from the chip feed points (``runs/grid_and_feed.rst``).
 
 
 Resets
