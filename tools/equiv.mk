@@ -90,9 +90,27 @@ equiv-broken: equiv-inputs
 	python3 tools/equiv/merge_clones.py $(EQ_BUILD)/broken/layout.v $(EQ_BUILD)/broken/in/merged.v
 	EQ_EXE=$(EQ_EXE) tools/equiv/prove.sh --expect-difference $(EQ_BUILD)/broken
 
+# SURVIVING MUTANTS
+# Each survivor of the sign-off draw is synthesized beside the RTL and the
+# two netlists are compared from reset. Mutant 97, which the testbench
+# catches, must end with a difference.
+EQ_MUTANTS ?= 19 95 102 105 106
+
+equiv-mutants:
+	status=0; \
+	for mutant in $(EQ_MUTANTS); do \
+	    EQ_EXE=$(EQ_EXE) EQ_LIBS="$(EQ_LIBS)" EQ_THREADS=$(EQ_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) \
+	    tools/equiv/mutants/prove_mutant.sh $$mutant $(EQ_BUILD)/mutants || status=1; \
+	done; \
+	exit $$status
+
+equiv-mutants-broken:
+	EQ_EXE=$(EQ_EXE) EQ_LIBS="$(EQ_LIBS)" EQ_THREADS=$(EQ_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) \
+	    tools/equiv/mutants/prove_mutant.sh --expect-difference 97 $(EQ_BUILD)/mutants
+
 # CLONING REPORT
 cloning-report: $(EQ_REFERENCE)
 	python3 scripts/cloning_report.py --def $(LAYOUT_DEF) --lef $(EQ_LEFS) --reference $(EQ_REFERENCE) \
 	    --clone-log $(CLONE_LOG) --out $(EQ_BUILD)/cloning_report.rpt
 
-.PHONY: equiv-inputs equiv equiv-synthesis equiv-broken cloning-report
+.PHONY: equiv-inputs equiv equiv-synthesis equiv-broken equiv-mutants equiv-mutants-broken cloning-report
