@@ -109,8 +109,15 @@ equiv-mutants-broken:
 	    tools/equiv/mutants/prove_mutant.sh --expect-difference 97 $(EQ_BUILD)/mutants
 
 # CLONING REPORT
+# The report also fails unless both proofs that cover the copies have passed:
+# rtl_to_synthesis, and the equiv check of the sign-off run in CLONING_SIGNOFF
+# from the synthesis netlist to the layout netlist on this DEF. It reads
+# them and runs neither. merged_to_layout ends without an answer (exit 2),
+# so it is not one of them.
+CLONING_SIGNOFF ?= $(FLOW_BUILD)/signoff
 cloning-report: $(EQ_REFERENCE)
 	python3 scripts/cloning_report.py --def $(LAYOUT_DEF) --lef $(EQ_LEFS) --reference $(EQ_REFERENCE) \
-	    --clone-log $(CLONE_LOG) --out $(EQ_BUILD)/cloning_report.rpt
+	    --clone-log $(CLONE_LOG) --proof link:$(EQ_BUILD)/rtl_to_synthesis/report.json \
+	    --proof signoff:$(CLONING_SIGNOFF)/report.json --out $(EQ_BUILD)/cloning_report.rpt
 
 .PHONY: equiv-inputs equiv equiv-synthesis equiv-broken equiv-mutants equiv-mutants-broken cloning-report
