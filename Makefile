@@ -93,8 +93,8 @@ signoff: layout views
 	$(MAKE) --no-print-directory feed-points
 	signoff run signoff/seedeater.toml --out $(SIGNOFF_OUT) -j $(PNR_THREADS) $(SIGNOFF_ARGS)
 	python3 scripts/balance.py $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory ir-map clock-report scan-shift four-state check-floorplan equiv cloning-report \
-	    sram-trace check-views model-check placement-picture
+	$(MAKE) --no-print-directory ir-map clock-report scan-shift four-state check-floorplan equiv-synthesis \
+	    cloning-report sram-trace check-views model-check placement-picture
 
 pytest:
 	python3 -m pytest -q tests
