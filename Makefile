@@ -65,7 +65,7 @@ bench:
 
 # The routed layout's constraints, macros, grid, wiring and timing. Known
 # misses stand in signoff/pending, so the run fails only on a new one.
-ROUTED_CHECKS = sdc,constrained,exceptions,macros,grid,placement,routing,antenna,parasitics,slack,clocks,electrical
+ROUTED_CHECKS = sdc,constrained,exceptions,macros,grid,placement,routing,antenna,parasitics,slack,clocks,electrical,equiv
 routed: layout
 	signoff run signoff/seedeater.toml --only $(ROUTED_CHECKS) --out $(FLOW_BUILD)/signoff_routed -j $(PNR_THREADS)
 
@@ -104,10 +104,12 @@ pytest:
 # placed design, the floorplan and scan check, the netlist simulations (each
 # also on a broken copy), the equivalence links that prove and the cloning
 # report, the clock report, the feed points, the views and their check, and
-# the routed layout's checks.
+# the routed layout's checks with the equiv check.
+# The cloning report reads the equiv check of the routed run there.
+test: CLONING_SIGNOFF = $(FLOW_BUILD)/signoff_routed
 test: bench pytest model-check place early check-floorplan layout feed-points scan-shift scan-shift-broken \
     four-state four-state-broken four-state-rtl sram-trace sram-trace-broken equiv-synthesis equiv-broken \
-    cloning-report clock-report views check-views routed
+    routed cloning-report clock-report views check-views
 
 .PHONY: all synth floorplan place layout views clock-report check-floorplan early bench routed feed-points ir-map \
     placement-picture signoff pytest test
