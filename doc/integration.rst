@@ -210,8 +210,20 @@ The chip's drop down to them comes out of its own budget. If the chip's
 rails lie elsewhere, the figure no longer holds and must be run again with
 the real feed points.
 
-- Static IR drop on layout R4: see ``runs/``.
-- Power on the workload, with its corner: see ``runs/``.
+.. list-table:: Layout R4, sign-off command's power and IR checks
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power on the workload (typical corner, 1.20 V, 25 C, 108 MHz)
+     - 108.1 mW, of which clock 26.1 mW and SRAMs 6.5 mW (estimate)
+   * - worst static drop, VDD
+     - 0.62 mV, 0.052% of 1.20 V, against 3%
+   * - worst static drop, VSS
+     - 0.56 mV, 0.046%, against 3%
+
+The workload is the testbench's sustained run, and its activity comes from
+a simulation without cell delays, so glitch power is left out.
 
 
 Fill and density
