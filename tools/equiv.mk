@@ -92,8 +92,8 @@ equiv-broken: equiv-inputs
 
 # SURVIVING MUTANTS
 # Each survivor of the sign-off draw is synthesized beside the RTL and the
-# two netlists are compared from reset. Mutant 97, which the testbench
-# catches, must end with a difference.
+# two netlists are compared from reset. Mutant 11, which the testbench
+# catches at reg_rdata, must end with a difference.
 EQ_MUTANTS ?= 19 95 102 105 106
 
 equiv-mutants:
@@ -106,7 +106,7 @@ equiv-mutants:
 
 equiv-mutants-broken:
 	EQ_EXE=$(EQ_EXE) EQ_LIBS="$(EQ_LIBS)" EQ_THREADS=$(EQ_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) \
-	    tools/equiv/mutants/prove_mutant.sh --expect-difference 97 $(EQ_BUILD)/mutants
+	    tools/equiv/mutants/prove_mutant.sh --expect-difference 11 $(EQ_BUILD)/mutants
 
 # CLONING REPORT
 # The report also fails unless both proofs that cover the copies have passed:

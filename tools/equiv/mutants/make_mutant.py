@@ -6,8 +6,12 @@ import shutil
 import sys
 
 # Edits by mutant number of the sign-off draw on the frozen RTL: file, line,
-# text on that line, replacement. 97 is a caught mutant, the counterpart.
+# text on that line, replacement. 11 and 97 are caught by the testbench.
 MUTANTS = {
+    11: [
+        ("rtl/reg_port.sv", 184, "assign reg_rdata = rdata_reg;",
+         "assign reg_rdata = rdata_reg ^ 32'h0040_0000;"),
+    ],
     19: [
         # stuck-at in one instance only: the wrapper gets a switch that the
         # first matched-filter bank alone turns on
