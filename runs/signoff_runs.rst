@@ -125,3 +125,56 @@ What was not run or not judged:
   gate level.
 - The clone link of the equivalence chain gives no answer (see
   ``signoff/pending``, cloning).
+
+RTL check, third attempt
+------------------------
+
+The rtl check's ``points.txt`` of a rerun on R1b (``--only rtl``, 837 s,
+250 of 16,167 next states unproved) shows the cause. The check's RTL reader
+flattens the sequencer's unpacked arrays with element 0 in the top bits
+(``walk_row[0..17]``, ``bq_addr[p][0..19]``), while synthesis names each
+flip-flop by element (``walk_row[p][b]``, ``bq_addr[p][i][b]``): 106
+registers on each side find no partner, and the one-bit arrays
+(``bq_half``, ``bq_term``, ``walk_run``) pair by name with the wrong
+element. Synthesis already keeps every register. The two earlier attempts
+had named single registers under ``[[retimed]]`` and declared the arrays
+packed.
+
+=============  ==================================================  ======================================
+run            change                                              rtl check
+=============  ==================================================  ======================================
+rtl0           none (R1b)                                          open, 250 unproved
+rtl1           ``[[retimed]]`` for ``u_core.u_sequencer.*``        pass 7 of 7; 1,050 of 51,364 points
+                                                                   on 20,000 random cycles, no difference
+rtl_bits       synthesis reading arrays bit by bit (trial)         pass 7 of 7; 148,228 cells, registers
+                                                                   renamed across the design
+rtl_patch2     each walker and queue entry its own register        pass 7 of 7, 16,151 of 16,151 paired
+               in a generate block (RTL patch, trial)
+=============  ==================================================  ======================================
+
+The module-wide entry is kept (commit 626bead). The sequencer's points then
+rest on the check's random cycles instead of proof, while the equivalence
+checker proves the RTL equal to synthesis (2,439 of 2,439 points) and the
+equiv check proves synthesis equal to the final netlist. The RTL patch
+would let every register pair by name, but it changes the frozen RTL, and
+the synthesis setting renames registers that the crossing list and the
+scripts use, so neither was applied.
+
+Cloning link
+------------
+
+Only ``bc_pre_acc[0..5]`` are cloned (79 clones). Each clone has its
+source's D input, no enable and no reset. The link from the netlist with
+the clones merged back to the layout netlist ended without an answer
+(exit 2) in every setting tried: reset mode with clone hints (559 s),
+registers without reset coupled (876 s), settled mode with and without
+hints (about 420 s), settled mode with name pairs for six tied-low
+registers, settled mode searching only moved registers (refused), replace
+mode with and without the reset (109 and 648 s), and reset mode with a
+start relation for every clone and its source (683 s). With the hints the
+step holds for every goal (67,187 of 67,187); what is never shown is that
+each clone equals its source after reset, since the reset leaves 13,725
+registers unset. The cloning report therefore relies on the two complete
+proofs, the equivalence checker's RTL to synthesis and the sign-off equiv
+check from synthesis to the final netlist (16,263 of 16,263 registers'
+next states), and fails unless both reports say pass for this DEF.
