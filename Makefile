@@ -89,7 +89,7 @@ placement-picture:
 # checks of what the command does not measure. SIGNOFF_ARGS=--record writes
 # the run's figures into runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: layout views
+signoff: place layout views
 	$(MAKE) --no-print-directory feed-points
 	signoff run signoff/seedeater.toml --out $(SIGNOFF_OUT) -j $(PNR_THREADS) $(SIGNOFF_ARGS)
 	python3 scripts/balance.py $(SIGNOFF_OUT)
