@@ -178,3 +178,71 @@ registers unset. The cloning report therefore relies on the two complete
 proofs, the equivalence checker's RTL to synthesis and the sign-off equiv
 check from synthesis to the final netlist (16,263 of 16,263 registers'
 next states), and fails unless both reports say pass for this DEF.
+
+S3, the full run on R4 from a clean checkout
+--------------------------------------------
+
+S3 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+6139ff1 with an empty build folder. The flow rebuilt layout R4 byte for
+byte (the routed DEF of R4, of S3, of the CI dry run and of the release
+build have the same checksum). The first attempt was stopped by the
+machine's out-of-memory killer during the DRC and LVS decks, while a CI
+dry run shared the machine; ``make signoff`` was started again in the same
+clone, reusing the layout that the first attempt had built, and the
+sign-off command ran whole::
+
+    SIGNOFF PASS seedeater: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: setup_slack_ns=0.396239 hold_slack_ns=0.065712 power_mw=108.09 ir_drop_pct=0.0518
+
+==========================  ==================================================================
+Check                       S3
+==========================  ==================================================================
+slack                       39 of 39; setup +0.396 ns (slow), hold +0.066 ns (fast), both modes
+clocks                      16 of 16; port registers at most 0.085 ns from the mean
+electrical, sdc, etc.       electrical 19, sdc 23, constrained 19, exceptions 3, corners 12
+routing, antenna            6 of 6 (0 router violations), 1 of 1
+drc, lvs                    main decks 3 of 3 with no violation (extra rules not run), LVS 12 of 12
+grid, ir                    7 of 7; VDD 0.052%, VSS 0.046%, fed at 560 and 525 chip feed points
+power                       108.1 mW on the workload at the typical corner (clock 26.1, SRAMs 6.5)
+bench, gatesim              15 of 15; 22 of 22 on the synthesized and the final netlist
+coverage                    lines 99.43%, branches 98.15%
+mutants                     29 of 30 (96.7%), 16 of 20 in control (80%)
+equiv, rtl                  6 of 6 (16,263 registers); 7 of 7 with the sequencer retimed, 1,049
+                            of 51,364 points on random cycles
+structure, crossings        7 of 7, 7 of 7
+goals                       9 of 9, die 2,673.12 x 2,324.70 um (6,214,202 um2) inside the lock
+==========================  ==================================================================
+
+After the command, ``make signoff`` ran the project's scripts. The balance
+script passed (ep01 to ep06 at 0.586, 0.396, 0.506, 0.908, 0.483 and
+0.999 ns, all inside 0 to 2.245 ns), as did the IR map, the clock report,
+the scan shift and the four-state simulation. It then stopped at the
+floorplan check, because the signoff target did not build the placed DEF
+that the check reads (fixed in d149bf5). The remaining steps were run by
+hand in the same clone at 9148dc8, which differs from 6139ff1 only in that
+Makefile line and in documents: ``make place``, then the floorplan check
+(205,545 items passed, utilization 62.0%), the equivalence links, the
+cloning report, the SRAM trace, the views check, the model check and the
+placement picture. All passed::
+
+    floorplan check: utilization 62.0% (target 62%, sized by utilization), 205545 passed, 0 failed
+    rtl_to_synthesis: eqcheck exit 0 after 53 s
+    synthesis_to_merged: eqcheck exit 0 after 6 s
+    copies 217, of which clones 79
+    largest load count per copy 32 (limit 32), over the limit 0
+    proof signoff .../signoff/report.json: equiv check pass, 6 items
+    cloning report passed
+    sram trace: PASS
+    views check: PASS, 0 failures
+    30 figures, 30 equal to the model, 0 not
+
+The placement picture equals ``runs/placement_units.png`` byte for byte.
+
+The clock report (slow corner, extracted) gives ``core_clk`` 15,937 sinks
+at 1.655 to 1.865 ns (0.210 ns spread) and ``ctl_clk`` 293 sinks at 0.756
+to 0.770 ns. The SRAM clock lead spans 0.085 ns (factor bank 0, whose chain
+starts at the root hub) to 1.003 ns; every SRAM pin still meets hold at
+both corners, so the aim of 0.7 ns is not reached at the banks farthest
+from the root and is not needed there.
+
+``runs/signoff.csv`` holds S3's figures, written by the run itself.
