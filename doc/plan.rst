@@ -1495,8 +1495,17 @@ its commit message gives that reason. The outline above is fixed with it.
 Open items
 ==========
 
-- Stage balance is judged by ``scripts/balance.py`` on the sign-off timing;
-  its result and the other misses of the sign-off run stand in
-  ``runs/signoff_first.rst`` and ``signoff/pending``.
+The full sign-off run S3 passed every check on layout R4, and the balance
+script put every stage inside its window (``runs/signoff_runs.rst``). What
+remains open:
+
 - The four-lane design holds about 48% more cells than the requirement's
   estimate of 100,000 (see Lane count and area).
+- The rtl check passes only with the sequencer listed as retimed, so the
+  sequencer's points rest on random cycles there. The equivalence checker
+  proves the RTL equal to synthesis.
+- The equivalence checker gives no answer on the link through the cloned
+  ``bc_`` registers. The cloning report relies on the two complete proofs.
+- Five mutants survive at four lanes (``runs/mutants.rst``).
+- The kit's extra DRC rules and the density rules are not part of the
+  sign-off run (``runs/drc_extra.rst``).
