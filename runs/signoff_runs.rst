@@ -246,3 +246,21 @@ both corners, so the aim of 0.7 ns is not reached at the banks farthest
 from the root and is not needed there.
 
 ``runs/signoff.csv`` holds S3's figures, written by the run itself.
+
+Release run
+-----------
+
+The release run is ``signoff run signoff/seedeater.toml --release`` in a
+fresh clone of commit 9148dc8, which adds S3's ``runs/signoff.csv`` to the
+code of S3. Its layout was built by ``make layout`` in that clone from an
+empty build folder (at 547dcb2, which differs from 9148dc8 only in
+documents, the Makefile's signoff line and the figures file) and is the
+same file as S3's::
+
+    PASS  rtl          7 of 7 items passed, 3699 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS seedeater: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal S3's (setup +0.39624 ns, hold +0.065712 ns, 108.09 mW),
+so the record check passed on all 21 figures.
