@@ -9,74 +9,115 @@ slices every QPSK or 16QAM symbol in a back substitution that feeds each
 decision into the rows still to come. It holds ten SRAM macros and, at four
 lanes, 148,635 synthesized standard cells.
 
-![routed layout at four lanes](runs/layout_routed.png)
+<img src="runs/placement_units.png" width="480" alt="placed cells by unit">
 
-The RTL is frozen (see below). The flow runs from synthesis to a merged GDS
-with the project's own clock tree, SRAM clock lead, hold repair at both
-corners and an ECO stage on the routed database. The design is **not
-signed off**: the full sign-off run S2 passed 28 checks and failed one, the
-RTL check, which cannot pair the registers of two-dimensional arrays in the
-sequencer by name (see `signoff/pending`).
+The placement above colours each cell by unit (lanes red, reciprocal unit
+orange, slice unit blue, sequencer purple, Gram expander green, input and
+bank logic pink, register port cyan, SRAMs dark grey); the routed picture
+is `runs/layout_routed.png`.
 
-Figures come from the full sign-off run S2 on layout R1 (commit 8eba272,
-which holds the frozen RTL; the layout is unchanged at the commit that
-lands this README). Run names refer to `runs/runs.rst` and
+The design is **signed off**: the full sign-off run S3, one `make signoff`
+from a clean checkout with an empty build folder, ended SIGNOFF PASS at
+`seedeater` with 29 checks passed and nothing pending, and every script of
+the project's own passed on the same build. Figures come from S3 on layout
+R4 (commit 6139ff1, the code of release 1.0, and the release run at 9148dc8; `runs/signoff_runs.rst`,
+`runs/signoff.csv`). Run names refer to `runs/runs.rst` and
 `runs/signoff_runs.rst`.
+
 
 ## Targets and results
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, both corners, both modes | 9.259 ns (108 MHz) | setup +0.365 ns, TNS 0 | S2 | met |
-| hold, slow and fast corner | >= 0 | +0.052 ns; SRAM pins +0.136 ns slow, +0.085 ns fast | S2 | met |
-| control clock | 26.042 ns, asynchronous | crossings bounded by set_max_delay 9.259 ns, 7 of 7 crossing items | S2 | met |
-| port registers near the mean arrival | 500 ps with macros | 65 ps worst of 393 (core_clk), 32 ps of 62 (ctl_clk) | S2 | met |
-| clock skew, insertion delay (own report) | | core_clk 0.168 ns skew, 1.82 to 1.98 ns; SRAM lead 0.27 to 0.78 ns (slow) | R1 | measured |
-| stage balance (own script) | every ep stage at 0 to 2.245 ns slack | 0.404 to 1.096 ns, all six inside | R1 | met |
-| broadcast cloning (own report) | no copy above 32 loads; equivalence | largest 32 of 217 copies; clone link of the equivalence check unproved | R1 | open |
-| timeslot at 8 lanes (locked goal) | <= 36,000 cycles | 30,612.5 (56,075 at 4 lanes, normalized) | S2 | met |
-| lane count | 4 to 12 | 4 | S2 | met |
-| cells | about 100,000 (estimate) | 148,635 synthesized | S2 | 49% over the estimate |
-| outline | 1.15:1 at 62% starting utilization | 2,673.12 x 2,324.70 um, 62.0% | R1 | met, frozen |
-| static IR drop | <= 3% per rail | 0.058% (fed at every TopMetal1 pin) | S2 | met |
-| power | | 106.5 mW on the workload (typical corner) | S2 | measured |
-| routing, antennas, DRC, LVS | clean | 0 router violations; routing, antenna, main DRC decks, LVS pass | S2 | met (extra DRC rules not run) |
-| equivalence | final netlist equal to the RTL | equivalence check RTL to synthesis proved; equiv (final to synthesized) pass; rtl check fails | S2 | open |
-| bench, gate-level runs | pass | 15 of 15 on RTL; 22 of 22 on the two netlists | S2 | met |
-| coverage | 90% lines and branches | 99.43% lines, 98.15% branches | S2 | met |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20; 5 survivors show nothing at the ports at four lanes | S2 | met, survivors listed |
-| scan | 8 chains, one clock each | 7 x 2,276 to 2,277 flops on core_clk, 293 on ctl_clk; shift simulation passes | R1 | met |
-| four-state after reset | no control output unknown | passes on the routed netlist and the RTL | R1 | met |
+| core clock, both corners, both modes | 9.259 ns (108 MHz) | setup +0.396 ns, TNS 0 | S3 | met |
+| hold, slow and fast corner | >= 0 | +0.066 ns, SRAM pins included | S3 | met |
+| control clock | 26.042 ns, asynchronous | crossings bounded by set_max_delay 9.259 ns, 7 of 7 crossing items | S3 | met |
+| port registers near the mean arrival | 500 ps with macros | 85 ps worst | S3 | met |
+| clock skew, insertion delay (own report) | | core_clk 1.655 to 1.865 ns slow, 0.749 to 0.825 ns fast; ctl_clk 0.756 to 0.770 ns slow; SRAM lead by buffer chains | S3 | measured |
+| stage balance (own script) | every ep stage at 0 to 2.245 ns slack | 0.396 to 0.999 ns, all six inside | S3 | met |
+| broadcast cloning (own report) | no copy above 32 loads; equivalence | 217 copies (79 clones), largest 32 loads; both proofs that cover the copies pass | S3 | met |
+| timeslot at 8 lanes (locked goal) | <= 36,000 cycles | 30,612.5 (56,075 at 4 lanes, normalized); schedule model equal to the RTL at 4, 8 and 12 lanes | S3 | met |
+| lane count | 4 to 12 | 4 | S3 | met |
+| die outline (locked goals) | 2,673.0 to 2,673.2 by 2,324.6 to 2,324.8 um | 2,673.12 x 2,324.70 um, 6,214,202 um2 | S3 | met |
+| cells | about 100,000 (estimate) | 148,635 synthesized | S3 | 49% over the estimate |
+| static IR drop, fed at the chip's TopMetal2 crossings | <= 3% per rail | VDD 0.052%, VSS 0.046% (0.62 and 0.56 mV) | S3 | met |
+| power | | 108.1 mW on the workload (typical corner) | S3 | measured |
+| routing, antennas, DRC, LVS | clean | 0 router violations; routing, antenna, main DRC decks, LVS pass; extra rules clean on the same layout | S3 | met |
+| equivalence | final netlist equal to the RTL | rtl check passes (sequencer retimed); equiv check (synthesis to final) proves 16,263 registers; the equivalence checker proves RTL to synthesis | S3 | met |
+| SRAM pin trace (own check) | gate-level stand-in for the bank and queue assertions | 113,191 cycles of all ten SRAMs' inputs equal to the RTL's | S3 | met |
+| bench, gate-level runs | pass | 15 of 15 on RTL; 22 of 22 on the two netlists | S3 | met |
+| coverage | 90% lines and branches | 99.43% lines, 98.15% branches | S3 | met |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20; 5 survivors listed | S3 | met, survivors listed |
+| scan | 8 chains, one clock each | 7 x 2,276 to 2,277 flops on core_clk, 293 on ctl_clk; shift simulation passes | S3 | met |
+| four-state after reset | no control output unknown | passes on the routed netlist and the RTL | S3 | met |
+| hand-off views (own check) | abstract and models equal to the block | 384 of 384 port arcs within 5 ps or 1% at each corner; keep-out open on Metal1 to Metal5 | S3 | met |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the
-review table (`doc/design_review.rst`), the bit-exact reference model, the
-RTL at full size (frozen), the testbench, constraints for both modes,
-synthesis, floorplan, power grid, scan swap and stitching, cloning,
-placement, the clock trees with the SRAM clock lead, setup and hold repair
-at both corners, routing, the ECO stage, the GDS merge, the hand-off views,
-and the scripts for the clock report, stage balance, cloning report, scan
-shift and four-state simulations, each seen to fail on a bad input.
+review table (`doc/design_review.rst`), the bit-exact reference model and
+the schedule model (equal to the RTL's cycle counts at 4, 8 and 12 lanes),
+the RTL at full size (frozen), the testbench, constraints for both modes,
+synthesis, floorplan, the power grid with core Metal5 straps, scan swap and
+stitching, cloning, placement, the clock trees with the SRAM clock lead,
+setup and hold repair at both corners, routing, the ECO stage, the GDS
+merge, the hand-off views with their own check, the integration notes, and
+the project's own scripts (clock report, stage balance, cloning report,
+scan shift and four-state simulations, SRAM pin trace, feed points, IR
+map, views check, floorplan check), each seen to fail on a bad input.
 
-Open, each with its reason in `signoff/pending` or `runs/signoff_runs.rst`:
+Open or weak, with the reason in the run records:
 
-- The RTL check of the sign-off command fails on 106 registers of the
-  sequencer's two-dimensional arrays, which it cannot pair by name. Declaring
-  the arrays packed made it worse (5,196 unproved), so the RTL stays as
-  frozen and the row is marked as a limit of the command; the equivalence
-  checker (RTL to synthesis) and the equiv check (synthesis to final)
-  stand in.
-- The equivalence chain proves the RTL equal to synthesis with the equivalence checker, and
-  the sign-off command proves the final netlist equal to synthesis, but
-  the equivalence checker gives no answer on the link through the cloned registers.
-- The kit's extra DRC rules did not finish within an hour and were left
-  for release; density was not checked. IR drop is fed at every TopMetal1
-  pin shape, not at the chip's real feed points.
-- The bank-conflict and queue assertions are not checked at gate level.
+- The kit's extra DRC rules are not part of the sign-off runs. Run once on
+  layout R4 they finished with no violation after 3 h 6 min
+  (`runs/drc_extra.rst`). The block carries no metal fill and density was
+  not checked; the chip fills it (`doc/integration.rst`, Fill and density).
+- The rtl check passes with the sequencer listed as retimed, because the
+  check's RTL reader flattens its unpacked arrays while synthesis names their
+  registers by element. Those points rest on the check's random cycles, not
+  on proof; the equivalence checker proves RTL and synthesis equal and the
+  equiv check proves synthesis and the final netlist equal. A patch that
+  gives each array element its own register would let the entry go, but it
+  changes the frozen RTL and was not applied.
+- The equivalence checker gives no answer on the link through the cloned
+  `bc_` registers (nine settings tried, `runs/signoff_runs.rst`). The
+  cloning report relies on the two complete proofs instead and fails unless
+  both pass.
+- Five mutants survive at four lanes (`runs/mutants.rst`); 102 and 106 are
+  caught at eight lanes, and no proof could clear any of them.
+- The RTL bench fails from a random start: the `queued_address_read`
+  assertion fires before reset has acted. The sign-off bench starts from
+  reset and does not see it.
 - The design holds 49% more cells than the 100,000 estimate.
-- Five mutants survive; they change nothing at the ports at four lanes.
-- The schedule model does not yet follow the RTL's read rules.
+- The IR figure assumes TopMetal2 rails 10 um wide every 150 um per net; the
+  chip must rerun it with its real rails.
+
+## Release 1.0
+
+Release 1.0 is commit 9148dc8: the code of S3 (6139ff1, with the signoff
+target also building the placed DEF) and S3's figures in
+`runs/signoff.csv`.
+
+| run | what | verdict |
+|---|---|---|
+| S3 | `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 6139ff1 | SIGNOFF PASS, 29 checks; every project script passed |
+| release | `signoff run signoff/seedeater.toml --release` from a clean checkout of 9148dc8 | SIGNOFF PASS, 30 checks, record included |
+| extra DRC | the kit's extra rules on the same layout | 0 violations |
+
+Signed off: the block at four lanes, every check of the sign-off command
+and every project script, at the targets in the table above. Not signed
+off or weak: the items listed above (rtl points of the sequencer on random
+cycles, the clone link without a proof of its own, five surviving mutants,
+density left to the chip, the assumed chip feed points).
+
+The hand-off views come from `make views` on the routed layout, into
+`build/flow/views`: GDS, LEF with the keep-out open, Liberty at the slow
+and fast corners (one corner a session), the routed netlist, SPEF for each
+corner and the SDC of both modes. `make check-views` holds them to the
+block. The reference model and its vectors are in `model/` and
+`tests/cases/` (`make model-check`, `doc/model.rst`). The integration notes
+are `doc/integration.rst`.
+
 
 ## RTL freeze and outline
 
@@ -105,21 +146,25 @@ The test command is
     make test
 
 It runs the sign-off command on the lock, design, testbench, coverage and
-mutants, the model's and scripts' tests (`pytest`), the flow at full size
-from synthesis to GDS, `signoff run --early` on the placed design, the
-floorplan and scan-chain check, the scan shift and four-state simulations
-on the routed netlist (each also on a broken copy, which must fail), the
-RTL four-state simulation, the equivalence links that prove, with a broken
-netlist that must fail, the cloning report, the clock report, and the
-sign-off command's layout and timing checks on the routed design, which
-fail on any miss that `signoff/pending` does not list. `.ci/run` installs
-what it needs and calls it.
+mutants, the model's and scripts' tests (`pytest`), the model check (the
+vectors regenerated and the schedule model against the RTL's cycle
+counts), the flow at full size from synthesis to GDS, `signoff run
+--early` on the placed design, the floorplan and scan-chain check, the
+feed-point check, the scan shift, four-state and SRAM pin-trace
+simulations on the routed netlist (each also on a broken copy, which must
+fail), the RTL four-state simulation, the equivalence links that prove with
+a broken netlist that must fail, the sign-off command's layout and timing
+checks with its equiv check on the routed design, the cloning report, the
+clock report, and the hand-off views with their check. `.ci/run` installs
+what it needs and calls it; it takes about 40 minutes.
 
-`make signoff` builds the layout and the hand-off views (`make views`:
-GDS, LEF, Liberty at each corner, netlist, SPEF, SDC) and runs the whole
-sign-off, then the balance script, the clock report, the scan shift and
-four-state simulations, the floorplan check, the full equivalence chain and
-the cloning report.
+`make signoff` builds the layout and the views and runs the whole sign-off
+command (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`), then the
+balance script, the IR map, the clock report, the scan shift, four-state
+and SRAM trace simulations, the floorplan check, the equivalence links, the
+cloning report, the views check, the model check and the placement
+picture. The reference model runs on its own with `make model-check`
+(`doc/model.rst`).
 
 The project needs the machine's `signoff` command, OpenROAD-flow-scripts
 with the IHP SG13G2 platform in `$FLOW_HOME`, the kit in `$PDK_ROOT`,
@@ -133,12 +178,12 @@ and runs again when their content changes.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `seedeater.sv` |
-| `tb/` | the top-level testbench, the scan shift and four-state testbenches |
+| `tb/` | the top-level testbench, the scan shift, four-state and SRAM trace testbenches |
 | `model/` | the reference model, the schedule model and the case generator |
 | `tests/` | the model's and scripts' tests, with their cases (`tests/cases/`) |
-| `flow/` | constraints, floorplan generator, grid, placement, clock tree, routing and ECO scripts, clock report |
+| `flow/` | constraints, floorplan generator, grid, placement, clock tree, routing and ECO scripts, view sessions, clock and global-route reports |
 | `tools/` | everything that names the tools |
-| `scripts/` | the project's own checks (floorplan and chains, balance, cloning report) and generators |
+| `scripts/` | the project's own checks (floorplan and chains, balance, cloning report, views, SRAM trace, feed points, IR map) and generators, pictures included |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table, run records and pictures |
