@@ -261,7 +261,6 @@ module sequencer #(
 
   logic [8:0]  walk_row [Half];
   logic [5:0]  walk_step [Half];
-  logic        walk_run [Half];
   logic        walk_term [Half];
   logic [8:0]  walk_k [Half];
   logic [4:0]  walk_o [Half];
@@ -416,11 +415,11 @@ module sequencer #(
 
   // back-substitution request queues, one per lane pair
   logic [1:0]            walk_queue_fill [Half];
-  logic                  bq_term [Half][2];
-  logic [2:0]            bq_bank [Half][2];
-  logic [9:0]            bq_addr [Half][2];
-  logic                  bq_half [Half][2];
-  logic [4:0]            bq_k [Half][2];
+  logic                  bq_term [Half];                 // queue heads
+  logic [2:0]            bq_bank [Half];
+  logic [9:0]            bq_addr [Half];
+  logic                  bq_half [Half];
+  logic [4:0]            bq_k [Half];
 
   // SCOREBOARD OF THE LAST TWO COLUMNS
   logic [31:0]           done_mask [2];
@@ -508,14 +507,14 @@ module sequencer #(
       end
     end else if (phase == Back && back_active) begin
       for (int pair = 0; pair < Half; pair++) begin
-        lane_term[pair] = bq_term[pair][0];
+        lane_term[pair] = bq_term[pair];
         lane_first[pair] = (back_step == back_first);
-        lane_half[pair] = bq_half[pair][0];
-        lane_needs_word[pair] = bq_term[pair][0];
-        lane_req[pair] = bq_term[pair][0] && !word_early[pair] && walk_queue_fill[pair] != 2'd0;
+        lane_half[pair] = bq_half[pair];
+        lane_needs_word[pair] = bq_term[pair];
+        lane_req[pair] = bq_term[pair] && !word_early[pair] && walk_queue_fill[pair] != 2'd0;
         req_valid[pair] = lane_req[pair];
-        req_bank[pair] = bq_bank[pair][0];
-        req_addr[pair] = bq_addr[pair][0];
+        req_bank[pair] = bq_bank[pair];
+        req_addr[pair] = bq_addr[pair];
       end
       req_valid[LANES] = !back_diag_done;
       req_bank[LANES] = diag_cur_bank;
@@ -820,13 +819,13 @@ module sequencer #(
     if (phase == Back) begin
       for (int pair = 0; pair < Half; pair++) begin
         for (int copy = 0; copy < 2; copy++) begin
-          s1_bank[pair + copy * Half] <= bq_bank[pair][0];
+          s1_bank[pair + copy * Half] <= bq_bank[pair];
           s1_new[pair + copy * Half] <= step_go && lane_term[pair];
           s1_to_hold[pair + copy * Half] <= 1'b0;
           s1_direct[pair + copy * Half] <= step_go && grant[pair];
-          s1_half[pair + copy * Half] <= bq_half[pair][0];
+          s1_half[pair + copy * Half] <= bq_half[pair];
           s1_mode[pair + copy * Half] <= ModeBack;
-          s1_x_k[pair + copy * Half] <= bq_k[pair][0];
+          s1_x_k[pair + copy * Half] <= bq_k[pair];
         end
       end
       for (int lane = 2 * Half; lane < LANES; lane++) begin
@@ -1257,71 +1256,82 @@ module sequencer #(
 
   assign walk_pop = (phase == Back) && back_active && step_go;
 
-  always_comb begin
-    for (int pair = 0; pair < Half; pair++) begin
-      walk_push[pair] = walk_run[pair] && (walk_queue_fill[pair] != 2'd2 || walk_pop);
-    end
-  end
+  // Each walker and queue entry is a register of its own, because the RTL
+  // check's reader and synthesis name the bits of unpacked arrays differently.
+  for (genvar pair = 0; pair < Half; pair++) begin : g_back
+    logic [8:0] row;
+    logic [5:0] order_step;
+    logic       run;
+    logic [1:0] fill;
+    logic       head_term, tail_term;
+    logic [2:0] head_bank, tail_bank;
+    logic [9:0] head_addr, tail_addr;
+    logic       head_half, tail_half;
+    logic [4:0] head_k, tail_k;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int pair = 0; pair < Half; pair++) begin
-        walk_row[pair] <= 9'd0;
-        walk_step[pair] <= 6'd0;
-        walk_run[pair] <= 1'b0;
-        walk_queue_fill[pair] <= 2'd0;
-      end
-    end else begin
-      for (int pair = 0; pair < Half; pair++) begin
-        if (back_start) begin
-          walk_row[pair] <= 9'(LastRow);
-          walk_step[pair] <= 6'(BackSteps - 1);
-          walk_run[pair] <= 1'b1;
-          walk_queue_fill[pair] <= 2'd0;
-        end else begin
-          walk_queue_fill[pair] <= walk_queue_fill[pair] + 2'(walk_push[pair]) - 2'(walk_pop);
-          if (walk_push[pair]) begin
-            if (walk_step[pair] == 6'(BackSteps - 1)) begin
-              if (walk_row[pair] == 9'd0) begin
-                walk_run[pair] <= 1'b0;
-              end else begin
-                walk_row[pair] <= walk_row[pair] - 9'd1;
-                walk_step[pair] <= 6'(walk_first[pair]);
-              end
+    assign walk_push[pair] = run && (fill != 2'd2 || walk_pop);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        row <= 9'd0;
+        order_step <= 6'd0;
+        run <= 1'b0;
+        fill <= 2'd0;
+      end else if (back_start) begin
+        row <= 9'(LastRow);
+        order_step <= 6'(BackSteps - 1);
+        run <= 1'b1;
+        fill <= 2'd0;
+      end else begin
+        fill <= fill + 2'(walk_push[pair]) - 2'(walk_pop);
+        if (walk_push[pair]) begin
+          if (order_step == 6'(BackSteps - 1)) begin
+            if (row == 9'd0) begin
+              run <= 1'b0;
             end else begin
-              walk_step[pair] <= walk_step[pair] + 6'd1;
+              row <= row - 9'd1;
+              order_step <= 6'(walk_first[pair]);
             end
+          end else begin
+            order_step <= order_step + 6'd1;
           end
         end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int pair = 0; pair < Half; pair++) begin
+    always_ff @(posedge clk) begin
       if (walk_pop) begin
-        bq_term[pair][0] <= bq_term[pair][1];
-        bq_bank[pair][0] <= bq_bank[pair][1];
-        bq_addr[pair][0] <= bq_addr[pair][1];
-        bq_half[pair][0] <= bq_half[pair][1];
-        bq_k[pair][0] <= bq_k[pair][1];
+        head_term <= tail_term;
+        head_bank <= tail_bank;
+        head_addr <= tail_addr;
+        head_half <= tail_half;
+        head_k <= tail_k;
       end
       if (walk_push[pair]) begin
-        if (walk_queue_fill[pair] - 2'(walk_pop) == 2'd0) begin
-          bq_term[pair][0] <= walk_term[pair];
-          bq_bank[pair][0] <= map_bank[pair];
-          bq_addr[pair][0] <= map_addr[pair];
-          bq_half[pair][0] <= walk_o[pair][0];
-          bq_k[pair][0] <= walk_k[pair][4:0];
+        if (fill - 2'(walk_pop) == 2'd0) begin
+          head_term <= walk_term[pair];
+          head_bank <= map_bank[pair];
+          head_addr <= map_addr[pair];
+          head_half <= walk_o[pair][0];
+          head_k <= walk_k[pair][4:0];
         end else begin
-          bq_term[pair][1] <= walk_term[pair];
-          bq_bank[pair][1] <= map_bank[pair];
-          bq_addr[pair][1] <= map_addr[pair];
-          bq_half[pair][1] <= walk_o[pair][0];
-          bq_k[pair][1] <= walk_k[pair][4:0];
+          tail_term <= walk_term[pair];
+          tail_bank <= map_bank[pair];
+          tail_addr <= map_addr[pair];
+          tail_half <= walk_o[pair][0];
+          tail_k <= walk_k[pair][4:0];
         end
       end
     end
+
+    assign walk_row[pair] = row;
+    assign walk_step[pair] = order_step;
+    assign walk_queue_fill[pair] = fill;
+    assign bq_term[pair] = head_term;
+    assign bq_bank[pair] = head_bank;
+    assign bq_addr[pair] = head_addr;
+    assign bq_half[pair] = head_half;
+    assign bq_k[pair] = head_k;
   end
 
   // PHASES
