@@ -111,6 +111,27 @@ pnr-clock-report:
 	done
 	cat $(FLOW_BUILD)/clock_slow.rpt $(FLOW_BUILD)/clock_fast.rpt
 
+# WORST PATHS
+# The worst setup path of each ep stage in a session at the slow corner on
+# the sign-off run's parasitics, then a summary of those and of the sign-off
+# run's own worst setup (slow) and hold (fast) paths in the func mode.
+PATH_DIR = $(FLOW_BUILD)/reports
+SIGNOFF_TIMING = $(SIGNOFF_OUT)/timing/func
+pnr-path-report:
+	mkdir -p $(PATH_DIR)
+	python3 scripts/balance.py $(SIGNOFF_OUT) --endpoints $(PATH_DIR)/stage_ends.txt > $(PATH_DIR)/balance.txt || true
+	test "$$(wc -l < $(PATH_DIR)/stage_ends.txt)" -eq 6 || { cat $(PATH_DIR)/balance.txt; exit 1; }
+	cd $(ORFS_RESULTS) && RESULTS_DIR=. PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	    ENDPOINTS=$(PATH_DIR)/stage_ends.txt PATH_REPORT=$(PATH_DIR)/stage_paths.rpt \
+	    $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_DIR)/flow/path_report.tcl \
+	    > $(FLOW_BUILD)/path_report.log 2>&1 || { tail -20 $(FLOW_BUILD)/path_report.log; exit 1; }
+	{ python3 scripts/path_summary.py $(SIGNOFF_TIMING)/slow_*/setup.rpt --group core_clk --count 5 && \
+	  python3 scripts/path_summary.py $(SIGNOFF_TIMING)/fast_*/hold.rpt --count 5 && \
+	  python3 scripts/path_summary.py $(PATH_DIR)/stage_paths.rpt; } > $(PATH_DIR)/worst_paths.txt \
+	    || { cat $(PATH_DIR)/worst_paths.txt; exit 1; }
+	cat $(PATH_DIR)/worst_paths.txt
+.PHONY: pnr-path-report
+
 # HAND-OFF VIEWS
 # Each corner's parasitics, timing model and (at the slow corner) abstract are
 # written in a laypnr session of its own, since with both corners loaded the
