@@ -43,6 +43,11 @@ views: layout
 clock-report: layout
 	$(MAKE) --no-print-directory pnr-clock-report
 
+# Five worst setup and hold paths of the sign-off run and the worst path of
+# each ep stage.
+path-report:
+	$(MAKE) --no-print-directory pnr-path-report
+
 # CHECKS
 STDCELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 check-floorplan:
@@ -94,7 +99,7 @@ signoff: place layout views
 	signoff run signoff/seedeater.toml --out $(SIGNOFF_OUT) -j $(PNR_THREADS) $(SIGNOFF_ARGS)
 	python3 scripts/balance.py $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory ir-map clock-report scan-shift four-state check-floorplan equiv-synthesis \
-	    cloning-report sram-trace check-views model-check placement-picture
+	    cloning-report sram-trace check-views model-check placement-picture path-report
 
 pytest:
 	python3 -m pytest -q tests
@@ -111,5 +116,5 @@ test: bench pytest model-check place early check-floorplan layout feed-points sc
     four-state four-state-broken four-state-rtl sram-trace sram-trace-broken equiv-synthesis equiv-broken \
     routed cloning-report clock-report views check-views
 
-.PHONY: all synth floorplan place layout views clock-report check-floorplan early bench routed feed-points ir-map \
+.PHONY: all synth floorplan place layout views clock-report path-report check-floorplan early bench routed feed-points ir-map \
     placement-picture signoff pytest test

@@ -101,6 +101,7 @@ def main():
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corner", default="slow", help="corner folder prefix")
     parser.add_argument("--stages", type=int, default=STAGES)
+    parser.add_argument("--endpoints", help="file to take the worst endpoint of each stage, one pin a line")
     args = parser.parse_args()
 
     low, high = window()
@@ -128,6 +129,9 @@ def main():
         inside = low <= slack <= high
         failures += not inside
         print(f"{label:<6} {count:>9} {slack:>9.3f} {'yes' if inside else 'NO':<9}  {endpoint} <- {startpoint}")
+    if args.endpoints:
+        pins = [worst[stage][1] for stage in range(1, args.stages + 1) if stage in worst]
+        Path(args.endpoints).write_text("".join(pin + "\n" for pin in pins))
     extra = sorted(s for s in worst if s > args.stages or s < 1)
     for stage in extra:
         print(f"ep{stage:02d}   registers found beyond the {args.stages} planned stages")
