@@ -1089,9 +1089,9 @@ South-wall width check
 Banks 3 to 5 sit flush with the south core edge from its west end, 10 um
 apart, mirrored so that their pins face north. A pin channel of at least
 50 um lies between the wall's east end and the core edge. It carries the
-register port, clocks, resets and scan (101 pins) to the control block at
-its north mouth. The south pins are on Metal2 and Metal4 at 0.96 um on each
-layer, so 50 um holds 104 pins.
+register port, clocks, resets and scan (101 pins) into the band. The south
+pins are on Metal2 and Metal4 at 0.96 um on each layer, so 50 um holds 104
+pins.
 
 The wall takes 3 x 784.48 + 2 x 10 = 2,373.44 um, and with the 50 um
 channel it needs 2,423.44 um of core width. The frozen core is 2,652.96 um
@@ -1129,11 +1129,26 @@ Placement
   west core edge. Each pair faces across its own channel (about 100 um),
   which holds its stream logic, and its stream pins take 100 um of the west
   edge level with that channel.
-- Band. Two rows of ``LANES / 2`` lanes sit against the north and south
-  walls. A horizontal spine between the rows carries the ``bc_`` registers,
-  with the reciprocal unit at its centre, the Gram expander at its west end,
-  and the slice unit and output FIFO at its east end. The ``sym_*`` pins
-  take 100 um of the east edge at the middle of the band's east end.
+- Band. No unit is fenced. The placer sets the units inside the band from
+  timing and wire length, so their places follow the netlist and move from
+  one run to the next. The lanes form one block near the middle of the band
+  with the shared lane logic (``bc_`` registers, bank grant and adder tree)
+  among them, because the bank grant serves every lane in one cycle and the
+  ``bc_`` registers reach every lane. The reciprocal unit, a third of the
+  cell area, is placed in parts about 1.5 mm apart. Its large register
+  arrays (pivot buffer, row buffer, z windows) have few nets to the rest of
+  the block and fill the room that is left, and its pivot-scaler and
+  reciprocal pipelines follow the Gram expander. The slice unit, the
+  sequencer and the Gram expander take the room around the lanes, and the
+  register port sits in the south pin channel or north of it. The
+  ``sym_*`` pins take 100 um of the east edge at the middle of the band's
+  east end.
+- Rows of lanes against the walls, with a spine of the ``bc_`` registers,
+  the reciprocal unit, the Gram expander and the slice unit between them,
+  were tried with placement guides and dropped. The rows split the lanes
+  that the bank grant serves together, and the spine has no room for its
+  units at 62% utilization. The trial failed global routing with 57% more
+  wire than the flow (``runs/placement_plan.rst``).
 
 Macros block Metal1 to Metal4 and Metal5 runs east-west, so no signal
 crosses a wall north to south except through a gap. Signals are routed on
