@@ -107,7 +107,7 @@ def assign_units(names, neighbours):
             frontier.append(name)
     while frontier:
         name = frontier.popleft()
-        for other in neighbours.get(name, ()):
+        for other in sorted(neighbours.get(name, ())):
             if other not in unit:
                 unit[other] = unit[name]
                 frontier.append(other)
