@@ -75,7 +75,3 @@ output_pct = [0, 40]
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "registers are addressed by word, so reg_addr[1:0] are ignored, and no writable field is wider than 16 bits, so reg_wdata[31:16] are not used (interface note, register port)"
-
-[[retimed]]
-registers = ["u_core.u_sequencer.*"]
-reason = "the check's RTL reader flattens the sequencer's unpacked arrays (walk_row, walk_step, walk_queue_fill and the bq_ queue) into vectors with the first element on top, while synthesis names their flip-flops by element, so 106 registers pair by no name and ten one-bit ones pair with the wrong element; the equivalence checker proves the synthesized netlist equal to the RTL (make equiv-synthesis) and the equiv check proves the final netlist equal to the synthesized one"
