@@ -314,6 +314,25 @@ module cmac_lane (
   assign res_im = ep04_t_im;
 
   // CHECKS
+  // From a random start the synchronized reset can read high, or low for a
+  // single edge, over state that no reset has set, so the checks start only
+  // once it has fallen from high. Both flags are latches, which synthesis
+  // drops with the checks.
+  logic reset_high_seen = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_latch begin
+    if (rst_n) begin
+      reset_high_seen = 1'b1;
+    end
+  end
+
+  always_latch begin
+    if (!rst_n && reset_high_seen) begin
+      reset_seen = 1'b1;
+    end
+  end
+
   // The aligned product must fit the 64-bit accumulator.
   logic signed [35:0] product_re;
   logic signed [35:0] product_im;
@@ -325,15 +344,15 @@ module cmac_lane (
   assign aligned_re = 100'(product_re) <<< shift;
   assign aligned_im = 100'(product_im) <<< shift;
 
-  term_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  term_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !ep02_term || ((aligned_re[99:63] == {37{aligned_re[63]}}) && (aligned_im[99:63] == {37{aligned_im[63]}})));
-  hold_single_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  hold_single_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(op_arrive && op_to_hold && op_new));
-  result_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  result_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(job_done && !job_z && ep04_valid && !res_take));
-  a_fifo_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_fifo_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(a_pop && a_fill == 2'd0));
-  a_fifo_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_fifo_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(a_push && a_fill == 2'd2 && !a_pop));
 
 endmodule

@@ -82,9 +82,28 @@ module factor_bank_queue (
   end
 
   // CHECKS
-  queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // From a random start the synchronized reset can read high, or low for a
+  // single edge, over state that no reset has set, so the checks start only
+  // once it has fallen from high. Both flags are latches, which synthesis
+  // drops with the checks.
+  logic reset_high_seen = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_latch begin
+    if (rst_n) begin
+      reset_high_seen = 1'b1;
+    end
+  end
+
+  always_latch begin
+    if (!rst_n && reset_high_seen) begin
+      reset_seen = 1'b1;
+    end
+  end
+
+  queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(push && fill == 2'd2 && !pop));
-  queued_address_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  queued_address_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(rd_en && ((fill != 2'd0 && queue_addr0 == rd_addr) || (fill == 2'd2 && queue_addr1 == rd_addr))));
 
 endmodule

@@ -456,11 +456,30 @@ module lane_array #(
   end
 
   // CHECKS
-  z_pair: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // From a random start the synchronized reset can read high, or low for a
+  // single edge, over state that no reset has set, so the checks start only
+  // once it has fallen from high. Both flags are latches, which synthesis
+  // drops with the checks.
+  logic reset_high_seen = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_latch begin
+    if (rst_n) begin
+      reset_high_seen = 1'b1;
+    end
+  end
+
+  always_latch begin
+    if (!rst_n && reset_high_seen) begin
+      reset_seen = 1'b1;
+    end
+  end
+
+  z_pair: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     lane_z_valid[0] == lane_z_valid[1]);
-  z_lanes_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  z_lanes_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (lane_z_valid >> 2) == '0);
-  bank_mode: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  bank_mode: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(op_mode[LANES-1] == ModeZ));
 
 endmodule

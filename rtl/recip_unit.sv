@@ -559,9 +559,28 @@ module recip_unit (
   end
 
   // CHECKS
-  pending_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // From a random start the synchronized reset can read high, or low for a
+  // single edge, over state that no reset has set, so the checks start only
+  // once it has fallen from high. Both flags are latches, which synthesis
+  // drops with the checks.
+  logic reset_high_seen = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_latch begin
+    if (rst_n) begin
+      reset_high_seen = 1'b1;
+    end
+  end
+
+  always_latch begin
+    if (!rst_n && reset_high_seen) begin
+      reset_seen = 1'b1;
+    end
+  end
+
+  pending_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(r7_valid && pend_valid && !col_start));
-  diag_word_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  diag_word_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(r7_valid && diag_req && !diag_take));
 
 endmodule

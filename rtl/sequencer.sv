@@ -1448,6 +1448,25 @@ module sequencer #(
   assign res_urgent = lane_finish & res_pending & ~job_z;
 
   // CHECKS
+  // From a random start the synchronized reset can read high, or low for a
+  // single edge, over state that no reset has set, so the checks start only
+  // once it has fallen from high. Both flags are latches, which synthesis
+  // drops with the checks.
+  logic reset_high_seen = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_latch begin
+    if (rst_n) begin
+      reset_high_seen = 1'b1;
+    end
+  end
+
+  always_latch begin
+    if (!rst_n && reset_high_seen) begin
+      reset_seen = 1'b1;
+    end
+  end
+
   logic grant_clash;
 
   always_comb begin
@@ -1461,9 +1480,9 @@ module sequencer #(
     end
   end
 
-  one_read_per_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_read_per_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !grant_clash);
-  z_buffer_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  z_buffer_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(z_valid && zbuf_valid != 2'd0));
 
 endmodule

@@ -401,7 +401,26 @@ module slice_unit #(
   );
 
   // CHECKS
-  queues_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // From a random start the synchronized reset can read high, or low for a
+  // single edge, over state that no reset has set, so the checks start only
+  // once it has fallen from high. Both flags are latches, which synthesis
+  // drops with the checks.
+  logic reset_high_seen = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_latch begin
+    if (rst_n) begin
+      reset_high_seen = 1'b1;
+    end
+  end
+
+  always_latch begin
+    if (!rst_n && reset_high_seen) begin
+      reset_seen = 1'b1;
+    end
+  end
+
+  queues_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(take && (diag_wr == diag_rd || z_wr == z_rd)));
 
 endmodule

@@ -60,7 +60,27 @@ module sym_fifo #(
   assign sym_last = sym_valid && entry[read_ptr][32];
   assign free = 5'(DEPTH) - fill;
 
-  fifo_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // CHECKS
+  // From a random start the synchronized reset can read high, or low for a
+  // single edge, over state that no reset has set, so the checks start only
+  // once it has fallen from high. Both flags are latches, which synthesis
+  // drops with the checks.
+  logic reset_high_seen = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_latch begin
+    if (rst_n) begin
+      reset_high_seen = 1'b1;
+    end
+  end
+
+  always_latch begin
+    if (!rst_n && reset_high_seen) begin
+      reset_seen = 1'b1;
+    end
+  end
+
+  fifo_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (5'(push0) + 5'(push1) <= free + 5'(pop)));
 
 endmodule
