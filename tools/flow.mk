@@ -27,10 +27,12 @@ $(FLOW_BUILD)/synth/seedeater.v: $(RTL_FILES) flow/seedeater_func.sdc tools/synt
 
 # LAYOUT STAGES
 # The stock flow takes the netlist as given; its own synthesis step is skipped.
+# The stock flow goes by file dates, so the copies are refreshed only when
+# their content changes.
 $(ORFS_RESULTS)/1_2_yosys.v: $(FLOW_BUILD)/synth/seedeater.v flow/seedeater_func.sdc
 	mkdir -p $(@D)
-	cp $(FLOW_BUILD)/synth/seedeater.v $@
-	cp flow/seedeater_func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cmp -s $(FLOW_BUILD)/synth/seedeater.v $@ || cp $(FLOW_BUILD)/synth/seedeater.v $@
+	cmp -s flow/seedeater_func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc || cp flow/seedeater_func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 
 # The stock flow does not know the project's hooks and generated settings.
 # Each stage keeps a checksum of its inputs beside its database: when the
