@@ -379,13 +379,19 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     core = layout["core"]
-    (out / "floorplan.mk").write_text(
-        f"export DIE_AREA = {' '.join(str(v) for v in layout['die'])}\n"
-        f"export CORE_AREA = {' '.join(str(v) for v in core)}\n"
-    )
-    (out / "macros.tcl").write_text(macro_tcl(layout))
-    (out / "io.tcl").write_text(io_tcl(layout))
-    (out / "floorplan.json").write_text(json.dumps(layout, indent=2) + "\n")
+    # The layout stages go by file dates, so a file is rewritten only when
+    # its content changes.
+    outputs = {
+        "floorplan.mk": f"export DIE_AREA = {' '.join(str(v) for v in layout['die'])}\n"
+                        f"export CORE_AREA = {' '.join(str(v) for v in core)}\n",
+        "macros.tcl": macro_tcl(layout),
+        "io.tcl": io_tcl(layout),
+        "floorplan.json": json.dumps(layout, indent=2) + "\n",
+    }
+    for name, text in outputs.items():
+        path = out / name
+        if not path.is_file() or path.read_text() != text:
+            path.write_text(text)
     die = layout["die"]
     print(f"floorplan: cells {cell_area / 1e6:.3f} mm2 (scan {scan_area / 1e6:.3f}), "
           f"die {die[2]:.1f} x {die[3]:.1f} um, core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, "
