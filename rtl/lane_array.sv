@@ -458,20 +458,25 @@ module lane_array #(
   // CHECKS
   // From a random start the synchronized reset can read high, or low for a
   // single edge, over state that no reset has set, so the checks start only
-  // once it has fallen from high. Both flags are latches, which synthesis
-  // drops with the checks.
-  logic reset_high_seen = 1'b0;
-  logic reset_seen = 1'b0;
+  // once it has been low at 16 edges in a row, which also flushes the
+  // pipeline registers without a reset. Synthesis drops both counters with
+  // the checks.
+  logic [4:0] reset_edges = 5'd0;
+  logic       reset_seen = 1'b0;
 
-  always_latch begin
-    if (rst_n) begin
-      reset_high_seen = 1'b1;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_edges != 5'd16) begin
+        reset_edges <= reset_edges + 5'd1;
+      end
+    end else begin
+      reset_edges <= 5'd0;
     end
   end
 
-  always_latch begin
-    if (!rst_n && reset_high_seen) begin
-      reset_seen = 1'b1;
+  always_ff @(posedge clk) begin
+    if (reset_edges == 5'd16) begin
+      reset_seen <= 1'b1;
     end
   end
 

@@ -401,10 +401,10 @@ module slice_unit #(
   );
 
   // CHECKS
-  // From a random start the synchronized reset can read high, or low for a
-  // single edge, over state that no reset has set, so the checks start only
-  // once it has fallen from high. Both flags are latches, which synthesis
-  // drops with the checks.
+  // From a random start the synchronized reset can read high over state that
+  // no reset has set, so the checks start only once it has fallen from high.
+  // The clock of this unit stands still in reset, so the fall itself is
+  // taken. Both flags are latches, which synthesis drops with the checks.
   logic reset_high_seen = 1'b0;
   logic reset_seen = 1'b0;
 
