@@ -5,8 +5,9 @@ import pathlib
 import shutil
 import sys
 
-# Edits by mutant number of the sign-off draw on the frozen RTL: file, line,
-# text on that line, replacement. 11 and 97 are caught by the testbench.
+# Edits by mutant number of the 1.0 sign-off draw, at their lines in the
+# current RTL: file, line, text on that line, replacement. 11 and 97 are
+# caught by the testbench.
 MUTANTS = {
     11: [
         ("rtl/reg_port.sv", 184, "assign reg_rdata = rdata_reg;",
@@ -23,7 +24,7 @@ MUTANTS = {
          "sram_1024x32 #(.MUTATED(b == 0)) u_sram ("),
     ],
     95: [
-        ("rtl/sequencer.sv", 671, "opt_step_grant[lane] = !use_next;",
+        ("rtl/sequencer.sv", 670, "opt_step_grant[lane] = !use_next;",
          "opt_step_grant[lane] = 1'b1;"),
     ],
     97: [
@@ -31,7 +32,7 @@ MUTANTS = {
          "assign start_now = (phase != Idle)"),
     ],
     102: [
-        ("rtl/sequencer.sv", 665, "ep06_bank == 3'(bank) && ep06_addr == address",
+        ("rtl/sequencer.sv", 664, "ep06_bank == 3'(bank) && ep06_addr == address",
          "ep06_bank != 3'(bank) && ep06_addr == address"),
     ],
     105: [
@@ -39,7 +40,7 @@ MUTANTS = {
          "sb_valid <= rz_valid && !1'b0;"),
     ],
     106: [
-        ("rtl/sequencer.sv", 655, "end else if (opt_next_req[lane] && nxt_bank[lane] == 3'(bank)) begin",
+        ("rtl/sequencer.sv", 654, "end else if (opt_next_req[lane] && nxt_bank[lane] == 3'(bank)) begin",
          "end else if (1'b0) begin"),
     ],
 }
