@@ -72,9 +72,10 @@
       "+test=tags +seed=4",
       "+test=core_reset +seed=5",
       "+test=ctl_reset +seed=6",
-      "+test=resets +seed=7",
-      "+test=resets +seed=8",
-      "+test=resets +seed=10 +test_mode",
+      "+test=resets +seed=7 +start=core +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets +seed=8 +start=ctl +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=resets +seed=10 +test_mode +start=both +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=resets +seed=11 +start=both +verilator+rand+reset+2 +verilator+seed+11",
       "+test=registers +seed=9"
     ]
   },

@@ -100,8 +100,8 @@ module seedeater_tb;
   // PORTS
   logic        core_clk = 1'b0;
   logic        ctl_clk = 1'b0;
-  logic        core_rst_n = 1'b0;
-  logic        ctl_rst_n = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        ctl_rst_n = 1'b1;
   logic        gram_valid;
   logic        gram_ready;
   logic        gram_last;
@@ -1183,6 +1183,7 @@ module seedeater_tb;
   // MAIN
   initial begin : main
     string list;
+    string start_order;
     for (int s = 0; s < 2; s++) begin
       src_active[s] = 1'b0;
       src_valid[s] = 1'b0;
@@ -1225,20 +1226,33 @@ module seedeater_tb;
     note($sformatf("seed %0d, core period %0.3f ns, control period %0.3f ns", seed,
                    core_period_ns, CTL_PERIOD_NS));
 
-    // both resets from the first edge, at their minimum length
-    core_rst_n = 1'b0;
-    ctl_rst_n = 1'b0;
-    wait_ctl(RESET_CTL_CYCLES + 1);
-    fork
-      begin
-        @(negedge core_clk);
-        core_rst_n = 1'b1;
-      end
-      begin
-        @(negedge ctl_clk);
-        ctl_rst_n = 1'b1;
-      end
-    join
+    // Both pins are released for the first cycles, so that each synchronized
+    // reset falls inside the block whatever its start value. A reset that
+    // reads low from time zero gives no edge, and in simulation the RTL's
+    // asynchronous clears, and the checks, act only on one.
+    core_rst_n = 1'b1;
+    ctl_rst_n = 1'b1;
+    wait_ctl(4);
+
+    // both resets at their minimum length, unless +start names the order of
+    // the first resets
+    if ($value$plusargs("start=%s", start_order)) begin
+      random_start(start_order);
+    end else begin
+      core_rst_n = 1'b0;
+      ctl_rst_n = 1'b0;
+      wait_ctl(RESET_CTL_CYCLES + 1);
+      fork
+        begin
+          @(negedge core_clk);
+          core_rst_n = 1'b1;
+        end
+        begin
+          @(negedge ctl_clk);
+          ctl_rst_n = 1'b1;
+        end
+      join
+    end
     wait_core(4);
     wait_ctl(3);
     checks_armed = 1'b1;

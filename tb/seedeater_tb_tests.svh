@@ -1,9 +1,10 @@
   // TEST HELPERS
   bit max_cycles_given = 1'b0;
+  int start_cycles = 0;                         // core cycles spent before the test
 
   function automatic void set_watchdog(int cycles);
     if (!max_cycles_given)
-      max_cycles = cycles;
+      max_cycles = start_cycles + cycles;
   endfunction
 
   function automatic void default_cases(string list);
@@ -74,6 +75,97 @@
         fail($sformatf("%s: first %s word taken %0d edges after the first edge out of reset",
                        what, s == GRAM ? "gram" : "mf", taken[s]));
     end
+  endtask
+
+  // A read offered from the cycle the control pin falls must be served at
+  // the first edges after the release.
+  task automatic control_reset_with_read(input string what);
+    fork
+      ctl_reset_pulse(RESET_CTL_CYCLES);
+      begin
+        wait (ctl_rst_n == 1'b0);
+        reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, {"read in the first cycle after ", what});
+      end
+    join
+    expect_reset_values({"after ", what});
+  endtask
+
+  // A core reset with one timeslot offered from its first cycle in reset.
+  task automatic core_reset_with_slot(input int id, input string what);
+    fork
+      core_reset_pulse(RESET_CTL_CYCLES);
+      begin
+        wait (core_rst_n == 1'b0);
+        while (core_live == 1'b1)
+          @(posedge core_clk);
+        queue_slot(id, 0);
+      end
+      first_word_after_core_reset(what);
+    join
+  endtask
+
+  // RANDOM START
+  // The first resets in the order that +start names: core, ctl (each alone,
+  // the other domain still in its start state) or both, each with an access
+  // in its first cycle, and then one checked timeslot.
+  task automatic random_start(input string order);
+    int id;
+    logic [31:0] value;
+    default_cases("zf_qpsk_all");
+    id = load_case(run_cases[0]);
+    if (id < 0)
+      return;
+    note($sformatf("first resets from a random start: %s", order));
+    case (order)
+      "core": begin
+        // the words taken after this reset are dropped by the next one
+        core_reset_with_slot(id, "core reset alone from a random start");
+        job_q[GRAM].delete();
+        job_q[MF].delete();
+        src_abort[GRAM] = 1'b1;
+        src_abort[MF] = 1'b1;
+        wait_core(2);
+        control_reset_with_read("control reset alone, core reset done");
+        fork
+          core_reset_with_slot(id, "both resets after the resets alone");
+          control_reset_with_read("both resets after the resets alone");
+        join
+      end
+      "ctl": begin
+        control_reset_with_read("control reset alone from a random start");
+        core_reset_with_slot(id, "core reset alone, control reset done");
+      end
+      "both": begin
+        fork
+          core_reset_with_slot(id, "both resets from a random start");
+          control_reset_with_read("both resets from a random start");
+        join
+      end
+      default: begin
+        fail($sformatf("unknown start order %s", order));
+        return;
+      end
+    endcase
+
+    // Events of the unset core may still reach STATUS after the control
+    // reset, so its bits are cleared once before the checked timeslot.
+    wait_ctl(60);
+    reg_read(ADDR_STATUS, value);
+    if (value[4:0] != 0) begin
+      note($sformatf("STATUS %02h after the first resets, cleared", value[4:0]));
+      reg_write(ADDR_STATUS, {27'b0, value[4:0]});
+    end
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after the first resets");
+    checks_armed = 1'b1;
+    monitor_start(0);
+    commit_case(id, 1'b0);
+    mark_enable();
+    wait_drain(70000, "timeslot after the first resets");
+    if (slots_checked != 1 || monitor_checked != 1)
+      fail($sformatf("%0d timeslots and %0d snapshots after the first resets, expected 1",
+                     slots_checked, monitor_checked));
+    monitor_stop();
+    start_cycles = core_cycle;
   endtask
 
   // WORKLOAD
