@@ -170,14 +170,14 @@ New runs
 Three runs of the random-resets test now start from a random start, and a
 fourth is added, which makes twelve:
 
-=============================================================================================  =====================  ==========
-plusargs                                                                                       first resets           wall time
-=============================================================================================  =====================  ==========
-``+test=resets +seed=7 +start=core +verilator+rand+reset+2 +verilator+seed+7``                core, ctl, both        1.24 s
-``+test=resets +seed=8 +start=ctl +verilator+rand+reset+2 +verilator+seed+8``                 ctl, core              1.10 s
-``+test=resets +seed=10 +test_mode +start=both +verilator+rand+reset+2 +verilator+seed+10``   both, pins direct      1.27 s
-``+test=resets +seed=11 +start=both +verilator+rand+reset+2 +verilator+seed+11``              both                   0.88 s
-=============================================================================================  =====================  ==========
+===========================================================================================  =================  =========
+plusargs                                                                                     first resets       wall time
+===========================================================================================  =================  =========
+``+test=resets +seed=7 +start=core +verilator+rand+reset+2 +verilator+seed+7``               core, ctl, both    1.24 s
+``+test=resets +seed=8 +start=ctl +verilator+rand+reset+2 +verilator+seed+8``                ctl, core          1.10 s
+``+test=resets +seed=10 +test_mode +start=both +verilator+rand+reset+2 +verilator+seed+10``  both, pins direct  1.27 s
+``+test=resets +seed=11 +start=both +verilator+rand+reset+2 +verilator+seed+11``             both               0.88 s
+===========================================================================================  =================  =========
 
 The three older runs took 0.64 to 0.73 s each, and the timeslot after the
 first resets adds about 0.5 s. No run was shortened. Both benches were
