@@ -195,10 +195,9 @@ sum of the runs' times      16.5 s                       17.9 s
 On the final RTL we also ran 100 random starts of the registers run in
 normal and in test mode (0 failed), 40 of the simulator's two-state starts
 of each (0 failed), and 12 more seeds of each start order with the resets
-test. Two of those seeds (27 and 32) fail in
-every order, and fail in the same way from a zero start on the unchanged
-RTL and bench, so they are not caused by the random start. They are listed
-below.
+test. Two of those seeds (27 and 32) fail in every order, and fail in the
+same way from a zero start on the unchanged RTL and bench, so they are not
+caused by the random start. They are listed below.
 
 Figures
 -------
@@ -222,8 +221,10 @@ CHECKS sections account for 65 of the new lines and 34 of the new
 branches, and are all covered. The random starts also reach four points
 that the zero start did not: a case item of ``back_order_table`` and three
 saturating arms in ``recip_unit``. The same five mutants survive, with the
-same places and changes; two of them are now numbered 96 and 103 instead
-of 95 and 102, because the draw moved with the sequencer's new lines.
+same places and changes. Two of them are now numbered 96 and 103 instead
+of 95 and 102 (``runs/mutants.rst``) and sit one line higher in the
+sequencer. Mutants were not rerun on commit f732238, so which change moved
+the numbers is not known.
 
 The project's own simulator targets that use this bench still pass on the
 RTL: the SRAM trace's RTL run (``sram_trace_rtl.trace``) ends with BENCH
@@ -234,8 +235,8 @@ and 12 lanes.
 What was not run
 ----------------
 
-- The gate-level runs of the sign-off command (``gatesim``) and the SRAM
-  trace's netlist run and comparison were not run.
+- The SRAM trace's netlist run and comparison were not run.
+- The gate-level runs of the sign-off command (``gatesim``) were not run.
   They start each run from their own random starts and from all ones, and
   a run's own ``+verilator+rand+reset+2 +verilator+seed+N`` may take the
   place of theirs in the four runs above.
