@@ -236,10 +236,11 @@ What was not run
 ----------------
 
 - The SRAM trace's netlist run and comparison were not run.
-- The gate-level runs of the sign-off command (``gatesim``) were not run.
-  They start each run from their own random starts and from all ones, and
-  a run's own ``+verilator+rand+reset+2 +verilator+seed+N`` may take the
-  place of theirs in the four runs above.
+- The gate-level runs of the sign-off command (``gatesim``) were not run
+  with these runs. The command lines of a gate-level run on this machine
+  put the command's own ``+verilator+rand+reset+N +verilator+seed+M``
+  after a run's plusargs, so its random starts and its start from all ones
+  take the place of the run's own.
 - The full bench was not run in the simulator from its two-state random
   start, only the registers run, four of the start runs and the collision
   copies.
