@@ -158,7 +158,7 @@ flip-flops                             16,230        16,230
 clones (79 copies of ``bc_pre_acc``)   79            79
 scan chains 0 to 6, flops each         2,276-2,277   2,276-2,277
 scan chain 7, flops                    293           293
-clone report: registers, copies       142, 217      142, 217
+clone report: registers, copies        142, 217      142, 217
 =====================================  ============  ============
 
 The chains hold the same number of flops each, with other first and last
