@@ -91,7 +91,8 @@ placement-picture:
 
 # SIGN-OFF
 # The whole sign-off run on the routed layout, then the project's own
-# checks of what the command does not measure. SIGNOFF_ARGS=--record writes
+# checks of what the command does not measure, and the proof that the RTL
+# equals that of release 1.0. SIGNOFF_ARGS=--record writes
 # the run's figures into runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: place layout views
@@ -99,7 +100,8 @@ signoff: place layout views
 	signoff run signoff/seedeater.toml --out $(SIGNOFF_OUT) -j $(PNR_THREADS) $(SIGNOFF_ARGS)
 	python3 scripts/balance.py $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory ir-map clock-report scan-shift four-state check-floorplan equiv-synthesis \
-	    cloning-report sram-trace check-views model-check placement-picture path-report
+	    equiv-release equiv-release-broken cloning-report sram-trace check-views model-check placement-picture \
+	    path-report
 
 pytest:
 	python3 -m pytest -q tests
