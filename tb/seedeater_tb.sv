@@ -409,6 +409,8 @@ module seedeater_tb;
   int    src_burst [2];
   int    src_words_sent [2];
   logic  src_ready_port [2];
+  bit    src_in_step = 1'b0;                    // each stream starts a job only after the other sent the one before
+  int    src_started [2];                       // jobs started since the sources were put in step
   int    job_uid = 1;
   int    slot_tag = 0;
 
@@ -448,6 +450,17 @@ module seedeater_tb;
     slot_tag++;
   endfunction
 
+  // In step, a stream starts job n only after the other has sent job n - 1.
+  // Sent as fast as ready allows, the Gram stream ran up to four timeslots
+  // ahead after core resets, and its 2-bit tags then paired it with the
+  // wrong matched-filter bank.
+  function automatic bit src_may_start(int s);
+    int other;
+    other = 1 - s;
+    return !src_in_step || src_started[other] > src_started[s] ||
+           (src_started[other] == src_started[s] && !src_active[other]);
+  endfunction
+
   always @(negedge core_clk) begin : drive_sources
     for (int s = 0; s < 2; s++) begin
       if (src_taken[s]) begin
@@ -465,8 +478,9 @@ module seedeater_tb;
         src_active[s] = 1'b0;
       end
       if (!src_valid[s]) begin
-        if (!src_active[s] && job_q[s].size() > 0) begin
+        if (!src_active[s] && job_q[s].size() > 0 && src_may_start(s)) begin
           src_job[s] = job_q[s].pop_front();
+          src_started[s]++;
           src_index[s] = 0;
           src_gap[s] = int'(src_job[s].gap);
           src_active[s] = 1'b1;
@@ -513,12 +527,15 @@ module seedeater_tb;
   // sticky status: bits that must read set, and bits that may read set
   logic [4:0] sticky_must = '0;
   logic [4:0] sticky_may = '0;
+  logic [4:0] sticky_cut = '0;                  // event before a control reset: may read set or clear
   int         sticky_event_cycle [5];
+  int         ctl_reset_cycle = 0;              // core cycle at which ctl_rst_n last fell
 
   function automatic void sticky_event(int bit_index);
     if (verbose)
       note($sformatf("STATUS[%0d] event", bit_index));
     sticky_may[bit_index] = 1'b1;
+    sticky_cut[bit_index] = 1'b0;
     sticky_event_cycle[bit_index] = core_cycle;
   endfunction
 
@@ -916,7 +933,7 @@ module seedeater_tb;
     logic [31:0] value;
     // stream events set their bits directly, after the crossing
     for (int b = ST_GRAM_FRAMING; b <= ST_MISMATCH; b++)
-      if (sticky_may[b] && sticky_event_cycle[b] + STATUS_SETTLE_CYCLES < core_cycle)
+      if (sticky_may[b] && !sticky_cut[b] && sticky_event_cycle[b] + STATUS_SETTLE_CYCLES < core_cycle)
         sticky_must[b] = 1'b1;
     reg_read(ADDR_STATUS, value);
     for (int b = 0; b < 5; b++) begin
@@ -1112,13 +1129,18 @@ module seedeater_tb;
   endtask
 
   // RESETS
-  // STATUS is cleared by the control reset; events close before it may
-  // still arrive after it.
+  // STATUS is cleared by the control reset. An event from before the pin
+  // fell may have reached STATUS and been cleared, or may come again with a
+  // snapshot that was in transfer, so its bit is free either way. Events
+  // after the pin fell arrive after the release and must show.
   function automatic void forget_ctl_state();
     sticky_must = '0;
-    for (int b = 0; b < 5; b++)
+    for (int b = 0; b < 5; b++) begin
       if (sticky_event_cycle[b] + STATUS_SETTLE_CYCLES < core_cycle)
         sticky_may[b] = 1'b0;
+      else if (sticky_may[b] && sticky_event_cycle[b] < ctl_reset_cycle)
+        sticky_cut[b] = 1'b1;
+    end
   endfunction
 
   task automatic core_reset_pulse(input int ctl_periods);
@@ -1139,6 +1161,7 @@ module seedeater_tb;
   // Assert at once; the caller stands at a falling ctl_clk edge.
   task automatic ctl_reset_hold(input int ctl_periods);
     ctl_rst_n = 1'b0;
+    ctl_reset_cycle = core_cycle;
     repeat (ctl_periods) @(negedge ctl_clk);
     ctl_rst_n = 1'b1;
     commits = 0;
@@ -1199,6 +1222,7 @@ module seedeater_tb;
       src_stall_pct[s] = 0;
       src_burst[s] = 0;
       src_words_sent[s] = 0;
+      src_started[s] = 0;
       fill_count[s] = 0;
       fill_mixed[s] = 1'b0;
       fill_uid[s] = '0;

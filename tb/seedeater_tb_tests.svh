@@ -654,6 +654,9 @@
     src_stall_pct[GRAM] = rand_range(RNG_TEST, 0, 30);
     src_stall_pct[MF] = rand_range(RNG_TEST, 0, 30);
     sink_stall_pct = setting("sym_stall", rand_range(RNG_TEST, 0, 30));
+    src_started[GRAM] = 0;
+    src_started[MF] = 0;
+    src_in_step = 1'b1;
     commit_case(id, 1'b0);
     for (int e = 0; e < events; e++) begin
       int kind;
@@ -681,6 +684,7 @@
     job_q[MF].delete();
     src_abort[GRAM] = 1'b1;
     src_abort[MF] = 1'b1;
+    src_in_step = 1'b0;
     // a running slot would hold the commit back: stop it first
     core_reset_pulse(RESET_CTL_CYCLES);
     wait_taken(200, "before the last core reset");
