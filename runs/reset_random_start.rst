@@ -253,3 +253,117 @@ What was not run
   models are not traced. They are plain variables without a start value,
   so the same randomization covers them, but no run showed a word read
   before it was written.
+
+Reset runs over many seeds
+--------------------------
+
+The two seeds left open above were traced on the RTL at commit 9869880
+with the bench built as the sign-off command builds it (Verilator,
+``--binary --timing``, the design files and the bench, run from the
+repository root with ``+verilator+seed+1 +test=resets +seed=N
++period_ns=9.259``, zero start). Both failed as reported, at the same
+times. In both the block does what the interface specification asks, and
+the bench's expectation was wrong.
+
+Seed 27 is a fault of the bench's sources. The bench sends every word as
+soon as ``ready`` allows, and a core reset frees all four banks, so after
+each core reset the Gram stream could fill two banks while the
+matched-filter stream was still finishing its cut timeslot. Over the three
+core resets before 52 us the Gram stream got two timeslots ahead. After
+the core resets at 52.5 and 53.2 us the block completed Gram banks with tags 0 and 1
+before the matched-filter bank with tag 2, and discarded both at core edges
+7122 and 7123 (65.94 us, ``u_slot_pairing.gram_discard``, ``slot_mismatch``),
+exactly as specified. The Gram stream was then four timeslots ahead, and
+with 2-bit tags the pairs matched again (timeslots numbered in the order
+the test queued them):
+
+=========  =====================================================  ===============================
+time       block                                                  bench's source jobs
+=========  =====================================================  ===============================
+70.78 us   ``take``, Gram tag 2 with matched-filter tag 2         Gram timeslot 11, filter 7
+72.74 us   matched-filter bank complete, tag 3                    filter timeslot 8
+75.54 us   Gram bank complete, tag 3, offered with it             Gram timeslot 12: "pair 3 joins unlike slots"
+=========  =====================================================  ===============================
+
+The interface specification (Input streams, Banks and ready) pairs only by
+tag and puts the burden on the sources: "The sources must keep the two
+streams within one timeslot of each other." The bench broke that rule, and
+the first pair at 70.78 us was already unlike (both jobs happened to carry
+case slot 1, so the data matched and the check stayed silent).
+
+Seed 32 is a fault of the bench's status model. A matched-filter ``last``
+after 196 words at 99.753 us gave a framing error, and the snapshot set
+``STATUS[2]`` at 99.844 us. The handshake was idle again at 99.939 us.
+The control reset pin fell at 100.534 us, the internal reset cleared
+``u_reg_port.status_sticky`` at 100.573 us, and the snapshot that the
+control side asks for after its reset arrived at 100.834 us with no events.
+``STATUS`` read ``0a`` at the end, which is what the interface
+specification (Register port, Status) gives: "After a control reset every
+status register reads 0 until the first snapshot arrives. A snapshot that
+was in transfer during the control reset is delivered again, so STATUS can
+show events from just before the reset." No snapshot was in transfer. The
+bench kept every event of the last 200 core cycles before the release as a
+bit that may be set, and later, 200 cycles after the event, turned it into
+a bit that must be set, although the control reset had cleared it.
+
+Changes to the bench
+^^^^^^^^^^^^^^^^^^^^
+
+- In the resets test a stream starts its next timeslot only after the other
+  stream has sent the one before, as two sources one timeslot period apart
+  would. The cut timeslot of a core reset still arrives short on both
+  streams, and an orphan bank is still discarded with ``slot_mismatch``.
+- An event that occurred before the control reset pin fell may read set or
+  clear after the reset. An event after the pin fell must still show,
+  because its snapshot cannot reach the registers within the two control
+  edges that the synchronizer takes to assert the reset.
+
+Results
+^^^^^^^
+
+Each test was run from a zero start with the bench before and after the
+change, on the same RTL:
+
+======================  ===============  ==============
+runs                    before           after
+======================  ===============  ==============
+resets, seeds 1 to 60   14 fail          0 fail
+core_reset, 1 to 30     0 fail           0 fail
+ctl_reset, 1 to 30      0 fail           0 fail
+======================  ===============  ==============
+
+The 14 failures before the change had two messages:
+
+- "bench: pair N joins unlike slots" at seeds 2, 19, 27, 36, 41, 47, 55 and
+  59. Only seed 27 was traced. The others give the same message and pass
+  once the sources are in step.
+- "STATUS[b] clear, expected set" at seeds 1 and 42 (bit 3), 44 and 53
+  (bit 1), 32 and 52 (bit 2). Their ``+verbose`` runs show the event 0.6
+  to 1.5 us before a control reset in each, as in seed 32.
+
+In run so_bench, ``signoff run signoff/seedeater.toml --only
+lock,design,bench -j 4`` with the changed bench passed 16 of 16 items in
+40 s, and the four random-start
+resets runs took 1.15 to 1.24 s each.
+
+The relaxed status check still catches a lost event. A copy of
+``reg_port`` in our build folder that never sets ``STATUS[2]`` (never
+committed) failed 42 of the same 120 runs with "STATUS[2] clear, expected
+set": all 30 core_reset seeds and 12 of the 60 resets seeds.
+
+What stays open
+^^^^^^^^^^^^^^^
+
+- Keeping the sources in step also removed most of the mismatches that the
+  resets test used to make: over seeds 1 to 20 it raised ``slot_mismatch``
+  2 times against 32 before. The tags test still drives mismatches on
+  purpose. Coverage is unchanged (run so_cov, ``--only
+  lock,design,coverage``: lines 99.50%, 1,973 of 1,983, branches 98.74%,
+  781 of 791, as in so_all2). Mutants were not rerun with the changed
+  bench.
+- The failures were not rerun on the RTL and bench before today's changes,
+  nor in the simulator.
+- A core reset clears the core side's held events (``event_held`` in the
+  crossing). An event held while a snapshot is in transfer can therefore
+  be lost by a core reset. The specification does not say whether such an
+  event must reach ``STATUS``, and no run here showed it.
