@@ -5,7 +5,7 @@ Seedeater-JD integration notes
 Seedeater-JD is delivered as one flat hard macro, ``seedeater``, in IHP
 SG13G2. It uses Metal1 to Metal5 for signals and Metal1, Metal5 and
 TopMetal1 for its grid. TopMetal2 over the macro belongs to the chip.
-Figures marked layout R4 were measured on the routed layout of that name
+Figures marked layout R5 were measured on the routed layout of that name
 with the views and reports built from it.
 
 
@@ -28,7 +28,7 @@ down between them.
 Pins
 ====
 
-Positions are pin centres in die coordinates, on layout R4. Every input
+Positions are pin centres in die coordinates, on layout R5. Every input
 is modelled as driven by ``sg13g2_buf_2`` and every clock by
 ``sg13g2_buf_8``. An external delay is the part of the period that the
 neighbour takes, counted from the registers' mean clock arrival. Minimum
@@ -61,35 +61,35 @@ every external delay to at least 40% of its period.
      - despreader, abutting
    * - ``sym_*`` (35)
      - east, Metal3
-     - y 961.44 to 994.08
+     - y 961.44 to 1,060.32
      - ``core_clk``
      - 50%, 4.630 ns
      - 30 fF
      - demapper, across a channel
    * - ``reg_*`` (79)
      - south, Metal2 and Metal4
-     - x 2,386.86 to 2,431.38
+     - x 2,386.02 to 2,431.38
      - ``ctl_clk``
      - 45%, 11.719 ns
      - 20 fF
      - register master
    * - ``scan_in``, ``scan_out`` (16)
      - south, Metal2 and Metal4
-     - x 2,387.70 to 2,401.98
+     - x 2,391.06 to 2,407.86
      - chain clock, 40 ns in shift
      - 40%, 16 ns
      - 20 fF
      - test access
    * - ``core_clk``, ``ctl_clk``
-     - south, Metal2
-     - x 2,386.86 and 2,413.74
+     - south, Metal4 and Metal2
+     - x 2,387.70 and 2,420.46
      -
      -
      -
      - clock generation
    * - ``core_rst_n``, ``ctl_rst_n``, ``scan_en``, ``test_mode``
      - south, Metal2 and Metal4
-     - x 2,386.02 to 2,397.78
+     - x 2,386.86 to 2,397.78
      - see Resets
      -
      -
@@ -117,29 +117,29 @@ Clocks
      - 108 MHz
      - 25 MHz
      - 15,937
-     - 1.655, 1.774, 1.865
-     - 0.749, 0.786, 0.825
+     - 1.724, 1.915, 1.974
+     - 0.781, 0.844, 0.880
    * - ``ctl_clk``
      - 38.4 MHz, asynchronous to ``core_clk``
      - 25 MHz
      - 293
-     - 0.756, 0.762, 0.770
-     - 0.337, 0.340, 0.342
+     - 0.422, 0.425, 0.427
+     - 0.183, 0.185, 0.186
 
 The arrivals are the earliest, mean and latest at the registers' clock
-pins, from ``make clock-report`` on layout R4 (``func`` mode, clock pins
+pins, from ``make clock-report`` on layout R5 (``func`` mode, clock pins
 driven by ``sg13g2_buf_8``, the flow's own extraction). The block's clock
 trees start at the clock pins, and the port budgets count from the
 registers' mean arrival, so the chip's tree should treat each clock pin as
 a sink with the mean as its insertion delay. The timing models carry the
 trees as ``max_clock_tree_path`` and ``min_clock_tree_path``: at zero
-input slew the latest register is reached after 1.858 ns (``core_clk``) and
-0.704 ns (``ctl_clk``) at the slow corner, and 0.754 and 0.296 ns at the
-fast corner (layout R4).
+input slew the latest register is reached after 2.002 ns (``core_clk``) and
+0.388 ns (``ctl_clk``) at the slow corner, and 0.793 and 0.166 ns at the
+fast corner (layout R5).
 
 The SRAM clock pins are reached ahead of the registers on purpose, by
-0.09 to 1.00 ns at the slow corner and 0.06 to 0.46 ns at the fast corner
-(layout R4), to cover the SRAMs' hold time of about 1.0 ns on their data
+0.31 to 0.91 ns at the slow corner and 0.16 to 0.41 ns at the fast corner
+(layout R5), to cover the SRAMs' hold time of about 1.0 ns on their data
 and mask pins (``doc/plan.rst``, Clock tree). The models'
 ``min_clock_tree_path`` includes them.
 
@@ -210,17 +210,17 @@ The chip's drop down to them comes out of its own budget. If the chip's
 rails lie elsewhere, the figure no longer holds and must be run again with
 the real feed points.
 
-.. list-table:: Layout R4, sign-off command's power and IR checks
+.. list-table:: Layout R5, sign-off command's power and IR checks
    :header-rows: 1
 
    * - figure
      - value
    * - power on the workload (typical corner, 1.20 V, 25 C, 108 MHz)
-     - 108.1 mW, of which clock 26.1 mW and SRAMs 6.5 mW (estimate)
+     - 106.9 mW, of which clock 24.7 mW and SRAMs 6.5 mW (estimate)
    * - worst static drop, VDD
-     - 0.62 mV, 0.052% of 1.20 V, against 3%
+     - 0.61 mV, 0.051% of 1.20 V, against 3%
    * - worst static drop, VSS
-     - 0.56 mV, 0.046%, against 3%
+     - 0.68 mV, 0.056%, against 3%
 
 The workload is the testbench's sustained run, and its activity comes from
 a simulation without cell delays, so glitch power is left out.
@@ -259,7 +259,7 @@ reset pins straight to the flops. In functional operation both are low.
      - ``ctl_clk``
      - 293
 
-The lengths are from the stitching report of layout R4 (16,230 flops in
+The lengths are from the stitching report of layout R5 (16,230 flops in
 all), so a full load takes 2,277 shift cycles. Chain 7 holds every
 ``ctl_clk`` flop, so no chain mixes the clocks.
 
@@ -377,7 +377,7 @@ latency taken off, so the two differ by that latency (1.81 ns at
 ``core_clk`` and 0.66 ns at ``ctl_clk``, slow corner, layout R1b) and
 can't be compared.
 
-On layout R4 the LEF matches the DEF's outline and all 212 pins, and the
+On layout R5 the LEF matches the DEF's outline and all 212 pins, and the
 keep-out is open on Metal1 to Metal5. In the GDS the square holds the
 seven TopMetal1 straps and nothing else. Every timing arc is within the
 limit:
@@ -392,14 +392,14 @@ limit:
      - 384, 384
      - 384, 384
    * - largest difference
-     - 6.1 ps of 42.3 allowed (``scan_out[2]``, clock to output)
-     - 2.3 ps of 15.6 allowed (``scan_out[2]``, clock to output)
+     - 5.3 ps of 45.5 allowed (``scan_out[3]``, clock to output)
+     - 2.0 ps of 16.5 allowed (``scan_out[3]``, clock to output)
    * - resets and test controls (12 arcs)
-     - at most 1.6 ps
-     - at most 0.7 ps
+     - at most 1.4 ps
+     - at most 1.4 ps
    * - doctored model, ``reg_rdata[31]``
-     - caught, 54.7 ps against 28.7 allowed
-     - caught, 52.9 ps against 10.5 allowed
+     - caught, 53.4 ps against 10.5 allowed
+     - caught, 52.9 ps against 5.0 allowed
 
 The self-test also caught the moved pin and the obstruction in the
 keep-out, and the logic in the moved square.

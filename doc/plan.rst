@@ -1507,20 +1507,32 @@ them while the synchronized reset was still unknown. From freeze on, an
 RTL change needs a reason from a report, a review or a failing test, and
 its commit message gives that reason. The outline above is fixed with it.
 
+Release 1.1 changed the RTL twice after freeze. The sequencer's
+back-substitution walkers and queues became one register per field,
+because the sign-off rtl check could not pair their array registers by name
+(proved equal to the frozen RTL by ``make equiv-release``). The RTL
+assertions start only after the domain's first reset, because they failed
+from a random start state (``runs/reset_random_start.rst``). That change
+leaves the netlist the same.
+
 Open items
 ==========
 
-The full sign-off run S3 passed every check on layout R4, and the balance
-script put every stage inside its window (``runs/signoff_runs.rst``). What
-remains open:
+The full sign-off run S4 passed every check on layout R5 with no retimed
+entry, and the balance script put every stage inside its window
+(``runs/signoff_runs.rst``). What remains open:
 
-- The four-lane design holds about 48% more cells than the requirement's
+- The four-lane design holds about 49% more cells than the requirement's
   estimate of 100,000 (see Lane count and area).
-- The rtl check passes only with the sequencer listed as retimed, so the
-  sequencer's points rest on random cycles there. The equivalence checker
-  proves the RTL equal to synthesis.
+- The rtl check pairs every register, but about 1,050 compare points
+  (products and address sums) rest on its random cycles because its prover
+  stops at its conflict limit. The equivalence checker proves the RTL equal
+  to synthesis.
 - The equivalence checker gives no answer on the link through the cloned
   ``bc_`` registers. The cloning report relies on the two complete proofs.
 - Five mutants survive at four lanes (``runs/mutants.rst``).
 - The kit's extra DRC rules and the density rules are not part of the
   sign-off run (``runs/drc_extra.rst``).
+- A core reset clears the event held in the status crossing, so an event
+  held while a snapshot is in transfer can be lost. This section does not
+  say whether it must reach ``STATUS``.

@@ -24,6 +24,8 @@ R1     8eba272   4      GDS         +0.365   0.00     +0.052     0           0  
 R2     a25c726   4      GDS         +0.278   0.00     +0.041     0           0            2.027
 R3     trial     4      GDS         +0.439   0.00     +0.049     0           0            2.027
 R4     2a4c4f1   4      GDS         +0.396   0.00     +0.066     1 edge (a)  0            2.027
+U1     521f088   4      global rt   -2.480   -449.4   +0.034 (b)  18,996      not routed   2.027
+R5     521f088   4      GDS         +0.536   0.00     +0.026     0           0            2.027
 =====  ========  =====  ==========  =======  =======  =========  ==========  ===========  ===================
 
 R0 is the first run of the project's own clock tree, SRAM lead, routing and
@@ -39,7 +41,16 @@ as run; R4 has the straps mid-row and passed the command's layout and
 timing groups with 0.052% drop. The RTL column gives the commit of the
 flow as well. (a) At global route, cleared by detailed routing.
 
+U1 places the units in the plan's rows and spine with placement guides;
+its global route failed and the flow keeps unfenced placement (b: no hold
+repair after the failed route). R5 is the sequencer with one register per
+walker and queue field (521f088) on the R4 flow, and it is the layout of
+release 1.1: the assertion edits that followed leave the netlist byte for
+byte the same, and the layout rebuilt from them has the same DEF.
+
 Records: ``grid_and_feed.rst`` (R2 to R4), ``synthesis_counts.rst`` (cell counts and the lane count),
 ``placement.rst`` (P1 to P5 and the early sign-off run), ``route_trial.rst``
 (T1 and T2, the stock clock tree and routing on P5), ``signoff_runs.rst``
-(R0, R1 and the full sign-off runs S1 and S2).
+(R0, R1 and the full sign-off runs S1 to S4), ``placement_plan.rst`` (U1
+against the flow at global route), ``rtl_equivalence.rst`` (the rtl check
+without the retimed entry and the 1.0 to 1.1 proof).

@@ -226,8 +226,8 @@ cloning report, the SRAM trace, the views check, the model check and the
 placement picture. All passed::
 
     floorplan check: utilization 62.0% (target 62%, sized by utilization), 205545 passed, 0 failed
-    rtl_to_synthesis: eqcheck exit 0 after 53 s
-    synthesis_to_merged: eqcheck exit 0 after 6 s
+    rtl_to_synthesis: exit 0 after 53 s
+    synthesis_to_merged: exit 0 after 6 s
     copies 217, of which clones 79
     largest load count per copy 32 (limit 32), over the limit 0
     proof signoff .../signoff/report.json: equiv check pass, 6 items
@@ -264,3 +264,77 @@ same file as S3's::
 
 Its figures equal S3's (setup +0.39624 ns, hold +0.065712 ns, 108.09 mW),
 so the record check passed on all 21 figures.
+
+S4, release 1.1 from a clean checkout
+-------------------------------------
+
+S4 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+89fd8d8 with an empty build folder, run through once without a restart
+(3,961 s in all). The code differs from release 1.0 in the sequencer's
+walker and queue registers (521f088), the assertions' start after the
+first reset (b381330, f7306f2), the bench's random-start runs (c862d37,
+4583aa3) and the sign-off configuration without the retimed entry
+(f732238). The layout is R5: the DEF equals the one built in the working
+tree from 521f088 byte for byte. The command ended::
+
+    PASS  rtl          7 of 7 items passed, 2961 s
+            note: not a full proof: 1051 of 51146 compare points rest on 20000 random cycles
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS seedeater: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==========================  ==================================================================
+Check                       S4
+==========================  ==================================================================
+slack                       39 of 39; setup +0.536 ns (slow), hold +0.026 ns (fast), both modes
+clocks                      16 of 16; port registers at most 0.099 ns from the mean (own report)
+electrical, sdc, etc.       electrical 19, sdc 23, constrained 19, exceptions 3, corners 12
+routing, antenna            6 of 6 (0 router violations), 1 of 1
+drc, lvs                    main decks 3 of 3 with no violation (extra rules not run), LVS 12 of 12
+grid, ir                    7 of 7; VDD 0.051%, VSS 0.056%, fed at 560 and 525 chip feed points
+power                       106.9 mW on the workload at the typical corner (clock 24.7, SRAMs 6.5)
+bench, gatesim              16 of 16; 24 of 24 on the synthesized and the final netlist
+coverage                    lines 99.50%, branches 98.74%
+mutants                     29 of 30, 16 of 20 in control; survivors 19, 96, 103, 105, 106
+equiv, rtl                  6 of 6; 7 of 7 with no retimed entry, 1,051 of 51,146 points on
+                            random cycles (products and address sums)
+structure, crossings        7 of 7, 7 of 7
+goals                       9 of 9, die 2,673.12 x 2,324.70 um (6,214,202 um2) inside the lock
+==========================  ==================================================================
+
+The surviving mutants are the five of release 1.0; 95 and 102 are now
+numbered 96 and 103, one line lower, after the sequencer change.
+
+Every project script that follows in ``make signoff`` passed on the same
+build::
+
+    balance: PASS, 0 stages outside the window, without a path or unplanned
+    VDD        0.613   0.0511      3.0      630.2,   1867.3  pass
+    VSS        0.676   0.0563      3.0     2395.7,    139.9  pass
+    scan shift: PASS, 8 chains
+    four-state: PASS
+    floorplan check: utilization 62.0% (target 62%, sized by utilization), 205162 passed, 0 failed
+    copies 217, of which clones 79
+    largest load count per copy 32 (limit 32), over the limit 0
+    cloning report passed
+    sram trace: 113191 cycles of 10 instances compared
+    sram trace: PASS
+    slow: 384 arcs, worst scan_out[3] clock to output max at core_clk, +5.3 ps against 45.5 allowed
+    fast: 384 arcs, worst scan_out[3] clock to output max at core_clk, +2.0 ps against 16.5 allowed
+    views check: PASS, 0 failures
+    30 figures, 30 equal to the model, 0 not
+
+The equivalence links proved RTL to synthesis (58 s) and synthesis to the
+merged netlist (4 s), and the two links of the 1.0 to 1.1 proof passed
+(11 s and 18 s) while its broken copy ended with a difference (8 s), each
+with the checker's exit code as the verdict.
+
+The balance script put ep01 to ep06 at 0.866, 0.683, 0.737, 0.893, 0.852
+and 1.188 ns, all inside 0 to 2.245 ns. The clock report (slow corner,
+extracted) gives ``core_clk`` 15,937 sinks at 1.724 to 1.974 ns and
+``ctl_clk`` 293 sinks at 0.422 to 0.427 ns; the SRAM clock lead spans 0.308
+to 0.912 ns. The worst paths are in ``worst_paths.rst``; the pictures
+``placement_units.png``, ``layout_routed.png`` and the IR maps come from
+this build.
+
+``runs/signoff.csv`` holds S4's figures, written by the run itself.
