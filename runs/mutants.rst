@@ -8,6 +8,11 @@ replaced) and 16 of 20 in control. The five survivors below were taken one by on
 find a test that catches each or a proof that it changes no output at four
 lanes. None was cleared, so the figures are unchanged.
 
+In release 1.1 (S4) the same five survive. The sequencer change moved the
+sequencer's three up by one line (``sequencer.sv:669``, ``:664`` and
+``:654``), and the draw now numbers 95 and 102 as 96 and 103. The table
+keeps the numbers and lines of the frozen RTL.
+
 ==========  ========  ==========================  ==============================================================
 Mutant      Draw      Place                       Change
 ==========  ========  ==========================  ==============================================================
