@@ -338,3 +338,22 @@ to 0.912 ns. The worst paths are in ``worst_paths.rst``; the pictures
 this build.
 
 ``runs/signoff.csv`` holds S4's figures, written by the run itself.
+
+Release run of 1.1
+------------------
+
+The release run is ``signoff run signoff/seedeater.toml --release`` in a
+clone of commit 43fd97a, which adds S4's ``runs/signoff.csv`` and records to
+the code of S4. Its layout was built by ``make layout`` in that clone from
+an empty build folder at 89fd8d8 (the clone was then brought to 43fd97a,
+which changes only documents and run records) and is the same file as
+S4's (DEF md5 78207b10)::
+
+    PASS  rtl          7 of 7 items passed, 2237 s
+            note: not a full proof: 1051 of 51146 compare points rest on 20000 random cycles
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS seedeater: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal S4's (setup +0.53637 ns, hold +0.025645 ns, 106.94 mW),
+so the record check passed on all 21 figures. It took 2,283 s.
