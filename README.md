@@ -75,6 +75,10 @@ below come from S4 on layout R5 (commit 89fd8d8, `runs/signoff_runs.rst`,
 - Found by the reset runs and not covered by the specification: a core
   reset clears the event held in the status crossing, so an event held
   while a snapshot is in transfer can be lost (`runs/reset_random_start.rst`).
+- The resets test checks `STATUS` only at its final timeslot, so a
+  status fault shows in a fraction of its seeds.
+- Hold is met by 26 ps on the Gram input pins, the thinnest margin of the
+  layout (`runs/worst_paths.rst`).
 - The design holds 49% more cells than the 100,000 estimate.
 - The IR figure assumes TopMetal2 rails 10 um wide every 150 um per net; the
   chip must rerun it with its real rails.
