@@ -1250,9 +1250,89 @@ repair pads their inputs. The clock report reads the flow's own extraction
 at both corners, so its fast-corner figures use the slow corner's wiring
 values.
 
-Clock gates (``cg_cell``, built on ``sg13g2_slgcp_1``) turn off the clock
-of each idle lane, of the reciprocal unit with its pivot and window
-registers, and of the slice unit. ``test_mode`` forces every gate open.
+Clock gates
+-----------
+
+Every clock gate is a ``cg_cell``, built on the kit's latch-based gate
+``sg13g2_slgcp_1``. Its latch is open while the clock is low, so an enable
+that has settled before the rising edge at the gate passes exactly that
+edge. The gate's test pin (``test_en``) forces it open. Unit gates turn off
+the clock of each idle lane, of the reciprocal unit and of the slice unit.
+Inside the reciprocal unit, whose clock runs through the whole
+factorization, every entry of the pivot, row and window registers has a
+gate of its own behind the unit's gate. An entry is written one word at a
+time, so its gate is open in at most one cycle in 32 and its registers need
+no hold multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates (instance)
+     - count
+     - registers each
+     - enable
+     - test pin
+   * - lane (``u_lanes.g_lane[i].u_cg``)
+     - ``LANES``
+     - one lane
+     - ``lane_clock_en[i]`` from the sequencer
+     - ``test_mode``
+   * - reciprocal unit (``u_cg_recip``)
+     - 1
+     - the unit
+     - ``recip_clock_en`` from the sequencer
+     - ``test_mode``
+   * - slice unit (``u_cg_slice``)
+     - 1
+     - the unit
+     - ``slice_clock_en`` from the sequencer
+     - ``test_mode``
+   * - pivot entry (``u_recip.g_pivot_half[p].g_pivot[k].u_cg``)
+     - 64
+     - 36
+     - ``ps1_valid``, ``pivot_col[0]`` equal to p and ``ps1_k`` equal to k
+     - ``scan_en``
+   * - row entry (``u_recip.g_row[k].u_cg``)
+     - 32
+     - 32
+     - a snooped or last pivot-row element while ``pivot_active``, at
+       row slot k
+     - ``scan_en``
+   * - column entry (``u_recip.g_column[k].u_cg``)
+     - 32
+     - 28 (``dm``, ``shift_el``, ``shift_z``)
+     - ``col_start`` with ``col_index[4:0]`` equal to k
+     - ``scan_en``
+   * - z entry (``u_recip.g_z[k].u_cg``)
+     - 32
+     - 64 (both fields)
+     - ``z_valid`` with ``z_count[4:0]`` equal to k
+     - ``scan_en``
+
+The entry gates take ``scan_en`` as their test pin, and the unit gates
+``test_mode``. In scan shift both are high, so every gate is open and the
+chains shift. In capture, and in functional operation with ``test_mode``
+high, an entry gate opens only for its write, as in normal operation. With
+``test_mode`` on the entry gates, every entry would load in every cycle of
+such a run and the windows would be overwritten.
+
+The enable is a decode of a valid bit and a five-bit slot, all registered in
+the reciprocal unit or the sequencer one cycle earlier. It must settle at
+the gate's ``GATE`` pin before the gate's clock rises, less the gate's setup
+time. The gate is clocked earlier than its registers by the buffers below
+it (0.3 to 0.7 ns at the slow corner by the Liberty tables), so the budget
+is the period less that lead, the 0.278 ns setup uncertainty and the setup
+time, about 8 ns for a decode of a few gate levels. Sign-off times it as the
+gate's clock-gating setup and hold.
+
+The tree builder treats each gate as a node of the tree above it and builds
+a subtree below it with the same cluster size and skew bound, balanced
+against the free branches. No port register sits behind an entry gate: the
+symbol FIFO that drives ``sym_data``, the input skid registers and the
+register port are ungated, so the mean arrival that the port budgets count
+from keeps its reference. The write data now drives each entry's D pins
+directly, without a multiplexer, so fast-corner hold on those pins is judged
+at global route and repaired with the rest.
 
 
 Scan
@@ -1262,8 +1342,9 @@ Full scan uses eight chains stitched by location after the first global
 placement. Chains 0 to 6 shift on ``core_clk`` and chain 7 on ``ctl_clk``,
 so no chain mixes domains. No chain ends on the first stage of a
 synchronizer. In ``test_mode`` the reset synchronizers pass the reset pins
-straight through and the clock gates are open. Shift runs at 25 MHz with
-``scan_en`` and ``test_mode`` high. The RTL has the scan ports with
+straight through and the unit clock gates are open, and ``scan_en`` opens
+the entry gates. Shift runs at 25 MHz with ``scan_en`` and ``test_mode``
+high. The RTL has the scan ports with
 ``scan_out`` tied low. The chains are connected when they are stitched.
 
 
