@@ -47,6 +47,36 @@ foreach cell [get_fanin -to $timed_outputs -startpoints_only -only_cells] {
 }
 set port_registers [lsort -unique $port_registers]
 
+# TREE CELLS
+# Buffers, inverters and clock gates from each clock port down to the sinks.
+proc tree_cells {port} {
+    set block [ord::get_db_block]
+    set buffers 0
+    set gates 0
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} { continue }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_slgcp* $master]} {
+                if {[[$iterm getMTerm] getName] ne "CLK"} { continue }
+                incr gates
+            } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                incr buffers
+            } else {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    list $gates $buffers
+}
+
 set out [open $report_path w]
 proc line {text} {
     global out
@@ -55,7 +85,7 @@ proc line {text} {
 }
 line "corner $corner, stage $stage, parasitics [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne {} ? {extracted} : {placement estimate}}]"
 line ""
-line [format "%-9s %7s %9s %9s %9s %9s %11s %11s" clock sinks min_ns mean_ns max_ns skew_ns port_regs port_worst]
+line [format "%-9s %7s %6s %8s %9s %9s %9s %9s %11s %11s" clock sinks gates buffers min_ns mean_ns max_ns skew_ns port_regs port_worst]
 
 set macro_lines {}
 foreach clock {core_clk ctl_clk} {
@@ -85,7 +115,8 @@ foreach clock {core_clk ctl_clk} {
     }
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
-    line [format "%-9s %7d %9.3f %9.3f %9.3f %9.3f %11d %11.3f" $clock [llength $times] $low $average $high \
+    lassign [tree_cells $clock] gates buffers
+    line [format "%-9s %7d %6d %8d %9.3f %9.3f %9.3f %9.3f %11d %11.3f" $clock [llength $times] $gates $buffers $low $average $high \
         [expr {$high - $low}] $port_count $port_worst]
     foreach {pin time} $macros {
         lappend macro_lines [format "%-60s %-9s %9.3f %9.3f" $pin $clock $time [expr {$average - $time}]]
