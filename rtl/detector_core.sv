@@ -5,6 +5,7 @@ module detector_core #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        cfg_valid,
   input  logic        cfg_enable,
@@ -356,13 +357,14 @@ module detector_core #(
   cg_cell u_cg_recip (
     .clk       (clk),
     .enable    (recip_clock_en),
-    .test_mode (test_mode),
+    .test_en   (test_mode),
     .gclk      (recip_clk)
   );
 
   recip_unit u_recip (
     .clk          (recip_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .slot_start   (slot_start),
     .pivot0_start (pivot0_start),
     .amax         (amax),
@@ -404,7 +406,7 @@ module detector_core #(
   cg_cell u_cg_slice (
     .clk       (clk),
     .enable    (slice_clock_en),
-    .test_mode (test_mode),
+    .test_en   (test_mode),
     .gclk      (slice_clk)
   );
 

@@ -157,7 +157,7 @@ module lane_array #(
     cg_cell u_cg (
       .clk       (clk),
       .enable    (lane_clock_en[lane]),
-      .test_mode (test_mode),
+      .test_en   (test_mode),
       .gclk      (lane_clk)
     );
 

@@ -2,6 +2,7 @@
 module recip_unit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        slot_start,
   input  logic        pivot0_start,
@@ -53,7 +54,9 @@ module recip_unit (
   // PIVOT, ROW AND WINDOW REGISTERS
   // The row copy needs one buffer: row j+1 is snooped in the same steps,
   // and one cycle later, as the z jobs of column j read row j, and a step
-  // never reads the slot that an earlier step wrote.
+  // never reads the slot that an earlier step wrote. Every entry has a clock
+  // gate of its own, opened for the cycle that writes it and in scan shift,
+  // so these registers have no hold multiplexer.
   logic [35:0] pivot_buffer [2][32];
   logic [31:0] row_buffer [32];
   logic [17:0] dm_window [32];
@@ -107,12 +110,36 @@ module recip_unit (
     end
   end
 
+  logic        row_write;
+  logic [4:0]  row_k;
+  logic [31:0] row_lm;
+
+  assign row_write = (snoop_valid || last_valid) && pivot_active;
+  assign row_k = last_valid ? 5'(pivot_col - 9'd1) : snoop_k[4:0];
+  assign row_lm = last_valid ? last_lm : snoop_lm;
+
   always_ff @(posedge clk) begin
-    ps0_k <= last_valid ? 5'(pivot_col - 9'd1) : snoop_k[4:0];
-    ps0_lm <= last_valid ? last_lm : snoop_lm;
-    if ((snoop_valid || last_valid) && pivot_active) begin
-      row_buffer[last_valid ? 5'(pivot_col - 9'd1) : snoop_k[4:0]] <= last_valid ? last_lm : snoop_lm;
+    ps0_k <= row_k;
+    ps0_lm <= row_lm;
+  end
+
+  for (genvar entry = 0; entry < 32; entry++) begin : g_row
+    logic entry_clk;
+
+    cg_cell u_cg (
+      .clk     (clk),
+      .enable  (row_write && (row_k == 5'(entry))),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    logic [31:0] row_entry;
+
+    always_ff @(posedge entry_clk) begin
+      row_entry <= row_lm;
     end
+
+    assign row_buffer[entry] = row_entry;
   end
 
   // products with the pivot
@@ -184,8 +211,26 @@ module recip_unit (
     ps2_shift <= ps1_shift;
     ps2_wm_re <= wm_re;
     ps2_wm_im <= wm_im;
-    if (ps1_valid) begin
-      pivot_buffer[pivot_col[0]][ps1_k] <= {wm_re, wm_im};
+  end
+
+  for (genvar parity = 0; parity < 2; parity++) begin : g_pivot_half
+    for (genvar entry = 0; entry < 32; entry++) begin : g_pivot
+      logic entry_clk;
+
+      cg_cell u_cg (
+        .clk     (clk),
+        .enable  (ps1_valid && (pivot_col[0] == 1'(parity)) && (ps1_k == 5'(entry))),
+        .test_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      logic [35:0] wm_entry;
+
+      always_ff @(posedge entry_clk) begin
+        wm_entry <= {wm_re, wm_im};
+      end
+
+      assign pivot_buffer[parity][entry] = wm_entry;
     end
   end
 
@@ -524,12 +569,34 @@ module recip_unit (
   // COLUMN COMMIT
   always_ff @(posedge clk) begin
     if (col_start) begin
-      dm_window[col_index[4:0]] <= pend_dm;
-      shift_el_window[col_index[4:0]] <= pend_shift_el;
-      shift_z_window[col_index[4:0]] <= pend_shift_z;
       col_rm <= pend_rm;
       col_pre <= pend_pre;
     end
+  end
+
+  for (genvar entry = 0; entry < 32; entry++) begin : g_column
+    logic entry_clk;
+
+    cg_cell u_cg (
+      .clk     (clk),
+      .enable  (col_start && (col_index[4:0] == 5'(entry))),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    logic [17:0] dm_entry;
+    logic [4:0]  shift_el_entry;
+    logic [4:0]  shift_z_entry;
+
+    always_ff @(posedge entry_clk) begin
+      dm_entry <= pend_dm;
+      shift_el_entry <= pend_shift_el;
+      shift_z_entry <= pend_shift_z;
+    end
+
+    assign dm_window[entry] = dm_entry;
+    assign shift_el_window[entry] = shift_el_entry;
+    assign shift_z_window[entry] = shift_z_entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -551,11 +618,26 @@ module recip_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (z_valid) begin
-      z_window0[z_count[4:0]] <= z_value0;
-      z_window1[z_count[4:0]] <= z_value1;
+  for (genvar entry = 0; entry < 32; entry++) begin : g_z
+    logic entry_clk;
+
+    cg_cell u_cg (
+      .clk     (clk),
+      .enable  (z_valid && (z_count[4:0] == 5'(entry))),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    logic [31:0] z_entry0;
+    logic [31:0] z_entry1;
+
+    always_ff @(posedge entry_clk) begin
+      z_entry0 <= z_value0;
+      z_entry1 <= z_value1;
     end
+
+    assign z_window0[entry] = z_entry0;
+    assign z_window1[entry] = z_entry1;
   end
 
   // CHECKS

@@ -309,6 +309,7 @@ module seedeater #(
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
     .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .cfg_valid        (cfg_valid),
     .cfg_enable       (cfg_enable),
     .cfg_mmse         (cfg_mmse),
