@@ -22,7 +22,8 @@ synth: $(FLOW_BUILD)/synth/seedeater.v
 
 # FLOORPLAN
 $(FLOW_BUILD)/floorplan/floorplan.mk: $(FLOW_BUILD)/synth/seedeater.v flow/floorplan.py
-	python3 flow/floorplan.py --netlist $< --liberty $(STDCELL_SLOW_LIB) --lef $(SRAM_LEFS) --out $(@D)
+	python3 flow/floorplan.py --netlist $< --liberty $(STDCELL_SLOW_LIB) --lef $(SRAM_LEFS) \
+	    --die 2673.12 2324.70 --out $(@D)
 
 floorplan: pnr-floorplan
 

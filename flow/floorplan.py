@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Derive the seedeater outline from the synthesized netlist and write the floorplan scripts."""
+"""Lay out the seedeater floorplan in the frozen die, or size the die from the netlist, and write the floorplan scripts."""
 
 import argparse
 import json
@@ -201,11 +201,30 @@ def core_for_height(core_h):
     return ASPECT * die_h - 2 * MARGIN_X
 
 
-def size_core(cell_area, sizes):
-    """Smallest core at the aspect ratio whose placeable area holds the cells at the target."""
+def least_core(sizes):
+    """The south wall with its pin channel, and the west column, set the least core."""
     fw, fh = sizes[FACTOR]
     gw, gh = sizes[GRAM]
     mw, mh = sizes[MF]
+    least_w = 3 * fw + 2 * WALL_SPACING + PIN_CHANNEL
+    least_h = 2 * fh + 2 * mh + 2 * gh + 4 * MIN_CHANNEL + 2 * HALO
+    return least_w, least_h
+
+
+def frozen_core(die_w, die_h, sizes):
+    sites = round((die_w - 2 * MARGIN_X) / SITE_WIDTH)
+    rows = round((die_h - 2 * MARGIN_Y) / ROW_HEIGHT)
+    core_w, core_h = sites * SITE_WIDTH, rows * ROW_HEIGHT
+    if abs(core_w + 2 * MARGIN_X - die_w) > 0.001 or abs(core_h + 2 * MARGIN_Y - die_h) > 0.001:
+        sys.exit(f"floorplan: die {die_w} x {die_h} um gives no core of whole sites and rows")
+    least_w, least_h = least_core(sizes)
+    if core_w < least_w or core_h < least_h:
+        sys.exit(f"floorplan: die {die_w} x {die_h} um is below the least core of {least_w:.2f} x {least_h:.2f} um")
+    return core_w, core_h
+
+
+def size_core(cell_area, sizes):
+    """Smallest core at the aspect ratio whose placeable area holds the cells at the target."""
     needed = cell_area / UTILIZATION
     low, high = 500.0, 6000.0
     for _ in range(60):
@@ -216,22 +235,20 @@ def size_core(cell_area, sizes):
             low = middle
     core_h = high
     core_w = core_for_height(core_h)
-    limits = ["utilization"]
+    outline = "utilization"
 
-    # The south wall and its pin channel, and the west column, set the least size.
-    least_w = 3 * fw + 2 * WALL_SPACING + PIN_CHANNEL
-    least_h = 2 * fh + 2 * mh + 2 * gh + 4 * MIN_CHANNEL + 2 * HALO
+    least_w, least_h = least_core(sizes)
     if core_w < least_w:
         core_w = least_w
         core_h = (core_w + 2 * MARGIN_X) / ASPECT - 2 * MARGIN_Y
-        limits = ["south wall"]
+        outline = "south wall"
     if core_h < least_h:
         core_h = least_h
         core_w = core_for_height(core_h)
-        limits = ["west column"]
+        outline = "west column"
     core_w = math.ceil(core_w / SITE_WIDTH) * SITE_WIDTH
     core_h = math.ceil(core_h / ROW_HEIGHT) * ROW_HEIGHT
-    return core_w, core_h, limits
+    return core_w, core_h, outline
 
 
 def macro_tcl(layout):
@@ -344,6 +361,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="die frozen at RTL freeze, in um; without it the die is sized from the cells")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -361,7 +380,11 @@ def main():
     scan_area = sum((areas[SCAN_TWIN[name]] - areas[name]) * n for name, n in cells.items() if name in SCAN_TWIN)
     cell_area = synth_area + scan_area
 
-    core_w, core_h, limits = size_core(cell_area, sizes)
+    if args.die:
+        core_w, core_h = frozen_core(*args.die, sizes)
+        outline = "frozen"
+    else:
+        core_w, core_h, outline = size_core(cell_area, sizes)
     layout = plan(core_w, core_h, sizes)
     placeable = placeable_area(layout)
     layout.update({
@@ -371,7 +394,7 @@ def main():
         "placeable_um2": round(placeable, 1),
         "utilization": round(cell_area / placeable, 4),
         "target_utilization": UTILIZATION,
-        "sized_by": limits,
+        "outline": outline,
         "halo": HALO,
         "aspect": ASPECT,
     })
@@ -394,9 +417,11 @@ def main():
             path.write_text(text)
     die = layout["die"]
     print(f"floorplan: cells {cell_area / 1e6:.3f} mm2 (scan {scan_area / 1e6:.3f}), "
-          f"die {die[2]:.1f} x {die[3]:.1f} um, core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, "
-          f"placeable {placeable / 1e6:.3f} mm2, utilization {100 * layout['utilization']:.1f}% "
-          f"(sized by {', '.join(limits)})")
+          f"die {die[2]:.2f} x {die[3]:.2f} um ({outline}), core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
+          f"placeable {placeable / 1e6:.3f} mm2, utilization {100 * cell_area / placeable:.2f}% "
+          f"({'ceiling' if outline == 'frozen' else 'target'} {100 * UTILIZATION:.0f}%)")
+    if outline == "frozen" and cell_area / placeable > UTILIZATION:
+        print(f"floorplan: utilization is over the {100 * UTILIZATION:.0f}% ceiling of the frozen die", file=sys.stderr)
 
 
 if __name__ == "__main__":
