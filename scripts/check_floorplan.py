@@ -357,11 +357,15 @@ class Checker:
         placeable = (core[2] - core[0]) * (core[3] - core[1]) - union_area([b for b in blocked if b])
         utilization = self.plan["cell_area_um2"] / placeable
         target = self.plan["target_utilization"]
-        if self.plan["sized_by"] == ["utilization"]:
+        outline = self.plan["outline"]
+        if outline == "frozen":
+            self.expect(utilization <= target,
+                        f"utilization: {100 * utilization:.2f}% in the frozen die, over the {100 * target:.0f}% ceiling")
+        elif outline == "utilization":
             self.expect(abs(utilization - target) < 0.005, f"utilization: {100 * utilization:.1f}%, target {100 * target:.0f}%")
         else:
             self.expect(utilization <= target + 0.005,
-                        f"utilization: {100 * utilization:.1f}% over the target where {self.plan['sized_by']} sets the size")
+                        f"utilization: {100 * utilization:.1f}% over the target where the {outline} sets the size")
         self.utilization = utilization
 
     def check_pins(self):
@@ -612,8 +616,9 @@ def main():
         print(f"FAIL {failure}")
     if len(checker.failures) > 50:
         print(f"FAIL and {len(checker.failures) - 50} more")
-    print(f"floorplan check: utilization {100 * checker.utilization:.1f}% "
-          f"(target {100 * plan['target_utilization']:.0f}%, sized by {', '.join(plan['sized_by'])}), "
+    limit = "ceiling" if plan["outline"] == "frozen" else "target"
+    print(f"floorplan check: utilization {100 * checker.utilization:.2f}% "
+          f"({limit} {100 * plan['target_utilization']:.0f}%, outline {plan['outline']}), "
           f"{checker.passes} passed, {len(checker.failures)} failed")
     sys.exit(1 if checker.failures else 0)
 

@@ -1,3 +1,4 @@
+import json
 import os
 import subprocess
 import sys
@@ -8,13 +9,13 @@ CASES = ROOT / "tests" / "cases"
 SRAMS = ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_1024x32_c2_bm_bist"]
 
 
-def run_check(def_name, *extra):
+def run_check(def_name, *extra, plan=CASES / "floorplan_small.json"):
     sram_lef = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lef"
     cell_lef = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2" / "lef" / "sg13g2_stdcell.lef"
     command = [
         sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
         "--def", str(CASES / def_name),
-        "--plan", str(CASES / "floorplan_small.json"),
+        "--plan", str(plan),
         "--config", str(ROOT / "flow" / "config.mk"),
         "--lef", str(cell_lef), *[str(sram_lef / f"{sram}.lef") for sram in SRAMS], *extra,
     ]
@@ -40,6 +41,29 @@ def test_broken_layout_fails():
     ]
     for text in expected:
         assert text in result.stdout, f"missing: {text}\n{result.stdout}"
+
+
+def frozen_plan(tmp_path, utilization):
+    plan = json.loads((CASES / "floorplan_small.json").read_text())
+    plan["outline"] = "frozen"
+    plan["cell_area_um2"] = round(utilization * plan["placeable_um2"], 1)
+    path = tmp_path / "floorplan_frozen.json"
+    path.write_text(json.dumps(plan, indent=2))
+    return path
+
+
+def test_frozen_die_below_ceiling_passes(tmp_path):
+    result = run_check("floorplan_small.def", plan=frozen_plan(tmp_path, 0.61))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "utilization 61.00% (ceiling 62%, outline frozen)" in result.stdout
+    assert "0 failed" in result.stdout
+
+
+def test_frozen_die_over_ceiling_fails(tmp_path):
+    result = run_check("floorplan_small.def", plan=frozen_plan(tmp_path, 0.63))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FAIL utilization: 63.00% in the frozen die, over the 62% ceiling" in result.stdout
+    assert "1 failed" in result.stdout
 
 
 def test_chain_faults_fail():
