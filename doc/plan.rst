@@ -1083,6 +1083,14 @@ against the 62% target. The floorplan generator finds the smallest core at
 The die is 1.150:1. The figures are those of the flow run at the frozen
 RTL (run R1 in ``runs/runs.rst``).
 
+From freeze on, the build passes this die to the floorplan generator as an
+input, and the core, macros, blockages and pin windows are placed in it as
+described below, whatever the cell area of a later netlist. The
+generator reports the utilization that the netlist gives in the frozen
+core, and the floorplan check fails a placed design above the 62% ceiling.
+A netlist with fewer cells keeps the same outline at a lower utilization
+(61.99% in run S4).
+
 South-wall width check
 ----------------------
 
