@@ -1268,9 +1268,9 @@ edge. The gate's test pin (``test_en``) forces it open. Unit gates turn off
 the clock of each idle lane, of the reciprocal unit and of the slice unit.
 Inside the reciprocal unit, whose clock runs through the whole
 factorization, every entry of the pivot, row and window registers has a
-gate of its own behind the unit's gate. An entry is written one word at a
-time, so its gate is open in at most one cycle in 32 and its registers need
-no hold multiplexer.
+gate of its own behind the unit's gate. The gate opens only in the cycle
+that writes its entry, so the entry's registers need no hold multiplexer.
+On the workload an entry gate is open in under 1% of the cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1335,10 +1335,12 @@ gate's clock-gating setup and hold.
 
 The tree builder treats each gate as a node of the tree above it and builds
 a subtree below it with the same cluster size and skew bound, balanced
-against the free branches. No port register sits behind an entry gate: the
-symbol FIFO that drives ``sym_data``, the input skid registers and the
-register port are ungated, so the mean arrival that the port budgets count
-from keeps its reference. The write data now drives each entry's D pins
+against the free branches. No port register sits behind an entry gate.
+The symbol FIFO that drives ``sym_data`` sits behind the slice unit's gate,
+as in release 1.1, and the input skid registers and the register port are
+ungated. The mean arrival that the port budgets count from is taken over
+every register of the clock, gated or not, and each port register must
+arrive within 500 ps of it. The write data now drives each entry's D pins
 directly, without a multiplexer, so fast-corner hold on those pins is judged
 at global route and repaired with the rest.
 
