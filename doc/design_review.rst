@@ -222,3 +222,116 @@ Each case held for the plan, and each was fixed before the RTL.
        includes these waits.
      - model schedule check and cycle count; assertions
        ``queue_overflow`` and ``queued_address_read``; ``workload``
+
+
+Clock-gate review (release 1.2)
+===============================
+
+The entry clock gates of release 1.2 were reviewed in the same way, with
+only the requirements and the specification's clocking, scan, reset and
+routing sections at hand. Where the plan already held, the reason is given
+in place of a fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A closed gate holds back the edge that a synchronous reset needs, so
+       a valid bit behind an idle unit or an entry gate could stay set
+       after a core reset or from a random start.
+     - serious
+     - None needed. Control registers behind every gate have asynchronous
+       clears, which act without an edge. The entry registers hold data
+       without a reset, as in 1.1.
+     - ``resets`` runs from a random start (four seeds, one in
+       ``test_mode``); four-state run on the routed netlist;
+       ``make equiv-release`` (1.2 against 1.1 from reset)
+   * - G2
+     - A unit gate that closes while a result is still in flight freezes
+       it, so a write is lost or doubled.
+     - serious
+     - The unit gates and their enables are those of release 1.1, which
+       keep the clock on through ``Drain`` and ``Flush``. The entry gates
+       change no function.
+     - ``workload`` and ``stalls``; ``make equiv-release``
+   * - G3
+     - The plan called the symbol FIFO ungated, but it sits in the slice
+       unit behind ``u_cg_slice``. A port register behind a gate and one
+       buffer level arrives 0.3 to 0.7 ns late at the slow corner, against
+       the 500 ps bar.
+     - serious
+     - The plan now says so. The FIFO stays behind the unit gate as in
+       1.1 (99 ps from the mean in S4), and no port register goes behind
+       an entry gate.
+     - clock report (port registers against the mean at both corners);
+       sign-off ``clocks`` check
+   * - G4
+     - A gated subtree that lands late against a free one lengthens the
+       ``ep04_`` to ``ep05_`` and ``bc_`` to ``ep03_`` paths past their
+       stage ceiling.
+     - serious
+     - The tree builder balances gated against free branches to the
+       0.2 ns bound. The stage budgets are judged on sign-off timing.
+     - balance script on the sign-off run; clock report (skew per
+       clock); sign-off ``slack``
+   * - G5
+     - Without the hold multiplexer, the shared write bus drives 6,272 D
+       pins directly, and the capture clock is two gates deep, against a
+       worst hold of +26 ps today.
+     - serious
+     - Hold is repaired at both corners with the 0.1 ns margin after the
+       tree, at global route and in the ECO stage on extracted
+       parasitics.
+     - fast-corner hold at global route (runs record); sign-off ``slack``
+       at the fast corner; path report (five worst hold paths)
+   * - G6
+     - With ``test_mode`` on the entry gates, the bench's ``test_mode`` run
+       would load every entry in every cycle. The unit gates stay open in
+       that run, so it cannot show a fault of their enables.
+     - serious
+     - The entry gates take ``scan_en``, which is low in that run, so they
+       open only for writes there. The unit gates keep ``test_mode`` as in
+       1.1, and the other runs exercise their enables.
+     - ``resets`` run with ``test_mode``; scan shift simulation with every
+       gate open
+   * - G7
+     - A proof that pairs registers through their hold multiplexers does
+       not carry over once the multiplexers are gone.
+     - minor
+     - The release proof reads each kit clock gate as an enable, with
+       ``scan_en`` held low, and a broken copy must fail it.
+     - ``make equiv-release`` and ``make equiv-release-broken``
+   * - G8
+     - Chains stitched by location cross between gated subtrees, and the
+       direct Q to SI hops may miss hold in shift.
+     - minor
+     - The flow repairs hold with ``scan_en`` free, and sign-off times the
+       shift mode at both corners.
+     - sign-off ``slack`` in the shift mode; scan shift simulation
+   * - G9
+     - A gated SRAM clock or synchronizer would stop a bank or a crossing.
+     - note
+     - No SRAM or synchronizer clock passes a gate. The SRAM lead is
+       measured against the mean over every register.
+     - clock report (SRAM lead); sign-off ``crossings``
+   * - G10
+     - "Open in at most one cycle in 32" is a rate, not the reason the
+       multiplexer can go, and the power figures of the plan predate the
+       gates.
+     - note
+     - Reworded: the gate opens only for its entry's write. Power is
+       measured again on the workload at sign-off.
+     - sign-off ``power`` on the workload; runs record of release 1.2
+   * - G11
+     - The plan did not say how a change after RTL freeze reaches the
+       layout.
+     - note
+     - Release 1.2 goes through the whole flow again on the frozen
+       outline, and the full sign-off run is repeated.
+     - full sign-off run of release 1.2
