@@ -59,8 +59,9 @@ export CORNERS = slow fast
 # CLOCK TREE
 # The cell library limits fanout to 8, which binds the tree's leaves too.
 # The skew bound keeps the port registers near the mean arrival that the
-# port budgets count from.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -repair_clock_nets
+# port budgets count from. The tree is built from buffers alone, since the
+# SRAM lead walks up it through buffers.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -repair_clock_nets -no_inverters
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_stage.tcl
 export FLOW_SDC = $(PROJECT_DIR)/flow/seedeater_func.sdc
