@@ -1,17 +1,31 @@
 # GLOBAL-ROUTE TIMING
-# Slow corner, built clock tree, global-route parasitics.
+# One corner a session (CORNER = slow, the default, or fast), built clock
+# tree, global-route parasitics. The fast corner adds its own summary.
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$cell_corner.lib
 foreach sram {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist} {
-    read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+    read_liberty $sram_dir/lib/${sram}_$sram_corner.lib
 }
 read_db 5_1_grt.odb
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/flow/seedeater_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -global_routing
+
+if {$corner eq "fast"} {
+    set summary [open $report_dir/grt_fast.rpt w]
+    puts $summary "worst hold slack [format %.3f [sta::worst_slack -min]] ns (fast corner)"
+    puts $summary "worst setup slack [format %.3f [sta::worst_slack -max]] ns (fast corner)"
+    close $summary
+    report_checks -path_delay min -group_path_count 5 -format end >> $report_dir/grt_fast.rpt
+    report_checks -path_delay min -digits 3 >> $report_dir/grt_fast.rpt
+    return
+}
 
 set summary [open $report_dir/grt_summary.rpt w]
 puts $summary "worst setup slack [format %.3f [sta::worst_slack -max]] ns"
