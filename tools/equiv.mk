@@ -91,69 +91,93 @@ equiv-broken: equiv-inputs
 	EQ_EXE=$(EQ_EXE) tools/equiv/prove.sh --expect-difference $(EQ_BUILD)/broken
 
 # RELEASE RTL
-# The RTL against that of release 1.0, from reset, in two links. The RTL
-# with the 1.0 sequencer put back is compared with the 1.0 RTL on both
-# clocks, and the sequencer with the 1.0 sequencer at its own level. The
-# whole block as one job found no relation between the registers within
-# 1,138 s. Each RTL is read by Yosys and flattened to generic gates, with
-# the SRAMs and the clock gate cell as boxes; the release RTL is taken from
-# git into the build folder. Hints pair the 1.0 array registers with the
-# g_back registers that replaced them; the checker does not take them on trust.
-EQ_RELEASE ?= 9148dc8
+# The RTL against that of release 1.1, from reset, in links of their own.
+# A unit with more clock gates than in 1.1 is compared with its 1.1 version
+# at its own level, and the rest of the block is compared on both clocks
+# with the 1.1 units put back. The whole block as one job found no relation
+# between the registers within 622 s. Each RTL is read by Yosys and
+# flattened to generic gates, with the SRAMs and the clock gate cell as
+# boxes; the release RTL is taken from git into the build folder. The
+# checker takes a library clock gate for the enable of the registers behind
+# it, and scan_en is held low, so a gated register loads when its gate's
+# enable is high at the clock edge and holds otherwise.
+EQ_RELEASE ?= 43fd97a
 EQ_RELEASE_BUILD = $(EQ_BUILD)/release_rtl
 EQ_RELEASE_RTL = $(EQ_RELEASE_BUILD)/rtl_$(EQ_RELEASE)
+EQ_UNITS = $(EQ_RELEASE_BUILD)/units.txt
 rtl_netlist = NETLIST_LIBS="$(EQ_LIBS)" NETLIST_TOP=$(1) NETLIST_FILES="$(2)" NETLIST_OUT=$(3) NETLIST_X=$(4) \
     LANES=$(LANES) TMPDIR=/tmp yosys -q -l $(basename $(3)).log -c tools/equiv/rtl_netlist.tcl > /dev/null \
     || { tail -20 $(basename $(3)).log; exit 1; }
 release_files = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(EQ_RELEASE_RTL))
-# the current RTL with the release's sequencer
-mixed_files = $(foreach file,$(abspath $(RTL_FILES)),$(if $(filter %/sequencer.sv,$(file)),$(EQ_RELEASE_RTL)/rtl/sequencer.sv,$(file)))
+# the current RTL with the release version of each gated unit, padded
+mixed_files = $$(for file in $(RTL_FILES); do \
+    if grep -q " $$file\$$" $(EQ_UNITS); then echo $(EQ_RELEASE_BUILD)/padded/$$(basename $$file); \
+    else echo $(CURDIR)/$$file; fi; done)
 
-define release_sequencer_job
-	$(call eq_job,$(1),release_sequencer)
+# job $(1) for unit $(2): the padded release unit against netlist $(3),
+# built from source $(4), with hints for the renamed entry registers
+define release_unit_job
+	$(call eq_job,$(1),release_unit)
+	sed -i "s|@TOP@|$(2)|" $(EQ_BUILD)/$(1)/job.yaml
 	mkdir -p $(EQ_BUILD)/$(1)/in/hints
-	cp $(EQ_RELEASE_BUILD)/sequencer_$(EQ_RELEASE).v $(EQ_BUILD)/$(1)/in/release.v
-	cp $(2) $(EQ_BUILD)/$(1)/in/current.v
-	python3 tools/equiv/release_hints.py --prefix "" $(EQ_BUILD)/$(1)/in/release.v $(EQ_BUILD)/$(1)/in/current.v \
-	    $(EQ_BUILD)/$(1)/in/hints/sequencer.lec
+	cp $(EQ_RELEASE_BUILD)/$(2)_$(EQ_RELEASE).v $(EQ_BUILD)/$(1)/in/release.v
+	cp $(3) $(EQ_BUILD)/$(1)/in/current.v
+	python3 tools/equiv/release_hints.py $(4) $(EQ_BUILD)/$(1)/in/release.v $(EQ_BUILD)/$(1)/in/current.v \
+	    $(EQ_BUILD)/$(1)/in/hints/$(2).lec
 endef
 
 $(EQ_RELEASE_BUILD)/seedeater_$(EQ_RELEASE).v: tools/equiv/rtl_netlist.tcl
 	rm -rf $(EQ_RELEASE_RTL) && mkdir -p $(EQ_RELEASE_RTL)
 	git -C $(PROJECT_DIR) archive $(EQ_RELEASE) design.json rtl | tar -x -C $(EQ_RELEASE_RTL)
 	$(call rtl_netlist,seedeater,$(release_files),$@,keep)
-	$(call rtl_netlist,sequencer,$(release_files),$(@D)/sequencer_$(EQ_RELEASE).v,keep)
 
-$(EQ_RELEASE_BUILD)/mixed.v: $(EQ_RELEASE_BUILD)/seedeater_$(EQ_RELEASE).v $(RTL_FILES)
+# Each gated unit of 1.1 takes the inputs that the current unit added,
+# unread, so that it fits the current design.
+$(EQ_UNITS): $(EQ_RELEASE_BUILD)/seedeater_$(EQ_RELEASE).v $(RTL_FILES) tools/equiv/release_unit.py
+	python3 tools/equiv/release_unit.py gated $(EQ_RELEASE_RTL) $(RTL_FILES) > $@.new
+	rm -rf $(@D)/padded && mkdir -p $(@D)/padded
+	while read unit file; do \
+	    python3 tools/equiv/release_unit.py pad $(EQ_RELEASE_RTL)/$$file $$file $(@D)/padded/$$(basename $$file) || exit 1; \
+	    files=$$(for name in $(release_files); do \
+	        if [ $$name = $(EQ_RELEASE_RTL)/$$file ]; then echo $(@D)/padded/$$(basename $$file); else echo $$name; fi; done); \
+	    $(call rtl_netlist,$$unit,$$files,$(@D)/$${unit}_$(EQ_RELEASE).v,keep); \
+	    $(call rtl_netlist,$$unit,$(abspath $(RTL_FILES)),$(@D)/$$unit.v,zero); \
+	done < $@.new
+	mv $@.new $@
+	cat $@
+
+$(EQ_RELEASE_BUILD)/mixed.v: $(EQ_UNITS)
 	$(call rtl_netlist,seedeater,$(mixed_files),$@,zero)
 
-$(EQ_RELEASE_BUILD)/sequencer.v: $(EQ_RELEASE_BUILD)/seedeater_$(EQ_RELEASE).v $(RTL_FILES)
-	$(call rtl_netlist,sequencer,$(abspath $(RTL_FILES)),$@,zero)
-
-equiv-release: $(EQ_RELEASE_BUILD)/mixed.v $(EQ_RELEASE_BUILD)/sequencer.v
+equiv-release: $(EQ_RELEASE_BUILD)/mixed.v
 	$(call eq_job,release_rest,release_rest)
 	cp $(EQ_RELEASE_BUILD)/seedeater_$(EQ_RELEASE).v $(EQ_BUILD)/release_rest/in/release.v
 	cp $(EQ_RELEASE_BUILD)/mixed.v $(EQ_BUILD)/release_rest/in/current.v
-	$(call release_sequencer_job,release_sequencer,$(EQ_RELEASE_BUILD)/sequencer.v)
+	while read unit file; do \
+	    $(MAKE) --no-print-directory release-unit-job EQ_JOB=release_$$unit EQ_UNIT=$$unit \
+	        EQ_UNIT_NETLIST=$(EQ_RELEASE_BUILD)/$$unit.v EQ_UNIT_SOURCE=$$file || exit 1; \
+	done < $(EQ_UNITS)
 	status=0; \
-	for job in release_rest release_sequencer; do \
+	for job in release_rest $$(sed 's/^\([^ ]*\) .*/release_\1/' $(EQ_UNITS)); do \
 	    EQ_EXE=$(EQ_EXE) tools/equiv/prove.sh $(EQ_BUILD)/$$job || status=1; \
 	done; \
 	exit $$status
 
-# A copy of the RTL whose sequencer takes a configuration outside Idle must
-# end with a difference at cfg_taken. A copy whose queues hand out the tail
-# address in place of the head's ended without an answer after 939 s: that
-# difference needs a whole factorization before the back substitution reads it.
-equiv-release-broken: $(EQ_RELEASE_BUILD)/seedeater_$(EQ_RELEASE).v
+release-unit-job:
+	$(call release_unit_job,$(EQ_JOB),$(EQ_UNIT),$(EQ_UNIT_NETLIST),$(EQ_UNIT_SOURCE))
+
+# A copy of the RTL in which the gate of row entry 3 opens for row 4 must
+# end with a difference at look_row in the reciprocal unit's link.
+equiv-release-broken: $(EQ_UNITS)
 	rm -rf $(EQ_RELEASE_BUILD)/broken && mkdir -p $(EQ_RELEASE_BUILD)/broken
 	cp $(abspath $(RTL_FILES)) $(EQ_RELEASE_BUILD)/broken/
-	sed -i 's/assign cfg_taken = (phase == Idle) && cfg_valid;/assign cfg_taken = cfg_valid;/' $(EQ_RELEASE_BUILD)/broken/sequencer.sv
-	! cmp -s $(EQ_RELEASE_BUILD)/broken/sequencer.sv $(filter %/sequencer.sv,$(abspath $(RTL_FILES)))
-	$(call rtl_netlist,sequencer,$(addprefix $(EQ_RELEASE_BUILD)/broken/,$(notdir $(RTL_FILES))),$(EQ_RELEASE_BUILD)/broken.v,zero)
-	$(call release_sequencer_job,release_broken,$(EQ_RELEASE_BUILD)/broken.v)
+	sed -i "s/(row_k == 5'(entry))/(row_k == 5'(entry == 3 ? 4 : entry))/" $(EQ_RELEASE_BUILD)/broken/recip_unit.sv
+	! cmp -s $(EQ_RELEASE_BUILD)/broken/recip_unit.sv $(filter %/recip_unit.sv,$(abspath $(RTL_FILES)))
+	grep -q "^recip_unit " $(EQ_UNITS)
+	$(call rtl_netlist,recip_unit,$(addprefix $(EQ_RELEASE_BUILD)/broken/,$(notdir $(RTL_FILES))),$(EQ_RELEASE_BUILD)/broken.v,zero)
+	$(call release_unit_job,release_broken,recip_unit,$(EQ_RELEASE_BUILD)/broken.v,$(EQ_RELEASE_BUILD)/broken/recip_unit.sv)
 	EQ_EXE=$(EQ_EXE) tools/equiv/prove.sh --expect-difference $(EQ_BUILD)/release_broken
-	grep -q "Found difference for PO: cfg_taken" $(EQ_BUILD)/release_broken/eqcheck.out
+	grep -q "Found difference for PO: look_row" $(EQ_BUILD)/release_broken/eqcheck.out
 
 # SURVIVING MUTANTS
 # Each survivor of the sign-off draw is synthesized beside the RTL and the
@@ -185,4 +209,4 @@ cloning-report: $(EQ_REFERENCE)
 	    --clone-log $(CLONE_LOG) --proof link:$(EQ_BUILD)/rtl_to_synthesis/report.json \
 	    --proof signoff:$(CLONING_SIGNOFF)/report.json --out $(EQ_BUILD)/cloning_report.rpt
 
-.PHONY: equiv-inputs equiv equiv-synthesis equiv-broken equiv-release equiv-release-broken equiv-mutants equiv-mutants-broken cloning-report
+.PHONY: equiv-inputs equiv equiv-synthesis equiv-broken equiv-release release-unit-job equiv-release-broken equiv-mutants equiv-mutants-broken cloning-report

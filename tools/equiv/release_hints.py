@@ -4,20 +4,8 @@ import re
 import sys
 
 REGISTER = re.compile(r"^\s*\\\$_DFF\w*\s+\\?(\S+)\s")
-PAIRS = 2
-
-# 1.0 array, its entries per pair, field of each entry (head first), width
-ARRAYS = [
-    ("walk_row_reg", 1, ["row"], 9),
-    ("walk_step_reg", 1, ["order_step"], 6),
-    ("walk_run_reg", 1, ["run"], 1),
-    ("walk_queue_fill_reg", 1, ["fill"], 2),
-    ("bq_term_reg[0]", 2, ["head_term", "tail_term"], 1),
-    ("bq_bank_reg[0]", 2, ["head_bank", "tail_bank"], 3),
-    ("bq_addr_reg[0]", 2, ["head_addr", "tail_addr"], 10),
-    ("bq_half_reg[0]", 2, ["head_half", "tail_half"], 1),
-    ("bq_k_reg[0]", 2, ["head_k", "tail_k"], 5),
-]
+ENTRY = re.compile(r"^\s*assign\s+(\w+)((?:\[\w+\])+)\s*=\s*(\w+)\s*;")
+BLOCK = re.compile(r"^(g_\w+)_reg\[(\d+)\]((?:\.g_\w+\[\d+\])*)\.(\w+)(?:\[(\d+)\])?$")
 
 
 def registers(path):
@@ -25,42 +13,60 @@ def registers(path):
         return {found.group(1) for found in map(REGISTER.match, netlist) if found}
 
 
-def bit(name, width, index):
-    return name if width == 1 else "%s[%d]" % (name, index)
+def fields(path):
+    # each entry register of a generate block and the release array it stands for
+    with open(path) as source:
+        return {found.group(3): found.group(1) for found in map(ENTRY.match, source) if found}
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hints that pair the 1.0 sequencer's array registers with their g_back registers")
-    parser.add_argument("release", help="netlist of the 1.0 RTL, the golden")
-    parser.add_argument("current", help="netlist of the current RTL, the candidate")
+    parser = argparse.ArgumentParser(description="Hints that pair the release unit's array registers with the entry registers of its generate blocks")
+    parser.add_argument("source", help="current RTL file of the unit")
+    parser.add_argument("release", help="netlist of the release unit, the golden")
+    parser.add_argument("current", help="netlist of the current unit, the candidate")
     parser.add_argument("hints", help="hints file to write")
-    parser.add_argument("--prefix", default="u_core.u_sequencer.", help="instance path of the sequencer, empty at its own level")
     args = parser.parse_args()
 
-    # read_slang flattens an unpacked array with entry 0 in the top bits
-    pairs = []
-    for array, entries, fields, width in ARRAYS:
-        count = PAIRS * entries
-        for pair in range(PAIRS):
-            for entry, field in enumerate(fields):
-                offset = (count - 1 - (pair * entries + entry)) * width
-                for index in range(width):
-                    old = "%s%s[%d]" % (args.prefix, array, offset + index)
-                    new = "%sg_back_reg[%d].%s" % (args.prefix, pair, bit(field, width, index))
-                    pairs.append((old, new))
+    arrays = fields(args.source)
+    entries = []
+    for name in sorted(registers(args.current)):
+        found = BLOCK.match(name)
+        if found and found.group(4) in arrays:
+            inner = [int(index) for index in re.findall(r"\[(\d+)\]", found.group(3))]
+            bit = int(found.group(5) or 0)
+            entries.append((found.group(4), int(found.group(2)), inner, bit, name))
+    if not entries:
+        sys.exit("%s: no entry register of a generate block found" % args.current)
 
-    # A register that synthesis of a changed RTL dropped gets no hint.
-    release, current = registers(args.release), registers(args.current)
-    found = [(old, new) for old, new in pairs if old in release and new in current]
+    # The release array is a memory addressed by its first index. Its other
+    # indices are flattened into the word with entry 0 in the top bits, as
+    # read_slang does.
+    widths, depths = {}, {}
+    for field, first, inner, bit, name in entries:
+        widths[field] = max(widths.get(field, 0), bit + 1)
+        depth = depths.setdefault(field, [0] * len(inner))
+        for level, index in enumerate(inner):
+            depth[level] = max(depth[level], index + 1)
+
+    pairs = []
+    for field, first, inner, bit, name in entries:
+        offset = 0
+        for level, index in enumerate(inner):
+            offset = offset * depths[field][level] + depths[field][level] - 1 - index
+        old = "%s_reg[%d][%d]" % (arrays[field], first, offset * widths[field] + bit)
+        pairs.append((old, name))
+
+    release = registers(args.release)
+    found = [(old, new) for old, new in pairs if old in release]
     if not found:
-        sys.exit("none of the %d sequencer registers found in both netlists" % len(pairs))
+        sys.exit("none of the %d entry registers has its release register in %s" % (len(pairs), args.release))
 
     with open(args.hints, "w") as hints:
         for index, (old, new) in enumerate(found):
             hints.write("word o%d = A:@q:%s\n" % (index, old))
             hints.write("word c%d = B:@q:%s\n" % (index, new))
             hints.write("map c%d = o%d\n" % (index, index))
-    print("%s: %d of %d sequencer registers paired" % (args.hints, len(found), len(pairs)))
+    print("%s: %d of %d entry registers paired" % (args.hints, len(found), len(pairs)))
 
 
 if __name__ == "__main__":
