@@ -1,5 +1,5 @@
-RTL check and the 1.0 to 1.1 proof
-===================================
+RTL check and the release proofs
+================================
 
 Release 1.0 was signed off with the sequencer listed under ``[[retimed]]``
 in ``signoff/seedeater.toml``. The sign-off command's rtl check pairs the
@@ -130,6 +130,85 @@ queue's head address read from the tail entry ended without an answer after
 and a back-substitution step, and an undecided run is not a pass, so the
 target would fail on it, but not with a named difference.
 
+S4 ran the same targets on its clone (the code of 43fd97a) with the same
+result: rest 36,092 points in 11 s, sequencer 3,864 points in 17 s, and the
+broken copy ended with the difference at ``cfg_taken`` in 8 s. These are
+the figures of the 1.1 link. The targets of commit 43fd97a run it, while
+``make equiv-release`` now proves the next link.
+
+1.2 RTL against 1.1 RTL
+-----------------------
+
+Release 1.2 gates the clock of the reciprocal unit's register arrays. Each
+entry of the row buffer, of both pivot halves, of the column window
+(``dm``, ``shift_el``, ``shift_z``) and of the z window has its own clock
+gate, opened in the cycle that writes the entry. That is 160 gates in front
+of 6,272 flip-flops, which lost their hold multiplexers. The test pin of the
+new gates is ``scan_en``, while the six unit gates keep ``test_mode`` on
+the same pin, renamed ``test_en``.
+
+``make equiv-release`` now takes the 1.1 RTL (43fd97a) from git and
+compares it with the RTL of ae537bc. Both are read by Yosys as before,
+with the SRAMs and the clock gate cell as boxes. The checker is told to take a library clock gate for the enable of
+the flip-flops behind it. A gated flip-flop therefore loads when its
+gate's ``GATE`` or ``SCE`` pin is high at the clock edge and holds
+otherwise, which is what the 1.1 multiplexer did. ``scan_en`` is held at 0
+in every link, so the proof covers the functional mode only. ``test_mode``
+is left free, as in the 1.1 link.
+
+A single job for the whole block ended without an answer after 622 s
+(budget 900 s, no relation found between the registers, open at the slice
+unit's window registers). The proof is split the way the sequencer was:
+
+- rest: the current RTL with the 1.1 reciprocal unit put back, against the
+  1.1 RTL, on both clocks with both resets low. The 1.1 unit is given the
+  new ``scan_en`` input, unread, so that it fits the current design. This
+  covers the port rename and the new ``scan_en`` wiring.
+- reciprocal unit: the current unit against the 1.1 unit at its own level,
+  from four clock edges with ``rst_n`` low. Hints pair the 1.1 array
+  registers with the entry registers (``row_buffer[k]`` with
+  ``g_row[k].row_entry`` and so on, 6,272 pairs). The checker proved 43,877
+  of its 43,947 goals under them and left the 70 product bits of
+  ``ps1_prod_*`` open, so the pass does not rest on them.
+
+The units in the second kind of link are found by query: every RTL file
+with more ``cg_cell`` instances than in 1.1 gets a link of its own, and the
+hints are taken from its generate blocks. Today that is the reciprocal
+unit alone.
+
+=================  ================================  ==========  ====  =====
+Link               Compare points, registers         Verdict     Exit  Time
+=================  ================================  ==========  ====  =====
+rest               36,092 of 36,092; 16,162 each     equivalent  0     8 s
+reciprocal unit    14,798 of 14,798; 7,264 / 7,419   equivalent  0     19 s
+=================  ================================  ==========  ====  =====
+
+The candidate of the unit link counts the 160 gates as storage, and the
+1.1 netlist holds a five-bit copy of ``ps0_k`` under a multiplexer name
+that the 1.2 netlist lacks. The target took 106 s with the netlists (four
+threads, budget 600 s a job). Together with the 1.1 link, the chain
+1.2 = 1.1 = 1.0 is complete for the functional mode, under the reset
+assumption noted below.
+
+``make equiv-release-broken`` builds a copy in which the gate of row entry
+3 opens for row 4, and puts it through the unit link::
+
+    Verdict: NOT-EQUIVALENT (exit 1)
+    Found difference for PO: look_row[0] (index 0)
+
+The trace is 12 frames long, found in 8 s (target 12 s). Two more runs were
+made by hand, and neither gave an answer (exit 2), so neither would pass
+a target. The rest link with the lane gates' test pin tied low in place of
+``test_mode`` ended after 456 s with the lane 0 gate named as differing
+under a pairing that the checker guessed, but no difference proved. The
+unit link from a single reset edge in place of four ended after 467 s.
+
+Note that the unit link starts from four edges of the unit clock with
+``rst_n`` low. In the block this clock is gated by the sequencer, which
+need not open it during a reset, so the unit may leave reset without those
+edges. The run from one edge shows that the shorter start is not proved;
+the link holds for a reset during which the unit clock ticks four times.
+
 Names found by query
 --------------------
 
@@ -199,5 +278,9 @@ What stays open
   routed layout of 1.1 has not been made here.
 - The sequencer link cannot show a fault that needs a full factorization
   to appear within its budget; it ends without an answer and fails.
-- The whole-block proof is split in two links; a single job has not been
-  made to finish.
+- The whole-block proofs are split into links; a single job has not been
+  made to finish for 1.1 or for 1.2.
+- The 1.2 unit link assumes four unit clock edges under reset, which the
+  gated clock of the block does not guarantee.
+- With ``scan_en`` held low, nothing is proved of the new gates in scan
+  shift.
