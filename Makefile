@@ -93,7 +93,7 @@ placement-picture:
 # SIGN-OFF
 # The whole sign-off run on the routed layout, then the project's own
 # checks of what the command does not measure, and the proof that the RTL
-# equals that of release 1.0. SIGNOFF_ARGS=--record writes
+# equals that of release 1.1. SIGNOFF_ARGS=--record writes
 # the run's figures into runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: place layout views
