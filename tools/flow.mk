@@ -101,7 +101,7 @@ image:
 	QT_QPA_PLATFORM=offscreen DEF=$(IMAGE_DEF) IMAGE=$(FLOW_BUILD)/layout.png \
 	    $(IMAGE_EXE) -exit flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1 || { tail $(FLOW_BUILD)/image.log; exit 1; }
 
-.PHONY: pnr-stale pnr-floorplan pnr-place pnr-cts pnr-grt pnr-grt-report pnr-route pnr-final pnr-clock-report pnr-views pnr-defs pnr-timing image
+.PHONY: pnr-entry-timing pnr-stale pnr-floorplan pnr-place pnr-cts pnr-grt pnr-grt-report pnr-route pnr-final pnr-clock-report pnr-views pnr-defs pnr-timing image
 
 # CLOCK REPORT
 # One session a corner, on the routed layout and its extracted parasitics.
@@ -112,6 +112,16 @@ pnr-clock-report:
 	        > $(FLOW_BUILD)/clock_$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/clock_$$corner.log; exit 1; }; \
 	done
 	cat $(FLOW_BUILD)/clock_slow.rpt $(FLOW_BUILD)/clock_fast.rpt
+
+# ENTRY GATE TIMING
+# One session a corner, on the global-route database.
+pnr-entry-timing:
+	for corner in slow fast; do \
+	    (cd $(ORFS_RESULTS) && CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+	        $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_DIR)/flow/entry_timing.tcl) \
+	        > $(FLOW_BUILD)/entry_timing_$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/entry_timing_$$corner.log; exit 1; }; \
+	    grep " pins, " $(FLOW_BUILD)/entry_timing_$$corner.log; \
+	done
 
 # WORST PATHS
 # The worst setup path of each ep stage in a session at the slow corner on
