@@ -41,6 +41,11 @@ layout: pnr-final
 views: layout
 	$(MAKE) --no-print-directory pnr-views
 
+# Hold on the entry registers' D pins and timing at their gates' enables,
+# at global route.
+entry-timing: layout
+	$(MAKE) --no-print-directory pnr-entry-timing
+
 clock-report: layout
 	$(MAKE) --no-print-directory pnr-clock-report
 
@@ -119,5 +124,5 @@ test: bench pytest model-check place early check-floorplan layout feed-points sc
     four-state four-state-broken four-state-rtl sram-trace sram-trace-broken equiv-synthesis equiv-broken \
     routed cloning-report clock-report views check-views
 
-.PHONY: all synth floorplan place layout views clock-report path-report check-floorplan early bench routed feed-points ir-map \
+.PHONY: all synth floorplan place layout views entry-timing clock-report path-report check-floorplan early bench routed feed-points ir-map \
     placement-picture signoff pytest test
