@@ -1324,14 +1324,15 @@ high, an entry gate opens only for its write, as in normal operation. With
 ``test_mode`` on the entry gates, every entry would load in every cycle of
 such a run and the windows would be overwritten.
 
-The enable is a decode of a valid bit and a five-bit slot, all registered in
-the reciprocal unit or the sequencer one cycle earlier. It must settle at
-the gate's ``GATE`` pin before the gate's clock rises, less the gate's setup
-time. The gate is clocked earlier than its registers by the buffers below
-it (0.3 to 0.7 ns at the slow corner by the Liberty tables), so the budget
-is the period less that lead, the 0.278 ns setup uncertainty and the setup
-time, about 8 ns for a decode of a few gate levels. Sign-off times it as the
-gate's clock-gating setup and hold.
+The enable is a decode of a valid bit and a five-bit slot. It must settle
+at the gate's ``GATE`` pin before the gate's clock rises, less the gate's
+setup time. The gate is clocked earlier than its registers by the buffers
+below it (0.3 to 0.7 ns at the slow corner by the Liberty tables), so the
+budget is the period less that lead, the 0.278 ns setup uncertainty and the
+setup time, about 8 ns. Some valid bits arrive late in the cycle, and at
+global route the worst enable met setup at its gate by 1.44 ns at the slow
+corner (``make entry-timing``). Sign-off times it as the gate's
+clock-gating setup and hold.
 
 The tree builder treats each gate as a node of the tree above it and builds
 a subtree below it with the same cluster size and skew bound, balanced
