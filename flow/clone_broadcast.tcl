@@ -9,41 +9,7 @@ set report [open $report_path w]
 
 proc microns {dbu} { format %.1f [ord::dbu_to_microns $dbu] }
 
-proc repeater_kind {inst} {
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master]} { return buffer }
-    if {[string match sg13g2_inv_* $master]} { return inverter }
-    return ""
-}
-
-proc is_scan_pin {iterm} {
-    expr {[[$iterm getMTerm] getName] in {SCD SCE}}
-}
-
-# Load pins behind a net, through buffers and inverters, each with the
-# polarity at which it sees the register (0 true, 1 inverted); the repeaters
-# met on the way are noted too.
-proc loads_through_repeaters {net polarity repeaters_name} {
-    upvar $repeaters_name repeaters
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [is_scan_pin $iterm]} { continue }
-        set inst [$iterm getInst]
-        set kind [repeater_kind $inst]
-        if {$kind eq ""} {
-            lappend loads [list $iterm $polarity]
-            continue
-        }
-        lappend repeaters $inst
-        set next [expr {$kind eq "inverter" ? !$polarity : $polarity}]
-        foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                lappend loads {*}[loads_through_repeaters [$out getNet] $next repeaters]
-            }
-        }
-    }
-    return $loads
-}
+source $::env(PROJECT_DIR)/flow/broadcast_loads.tcl
 
 proc pin_place {load} {
     set box [[[lindex $load 0] getInst] getBBox]
