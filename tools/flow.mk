@@ -42,10 +42,10 @@ STAGE_INPUTS = \
     2_1_floorplan:flow/config.mk,$(FLOW_BUILD)/floorplan/floorplan.mk,$(FLOW_BUILD)/floorplan/io.tcl,$(FLOW_BUILD)/floorplan/macros.tcl,flow/seedeater_func.sdc \
     2_3_floorplan_tapcell:flow/tapcell.tcl \
     2_4_floorplan_pdn:flow/pdn.tcl,flow/scan_replace.tcl \
-    3_4_place_resized:flow/place_stage.tcl,flow/clone_broadcast.tcl,flow/scan_stitch.tcl \
-    3_5_place_dp:flow/repair_placed.tcl \
+    3_4_place_resized:flow/place_stage.tcl,flow/clone_broadcast.tcl,flow/broadcast_loads.tcl,flow/scan_stitch.tcl \
+    3_5_place_dp:flow/repair_placed.tcl,flow/broadcast_loads.tcl \
     4_1_cts:flow/cts_stage.tcl,flow/sram_clock_lead.tcl \
-    5_2_route:flow/detail_route_stage.tcl,flow/eco_stage.tcl
+    5_2_route:flow/detail_route_stage.tcl,flow/eco_stage.tcl,flow/broadcast_loads.tcl
 pnr-stale:
 	@mkdir -p $(ORFS_RESULTS)
 	@for entry in $(STAGE_INPUTS); do \
