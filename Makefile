@@ -65,7 +65,7 @@ check-floorplan:
 check-views:
 	python3 scripts/check_views.py --views $(FLOW_BUILD)/views --def $(FLOW_BUILD)/6_final.def \
 	    --plan $(FLOW_BUILD)/floorplan/floorplan.json --sdc flow/seedeater_func.sdc \
-	    --work $(FLOW_BUILD)/check_views --selftest
+	    --work $(FLOW_BUILD)/check_views --waivers flow/view_waivers.tsv --selftest
 .PHONY: check-views
 
 early:

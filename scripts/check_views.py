@@ -473,7 +473,30 @@ def comparable(entry, side):
     return delay - entry["required"] if side == "max" else entry["required"] - delay
 
 
-def compare_arcs(model, routed):
+def read_waivers(path):
+    """Waived arcs as (corner, port, clock, arc) -> (bound ps, reason). A waiver
+    lets the model differ from the layout on one side only, up to its bound."""
+    waivers = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        try:
+            corner, port, clock, kind, bound, reason = fields
+            bound = float(bound)
+        except ValueError:
+            raise CheckError(f"{path}:{number}: unparsed waiver line: {line}") from None
+        if corner not in ("slow", "fast") or bound == 0 or not reason.strip():
+            raise CheckError(f"{path}:{number}: a waiver names slow or fast, a bound other than 0 and a reason")
+        waivers[(corner, port, clock, kind)] = (bound, reason.strip())
+    return waivers
+
+
+def compare_arcs(model, routed, waivers=None, corner=None):
+    """Rows of the comparison and the failures. A waived arc passes while its
+    difference lies between 0 and the waiver's bound; the waivers used are
+    returned in the rows' last field."""
+    waivers = waivers or {}
     rows, failures = [], []
     for key in sorted(set(model) | set(routed)):
         port, clock, side = key
@@ -491,10 +514,19 @@ def compare_arcs(model, routed):
         difference = comparable(ours, side) - comparable(theirs, side)
         limit = max(DELAY_FLOOR, DELAY_SHARE * abs(reference))
         kind = ("clock to output" if theirs["direction"] == "output" else theirs["role"]) + " " + side
-        rows.append((port, clock, kind, reference, reference + difference, difference, limit))
-        if abs(difference) > limit:
+        waiver = waivers.pop((corner, port, clock, kind), None)
+        rows.append((port, clock, kind, reference, reference + difference, difference, limit, waiver))
+        if waiver is not None:
+            bound, reason = waiver
+            if not min(0.0, bound) <= difference <= max(0.0, bound):
+                failures.append(f"{port} {kind} at {clock}: model {reference + difference:.1f} ps, layout {reference:.1f} ps, "
+                                f"{difference:+.1f} ps, outside the waiver's 0 to {bound:+.1f} ps")
+        elif abs(difference) > limit:
             failures.append(f"{port} {kind} at {clock}: model {reference + difference:.1f} ps, layout {reference:.1f} ps, "
                             f"{difference:+.1f} ps over the {limit:.1f} ps allowed")
+    for (waived_corner, port, clock, kind) in list(waivers):
+        if waived_corner == corner:
+            failures.append(f"waiver for {port} {kind} at {clock} matches no arc")
     return rows, failures
 
 
@@ -518,14 +550,20 @@ def check_corner(corner, args, work):
     routed_script += "".join(f"read_liberty {tcl_path(lib)}\n" for lib in [cells, *srams])
     routed_script += f"read_def {tcl_path(args.def_path)}\nread_spef {tcl_path(spef)}\n" + constraints(sdc, args.mode)
     routed = run_session(args.openroad, routed_script, work, f"{corner}_routed", args.threads)
-    return compare_arcs(model, routed)
+    waivers = {key: value for key, value in args.waivers.items() if key[0] == corner}
+    return compare_arcs(model, routed, waivers, corner)
 
 
 def print_table(corner, rows):
     print(f"{corner}: {'port':<16} {'clock':<9} {'arc':<21} {'layout ps':>10} {'model ps':>10} {'diff ps':>8} {'limit':>6}")
-    for port, clock, kind, reference, value, difference, limit in rows:
+    for port, clock, kind, reference, value, difference, limit, waiver in rows:
         mark = "" if abs(difference) <= limit else "  MISS"
+        if waiver is not None and mark:
+            mark = f"  MISS, WAIVED up to {waiver[0]:+.1f} ps: {waiver[1]}"
         print(f"{corner}: {port:<16} {clock:<9} {kind:<21} {reference:10.1f} {value:10.1f} {difference:+8.1f} {limit:6.1f}{mark}")
+    waived = [row for row in rows if row[7] is not None and abs(row[5]) > row[6]]
+    if waived:
+        print(f"{corner}: {len(waived)} arcs outside the limit under a waiver")
     if rows:
         worst = max(rows, key=lambda row: abs(row[5]) / row[6])
         print(f"{corner}: {len(rows)} arcs, worst {worst[0]} {worst[2]} at {worst[1]}, {worst[5]:+.1f} ps "
@@ -586,14 +624,18 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--work", help="folder for the sessions' scripts and logs")
     parser.add_argument("--gds", help="the views' GDS, whose keep-out holds only TopMetal1 (default: the views' seedeater.gds)")
+    parser.add_argument("--waivers", dest="waiver_file", help="tab-separated waived arcs: corner, port, clock, arc, bound in ps, reason")
     parser.add_argument("--selftest", action="store_true", help="also run on a doctored LEF and a doctored model of each corner, which must fail")
     args = parser.parse_args()
     args.netlist = args.netlist or str(Path(args.views) / "seedeater.v")
 
     failures = []
+    waived = 0
+    args.waivers = {}
     work = Path(args.work or tempfile.mkdtemp(prefix="check_views_"))
     work.mkdir(parents=True, exist_ok=True)
     try:
+        args.waivers = read_waivers(args.waiver_file) if args.waiver_file else {}
         keepout = tuple(json.loads(Path(args.plan).read_text())["keepout"])
         lef_path = Path(args.views) / "seedeater.lef"
         if not lef_path.is_file():
@@ -637,6 +679,7 @@ def main():
             corner_work.mkdir(exist_ok=True)
             rows, problems = check_corner(corner, args, corner_work)
             print_table(corner, rows)
+            waived += sum(1 for row in rows if row[7] is not None and abs(row[5]) > row[6])
             failures += [f"{corner}: {problem}" for problem in problems]
             if not rows:
                 failures.append(f"{corner}: no arc was compared")
@@ -647,7 +690,7 @@ def main():
 
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"views check: {'FAIL' if failures else 'PASS'}, {len(failures)} failures")
+    print(f"views check: {'FAIL' if failures else 'PASS'}, {len(failures)} failures, {waived} arcs outside the limit under a waiver")
     sys.exit(1 if failures else 0)
 
 
@@ -665,7 +708,7 @@ def selftest_model(corner, args, work):
              constraints(work / "constraints.sdc", args.mode)
     model = run_session(args.sta, script, session, f"{corner}_doctored_model", args.threads)
     routed = read_arcs((work / f"{corner}_routed.arcs").read_text().splitlines(), f"{corner}_routed")
-    _, caught = compare_arcs(model, routed)
+    _, caught = compare_arcs(model, routed, {key: value for key, value in args.waivers.items() if key[0] == corner}, corner)
     hits = [problem for problem in caught if problem.startswith(port + " ")]
     print(f"self-test: doctored {corner} model ({port} clock to output +50 ps): {len(hits)} of its arcs caught")
     for problem in hits:

@@ -137,3 +137,47 @@ def test_bound_over_two_lines_fails():
                          "set_max_delay -ignore_clock_latency 9.259 \\\n    -from $reset_ports")
     with pytest.raises(check_views.SdcError, match="not a one-line set_max_delay"):
         check_views.model_constraints(split)
+
+
+# WAIVERS
+
+def test_waived_arc_passes_within_its_bound():
+    model = arcs("views_model.arcs")
+    model[("sym_data[0]", "core_clk", "max")]["arrival"] += 60.0
+    waivers = {("slow", "sym_data[0]", "core_clk", "clock to output max"): (70.0, "timers differ")}
+    rows, failures = check_views.compare_arcs(model, arcs("views_routed.arcs"), waivers, "slow")
+    assert not failures
+    assert [row[7] for row in rows if row[0] == "sym_data[0]"] == [(70.0, "timers differ"), None]
+
+
+def test_waived_arc_fails_beyond_its_bound_or_on_the_other_side():
+    model = arcs("views_model.arcs")
+    model[("sym_data[0]", "core_clk", "max")]["arrival"] += 60.0
+    waivers = {("slow", "sym_data[0]", "core_clk", "clock to output max"): (50.0, "timers differ")}
+    _, failures = check_views.compare_arcs(model, arcs("views_routed.arcs"), dict(waivers), "slow")
+    assert failures == ["sym_data[0] clock to output max at core_clk: model 4562.0 ps, layout 4500.0 ps, "
+                        "+62.0 ps, outside the waiver's 0 to +50.0 ps"]
+    model[("sym_data[0]", "core_clk", "max")]["arrival"] -= 120.0
+    waivers = {("slow", "sym_data[0]", "core_clk", "clock to output max"): (70.0, "timers differ")}
+    _, failures = check_views.compare_arcs(model, arcs("views_routed.arcs"), waivers, "slow")
+    assert len(failures) == 1 and "outside the waiver's 0 to +70.0 ps" in failures[0]
+
+
+def test_unused_waiver_fails():
+    waivers = {("slow", "sym_ready", "core_clk", "hold min"): (60.0, "timers differ")}
+    _, failures = check_views.compare_arcs(arcs("views_model.arcs"), arcs("views_routed.arcs"), waivers, "slow")
+    assert failures == ["waiver for sym_ready hold min at core_clk matches no arc"]
+
+
+def test_waiver_file(tmp_path):
+    good = tmp_path / "good.tsv"
+    good.write_text("# corner\tport\tclock\tarc\tbound\treason\nslow\tsym_ready\tcore_clk\thold min\t60\ttimers differ\n")
+    assert check_views.read_waivers(good) == {("slow", "sym_ready", "core_clk", "hold min"): (60.0, "timers differ")}
+    bad = tmp_path / "bad.tsv"
+    bad.write_text("slow\tsym_ready\tcore_clk\thold min\tsixty\ttimers differ\n")
+    with pytest.raises(check_views.CheckError, match="unparsed waiver line"):
+        check_views.read_waivers(bad)
+    no_reason = tmp_path / "no_reason.tsv"
+    no_reason.write_text("slow\tsym_ready\tcore_clk\thold min\t60\t \n")
+    with pytest.raises(check_views.CheckError, match="a reason"):
+        check_views.read_waivers(no_reason)
