@@ -357,3 +357,63 @@ S4's (DEF md5 78207b10)::
 
 Its figures equal S4's (setup +0.53637 ns, hold +0.025645 ns, 106.94 mW),
 so the record check passed on all 21 figures. It took 2,283 s.
+
+S5a, release 1.2, stopped at the cloning report
+-----------------------------------------------
+
+S5a was ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+6e999d9 with an empty build folder: the entry clock gates of the
+reciprocal unit (ae537bc), the frozen die as an input of the floorplan, the
+tree built from buffers alone and the release proof against 1.1. Its layout
+is R6, the same DEF as the working-tree build. The sign-off command ended
+SIGNOFF PASS at ``seedeater`` with 29 checks after about 50 minutes, and
+the project's scripts that follow passed up to the cloning report: balance
+(0 stages outside the window), the IR map (VDD 0.068%, VSS 0.049%), the
+clock report, scan shift (8 chains), four-state, the floorplan check
+(58.67% of the frozen core, 191,455 items), RTL to synthesis (67 s),
+synthesis to the merged netlist (5 s), the two links of the 1.1 to 1.2
+proof (12 s and 28 s) and its broken copy (a difference, 9 s). The cloning
+report then failed::
+
+    copies 216, of which clones 78
+    largest load count per copy 33 (limit 32), over the limit 2
+    FAIL: u_core.u_lanes.bc_pre_acc[0]$_DFF_P__clone7 drives 33 load pins, over the limit of 32
+    FAIL: u_core.u_lanes.bc_pre_acc[2]$_DFF_P__clone8 drives 33 load pins, over the limit of 32
+
+The SRAM trace, the views check, the model check, the placement picture and
+the path report did not run. Both copies had 32 load pins after the split.
+The setup repair at placement rebuilt 1,805 cones of logic, and one of
+them (``remap46267``, a two-input NOR) reads both copies. The repair knows
+nothing of the split, so any later rebuild can do the same. Commit 446a05f
+holds each copy to 32 load pins again after the placement repair and in the
+ECO stage: the extra loads farthest from the copy move to the copy of the
+same bit with room, on the net of its tree with the right polarity and the
+fewest sinks, and the ECO stage routes those nets again. On the rebuilt
+layout (R7) two pins moved at placement and none in the ECO stage, and no
+copy is above 32. S5 is the run on R7.
+
+S5, release 1.2, stopped at the views check
+-------------------------------------------
+
+S5 was ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+d5c70c0 (the load limit) with an empty build folder, on layout R7. The
+sign-off command ended SIGNOFF PASS with 29 checks, and the project's
+scripts passed up to the views check, the cloning report included
+(216 copies, largest 32 loads). The views check then failed on one arc at
+each corner::
+
+    slow: sym_ready        core_clk  hold min                  1664.9     1719.0    +54.0   16.6  MISS
+    fast: sym_ready        core_clk  hold min                   654.5      680.8    +26.3    6.5  MISS
+
+The model and the layout agree on the path, from ``sym_ready`` through
+four cells to ``u_slice.u_fifo.read_ptr[0]``. They differ at the last cell,
+an ``a221oi_1`` timed from B1: the model writer gives 0.137 ns (output
+rising) and the sign-off timer, which also times the layout side of the
+check, 0.195 ns at the same input slew and load. The model therefore asks
+for more hold at ``sym_ready`` than the layout needs, which is on the safe
+side for the chip. A model written by the sign-off timer itself missed 740
+arcs, so the model writer stays. Commit 2e2a49d lets the check take written
+waivers, each for one arc, one side and a bound, and fail on any waiver that
+matches no arc; the two arcs are waived with the reason above
+(``flow/view_waivers.tsv``). The model check, the placement picture and
+the path report did not run in S5.
