@@ -9,24 +9,26 @@ worst of both modes at the slow corner, hold the worst at either corner, on
 its own extraction. Area is the synthesized standard-cell area (SRAMs
 excluded).
 
-=====  ========  =====  ==========  =======  =======  =========  ==========  ===========  ===================
-Run    RTL       LANES  Stage       WNS ns   TNS ns   Hold ns    Overflow    Router DRC   Cell area mm2
-=====  ========  =====  ==========  =======  =======  =========  ==========  ===========  ===================
-P1     16fee5d   8      placement   -2.23    -2,605   n/a        not routed  not routed   2.934
-P2     3fb7da9   8      placement   -0.942   -88.7    n/a        not routed  not routed   2.96 (233,806 cells)
-P3     3fb7da9   8      placement   +0.081   0.00     n/a        not routed  not routed   2.96
-P4     3e057d1   8      placement   +0.132   0.00     -0.60      not routed  not routed   2.74 (213,513 cells)
-P5     93fc97c   4      placement   +0.412   0.00     -0.592     not routed  not routed   2.018 (148,324 cells)
-T1     93fc97c   4      global rt   n/a      n/a      n/a        0           not routed   2.018
-T2     93fc97c   4      det. route  n/a      n/a      n/a        0           0            2.018
-R0     870619c   4      GDS         +0.468   0.00     -0.013     0           0            2.018
-R1     8eba272   4      GDS         +0.365   0.00     +0.052     0           0            2.027 (148,645 cells with SRAMs)
-R2     a25c726   4      GDS         +0.278   0.00     +0.041     0           0            2.027
-R3     trial     4      GDS         +0.439   0.00     +0.049     0           0            2.027
-R4     2a4c4f1   4      GDS         +0.396   0.00     +0.066     1 edge (a)  0            2.027
-U1     521f088   4      global rt   -2.480   -449.4   +0.034 (b)  18,996      not routed   2.027
-R5     521f088   4      GDS         +0.536   0.00     +0.026     0           0            2.027
-=====  ========  =====  ==========  =======  =======  =========  ==========  ===========  ===================
+===  =======  =====  ==========  ======  ======  ==========  ===========  ==========  ================================
+Run  RTL      LANES  Stage       WNS ns  TNS ns  Hold ns     Overflow     Router DRC  Cell area mm2
+===  =======  =====  ==========  ======  ======  ==========  ===========  ==========  ================================
+P1   16fee5d  8      placement   -2.23   -2,605  n/a         not routed   not routed  2.934
+P2   3fb7da9  8      placement   -0.942  -88.7   n/a         not routed   not routed  2.96 (233,806 cells)
+P3   3fb7da9  8      placement   +0.081  0.00    n/a         not routed   not routed  2.96
+P4   3e057d1  8      placement   +0.132  0.00    -0.60       not routed   not routed  2.74 (213,513 cells)
+P5   93fc97c  4      placement   +0.412  0.00    -0.592      not routed   not routed  2.018 (148,324 cells)
+T1   93fc97c  4      global rt   n/a     n/a     n/a         0            not routed  2.018
+T2   93fc97c  4      det. route  n/a     n/a     n/a         0            0           2.018
+R0   870619c  4      GDS         +0.468  0.00    -0.013      0            0           2.018
+R1   8eba272  4      GDS         +0.365  0.00    +0.052      0            0           2.027 (148,645 cells with SRAMs)
+R2   a25c726  4      GDS         +0.278  0.00    +0.041      0            0           2.027
+R3   trial    4      GDS         +0.439  0.00    +0.049      0            0           2.027
+R4   2a4c4f1  4      GDS         +0.396  0.00    +0.066      1 edge (a)   0           2.027
+U1   521f088  4      global rt   -2.480  -449.4  +0.034 (b)  18,996       not routed  2.027
+R5   521f088  4      GDS         +0.536  0.00    +0.026      0            0           2.027
+R6   ae537bc  4      GDS         +0.304  0.00    +0.061      3 edges (a)  0           1.906 (133,757 cells with SRAMs)
+R7   ae537bc  4      GDS         +0.472  0.00    +0.028      1 edge (a)   0           1.906
+===  =======  =====  ==========  ======  ======  ==========  ===========  ==========  ================================
 
 R0 is the first run of the project's own clock tree, SRAM lead, routing and
 GDS, on the RTL before freeze; its two hold misses were on the scan-in port
@@ -48,9 +50,17 @@ walker and queue field (521f088) on the R4 flow, and it is the layout of
 release 1.1: the assertion edits that followed leave the netlist byte for
 byte the same, and the layout rebuilt from them has the same DEF.
 
+R6 is the first layout of release 1.2: the reciprocal unit's entry
+registers behind gates of their own (ae537bc), on the frozen die, with the
+tree built from buffers alone (flow of 6e999d9). It is the layout of S5a,
+and the build that made it and S5a's clean build gave the same DEF. Two
+broadcast copies had 33 loads there. R7 holds them to 32 after the
+placement repair (flow of d5c70c0) and is the layout of S5 and S6.
+
 Records: ``grid_and_feed.rst`` (R2 to R4), ``synthesis_counts.rst`` (cell counts and the lane count),
 ``placement.rst`` (P1 to P5 and the early sign-off run), ``route_trial.rst``
 (T1 and T2, the stock clock tree and routing on P5), ``signoff_runs.rst``
 (R0, R1 and the full sign-off runs S1 to S4), ``placement_plan.rst`` (U1
 against the flow at global route), ``rtl_equivalence.rst`` (the rtl check
-without the retimed entry and the 1.0 to 1.1 proof).
+without the retimed entry and the 1.0 to 1.1 and 1.1 to 1.2 proofs),
+``gating_estimate.rst`` and ``clock_gating.rst`` (release 1.2).
