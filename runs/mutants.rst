@@ -11,7 +11,9 @@ lanes. None was cleared, so the figures are unchanged.
 In release 1.1 (S4) the same five survive. The sequencer change moved the
 sequencer's three up by one line (``sequencer.sv:669``, ``:664`` and
 ``:654``), and the draw now numbers 95 and 102 as 96 and 103. The table
-keeps the numbers and lines of the frozen RTL.
+keeps the numbers and lines of the frozen RTL. In release 1.2 (S6) the
+same five survive again at the same lines (19, 96, 103, 105, 106); the
+entry clock gates moved none of them.
 
 ==========  ========  ==========================  ==============================================================
 Mutant      Draw      Place                       Change

@@ -417,3 +417,62 @@ waivers, each for one arc, one side and a bound, and fail on any waiver that
 matches no arc; the two arcs are waived with the reason above
 (``flow/view_waivers.tsv``). The model check, the placement picture and
 the path report did not run in S5.
+
+S6, release 1.2 from a clean checkout
+-------------------------------------
+
+S6 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+2e2a49d with an empty build folder, run through once without a restart
+(17:18 to 18:21, about 63 minutes, beside a CI dry run of the same commit).
+The layout is R7, the same DEF as S5's (md5 7cbdfedb). The command ended::
+
+    PASS  rtl          7 of 7 items passed, 2872 s
+            note: not a full proof: 1051 of 51143 compare points rest on 20000 random cycles
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF PASS seedeater: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==========================  ==================================================================
+Check                       S6
+==========================  ==================================================================
+slack                       39 of 39; setup +0.472 ns (slow), hold +0.028 ns (fast), both modes
+clocks                      16 of 16; port registers at most 0.086 ns from the mean
+electrical, sdc, etc.       electrical 19, sdc 23, constrained 19, exceptions 3, corners 12
+routing, antenna            6 of 6 (0 router violations), 1 of 1
+drc, lvs                    main decks 3 of 3 with no violation (extra rules not run), LVS 12 of 12
+grid, ir                    7 of 7; VDD 0.074%, VSS 0.060%, fed at 560 and 525 chip feed points
+power                       83.7 mW on the workload at the typical corner (clock 16.3, SRAMs 6.5)
+bench, gatesim              16 of 16; 24 of 24 on the synthesized and the final netlist
+coverage                    lines 99.50%, branches 98.72%
+mutants                     29 of 30, 16 of 20 in control; survivors 19, 96, 103, 105, 106
+equiv, rtl                  6 of 6; 7 of 7 with no retimed entry, 1,051 of 51,143 points on
+                            random cycles (products and address sums)
+structure, crossings        7 of 7, 7 of 7
+goals                       9 of 9, die 2,673.12 x 2,324.70 um (6,214,202 um2) inside the lock
+==========================  ==================================================================
+
+Every project script that follows in ``make signoff`` passed on the same
+build::
+
+    balance: PASS, 0 stages outside the window, without a path or unplanned
+    VDD        0.882   0.0735      3.0     1389.1,   1338.1  pass
+    VSS        0.715   0.0596      3.0     1567.7,   1886.2  pass
+    scan shift: PASS, 8 chains
+    four-state: PASS
+    floorplan check: utilization 58.67% (ceiling 62%, outline frozen), 191455 passed, 0 failed
+    copies 216, of which clones 78
+    largest load count per copy 32 (limit 32), over the limit 0
+    cloning report passed
+    sram trace: PASS
+    views check: PASS, 0 failures, 2 arcs outside the limit under a waiver
+    30 figures, 30 equal to the model, 0 not
+
+The equivalence links proved RTL to synthesis (68 s) and synthesis to the
+merged netlist (4 s), the two links of the 1.1 to 1.2 proof passed (9 s and
+25 s), and its broken copy ended with a difference (9 s). The balance
+script put ep01 to ep06 at 0.660, 0.472, 0.647, 0.843, 0.727 and
+0.978 ns, all inside 0 to 2.245 ns. The clock report and the comparison
+with S4 are in ``clock_gating.rst``, the worst paths in
+``worst_paths.rst``; the pictures ``placement_units.png``,
+``layout_routed.png`` and the IR maps come from this build.
+``runs/signoff.csv`` holds S6's figures, written by the run itself
+(commit 964eacf).

@@ -1,5 +1,36 @@
-Worst paths of release 1.1
-==========================
+Worst paths
+===========
+
+Release 1.2
+-----------
+
+S6 timed layout R7 in the ``func`` mode; ``make path-report`` wrote the
+paths in the same way as for release 1.1 below. Times are in ns.
+
+==  ============================================  =========================================  ======  ======  =======  =====  =====
+#   From                                          To                                         Slack   Launch  Capture  Data   Cells
+==  ============================================  =========================================  ======  ======  =======  =====  =====
+1   ``g_queue[1].u_queue.ep01_rdata[44]``         ``g_lane[3].u_lane.ep02_re_high[23]``      +0.472  2.518   2.256    8.063  34
+2   ``g_queue[1].u_queue.ep01_rdata[44]``         ``g_lane[3].u_lane.ep02_re_high[24]``      +0.491  2.518   2.291    8.072  35
+3   ``u_lanes.bc_wm[30]``                         ``g_lane[1].u_lane.ep02_im_high[24]``      +0.497  2.537   2.295    7.998  33
+4   ``g_queue[1].u_queue.ep01_rdata[44]``         ``g_lane[3].u_lane.ep02_re_high[26]``      +0.507  2.518   2.291    8.057  36
+5   ``g_queue[1].u_queue.ep01_rdata[44]``         ``g_lane[3].u_lane.ep02_im_high[26]``      +0.510  2.518   2.300    8.087  39
+==  ============================================  =========================================  ======  ======  =======  =====  =====
+
+All five are ep02 multiplier paths into lanes behind their lane gates. The
+launch registers (the bank queue's read register and the broadcast
+``bc_wm``) are on free branches, which now reach 2.52 to 2.54 ns, while the
+lane gates' registers arrive at 2.26 to 2.30 ns, so each path gives 0.22 to
+0.26 ns to skew. The sequencer's word map of release 1.1 follows at about
++0.6 ns. The worst hold paths are the matched-filter input pins at the fast
+corner: ``mf_data[9]``, ``[21]``, ``[18]`` and ``[4]`` into
+``u_mf_input.in_data`` (+0.028 to +0.044 ns) and ``gram_slot[1]`` into
+``u_gram_input.in_slot[1]`` (+0.046 ns), each through one input buffer.
+The worst path of each ep stage is +0.471 (ep02), +0.646, +0.660, +0.727,
++0.842 and +0.977 ns, in the order that the balance script lists them.
+
+Release 1.1
+-----------
 
 These are the worst paths of layout R5 in the ``func`` mode, as S4 timed
 it. ``make path-report`` writes them after the sign-off run: the five worst
@@ -13,7 +44,7 @@ the clock arrivals at the two registers, and "data" is the time from the
 launch clock pin to the endpoint.
 
 Setup, slow corner
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ==  ===============================  ===============================  ======  ======  =======  =====  =====
 #   From                             To                               Slack   Launch  Capture  Data   Cells
@@ -45,17 +76,17 @@ Only these two endpoints of 33,653 in the mode lie below +0.6 ns, and 34
 below +0.8 ns.
 
 Hold, fast corner
------------------
+~~~~~~~~~~~~~~~~~
 
-==  =================  ===========================  ======  ==========  =======  =====
-#   From               To                           Slack   Reference   Capture  Data
-==  =================  ===========================  ======  ==========  =======  =====
+==  =================  ============================  ======  ==========  =======  =====
+#   From               To                            Slack   Reference   Capture  Data
+==  =================  ============================  ======  ==========  =======  =====
 1   ``gram_data[11]``  ``u_gram_input.in_data[11]``  +0.026  0.860       0.963    0.086
 2   ``gram_last``      ``u_gram_input.in_last``      +0.034  0.857       0.968    0.098
 3   ``gram_data[8]``   ``u_gram_input.in_data[8]``   +0.039  0.872       0.968    0.092
 4   ``gram_data[26]``  ``u_gram_input.in_data[26]``  +0.040  0.866       0.966    0.096
 5   ``gram_data[19]``  ``u_gram_input.in_data[19]``  +0.046  0.869       0.965    0.097
-==  =================  ===========================  ======  ==========  =======  =====
+==  =================  ============================  ======  ==========  =======  =====
 
 All five enter at a Gram input pin with the minimum input delay of 0,
 counted from the clock of the port registers' reference pin (0.86 ns), and
@@ -66,7 +97,7 @@ flow left after extraction. The spread of the port registers' clock
 arrivals limits these paths; they meet hold with 26 ps.
 
 Worst path of each ep stage
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =====  ===================================  =====================================  ======  =====  =====  =============================
 Stage  From                                 To                                     Slack   Data   Cells  Largest delays
@@ -87,7 +118,7 @@ are the heavily loaded register outputs and the first gate after them).
 ep06 holds the product's final addition and has the most room.
 
 With a clock 5% faster
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 At 9.259 ns / 1.05 = 8.818 ns, 0.441 ns shorter, with the setup
 uncertainty at 3% of the new period (0.265 ns, 13 ps less), the worst
