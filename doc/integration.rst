@@ -5,8 +5,8 @@ Seedeater-JD integration notes
 Seedeater-JD is delivered as one flat hard macro, ``seedeater``, in IHP
 SG13G2. It uses Metal1 to Metal5 for signals and Metal1, Metal5 and
 TopMetal1 for its grid. TopMetal2 over the macro belongs to the chip.
-Figures marked layout R5 were measured on the routed layout of that name
-with the views and reports built from it.
+Figures marked layout R7 were measured on the routed layout of that name
+(release 1.2) with the views and reports built from it.
 
 
 Outline and keep-out
@@ -28,8 +28,8 @@ down between them.
 Pins
 ====
 
-Positions are pin centres in die coordinates, on layout R5. Every input
-is modelled as driven by ``sg13g2_buf_2`` and every clock by
+Positions are pin centres in die coordinates, on layout R7 (the same as on
+R5). Every input is modelled as driven by ``sg13g2_buf_2`` and every clock by
 ``sg13g2_buf_8``. An external delay is the part of the period that the
 neighbour takes, counted from the registers' mean clock arrival. Minimum
 external delays are zero, so hold is checked at the port. Sign-off holds
@@ -116,30 +116,31 @@ Clocks
    * - ``core_clk``
      - 108 MHz
      - 25 MHz
-     - 15,937
-     - 1.724, 1.915, 1.974
-     - 0.781, 0.844, 0.880
+     - 15,936
+     - 2.156, 2.252, 2.345
+     - 0.937, 0.978, 1.019
    * - ``ctl_clk``
      - 38.4 MHz, asynchronous to ``core_clk``
      - 25 MHz
      - 293
-     - 0.422, 0.425, 0.427
-     - 0.183, 0.185, 0.186
+     - 0.424, 0.428, 0.431
+     - 0.185, 0.187, 0.189
 
 The arrivals are the earliest, mean and latest at the registers' clock
-pins, from ``make clock-report`` on layout R5 (``func`` mode, clock pins
+pins, from ``make clock-report`` on layout R7 (``func`` mode, clock pins
 driven by ``sg13g2_buf_8``, the flow's own extraction). The block's clock
 trees start at the clock pins, and the port budgets count from the
 registers' mean arrival, so the chip's tree should treat each clock pin as
 a sink with the mean as its insertion delay. The timing models carry the
 trees as ``max_clock_tree_path`` and ``min_clock_tree_path``: at zero
-input slew the latest register is reached after 2.002 ns (``core_clk``) and
-0.388 ns (``ctl_clk``) at the slow corner, and 0.793 and 0.166 ns at the
-fast corner (layout R5).
+input slew the latest register is reached after 2.398 ns (``core_clk``) and
+0.393 ns (``ctl_clk``) at the slow corner, and 0.930 and 0.168 ns at the
+fast corner (layout R7). The tree of ``core_clk`` passes 166 clock gates,
+160 of them in front of single register entries.
 
 The SRAM clock pins are reached ahead of the registers on purpose, by
-0.31 to 0.91 ns at the slow corner and 0.16 to 0.41 ns at the fast corner
-(layout R5), to cover the SRAMs' hold time of about 1.0 ns on their data
+0.58 to 0.98 ns at the slow corner and 0.27 to 0.44 ns at the fast corner
+(layout R7), to cover the SRAMs' hold time of about 1.0 ns on their data
 and mask pins (``doc/plan.rst``, Clock tree). The models'
 ``min_clock_tree_path`` includes them.
 
@@ -210,17 +211,17 @@ The chip's drop down to them comes out of its own budget. If the chip's
 rails lie elsewhere, the figure no longer holds and must be run again with
 the real feed points.
 
-.. list-table:: Layout R5, sign-off command's power and IR checks
+.. list-table:: Layout R7, sign-off command's power and IR checks
    :header-rows: 1
 
    * - figure
      - value
    * - power on the workload (typical corner, 1.20 V, 25 C, 108 MHz)
-     - 106.9 mW, of which clock 24.7 mW and SRAMs 6.5 mW (estimate)
+     - 83.7 mW, of which clock network 16.3 mW and SRAMs 6.5 mW (estimate)
    * - worst static drop, VDD
-     - 0.61 mV, 0.051% of 1.20 V, against 3%
+     - 0.88 mV, 0.074% of 1.20 V, against 3%
    * - worst static drop, VSS
-     - 0.68 mV, 0.056%, against 3%
+     - 0.72 mV, 0.060%, against 3%
 
 The workload is the testbench's sustained run, and its activity comes from
 a simulation without cell delays, so glitch power is left out.
@@ -240,8 +241,9 @@ Scan
 
 Full scan uses eight chains, stitched by location, from ``scan_in[n]`` to
 ``scan_out[n]``. Shift runs at 25 MHz on both clocks with ``scan_en`` and
-``test_mode`` high. ``test_mode`` opens every clock gate and passes the
-reset pins straight to the flops. In functional operation both are low.
+``test_mode`` high. ``test_mode`` opens the unit clock gates and passes the
+reset pins straight to the flops, and ``scan_en`` opens the 160 entry
+gates of the reciprocal unit. In functional operation both are low.
 
 .. list-table::
    :header-rows: 1
@@ -249,17 +251,17 @@ reset pins straight to the flops. In functional operation both are low.
    * - chains
      - clock
      - flops per chain
-   * - 0, 3
+   * - 0, 2, 4
      - ``core_clk``
      - 2,276
-   * - 1, 2, 4, 5, 6
+   * - 1, 3, 5, 6
      - ``core_clk``
      - 2,277
    * - 7
      - ``ctl_clk``
      - 293
 
-The lengths are from the stitching report of layout R5 (16,230 flops in
+The lengths are from the stitching report of layout R7 (16,229 flops in
 all), so a full load takes 2,277 shift cycles. Chain 7 holds every
 ``ctl_clk`` flop, so no chain mixes the clocks.
 
@@ -377,10 +379,10 @@ latency taken off, so the two differ by that latency (1.81 ns at
 ``core_clk`` and 0.66 ns at ``ctl_clk``, slow corner, layout R1b) and
 can't be compared.
 
-On layout R5 the LEF matches the DEF's outline and all 212 pins, and the
+On layout R7 the LEF matches the DEF's outline and all 212 pins, and the
 keep-out is open on Metal1 to Metal5. In the GDS the square holds the
-seven TopMetal1 straps and nothing else. Every timing arc is within the
-limit:
+seven TopMetal1 straps and nothing else. Every timing arc but one is
+within the limit:
 
 .. list-table::
    :header-rows: 1
@@ -389,17 +391,27 @@ limit:
      - slow
      - fast
    * - compared, within the limit
-     - 384, 384
-     - 384, 384
-   * - largest difference
-     - 5.3 ps of 45.5 allowed (``scan_out[3]``, clock to output)
-     - 2.0 ps of 16.5 allowed (``scan_out[3]``, clock to output)
+     - 384, 383
+     - 384, 383
+   * - largest difference within the limit
+     - 5.3 ps of 47.3 allowed (``scan_out[3]``, clock to output)
+     - 1.8 ps of 19.3 allowed (``scan_out[1]``, clock to output)
+   * - ``sym_ready`` hold, waived
+     - model 1,719.0 ps, layout 1,664.9 ps
+     - model 680.8 ps, layout 654.5 ps
    * - resets and test controls (12 arcs)
-     - at most 1.4 ps
-     - at most 1.4 ps
+     - at most 1.9 ps
+     - at most 1.5 ps
    * - doctored model, ``reg_rdata[31]``
-     - caught, 53.4 ps against 10.5 allowed
+     - caught, 53.5 ps against 10.5 allowed
      - caught, 52.9 ps against 5.0 allowed
+
+The ``sym_ready`` hold arc of the models asks for more hold than the layout
+needs, because the model writer and the sign-off timer time one
+``a221oi_1`` on the symbol FIFO's read-pointer path differently (0.137 and
+0.195 ns from B1, output rising, slow corner). The difference lies on the
+safe side, and the check waives it by name and bound
+(``flow/view_waivers.tsv``).
 
 The self-test also caught the moved pin and the obstruction in the
 keep-out, and the logic in the moved square.

@@ -1330,8 +1330,8 @@ setup time. The gate is clocked earlier than its registers by the buffers
 below it (0.3 to 0.7 ns at the slow corner by the Liberty tables), so the
 budget is the period less that lead, the 0.278 ns setup uncertainty and the
 setup time, about 8 ns. Some valid bits arrive late in the cycle, and at
-global route the worst enable met setup at its gate by 1.44 ns at the slow
-corner (``make entry-timing``). Sign-off times it as the gate's
+global route the worst enable met setup at its gate by 1.24 ns at the slow
+corner (``make entry-timing``, layout R7). Sign-off times it as the gate's
 clock-gating setup and hold.
 
 The tree builder treats each gate as a node of the tree above it and builds
@@ -1610,12 +1610,18 @@ leaves the netlist the same.
 Open items
 ==========
 
-The full sign-off run S4 passed every check on layout R5 with no retimed
-entry, and the balance script put every stage inside its window
-(``runs/signoff_runs.rst``). What remains open:
+The full sign-off run S6 of release 1.2 passed every check on layout R7
+with no retimed entry, and the balance script put every stage inside its
+window (``runs/signoff_runs.rst``). What remains open:
 
-- The four-lane design holds about 49% more cells than the requirement's
-  estimate of 100,000 (see Lane count and area).
+- The four-lane design holds about 34% more cells than the requirement's
+  estimate of 100,000 (see Lane count and area), after the entry clock
+  gates took 14,888 hold cells out.
+- The views check waives the ``sym_ready`` hold arc, where the model writer
+  and the sign-off timer time one ``a221oi_1`` differently and the model
+  asks for up to 54 ps more hold than the layout needs.
+- The Gram expander's diagonal, the bank queues' entries and the lanes'
+  enable groups are not gated (about 7.4 mW by the estimate).
 - The rtl check pairs every register, but about 1,050 compare points
   (products and address sums) rest on its random cycles because its prover
   stops at its conflict limit. The equivalence checker proves the RTL equal
