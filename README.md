@@ -7,7 +7,7 @@ matched-filter outputs of both data fields, factors the 352-row banded
 Hermitian matrix as L D L^H, whitens both fields by forward substitution and
 slices every QPSK or 16QAM symbol in a back substitution that feeds each
 decision into the rows still to come. It holds ten SRAM macros and, at four
-lanes, 148,645 synthesized standard cells.
+lanes, 133,757 synthesized cells.
 
 <img src="runs/placement_units.png" width="480" alt="placed cells by unit">
 
@@ -16,44 +16,48 @@ orange, slice unit blue, sequencer purple, Gram expander green, input and
 bank logic pink, register port cyan, SRAMs dark grey). The routed picture
 is `runs/layout_routed.png`.
 
-The design is **signed off** as release 1.1. The full sign-off run S4, one
+The design is **signed off** as release 1.2. The full sign-off run S6, one
 `make signoff` from a clean checkout with an empty build folder, ended
-SIGNOFF PASS at `seedeater` with 29 checks passed and nothing pending,
-and every script of the project's own passed on the same build. The figures
-below come from S4 on layout R5 (commit 89fd8d8, `runs/signoff_runs.rst`,
-`runs/signoff.csv`).
+SIGNOFF PASS at `seedeater` with 29 checks passed and nothing pending, and
+every script of the project's own passed on the same build, the views check
+with two waived arcs. Release 1.2 gives every entry of the reciprocal
+unit's pivot, row, column and z window registers a clock gate of its own
+(160 gates), which takes the workload power from 106.9 to 83.7 mW. The
+figures below come from S6 on layout R7 (commit 2e2a49d,
+`runs/signoff_runs.rst`, `runs/clock_gating.rst`, `runs/signoff.csv`).
 
 
 ## Targets and results
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, both corners, both modes | 9.259 ns (108 MHz) | setup +0.536 ns, TNS 0 | S4 | met |
-| hold, slow and fast corner | >= 0 | +0.026 ns, SRAM pins included | S4 | met |
-| control clock | 26.042 ns, asynchronous | crossings bounded by set_max_delay 9.259 ns, 7 of 7 crossing items | S4 | met |
-| port registers near the mean arrival | 500 ps with macros | 99 ps worst (own clock report) | S4 | met |
-| clock insertion delay (own report) | | core_clk 1.724 to 1.974 ns slow, 0.781 to 0.880 ns fast; ctl_clk 0.422 to 0.427 ns slow; SRAM lead 0.31 to 0.91 ns | S4 | measured |
-| stage balance (own script) | every ep stage at 0 to 2.245 ns slack | 0.683 to 1.188 ns, all six inside | S4 | met |
-| broadcast cloning (own report) | no copy above 32 loads; equivalence | 217 copies (79 clones), largest 32 loads; both proofs pass | S4 | met |
-| timeslot at 8 lanes (locked goal) | <= 36,000 cycles | 30,612.5 (56,075 at 4 lanes, normalized) | S4 | met |
-| lane count | 4 to 12 | 4 | S4 | met |
-| die outline (locked goals) | 2,673.0 to 2,673.2 by 2,324.6 to 2,324.8 um | 2,673.12 x 2,324.70 um, 6,214,202 um2 | S4 | met |
-| cells | about 100,000 (estimate) | 148,645 from synthesis | S4 | 49% over the estimate |
-| static IR drop, fed at the chip's TopMetal2 crossings | <= 3% per rail | VDD 0.051%, VSS 0.056% (0.61 and 0.68 mV) | S4 | met |
-| power | | 106.9 mW on the workload (typical corner) | S4 | measured |
-| routing, antennas, DRC, LVS | clean | 0 router violations; routing, antenna, main DRC decks, LVS pass | S4 | met |
-| equivalence | final netlist equal to the RTL | rtl check passes with no retimed entry (1,051 of 51,146 points on random cycles); equiv check 6 of 6; RTL to synthesis proved; 1.1 RTL proved equal to 1.0 | S4 | met |
-| SRAM pin trace (own check) | gate-level stand-in for the bank and queue assertions | 113,191 cycles of all ten SRAMs' inputs equal to the RTL's | S4 | met |
-| bench, gate-level runs | pass | 16 of 16 on RTL, four of them from a random start; 24 of 24 on the two netlists | S4 | met |
-| coverage | 90% lines and branches | 99.50% lines, 98.74% branches | S4 | met |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20; 5 survivors listed | S4 | met, survivors listed |
-| scan | 8 chains, one clock each | 7 x 2,276 to 2,277 flops on core_clk, 293 on ctl_clk; shift simulation passes | S4 | met |
-| four-state after reset | no control output unknown | passes on the routed netlist and the RTL | S4 | met |
-| hand-off views (own check) | abstract and models equal to the block | 384 of 384 port arcs within 5 ps or 1% at each corner; keep-out open on Metal1 to Metal5 | S4 | met |
+| core clock, both corners, both modes | 9.259 ns (108 MHz) | setup +0.472 ns, TNS 0 | S6 | met |
+| hold, slow and fast corner | >= 0 | +0.028 ns, SRAM pins included | S6 | met |
+| control clock | 26.042 ns, asynchronous | crossings bounded by set_max_delay 9.259 ns, 7 of 7 crossing items | S6 | met |
+| port registers near the mean arrival | 500 ps with macros | 79 ps worst (own clock report), 86 ps (sign-off) | S6 | met |
+| clock insertion delay (own report) | | core_clk 2.156 to 2.345 ns slow, 0.937 to 1.019 ns fast, 166 gates and 2,809 buffers; ctl_clk 0.424 to 0.431 ns slow; SRAM lead 0.58 to 0.98 ns | S6 | measured |
+| stage balance (own script) | every ep stage at 0 to 2.245 ns slack | 0.472 to 0.978 ns, all six inside | S6 | met |
+| broadcast cloning (own report) | no copy above 32 loads; equivalence | 216 copies (78 clones), largest 32 loads; both proofs pass | S6 | met |
+| timeslot at 8 lanes (locked goal) | <= 36,000 cycles | 30,612.5 (56,075 at 4 lanes, normalized) | S6 | met |
+| lane count | 4 to 12 | 4 | S6 | met |
+| die outline (locked goals) | 2,673.0 to 2,673.2 by 2,324.6 to 2,324.8 um | 2,673.12 x 2,324.70 um, 6,214,202 um2, frozen and given to the floorplan | S6 | met |
+| utilization of the frozen core | <= 62% | 58.67% (floorplan check) | S6 | met |
+| cells | about 100,000 (estimate) | 133,757 from synthesis | S6 | 34% over the estimate |
+| static IR drop, fed at the chip's TopMetal2 crossings | <= 3% per rail | VDD 0.074%, VSS 0.060% (0.88 and 0.72 mV) | S6 | met |
+| power | | 83.7 mW on the workload (typical corner), clock network 16.3 mW | S6 | measured |
+| routing, antennas, DRC, LVS | clean | 0 router violations; routing, antenna, main DRC decks, LVS pass | S6 | met |
+| equivalence | final netlist equal to the RTL | rtl check passes with no retimed entry (1,051 of 51,143 points on random cycles); equiv check 6 of 6; RTL to synthesis proved; 1.2 RTL proved equal to 1.1 | S6 | met |
+| SRAM pin trace (own check) | gate-level stand-in for the bank and queue assertions | 113,191 cycles of all ten SRAMs' inputs equal to the RTL's | S6 | met |
+| bench, gate-level runs | pass | 16 of 16 on RTL, four of them from a random start; 24 of 24 on the two netlists | S6 | met |
+| coverage | 90% lines and branches | 99.50% lines, 98.72% branches | S6 | met |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20; 5 survivors listed | S6 | met, survivors listed |
+| scan | 8 chains, one clock each | 7 x 2,276 to 2,277 flops on core_clk, 293 on ctl_clk; shift simulation passes | S6 | met |
+| four-state after reset | no control output unknown | passes on the routed netlist and the RTL | S6 | met |
+| hand-off views (own check) | abstract and models equal to the block | 383 of 384 port arcs within 5 ps or 1% at each corner; `sym_ready` hold waived (model 54 ps slow, 26 ps fast on the safe side); keep-out open on Metal1 to Metal5 | S6 | met, one arc waived |
 
 ## What is open
 
-- The rtl check pairs every register by name, but 1,051 of 51,146 compare points
+- The rtl check pairs every register by name, but 1,051 of 51,143 compare points
   (products in the lanes, the reciprocal unit and the slice unit, and bank
   and address sums in the sequencer and the lane grant) rest on the check's
   random cycles, because its prover stops at its conflict limit. The
@@ -77,19 +81,51 @@ below come from S4 on layout R5 (commit 89fd8d8, `runs/signoff_runs.rst`,
   while a snapshot is in transfer can be lost (`runs/reset_random_start.rst`).
 - The resets test checks `STATUS` only at its final timeslot, so a
   status fault shows in a fraction of its seeds.
-- Hold is met by 26 ps on the Gram input pins, the thinnest margin of the
-  layout (`runs/worst_paths.rst`).
-- The design holds 49% more cells than the 100,000 estimate.
+- Hold is met by 28 ps on the matched-filter input pins, the thinnest
+  margin of the layout (`runs/worst_paths.rst`).
+- The design holds 34% more cells than the 100,000 estimate.
+- The views check waives the `sym_ready` hold arc: the model writer and the
+  sign-off timer time one `a221oi_1` on the symbol FIFO's read-pointer path
+  differently, and the model asks for 54 ps (slow) and 26 ps (fast) more
+  hold than the sign-off timer finds (`flow/view_waivers.tsv`).
+- The proof of the 1.2 RTL against 1.1 holds for the functional mode
+  (`scan_en` low), and its reciprocal-unit link assumes four unit clock
+  edges under reset, which the gated unit clock need not give
+  (`runs/rtl_equivalence.rst`).
+- Other enable groups that the estimate found worth gating (the Gram
+  expander's diagonal, the bank queues' entries and the lanes' enable
+  groups, about 7.4 mW) stay ungated (`runs/gating_estimate.rst`).
+- S6 is the second full run of release 1.2. S5a stopped at the cloning
+  report and S5 at the views check; both causes are fixed
+  (`runs/signoff_runs.rst`).
 - The IR figure assumes TopMetal2 rails 10 um wide every 150 um per net; the
   chip must rerun it with its real rails.
+
+## Release 1.2
+
+Release 1.2 is commit 964eacf: the code of S6 and S6's figures in
+`runs/signoff.csv`. Since release 1.1 it clock-gates every
+entry of the reciprocal unit's pivot, row, column and z window registers
+through `cg_cell`, opened by the entry's write or by `scan_en` (6,272
+registers without their hold multiplexers); takes the frozen die as an
+input of the floorplan and holds utilization to 62%; builds the clock
+tree from buffers alone; holds each broadcast copy to 32 loads after every
+repair that can rebuild logic; and proves the RTL equal to that of release
+1.1 (`make equiv-release`). The estimate that decided the change is
+`runs/gating_estimate.rst`, the plan is the specification's section
+Clock gates, and its review is in `doc/design_review.rst`.
+
+| run | what | verdict |
+|---|---|---|
+| S6 | `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 2e2a49d | SIGNOFF PASS, 29 checks; every project script passed |
 
 ## Release 1.1
 
 Release 1.1 is commit 43fd97a: the code of S4 and S4's figures in
 `runs/signoff.csv`. Since release 1.0 it gives each back-substitution walker
 and queue entry of the sequencer a register of its own, so that the rtl
-check needs no retimed entry (proved equal to the 1.0 RTL, `make
-equiv-release`); starts the RTL assertions only after the domain's first
+check needs no retimed entry (proved equal to the 1.0 RTL by that
+release's `make equiv-release`); starts the RTL assertions only after the domain's first
 reset; tests both resets from a random start in the sign-off bench; and
 records the worst paths (`runs/worst_paths.rst`).
 
