@@ -476,3 +476,19 @@ with S4 are in ``clock_gating.rst``, the worst paths in
 ``layout_routed.png`` and the IR maps come from this build.
 ``runs/signoff.csv`` holds S6's figures, written by the run itself
 (commit 964eacf).
+
+Release run of 1.2
+------------------
+
+The release run is ``signoff run signoff/seedeater.toml --release`` in a
+clone of commit 964eacf, which adds S6's ``runs/signoff.csv`` to the code
+of S6. Its layout was built by ``make layout`` in that clone from an empty
+build folder and is the same file as S6's (DEF md5 7cbdfedb)::
+
+    PASS  rtl          7 of 7 items passed, 2716 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS seedeater: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal S6's, so the record check passed on all 21 figures. It
+took about 50 minutes with the layout.

@@ -95,7 +95,7 @@ figures below come from S6 on layout R7 (commit 2e2a49d,
 - Other enable groups that the estimate found worth gating (the Gram
   expander's diagonal, the bank queues' entries and the lanes' enable
   groups, about 7.4 mW) stay ungated (`runs/gating_estimate.rst`).
-- S6 is the second full run of release 1.2. S5a stopped at the cloning
+- S6 is the third full run of release 1.2. S5a stopped at the cloning
   report and S5 at the views check; both causes are fixed
   (`runs/signoff_runs.rst`).
 - The IR figure assumes TopMetal2 rails 10 um wide every 150 um per net; the
@@ -118,6 +118,7 @@ Clock gates, and its review is in `doc/design_review.rst`.
 | run | what | verdict |
 |---|---|---|
 | S6 | `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 2e2a49d | SIGNOFF PASS, 29 checks; every project script passed |
+| release | `signoff run signoff/seedeater.toml --release` from a clean checkout of 964eacf | SIGNOFF PASS, 30 checks, record included |
 
 ## Release 1.1
 
