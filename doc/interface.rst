@@ -396,8 +396,9 @@ All registers are 32 bits wide. Unused bits read 0 and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5EED0100
-     - identity
+     - 0x5EED0101
+     - identity: [31:16] 0x5EED, [15:8] 0x01, [7:0] revision (0x01 from
+       release 1.3, which adds ``STATUS[5]``; 0x00 before)
    * - 0x004
      - ``LANES``
      - RO
@@ -434,7 +435,9 @@ All registers are 32 bits wide. Unused bits read 0 and ignore writes.
      - RO, sticky, W1C
      - 0
      - [0] ``nonpos_pivot``, [1] ``gram_framing``, [2] ``mf_framing``,
-       [3] ``slot_mismatch``, [4] saturation seen
+       [3] ``slot_mismatch``, [4] saturation seen, [5] ``core_reset``: a
+       core reset came after the last snapshot delivered before it (see
+       Status)
    * - 0x020
      - ``SAT_COUNT``
      - RO
@@ -525,6 +528,77 @@ bits. After a control reset every status register reads 0 until the first
 snapshot arrives. A snapshot that was in transfer during the control reset
 is delivered again, so ``STATUS`` can show events from just before the
 reset.
+
+Events across a core reset
+--------------------------
+
+A core reset clears the events that the core holds for its next snapshot,
+since no core register outlives the core reset. Such an event is not lost
+without a trace: the first snapshot after a core reset carries a reset mark,
+and where it reaches a control side that has already taken a snapshot since
+its own reset, it sets ``STATUS[5]`` (``core_reset``). The bit is sticky and
+cleared by writing 1, like the others. An event that occurred before a core
+reset has therefore either reached ``STATUS`` or ``STATUS[5]`` is set (or
+both). The mark is read only when a snapshot arrives, so it sets
+``STATUS[5]`` about 2 core cycles and 3 control cycles after the internal
+core reset is released.
+
+The choice keeps each domain's registers under its own reset alone: the
+mark is a core register that the core reset sets, and ``STATUS`` a control
+register that only the control reset clears. Holding the events across the
+core reset instead would need a core register that the core reset does not
+clear, a reset-domain crossing that no timing check can make safe.
+
+While the core reset is asserted no snapshot loads, so the snapshot bus keeps
+its value for a transfer that was under way. By the state of the status
+transfer when a core reset asserts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - state
+     - outcome
+   * - idle
+     - Events held for the next snapshot are cleared. The first snapshot
+       after the reset carries the mark, so ``STATUS[5]`` is set.
+   * - request raised, not yet taken
+     - The request falls with the reset. If the control side had already
+       synchronized it, it takes the snapshot whole (the bus does not
+       change during the reset) and the events in it reach ``STATUS``;
+       otherwise that snapshot is not delivered. Events held since it
+       loaded are cleared. Either way the first snapshot after the reset
+       carries the mark and ``STATUS[5]`` is set.
+   * - acknowledge returning
+     - The snapshot has been taken and its events are in ``STATUS``. The
+       control side drops its acknowledge within 3 control cycles of the
+       request falling, well inside the 8 control periods that a reset
+       lasts, so the crossing is idle at both ends when the reset ends.
+       Events held since the snapshot loaded are cleared, and
+       ``STATUS[5]`` is set by the first snapshot after the reset.
+
+A control reset alone clears ``STATUS`` with the other control registers,
+and the control side then asks for a snapshot, in each of the three states;
+the snapshot in transfer is delivered again, as above. The mark is not read
+from the first snapshot after a control reset, so a control reset alone and
+both resets together (power-up included) leave every register at its reset
+value, ``STATUS`` = 0, until events arrive. A core reset that comes after a
+control reset but before the control side has taken its first snapshot
+counts as both resets together: ``STATUS[5]`` stays clear, since software
+has reset both sides.
+
+Software tells the cases apart by ``STATUS[5]``. Clear, every event since
+``STATUS`` was last cleared is in ``STATUS``. Set, a core reset came after
+the last snapshot delivered before it: the events in ``STATUS`` occurred,
+but events of the timeslot that the reset cut, and others in the last few
+cycles before the reset, may be missing. ``SLOT_COUNT`` restarts from 0 at
+the reset. A write of 1 to ``STATUS[5]`` in the cycle that a snapshot sets
+it leaves it set, as for the other bits.
+
+The first event that the ports can cause after a core reset is a framing
+error on the first word, since no port accepts a word in the first cycle
+after the internal release. It is held and goes with the snapshot that
+follows the marked one, so it reaches ``STATUS`` as well.
 
 
 Resets at the ports
@@ -641,4 +715,10 @@ Where requests meet
    * - core or control reset during a status transfer
      - A snapshot is sent after the reset, and the registers end with its
        values. After a control reset the snapshot that was in transfer is
-       delivered again first.
+       delivered again first. After a core reset ``STATUS[5]`` is set, as
+       Events across a core reset gives for each state of the transfer.
+   * - event in the cycle the internal core reset asserts
+     - Cleared by the reset; ``STATUS[5]`` is set by the first snapshot
+       after it.
+   * - W1C write to ``STATUS[5]`` in the cycle a snapshot sets it
+     - The bit stays set.

@@ -1587,6 +1587,52 @@ Every crossing path is bounded by ``set_max_delay`` of one core period
 (9.259 ns) with ``set_false_path -hold``, and the reset pins likewise.
 
 
+Status across a core reset
+==========================
+
+Release 1.3 closes the gap that the 1.2 reset runs showed: a core reset
+clears ``event_held`` in the status crossing, so an event held for the next
+snapshot was lost without a trace. The interface specification (Events
+across a core reset) gives the outcome in each state of the transfer. The
+change is confined to the status side of ``cdc`` and to ``reg_port``, with
+one new wire between them at the top.
+
+- ``reset_mark`` is a new core register. The core reset sets it, and it is
+  cleared when a snapshot loads, so exactly the first snapshot after a core
+  reset carries it, as bus bit 117.
+- ``status_dirty`` now resets to 0 and is set at the first edge after the
+  release by ``reset_mark``. With both it and the synchronized fetch low
+  during the reset, no snapshot loads while the reset lasts, and a bus
+  that the control side may still be taking does not change. In 1.2 the
+  bus loaded zeros at the first edge of the reset.
+- On the control side the mark is taken only when ``status_fetch`` is low,
+  which is when the control side has already taken a snapshot since its
+  own reset. ``STATUS[5]`` (``core_reset``) is sticky and W1C like the
+  other bits. Power-up and a control reset alone therefore leave
+  ``STATUS`` at 0.
+- ``ID`` becomes 0x5EED0101, one bit (``reg_rdata[0]`` at address 0) over
+  1.2.
+
+Each register stays under its own domain's reset: the mark is a core
+register set by the core reset, and ``status_sticky`` is cleared only by
+the control reset. No crossing entry changes, since the mark travels on the
+existing snapshot bus. The minimum reset length (8 control periods) covers
+the acknowledge's return in every state of the transfer, as counted in
+Minimum length.
+
+The change goes into the routed 1.2 layout R7 as a functional ECO. The RTL
+and bench changes are patches in ``eco/``, which make applies to a copy, so
+the 1.2 sources and scripts stay as they are and make rebuilds R7 exactly.
+Synthesis of the patched RTL gives the 1.3 netlist. The ECO stage compares
+the register cones of the two netlists, takes over only the cones that
+differ and the new registers, places the new cells in the fillers' room
+with every R7 cell fixed, stitches the new flops into the nearest chain of
+their clock, hangs each on a clock leaf with room under the fanout limit of
+8, repairs hold on the new nets alone, routes only the changed nets and
+writes a new GDS. The sign-off configuration of the ECO holds the result
+against R7 with a ``[frozen]`` table.
+
+
 RTL freeze
 ==========
 
@@ -1631,6 +1677,5 @@ window (``runs/signoff_runs.rst``). What remains open:
 - Five mutants survive at four lanes (``runs/mutants.rst``).
 - The kit's extra DRC rules and the density rules are not part of the
   sign-off run (``runs/drc_extra.rst``).
-- A core reset clears the event held in the status crossing, so an event
-  held while a snapshot is in transfer can be lost. This section does not
-  say whether it must reach ``STATUS``.
+- A core reset clears the event held in the status crossing. From release
+  1.3, ``STATUS[5]`` shows it (see Status across a core reset).

@@ -1,0 +1,102 @@
+{
+  "top": "seedeater",
+  "files": [
+    "build/eco/src/rtl/sync_2ff.sv",
+    "build/eco/src/rtl/reset_sync.sv",
+    "build/eco/src/rtl/cg_cell.sv",
+    "build/eco/src/rtl/sram_1024x64.sv",
+    "build/eco/src/rtl/sram_512x32.sv",
+    "build/eco/src/rtl/sram_1024x32.sv",
+    "build/eco/src/rtl/factor_word_map.sv",
+    "build/eco/src/rtl/recip_seed_table.sv",
+    "build/eco/src/rtl/cmac_lane.sv",
+    "build/eco/src/rtl/lane_array.sv",
+    "build/eco/src/rtl/gram_expander.sv",
+    "build/eco/src/rtl/recip_unit.sv",
+    "build/eco/src/rtl/sym_fifo.sv",
+    "build/eco/src/rtl/slice_unit.sv",
+    "build/eco/src/rtl/factor_bank_queue.sv",
+    "build/eco/src/rtl/back_order_table.sv",
+    "build/eco/src/rtl/sequencer.sv",
+    "build/eco/src/rtl/detector_core.sv",
+    "build/eco/src/rtl/gram_input.sv",
+    "build/eco/src/rtl/mf_input.sv",
+    "build/eco/src/rtl/slot_pairing.sv",
+    "build/eco/src/rtl/stream_banks.sv",
+    "build/eco/src/rtl/reg_port.sv",
+    "build/eco/src/rtl/cdc.sv",
+    "build/eco/src/rtl/seedeater.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 9.259,
+      "target_ns": 9.259
+    },
+    {
+      "port": "ctl_clk",
+      "period_ns": 26.042,
+      "target_ns": 26.042
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "seedeater_tb",
+    "files": [
+      "build/eco/src/tb/seedeater_tb.sv"
+    ],
+    "inc": [
+      "build/eco/src/tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1 +cases=zf_qpsk_all,mmse_qam16_all,zf_active9",
+      "+test=stalls +seed=2 +cases=mmse_mixed,mmse_active1,zf_nonpos,zf_ill_sat,inactive_all",
+      "+test=commit +seed=3",
+      "+test=tags +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=ctl_reset +seed=6",
+      "+test=resets +seed=7 +start=core +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets +seed=8 +start=ctl +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=resets +seed=10 +test_mode +start=both +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=resets +seed=11 +start=both +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=registers +seed=9"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/detector.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/seedeater_func.sdc",
+      "flow/seedeater_shift.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
