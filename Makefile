@@ -126,3 +126,19 @@ test: bench pytest model-check place early check-floorplan layout feed-points sc
 
 .PHONY: all synth floorplan place layout views entry-timing clock-report path-report check-floorplan early bench routed feed-points ir-map \
     placement-picture signoff pytest test
+
+# RELEASE 1.3 ECO
+# The 1.2 sources stay as they are, so that make rebuilds layout R7 exactly.
+# The 1.3 sources are the repository's rtl/ and tb/ with the patches in eco/
+# applied to a copy; a file is replaced only when its content changes.
+ECO_SRC = build/eco/src
+ECO_PATCHES = eco/status_reset.patch $(wildcard eco/bench.patch)
+eco-src:
+	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC).new/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC).new < $$patch || exit 1; done
+	cd $(ECO_SRC).new && find . -type f | while read file; do \
+	    cmp -s $$file ../src/$$file || { mkdir -p ../src/$$(dirname $$file) && cp $$file ../src/$$file; }; \
+	done
+	rm -rf $(ECO_SRC).new
+.PHONY: eco-src
