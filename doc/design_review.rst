@@ -359,7 +359,7 @@ fix.
      - severity
      - fix
      - covered by
-   * - S1
+   * - T1
      - Core reset with the crossing idle. An event at the edge before the
        reset asserts loads at that edge, and its request is cut within one
        core cycle.
@@ -369,21 +369,21 @@ fix.
        whole. The event is in ``STATUS`` or lost, and ``STATUS[5]`` is set
        either way. Checks accept both for that edge.
      - ``status_reset_sweep``; ``resets``
-   * - S2
+   * - T2
      - Core reset with the request raised but not yet synchronized.
      - holds
      - None needed. A first stage that catches the falling request resolves
        to 0 (not delivered) or 1 (taken whole, since ``status_dirty`` and the
        synchronized fetch stay 0 in reset). The marked snapshot follows.
      - ``status_reset_sweep``
-   * - S3
+   * - T3
      - Core reset with the request synchronized and the snapshot being taken.
      - holds
      - None needed. The take comes within 70 ns of the reset asserting, and
        the first load after the reset at least 217 ns after it. Events held
        since the load are covered by ``STATUS[5]``.
      - ``status_reset``; ``status_reset_sweep``
-   * - S4
+   * - T4
      - Core reset with the acknowledge returning. The core's acknowledge
        synchronizer restarts at 0, so the load two edges after the release
        cannot see the control side.
@@ -391,7 +391,7 @@ fix.
      - None needed. The acknowledge is low at the core within 97 ns of the
        reset asserting, about 110 ns before the synchronizer first samples.
      - ``status_reset_sweep``
-   * - S5
+   * - T5
      - Both resets together, power-up included. The core releases first and
        its marked snapshot waits for the control side.
      - holds
@@ -399,13 +399,13 @@ fix.
        and the fetch has cleared before the core is idle again, so no second
        snapshot goes. ``STATUS`` reads 0.
      - ``resets`` (both resets); ``registers``
-   * - S6
+   * - T6
      - Control reset alone in each state of the transfer.
      - holds
      - None needed. The snapshot in transfer, or the answer to the fetch, is
        the first take and ignores the mark.
      - ``resets`` (control alone)
-   * - S7
+   * - T7
      - Control reset ends at control edge K0 with a snapshot pending. The
        internal core reset asserts 5 ns after K1, when the first stage
        already holds the request. The control side takes that snapshot at K3,
@@ -425,7 +425,7 @@ fix.
        The state table and the reading of a clear ``STATUS[5]`` say so too.
      - ``status_reset_sweep`` with a control reset ending just before the
        swept transfer; ``resets`` (control then core)
-   * - S8
+   * - T8
      - Core reset followed by a control reset, before and after the marked
        snapshot is taken.
      - holds
@@ -433,20 +433,20 @@ fix.
        ``STATUS``. A marked snapshot taken again after that reset meets
        ``status_fetch`` high and is ignored.
      - ``resets`` (core then control)
-   * - S9
+   * - T9
      - W1C write to ``STATUS[5]`` executed at the control edge at which the
        marked snapshot is taken.
      - holds
      - None needed. The set wins over the clear, as for the other bits.
      - ``status_w1c_reset``
-   * - S10
+   * - T10
      - A ``last`` word at a wrong count transfers at the edge at which the
        internal core reset asserts.
      - holds
      - None needed. The framing event is cleared with the held events, and
        the marked snapshot sets ``STATUS[5]``.
      - ``status_reset_edge``
-   * - S11
+   * - T11
      - Earliest event after a core reset, a framing error on the first word.
      - holds
      - None needed. ``ready`` is a register that rises only at the first edge
@@ -455,9 +455,9 @@ fix.
        where the marked snapshot loads, and its error stays held for the next
        snapshot.
      - ``status_first_event``
-   * - S12
+   * - T12
      - The snapshot bus has no reset and keeps its value across the core
-       reset, and in S3 the control side takes it during that reset. The
+       reset, and in T3 the control side takes it during that reset. The
        specification says that no core register outlives the core reset and
        rejects held events as a core register that the core reset does not
        clear.
@@ -467,14 +467,14 @@ fix.
        handshake is idle at both ends, never during the reset. Every other
        register stays under its own domain's reset.
      - ``status_reset``
-   * - S13
+   * - T13
      - Whether the bus can change while the control side takes it, after
        either reset.
      - holds
-     - None needed. See S3 and S4 for the core reset. After a control reset
+     - None needed. See T3 and T4 for the core reset. After a control reset
        a take needs two edges of a request that rose with the load.
      - ``status_reset_sweep``; ``resets``
-   * - S14
+   * - T14
      - Whether ``STATUS[5]`` can be set without a core reset.
      - holds
      - None needed. Bit 117 is 1 only in the first snapshot loaded after a
@@ -482,14 +482,14 @@ fix.
        which ignores the mark. From a random start the mark is random until
        the first core reset, so every ``resets`` seed starts with both resets.
      - ``resets``
-   * - S15
+   * - T15
      - The plan's Core reset alone still says that the core sends a snapshot
        of zeros and that the register file keeps the sticky status, with no
        word of the mark or ``STATUS[5]``.
      - note
      - Add the mark and ``STATUS[5]`` there.
      - none (document)
-   * - S16
+   * - T16
      - ``ID`` after release 1.3.
      - holds
      - None needed. 0x5EED0101 differs from 0x5EED0100 in bit 0 only, and

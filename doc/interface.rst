@@ -533,7 +533,9 @@ Events across a core reset
 --------------------------
 
 A core reset clears the events that the core holds for its next snapshot,
-since no core register outlives the core reset. Such an event is not lost
+since every core register that holds state is cleared by the core reset.
+The snapshot bus has no reset, but it loads only while the handshake is idle
+at both ends, as described below. Such an event is not lost
 without a trace: the first snapshot after a core reset carries a reset mark,
 and where it reaches a control side that has already taken a snapshot since
 its own reset, it sets ``STATUS[5]`` (``core_reset``). The bit is sticky and
@@ -551,7 +553,8 @@ clear, a reset-domain crossing that no timing check can make safe.
 
 While the core reset is asserted no snapshot loads, so the snapshot bus keeps
 its value for a transfer that was under way. By the state of the status
-transfer when a core reset asserts:
+transfer when a core reset asserts (without a control reset just before it,
+see below):
 
 .. list-table::
    :header-rows: 1
@@ -582,13 +585,16 @@ and the control side then asks for a snapshot, in each of the three states;
 the snapshot in transfer is delivered again, as above. The mark is not read
 from the first snapshot after a control reset, so a control reset alone and
 both resets together (power-up included) leave every register at its reset
-value, ``STATUS`` = 0, until events arrive. A core reset that comes after a
-control reset but before the control side has taken its first snapshot
-counts as both resets together: ``STATUS[5]`` stays clear, since software
-has reset both sides.
+value, ``STATUS`` = 0, until events arrive. ``STATUS[5]`` also stays clear
+when the first snapshot after a core reset is the first one that the control
+side takes after its own reset. This happens when the core reset asserts
+before the control reset ends, or within about one control period after it.
+Such a pair counts as both resets together, and events in that period count
+as before both resets, since software has reset both sides.
 
 Software tells the cases apart by ``STATUS[5]``. Clear, every event since
-``STATUS`` was last cleared is in ``STATUS``. Set, a core reset came after
+``STATUS`` was last cleared, or since the last control reset, is in
+``STATUS``. Set, a core reset came after
 the last snapshot delivered before it: the events in ``STATUS`` occurred,
 but events of the timeslot that the reset cut, and others in the last few
 cycles before the reset, may be missing. ``SLOT_COUNT`` restarts from 0 at

@@ -1484,7 +1484,8 @@ Core reset alone
   side for the committed set and starts no timeslot until it has it. A
   configuration transfer cut by the reset completes after it.
 - The core-side counters (slot count and cycle counts) restart, and the core
-  sends a status snapshot of zeros after release.
+  sends a status snapshot of zeros after release. From release 1.3 that
+  snapshot carries the reset mark, which sets ``STATUS[5]``.
 - The register file keeps the shadows, the sticky status and a pending
   commit.
 
