@@ -103,11 +103,14 @@ image:
 
 .PHONY: pnr-entry-timing pnr-stale pnr-floorplan pnr-place pnr-cts pnr-grt pnr-grt-report pnr-route pnr-final pnr-clock-report pnr-views pnr-defs pnr-timing image
 
+# The routed layout that the reports and views read.
+LAYOUT_RESULTS ?= $(ORFS_RESULTS)
+
 # CLOCK REPORT
 # One session a corner, on the routed layout and its extracted parasitics.
 pnr-clock-report:
 	for corner in slow fast; do \
-	    (cd $(ORFS_RESULTS) && CORNER=$$corner STAGE=6_final SPEF=6_final.spef RESULTS_DIR=. PLATFORM_DIR=$(PLATFORM_DIR) \
+	    (cd $(LAYOUT_RESULTS) && CORNER=$$corner STAGE=6_final SPEF=6_final.spef RESULTS_DIR=. PLATFORM_DIR=$(PLATFORM_DIR) \
 	        CLOCK_REPORT=$(FLOW_BUILD)/clock_$$corner.rpt $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_DIR)/flow/clock_report.tcl) \
 	        > $(FLOW_BUILD)/clock_$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/clock_$$corner.log; exit 1; }; \
 	done
@@ -133,7 +136,7 @@ pnr-path-report:
 	mkdir -p $(PATH_DIR)
 	python3 scripts/balance.py $(SIGNOFF_OUT) --endpoints $(PATH_DIR)/stage_ends.txt > $(PATH_DIR)/balance.txt || true
 	test "$$(wc -l < $(PATH_DIR)/stage_ends.txt)" -eq 6 || { cat $(PATH_DIR)/balance.txt; exit 1; }
-	cd $(ORFS_RESULTS) && RESULTS_DIR=. PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	cd $(LAYOUT_RESULTS) && RESULTS_DIR=. PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	    ENDPOINTS=$(PATH_DIR)/stage_ends.txt PATH_REPORT=$(PATH_DIR)/stage_paths.rpt \
 	    $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_DIR)/flow/path_report.tcl \
 	    > $(FLOW_BUILD)/path_report.log 2>&1 || { tail -20 $(FLOW_BUILD)/path_report.log; exit 1; }
@@ -164,15 +167,15 @@ pnr-views:
 	        --kit-nominal $(KIT_RULES)/ihp-sg13g2.nom.magic.rules --kit-corner $(KIT_RULES)/ihp-sg13g2.$$rules.magic.rules \
 	        --out $(VIEW_WORK)/$$corner.rules || exit 1; \
 	    lef=$$(if [ $$corner = slow ]; then echo ABSTRACT_LEF=$(VIEW_WORK)/seedeater.lef; fi); \
-	    env CORNER=$$corner VIEW_DIR=$(VIEW_DIR) RESULTS_DIR=$(ORFS_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    env CORNER=$$corner VIEW_DIR=$(VIEW_DIR) RESULTS_DIR=$(LAYOUT_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	        EXTRACTION_RULES=$(VIEW_WORK)/$$corner.rules MODEL_SDC=$(VIEW_WORK)/model.sdc $$lef \
 	        $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_DIR)/flow/write_views.tcl \
 	        > $(VIEW_WORK)/$$corner.log 2>&1 || { tail -20 $(VIEW_WORK)/$$corner.log; exit 1; }; \
 	done
 	python3 scripts/lef_keepout.py --lef $(VIEW_WORK)/seedeater.lef --plan $(FLOW_BUILD)/floorplan/floorplan.json \
 	    --out $(VIEW_DIR)/seedeater.lef
-	cp $(ORFS_RESULTS)/6_final.gds $(VIEW_DIR)/seedeater.gds
-	cp $(ORFS_RESULTS)/6_final.v $(VIEW_DIR)/seedeater.v
+	cp $(LAYOUT_RESULTS)/6_final.gds $(VIEW_DIR)/seedeater.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(VIEW_DIR)/seedeater.v
 	cp flow/seedeater_func.sdc flow/seedeater_shift.sdc $(VIEW_DIR)/
 	ls -l $(VIEW_DIR)
 
@@ -182,3 +185,36 @@ check-tools:
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 .PHONY: check-tools
+
+# RELEASE 1.3 ECO
+# Synthesis of the patched RTL, the ECO stage on the routed layout R7 and
+# the stock flow's final report and GDS merge on its database. The stage
+# runs again only when the content of its inputs changes.
+ECO_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/seedeater/eco13
+ECO_LOGS = $(FLOW_BUILD)/orfs/logs/ihp-sg13g2/seedeater/eco13
+ECO_INPUTS = $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.sdc $(ECO_BUILD)/patch.tcl flow/functional_eco.tcl scripts/check_floorplan.py
+
+$(ECO_BUILD)/synth/seedeater.v: $(ECO_RTL_FILES) flow/seedeater_func.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_OUT_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LANES=$(LANES) SDC_MODE=flow \
+	SYNTH_FILES="$(abspath $(ECO_RTL_FILES))" SYNTH_SDC=$(PROJECT_DIR)/flow/seedeater_func.sdc \
+	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_EXE) tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-040|^cells|^area|worst slack" $(@D)/synth.log
+
+pnr-eco:
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	sum=$$(cat $(ECO_INPUTS) | sha256sum | cut -c1-64); \
+	if [ -f $(ECO_RESULTS)/6_final.def ] && [ "$$(cat $(ECO_RESULTS)/eco.inputs 2>/dev/null)" = "$$sum" ]; then \
+	    echo "ECO stage inputs unchanged"; exit 0; fi; \
+	rm -f $(ECO_RESULTS)/*; \
+	cd $(ECO_RESULTS) && env PLATFORM_DIR=$(PLATFORM_DIR) ECO_START=$(ORFS_RESULTS)/6_final.odb \
+	    ECO_SDC=$(ORFS_RESULTS)/6_final.sdc ECO_PATCH=$(ECO_BUILD)/patch.tcl ECO_REPORT=$(ECO_BUILD)/eco.rpt ECO_CHAIN_REPORT=$(ECO_BUILD)/scan_chains.rpt \
+	    ECO_OUT=$(ECO_RESULTS) ECO_CHAIN_SPREAD=$(ECO_CHAIN_SPREAD) \
+	    $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_DIR)/flow/functional_eco.tcl \
+	    > $(ECO_LOGS)/7_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/7_eco.log; exit 1; }; \
+	grep "^eco: " $(ECO_LOGS)/7_eco.log | grep -v "eco: hold [0-9]"; \
+	$(ORFS_MAKE) FLOW_VARIANT=eco13 do-6_report do-gds > $(ECO_LOGS)/7_final.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/7_final.log; exit 1; }; \
+	echo $$sum > $(ECO_RESULTS)/eco.inputs
+.PHONY: pnr-eco

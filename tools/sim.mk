@@ -7,6 +7,7 @@ SIM_SEED ?= 1
 SIM_TIMEOUT ?= 600
 NETLIST ?= $(FLOW_BUILD)/6_final.v
 CHAIN_REPORT ?= $(FLOW_BUILD)/scan_chains.rpt
+SIM_RTL_FILES ?= $(RTL_FILES)
 SIM_BUILD ?= $(FLOW_BUILD)/sim
 SIM_DIR = $(abspath $(SIM_BUILD))
 
@@ -63,9 +64,9 @@ four-state-broken: $(NETLIST) tb/four_state_tb.sv scripts/break_netlist.py | $(S
 
 # The RTL's assertions are left out: in the first cycles the synchronized
 # reset is still unknown, and disable iff (!rst_n) does not hold them off.
-four-state-rtl: $(RTL_FILES) tb/four_state_tb.sv | $(SIM_DIR)
-	test -n "$(RTL_FILES)"
-	$(call sim_pass,four_state_tb,$(abspath $(RTL_FILES)),,$(SIM_DIR)/four_state_rtl.log,four-state: PASS)
+four-state-rtl: $(SIM_RTL_FILES) tb/four_state_tb.sv | $(SIM_DIR)
+	test -n "$(SIM_RTL_FILES)"
+	$(call sim_pass,four_state_tb,$(abspath $(SIM_RTL_FILES)),,$(SIM_DIR)/four_state_rtl.log,four-state: PASS)
 
 # SRAM PIN TRACE
 # The bench's workload for two timeslots, so that both stream bank pairs are
@@ -96,10 +97,10 @@ define sram_trace_differs
 	grep -A3 "instance-cycles differ" $(SIM_DIR)/$(1).compare
 endef
 
-$(SRAM_TRACE_RTL): $(RTL_FILES) tb/sram_trace_tb.sv tb/seedeater_tb.sv tb/seedeater_tb_tests.svh \
+$(SRAM_TRACE_RTL): $(SIM_RTL_FILES) tb/sram_trace_tb.sv tb/seedeater_tb.sv tb/seedeater_tb_tests.svh \
     tests/cases/sustained_mixed.hex | $(SIM_DIR)
-	test -n "$(RTL_FILES)"
-	$(call sram_trace,sram_trace_rtl,$(abspath $(RTL_FILES)))
+	test -n "$(SIM_RTL_FILES)"
+	$(call sram_trace,sram_trace_rtl,$(abspath $(SIM_RTL_FILES)))
 
 sram-trace: $(SRAM_TRACE_RTL) $(NETLIST) scripts/compare_sram_trace.py | $(SIM_DIR)
 	$(call sram_trace,sram_trace_netlist,$(abspath $(NETLIST)))
