@@ -12,6 +12,23 @@ STDCELL_SLOW_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p0
 
 all: place
 
+# RELEASE 1.3 LAYOUT
+# Release 1.3 is layout R7 with the ECO of eco/: the checks, simulations,
+# proofs and views read the ECO's layout, netlist and RTL unless told
+# otherwise. R7 itself is still built from rtl/ by the 1.2 stages.
+ECO_SRC = build/eco/src
+ECO_BUILD = $(FLOW_BUILD)/eco
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+NETLIST ?= $(ECO_BUILD)/6_final.v
+LAYOUT_DEF ?= $(ECO_BUILD)/6_final.def
+CHAIN_REPORT ?= $(ECO_BUILD)/scan_chains.rpt
+SYNTH_NETLIST ?= $(ECO_BUILD)/synth/seedeater.v
+SYNTH_STAGES ?= $(ECO_BUILD)/synth/stages
+SIM_RTL_FILES ?= $(ECO_RTL_FILES)
+EQ_RTL_FILES ?= $(ECO_RTL_FILES)
+LAYOUT_RESULTS ?= $(ECO_RESULTS)
+SIGNOFF_CONFIG ?= signoff/seedeater_eco.toml
+
 include tools/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
@@ -38,7 +55,7 @@ layout: pnr-final
 	cp $(ORFS_RESULTS)/6_final.def $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_final.v $(FLOW_BUILD)/
 
 # GDS, LEF, Liberty at each corner, routed netlist, SPEF and SDC.
-views: layout
+views: eco
 	$(MAKE) --no-print-directory pnr-views
 
 # Hold on the entry registers' D pins and timing at their gates' enables,
@@ -46,7 +63,7 @@ views: layout
 entry-timing: layout
 	$(MAKE) --no-print-directory pnr-entry-timing
 
-clock-report: layout
+clock-report: eco
 	$(MAKE) --no-print-directory pnr-clock-report
 
 # Five worst setup and hold paths of the sign-off run and the worst path of
@@ -56,35 +73,41 @@ path-report:
 
 # CHECKS
 STDCELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+FLOORPLAN_DEF ?= $(LAYOUT_DEF)
 check-floorplan:
-	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def --plan $(FLOW_BUILD)/floorplan/floorplan.json \
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --plan $(FLOW_BUILD)/floorplan/floorplan.json \
 	    --config flow/config.mk --lef $(STDCELL_LEF) $(SRAM_LEFS)
 
 # The hand-off views against the routed layout, with a doctored abstract
 # and model that must be caught.
 check-views:
-	python3 scripts/check_views.py --views $(FLOW_BUILD)/views --def $(FLOW_BUILD)/6_final.def \
+	python3 scripts/check_views.py --views $(FLOW_BUILD)/views --def $(LAYOUT_DEF) \
 	    --plan $(FLOW_BUILD)/floorplan/floorplan.json --sdc flow/seedeater_func.sdc \
 	    --work $(FLOW_BUILD)/check_views --waivers flow/view_waivers.tsv --selftest
 .PHONY: check-views
+
+# The floorplan check on the placed design of the 1.2 stages.
+check-placed:
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(FLOW_BUILD)/placed.def
+.PHONY: check-placed
 
 early:
 	signoff run signoff/seedeater.toml --early $(FLOW_BUILD)/placed.def --out $(FLOW_BUILD)/signoff_early -j $(PNR_THREADS)
 
 bench:
-	signoff run signoff/seedeater.toml --only lock,design,bench,coverage,mutants --out $(FLOW_BUILD)/signoff_bench -j $(PNR_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FLOW_BUILD)/signoff_bench -j $(PNR_THREADS)
 
 # The routed layout's constraints, macros, grid, wiring and timing. Known
 # misses stand in signoff/pending, so the run fails only on a new one.
-ROUTED_CHECKS = sdc,constrained,exceptions,macros,grid,placement,routing,antenna,parasitics,slack,clocks,electrical,equiv
-routed: layout
-	signoff run signoff/seedeater.toml --only $(ROUTED_CHECKS) --out $(FLOW_BUILD)/signoff_routed -j $(PNR_THREADS)
+ROUTED_CHECKS = sdc,constrained,exceptions,macros,grid,placement,routing,antenna,parasitics,slack,clocks,electrical,equiv,frozen
+routed: eco
+	signoff run $(SIGNOFF_CONFIG) --only $(ROUTED_CHECKS) --out $(FLOW_BUILD)/signoff_routed -j $(PNR_THREADS)
 
 # FEED POINTS AND PICTURES
 # The IR check's feed points follow the routed grid; the committed list must
 # match the layout.
 feed-points:
-	python3 scripts/feed_points.py --def $(FLOW_BUILD)/6_final.def --out signoff/feed_points.toml --check
+	python3 scripts/feed_points.py --def $(LAYOUT_DEF) --out signoff/feed_points.toml --check
 
 # Each rail's drop from a sign-off run's IR folder, at the typical corner's 1.2 V.
 SIGNOFF_OUT ?= $(FLOW_BUILD)/signoff
@@ -92,7 +115,7 @@ ir-map:
 	python3 scripts/ir_map.py --ir-dir $(SIGNOFF_OUT)/ir --supply 1.2 --out $(FLOW_BUILD)/pictures
 
 placement-picture:
-	python3 scripts/placement_picture.py --def $(FLOW_BUILD)/6_final.def --netlist $(FLOW_BUILD)/6_final.v \
+	python3 scripts/placement_picture.py --def $(LAYOUT_DEF) --netlist $(NETLIST) \
 	    --lef $(STDCELL_LEF) $(SRAM_LEFS) --out $(FLOW_BUILD)/pictures/placement_units.png
 
 # SIGN-OFF
@@ -101,13 +124,13 @@ placement-picture:
 # equals that of release 1.1. SIGNOFF_ARGS=--record writes
 # the run's figures into runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: place layout views
+signoff: place layout eco views
 	$(MAKE) --no-print-directory feed-points
-	signoff run signoff/seedeater.toml --out $(SIGNOFF_OUT) -j $(PNR_THREADS) $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(PNR_THREADS) $(SIGNOFF_ARGS)
 	python3 scripts/balance.py $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory ir-map clock-report scan-shift four-state check-floorplan equiv-synthesis \
-	    equiv-release equiv-release-broken cloning-report sram-trace check-views model-check placement-picture \
-	    path-report
+	    equiv-release equiv-release-broken equiv-eco equiv-eco-broken cloning-report sram-trace check-views \
+	    model-check placement-picture path-report
 
 pytest:
 	python3 -m pytest -q tests
@@ -120,9 +143,9 @@ pytest:
 # the routed layout's checks with the equiv check.
 # The cloning report reads the equiv check of the routed run there.
 test: CLONING_SIGNOFF = $(FLOW_BUILD)/signoff_routed
-test: bench pytest model-check place early check-floorplan layout feed-points scan-shift scan-shift-broken \
-    four-state four-state-broken four-state-rtl sram-trace sram-trace-broken equiv-synthesis equiv-broken \
-    routed cloning-report clock-report views check-views
+test: bench pytest model-check place early check-placed layout eco check-floorplan feed-points scan-shift \
+    scan-shift-broken four-state four-state-broken four-state-rtl sram-trace sram-trace-broken equiv-synthesis \
+    equiv-broken equiv-eco equiv-eco-broken routed cloning-report clock-report views check-views
 
 .PHONY: all synth floorplan place layout views entry-timing clock-report path-report check-floorplan early bench routed feed-points ir-map \
     placement-picture signoff pytest test
@@ -131,7 +154,7 @@ test: bench pytest model-check place early check-floorplan layout feed-points sc
 # The 1.2 sources stay as they are, so that make rebuilds layout R7 exactly.
 # The 1.3 sources are the repository's rtl/ and tb/ with the patches in eco/
 # applied to a copy; a file is replaced only when its content changes.
-ECO_SRC = build/eco/src
+ECO_CHAIN_SPREAD = $(shell python3 -c 'import sys; sys.path.insert(0, "scripts"); import check_floorplan; print(check_floorplan.CHAIN_SPREAD)')
 ECO_PATCHES = eco/status_reset.patch $(wildcard eco/bench.patch)
 eco-src:
 	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new $(ECO_SRC)
@@ -142,3 +165,25 @@ eco-src:
 	done
 	rm -rf $(ECO_SRC).new
 .PHONY: eco-src
+
+# The ECO stage takes the changed register cones of the patched RTL's
+# netlist into layout R7. Its layout, netlist and GDS go to build/flow/eco.
+ECO_LIBERTY = $(STDCELL_SLOW_LIB) $(foreach lib,$(SRAM_LEFS),$(subst /lef/,/lib/,$(lib:.lef=_slow_1p08V_125C.lib)))
+eco: layout
+	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory eco-layout
+
+eco-layout: $(ECO_BUILD)/synth/seedeater.v
+	python3 scripts/eco_cones.py --old $(FLOW_BUILD)/synth/seedeater.v --new $(ECO_BUILD)/synth/seedeater.v \
+	    --liberty $(ECO_LIBERTY) --out $(ECO_BUILD)/patch.tcl.new
+	cmp -s $(ECO_BUILD)/patch.tcl.new $(ECO_BUILD)/patch.tcl || mv $(ECO_BUILD)/patch.tcl.new $(ECO_BUILD)/patch.tcl
+	rm -f $(ECO_BUILD)/patch.tcl.new
+	$(MAKE) --no-print-directory pnr-eco
+	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/
+	python3 scripts/frozen_table.py --report $(ECO_BUILD)/eco.rpt --start build/flow/6_final.def --check signoff/seedeater_eco.frozen.toml
+.PHONY: eco eco-layout
+
+# The [frozen] table of the ECO's sign-off configuration, from the stage's report.
+eco-frozen:
+	python3 scripts/frozen_table.py --report $(ECO_BUILD)/eco.rpt --start build/flow/6_final.def --write signoff/seedeater_eco.frozen.toml
+.PHONY: eco-frozen

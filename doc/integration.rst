@@ -417,6 +417,32 @@ The self-test also caught the moved pin and the obstruction in the
 keep-out, and the logic in the moved square.
 
 
+Release 1.3
+===========
+
+Release 1.3 changes two registers and nothing at the ports. Pins, outline,
+keep-out, grid and clocks are those of layout R7, since the change went into
+R7 as an ECO that moved no cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - 1.2
+     - 1.3
+   * - ``ID`` (0x000)
+     - 0x5EED0100
+     - 0x5EED0101 (revision 0x01)
+   * - ``STATUS`` (0x01C)
+     - [4:0]
+     - [5:0]: bit 5 ``core_reset``, set by the first snapshot after a core
+       reset (interface specification, Events across a core reset)
+
+Software that clears ``STATUS`` by writing 0x1F should write 0x3F from 1.3
+on. A 1.2 driver that masks ``STATUS`` to its five bits keeps working, but it
+does not learn of events that a core reset cleared.
+
+
 Other requirements on the chip
 ==============================
 

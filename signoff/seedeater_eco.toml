@@ -1,14 +1,13 @@
-include = ["signoff/seedeater.limits.toml", "signoff/feed_points.toml"]
+include = ["signoff/seedeater.limits.toml", "signoff/feed_points.toml", "signoff/seedeater_eco.frozen.toml"]
 design = "eco/design.json"
 
 [vars]
-layout = "6_final"             # -D layout=placed judges the placed design
 flow = "build/flow"            # -D flow=FOLDER judges another build of the flow
 
 [files]
-synth = "$flow/synth/seedeater.v"
-def = "$flow/$layout.def"
-gds = "$flow/6_final.gds"
+synth = "$flow/eco/synth/seedeater.v"
+def = "$flow/eco/6_final.def"
+gds = "$flow/eco/6_final.gds"
 
 [decks]
 extra_rules = false            # the kit's extra rules run one deck to a core and took over an hour here; run them at release
