@@ -210,3 +210,92 @@ cloning-report: $(EQ_REFERENCE)
 	    --proof signoff:$(CLONING_SIGNOFF)/report.json --out $(EQ_BUILD)/cloning_report.rpt
 
 .PHONY: equiv-inputs equiv equiv-synthesis equiv-broken equiv-release release-unit-job equiv-release-broken equiv-mutants equiv-mutants-broken cloning-report
+
+# RELEASE 1.3 RTL
+# The 1.3 RTL is rtl/ with the patches in eco/ applied to a copy, which
+# eco-src makes here and not in build/eco (its folder must end in /src).
+# eco/proof/switch_off.patch turns the new behaviour off on a second copy:
+# the core reset mark tied low, the ID back to revision 1.2, and the 1.2
+# rule for status_dirty. That copy must equal rtl/ from reset, on both
+# clocks with both resets low. As one job for the whole block it ended
+# without an answer within its budget, with STATUS bit 5 left without a
+# partner, so the proof is made in links as for 1.2:
+#   rest      the copy with the 1.2 cdc and register port put back, padded
+#             to the new port, against rtl/ (job of the release rest link)
+#   cdc       the copy's cdc against the padded 1.2 cdc, from its resets
+#   reg_port  the copy's register port against the padded 1.2 one, with the
+#             core reset mark held low, as the copy's cdc drives it
+# The padded 1.2 cdc ties the new output low and the padded register port
+# leaves the new input unread.
+EQ_ECO_BUILD = $(EQ_BUILD)/eco_rtl
+EQ_ECO_SRC = $(EQ_ECO_BUILD)/src
+EQ_ECO_OFF = $(EQ_ECO_BUILD)/off
+EQ_ECO_UNITS = cdc reg_port
+eco_files = $(addprefix $(1)/rtl/,$(notdir $(RTL_FILES)))
+# the RTL files of folder $(1) with the padded 1.2 units
+eco_mixed_files = $(foreach file,$(notdir $(RTL_FILES)),$(if $(filter $(basename $(file)),$(EQ_ECO_UNITS)),$(EQ_ECO_BUILD)/padded/$(file),$(1)/rtl/$(file)))
+
+# job $(1) from template $(2): golden $(3) against candidate $(4)
+define eco_job
+	$(call eq_job,$(1),$(2))
+	cp $(3) $(EQ_BUILD)/$(1)/in/release.v
+	cp $(4) $(EQ_BUILD)/$(1)/in/current.v
+endef
+
+eco-off-src:
+	$(MAKE) --no-print-directory eco-src ECO_SRC=$(EQ_ECO_SRC)
+	rm -rf $(EQ_ECO_OFF) && mkdir -p $(EQ_ECO_OFF)
+	cp -r $(EQ_ECO_SRC)/rtl $(EQ_ECO_OFF)/
+	patch -s -p1 -d $(EQ_ECO_OFF) < eco/proof/switch_off.patch
+
+eco-netlists: eco-off-src
+	rm -rf $(EQ_ECO_BUILD)/padded && mkdir -p $(EQ_ECO_BUILD)/padded
+	sed -e "/^  output logic \[4:0\]  status_events,\$$/a\  output logic        status_core_reset," \
+	    -e "/^endmodule/i\  assign status_core_reset = 1'b0;\n" rtl/cdc.sv > $(EQ_ECO_BUILD)/padded/cdc.sv
+	test $$(grep -c status_core_reset $(EQ_ECO_BUILD)/padded/cdc.sv) -eq 2
+	python3 tools/equiv/release_unit.py pad rtl/reg_port.sv $(EQ_ECO_OFF)/rtl/reg_port.sv $(EQ_ECO_BUILD)/padded/reg_port.sv
+	$(call rtl_netlist,seedeater,$(abspath $(RTL_FILES)),$(EQ_ECO_BUILD)/rtl_1.2.v,keep)
+	$(call rtl_netlist,seedeater,$(call eco_mixed_files,$(EQ_ECO_OFF)),$(EQ_ECO_BUILD)/mixed.v,zero)
+	for unit in $(EQ_ECO_UNITS); do \
+	    $(call rtl_netlist,$$unit,$(call eco_mixed_files,$(CURDIR)),$(EQ_ECO_BUILD)/$${unit}_1.2.v,keep); \
+	    $(call rtl_netlist,$$unit,$(call eco_files,$(EQ_ECO_OFF)),$(EQ_ECO_BUILD)/$$unit.v,zero); \
+	done
+
+equiv-eco: eco-netlists
+	$(call eco_job,eco_rest,release_rest,$(EQ_ECO_BUILD)/rtl_1.2.v,$(EQ_ECO_BUILD)/mixed.v)
+	$(call eco_job,eco_cdc,eco_cdc,$(EQ_ECO_BUILD)/cdc_1.2.v,$(EQ_ECO_BUILD)/cdc.v)
+	$(call eco_job,eco_reg_port,eco_reg_port,$(EQ_ECO_BUILD)/reg_port_1.2.v,$(EQ_ECO_BUILD)/reg_port.v)
+	status=0; \
+	for job in eco_rest eco_cdc eco_reg_port; do \
+	    EQ_EXE=$(EQ_EXE) tools/equiv/prove.sh $(EQ_BUILD)/$$job || status=1; \
+	done; \
+	exit $$status
+
+# The whole block as one job, kept to show where it stands.
+equiv-eco-block: eco-netlists
+	$(call rtl_netlist,seedeater,$(call eco_files,$(EQ_ECO_OFF)),$(EQ_ECO_BUILD)/off.v,zero)
+	$(call eco_job,eco_block,release_rest,$(EQ_ECO_BUILD)/rtl_1.2.v,$(EQ_ECO_BUILD)/off.v)
+	EQ_EXE=$(EQ_EXE) tools/equiv/prove.sh $(EQ_BUILD)/eco_block
+
+# A copy of the switched-off RTL with two faults must end with a named
+# difference in each unit link: the cdc keeps the 1.3 rule for
+# status_dirty, which takes the first snapshot after the core reset
+# rather than during it, and the register port keeps the 1.3 ID.
+equiv-eco-broken: eco-netlists
+	rm -rf $(EQ_ECO_BUILD)/broken && cp -r $(EQ_ECO_OFF) $(EQ_ECO_BUILD)/broken
+	sed -i -e "s/^      status_dirty <= 1'b1;/      status_dirty <= 1'b0;/" \
+	    -e "s/^\( *status_dirty <= status_dirty | (|event_in) | ts_done\);/\1 | reset_mark;/" \
+	    $(EQ_ECO_BUILD)/broken/rtl/cdc.sv
+	test $$(diff $(EQ_ECO_BUILD)/broken/rtl/cdc.sv $(EQ_ECO_OFF)/rtl/cdc.sv | grep -c '^[<>]') -eq 4
+	sed -i "s/32'h5EED_0100;/32'h5EED_0101;/" $(EQ_ECO_BUILD)/broken/rtl/reg_port.sv
+	! cmp -s $(EQ_ECO_BUILD)/broken/rtl/reg_port.sv $(EQ_ECO_OFF)/rtl/reg_port.sv
+	$(call rtl_netlist,cdc,$(call eco_files,$(EQ_ECO_BUILD)/broken),$(EQ_ECO_BUILD)/broken_cdc.v,zero)
+	$(call rtl_netlist,reg_port,$(call eco_files,$(EQ_ECO_BUILD)/broken),$(EQ_ECO_BUILD)/broken_reg_port.v,zero)
+	$(call eco_job,eco_broken_cdc,eco_cdc,$(EQ_ECO_BUILD)/cdc_1.2.v,$(EQ_ECO_BUILD)/broken_cdc.v)
+	$(call eco_job,eco_broken_reg_port,eco_reg_port,$(EQ_ECO_BUILD)/reg_port_1.2.v,$(EQ_ECO_BUILD)/broken_reg_port.v)
+	EQ_EXE=$(EQ_EXE) tools/equiv/prove.sh --expect-difference $(EQ_BUILD)/eco_broken_cdc
+	EQ_EXE=$(EQ_EXE) tools/equiv/prove.sh --expect-difference $(EQ_BUILD)/eco_broken_reg_port
+	grep "Found difference for PO: status_events" $(EQ_BUILD)/eco_broken_cdc/eqcheck.out
+	grep "Found difference for PO: reg_rdata\[0\]" $(EQ_BUILD)/eco_broken_reg_port/eqcheck.out
+
+.PHONY: eco-off-src eco-netlists equiv-eco equiv-eco-block equiv-eco-broken
