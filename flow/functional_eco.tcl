@@ -75,7 +75,7 @@ proc net_with_room {net} {
         if {[$iterm isInputSignal]} { set moved $iterm; break }
     }
     set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_1] ${::prefix}split_[incr ::split_count]]
-    set split [odb::dbNet_create $::block ${::prefix}split_$::split_count]
+    set split [odb::dbNet_create $::block ${::prefix}split_net_$::split_count]
     lappend ::added $buffer
     $moved disconnect
     $moved connect $split
@@ -241,7 +241,7 @@ foreach register [dict get $patch registers] {
 }
 proc source_net {reference} {
     if {[dict exists $reference net]} { return [patch_net [dict get $reference net]] }
-    if {[dict exists $reference new_register]} { return [patch_net q:[dict get $reference new_register]] }
+    if {[dict exists $reference new_register]} { return [patch_net q_[dict get $reference new_register]] }
     if {[dict exists $reference port]} {
         set bterm [$::block findBTerm [odb_name [dict get $reference port]]]
         if {$bterm eq "NULL"} { set bterm [$::block findBTerm [dict get $reference port]] }
@@ -250,10 +250,15 @@ proc source_net {reference} {
     if {[dict exists $reference tie]} {
         set name tie[incr ::tie_count]
         set inst [odb::dbInst_create $::block [$::db findMaster [dict get $reference tie]] $::prefix$name]
-        set net [odb::dbNet_create $::block $::prefix$name]
+        set net [odb::dbNet_create $::block $::prefix${name}_net]
         [$inst findITerm [dict get $reference pin]] connect $net
         lappend ::added $inst
         return $net
+    }
+    if {[dict exists $reference old_net]} {
+        set net [$::block findNet [odb_name [dict get $reference old_net]]]
+        if {$net eq "NULL"} { error "eco: no net [dict get $reference old_net] in the start layout" }
+        return [net_with_room $net]
     }
     set inst [find_inst [dict get $reference register]]
     set net [[$inst findITerm [dict get $reference pin]] getNet]
@@ -304,7 +309,7 @@ foreach register [dict get $patch registers] {
     lappend added $inst
     lappend new_flops $inst
     [$inst findITerm D] connect [source_net [dict get $register D]]
-    [$inst findITerm Q] connect [patch_net q:$name]
+    [$inst findITerm Q] connect [patch_net q_$name]
     dict set flop_like $name $like
     dict set flop_reset_like $name [find_inst [dict get $register reset_like]]
     if {[dict get $register replaces] ne ""} {
@@ -315,11 +320,11 @@ foreach register [dict get $patch registers] {
         set old_q [[$old findITerm Q] getNet]
         set adapter [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] ${prefix}invert_[incr tie_count]]
         lappend added $adapter
-        [$adapter findITerm A] connect [patch_net q:$name]
+        [$adapter findITerm A] connect [patch_net q_$name]
         foreach iterm [$old_q getITerms] {
             if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
                 $iterm disconnect
-                $iterm connect [patch_net q:$name]
+                $iterm connect [patch_net q_$name]
             }
         }
         set old_d [[$old findITerm D] getNet]
@@ -420,7 +425,7 @@ foreach inst $new_flops {
     set next [lindex [next_scan_pins [[$best findITerm Q] getNet]] 0]
     set scd_net [$next getNet]
     $next disconnect
-    $next connect [patch_net q:$name]
+    $next connect [patch_net q_$name]
     [$inst findITerm SCD] connect $scd_net
     set chain [dict get $chain_of [$best getName]]
     dict set chain_of $name $chain
@@ -461,7 +466,22 @@ puts "eco: [llength $added] cells added, [llength $removed] removed"
 
 # PLACE AND ROUTE
 # The new cells are placed in the fillers' room with every start cell
-# fixed, and only the nets that changed are routed.
+# fixed. Repair of slew, fanout and timing then works on the new logic
+# alone, with every start cell and net held, and only the nets that changed
+# are routed. The router passes over held nets, so they are freed first.
+set result [follow_edits]
+puts "eco: placed: $result"
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+    if {[dict exists $start_nets [$net getName]]} { $net setDoNotTouch 1 }
+}
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -hold -hold_margin 0.05 -skip_cell_moves
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
 set result [follow_edits -detailed]
 puts "eco: placed and routed: $result"
 

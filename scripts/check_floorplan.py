@@ -327,7 +327,9 @@ class Checker:
         placement = [b for kind, layer, b in self.design.blockages if kind == "placement"]
         self.expect(any(b[0] <= keepout[0] + TOLERANCE and b[1] <= keepout[1] + TOLERANCE and b[2] >= self.plan["core"][2] - TOLERANCE
                         and b[3] >= self.plan["core"][3] - TOLERANCE for b in placement), "keep-out: no placement blockage covers it")
-        for layer in SIGNAL_LAYERS:
+        # A routed layout keeps its wires out of the square, as checked above;
+        # the blockages that hold the router off matter before routing.
+        for layer in SIGNAL_LAYERS if not self.design.wires else []:
             routing = [b for kind, blocked, b in self.design.blockages if kind == "routing" and blocked == layer]
             self.expect(any(b[0] <= keepout[0] + TOLERANCE and b[1] <= keepout[1] + TOLERANCE for b in routing),
                         f"keep-out: no {layer} routing blockage covers it")

@@ -253,6 +253,7 @@ def main():
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="patch as a Tcl dict")
+    parser.add_argument("--layout", help="netlist of the start layout: cone nets equal to one of its nets are taken from it")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -346,6 +347,20 @@ def main():
         if new_value(port) != old_value(port):
             raise SystemExit(f"output port {port} changes: not supported")
 
+    # REUSE
+    # A net of the new cone whose values equal those of a net of the old
+    # netlist that the layout still has by name is taken from the layout,
+    # so that only the new logic is copied. Constant nets are not taken.
+    reuse = {}
+    if args.layout:
+        layout_nets = set(unescape(name) for name in re.findall(r"^\s*wire\s+(?:\[\d+:\d+\]\s*)?(\\\S+|\S+?)\s*;",
+                                                                open(args.layout).read(), re.M))
+        for net in old.driver:
+            if net in layout_nets and net not in old.inputs:
+                signature = old_value(net)
+                if signature not in (0, MASK):
+                    reuse.setdefault(signature, net)
+
     # CONES
     # The new registers and the replacements bring their data, reset and
     # clock nets; only data cones are copied.
@@ -367,6 +382,9 @@ def main():
             continue
         if net not in new.driver:
             raise SystemExit(f"net {net} of the new netlist has no driver")
+        if net not in roots and new_value(net) in reuse:
+            leaves[net] = {"old_net": reuse[new_value(net)]}
+            continue
         name, pin = new.driver[net]
         master, pins = new.instances[name]
         cell = cells[master]
@@ -385,10 +403,6 @@ def main():
             continue
         if not cell["inputs"]:
             leaves[net] = {"tie": master, "pin": pin}
-            continue
-        if len(cell["inputs"]) == 1 and cell["outputs"][pin] == cell["inputs"][0]:
-            aliases[net] = pins[cell["inputs"][0]]      # buffers of the new netlist are not copied
-            stack.append(aliases[net])
             continue
         cone.append(name)
         for input_pin in cell["inputs"]:
@@ -433,7 +447,7 @@ def main():
     print(f"targets {len(targets)}: " + ", ".join(f"{t['instance']}/{t['pin']}" for t in targets))
     print(f"registers added {len(added)}: " + ", ".join(added))
     print(f"registers replaced {len(replaced)}: " + ", ".join(f"{r['old']} by {r['new']}" for r in replaced))
-    print(f"cone cells {len(cone)}")
+    print(f"cone cells {len(cone)}, {sum(1 for leaf in leaves.values() if 'old_net' in leaf)} nets taken from the layout")
 
 
 if __name__ == "__main__":
