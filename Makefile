@@ -94,7 +94,7 @@ check-placed:
 early:
 	signoff run signoff/seedeater.toml --early $(FLOW_BUILD)/placed.def --out $(FLOW_BUILD)/signoff_early -j $(PNR_THREADS)
 
-bench:
+bench: eco-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FLOW_BUILD)/signoff_bench -j $(PNR_THREADS)
 
 # The routed layout's constraints, macros, grid, wiring and timing. Known
@@ -166,6 +166,9 @@ eco-src:
 	rm -rf $(ECO_SRC).new
 .PHONY: eco-src
 
+$(ECO_SRC)/rtl/%.sv $(ECO_SRC)/tb/%:
+	$(MAKE) --no-print-directory eco-src
+
 # The ECO stage takes the changed register cones of the patched RTL's
 # netlist into layout R7. Its layout, netlist and GDS go to build/flow/eco.
 ECO_LIBERTY = $(STDCELL_SLOW_LIB) $(foreach lib,$(SRAM_LEFS),$(subst /lef/,/lib/,$(lib:.lef=_slow_1p08V_125C.lib)))
@@ -174,7 +177,7 @@ eco: layout
 	$(MAKE) --no-print-directory eco-layout
 
 eco-layout: $(ECO_BUILD)/synth/seedeater.v
-	python3 scripts/eco_cones.py --old $(FLOW_BUILD)/synth/seedeater.v --new $(ECO_BUILD)/synth/seedeater.v \
+	python3 scripts/eco_cones.py --old $(FLOW_BUILD)/synth/seedeater.v --new $(ECO_BUILD)/synth/seedeater.v --layout $(FLOW_BUILD)/6_final.v \
 	    --liberty $(ECO_LIBERTY) --out $(ECO_BUILD)/patch.tcl.new
 	cmp -s $(ECO_BUILD)/patch.tcl.new $(ECO_BUILD)/patch.tcl || mv $(ECO_BUILD)/patch.tcl.new $(ECO_BUILD)/patch.tcl
 	rm -f $(ECO_BUILD)/patch.tcl.new
