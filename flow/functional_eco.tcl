@@ -231,7 +231,7 @@ puts "eco: chains [dict values $chain_length]"
 set nets {}
 proc patch_net {name} {
     if {![dict exists $::nets $name]} {
-        dict set ::nets $name [odb::dbNet_create $::block $::prefix$name]
+        dict set ::nets $name [odb::dbNet_create $::block [odb_name $::prefix$name]]
     }
     return [dict get $::nets $name]
 }
@@ -301,17 +301,19 @@ set removed {}
 set replaced_flops {}
 set flop_like {}
 set flop_reset_like {}
+set raw_names {}
 foreach register [dict get $patch registers] {
     set name [dict get $register name]
     set master [$db findMaster [dict get $twins [dict get $register master]]]
     set like [find_inst [dict get $register clock_like]]
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master [odb_name $name]]
     lappend added $inst
     lappend new_flops $inst
     [$inst findITerm D] connect [source_net [dict get $register D]]
     [$inst findITerm Q] connect [patch_net q_$name]
-    dict set flop_like $name $like
-    dict set flop_reset_like $name [find_inst [dict get $register reset_like]]
+    dict set raw_names [$inst getName] $name
+    dict set flop_like [$inst getName] $like
+    dict set flop_reset_like [$inst getName] [find_inst [dict get $register reset_like]]
     if {[dict get $register replaces] ne ""} {
         # The replaced register held its value inverted: an inverter keeps
         # its old output net for the logic that stays, and the new flop takes
@@ -332,14 +334,14 @@ foreach register [dict get $patch registers] {
         foreach pin {CLK RESET_B SCE} {
             [$inst findITerm $pin] connect [[$old findITerm $pin] getNet]
         }
-        dict set chain_of $name [dict get $chain_of [$old getName]]
+        dict set chain_of [$inst getName] [dict get $chain_of [$old getName]]
         $inst setLocation {*}[$old getLocation]
         lappend removed [$old getName]
         odb::dbInst_destroy $old
         [$adapter findITerm Y] connect $old_q
         [$inst findITerm SCD] connect $old_scd
         lappend orphans $old_d
-        dict set replaced_flops $name 1
+        dict set replaced_flops [$inst getName] 1
     }
 }
 
@@ -425,7 +427,7 @@ foreach inst $new_flops {
     set next [lindex [next_scan_pins [[$best findITerm Q] getNet]] 0]
     set scd_net [$next getNet]
     $next disconnect
-    $next connect [patch_net q_$name]
+    $next connect [patch_net q_[dict get $raw_names $name]]
     [$inst findITerm SCD] connect $scd_net
     set chain [dict get $chain_of [$best getName]]
     dict set chain_of $name $chain

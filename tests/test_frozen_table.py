@@ -14,9 +14,9 @@ def test_written_table_checks_and_a_changed_one_fails(tmp_path):
     report.write_text("cells_moved 0\nremoved_cell _1_\nremoved_filler FILLER_0_1\n")
     table = tmp_path / "frozen.toml"
     assert frozen("--report", report, "--start", "start.def", "--write", table).returncode == 0
-    assert '"FILLER_0_1"' in table.read_text()
+    assert '"_1_"' in table.read_text() and "FILLER_0_1" not in table.read_text()
     assert frozen("--report", report, "--start", "start.def", "--check", table).returncode == 0
-    report.write_text("cells_moved 0\nremoved_cell _1_\nremoved_filler FILLER_0_2\n")
+    report.write_text("cells_moved 0\nremoved_cell _2_\nremoved_filler FILLER_0_1\n")
     assert frozen("--report", report, "--start", "start.def", "--check", table).returncode == 1
 
 
