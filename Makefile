@@ -16,7 +16,7 @@ all: place
 # Release 1.3 is layout R7 with the ECO of eco/: the checks, simulations,
 # proofs and views read the ECO's layout, netlist and RTL unless told
 # otherwise. R7 itself is still built from rtl/ by the 1.2 stages.
-ECO_SRC = build/eco/src
+ECO_SRC = $(PROJECT_DIR)/build/eco/src
 ECO_BUILD = $(FLOW_BUILD)/eco
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 NETLIST ?= $(ECO_BUILD)/6_final.v
@@ -25,6 +25,7 @@ CHAIN_REPORT ?= $(ECO_BUILD)/scan_chains.rpt
 SYNTH_NETLIST ?= $(ECO_BUILD)/synth/seedeater.v
 SYNTH_STAGES ?= $(ECO_BUILD)/synth/stages
 SIM_RTL_FILES ?= $(ECO_RTL_FILES)
+SIM_TB_DIR ?= $(ECO_SRC)/tb
 EQ_RTL_FILES ?= $(ECO_RTL_FILES)
 LAYOUT_RESULTS ?= $(ECO_RESULTS)
 SIGNOFF_CONFIG ?= signoff/seedeater_eco.toml
@@ -155,7 +156,7 @@ test: bench pytest model-check place early check-placed layout eco check-floorpl
 # The 1.3 sources are the repository's rtl/ and tb/ with the patches in eco/
 # applied to a copy; a file is replaced only when its content changes.
 ECO_CHAIN_SPREAD = $(shell python3 -c 'import sys; sys.path.insert(0, "scripts"); import check_floorplan; print(check_floorplan.CHAIN_SPREAD)')
-ECO_PATCHES = eco/status_reset.patch $(wildcard eco/bench.patch)
+ECO_PATCHES = eco/status_reset.patch eco/four_state.patch $(wildcard eco/bench.patch)
 eco-src:
 	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC).new/

@@ -27,6 +27,17 @@ figures below come from S6 on layout R7 (commit 2e2a49d,
 `runs/signoff_runs.rst`, `runs/clock_gating.rst`, `runs/signoff.csv`).
 
 
+Main holds release 1.3 in progress: a functional ECO on layout R7 that
+makes events cleared by a core reset visible in a new `STATUS[5]`
+(`core_reset`) and raises `ID` to 0x5EED0101. The 1.2 sources in `rtl/` and
+`tb/` stay as they are and make rebuilds R7 from them unchanged (DEF
+checksum 7cbdfedb, as in S6). The 1.3 RTL and bench are the patches in
+`eco/`, which `make eco-src` applies to a copy; `make eco` synthesizes the
+patched RTL and runs the ECO stage (`flow/functional_eco.tcl`) on R7, and
+`make signoff` judges the ECO layout with its own configuration,
+`signoff/seedeater_eco.toml`, whose `[frozen]` table holds it to R7. Until
+its full run passes, the figures below are those of release 1.2.
+
 ## Targets and results
 
 | target | specification | measured | run | state |
@@ -76,11 +87,12 @@ figures below come from S6 on layout R7 (commit 2e2a49d,
   floorplan; a trial of that arrangement failed global route, and the plan
   now describes the unfenced placement that is built
   (`runs/placement_plan.rst`).
-- Found by the reset runs and not covered by the specification: a core
-  reset clears the event held in the status crossing, so an event held
-  while a snapshot is in transfer can be lost (`runs/reset_random_start.rst`).
-- The resets test checks `STATUS` only at its final timeslot, so a
-  status fault shows in a fraction of its seeds.
+- In release 1.2 a core reset clears the event held in the status
+  crossing, so an event held while a snapshot is in transfer can be lost
+  (`runs/reset_random_start.rst`). Release 1.3 sets `STATUS[5]` instead
+  (interface specification, Events across a core reset).
+- The 1.2 resets test checks `STATUS` only at its final timeslot; the 1.3
+  bench checks it after every timeslot and reset.
 - Hold is met by 28 ps on the matched-filter input pins, the thinnest
   margin of the layout (`runs/worst_paths.rst`).
 - The design holds 34% more cells than the 100,000 estimate.
