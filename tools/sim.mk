@@ -8,6 +8,7 @@ SIM_TIMEOUT ?= 600
 NETLIST ?= $(FLOW_BUILD)/6_final.v
 CHAIN_REPORT ?= $(FLOW_BUILD)/scan_chains.rpt
 SIM_RTL_FILES ?= $(RTL_FILES)
+SIM_TB_DIR ?= $(PROJECT_DIR)/tb
 SIM_BUILD ?= $(FLOW_BUILD)/sim
 SIM_DIR = $(abspath $(SIM_BUILD))
 
@@ -24,7 +25,7 @@ BREAK_NETLIST = python3 $(PROJECT_DIR)/scripts/break_netlist.py --models $(SIM_C
 
 # sim_pass TOP, DESIGN FILES, PLUSARGS, LOG, PASS LINE
 define sim_pass
-	cd $(SIM_DIR) && $(SIM_RUN) $(2) $(PROJECT_DIR)/tb/$(1).sv --top $(1) $(3) > $(4) 2>&1 \
+	cd $(SIM_DIR) && $(SIM_RUN) $(2) $(SIM_TB_DIR)/$(1).sv --top $(1) $(3) > $(4) 2>&1 \
 	    || { tail -30 $(4); echo "$(1) failed, see $(4)"; exit 1; }
 	grep -q "$(5)" $(4) || { tail -30 $(4); echo "$(1) ended without '$(5)', see $(4)"; exit 1; }
 	tail -3 $(4)
@@ -34,7 +35,7 @@ endef
 # Passes only where the run exits with an error and the testbench says why,
 # so that a copy that does not build or times out is not taken as caught.
 define sim_fail
-	cd $(SIM_DIR) && { $(SIM_RUN) $(2) $(PROJECT_DIR)/tb/$(1).sv --top $(1) $(3) > $(4) 2>&1; \
+	cd $(SIM_DIR) && { $(SIM_RUN) $(2) $(SIM_TB_DIR)/$(1).sv --top $(1) $(3) > $(4) 2>&1; \
 	    status=$$?; [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q "$(5)" $(4); } \
 	    || { tail -30 $(4); echo "$(1) did not catch the fault in $(2), see $(4)"; exit 1; }
 	grep -E "ERROR|FAIL" $(4) | grep -v "^ *Time" | head -6
@@ -44,27 +45,27 @@ $(SIM_DIR):
 	mkdir -p $@
 
 # SCAN SHIFT
-scan-shift: $(NETLIST) $(CHAIN_REPORT) tb/scan_shift_tb.sv | $(SIM_DIR)
+scan-shift: $(NETLIST) $(CHAIN_REPORT) $(SIM_TB_DIR)/scan_shift_tb.sv | $(SIM_DIR)
 	$(call sim_pass,scan_shift_tb,$(abspath $(NETLIST)),+chain_report=$(abspath $(CHAIN_REPORT)),$(SIM_DIR)/scan_shift.log,scan shift: PASS)
 
 # One chain a flop short, and two chains with their middle links exchanged.
-scan-shift-broken: $(NETLIST) $(CHAIN_REPORT) tb/scan_shift_tb.sv scripts/break_netlist.py | $(SIM_DIR)
+scan-shift-broken: $(NETLIST) $(CHAIN_REPORT) $(SIM_TB_DIR)/scan_shift_tb.sv scripts/break_netlist.py | $(SIM_DIR)
 	$(BREAK_NETLIST) --netlist $(NETLIST) --out $(SIM_DIR)/scan_skip_flop.v --skip-flop 3
 	$(call sim_fail,scan_shift_tb,$(SIM_DIR)/scan_skip_flop.v,+chain_report=$(abspath $(CHAIN_REPORT)),$(SIM_DIR)/scan_skip_flop.log,scan shift: FAIL)
 	$(BREAK_NETLIST) --netlist $(NETLIST) --out $(SIM_DIR)/scan_swap_links.v --swap-links 1 2
 	$(call sim_fail,scan_shift_tb,$(SIM_DIR)/scan_swap_links.v,+chain_report=$(abspath $(CHAIN_REPORT)),$(SIM_DIR)/scan_swap_links.log,scan shift: FAIL)
 
 # FOUR STATES
-four-state: $(NETLIST) tb/four_state_tb.sv | $(SIM_DIR)
+four-state: $(NETLIST) $(SIM_TB_DIR)/four_state_tb.sv | $(SIM_DIR)
 	$(call sim_pass,four_state_tb,$(abspath $(NETLIST)),,$(SIM_DIR)/four_state.log,four-state: PASS)
 
-four-state-broken: $(NETLIST) tb/four_state_tb.sv scripts/break_netlist.py | $(SIM_DIR)
+four-state-broken: $(NETLIST) $(SIM_TB_DIR)/four_state_tb.sv scripts/break_netlist.py | $(SIM_DIR)
 	$(BREAK_NETLIST) --netlist $(NETLIST) --out $(SIM_DIR)/free_reset.v --free-reset sym_valid
 	$(call sim_fail,four_state_tb,$(SIM_DIR)/free_reset.v,,$(SIM_DIR)/four_state_broken.log,four-state: FAIL)
 
 # The RTL's assertions are left out: in the first cycles the synchronized
 # reset is still unknown, and disable iff (!rst_n) does not hold them off.
-four-state-rtl: $(SIM_RTL_FILES) tb/four_state_tb.sv | $(SIM_DIR)
+four-state-rtl: $(SIM_RTL_FILES) $(SIM_TB_DIR)/four_state_tb.sv | $(SIM_DIR)
 	test -n "$(SIM_RTL_FILES)"
 	$(call sim_pass,four_state_tb,$(abspath $(SIM_RTL_FILES)),,$(SIM_DIR)/four_state_rtl.log,four-state: PASS)
 
@@ -75,7 +76,7 @@ four-state-rtl: $(SIM_RTL_FILES) tb/four_state_tb.sv | $(SIM_DIR)
 SRAM_TRACE_MACROS = 10
 SRAM_TRACE_MIN_CYCLES = 112144                  # two timeslots of 56,072 cycles at four lanes
 SRAM_TRACE_PLUSARGS = +test=workload +slots=2 +case_dir=$(PROJECT_DIR)/tests/cases
-SRAM_TRACE_BENCH = +incdir+$(PROJECT_DIR)/tb $(PROJECT_DIR)/tb/seedeater_tb.sv
+SRAM_TRACE_BENCH = +incdir+$(SIM_TB_DIR) $(SIM_TB_DIR)/seedeater_tb.sv
 SRAM_TRACE_RTL = $(SIM_DIR)/sram_trace_rtl.trace
 COMPARE_SRAM_TRACE = python3 $(PROJECT_DIR)/scripts/compare_sram_trace.py \
     --macros $(SRAM_TRACE_MACROS) --min-cycles $(SRAM_TRACE_MIN_CYCLES)
@@ -97,7 +98,7 @@ define sram_trace_differs
 	grep -A3 "instance-cycles differ" $(SIM_DIR)/$(1).compare
 endef
 
-$(SRAM_TRACE_RTL): $(SIM_RTL_FILES) tb/sram_trace_tb.sv tb/seedeater_tb.sv tb/seedeater_tb_tests.svh \
+$(SRAM_TRACE_RTL): $(SIM_RTL_FILES) $(SIM_TB_DIR)/sram_trace_tb.sv $(SIM_TB_DIR)/seedeater_tb.sv $(SIM_TB_DIR)/seedeater_tb_tests.svh \
     tests/cases/sustained_mixed.hex | $(SIM_DIR)
 	test -n "$(SIM_RTL_FILES)"
 	$(call sram_trace,sram_trace_rtl,$(abspath $(SIM_RTL_FILES)))
@@ -118,7 +119,7 @@ sram-trace-broken: $(SRAM_TRACE_RTL) $(NETLIST) scripts/compare_sram_trace.py sc
 	$(BREAK_NETLIST) --netlist $(NETLIST) --out $(SIM_DIR)/sram_swap_enable.v \
 	    --swap-pins 'u_stream_banks.u_mf_bank[1].u_sram.u_macro' A_WEN A_MEN
 	rm -f $(SIM_DIR)/sram_swap_enable.trace
-	-cd $(SIM_DIR) && $(SIM_RUN) $(SIM_DIR)/sram_swap_enable.v $(SRAM_TRACE_BENCH) $(PROJECT_DIR)/tb/sram_trace_tb.sv \
+	-cd $(SIM_DIR) && $(SIM_RUN) $(SIM_DIR)/sram_swap_enable.v $(SRAM_TRACE_BENCH) $(SIM_TB_DIR)/sram_trace_tb.sv \
 	    --top sram_trace_tb $(SRAM_TRACE_PLUSARGS) +trace=$(SIM_DIR)/sram_swap_enable.trace > $(SIM_DIR)/sram_swap_enable.log 2>&1
 	$(call sram_trace_differs,sram_swap_enable)
 
