@@ -284,3 +284,101 @@ What stays open
   gated clock of the block does not guarantee.
 - With ``scan_en`` held low, nothing is proved of the new gates in scan
   shift.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the status crossing (``cdc.sv``), the register port
+(``reg_port.sv``) and one wire at the top. It adds the core reset mark,
+which sets ``STATUS[5]``, moves the ID to ``0x5EED0101`` and lets
+``status_dirty`` leave reset at 0 and rise one cycle later through the
+mark. We proved that the 1.3 RTL differs from the 1.2 RTL in nothing else.
+``eco/proof/switch_off.patch`` turns the new behaviour off on a copy of
+the 1.3 RTL:
+
+- ``status_core_reset`` tied to 0, so ``STATUS[5]`` never sets;
+- ``ID_VALUE`` back to ``32'h5EED_0100``;
+- ``status_dirty`` reset to 1 again, without the ``reset_mark`` term.
+
+``make equiv-eco`` applies the patches of ``eco/`` to a copy in its own
+build folder (the ``eco-src`` target), applies the switch-off patch on a
+second copy and compares that copy with ``rtl/`` (964eacf) from reset.
+Both are read by Yosys and flattened to generic gates as for 1.2, with
+the SRAMs and the clock gate cell as boxes. The block job has the setting
+of the 1.2 rest link: both clocks, both resets low, ``scan_en`` held at 0,
+library clock gates taken as enables, and no check for pulses on clocks
+and resets.
+
+The whole block as one job ended without an answer three times (exit 2),
+after 468 s and 462 s of a 600 s budget and after 1,018 s of 1,500 s.
+Each time the checker found no relation between the registers and named
+the new ``status_sticky[5]`` of the 1.3 copy as a register without a
+partner. The bit never sets once the mark is tied low,
+but the search over the whole block did not show it. The proof is
+therefore made in three links, as for 1.2:
+
+- rest: the switched-off copy with the 1.2 ``cdc.sv`` and ``reg_port.sv``
+  put back, against ``rtl/``. The 1.2 cdc is given the new output, tied to
+  0, and the 1.2 register port the new input, unread. This covers the new
+  wire in ``seedeater.sv`` and shows that every other file is unchanged.
+- cdc: the copy's cdc against the padded 1.2 cdc, on both clocks from both
+  resets.
+- register port: the copy's register port against the padded 1.2 one, from
+  four clock edges with ``rst_n`` low, with ``status_core_reset`` held at
+  0. The switched-off cdc drives that input with a constant 0, and the cdc
+  link shows that it equals the padded 1.2 cdc, whose output is 0.
+
+==============  ==============================  ==========  ====  =====
+Link            Compare points, registers       Verdict     Exit  Time
+==============  ==============================  ==========  ====  =====
+whole block     0 of 0; 16,317 / 16,318         no answer   2     468 s
+rest            36,562 of 36,562; 16,317 each   equivalent  0     10 s
+cdc             1,028 of 1,028; 358 each        equivalent  0     0 s
+register port   744 of 744; 229 / 230           equivalent  0     0 s
+==============  ==============================  ==========  ====  =====
+
+Each pass comes with a certificate that the checker replayed. The
+copy's register port has ``status_sticky[5]`` as its one extra register,
+which the link proved to stay at 0. In the copy's cdc nothing reads the
+mark once its output is tied, so Yosys removes ``reset_mark`` and
+``status_bus[117]`` and the two netlists hold the same registers. The
+target took 103 to 108 s with the netlists (four threads, budget 600 s a
+job). ``make equiv-eco-block`` runs the whole-block job alone and fails
+on its missing answer.
+
+``make equiv-eco-broken`` makes a copy of the switched-off RTL with two
+faults and puts each unit through its link. The cdc keeps the 1.3 rule for
+``status_dirty``, so the first snapshot after a core reset is taken one
+cycle late. The register port keeps the 1.3 ID. Both must end with a
+difference at a named output::
+
+    cdc            Verdict: NOT-EQUIVALENT (exit 1)
+                   Found difference for PO: status_events[1] (index 0)
+    register port  Verdict: NOT-EQUIVALENT (exit 1)
+                   Found difference for PO: reg_rdata[0] (index 0)
+
+The cdc link lists 144 differing points (``status_events``,
+``status_factor_cycles`` and the other snapshot fields). Each job took
+1 s or less, the target 91 to 94 s. Both targets ran twice with the same
+results, once in the working tree and once in a clean clone with only
+these files added.
+
+What the 1.3 proof does not cover:
+
+- The new behaviour itself. The links show only that the 1.3 RTL equals
+  the 1.2 RTL once the four lines of the switch-off patch undo it. The
+  behaviour of the mark is left to the testbench, which was not run here.
+- Scan. ``scan_en`` is held at 0 in the rest link, so the proof covers the
+  functional mode only. ``test_mode`` is left free. Neither unit has a scan
+  pin.
+- Reset length. In the two-clock jobs (rest, cdc) the checker applies both
+  resets at once and counts no clock edge under them, so the registers
+  without a reset (``status_bus`` and the configuration bus) start from any
+  value in both designs. Only the register port link counts its four
+  edges.
+- The register port link assumes ``status_core_reset`` at 0, which holds
+  in the switched-off copy alone.
+- An x of the 1.2 RTL may take any value, and the copy's x bits are tied
+  low, as in the earlier links.
+- The 1.3 netlist and layout. These links compare RTL with RTL. The proof
+  of the ECO layout against the 1.3 RTL is a separate chain.
