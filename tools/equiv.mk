@@ -26,6 +26,7 @@ EQ_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.l
 EQ_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
     $(foreach sram,$(EQ_SRAMS),$(EQ_SRAM_DIR)/lef/$(sram).lef)
 EQ_REFERENCE = $(EQ_BUILD)/reference/seedeater.v
+EQ_RTL_FILES ?= $(RTL_FILES)
 
 # A job folder holds its inputs in in/, as eqcheck wants them one level down.
 # The job file is the template with the libraries, threads and budget filled in.
@@ -39,10 +40,10 @@ endef
 
 # REFERENCE
 # The RTL as word-level cells, nothing optimised.
-$(EQ_REFERENCE): $(RTL_FILES)
+$(EQ_REFERENCE): $(EQ_RTL_FILES)
 	mkdir -p $(@D)
 	gatesyn ref --top seedeater -G LANES=$(LANES) $(addprefix --lib ,$(EQ_LIBS)) \
-	    -o $@ --findings $(@D)/findings.txt $(RTL_FILES) > $(@D)/ref.log 2>&1 \
+	    -o $@ --findings $(@D)/findings.txt $(EQ_RTL_FILES) > $(@D)/ref.log 2>&1 \
 	    || { tail -20 $(@D)/ref.log; exit 1; }
 
 # EQUIVALENCE
