@@ -598,6 +598,10 @@ puts $report "cells_resized [dict get $counts resized]"
 puts $report "cells_moved [dict get $counts moved]"
 puts $report "hold_buffers $hold_buffers"
 puts $report "chains [dict values $chain_length]"
+foreach inst $new_flops {
+    set clock [[$inst findITerm CLK] getNet]
+    puts $report "clock_leaf [$inst getName] [$clock getName] [load_count $clock]"
+}
 foreach name [lsort $gone_cells] { puts $report "removed_cell $name" }
 foreach name [lsort $gone_fillers] { puts $report "removed_filler $name" }
 close $report

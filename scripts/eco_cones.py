@@ -15,6 +15,7 @@ import sys
 
 WIDTH = 8192
 MASK = (1 << WIDTH) - 1
+SPARSE = 256                   # a net that takes one value this rarely is not matched by its values
 
 
 # LIBERTY
@@ -114,6 +115,19 @@ def compile_function(expression):
     return eval(f"lambda v: {code}", {"MASK": MASK})
 
 
+def biased_values(generator):
+    """Random values of one signal: a quarter each even, mostly 0 (1 in 16),
+    mostly 1 (15 in 16) and nearly always 0 (1 in 256), so that decodes of
+    all-zero and all-one fields are reached often."""
+    quarter = WIDTH // 4
+    words = [generator.getrandbits(quarter) for _ in range(8)]
+    sparse = words[0] & words[1] & words[2] & words[3]
+    dense = words[4] | words[5] | words[6] | words[7]
+    rare = sparse & words[4] & words[5] & words[6] & words[7]
+    even = generator.getrandbits(quarter)
+    return even | sparse << quarter | dense << 2 * quarter | rare << 3 * quarter
+
+
 # NETLIST
 class Netlist:
     def __init__(self, path, cells):
@@ -207,6 +221,25 @@ def simulate(netlist, cells, leaf_value):
     return value
 
 
+def cone_nets(netlist, cells, roots):
+    """Nets of the combinational fan-in of these nets."""
+    found = set()
+    stack = list(roots)
+    while stack:
+        net = stack.pop()
+        if net in found:
+            continue
+        found.add(net)
+        if net not in netlist.driver:
+            continue
+        name, _ = netlist.driver[net]
+        master, pins = netlist.instances[name]
+        if cells[master]["sequential"] or cells[master]["clock_gate"]:
+            continue
+        stack.extend(pins[pin] for pin in cells[master]["inputs"] if pin in pins)
+    return found
+
+
 def reaching(netlist, cells, registers):
     """Nets that combinational logic drives from the outputs of these registers."""
     loads = {}
@@ -278,7 +311,7 @@ def main():
 
     def logical(key):
         if key not in signal_values:
-            signal_values[key] = generator.getrandbits(WIDTH)
+            signal_values[key] = biased_values(generator)
         return signal_values[key]
 
     def leaf(netlist, table):
@@ -348,23 +381,28 @@ def main():
             raise SystemExit(f"output port {port} changes: not supported")
 
     # REUSE
-    # A net of the new cone whose values equal those of a net of the old
-    # netlist that the layout still has by name is taken from the layout,
-    # so that only the new logic is copied. Constant nets are not taken.
+    # A net of the new cone whose values equal those of a net of the
+    # layout's own netlist is taken from the layout, so that only the new
+    # logic is copied. Nets that are nearly constant on random values, such
+    # as address decodes, are copied rather than matched, and so is every net
+    # that an added register drives, which no net of the layout can equal.
     reuse = {}
     if args.layout:
-        layout_nets = set(unescape(name) for name in re.findall(r"^\s*wire\s+(?:\[\d+:\d+\]\s*)?(\\\S+|\S+?)\s*;",
-                                                                open(args.layout).read(), re.M))
-        for net in old.driver:
-            if net in layout_nets and net not in old.inputs:
-                signature = old_value(net)
-                if signature not in (0, MASK):
+        layout = Netlist(args.layout, cells)
+        layout_value = simulate(layout, cells, leaf(layout, registers(layout)))
+        for net in sorted(layout.driver):
+            if net not in layout.inputs:
+                signature = layout_value(net)
+                if SPARSE <= bin(signature).count("1") <= WIDTH - SPARSE:
                     reuse.setdefault(signature, net)
 
     # CONES
     # The new registers and the replacements bring their data, reset and
     # clock nets; only data cones are copied.
+    # The cones of changed registers hold the changed logic, whose nets can
+    # differ from the layout's only on rare values, so they are copied whole.
     roots = [t["net"] for t in targets]
+    changed_cones = cone_nets(new, cells, roots)
     for name in added + [r["new"] for r in replaced]:
         roots.append(new.instances[name][1]["D"])
     cone = []
@@ -382,7 +420,7 @@ def main():
             continue
         if net not in new.driver:
             raise SystemExit(f"net {net} of the new netlist has no driver")
-        if net not in roots and new_value(net) in reuse:
+        if net not in roots and net not in reaches and net not in changed_cones and new_value(net) in reuse:
             leaves[net] = {"old_net": reuse[new_value(net)]}
             continue
         name, pin = new.driver[net]
