@@ -1624,14 +1624,44 @@ Minimum length.
 The change goes into the routed 1.2 layout R7 as a functional ECO. The RTL
 and bench changes are patches in ``eco/``, which make applies to a copy, so
 the 1.2 sources and scripts stay as they are and make rebuilds R7 exactly.
-Synthesis of the patched RTL gives the 1.3 netlist. The ECO stage compares
-the register cones of the two netlists, takes over only the cones that
-differ and the new registers, places the new cells in the fillers' room
-with every R7 cell fixed, stitches the new flops into the nearest chain of
-their clock, hangs each on a clock leaf with room under the fanout limit of
-8, repairs hold on the new nets alone, routes only the changed nets and
-writes a new GDS. The sign-off configuration of the ECO holds the result
-against R7 with a ``[frozen]`` table.
+Synthesis of the patched RTL gives the 1.3 netlist. Synthesis maps the two
+RTLs differently all over the block, so the netlists are compared by
+function, not by structure:
+
+- Both netlists are simulated on the same random values at every register
+  output, input and macro output, a quarter of them even and the rest mostly
+  0, mostly 1 and nearly always 0, so that decodes of all-zero fields are
+  reached. A register whose reset value changes (``status_dirty``) is read
+  through its stored polarity.
+- A register input that differs, or that an added register drives, is a
+  target. Here that is ``rdata_reg[0]`` and ``rdata_reg[5]``, with
+  ``reset_mark``, ``status_bus[117]`` and ``status_sticky[5]`` added and
+  ``status_dirty`` replaced by a flop that resets to 0.
+- The fan-in cones of the targets are copied whole from the new netlist.
+  In the cones of the added and replaced registers, a net whose values match
+  a net of R7's own netlist is taken from R7, unless an added register
+  drives it. The match is only a guess, so the result is proved: the
+  equivalence links and the sign-off equiv check compare the ECO netlist
+  with the 1.3 synthesis register by register.
+- A replaced flop keeps its old output net for the logic that stays,
+  through an inverter, and takes its place in the chain. Gates that drive
+  nothing afterwards are removed.
+
+The ECO stage (``flow/functional_eco.tcl``) then places the new cells with
+every R7 cell fixed. It connects each new flop to the nearest leaf of its
+clock, reset and scan enable with room under the fanout limit of 8, and
+stitches it after the nearest flop of a chain of its clock whose length
+stays within the floorplan check's spread of 3. Repair of slew and timing
+works on the new logic alone, with every R7 cell and net held. Only the
+changed nets are routed, and R7's fillers go back under their own names
+wherever no new cell stands. The stock flow's final report and GDS merge
+then run on the result. The ECO's sign-off configuration,
+``signoff/seedeater_eco.toml``, holds the result against R7 with a
+``[frozen]`` table of placement, pins and outline, which
+``scripts/frozen_table.py`` writes from the stage's report. The table lists
+the replaced flop and the removed gates. The fillers under the new cells
+are only in the report, since the placement check does not count
+fillers.
 
 
 RTL freeze
