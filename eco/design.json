@@ -76,7 +76,7 @@
       "+test=resets +seed=8 +start=ctl +verilator+rand+reset+2 +verilator+seed+8",
       "+test=resets +seed=10 +test_mode +start=both +verilator+rand+reset+2 +verilator+seed+10",
       "+test=resets +seed=11 +start=both +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=registers +seed=9"
+      "+test=registers,status_reset +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

@@ -146,3 +146,28 @@ What is left open
 - The equivalence job gives no answer for a mutant that acts deep in a
   timeslot, caught mutant 97 included. It finds a difference only where a
   pin or port changes soon after reset (mutants 11 and 19).
+
+Release 1.3
+-----------
+
+The 1.3 sources (``make eco-src``, with the status crossing change and the
+bench for it) were run through
+``signoff run signoff/seedeater_eco.toml --only lock,design,bench,coverage,mutants -j 4``.
+The mutants check passed with 29 of 30 over all modules (1 proved
+equivalent) and 16 of 20 in control logic, as in 1.2. The same five
+survive, with the numbers of the 1.1 and 1.2 draws and at the same lines,
+since the change touches none of their files:
+
+==========  ========  ==========================
+Mutant      Draw      Place
+==========  ========  ==========================
+19          all       ``sram_1024x32.sv:14``
+96          control   ``sequencer.sv:669``
+103         control   ``sequencer.sv:664``
+105         control   ``slice_unit.sv:227``
+106         control   ``sequencer.sv:654``
+==========  ========  ==========================
+
+The mutants drawn in the changed files (``cdc.sv:215``, ``reg_port.sv:178``)
+are caught. The record Bench for status across a core reset gives the
+coverage figures.
