@@ -22,8 +22,9 @@ ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 NETLIST ?= $(ECO_BUILD)/6_final.v
 LAYOUT_DEF ?= $(ECO_BUILD)/6_final.def
 CHAIN_REPORT ?= $(ECO_BUILD)/scan_chains.rpt
-SYNTH_NETLIST ?= $(ECO_BUILD)/synth/seedeater.v
-SYNTH_STAGES ?= $(ECO_BUILD)/synth/stages
+SYNTH_NETLIST ?= $(ECO_BUILD)/patched/seedeater.v
+EQ_RTL_NETLIST ?= $(ECO_BUILD)/synth/seedeater.v
+EQ_RTL_STAGES ?= $(ECO_BUILD)/synth/stages
 SIM_RTL_FILES ?= $(ECO_RTL_FILES)
 SIM_TB_DIR ?= $(ECO_SRC)/tb
 EQ_RTL_FILES ?= $(ECO_RTL_FILES)
@@ -172,6 +173,10 @@ $(ECO_SRC)/rtl/%.sv $(ECO_SRC)/tb/%:
 
 # The ECO stage takes the changed register cones of the patched RTL's
 # netlist into layout R7. Its layout, netlist and GDS go to build/flow/eco.
+# The same cones applied to the 1.2 synthesis netlist give the netlist that
+# sign-off compares the layout with: synthesis maps the two RTLs
+# differently all over the block, and the prover does not decide the
+# products of the fresh netlist against R7's.
 ECO_LIBERTY = $(STDCELL_SLOW_LIB) $(foreach lib,$(SRAM_LEFS),$(subst /lef/,/lib/,$(lib:.lef=_slow_1p08V_125C.lib)))
 eco: layout
 	$(MAKE) --no-print-directory eco-src
@@ -182,6 +187,9 @@ eco-layout: $(ECO_BUILD)/synth/seedeater.v
 	    --liberty $(ECO_LIBERTY) --out $(ECO_BUILD)/patch.tcl.new
 	cmp -s $(ECO_BUILD)/patch.tcl.new $(ECO_BUILD)/patch.tcl || mv $(ECO_BUILD)/patch.tcl.new $(ECO_BUILD)/patch.tcl
 	rm -f $(ECO_BUILD)/patch.tcl.new
+	mkdir -p $(ECO_BUILD)/patched
+	python3 scripts/eco_cones.py --old $(FLOW_BUILD)/synth/seedeater.v --new $(ECO_BUILD)/synth/seedeater.v --layout $(FLOW_BUILD)/synth/seedeater.v \
+	    --liberty $(ECO_LIBERTY) --out $(ECO_BUILD)/patched/patch.tcl --patched $(ECO_BUILD)/patched/seedeater.v
 	$(MAKE) --no-print-directory pnr-eco
 	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/
 	python3 scripts/frozen_table.py --report $(ECO_BUILD)/eco.rpt --start build/flow/6_final.def --check signoff/seedeater_eco.frozen.toml

@@ -26,7 +26,7 @@ def read_liberty(paths):
         for match in re.finditer(r"\bcell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", text):
             body = block(text, match.end() - 1)
             cell = {"inputs": [], "outputs": {}, "sequential": bool(re.search(r"\b(ff|latch|statetable)\s*\(", body)),
-                    "clock_gate": "clock_gating_integrated_cell" in body}
+                    "clock_gate": "clock_gating_integrated_cell" in body, "bus_outputs": set()}
             for pin in re.finditer(r"\bpin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)\s*\{", body):
                 pin_body = block(body, pin.end() - 1)
                 direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body)
@@ -37,6 +37,10 @@ def read_liberty(paths):
                 elif direction.group(1) in ("output", "inout"):
                     function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body)
                     cell["outputs"][pin.group(1)] = function.group(1) if function else None
+            for bus in re.finditer(r"\bbus\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", block(body, bus.end() - 1))
+                if direction and direction.group(1) in ("output", "inout"):
+                    cell["bus_outputs"].add(bus.group(1))
             cells[match.group(1)] = cell
     return cells
 
@@ -150,15 +154,19 @@ class Netlist:
             if master not in cells:
                 raise SystemExit(f"{path}: cell {master} of {name} is not in the libraries")
             connections = {}
-            for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)", pins):
+            for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|\{[^}]*\}|[^()\s]*)\s*\)", pins):
                 net = net.strip()
-                if net:
+                if net.startswith("{"):
+                    bits = [unescape(bit.strip() + " ") for bit in re.findall(r"\\\S+\s|[^,\s{}]+", net)]
+                    for index, bit in enumerate(reversed(bits)):
+                        connections[f"{pin}[{index}]"] = bit
+                elif net:
                     connections[pin] = unescape(net)
             self.instances[unescape(name)] = (master, connections)
         self.driver = {}
         for name, (master, pins) in self.instances.items():
             for pin, net in pins.items():
-                if pin in cells[master]["outputs"]:
+                if pin in cells[master]["outputs"] or pin.split("[")[0] in cells[master]["bus_outputs"]:
                     self.driver[net] = (name, pin)
         if not self.instances:
             raise SystemExit(f"{path}: no instances read")
@@ -186,7 +194,7 @@ def simulate(netlist, cells, leaf_value):
         cell = cells[master]
         if cell["sequential"] or cell["clock_gate"] or not cell["outputs"] or any(f is None for f in cell["outputs"].values()):
             for pin, net in pins.items():
-                if pin in cell["outputs"]:
+                if pin in cell["outputs"] or pin.split("[")[0] in cell["bus_outputs"]:
                     values[net] = leaf_value(("pin", name, pin))
     for port in netlist.inputs:
         values[port] = leaf_value(("port", port))
@@ -263,6 +271,119 @@ def reaching(netlist, cells, registers):
     return found
 
 
+# PATCHED NETLIST
+def write_patched(old, cells, patch, source, path):
+    """The old netlist with the patch applied, as the ECO stage applies it to
+    the layout: new cells and registers, changed inputs, a replaced register
+    behind an inverter, and the gates that then drive nothing removed."""
+    instances = {name: (master, dict(pins)) for name, (master, pins) in old.instances.items()}
+    prefix = "eco13_"
+    counter = [0]
+
+    def net_of(reference):
+        if "net" in reference:
+            return prefix + reference["net"]
+        if "new_register" in reference:
+            return prefix + "q_" + reference["new_register"]
+        if "port" in reference:
+            return reference["port"]
+        if "old_net" in reference:
+            if reference["old_net"] not in old.driver:
+                raise SystemExit(f"{reference['old_net']} is not a net of {source}")
+            return reference["old_net"]
+        if "tie" in reference:
+            counter[0] += 1
+            name = f"{prefix}tie{counter[0]}"
+            instances[name] = (reference["tie"], {reference["pin"]: name + "_net"})
+            return name + "_net"
+        return instances[reference["register"]][1][reference["pin"]]
+
+    orphans = []
+    for cell in patch["cells"]:
+        pins = {}
+        for pin, reference in cell["pins"].items():
+            pins[pin] = prefix + reference["net"] if pin in cells[cell["master"]]["outputs"] else net_of(reference)
+        instances[prefix + cell["name"]] = (cell["master"], pins)
+    for target in patch["targets"]:
+        master, pins = instances[target["instance"]]
+        orphans.append(pins[target["pin"]])
+        pins[target["pin"]] = net_of(target["source"])
+    for register in patch["registers"]:
+        like = instances[register["clock_like"]][1]
+        reset_like = instances[register["reset_like"]][1]
+        pins = {"D": net_of(register["D"]), "CLK": like["CLK"], "RESET_B": reset_like["RESET_B"],
+                "Q": prefix + "q_" + register["name"]}
+        if register["replaces"]:
+            replaced = instances.pop(register["replaces"])[1]
+            orphans.append(replaced["D"])
+            instances[prefix + "invert_" + register["name"]] = ("sg13g2_inv_1", {"A": pins["Q"], "Y": replaced["Q"]})
+        instances[register["name"]] = (register["master"], pins)
+
+    # Gates that drive nothing go, and so on back.
+    def loads():
+        found = {}
+        for name, (master, pins) in instances.items():
+            for pin, net in pins.items():
+                if pin in cells[master]["inputs"]:
+                    found.setdefault(net, []).append(name)
+        return found
+    load_map = loads()
+    drivers = {net: name for name, (master, pins) in instances.items()
+               for pin, net in pins.items() if pin in cells[master]["outputs"]}
+    while orphans:
+        net = orphans.pop()
+        if load_map.get(net) or net in old.outputs or net not in drivers:
+            continue
+        name = drivers.pop(net)
+        master, pins = instances[name]
+        if cells[master]["sequential"] or not cells[master]["inputs"] or master.startswith("RM_"):
+            continue
+        del instances[name]
+        for pin in cells[master]["inputs"]:
+            if pin in pins:
+                load_map[pins[pin]].remove(name)
+                orphans.append(pins[pin])
+
+    # The old text stays as it is but for the changed instances, so that
+    # bus connections of the macros are kept.
+    text = open(source).read()
+    body = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\((.*?)\);\n", re.M | re.S)
+    edits = []
+    for match in body.finditer(text):
+        if match.group(1) in ("module", "input", "output", "wire"):
+            continue
+        name = unescape(match.group(2))
+        if name not in instances:
+            edits.append((match.start(), match.end(), ""))
+        elif instances[name][1] != old.instances[name][1]:
+            master, pins = instances[name]
+            connections = ", ".join(f".{pin}({verilog_name(net)})" for pin, net in pins.items())
+            edits.append((match.start(), match.end(), f"  {master} {verilog_name(name)} ({connections});\n"))
+    wires = []
+    old_nets = set(old.driver) | {net for _, pins in old.instances.values() for net in pins.values()}
+    for net in sorted({net for _, pins in instances.values() for net in pins.values()} - old_nets):
+        wires.append(f"  wire {verilog_name(net)};\n")
+    first_wire = re.search(r"^\s*wire\b", text, re.M).start()
+    edits.append((first_wire, first_wire, "".join(wires)))
+    added_text = []
+    for name, (master, pins) in instances.items():
+        if name not in old.instances:
+            connections = ", ".join(f".{pin}({verilog_name(net)})" for pin, net in pins.items())
+            added_text.append(f"  {master} {verilog_name(name)} ({connections});\n")
+    end = text.rindex("endmodule")
+    edits.append((end, end, "".join(added_text)))
+    for start, stop, replacement in sorted(edits, reverse=True):
+        text = text[:start] + replacement + text[stop:]
+    with open(path, "w") as out:
+        out.write(text)
+
+
+def verilog_name(name):
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*(\[\d+\])?", name) and (name.count("[") == 0 or re.fullmatch(r"\w+\[\d+\]", name)):
+        return name
+    return "\\" + name + " "
+
+
 def tcl_value(value):
     """A Tcl dict or list for a JSON-like value."""
     if isinstance(value, dict):
@@ -287,6 +408,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="patch as a Tcl dict")
     parser.add_argument("--layout", help="netlist of the start layout: cone nets equal to one of its nets are taken from it")
+    parser.add_argument("--patched", help="write the old netlist with the patch applied, for a --layout that is the old netlist")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -482,6 +604,8 @@ def main():
                                    "D": reference(pins["D"]), "reset_like": item["old"], "clock_like": item["old"]})
     with open(args.out, "w") as out:
         out.write(tcl_value(patch) + "\n")
+    if args.patched:
+        write_patched(old, cells, patch, args.old, args.patched)
     print(f"targets {len(targets)}: " + ", ".join(f"{t['instance']}/{t['pin']}" for t in targets))
     print(f"registers added {len(added)}: " + ", ".join(added))
     print(f"registers replaced {len(replaced)}: " + ", ".join(f"{r['old']} by {r['new']}" for r in replaced))

@@ -5,7 +5,7 @@ design = "eco/design.json"
 flow = "build/flow"            # -D flow=FOLDER judges another build of the flow
 
 [files]
-synth = "$flow/eco/synth/seedeater.v"
+synth = "$flow/eco/patched/seedeater.v"  # the 1.2 synthesis with the ECO's cones, see the plan
 def = "$flow/eco/6_final.def"
 gds = "$flow/eco/6_final.gds"
 
