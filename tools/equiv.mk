@@ -18,6 +18,8 @@ LAYOUT_DEF ?= $(FLOW_BUILD)/6_final.def
 CLONE_LOG ?= $(FLOW_BUILD)/clone_broadcast.rpt
 SYNTH_NETLIST ?= $(FLOW_BUILD)/synth/seedeater.v
 SYNTH_STAGES ?= $(FLOW_BUILD)/synth/stages
+EQ_RTL_NETLIST ?= $(SYNTH_NETLIST)
+EQ_RTL_STAGES ?= $(SYNTH_STAGES)
 
 EQ_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 EQ_SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
@@ -48,13 +50,13 @@ $(EQ_REFERENCE): $(EQ_RTL_FILES)
 
 # EQUIVALENCE
 equiv-inputs: $(EQ_REFERENCE)
-	test -f $(NETLIST) && test -f $(SYNTH_NETLIST) && test -d $(SYNTH_STAGES)
+	test -f $(NETLIST) && test -f $(SYNTH_NETLIST) && test -f $(EQ_RTL_NETLIST) && test -d $(EQ_RTL_STAGES)
 	$(call eq_job,rtl_to_synthesis,rtl_to_synthesis)
 	cp $(EQ_REFERENCE) $(EQ_REFERENCE).boxes $(EQ_BUILD)/rtl_to_synthesis/in/
 	mv $(EQ_BUILD)/rtl_to_synthesis/in/seedeater.v $(EQ_BUILD)/rtl_to_synthesis/in/reference.v
 	mv $(EQ_BUILD)/rtl_to_synthesis/in/seedeater.v.boxes $(EQ_BUILD)/rtl_to_synthesis/in/reference.v.boxes
-	cp $(SYNTH_NETLIST) $(EQ_BUILD)/rtl_to_synthesis/in/synthesis.v
-	cp -r $(SYNTH_STAGES) $(EQ_BUILD)/rtl_to_synthesis/in/stages
+	cp $(EQ_RTL_NETLIST) $(EQ_BUILD)/rtl_to_synthesis/in/synthesis.v
+	cp -r $(EQ_RTL_STAGES) $(EQ_BUILD)/rtl_to_synthesis/in/stages
 	$(call eq_job,synthesis_to_merged,synthesis_to_merged)
 	python3 tools/equiv/strip_netlist.py $(SYNTH_NETLIST) $(EQ_BUILD)/synthesis_to_merged/in/synthesis.v --remove-port scan_out
 	python3 tools/equiv/strip_netlist.py $(NETLIST) $(EQ_BUILD)/layout.v --remove-port scan_out
