@@ -368,21 +368,21 @@ fix.
        release, so a short request that the control side catches takes it
        whole. The event is in ``STATUS`` or lost, and ``STATUS[5]`` is set
        either way. Checks accept both for that edge.
-     - ``status_reset_sweep``; ``resets``
+     - ``status_sweep``; ``resets``
    * - T2
      - Core reset with the request raised but not yet synchronized.
      - holds
      - None needed. A first stage that catches the falling request resolves
        to 0 (not delivered) or 1 (taken whole, since ``status_dirty`` and the
        synchronized fetch stay 0 in reset). The marked snapshot follows.
-     - ``status_reset_sweep``
+     - ``status_sweep``
    * - T3
      - Core reset with the request synchronized and the snapshot being taken.
      - holds
      - None needed. The take comes within 70 ns of the reset asserting, and
        the first load after the reset at least 217 ns after it. Events held
        since the load are covered by ``STATUS[5]``.
-     - ``status_reset``; ``status_reset_sweep``
+     - ``status_reset``; ``status_sweep``
    * - T4
      - Core reset with the acknowledge returning. The core's acknowledge
        synchronizer restarts at 0, so the load two edges after the release
@@ -390,7 +390,7 @@ fix.
      - holds
      - None needed. The acknowledge is low at the core within 97 ns of the
        reset asserting, about 110 ns before the synchronizer first samples.
-     - ``status_reset_sweep``
+     - ``status_sweep``
    * - T5
      - Both resets together, power-up included. The core releases first and
        its marked snapshot waits for the control side.
@@ -423,7 +423,7 @@ fix.
        after, the end of the control reset, and events in that period count
        as before both resets.
        The state table and the reading of a clear ``STATUS[5]`` say so too.
-     - ``status_reset_sweep`` with a control reset ending just before the
+     - ``status_sweep`` with a control reset ending just before the
        swept transfer; ``resets`` (control then core)
    * - T8
      - Core reset followed by a control reset, before and after the marked
@@ -438,14 +438,14 @@ fix.
        marked snapshot is taken.
      - holds
      - None needed. The set wins over the clear, as for the other bits.
-     - ``status_w1c_reset``
+     - ``status_w1c``
    * - T10
      - A ``last`` word at a wrong count transfers at the edge at which the
        internal core reset asserts.
      - holds
      - None needed. The framing event is cleared with the held events, and
        the marked snapshot sets ``STATUS[5]``.
-     - ``status_reset_edge``
+     - ``status_assert``
    * - T11
      - Earliest event after a core reset, a framing error on the first word.
      - holds
@@ -454,7 +454,7 @@ fix.
        can be registered at that edge. The word transfers at the second edge,
        where the marked snapshot loads, and its error stays held for the next
        snapshot.
-     - ``status_first_event``
+     - ``status_first_word``
    * - T12
      - The snapshot bus has no reset and keeps its value across the core
        reset, and in T3 the control side takes it during that reset. The
@@ -473,7 +473,7 @@ fix.
      - holds
      - None needed. See T3 and T4 for the core reset. After a control reset
        a take needs two edges of a request that rose with the load.
-     - ``status_reset_sweep``; ``resets``
+     - ``status_sweep``; ``resets``
    * - T14
      - Whether ``STATUS[5]`` can be set without a core reset.
      - holds
