@@ -492,3 +492,24 @@ build folder and is the same file as S6's (DEF md5 7cbdfedb)::
 
 Its figures equal S6's, so the record check passed on all 21 figures. It
 took about 50 minutes with the layout.
+
+S7a, release 1.3 stopped by a full disk
+---------------------------------------
+
+S7a was ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+17b7cb0 with an empty build folder. The 1.2 stages rebuilt R7 with the same
+DEF as S6 (7cbdfedb), and the ECO stage gave the same result as in the
+working tree. A CI dry run on the same machine then filled the disk while
+S7a's sign-off run was under way, and three checks lost their files::
+
+    FAIL  gatesim      21 of 24 items passed, 1515 s
+            fail final/test=workload: fails from seed2: the bench printed no verdict
+    ERROR mutants      0 of 1 items passed, 1769 s
+            error run: signoff itself failed (OSError(28, 'No space left on device'))
+    ERROR routing      5 of 6 items passed, 1808 s
+            error run: signoff itself failed (OSError(28, 'No space left on device'))
+
+The logs of the three gate-level runs that printed no verdict are empty.
+Every other check that had ended by then passed, frozen and equiv among
+them. The run was stopped, old build folders of earlier releases were
+removed, and S7 ran the same commit again from the start.
