@@ -18,3 +18,22 @@ seedeater,synth_cells,133747
 seedeater,timed_endpoints,70122
 seedeater,timeslot_cycles_at_8_lanes,30612.5
 seedeater,wire_length_um,7.80131e+06
+seedeater_eco,bench_factor_cycles,50925
+seedeater_eco,bench_lanes,4
+seedeater_eco,bench_slot_cycles,56072
+seedeater_eco,bench_timeslot_cycles,56075
+seedeater_eco,cell_area_um2,2.26764e+06
+seedeater_eco,core_area_um2,6.10717e+06
+seedeater_eco,die_area_um2,6.2142e+06
+seedeater_eco,excepted_endpoints,3394
+seedeater_eco,exceptions,10
+seedeater_eco,hold_slack_ns,0.027665
+seedeater_eco,lanes,4
+seedeater_eco,max_delays_ns,9.259
+seedeater_eco,period_ns,9.259
+seedeater_eco,power_mw,83.6908
+seedeater_eco,setup_slack_ns,0.472302
+seedeater_eco,synth_cells,133819
+seedeater_eco,timed_endpoints,70138
+seedeater_eco,timeslot_cycles_at_8_lanes,30612.5
+seedeater_eco,wire_length_um,7.81177e+06
