@@ -28,6 +28,7 @@ U1   521f088  4      global rt   -2.480  -449.4  +0.034 (b)  18,996       not ro
 R5   521f088  4      GDS         +0.536  0.00    +0.026      0            0           2.027
 R6   ae537bc  4      GDS         +0.304  0.00    +0.061      3 edges (a)  0           1.906 (133,757 cells with SRAMs)
 R7   ae537bc  4      GDS         +0.472  0.00    +0.028      1 edge (a)   0           1.906
+R7e  684f35d  4      ECO on R7   +0.472  0.00    +0.028      0 (c)        0           1.907 (133,819 cells, patched)
 ===  =======  =====  ==========  ======  ======  ==========  ===========  ==========  ================================
 
 R0 is the first run of the project's own clock tree, SRAM lead, routing and
@@ -57,10 +58,17 @@ and the build that made it and S5a's clean build gave the same DEF. Two
 broadcast copies had 33 loads there. R7 holds them to 32 after the
 placement repair (flow of d5c70c0) and is the layout of S5 and S6.
 
+R7e is R7 with the functional ECO of release 1.3 (the RTL patch of
+684f35d, the ECO stage of 17b7cb0): 93 cells in and 19 out, no R7 cell
+moved (c: the ECO's incremental global route of the changed nets). Its
+area is that of the 1.2 synthesis netlist with the ECO's cones, which
+sign-off compares the layout with (``eco_1_3.rst``).
+
 Records: ``grid_and_feed.rst`` (R2 to R4), ``synthesis_counts.rst`` (cell counts and the lane count),
 ``placement.rst`` (P1 to P5 and the early sign-off run), ``route_trial.rst``
 (T1 and T2, the stock clock tree and routing on P5), ``signoff_runs.rst``
 (R0, R1 and the full sign-off runs S1 to S4), ``placement_plan.rst`` (U1
 against the flow at global route), ``rtl_equivalence.rst`` (the rtl check
 without the retimed entry and the 1.0 to 1.1 and 1.1 to 1.2 proofs),
-``gating_estimate.rst`` and ``clock_gating.rst`` (release 1.2).
+``gating_estimate.rst`` and ``clock_gating.rst`` (release 1.2),
+``eco_1_3.rst`` and ``status_reset_bench.rst`` (release 1.3).
