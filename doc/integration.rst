@@ -6,7 +6,10 @@ Seedeater-JD is delivered as one flat hard macro, ``seedeater``, in IHP
 SG13G2. It uses Metal1 to Metal5 for signals and Metal1, Metal5 and
 TopMetal1 for its grid. TopMetal2 over the macro belongs to the chip.
 Figures marked layout R7 were measured on the routed layout of that name
-(release 1.2) with the views and reports built from it.
+(release 1.2) with the views and reports built from it. Release 1.3 is
+layout R7e, R7 with a functional ECO that moved no cell. Its pins, outline,
+grid and timing views are R7's to within the figures given under Release
+1.3 below.
 
 
 Outline and keep-out
@@ -421,8 +424,12 @@ Release 1.3
 ===========
 
 Release 1.3 changes two registers and nothing at the ports. Pins, outline,
-keep-out, grid and clocks are those of layout R7, since the change went into
-R7 as an ECO that moved no cell.
+keep-out and grid are those of layout R7, since the change went into R7 as
+an ECO that moved no cell. The clock report of R7e (S7's build) gives the
+same arrivals as R7 to within 1 ps, with two more ``core_clk`` sinks
+(15,938) and one more ``ctl_clk`` sink (294). The hand-off views were
+rebuilt from R7e and pass the views check with the same waived
+``sym_ready`` arc.
 
 .. list-table::
    :header-rows: 1

@@ -1687,9 +1687,14 @@ leaves the netlist the same.
 Open items
 ==========
 
-The full sign-off run S6 of release 1.2 passed every check on layout R7
-with no retimed entry, and the balance script put every stage inside its
-window (``runs/signoff_runs.rst``). What remains open:
+The full sign-off run S7 of release 1.3 passed every check on layout R7e,
+the ECO of R7, with no retimed entry, and the balance script put every stage
+inside its window (``runs/signoff_runs.rst``). What remains open:
+
+- The layout is proved equal to the 1.2 synthesis netlist with the ECO's
+  cones, and the 1.3 RTL to its own synthesis, but those two netlists are
+  not proved equal; the rtl check compares the RTL with the layout directly
+  (see Status across a core reset).
 
 - The four-lane design holds about 34% more cells than the requirement's
   estimate of 100,000 (see Lane count and area), after the entry clock
