@@ -513,3 +513,64 @@ The logs of the three gate-level runs that printed no verdict are empty.
 Every other check that had ended by then passed, frozen and equiv among
 them. The run was stopped, old build folders of earlier releases were
 removed, and S7 ran the same commit again from the start.
+
+S7, release 1.3 from a clean checkout
+-------------------------------------
+
+S7 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+17b7cb0 with an empty build folder, run through once without a restart
+(about 73 minutes with the layout). The 1.2 stages rebuilt R7 with S6's
+DEF (7cbdfedb), and the ECO stage made R7e from it: 93 cells in, 19 out,
+no R7 cell moved (``eco_1_3.rst``). The command, with
+``signoff/seedeater_eco.toml``, ended::
+
+    PASS  frozen       4 of 4 items passed, 1066 s
+            note: placement: frozen.except allows 19 changes
+    PASS  gatesim      24 of 24 items passed, 1815 s
+    PASS  equiv        6 of 6 items passed, 2207 s
+    PASS  mutants      2 of 2 items passed, 2711 s
+    PASS  rtl          7 of 7 items passed, 3151 s
+            note: not a full proof: 1054 of 51152 compare points rest on 20000 random cycles
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS seedeater_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+==========================  ==================================================================
+Check                       S7
+==========================  ==================================================================
+slack                       39 of 39; setup +0.472 ns (slow), hold +0.028 ns (fast), both modes
+frozen                      4 of 4; 93 cells added, 19 removed (listed), 0 resized, 0 moved,
+                            240 nets rerouted
+power, ir                   83.69 mW (clock 16.30); VDD 0.0735%, VSS 0.0596%
+bench, gatesim              16 of 16 on the 1.3 RTL and bench; 24 of 24 on the two netlists
+coverage, mutants           3 of 3; 29 of 30 and 16 of 20, survivors 19, 96, 103, 105, 106
+equiv, rtl                  6 of 6 against the 1.2 synthesis with the ECO's cones; 7 of 7
+routing, drc, lvs           6 of 6, main decks 3 of 3, LVS 12 of 12
+==========================  ==================================================================
+
+Every project script passed on the same build::
+
+    balance: PASS, 0 stages outside the window, without a path or unplanned
+    VDD        0.882   0.0735      3.0     1389.1,   1338.1  pass
+    VSS        0.715   0.0596      3.0     1567.7,   1886.2  pass
+    scan shift: PASS, 8 chains
+    four-state: PASS
+    floorplan check: utilization 58.67% (ceiling 62%, outline frozen), 6270651 passed, 0 failed
+    rtl_to_synthesis: eqcheck exit 0 after 57 s
+    synthesis_to_merged: eqcheck exit 0 after 4 s
+    eco_rest: eqcheck exit 0 after 10 s
+    eco_cdc: eqcheck exit 0 after 0 s
+    eco_reg_port: eqcheck exit 0 after 1 s
+    cloning report passed
+    sram trace: PASS
+    views check: PASS, 0 failures, 2 arcs outside the limit under a waiver
+    30 figures, 30 equal to the model, 0 not
+
+The 1.1 to 1.2 proof passed again (10 s and 27 s) with its broken copy
+ending in a difference, and the 1.3 against 1.2 proof's broken copy ended
+with a difference in both unit links. The stage balance is S6's to the
+picosecond. The floorplan check now reads the routed ECO layout, so it
+counts every wire point in its total. ``runs/signoff.csv`` holds S7's
+figures under ``seedeater_eco``, written by the run itself, beside S6's
+under ``seedeater``. The pictures ``placement_units.png``,
+``layout_routed.png`` and ``ir_vdd.png`` come from this build.
