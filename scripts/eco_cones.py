@@ -13,6 +13,8 @@ import random
 import re
 import sys
 
+from gating_estimate import parse_function
+
 WIDTH = 8192
 MASK = (1 << WIDTH) - 1
 SPARSE = 256                   # a net that takes one value this rarely is not matched by its values
@@ -58,65 +60,19 @@ def block(text, start):
 
 
 def compile_function(expression):
-    tokens = re.findall(r"[A-Za-z_][\w\[\]]*|[()!'&|^*+]|\S", expression)
-    position = 0
+    """A function of big-integer pin values for a Liberty function."""
+    def code(tree):
+        kind = tree[0]
+        if kind == "pin":
+            return f"v[{tree[1]!r}]"
+        if kind == "const":
+            return "MASK" if tree[1] else "0"
+        if kind == "not":
+            return f"(MASK ^ {code(tree[1])})"
+        operator = {"and": "&", "or": "|", "xor": "^"}[kind]
+        return f"({code(tree[1])} {operator} {code(tree[2])})"
 
-    def peek():
-        return tokens[position] if position < len(tokens) else None
-
-    def take():
-        nonlocal position
-        position += 1
-        return tokens[position - 1]
-
-    def parse_or():
-        left = parse_xor()
-        while peek() in ("|", "+"):
-            take()
-            left = f"({left} | {parse_xor()})"
-        return left
-
-    def parse_xor():
-        left = parse_and()
-        while peek() == "^":
-            take()
-            left = f"({left} ^ {parse_and()})"
-        return left
-
-    def parse_and():
-        left = parse_unary()
-        while peek() is not None and (peek() in ("&", "*") or peek() == "!" or peek() == "(" or re.match(r"[A-Za-z_01]", peek())):
-            if peek() in ("&", "*"):
-                take()
-            left = f"({left} & {parse_unary()})"
-        return left
-
-    def parse_unary():
-        if peek() == "!":
-            take()
-            value = f"(MASK ^ {parse_unary()})"
-        elif peek() == "(":
-            take()
-            value = parse_or()
-            if take() != ")":
-                raise ValueError(f"bad function {expression}")
-        else:
-            token = take()
-            if token == "0":
-                value = "0"
-            elif token == "1":
-                value = "MASK"
-            else:
-                value = f"v[{token!r}]"
-        while peek() == "'":
-            take()
-            value = f"(MASK ^ {value})"
-        return value
-
-    code = parse_or()
-    if position != len(tokens):
-        raise ValueError(f"unparsed function {expression}")
-    return eval(f"lambda v: {code}", {"MASK": MASK})
+    return eval(f"lambda v: {code(parse_function(expression))}", {"MASK": MASK})
 
 
 def biased_values(generator):
