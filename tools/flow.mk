@@ -17,13 +17,18 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 # SYNTHESIS
-$(FLOW_BUILD)/synth/seedeater.v: $(RTL_FILES) flow/seedeater_func.sdc tools/synth.tcl
+# synthesize RTL FILES, into the target's folder
+define synthesize
 	mkdir -p $(@D)
 	SYNTH_OUT_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LANES=$(LANES) SDC_MODE=flow \
-	SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(PROJECT_DIR)/flow/seedeater_func.sdc \
+	SYNTH_FILES="$(abspath $(1))" SYNTH_SDC=$(PROJECT_DIR)/flow/seedeater_func.sdc \
 	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_EXE) tools/synth.tcl > $(@D)/synth.log 2>&1 \
 	    || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E "FLOW-040|^cells|^area|worst slack" $(@D)/synth.log
+endef
+
+$(FLOW_BUILD)/synth/seedeater.v: $(RTL_FILES) flow/seedeater_func.sdc tools/synth.tcl
+	$(call synthesize,$(RTL_FILES))
 
 # LAYOUT STAGES
 # The stock flow takes the netlist as given; its own synthesis step is skipped.
@@ -195,12 +200,7 @@ ECO_LOGS = $(FLOW_BUILD)/orfs/logs/ihp-sg13g2/seedeater/eco13
 ECO_INPUTS = $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.sdc $(ECO_BUILD)/patch.tcl flow/functional_eco.tcl scripts/check_floorplan.py
 
 $(ECO_BUILD)/synth/seedeater.v: $(ECO_RTL_FILES) flow/seedeater_func.sdc tools/synth.tcl
-	mkdir -p $(@D)
-	SYNTH_OUT_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LANES=$(LANES) SDC_MODE=flow \
-	SYNTH_FILES="$(abspath $(ECO_RTL_FILES))" SYNTH_SDC=$(PROJECT_DIR)/flow/seedeater_func.sdc \
-	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_EXE) tools/synth.tcl > $(@D)/synth.log 2>&1 \
-	    || { tail -20 $(@D)/synth.log; exit 1; }
-	grep -E "FLOW-040|^cells|^area|worst slack" $(@D)/synth.log
+	$(call synthesize,$(ECO_RTL_FILES))
 
 pnr-eco:
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
