@@ -574,3 +574,22 @@ counts every wire point in its total. ``runs/signoff.csv`` holds S7's
 figures under ``seedeater_eco``, written by the run itself, beside S6's
 under ``seedeater``. The pictures ``placement_units.png``,
 ``layout_routed.png`` and ``ir_vdd.png`` come from this build.
+
+Release run of 1.3
+------------------
+
+The release run is ``make eco`` and then ``signoff run
+signoff/seedeater_eco.toml --release`` in a clone of commit f038651, which
+adds S7's ``runs/signoff.csv`` to the code of S7. ``make eco`` rebuilt R7
+and the ECO layout from an empty build folder, with S6's R7 DEF and S7's
+ECO result::
+
+    PASS  frozen       4 of 4 items passed, 972 s
+    PASS  equiv        6 of 6 items passed, 1998 s
+    PASS  rtl          7 of 7 items passed, 3219 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS seedeater_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures equal S7's, so the record check passed on all 21 figures. It
+took about 60 minutes with the layout.

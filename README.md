@@ -144,7 +144,7 @@ and the ports and pins are unchanged (`doc/integration.rst`, Release 1.3).
 | run | what | verdict |
 |---|---|---|
 | S7 | `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 17b7cb0 | SIGNOFF PASS, 30 checks; every project script passed |
-| release | `signoff run signoff/seedeater_eco.toml --release` from a clean checkout of f038651 | in progress when this README was written |
+| release | `make eco`, then `signoff run signoff/seedeater_eco.toml --release`, from a clean checkout of f038651 | SIGNOFF PASS, 31 checks, record 21 of 21 |
 
 ## Release 1.2
 
