@@ -5,7 +5,8 @@ Seedeater-JD specification
 Seedeater-JD is the block decision-feedback joint detector of the
 TD-SCDMA/HSDPA modem. It is one flat hard macro, ``seedeater``, in IHP SG13G2,
 with the detector on ``core_clk`` (108 MHz) and the register port on
-``ctl_clk`` (38.4 MHz, asynchronous).
+``ctl_clk`` (38.4 MHz, asynchronous). Release 1.4 is a speed grade of the
+same design at 115.2 MHz (see Speed grade).
 
 For each timeslot the detector takes the two 16-by-16 Gram blocks R0 and R1
 and the matched-filter outputs of both data fields. It expands the Gram
@@ -1621,10 +1622,12 @@ existing snapshot bus. The minimum reset length (8 control periods) covers
 the acknowledge's return in every state of the transfer, as counted in
 Minimum length.
 
-The change goes into the routed 1.2 layout R7 as a functional ECO. The RTL
-and bench changes are patches in ``eco/``, which make applies to a copy, so
-the 1.2 sources and scripts stay as they are and make rebuilds R7 exactly.
-Synthesis of the patched RTL gives the 1.3 netlist. Synthesis maps the two
+The change goes into the routed 1.2 layout R7 as a functional ECO.
+``rtl/`` and ``tb/`` hold release 1.3's sources. The 1.2 sources come from
+``eco/release_1_2.patch``, the 1.3 change reversed, which make applies to a
+copy, and the 1.2 stages read their scripts as they were, so make rebuilds
+R7 exactly (see Building both releases). Synthesis of ``rtl/`` gives the
+1.3 netlist, and synthesis of the copy gives R7's. Synthesis maps the two
 RTLs differently all over the block, so the netlists are compared by
 function, not by structure:
 
@@ -1662,6 +1665,197 @@ then run on the result. The ECO's sign-off configuration,
 the replaced flop and the removed gates. The fillers under the new cells
 are only in the report, since the placement check does not count
 fillers.
+
+
+Speed grade (release 1.4)
+=========================
+
+Release 1.4 is release 1.3 at 115.2 MHz, three times the 38.4 MHz control
+clock. It keeps release 1.3's RTL, function and ``ID`` (0x5EED0101), and the
+chip takes it in place of release 1.3 with no change to the outline or the
+pins. We synthesize ``rtl/`` afresh at 8.680 ns and place and route it as
+layout R8. The other sections give release 1.3's figures at 9.259 ns, and
+this one gives what the period changes. Figures for the grade come from its
+run records, not from this plan.
+
+Clocks
+------
+
+One variable, ``CORE_PERIOD_NS``, sets the functional core period: 8.680 ns
+for the grade and 9.259 ns for release 1.3. The constraints
+(``flow/seedeater_func_period.sdc``, and ``flow/seedeater_shift_period.sdc``
+for the shift mode) read it, and so does every script that judges a result
+against the period. 115.2 MHz is 8.6806 ns, so at 8.680 ns the grade is
+timed slightly faster than its frequency.
+
+Setup uncertainty is max(3% of the period rounded up to the picosecond,
+0.278 ns), in the SDC and in every script that judges against the period.
+At 8.680 ns 3% would be 0.261 ns, so the grade keeps 0.278 ns, the floor of
+the specification's limits. At 9.259 ns the rule gives 0.278 ns as before.
+Hold uncertainty stays 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, mode
+     - release 1.3
+     - release 1.4
+     - setup uncertainty, release 1.4
+   * - ``core_clk``, ``func``
+     - 9.259 ns (108 MHz)
+     - 8.680 ns (115.2 MHz)
+     - 0.278 ns
+   * - ``ctl_clk``, ``func``
+     - 26.042 ns (38.4 MHz)
+     - 26.042 ns (38.4 MHz)
+     - 0.782 ns
+   * - both clocks, ``shift``
+     - 40 ns (25 MHz)
+     - 40 ns (25 MHz)
+     - 1.2 ns
+
+Stage balance
+-------------
+
+The usable period of the grade is 8.680 - 0.278 = 8.402 ns. Every stage of
+the element pipeline must have its worst path between 75% and 100% of it,
+6.302 to 8.402 ns, which is a worst slack of 0 to 2.100 ns per stage (0 to
+2.245 ns in release 1.3). ``scripts/balance.py`` takes the period and the
+uncertainty rule as inputs. A fixed factor of 0.97 on the period would give
+8.420 ns at the grade and accept up to 2.105 ns of slack.
+
+Port budgets
+------------
+
+The external delays keep their percentages of the period, so the west and
+east budgets shrink with it. The register port stays on ``ctl_clk`` at 45%
+of 26.042 ns. The internal budget is what the period leaves after the
+external delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay, release 1.3
+     - external delay, release 1.4
+     - internal budget, release 1.4
+   * - ``gram_*``, ``mf_*`` in and out
+     - ``core_clk``
+     - 40%, 3.704 ns
+     - 40%, 3.472 ns
+     - 4.930 ns
+   * - ``sym_*`` in and out
+     - ``core_clk``
+     - 50%, 4.630 ns
+     - 50%, 4.340 ns
+     - 4.062 ns
+   * - ``reg_*`` in and out
+     - ``ctl_clk``
+     - 45%, 11.719 ns
+     - 45%, 11.719 ns
+     - 13.541 ns
+   * - ``scan_in``, ``scan_out`` (``shift``)
+     - chain clock at 40 ns
+     - 40%, 16 ns
+     - 40%, 16 ns
+     - 22.8 ns
+   * - crossings, ``core_rst_n``, ``ctl_rst_n``
+     - asynchronous
+     - ``set_max_delay`` 9.259 ns
+     - ``set_max_delay`` 8.680 ns
+     - 8.680 ns
+
+Crossings and the asynchronous reset pins are bounded by the functional
+core period in both modes. The shift mode keeps its 40 ns period and its
+1.2 ns setup uncertainty, but its bounds come from ``CORE_PERIOD_NS``,
+because a bound taken from the shift period would be 40 ns against the
+specification's one core period.
+
+The minimum reset length stays 8 control periods (208.3 ns, 24 core periods
+of the grade). The count in Minimum length gives 5 x 8.680 + 4 x 26.042 =
+147.6 ns at the grade, against 150.5 ns in release 1.3.
+
+Schedule and function
+---------------------
+
+The element pipeline keeps its latencies, at most 16 cycles from the
+factor-bank read to write-back and a finished diagonal at the lanes as a
+reciprocal within 8 cycles. The back substitution keeps its one-cycle loop.
+No stage is added, so the column schedule and every cycle count (see
+Measured cycle counts) are release 1.3's, and a timeslot takes the same
+number of cycles at 8.680 ns each.
+
+Drop-in
+-------
+
+R8 keeps release 1.3's outline of 2,673.12 x 2,324.70 um, its pin names,
+positions and layers, the keep-out, and the layers and pitch of the supply
+grid, so the chip's TopMetal2 rails meet the same TopMetal1 straps. The
+floorplan, pin and grid settings are those of release 1.3. ``make
+check-drop-in`` compares R8's LEF abstract with release 1.3's (outline,
+every pin with its position and layer, and the keep-out) with
+``scripts/compare_lef.py``, which fails on a test case with one pin moved.
+
+Design file and sign-off
+------------------------
+
+``grade/design.json`` gives ``core_clk`` a ``period_ns`` and a
+``target_ns`` of 8.680 and holds release 1.3's twelve bench runs,
+``status_reset`` included. ``eco/design.json`` stays at 9.259 ns. The
+specification's limits give the core period only as a ceiling of 9.259 ns,
+so the grade's configuration, ``signoff/seedeater_grade.toml``, adds a goal
+``period_ns`` <= 8.680, and the grade cannot pass at the old period. That
+configuration passes 8.680 to the constraints of both modes, and
+``signoff/seedeater_eco.toml`` passes 9.259.
+
+The sign-off command runs the bench with the clocks of the design file, so
+the bench runs and the workload, whose activity the power check uses, run
+at the grade's 8.680 ns, the period of its SDC. The four-state and scan
+shift simulations are zero-delay with their own 9.259 ns clocks and need no
+change.
+
+Building both releases
+----------------------
+
+``rtl/`` and ``tb/`` hold release 1.3's sources, and the grade synthesizes
+them as they are. Release 1.3 is layout R7 with the ECO on it, and R7 is
+built from the 1.2 sources, which ``make eco-src`` makes in
+``build/rel12/src`` by applying ``eco/release_1_2.patch``, the 1.3 change
+reversed, to a copy of ``rtl/`` and ``tb/``. ``make RELEASE=1.3`` then runs
+the 1.2 stages on that copy for R7 and the ECO stage on R7 for R7e. Without
+``RELEASE``, make builds release 1.4.
+
+Each flow stage is tied to the content of its inputs. A changed input
+reruns the stage, R7 can then come out different, and the ECO patch and the
+``[frozen]`` table no longer name R7's instances. R7's stages therefore keep
+reading release 1.3's flow files as they are, ``flow/config.mk`` and
+``flow/seedeater_func.sdc`` among them, and the grade makes its changes in
+new files or in variables whose defaults reproduce release 1.3. ``make
+check-sdc-period`` shows that the period SDC at 9.259 ns writes the same
+constraints as ``flow/seedeater_func.sdc``.
+
+The grade is its own flow variant, ``grade``, with the settings
+``flow/config_grade.mk``, which includes ``flow/config.mk`` and overrides
+only what the grade needs, and with its own build folder, ``build/grade``.
+Building R8 therefore never overwrites R7's database in ``build/flow``,
+which the ECO starts from. ``make rebuild-1.3`` checks that the rebuilt R7
+and R7e routed DEFs have their recorded checksums (7cbdfedb and f0b9c53c),
+and CI runs it.
+
+Layout of the grade
+-------------------
+
+- Global routing may leave a few overflowed edges that do not form a hot
+  spot, as R4, R6 and R7 did with 1 to 3 edges each before they routed
+  clean. Detailed routing must end with no overflow and no router
+  violation.
+- Where the clock tree moves a register's clock to help one stage, the
+  slack on both sides of that register is reported. The ``ep01_rdata``
+  registers capture the SRAM read (``ep01_``) and launch ``ep02_``, so
+  their branch is made earlier only together with an equal increase of the
+  SRAM clock lead, checked against the setup of the SRAM enables. A later
+  lane subtree takes its gain from the lanes' ``ep04_`` to ``ep05_`` paths.
 
 
 RTL freeze
