@@ -29,6 +29,9 @@ EQ_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
     $(foreach sram,$(EQ_SRAMS),$(EQ_SRAM_DIR)/lef/$(sram).lef)
 EQ_REFERENCE = $(EQ_BUILD)/reference/seedeater.v
 EQ_RTL_FILES ?= $(RTL_FILES)
+# The 1.2 sources, against which the release proofs compare
+EQ_REL12_DIR ?= $(CURDIR)
+REL12_RTL_FILES ?= $(abspath $(RTL_FILES))
 
 # A job folder holds its inputs in in/, as eqcheck wants them one level down.
 # The job file is the template with the libraries, threads and budget filled in.
@@ -115,7 +118,7 @@ release_files = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/
 # the current RTL with the release version of each gated unit, padded
 mixed_files = $$(for file in $(RTL_FILES); do \
     if grep -q " $$file\$$" $(EQ_UNITS); then echo $(EQ_RELEASE_BUILD)/padded/$$(basename $$file); \
-    else echo $(CURDIR)/$$file; fi; done)
+    else echo $(EQ_REL12_DIR)/$$file; fi; done)
 
 # job $(1) for unit $(2): the padded release unit against netlist $(3),
 # built from source $(4), with hints for the renamed entry registers
@@ -136,15 +139,15 @@ $(EQ_RELEASE_BUILD)/seedeater_$(EQ_RELEASE).v: tools/equiv/rtl_netlist.tcl
 
 # Each gated unit of 1.1 takes the inputs that the current unit added,
 # unread, so that it fits the current design.
-$(EQ_UNITS): $(EQ_RELEASE_BUILD)/seedeater_$(EQ_RELEASE).v $(RTL_FILES) tools/equiv/release_unit.py
-	python3 tools/equiv/release_unit.py gated $(EQ_RELEASE_RTL) $(RTL_FILES) > $@.new
+$(EQ_UNITS): $(EQ_RELEASE_BUILD)/seedeater_$(EQ_RELEASE).v $(REL12_RTL_FILES) tools/equiv/release_unit.py
+	python3 tools/equiv/release_unit.py gated --current $(EQ_REL12_DIR) $(EQ_RELEASE_RTL) $(RTL_FILES) > $@.new
 	rm -rf $(@D)/padded && mkdir -p $(@D)/padded
 	while read unit file; do \
-	    python3 tools/equiv/release_unit.py pad $(EQ_RELEASE_RTL)/$$file $$file $(@D)/padded/$$(basename $$file) || exit 1; \
+	    python3 tools/equiv/release_unit.py pad $(EQ_RELEASE_RTL)/$$file $(EQ_REL12_DIR)/$$file $(@D)/padded/$$(basename $$file) || exit 1; \
 	    files=$$(for name in $(release_files); do \
 	        if [ $$name = $(EQ_RELEASE_RTL)/$$file ]; then echo $(@D)/padded/$$(basename $$file); else echo $$name; fi; done); \
 	    $(call rtl_netlist,$$unit,$$files,$(@D)/$${unit}_$(EQ_RELEASE).v,keep); \
-	    $(call rtl_netlist,$$unit,$(abspath $(RTL_FILES)),$(@D)/$$unit.v,zero); \
+	    $(call rtl_netlist,$$unit,$(REL12_RTL_FILES),$(@D)/$$unit.v,zero); \
 	done < $@.new
 	mv $@.new $@
 	cat $@
@@ -158,7 +161,7 @@ equiv-release: $(EQ_RELEASE_BUILD)/mixed.v
 	cp $(EQ_RELEASE_BUILD)/mixed.v $(EQ_BUILD)/release_rest/in/current.v
 	while read unit file; do \
 	    $(MAKE) --no-print-directory release-unit-job EQ_JOB=release_$$unit EQ_UNIT=$$unit \
-	        EQ_UNIT_NETLIST=$(EQ_RELEASE_BUILD)/$$unit.v EQ_UNIT_SOURCE=$$file || exit 1; \
+	        EQ_UNIT_NETLIST=$(EQ_RELEASE_BUILD)/$$unit.v EQ_UNIT_SOURCE=$(EQ_REL12_DIR)/$$file || exit 1; \
 	done < $(EQ_UNITS)
 	status=0; \
 	for job in release_rest $$(sed 's/^\([^ ]*\) .*/release_\1/' $(EQ_UNITS)); do \
@@ -173,9 +176,9 @@ release-unit-job:
 # end with a difference at look_row in the reciprocal unit's link.
 equiv-release-broken: $(EQ_UNITS)
 	rm -rf $(EQ_RELEASE_BUILD)/broken && mkdir -p $(EQ_RELEASE_BUILD)/broken
-	cp $(abspath $(RTL_FILES)) $(EQ_RELEASE_BUILD)/broken/
+	cp $(REL12_RTL_FILES) $(EQ_RELEASE_BUILD)/broken/
 	sed -i "s/(row_k == 5'(entry))/(row_k == 5'(entry == 3 ? 4 : entry))/" $(EQ_RELEASE_BUILD)/broken/recip_unit.sv
-	! cmp -s $(EQ_RELEASE_BUILD)/broken/recip_unit.sv $(filter %/recip_unit.sv,$(abspath $(RTL_FILES)))
+	! cmp -s $(EQ_RELEASE_BUILD)/broken/recip_unit.sv $(filter %/recip_unit.sv,$(REL12_RTL_FILES))
 	grep -q "^recip_unit " $(EQ_UNITS)
 	$(call rtl_netlist,recip_unit,$(addprefix $(EQ_RELEASE_BUILD)/broken/,$(notdir $(RTL_FILES))),$(EQ_RELEASE_BUILD)/broken.v,zero)
 	$(call release_unit_job,release_broken,recip_unit,$(EQ_RELEASE_BUILD)/broken.v,$(EQ_RELEASE_BUILD)/broken/recip_unit.sv)
@@ -215,23 +218,20 @@ cloning-report: $(EQ_REFERENCE)
 .PHONY: equiv-inputs equiv equiv-synthesis equiv-broken equiv-release release-unit-job equiv-release-broken equiv-mutants equiv-mutants-broken cloning-report
 
 # RELEASE 1.3 RTL
-# The 1.3 RTL is rtl/ with the patches in eco/ applied to a copy, which
-# eco-src makes here and not in build/eco (its folder must end in /src).
-# eco/proof/switch_off.patch turns the new behaviour off on a second copy:
-# the core reset mark tied low, the ID back to revision 1.2, and the 1.2
-# rule for status_dirty. That copy must equal rtl/ from reset, on both
-# clocks with both resets low. As one job for the whole block it ended
+# eco/proof/switch_off.patch turns the new behaviour of the 1.3 RTL off on
+# a copy: the core reset mark tied low, the ID back to revision 1.2, and
+# the 1.2 rule for status_dirty. That copy must equal the 1.2 RTL from
+# reset, on both clocks with both resets low. As one job for the whole block it ended
 # without an answer within its budget, with STATUS bit 5 left without a
 # partner, so the proof is made in links as for 1.2:
 #   rest      the copy with the 1.2 cdc and register port put back, padded
-#             to the new port, against rtl/ (job of the release rest link)
+#             to the new port, against the 1.2 RTL (job of the release rest link)
 #   cdc       the copy's cdc against the padded 1.2 cdc, from its resets
 #   reg_port  the copy's register port against the padded 1.2 one, with the
 #             core reset mark held low, as the copy's cdc drives it
 # The padded 1.2 cdc ties the new output low and the padded register port
 # leaves the new input unread.
 EQ_ECO_BUILD = $(EQ_BUILD)/eco_rtl
-EQ_ECO_SRC = $(EQ_ECO_BUILD)/src
 EQ_ECO_OFF = $(EQ_ECO_BUILD)/off
 EQ_ECO_UNITS = cdc reg_port
 eco_files = $(addprefix $(1)/rtl/,$(notdir $(RTL_FILES)))
@@ -245,22 +245,21 @@ define eco_job
 	cp $(4) $(EQ_BUILD)/$(1)/in/current.v
 endef
 
-eco-off-src:
-	$(MAKE) --no-print-directory eco-src ECO_SRC=$(EQ_ECO_SRC)
-	rm -rf $(EQ_ECO_OFF) && mkdir -p $(EQ_ECO_OFF)
-	cp -r $(EQ_ECO_SRC)/rtl $(EQ_ECO_OFF)/
+eco-off-src: $(ECO_RTL_FILES)
+	rm -rf $(EQ_ECO_OFF) && mkdir -p $(EQ_ECO_OFF)/rtl
+	cp $(abspath $(ECO_RTL_FILES)) $(EQ_ECO_OFF)/rtl/
 	patch -s -p1 -d $(EQ_ECO_OFF) < eco/proof/switch_off.patch
 
-eco-netlists: eco-off-src
+eco-netlists: eco-off-src $(REL12_RTL_FILES)
 	rm -rf $(EQ_ECO_BUILD)/padded && mkdir -p $(EQ_ECO_BUILD)/padded
 	sed -e "/^  output logic \[4:0\]  status_events,\$$/a\  output logic        status_core_reset," \
-	    -e "/^endmodule/i\  assign status_core_reset = 1'b0;\n" rtl/cdc.sv > $(EQ_ECO_BUILD)/padded/cdc.sv
+	    -e "/^endmodule/i\  assign status_core_reset = 1'b0;\n" $(EQ_REL12_DIR)/rtl/cdc.sv > $(EQ_ECO_BUILD)/padded/cdc.sv
 	test $$(grep -c status_core_reset $(EQ_ECO_BUILD)/padded/cdc.sv) -eq 2
-	python3 tools/equiv/release_unit.py pad rtl/reg_port.sv $(EQ_ECO_OFF)/rtl/reg_port.sv $(EQ_ECO_BUILD)/padded/reg_port.sv
-	$(call rtl_netlist,seedeater,$(abspath $(RTL_FILES)),$(EQ_ECO_BUILD)/rtl_1.2.v,keep)
+	python3 tools/equiv/release_unit.py pad $(EQ_REL12_DIR)/rtl/reg_port.sv $(EQ_ECO_OFF)/rtl/reg_port.sv $(EQ_ECO_BUILD)/padded/reg_port.sv
+	$(call rtl_netlist,seedeater,$(REL12_RTL_FILES),$(EQ_ECO_BUILD)/rtl_1.2.v,keep)
 	$(call rtl_netlist,seedeater,$(call eco_mixed_files,$(EQ_ECO_OFF)),$(EQ_ECO_BUILD)/mixed.v,zero)
 	for unit in $(EQ_ECO_UNITS); do \
-	    $(call rtl_netlist,$$unit,$(call eco_mixed_files,$(CURDIR)),$(EQ_ECO_BUILD)/$${unit}_1.2.v,keep); \
+	    $(call rtl_netlist,$$unit,$(call eco_mixed_files,$(EQ_REL12_DIR)),$(EQ_ECO_BUILD)/$${unit}_1.2.v,keep); \
 	    $(call rtl_netlist,$$unit,$(call eco_files,$(EQ_ECO_OFF)),$(EQ_ECO_BUILD)/$$unit.v,zero); \
 	done
 

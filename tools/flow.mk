@@ -7,10 +7,17 @@ SYNTH_THREADS ?= 8
 PNR_THREADS ?= 8
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/seedeater/base
-ORFS_LOGS = $(FLOW_BUILD)/orfs/logs/ihp-sg13g2/seedeater/base
+comma = ,
+space = $(subst x,,x x)
+FLOW_VARIANT ?= base
+FLOW_CONFIG ?= flow/config.mk
+FUNC_SDC ?= $(PROJECT_DIR)/flow/seedeater_func.sdc
+SHIFT_SDC ?= $(PROJECT_DIR)/flow/seedeater_shift.sdc
+FLOW_RTL_FILES ?= $(RTL_FILES)
+ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/seedeater/$(FLOW_VARIANT)
+ORFS_LOGS = $(FLOW_BUILD)/orfs/logs/ihp-sg13g2/seedeater/$(FLOW_VARIANT)
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+    DESIGN_CONFIG=$(PROJECT_DIR)/$(FLOW_CONFIG) FLOW_VARIANT=$(FLOW_VARIANT) \
     WORK_HOME=$(FLOW_BUILD)/orfs \
     PROJECT_DIR=$(PROJECT_DIR) FLOW_BUILD=$(FLOW_BUILD) \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
@@ -21,30 +28,32 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 define synthesize
 	mkdir -p $(@D)
 	SYNTH_OUT_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LANES=$(LANES) SDC_MODE=flow \
-	SYNTH_FILES="$(abspath $(1))" SYNTH_SDC=$(PROJECT_DIR)/flow/seedeater_func.sdc \
+	SYNTH_FILES="$(abspath $(1))" SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_EXE) tools/synth.tcl > $(@D)/synth.log 2>&1 \
 	    || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E "FLOW-040|^cells|^area|worst slack" $(@D)/synth.log
 endef
 
-$(FLOW_BUILD)/synth/seedeater.v: $(RTL_FILES) flow/seedeater_func.sdc tools/synth.tcl
-	$(call synthesize,$(RTL_FILES))
+$(FLOW_BUILD)/synth/seedeater.v: $(FLOW_RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+	$(call synthesize,$(FLOW_RTL_FILES))
 
 # LAYOUT STAGES
 # The stock flow takes the netlist as given; its own synthesis step is skipped.
 # The stock flow goes by file dates, so the copies are refreshed only when
 # their content changes.
-$(ORFS_RESULTS)/1_2_yosys.v: $(FLOW_BUILD)/synth/seedeater.v flow/seedeater_func.sdc
+$(ORFS_RESULTS)/1_2_yosys.v: $(FLOW_BUILD)/synth/seedeater.v $(FUNC_SDC)
 	mkdir -p $(@D)
 	cmp -s $(FLOW_BUILD)/synth/seedeater.v $@ || cp $(FLOW_BUILD)/synth/seedeater.v $@
-	cmp -s flow/seedeater_func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc || cp flow/seedeater_func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cmp -s $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc || cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 
 # The stock flow does not know the project's hooks and generated settings.
+# The grade's settings file includes release 1.3's, so a stage sees both.
 # Each stage keeps a checksum of its inputs beside its database: when the
 # content changes, the database is removed and the flow resumes from there.
+FLOW_CONFIG_FILES = $(subst $(space),$(comma),$(sort flow/config.mk $(FLOW_CONFIG)))
 STAGE_INPUTS = \
     1_synth:$(ORFS_RESULTS)/1_2_yosys.v,$(ORFS_RESULTS)/1_2_yosys.sdc \
-    2_1_floorplan:flow/config.mk,$(FLOW_BUILD)/floorplan/floorplan.mk,$(FLOW_BUILD)/floorplan/io.tcl,$(FLOW_BUILD)/floorplan/macros.tcl,flow/seedeater_func.sdc \
+    2_1_floorplan:$(FLOW_CONFIG_FILES),$(FLOW_BUILD)/floorplan/floorplan.mk,$(FLOW_BUILD)/floorplan/io.tcl,$(FLOW_BUILD)/floorplan/macros.tcl,$(FUNC_SDC) \
     2_3_floorplan_tapcell:flow/tapcell.tcl \
     2_4_floorplan_pdn:flow/pdn.tcl,flow/scan_replace.tcl \
     3_4_place_resized:flow/place_stage.tcl,flow/clone_broadcast.tcl,flow/broadcast_loads.tcl,flow/scan_stitch.tcl \
@@ -139,7 +148,7 @@ PATH_DIR = $(FLOW_BUILD)/reports
 SIGNOFF_TIMING = $(SIGNOFF_OUT)/timing/func
 pnr-path-report:
 	mkdir -p $(PATH_DIR)
-	python3 scripts/balance.py $(SIGNOFF_OUT) --endpoints $(PATH_DIR)/stage_ends.txt > $(PATH_DIR)/balance.txt || true
+	python3 scripts/balance.py $(SIGNOFF_OUT) --period $(CORE_PERIOD_NS) --endpoints $(PATH_DIR)/stage_ends.txt > $(PATH_DIR)/balance.txt || true
 	test "$$(wc -l < $(PATH_DIR)/stage_ends.txt)" -eq 6 || { cat $(PATH_DIR)/balance.txt; exit 1; }
 	cd $(LAYOUT_RESULTS) && RESULTS_DIR=. PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	    ENDPOINTS=$(PATH_DIR)/stage_ends.txt PATH_REPORT=$(PATH_DIR)/stage_paths.rpt \
@@ -160,12 +169,19 @@ pnr-path-report:
 # and test controls as clocked checks. The abstract is then opened over the
 # process monitor keep-out.
 VIEW_DIR = $(FLOW_BUILD)/views
+# The grade's hand-off constraints name their period, so that they stand alone.
+ifeq ($(notdir $(FUNC_SDC)),seedeater_func_period.sdc)
+HANDOFF_SDC = { echo "set CORE_PERIOD_NS $(CORE_PERIOD_NS)"; cat $(FUNC_SDC); } > $(VIEW_DIR)/seedeater_func.sdc && \
+    { echo "set SDC_MODE shift"; cat $(VIEW_DIR)/seedeater_func.sdc; } > $(VIEW_DIR)/seedeater_shift.sdc
+else
+HANDOFF_SDC = cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEW_DIR)/
+endif
 VIEW_WORK = $(FLOW_BUILD)/view_sessions
 KIT_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
 pnr-views:
 	rm -rf $(VIEW_DIR) $(VIEW_WORK)
 	mkdir -p $(VIEW_DIR) $(VIEW_WORK)
-	python3 scripts/model_sdc.py --sdc flow/seedeater_func.sdc --out $(VIEW_WORK)/model.sdc
+	python3 scripts/model_sdc.py --sdc $(FUNC_SDC) --out $(VIEW_WORK)/model.sdc
 	for corner in slow fast; do \
 	    rules=$$(if [ $$corner = slow ]; then echo max; else echo min; fi); \
 	    python3 scripts/corner_rules.py --nominal $(PLATFORM_DIR)/rcx_patterns.rules \
@@ -181,7 +197,7 @@ pnr-views:
 	    --out $(VIEW_DIR)/seedeater.lef
 	cp $(LAYOUT_RESULTS)/6_final.gds $(VIEW_DIR)/seedeater.gds
 	cp $(LAYOUT_RESULTS)/6_final.v $(VIEW_DIR)/seedeater.v
-	cp flow/seedeater_func.sdc flow/seedeater_shift.sdc $(VIEW_DIR)/
+	$(HANDOFF_SDC)
 	ls -l $(VIEW_DIR)
 
 # TOOL CHECK
@@ -199,7 +215,7 @@ ECO_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/seedeater/eco13
 ECO_LOGS = $(FLOW_BUILD)/orfs/logs/ihp-sg13g2/seedeater/eco13
 ECO_INPUTS = $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.sdc $(ECO_BUILD)/patch.tcl flow/functional_eco.tcl scripts/check_floorplan.py
 
-$(ECO_BUILD)/synth/seedeater.v: $(ECO_RTL_FILES) flow/seedeater_func.sdc tools/synth.tcl
+$(ECO_BUILD)/synth/seedeater.v: $(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	$(call synthesize,$(ECO_RTL_FILES))
 
 pnr-eco:

@@ -23,13 +23,13 @@ def inputs(text):
 def gated(args):
     # A unit whose clock gates grew in number gates its registers anew.
     for path in args.files:
-        current = len(GATE.findall(open(path).read()))
+        current = len(GATE.findall(open("%s/%s" % (args.current, path)).read()))
         try:
             release = len(GATE.findall(open("%s/%s" % (args.release, path)).read()))
         except OSError:
             release = 0
         if current > release:
-            print("%s %s" % (header(path).group(2), path))
+            print("%s %s" % (header("%s/%s" % (args.current, path)).group(2), path))
 
 
 def padded(args):
@@ -53,6 +53,7 @@ def main():
     parser = argparse.ArgumentParser(description="Units whose registers are newly clock gated, and their release versions")
     commands = parser.add_subparsers(dest="command", required=True)
     query = commands.add_parser("gated", help="list the units with more clock gates than in the release")
+    query.add_argument("--current", default=".", help="folder of the current RTL")
     query.add_argument("release", help="folder of the release RTL")
     query.add_argument("files", nargs="+", help="current RTL files, relative to the project")
     query.set_defaults(run=gated)
