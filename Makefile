@@ -1,9 +1,7 @@
 # Seedeater-JD block build. The tools that run each step are listed in tools/README.rst.
 PROJECT_DIR := $(CURDIR)
-FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
-export PROJECT_DIR FLOW_BUILD
 LANES ?= 4
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("grade/design.json"))["files"]))' 2>/dev/null)
 SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 SRAM_LEFS = $(SRAM_LEF_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
     $(SRAM_LEF_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
@@ -12,24 +10,57 @@ STDCELL_SLOW_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p0
 
 all: place
 
-# RELEASE 1.3 LAYOUT
-# Release 1.3 is layout R7 with the ECO of eco/: the checks, simulations,
-# proofs and views read the ECO's layout, netlist and RTL unless told
-# otherwise. R7 itself is still built from rtl/ by the 1.2 stages.
-ECO_SRC = $(PROJECT_DIR)/build/eco/src
+# RELEASES
+# rtl/ and tb/ hold release 1.3's sources. RELEASE selects the build:
+#   1.4  the 115.2 MHz grade, layout R8 from rtl/ at 8.680 ns (the default)
+#   1.3  layout R7 rebuilt from the 1.2 sources by the 1.2 stages, and the
+#        ECO of release 1.3 on it (layout R7e)
+# Release 1.3's stages read its own constraints and settings, which stay
+# as they were, since each stage is tied to the content of its inputs.
+RELEASE ?= 1.4
+REL12_SRC = build/rel12/src
+REL12_RTL_FILES = $(addprefix $(PROJECT_DIR)/$(REL12_SRC)/,$(RTL_FILES))
+EQ_REL12_DIR = $(PROJECT_DIR)/$(REL12_SRC)
+ECO_RTL_FILES = $(RTL_FILES)
 ECO_BUILD = $(FLOW_BUILD)/eco
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ifeq ($(RELEASE),1.3)
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+FLOW_VARIANT = base
+FLOW_CONFIG = flow/config.mk
+FUNC_SDC = $(PROJECT_DIR)/flow/seedeater_func.sdc
+SHIFT_SDC = $(PROJECT_DIR)/flow/seedeater_shift.sdc
+CORE_PERIOD_NS = 9.259
+FLOW_RTL_FILES = $(REL12_RTL_FILES)
 NETLIST ?= $(ECO_BUILD)/6_final.v
 LAYOUT_DEF ?= $(ECO_BUILD)/6_final.def
 CHAIN_REPORT ?= $(ECO_BUILD)/scan_chains.rpt
 SYNTH_NETLIST ?= $(ECO_BUILD)/patched/seedeater.v
 EQ_RTL_NETLIST ?= $(ECO_BUILD)/synth/seedeater.v
 EQ_RTL_STAGES ?= $(ECO_BUILD)/synth/stages
-SIM_RTL_FILES ?= $(ECO_RTL_FILES)
-SIM_TB_DIR ?= $(ECO_SRC)/tb
-EQ_RTL_FILES ?= $(ECO_RTL_FILES)
 LAYOUT_RESULTS ?= $(ECO_RESULTS)
 SIGNOFF_CONFIG ?= signoff/seedeater_eco.toml
+EARLY_CONFIG = signoff/seedeater.toml
+ROUTED_LAYOUT = eco
+ROUTED_CHECKS = $(LAYOUT_CHECKS),frozen
+EQ_BUILD ?= $(PROJECT_DIR)/build/eq
+else ifeq ($(RELEASE),1.4)
+FLOW_BUILD ?= $(PROJECT_DIR)/build/grade
+FLOW_VARIANT = grade
+FLOW_CONFIG = flow/config_grade.mk
+FUNC_SDC = $(PROJECT_DIR)/flow/seedeater_func_period.sdc
+SHIFT_SDC = $(PROJECT_DIR)/flow/seedeater_shift_period.sdc
+CORE_PERIOD_NS = 8.680
+FLOW_RTL_FILES = $(RTL_FILES)
+SIGNOFF_CONFIG ?= signoff/seedeater_grade.toml
+EARLY_CONFIG = $(SIGNOFF_CONFIG)
+ROUTED_LAYOUT = layout
+ROUTED_CHECKS = $(LAYOUT_CHECKS)
+RELEASE_CHECKS = check-drop-in
+EQ_BUILD ?= $(FLOW_BUILD)/eq
+else
+$(error RELEASE is 1.4 or 1.3, not $(RELEASE))
+endif
+export PROJECT_DIR FLOW_BUILD FUNC_SDC CORE_PERIOD_NS
 
 include tools/flow.mk
 include tools/sim.mk
@@ -57,7 +88,7 @@ layout: pnr-final
 	cp $(ORFS_RESULTS)/6_final.def $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_final.v $(FLOW_BUILD)/
 
 # GDS, LEF, Liberty at each corner, routed netlist, SPEF and SDC.
-views: eco
+views: $(ROUTED_LAYOUT)
 	$(MAKE) --no-print-directory pnr-views
 
 # Hold on the entry registers' D pins and timing at their gates' enables,
@@ -65,7 +96,7 @@ views: eco
 entry-timing: layout
 	$(MAKE) --no-print-directory pnr-entry-timing
 
-clock-report: eco
+clock-report: $(ROUTED_LAYOUT)
 	$(MAKE) --no-print-directory pnr-clock-report
 
 # Five worst setup and hold paths of the sign-off run and the worst path of
@@ -84,25 +115,25 @@ check-floorplan:
 # and model that must be caught.
 check-views:
 	python3 scripts/check_views.py --views $(FLOW_BUILD)/views --def $(LAYOUT_DEF) \
-	    --plan $(FLOW_BUILD)/floorplan/floorplan.json --sdc flow/seedeater_func.sdc \
+	    --plan $(FLOW_BUILD)/floorplan/floorplan.json --sdc $(FUNC_SDC) \
 	    --work $(FLOW_BUILD)/check_views --waivers flow/view_waivers.tsv --selftest
 .PHONY: check-views
 
-# The floorplan check on the placed design of the 1.2 stages.
+# The floorplan check on the placed design.
 check-placed:
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(FLOW_BUILD)/placed.def
 .PHONY: check-placed
 
 early:
-	signoff run signoff/seedeater.toml --early $(FLOW_BUILD)/placed.def --out $(FLOW_BUILD)/signoff_early -j $(PNR_THREADS)
+	signoff run $(EARLY_CONFIG) --early $(FLOW_BUILD)/placed.def --out $(FLOW_BUILD)/signoff_early -j $(PNR_THREADS)
 
-bench: eco-src
+bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FLOW_BUILD)/signoff_bench -j $(PNR_THREADS)
 
 # The routed layout's constraints, macros, grid, wiring and timing. Known
 # misses stand in signoff/pending, so the run fails only on a new one.
-ROUTED_CHECKS = sdc,constrained,exceptions,macros,grid,placement,routing,antenna,parasitics,slack,clocks,electrical,equiv,frozen
-routed: eco
+LAYOUT_CHECKS = sdc,constrained,exceptions,macros,grid,placement,routing,antenna,parasitics,slack,clocks,electrical,equiv
+routed: $(ROUTED_LAYOUT)
 	signoff run $(SIGNOFF_CONFIG) --only $(ROUTED_CHECKS) --out $(FLOW_BUILD)/signoff_routed -j $(PNR_THREADS)
 
 # FEED POINTS AND PICTURES
@@ -121,56 +152,67 @@ placement-picture:
 	    --lef $(STDCELL_LEF) $(SRAM_LEFS) --out $(FLOW_BUILD)/pictures/placement_units.png
 
 # SIGN-OFF
-# The whole sign-off run on the routed layout, then the project's own
-# checks of what the command does not measure, and the proof that the RTL
-# equals that of release 1.1. SIGNOFF_ARGS=--record writes
-# the run's figures into runs/signoff.csv.
+# The whole sign-off run on the routed layout of RELEASE, then the
+# project's own checks of what the command does not measure, and the
+# proofs of the RTL against releases 1.2 and 1.1. SIGNOFF_ARGS=--record
+# writes the run's figures into runs/signoff.csv. make signoff judges the
+# grade and make signoff-1.3 release 1.3.
 SIGNOFF_ARGS ?=
-signoff: place layout eco views
+signoff: place layout $(ROUTED_LAYOUT) views
 	$(MAKE) --no-print-directory feed-points
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(PNR_THREADS) $(SIGNOFF_ARGS)
-	python3 scripts/balance.py $(SIGNOFF_OUT)
+	python3 scripts/balance.py $(SIGNOFF_OUT) --period $(CORE_PERIOD_NS)
 	$(MAKE) --no-print-directory ir-map clock-report scan-shift four-state check-floorplan equiv-synthesis \
 	    equiv-release equiv-release-broken equiv-eco equiv-eco-broken cloning-report sram-trace check-views \
-	    model-check placement-picture path-report
+	    model-check placement-picture path-report $(RELEASE_CHECKS)
+
+signoff-1.3:
+	$(MAKE) --no-print-directory signoff RELEASE=1.3
 
 pytest:
 	python3 -m pytest -q tests
 
-# The landing test: bench, coverage and mutants, model and script tests, the
-# model check, the flow at full size to GDS, the early sign-off run on its
-# placed design, the floorplan and scan check, the netlist simulations (each
-# also on a broken copy), the equivalence links that prove and the cloning
-# report, the clock report, the feed points, the views and their check, and
-# the routed layout's checks with the equiv check.
+# The landing test. Release 1.3 is rebuilt and held to the checksums of
+# its signed-off layouts. The grade gets the bench, coverage and mutants,
+# model and script tests, the model check, the flow at full size to GDS,
+# the early sign-off run on its placed design, the floorplan and scan
+# check, the netlist simulations (each also on a broken copy), the
+# equivalence links that prove and the cloning report, the clock report,
+# the feed points, the views and their checks, and the routed layout's
+# checks with the equiv check.
+test:
+	status=0; \
+	$(MAKE) --no-print-directory -k rebuild-1.3 RELEASE=1.3 || status=1; \
+	$(MAKE) --no-print-directory -k test-grade || status=1; \
+	exit $$status
+
 # The cloning report reads the equiv check of the routed run there.
-test: CLONING_SIGNOFF = $(FLOW_BUILD)/signoff_routed
-test: bench pytest model-check place early check-placed layout eco check-floorplan feed-points scan-shift \
+test-grade: CLONING_SIGNOFF = $(FLOW_BUILD)/signoff_routed
+test-grade: bench pytest model-check place early check-placed layout check-floorplan feed-points scan-shift \
     scan-shift-broken four-state four-state-broken four-state-rtl sram-trace sram-trace-broken equiv-synthesis \
-    equiv-broken equiv-eco equiv-eco-broken routed cloning-report clock-report views check-views
+    equiv-broken equiv-eco equiv-eco-broken routed cloning-report clock-report views check-views check-drop-in
 
 .PHONY: all synth floorplan place layout views entry-timing clock-report path-report check-floorplan early bench routed feed-points ir-map \
-    placement-picture signoff pytest test
+    placement-picture signoff signoff-1.3 pytest test test-grade
 
-# RELEASE 1.3 ECO
-# The 1.2 sources stay as they are, so that make rebuilds layout R7 exactly.
-# The 1.3 sources are the repository's rtl/ and tb/ with the patches in eco/
-# applied to a copy; a file is replaced only when its content changes.
-ECO_CHAIN_SPREAD = $(shell python3 -c 'import sys; sys.path.insert(0, "scripts"); import check_floorplan; print(check_floorplan.CHAIN_SPREAD)')
-ECO_PATCHES = eco/status_reset.patch eco/four_state.patch $(wildcard eco/bench.patch)
+# RELEASE 1.2 SOURCES
+# The 1.2 stages rebuild layout R7 from the 1.2 sources: a copy of rtl/
+# and tb/ with eco/release_1_2.patch applied. A file is replaced only when
+# its content changes.
 eco-src:
-	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC).new/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC).new < $$patch || exit 1; done
-	cd $(ECO_SRC).new && find . -type f | while read file; do \
+	rm -rf $(REL12_SRC).new && mkdir -p $(REL12_SRC).new $(REL12_SRC)
+	cp -r rtl tb $(REL12_SRC).new/
+	patch -s -p1 -d $(REL12_SRC).new < eco/release_1_2.patch
+	cd $(REL12_SRC).new && find . -type f | while read file; do \
 	    cmp -s $$file ../src/$$file || { mkdir -p ../src/$$(dirname $$file) && cp $$file ../src/$$file; }; \
 	done
-	rm -rf $(ECO_SRC).new
+	rm -rf $(REL12_SRC).new
 .PHONY: eco-src
 
-$(ECO_SRC)/rtl/%.sv $(ECO_SRC)/tb/%:
+$(REL12_RTL_FILES) &: $(wildcard rtl/*.sv tb/*) eco/release_1_2.patch
 	$(MAKE) --no-print-directory eco-src
 
+# RELEASE 1.3 ECO
 # The ECO stage takes the changed register cones of the patched RTL's
 # netlist into layout R7. Its layout, netlist and GDS go to build/flow/eco.
 # The same cones applied to the 1.2 synthesis netlist give the netlist that
@@ -178,8 +220,8 @@ $(ECO_SRC)/rtl/%.sv $(ECO_SRC)/tb/%:
 # differently all over the block, and the prover does not decide the
 # products of the fresh netlist against R7's.
 ECO_LIBERTY = $(STDCELL_SLOW_LIB) $(foreach lib,$(SRAM_LEFS),$(subst /lef/,/lib/,$(lib:.lef=_slow_1p08V_125C.lib)))
+ECO_CHAIN_SPREAD = $(shell python3 -c 'import sys; sys.path.insert(0, "scripts"); import check_floorplan; print(check_floorplan.CHAIN_SPREAD)')
 eco: layout
-	$(MAKE) --no-print-directory eco-src
 	$(MAKE) --no-print-directory eco-layout
 
 eco-layout: $(ECO_BUILD)/synth/seedeater.v
@@ -199,3 +241,11 @@ eco-layout: $(ECO_BUILD)/synth/seedeater.v
 eco-frozen:
 	python3 scripts/frozen_table.py --report $(ECO_BUILD)/eco.rpt --start build/flow/6_final.def --write signoff/seedeater_eco.frozen.toml
 .PHONY: eco-frozen
+
+# RELEASE 1.3 REBUILD
+# The routed DEFs of R7 and R7e must have the checksums of the layouts that
+# release 1.3 signed off.
+rebuild-1.3:
+	$(MAKE) --no-print-directory eco RELEASE=1.3
+	cd build/flow && md5sum -c $(PROJECT_DIR)/eco/layouts.md5
+.PHONY: rebuild-1.3

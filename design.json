@@ -1,31 +1,31 @@
 {
   "top": "seedeater",
   "files": [
-    "rtl/sync_2ff.sv",
-    "rtl/reset_sync.sv",
-    "rtl/cg_cell.sv",
-    "rtl/sram_1024x64.sv",
-    "rtl/sram_512x32.sv",
-    "rtl/sram_1024x32.sv",
-    "rtl/factor_word_map.sv",
-    "rtl/recip_seed_table.sv",
-    "rtl/cmac_lane.sv",
-    "rtl/lane_array.sv",
-    "rtl/gram_expander.sv",
-    "rtl/recip_unit.sv",
-    "rtl/sym_fifo.sv",
-    "rtl/slice_unit.sv",
-    "rtl/factor_bank_queue.sv",
-    "rtl/back_order_table.sv",
-    "rtl/sequencer.sv",
-    "rtl/detector_core.sv",
-    "rtl/gram_input.sv",
-    "rtl/mf_input.sv",
-    "rtl/slot_pairing.sv",
-    "rtl/stream_banks.sv",
-    "rtl/reg_port.sv",
-    "rtl/cdc.sv",
-    "rtl/seedeater.sv"
+    "build/rel12/src/rtl/sync_2ff.sv",
+    "build/rel12/src/rtl/reset_sync.sv",
+    "build/rel12/src/rtl/cg_cell.sv",
+    "build/rel12/src/rtl/sram_1024x64.sv",
+    "build/rel12/src/rtl/sram_512x32.sv",
+    "build/rel12/src/rtl/sram_1024x32.sv",
+    "build/rel12/src/rtl/factor_word_map.sv",
+    "build/rel12/src/rtl/recip_seed_table.sv",
+    "build/rel12/src/rtl/cmac_lane.sv",
+    "build/rel12/src/rtl/lane_array.sv",
+    "build/rel12/src/rtl/gram_expander.sv",
+    "build/rel12/src/rtl/recip_unit.sv",
+    "build/rel12/src/rtl/sym_fifo.sv",
+    "build/rel12/src/rtl/slice_unit.sv",
+    "build/rel12/src/rtl/factor_bank_queue.sv",
+    "build/rel12/src/rtl/back_order_table.sv",
+    "build/rel12/src/rtl/sequencer.sv",
+    "build/rel12/src/rtl/detector_core.sv",
+    "build/rel12/src/rtl/gram_input.sv",
+    "build/rel12/src/rtl/mf_input.sv",
+    "build/rel12/src/rtl/slot_pairing.sv",
+    "build/rel12/src/rtl/stream_banks.sv",
+    "build/rel12/src/rtl/reg_port.sv",
+    "build/rel12/src/rtl/cdc.sv",
+    "build/rel12/src/rtl/seedeater.sv"
   ],
   "inc": [],
   "clocks": [
@@ -55,10 +55,10 @@
   "bench": {
     "top": "seedeater_tb",
     "files": [
-      "tb/seedeater_tb.sv"
+      "build/rel12/src/tb/seedeater_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/rel12/src/tb"
     ],
     "data": [
       "tests/cases"

@@ -1,31 +1,31 @@
 {
   "top": "seedeater",
   "files": [
-    "build/eco/src/rtl/sync_2ff.sv",
-    "build/eco/src/rtl/reset_sync.sv",
-    "build/eco/src/rtl/cg_cell.sv",
-    "build/eco/src/rtl/sram_1024x64.sv",
-    "build/eco/src/rtl/sram_512x32.sv",
-    "build/eco/src/rtl/sram_1024x32.sv",
-    "build/eco/src/rtl/factor_word_map.sv",
-    "build/eco/src/rtl/recip_seed_table.sv",
-    "build/eco/src/rtl/cmac_lane.sv",
-    "build/eco/src/rtl/lane_array.sv",
-    "build/eco/src/rtl/gram_expander.sv",
-    "build/eco/src/rtl/recip_unit.sv",
-    "build/eco/src/rtl/sym_fifo.sv",
-    "build/eco/src/rtl/slice_unit.sv",
-    "build/eco/src/rtl/factor_bank_queue.sv",
-    "build/eco/src/rtl/back_order_table.sv",
-    "build/eco/src/rtl/sequencer.sv",
-    "build/eco/src/rtl/detector_core.sv",
-    "build/eco/src/rtl/gram_input.sv",
-    "build/eco/src/rtl/mf_input.sv",
-    "build/eco/src/rtl/slot_pairing.sv",
-    "build/eco/src/rtl/stream_banks.sv",
-    "build/eco/src/rtl/reg_port.sv",
-    "build/eco/src/rtl/cdc.sv",
-    "build/eco/src/rtl/seedeater.sv"
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/cg_cell.sv",
+    "rtl/sram_1024x64.sv",
+    "rtl/sram_512x32.sv",
+    "rtl/sram_1024x32.sv",
+    "rtl/factor_word_map.sv",
+    "rtl/recip_seed_table.sv",
+    "rtl/cmac_lane.sv",
+    "rtl/lane_array.sv",
+    "rtl/gram_expander.sv",
+    "rtl/recip_unit.sv",
+    "rtl/sym_fifo.sv",
+    "rtl/slice_unit.sv",
+    "rtl/factor_bank_queue.sv",
+    "rtl/back_order_table.sv",
+    "rtl/sequencer.sv",
+    "rtl/detector_core.sv",
+    "rtl/gram_input.sv",
+    "rtl/mf_input.sv",
+    "rtl/slot_pairing.sv",
+    "rtl/stream_banks.sv",
+    "rtl/reg_port.sv",
+    "rtl/cdc.sv",
+    "rtl/seedeater.sv"
   ],
   "inc": [],
   "clocks": [
@@ -55,10 +55,10 @@
   "bench": {
     "top": "seedeater_tb",
     "files": [
-      "build/eco/src/tb/seedeater_tb.sv"
+      "tb/seedeater_tb.sv"
     ],
     "inc": [
-      "build/eco/src/tb"
+      "tb"
     ],
     "data": [
       "tests/cases"

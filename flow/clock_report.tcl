@@ -18,7 +18,7 @@ foreach sram {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist R
 read_db $results/$stage.odb
 set ::clock_tree_built 1
 set ::SDC_MODE func
-source $::env(PROJECT_DIR)/flow/seedeater_func.sdc
+source $::env(FUNC_SDC)
 source $platform/setRC.tcl
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)

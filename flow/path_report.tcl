@@ -13,7 +13,7 @@ foreach sram {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist R
 read_db $results/6_final.odb
 set ::clock_tree_built 1
 set ::SDC_MODE func
-source $::env(PROJECT_DIR)/flow/seedeater_func.sdc
+source $::env(FUNC_SDC)
 read_spef $::env(SPEF)
 
 # PATHS

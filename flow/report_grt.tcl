@@ -13,7 +13,7 @@ foreach sram {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist R
 }
 read_db 5_1_grt.odb
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/flow/seedeater_func.sdc
+read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -global_routing
 

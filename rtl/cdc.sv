@@ -11,6 +11,7 @@ module cdc (
   output logic        commit_pending,
   output logic        status_update,
   output logic [4:0]  status_events,
+  output logic        status_core_reset,
   output logic [15:0] status_sat_count,
   output logic [31:0] status_slot_count,
   output logic [31:0] status_slot_cycles,
@@ -36,7 +37,7 @@ module cdc (
 );
 
   localparam int CFG_WIDTH = 50;
-  localparam int STATUS_WIDTH = 117;
+  localparam int STATUS_WIDTH = 118;
 
   // CONFIGURATION, CONTROL SIDE
   // The bus has no reset and loads only while the handshake is idle at
@@ -157,8 +158,13 @@ module cdc (
   // STATUS, CORE SIDE
   // Events collect until the next snapshot. A snapshot goes out after
   // every timeslot, every event, a core reset and a control-side request.
+  // The first snapshot after a core reset carries the reset mark, so that
+  // events cleared by the reset are not lost without a trace. No snapshot
+  // loads while the core reset lasts: one raised just before it keeps its
+  // bus while the control side may still be taking it.
   logic [4:0]              event_in;
   logic [4:0]              event_held;
+  logic                    reset_mark;            // no snapshot since the core reset
   logic                    status_dirty;
   logic [15:0]             last_sat_count;
   logic [31:0]             slot_count;
@@ -186,15 +192,17 @@ module cdc (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       event_held <= '0;
-      status_dirty <= 1'b1;
+      reset_mark <= 1'b1;
+      status_dirty <= 1'b0;
       status_req <= 1'b0;
     end else begin
       if (status_load) begin
         event_held <= event_in;
+        reset_mark <= 1'b0;
         status_dirty <= (|event_in) | ts_done;
       end else begin
         event_held <= event_held | event_in;
-        status_dirty <= status_dirty | (|event_in) | ts_done;
+        status_dirty <= status_dirty | (|event_in) | ts_done | reset_mark;
       end
       if (status_load) begin
         status_req <= 1'b1;
@@ -220,7 +228,7 @@ module cdc (
 
   always_ff @(posedge core_clk) begin
     if (status_load) begin
-      status_bus <= {event_held, last_sat_count, slot_count, last_slot_cycles, last_factor_cycles};
+      status_bus <= {reset_mark, event_held, last_sat_count, slot_count, last_slot_cycles, last_factor_cycles};
     end
   end
 
@@ -257,6 +265,10 @@ module cdc (
     end
   end
 
+  // The mark counts only where the control side has taken a snapshot since
+  // its own reset, so that both resets together and a control reset alone
+  // leave STATUS at 0.
+  assign status_core_reset = status_bus[117] & ~status_fetch;
   assign status_events = status_bus[116:112];
   assign status_sat_count = status_bus[111:96];
   assign status_slot_count = status_bus[95:64];

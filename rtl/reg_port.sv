@@ -22,13 +22,14 @@ module reg_port #(
 
   input  logic        status_update,
   input  logic [4:0]  status_events,
+  input  logic        status_core_reset,
   input  logic [15:0] status_sat_count,
   input  logic [31:0] status_slot_count,
   input  logic [31:0] status_slot_cycles,
   input  logic [31:0] status_factor_cycles
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5EED_0100;
+  localparam logic [31:0] ID_VALUE = 32'h5EED_0101;  // revision 1.3
 
   localparam logic [9:0] ADDR_ID = 10'h000;
   localparam logic [9:0] ADDR_LANES = 10'h001;
@@ -116,20 +117,21 @@ module reg_port #(
 
   // STATUS
   // A bit that arrives in the same cycle as its write-one-to-clear stays set.
-  logic [4:0]  status_sticky;
-  logic [4:0]  status_clear;
+  // Bit 5 is the core reset mark of the first snapshot after a core reset.
+  logic [5:0]  status_sticky;
+  logic [5:0]  status_clear;
   logic [15:0] sat_count;
   logic [31:0] slot_count;
   logic [31:0] slot_cycles;
   logic [31:0] factor_cycles;
 
-  assign status_clear = (write && addr_seen == ADDR_STATUS) ? wdata_seen[4:0] : 5'b0;
+  assign status_clear = (write && addr_seen == ADDR_STATUS) ? wdata_seen[5:0] : 6'b0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_sticky <= '0;
     end else if (status_update) begin
-      status_sticky <= (status_sticky & ~status_clear) | status_events;
+      status_sticky <= (status_sticky & ~status_clear) | {status_core_reset, status_events};
     end else begin
       status_sticky <= status_sticky & ~status_clear;
     end
@@ -164,7 +166,7 @@ module reg_port #(
       ADDR_QAM16: read_value = {16'b0, shadow_qam16};
       ADDR_NOISE: read_value = {16'b0, shadow_noise};
       ADDR_COMMIT: read_value = {31'b0, commit_pending};
-      ADDR_STATUS: read_value = {27'b0, status_sticky};
+      ADDR_STATUS: read_value = {26'b0, status_sticky};
       ADDR_SAT_COUNT: read_value = {16'b0, sat_count};
       ADDR_SLOT_COUNT: read_value = slot_count;
       ADDR_SLOT_CYCLES: read_value = slot_cycles;

@@ -69,6 +69,7 @@ module seedeater #(
   logic        commit_pending;
   logic        status_update;
   logic [4:0]  status_events;
+  logic        status_core_reset;
   logic [15:0] status_sat_count;
   logic [31:0] status_slot_count;
   logic [31:0] status_slot_cycles;
@@ -94,6 +95,7 @@ module seedeater #(
     .commit_pending       (commit_pending),
     .status_update        (status_update),
     .status_events        (status_events),
+    .status_core_reset    (status_core_reset),
     .status_sat_count     (status_sat_count),
     .status_slot_count    (status_slot_count),
     .status_slot_cycles   (status_slot_cycles),
@@ -129,6 +131,7 @@ module seedeater #(
     .commit_pending       (commit_pending),
     .status_update        (status_update),
     .status_events        (status_events),
+    .status_core_reset    (status_core_reset),
     .status_sat_count     (status_sat_count),
     .status_slot_count    (status_slot_count),
     .status_slot_cycles   (status_slot_cycles),

@@ -22,7 +22,8 @@ module seedeater_tb;
   localparam logic [11:0] ADDR_SLOT_COUNT = 12'h024;
   localparam logic [11:0] ADDR_SLOT_CYCLES = 12'h028;
   localparam logic [11:0] ADDR_FACTOR_CYCLES = 12'h02C;
-  localparam logic [31:0] ID_VALUE = 32'h5EED_0100;
+  localparam logic [31:0] ID_VALUE = 32'h5EED_0101;
+  localparam logic [31:0] CASE_HEADER = 32'h5EED_0100;  // first word of every case file
 
   // STATUS BITS
   localparam int ST_NONPOS = 0;
@@ -30,6 +31,8 @@ module seedeater_tb;
   localparam int ST_MF_FRAMING = 2;
   localparam int ST_MISMATCH = 3;
   localparam int ST_SATURATION = 4;
+  localparam int ST_CORE_RESET = 5;
+  localparam int STATUS_BITS = 6;
 
   // TIMING
   localparam real CTL_PERIOD_NS = 26.042;
@@ -37,6 +40,11 @@ module seedeater_tb;
   localparam int ACK_LATENCY_MIN = 1;           // ctl edges from the edge that samples req
   localparam int ACK_LATENCY_MAX = 2;
   localparam int STATUS_SETTLE_CYCLES = 200;    // core cycles for a snapshot to cross
+  // An event reaches STATUS about 3 core and 3 control cycles after it
+  // occurs, and up to 4 core and 4 control cycles later when a snapshot is
+  // in transfer. Counted from the port edge, with one cycle of each spare.
+  localparam int EVENT_IDLE_CYCLES = 16;        // crossing idle: 4 core and 4 control cycles
+  localparam int EVENT_CROSS_CYCLES = 40;       // snapshot in transfer: 8 core and 8 control cycles
   localparam int SLOT_CYCLES_SLACK = 12;        // start-of-slot latency inside the block
   // SLOT_CYCLES may also count one or two cycles more than the ports show,
   // by where the block puts the start and end edges
@@ -167,6 +175,7 @@ module seedeater_tb;
   int    max_cycles = 400000;                   // watchdog, core cycles
   int    errors = 0;
   int    slots_checked = 0;
+  int    status_checks = 0;                     // STATUS reads after resets and timeslots
   int    words_checked = 0;
   bit    checks_armed = 1'b0;
   bit    verbose = 1'b0;
@@ -220,6 +229,8 @@ module seedeater_tb;
   function automatic void finish_run();
     $display("summary [%s]: %0d slots and %0d words checked, %0d errors",
              test_name, slots_checked, words_checked, errors);
+    $display("summary [%s]: STATUS checked %0d times after resets and timeslots; core resets with STATUS[5] sure %0d, free %0d, none %0d",
+             test_name, status_checks, marks_sure, marks_free, marks_none);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -243,7 +254,8 @@ module seedeater_tb;
   // Generators 0 and 1 serve the Gram and matched-filter sources.
   localparam int RNG_SYM = 2;
   localparam int RNG_TEST = 3;
-  logic [31:0] rng_state [4];
+  localparam int RNG_AIM = 4;
+  logic [31:0] rng_state [5];
 
   function automatic logic [31:0] rand32(int stream);
     logic [31:0] x;
@@ -328,7 +340,7 @@ module seedeater_tb;
     for (int i = store_used; i < store_used + HEADER_WORDS; i++)
       store[i] = '0;
     $readmemh(path, store, store_used);
-    if (store[store_used] != ID_VALUE) begin
+    if (store[store_used] != CASE_HEADER) begin
       fail($sformatf("case file %s has no valid header", path));
       return -1;
     end
@@ -525,18 +537,66 @@ module seedeater_tb;
   expect_t expect_q [$];
 
   // sticky status: bits that must read set, and bits that may read set
-  logic [4:0] sticky_must = '0;
-  logic [4:0] sticky_may = '0;
-  logic [4:0] sticky_cut = '0;                  // event before a control reset: may read set or clear
-  int         sticky_event_cycle [5];
+  logic [5:0] sticky_must = '0;
+  logic [5:0] sticky_may = '0;
+  logic [5:0] sticky_cut = '0;                  // event before a control reset: may read set or clear
+  logic [5:0] sticky_core_cut = '0;             // event just before a core reset: set, or STATUS[5] set
+  int         sticky_event_cycle [STATUS_BITS];
   int         ctl_reset_cycle = 0;              // core cycle at which ctl_rst_n last fell
+
+  // CORE RESET MARK
+  // The first snapshot after a core reset sets STATUS[5] where the control
+  // side has taken a snapshot since its own reset. The bench knows that for
+  // sure once both sides have been out of reset for EVENT_CROSS_CYCLES, and
+  // knows it has not happened while the control side is in reset during the
+  // core reset (both resets together). In between, the bit is free.
+  localparam int NEVER = 32'h7FFF_FFFF;
+  int  ctl_snapshot_by = NEVER;                 // core cycle by which the control side has a snapshot
+  bit  ctl_snapshot_waits = 1'b0;               // control side out of reset, core still in reset
+  bit  ctl_reset_in_core_reset = 1'b0;          // a control reset overlapped the core reset
+  int  core_assert_cycle = 0;                   // edge at which the internal core reset asserted
+  int  core_release_cycle = 0;                  // first edge out of the last core reset
+  int  marks_sure = 0;                          // core resets whose STATUS[5] must show
+  int  marks_free = 0;
+  int  marks_none = 0;
 
   function automatic void sticky_event(int bit_index);
     if (verbose)
       note($sformatf("STATUS[%0d] event", bit_index));
     sticky_may[bit_index] = 1'b1;
     sticky_cut[bit_index] = 1'b0;
+    sticky_core_cut[bit_index] = 1'b0;
     sticky_event_cycle[bit_index] = core_cycle;
+  endfunction
+
+  // An event shortly before the internal core reset asserts may be cleared
+  // with it, and then STATUS[5] must show. Older events have reached STATUS.
+  function automatic void core_reset_asserted(int assert_cycle);
+    core_assert_cycle = assert_cycle;
+    ctl_reset_in_core_reset = !ctl_live || !ctl_rst_n;
+    for (int b = 0; b < 5; b++)
+      if (sticky_may[b] && !sticky_cut[b] && sticky_event_cycle[b] + EVENT_CROSS_CYCLES >= assert_cycle)
+        sticky_core_cut[b] = 1'b1;
+  endfunction
+
+  function automatic void core_reset_released();
+    core_release_cycle = core_cycle;
+    if (ctl_reset_in_core_reset) begin
+      marks_none++;
+      if (verbose)
+        note("core reset with the control side in reset: no STATUS[5]");
+    end else if (ctl_snapshot_by < core_assert_cycle) begin
+      marks_sure++;
+      sticky_event(ST_CORE_RESET);
+    end else begin
+      marks_free++;
+      sticky_event(ST_CORE_RESET);
+      sticky_cut[ST_CORE_RESET] = 1'b1;
+    end
+    if (ctl_snapshot_waits && ctl_live) begin
+      ctl_snapshot_by = core_cycle + EVENT_CROSS_CYCLES;
+      ctl_snapshot_waits = 1'b0;
+    end
   endfunction
 
   function automatic void take_word(int s);
@@ -731,8 +791,14 @@ module seedeater_tb;
   always @(posedge core_clk) begin : core_edge
     bit in_reset;
     in_reset = !core_live;
-    if (in_reset && !core_in_reset)
+    if (in_reset && !core_in_reset) begin
       core_resets++;
+      core_reset_asserted(core_cycle - 1);
+    end
+    if (in_reset && (!ctl_live || !ctl_rst_n))
+      ctl_reset_in_core_reset = 1'b1;
+    if (!in_reset && core_in_reset)
+      core_reset_released();
 
     // input streams
     for (int s = 0; s < 2; s++) begin
@@ -785,8 +851,19 @@ module seedeater_tb;
   always @(posedge ctl_clk) begin : ctl_edge
     bit in_reset;
     in_reset = !ctl_live;
-    if (in_reset && !ctl_in_reset)
+    if (in_reset && !ctl_in_reset) begin
       ctl_resets++;
+      ctl_snapshot_by = NEVER;
+      ctl_snapshot_waits = 1'b0;
+    end
+    if (!in_reset && ctl_in_reset) begin
+      if (core_live) begin
+        ctl_snapshot_by = core_cycle + EVENT_CROSS_CYCLES;
+      end else begin
+        ctl_snapshot_by = NEVER;
+        ctl_snapshot_waits = 1'b1;
+      end
+    end
     if (in_reset && ctl_cycle >= 3 && reg_ack !== 1'b0)
       fail("reg_ack high while the control side is in reset");
     if (checks_armed && !in_reset && reg_ack === 1'b1 && !reg_req)
@@ -931,16 +1008,34 @@ module seedeater_tb;
 
   task automatic check_status_bits(input string what);
     logic [31:0] value;
-    // stream events set their bits directly, after the crossing
+    status_read(what, value);
+  endtask
+
+  // Read STATUS and check it against the model; the value is returned.
+  task automatic status_read(input string what, output logic [31:0] value);
+    // stream events and the core reset mark set their bits directly, after
+    // the crossing
     for (int b = ST_GRAM_FRAMING; b <= ST_MISMATCH; b++)
-      if (sticky_may[b] && !sticky_cut[b] && sticky_event_cycle[b] + STATUS_SETTLE_CYCLES < core_cycle)
+      if (sticky_may[b] && !sticky_cut[b] && !sticky_core_cut[b] &&
+          sticky_event_cycle[b] + STATUS_SETTLE_CYCLES < core_cycle)
         sticky_must[b] = 1'b1;
+    if (sticky_may[ST_CORE_RESET] && !sticky_cut[ST_CORE_RESET] &&
+        sticky_event_cycle[ST_CORE_RESET] + STATUS_SETTLE_CYCLES < core_cycle)
+      sticky_must[ST_CORE_RESET] = 1'b1;
     reg_read(ADDR_STATUS, value);
-    for (int b = 0; b < 5; b++) begin
+    if (value[31:STATUS_BITS] != 0)
+      fail($sformatf("%s: STATUS %08h, bits above %0d set", what, value, STATUS_BITS - 1));
+    for (int b = 0; b < STATUS_BITS; b++) begin
       if (sticky_must[b] && !value[b])
-        fail($sformatf("%s: STATUS[%0d] clear, expected set (STATUS %02h)", what, b, value[4:0]));
+        fail($sformatf("%s: STATUS[%0d] clear, expected set (STATUS %02h)", what, b, value[5:0]));
       if (value[b] && !sticky_may[b])
-        fail($sformatf("%s: STATUS[%0d] set, expected clear (STATUS %02h)", what, b, value[4:0]));
+        fail($sformatf("%s: STATUS[%0d] set, expected clear (STATUS %02h)", what, b, value[5:0]));
+      // an event cleared by a core reset leaves STATUS[5] behind
+      if (sticky_core_cut[b] && !sticky_cut[ST_CORE_RESET] && !ctl_reset_in_core_reset &&
+          sticky_event_cycle[ST_CORE_RESET] + STATUS_SETTLE_CYCLES < core_cycle &&
+          !value[b] && !value[ST_CORE_RESET])
+        fail($sformatf("%s: STATUS[%0d] event lost across a core reset without STATUS[5] (STATUS %02h)",
+                       what, b, value[5:0]));
     end
   endtask
 
@@ -1133,6 +1228,8 @@ module seedeater_tb;
   // fell may have reached STATUS and been cleared, or may come again with a
   // snapshot that was in transfer, so its bit is free either way. Events
   // after the pin fell arrive after the release and must show.
+  // The core reset mark is never read from the first snapshot after a
+  // control reset, so STATUS[5] from before the pin fell is gone for good.
   function automatic void forget_ctl_state();
     sticky_must = '0;
     for (int b = 0; b < 5; b++) begin
@@ -1140,6 +1237,13 @@ module seedeater_tb;
         sticky_may[b] = 1'b0;
       else if (sticky_may[b] && sticky_event_cycle[b] < ctl_reset_cycle)
         sticky_cut[b] = 1'b1;
+      if (sticky_core_cut[b] && sticky_may[b])
+        sticky_cut[b] = 1'b1;
+    end
+    sticky_core_cut = '0;
+    if (sticky_event_cycle[ST_CORE_RESET] <= ctl_reset_cycle) begin
+      sticky_may[ST_CORE_RESET] = 1'b0;
+      sticky_cut[ST_CORE_RESET] = 1'b0;
     end
   endfunction
 
@@ -1190,18 +1294,109 @@ module seedeater_tb;
     logic [31:0] value;
     check_status_bits(what);
     reg_read(ADDR_STATUS, value);
-    reg_write(ADDR_STATUS, {27'b0, value[4:0]});
-    for (int b = 0; b < 5; b++) begin
-      if (value[b]) begin
+    reg_write(ADDR_STATUS, {26'b0, value[5:0]});
+    status_cleared(value[5:0], value[5:0]);
+    reg_expect(ADDR_STATUS, {26'b0, value[5:0]}, 32'h0, {what, ", STATUS after W1C"});
+  endtask
+
+  // The model after a W1C write of these bits, with STATUS as read before
+  // it. Once STATUS[5] is cleared, each event that the core reset may have
+  // cleared is settled by what STATUS showed.
+  function automatic void status_cleared(logic [5:0] bits, logic [5:0] seen);
+    for (int b = 0; b < STATUS_BITS; b++) begin
+      if (bits[b]) begin
         sticky_must[b] = 1'b0;
         if (sticky_event_cycle[b] + STATUS_SETTLE_CYCLES < core_cycle)
           sticky_may[b] = 1'b0;
       end
     end
-    reg_expect(ADDR_STATUS, {27'b0, value[4:0]}, 32'h0, {what, ", STATUS after W1C"});
+    for (int b = 0; b < 5; b++) begin
+      if (sticky_core_cut[b] && (bits[b] || bits[ST_CORE_RESET])) begin
+        sticky_core_cut[b] = 1'b0;
+        if (seen[b] && !bits[b]) begin
+          sticky_must[b] = 1'b1;
+        end else if (!seen[b]) begin
+          sticky_must[b] = 1'b0;
+          sticky_may[b] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  // After a reset, once its snapshot has crossed: STATUS against the model,
+  // and STATUS[5] cleared again so that the next core reset must set it.
+  task automatic status_after_reset(input string what);
+    logic [31:0] unused;
+    service(SERVICE_AFTER_RESET, what, unused);
+  endtask
+
+  task automatic do_status_after_reset(input string what);
+    logic [31:0] value;
+    wait_core(STATUS_SETTLE_CYCLES + 1);
+    status_read(what, value);
+    if (value[ST_CORE_RESET]) begin
+      reg_write(ADDR_STATUS, 32'h1 << ST_CORE_RESET);
+      status_cleared(6'b1 << ST_CORE_RESET, value[5:0]);
+    end
+    status_checks++;
+  endtask
+
+  // The snapshot of zeros that follows a core reset
+  task automatic expect_status_zeros(input string what);
+    logic [31:0] unused;
+    service(SERVICE_ZEROS, what, unused);
+  endtask
+
+  task automatic do_expect_status_zeros(input string what);
+    reg_expect(ADDR_SLOT_COUNT, 32'hFFFF_FFFF, 32'h0, what);
+    reg_expect(ADDR_SAT_COUNT, 32'hFFFF_FFFF, 32'h0, what);
+    reg_expect(ADDR_SLOT_CYCLES, 32'hFFFF_FFFF, 32'h0, what);
+    reg_expect(ADDR_FACTOR_CYCLES, 32'hFFFF_FFFF, 32'h0, what);
+  endtask
+
+  // STATUS SERVICE
+  // The STATUS checks that many places of the tests ask for run in this one
+  // process. The simulator copies a task's body into every place that calls
+  // it, and with a copy at each place the bench took too long to compile.
+  localparam int SERVICE_AFTER_RESET = 1;
+  localparam int SERVICE_ZEROS = 2;
+  localparam int SERVICE_QUIET = 3;
+  localparam int SERVICE_SETTLED = 4;
+  localparam int SERVICE_RESET_VALUES = 5;
+  localparam int SERVICE_WORDS = 6;
+  int    service_op = 0;
+  string service_what;
+  logic [31:0] service_value;
+  int    service_gap;
+  int    service_lead;
+  int    service_reset;
+  real   service_skew;
+
+  task automatic service(input int op, input string what, output logic [31:0] value);
+    service_what = what;
+    service_op = op;
+    wait (service_op == 0);
+    value = service_value;
   endtask
 
   `include "seedeater_tb_tests.svh"
+
+  initial begin : status_service
+    forever begin
+      wait (service_op != 0);
+      service_value = '0;
+      case (service_op)
+        SERVICE_AFTER_RESET: do_status_after_reset(service_what);
+        SERVICE_ZEROS: do_expect_status_zeros(service_what);
+        SERVICE_QUIET: do_status_quiet(service_what);
+        SERVICE_SETTLED: do_status_settled(service_what, service_value);
+        SERVICE_RESET_VALUES: do_expect_reset_values(service_what);
+        SERVICE_WORDS: do_words_then_reset(service_gap, service_lead, service_reset, service_skew);
+        default: fail($sformatf("bench: service %0d", service_op));
+      endcase
+      service_op = 0;
+    end
+  end
 
   // MAIN
   initial begin : main
@@ -1228,7 +1423,7 @@ module seedeater_tb;
       fill_uid[s] = '0;
       framing_errors[s] = 0;
     end
-    for (int b = 0; b < 5; b++)
+    for (int b = 0; b < STATUS_BITS; b++)
       sticky_event_cycle[b] = 0;
     prev_sym_data = '0;
     prev_sym_last = 1'b0;
@@ -1245,7 +1440,7 @@ module seedeater_tb;
     test_mode = $test$plusargs("test_mode");
     if ($value$plusargs("cases=%s", list))
       split_cases(list);
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 5; i++)
       rng_state[i] = 32'(seed) * 32'h9E37_79B9 + 32'(i) * 32'h85EB_CA6B + 32'h1234_5677;
     note($sformatf("seed %0d, core period %0.3f ns, control period %0.3f ns", seed,
                    core_period_ns, CTL_PERIOD_NS));
@@ -1279,6 +1474,12 @@ module seedeater_tb;
     end
     wait_core(4);
     wait_ctl(3);
+    // both resets together leave STATUS at 0
+    if (start_order.len() == 0) begin
+      sticky_may = '0;
+      sticky_cut = '0;
+      sticky_core_cut = '0;
+    end
     checks_armed = 1'b1;
 
     run_test();

@@ -21,6 +21,11 @@
   endfunction
 
   task automatic expect_reset_values(input string what);
+    logic [31:0] unused;
+    service(SERVICE_RESET_VALUES, what, unused);
+  endtask
+
+  task automatic do_expect_reset_values(input string what);
     logic [31:0] lanes;
     reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, what);
     reg_read(ADDR_LANES, lanes);
@@ -151,11 +156,17 @@
     // reset, so its bits are cleared once before the checked timeslot.
     wait_ctl(60);
     reg_read(ADDR_STATUS, value);
-    if (value[4:0] != 0) begin
-      note($sformatf("STATUS %02h after the first resets, cleared", value[4:0]));
-      reg_write(ADDR_STATUS, {27'b0, value[4:0]});
+    if (value[5:0] != 0) begin
+      note($sformatf("STATUS %02h after the first resets, cleared", value[5:0]));
+      reg_write(ADDR_STATUS, {26'b0, value[5:0]});
     end
     reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after the first resets");
+    // the mark of a core reset that met an unset control side is free
+    status_cleared(value[5:0], value[5:0]);
+    sticky_must[ST_CORE_RESET] = 1'b0;
+    sticky_may[ST_CORE_RESET] = 1'b0;
+    sticky_cut[ST_CORE_RESET] = 1'b0;
+    sticky_core_cut = '0;
     checks_armed = 1'b1;
     monitor_start(0);
     commit_case(id, 1'b0);
@@ -430,6 +441,7 @@
       first_word_after_core_reset("core reset mid-stream");
     join
     wait_ctl(60);
+    status_after_reset("after a core reset mid-stream");
     monitor_start(0);
     wait_drain(70000, "after a core reset mid-stream");
     if (slots_checked != 1)
@@ -465,6 +477,7 @@
     join
     sink_stall_pct = 0;
     wait_ctl(60);
+    status_after_reset("after a core reset mid-timeslot");
     monitor_start(0);
     wait_drain(70000, "after a core reset mid-timeslot");
     wait_taken(100, "commit as the core reset ended");
@@ -497,6 +510,7 @@
       end
       wait_ctl(10);
       wait_taken(100, $sformatf("core reset %0d cycles into a commit", delay));
+      status_after_reset($sformatf("core reset %0d cycles into a commit", delay));
     end
     if (points % 2 == 1) begin
       write_set(case_ctrl[id] | 32'h1, case_active[id], case_qam16[id], case_noise[id]);
@@ -512,6 +526,7 @@
       core_reset_pulse(RESET_CTL_CYCLES);
       wait_ctl(40);
       reg_expect(ADDR_SLOT_COUNT, 32'hFFFF_FFFF, 32'h0, "after two close core resets");
+      status_after_reset($sformatf("core resets %0d cycles apart", p));
     end
     monitor_start(0);
 
@@ -550,6 +565,7 @@
           ctl_reset_hold(RESET_CTL_CYCLES);
         end
       join
+      status_after_reset($sformatf("control reset %0d cycles into a read", p));
     end
 
     // the reset over the status transfer that follows a core reset
@@ -560,6 +576,7 @@
       ctl_reset_pulse(RESET_CTL_CYCLES);
       wait_ctl(30);
       reg_expect(ADDR_SLOT_COUNT, 32'hFFFF_FFFF, 32'h0, "after a status transfer cut by a reset");
+      status_after_reset($sformatf("control reset %0d cycles after a core reset", p));
     end
     expect_reset_values("after the status sweep");
 
@@ -580,6 +597,7 @@
       end
     join
     expect_reset_values("after a control reset");
+    status_after_reset("after a control reset mid-timeslot");
     monitor_resume_after_ctl_reset();
     while (!(expect_q.size() > 0 && int'(expect_q[0].seq) == pair + 1))
       @(negedge core_clk);
@@ -597,6 +615,7 @@
     monitor_stop();
     ctl_reset_pulse(RESET_CTL_CYCLES);
     expect_reset_values("after a second control reset");
+    status_after_reset("after a second control reset mid-timeslot");
     monitor_resume_after_ctl_reset();
     while (!(expect_q.size() > 0 && int'(expect_q[0].seq) == pair + 2))
       @(negedge core_clk);
@@ -630,6 +649,7 @@
         ctl_reset_hold(RESET_CTL_CYCLES);
       end
       expect_reset_values($sformatf("control reset %0d cycles into a commit", p));
+      status_after_reset($sformatf("control reset %0d cycles into a commit", p));
     end
     commit_case(other, 1'b0);
     monitor_resume_after_ctl_reset();
@@ -645,9 +665,11 @@
     int id;
     int events;
     int ended_before;
+    int aimed;
     default_cases("zf_qpsk_all");
     events = setting("events", 8);
-    set_watchdog(120000 + events * 6000);
+    aimed = setting("aimed", 6);
+    set_watchdog(120000 + events * 6000 + aimed * 2000);
     id = load_case(run_cases[0]);
     if (id < 0)
       return;
@@ -658,11 +680,17 @@
     src_started[MF] = 0;
     src_in_step = 1'b1;
     commit_case(id, 1'b0);
+    ended_before = slots_checked;
     for (int e = 0; e < events; e++) begin
       int kind;
       while (job_q[GRAM].size() < 2)
         queue_slot(id, rand_range(RNG_TEST, 0, case_slots[id] - 1));
       wait_core(rand_range(RNG_TEST, 20, 3000));
+      // a timeslot that ended in the wait
+      if (slots_checked != ended_before) begin
+        ended_before = slots_checked;
+        status_after_reset($sformatf("timeslot ended before random reset %0d", e));
+      end
       kind = rand_range(RNG_TEST, 0, 2);
       if (kind == 0) begin
         note("core reset");
@@ -678,6 +706,7 @@
         both_reset_pulse(skew);
         commit_case(id, 1'b0);
       end
+      status_after_reset($sformatf("random reset %0d", e));
     end
     // drop the queued work, then one clean timeslot after a core reset alone
     job_q[GRAM].delete();
@@ -688,11 +717,14 @@
     // a running slot would hold the commit back: stop it first
     core_reset_pulse(RESET_CTL_CYCLES);
     wait_taken(200, "before the last core reset");
+    status_after_reset("core reset after the random resets");
+    aimed_resets(id, aimed);
     core_reset_pulse(RESET_CTL_CYCLES);
     src_stall_pct[GRAM] = 0;
     src_stall_pct[MF] = 0;
     wait_taken(200, "after the random resets");
     wait_ctl(40);
+    status_after_reset("last core reset");
     monitor_start(0);
     ended_before = slots_checked;
     queue_slot(id, 0);
@@ -789,10 +821,443 @@
     wait_taken(100, "commit while idle");
   endtask
 
+  // STATUS ACROSS A CORE RESET
+  // One-word timeslots with last give framing errors at known edges: word
+  // A on the Gram stream, word B on the matched-filter stream `gap` edges
+  // later (gap < 0: no B). The internal core reset asserts `lead` edges
+  // after the last word's edge, with the pin low for the minimum length.
+  // Actions are taken 1 ns after a rising edge: a word released there
+  // transfers at the next edge, and a pin that falls there is synchronized
+  // at the next two.
+  int status_case = -1;
+  int event_edge [2];                           // core edges of the last words A and B
+  int state_reached = 0;                        // event held in transfer, then core reset
+
+  task automatic load_status_case();
+    if (status_case >= 0)
+      return;
+    status_case = load_case("zf_qpsk_all");
+  endtask
+
+  task automatic arm_word(input int s);
+    src_pause[s] = 1'b1;
+    queue_stream(s, status_case, 0, 1, 0, 0);
+    while (!src_active[s])
+      @(negedge core_clk);
+  endtask
+
+  task automatic hold_core_pin();
+    realtime release_time;
+    release_time = $realtime + RESET_CTL_CYCLES * CTL_PERIOD_NS;
+    while ($realtime < release_time)
+      @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  // reset: 0 none, 1 core, 2 both (control pin `skew_ns` after the core pin)
+  task automatic words_then_reset(input int gap, input int lead, input int reset, input real skew_ns);
+    logic [31:0] unused;
+    service_gap = gap;
+    service_lead = lead;
+    service_reset = reset;
+    service_skew = skew_ns;
+    service(SERVICE_WORDS, "", unused);
+  endtask
+
+  task automatic do_words_then_reset(input int gap, input int lead, input int reset, input real skew_ns);
+    int last_word;
+    int fall_at;
+    int end_at;
+    arm_word(GRAM);
+    if (gap >= 0)
+      arm_word(MF);
+    last_word = 4 + ((gap > 0) ? gap : 0);
+    // in test_mode the pin is the internal reset
+    fall_at = last_word + lead - (test_mode ? 0 : 2);
+    end_at = (reset != 0 && fall_at > last_word) ? fall_at : last_word;
+    fork
+      begin
+        int count;
+        count = 0;
+        @(posedge core_clk);
+        while (count <= end_at) begin
+          #1;
+          if (count == 3)
+            src_pause[GRAM] = 1'b0;
+          if (gap >= 0 && count == last_word - 1)
+            src_pause[MF] = 1'b0;
+          if (reset != 0 && count == fall_at)
+            core_rst_n = 1'b0;
+          @(posedge core_clk);
+          count++;
+        end
+        if (reset != 0)
+          hold_core_pin();
+      end
+      begin
+        if (reset == 2) begin
+          wait (core_rst_n == 1'b0);
+          #(skew_ns);
+          ctl_reset_pulse(RESET_CTL_CYCLES);
+        end
+      end
+    join
+    event_edge[GRAM] = sticky_event_cycle[ST_GRAM_FRAMING];
+    event_edge[MF] = (gap >= 0) ? sticky_event_cycle[ST_MF_FRAMING] : event_edge[GRAM];
+    if (reset != 0) begin
+      wait_core_out_of_reset();
+      if (core_assert_cycle - event_edge[MF] != lead)
+        fail($sformatf("bench: internal core reset %0d edges after the last word, planned %0d",
+                       core_assert_cycle - event_edge[MF], lead));
+      if (gap >= 2 && gap + lead <= 12) begin
+        state_reached++;
+        if (verbose)
+          note("event held while a snapshot is in transfer, then core reset");
+      end
+    end
+  endtask
+
+  // Clear STATUS and let any snapshot settle, so that a case starts idle.
+  task automatic status_quiet(input string what);
+    logic [31:0] unused;
+    service(SERVICE_QUIET, what, unused);
+  endtask
+
+  task automatic do_status_quiet(input string what);
+    wait_core(STATUS_SETTLE_CYCLES + 1);
+    clear_status(what);
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, {what, ", STATUS before the case"});
+  endtask
+
+  // STATUS once the snapshots after a reset have crossed; returned after the
+  // model's check, then cleared.
+  task automatic status_settled(input string what, output logic [31:0] value);
+    service(SERVICE_SETTLED, what, value);
+  endtask
+
+  task automatic do_status_settled(input string what, output logic [31:0] value);
+    wait_core(STATUS_SETTLE_CYCLES + 1);
+    status_read(what, value);
+    status_checks++;
+  endtask
+
+  task automatic expect_bit(input logic [31:0] value, input int b, input bit expected,
+                            input string what);
+    if (value[b] !== expected)
+      fail($sformatf("%s: STATUS[%0d] %0d, expected %0d (STATUS %02h)", what, b, value[b], expected,
+                     value[5:0]));
+  endtask
+
+  // Framing errors A and B, B while A's snapshot is in transfer, then a
+  // core reset before B's snapshot can load. B is cleared with the core
+  // reset, so STATUS[5] must be set.
+  task automatic test_status_transfer();
+    logic [31:0] value;
+    set_watchdog(60000);
+    load_status_case();
+    for (int gap = 2; gap <= 4; gap++) begin
+      for (int lead = 0; lead <= 8; lead += 2) begin
+        string what;
+        what = $sformatf("status_transfer gap %0d lead %0d", gap, lead);
+        status_quiet(what);
+        words_then_reset(gap, lead, 1, 0.0);
+        status_settled(what, value);
+        expect_bit(value, ST_CORE_RESET, 1'b1, what);
+        if (!value[ST_MF_FRAMING] && !value[ST_CORE_RESET])
+          fail($sformatf("%s: matched-filter framing error lost without STATUS[5] (STATUS %02h)",
+                         what, value[5:0]));
+        if (!value[ST_GRAM_FRAMING] && !value[ST_CORE_RESET])
+          fail($sformatf("%s: Gram framing error lost without STATUS[5] (STATUS %02h)", what,
+                         value[5:0]));
+        expect_status_zeros({what, ", snapshot of zeros"});
+        note($sformatf("%s: STATUS %02h", what, value[5:0]));
+      end
+    end
+    status_quiet("end of status_transfer");
+  endtask
+
+  // A core reset that asserts 0 to 44 edges after one framing error: the
+  // event in the assert cycle, held, in a snapshot whose request is raised,
+  // taken with the acknowledge returning, and delivered with the crossing
+  // idle again.
+  task automatic test_status_sweep();
+    logic [31:0] value;
+    int first_seen;
+    set_watchdog(80000);
+    load_status_case();
+    first_seen = -1;
+    for (int lead = 0; lead <= 44; lead++) begin
+      string what;
+      what = $sformatf("status_sweep lead %0d", lead);
+      status_quiet(what);
+      words_then_reset(-1, lead, 1, 0.0);
+      status_settled(what, value);
+      expect_bit(value, ST_CORE_RESET, 1'b1, what);
+      if (lead == 0)
+        expect_bit(value, ST_GRAM_FRAMING, 1'b0, {what, ", word on the assert edge"});
+      if (lead >= EVENT_IDLE_CYCLES)
+        expect_bit(value, ST_GRAM_FRAMING, 1'b1, {what, ", event older than a crossing"});
+      if (value[ST_GRAM_FRAMING] && first_seen < 0)
+        first_seen = lead;
+      if (verbose || lead < 24)
+        note($sformatf("%s: STATUS %02h", what, value[5:0]));
+    end
+    note($sformatf("status_sweep: the framing error first reached STATUS with the reset %0d edges after it",
+                   first_seen));
+    status_quiet("end of status_sweep");
+  endtask
+
+  // Both resets together, with events in transfer: every register at its
+  // reset value and STATUS 0. A core reset that starts as a control reset
+  // ends counts as both together.
+  task automatic test_status_both();
+    logic [31:0] value;
+    real skews [5] = '{0.0, 20.0, 40.0, -20.0, -40.0};  // below 0: control pin first
+    set_watchdog(60000);
+    load_status_case();
+    foreach (skews[i]) begin
+      string what;
+      what = $sformatf("status_both skew %0.0f ns", skews[i]);
+      status_quiet(what);
+      if (skews[i] >= 0.0) begin
+        words_then_reset(3, 2, 2, skews[i]);
+      end else begin
+        fork
+          begin
+            #(-skews[i]);
+            words_then_reset(3, 2, 1, 0.0);
+          end
+          ctl_reset_pulse(RESET_CTL_CYCLES);
+        join
+      end
+      status_settled(what, value);
+      if (value != 0)
+        fail($sformatf("%s: STATUS %08h, expected 0", what, value));
+      expect_reset_values(what);
+      reg_expect(ADDR_COMMIT, 32'hFFFF_FFFF, 32'h0, what);
+      expect_status_zeros(what);
+    end
+    for (int delay = 0; delay <= 6; delay += 2) begin
+      string what;
+      what = $sformatf("status_both core reset %0d core cycles after the control reset ends", delay);
+      status_quiet(what);
+      ctl_reset_pulse(RESET_CTL_CYCLES);
+      wait_core(delay);
+      core_reset_pulse(RESET_CTL_CYCLES);
+      status_settled(what, value);
+      // STATUS[5] is free once the control side may have taken a snapshot
+      if (value[4:0] != 0 || (ctl_reset_in_core_reset && value != 0))
+        fail($sformatf("%s: STATUS %08h, expected 0", what, value));
+      expect_reset_values(what);
+      expect_status_zeros(what);
+    end
+  endtask
+
+  // A control reset alone: quiet, in each state of a transfer, and while
+  // the snapshot that a core reset sent is in transfer. STATUS[5] never
+  // comes from the first snapshot after a control reset.
+  task automatic test_status_ctl();
+    logic [31:0] value;
+    set_watchdog(60000);
+    load_status_case();
+    status_quiet("status_ctl quiet");
+    ctl_reset_pulse(RESET_CTL_CYCLES);
+    status_settled("status_ctl quiet", value);
+    if (value != 0)
+      fail($sformatf("status_ctl quiet: STATUS %08h, expected 0", value));
+    expect_reset_values("status_ctl quiet");
+    reg_expect(ADDR_COMMIT, 32'hFFFF_FFFF, 32'h0, "status_ctl quiet");
+    reg_expect(ADDR_SLOT_COUNT, 32'hFFFF_FFFF, 32'(core_count_model), "status_ctl quiet");
+    for (int delay = 0; delay <= 24; delay += 2) begin
+      string what;
+      what = $sformatf("status_ctl %0d core cycles after an event", delay);
+      status_quiet(what);
+      words_then_reset(-1, 0, 0, 0.0);
+      wait_core(delay);
+      ctl_reset_pulse(RESET_CTL_CYCLES);
+      status_settled(what, value);
+      expect_bit(value, ST_CORE_RESET, 1'b0, what);
+      if (value[5:0] & ~(6'b1 << ST_GRAM_FRAMING))
+        fail($sformatf("%s: STATUS %02h, expected at most the framing error", what, value[5:0]));
+      expect_reset_values(what);
+    end
+    for (int delay = 0; delay <= 12; delay += 2) begin
+      string what;
+      what = $sformatf("status_ctl %0d core cycles after a core reset ends", delay);
+      status_quiet(what);
+      core_reset_pulse(RESET_CTL_CYCLES);
+      wait_core_out_of_reset();
+      wait_core(delay);
+      ctl_reset_pulse(RESET_CTL_CYCLES);
+      status_settled(what, value);
+      if (value != 0)
+        fail($sformatf("%s: STATUS %08h, expected 0", what, value));
+      expect_reset_values(what);
+    end
+  endtask
+
+  // W1C of STATUS[5] at each control edge around the marked snapshot's
+  // arrival. reg_rdata of the write shows STATUS before its edge: clear
+  // there, the bit must stay set after it, since the mark came at or after
+  // the write's edge; set there, the write clears it.
+  task automatic test_status_w1c();
+    logic [31:0] prior;
+    logic [31:0] value;
+    bit ok;
+    int kept;
+    int cleared;
+    set_watchdog(60000);
+    load_status_case();
+    kept = 0;
+    cleared = 0;
+    // two passes, which meet the control clock at other phases
+    for (int step = 0; step < 20; step++) begin
+      string what;
+      what = $sformatf("status_w1c write %0d control cycles after the release", step % 10);
+      status_quiet(what);
+      core_reset_pulse(RESET_CTL_CYCLES);
+      wait_core_out_of_reset();
+      repeat (step % 10) @(negedge ctl_clk);
+      reg_access(1'b1, ADDR_STATUS, 32'h1 << ST_CORE_RESET, prior, ok);
+      wait_core(STATUS_SETTLE_CYCLES + 1);
+      reg_read(ADDR_STATUS, value);
+      status_checks++;
+      if (verbose)
+        note($sformatf("%s: STATUS %02h before the write, %02h after", what, prior[5:0], value[5:0]));
+      if (!prior[ST_CORE_RESET]) begin
+        kept++;
+        expect_bit(value, ST_CORE_RESET, 1'b1, {what, ", mark after the write's edge"});
+      end else begin
+        cleared++;
+        expect_bit(value, ST_CORE_RESET, 1'b0, {what, ", mark before the write's edge"});
+      end
+      if (value[4:0] != 0)
+        fail($sformatf("%s: STATUS %02h, expected no event", what, value[5:0]));
+      if (value[ST_CORE_RESET])
+        reg_write(ADDR_STATUS, 32'h1 << ST_CORE_RESET);
+      status_cleared(6'b1 << ST_CORE_RESET, value[5:0]);
+      sticky_may[ST_CORE_RESET] = 1'b0;
+    end
+    note($sformatf("status_w1c: %0d writes before or at the mark's edge, %0d after it", kept, cleared));
+    if (kept == 0 || cleared == 0)
+      fail("status_w1c: the writes did not cross the mark's arrival");
+  endtask
+
+  // The event in the cycle that the internal core reset asserts: the word
+  // on that edge is discarded with the partly received timeslot, and only
+  // STATUS[5] is left.
+  task automatic test_status_assert();
+    logic [31:0] value;
+    set_watchdog(30000);
+    load_status_case();
+    for (int gap = -1; gap <= 0; gap++) begin
+      string what;
+      what = (gap < 0) ? "status_assert Gram word" : "status_assert words on both streams";
+      status_quiet(what);
+      words_then_reset(gap, 0, 1, 0.0);
+      status_settled(what, value);
+      if (value[5:0] != (6'b1 << ST_CORE_RESET))
+        fail($sformatf("%s: STATUS %02h, expected %02h", what, value[5:0], 6'b1 << ST_CORE_RESET));
+    end
+    status_quiet("end of status_assert");
+  endtask
+
+  // The earliest event after a core reset: framing errors on the first
+  // words, offered through the reset. They go with the snapshot after the
+  // marked one and reach STATUS with STATUS[5].
+  task automatic test_status_first_word();
+    logic [31:0] value;
+    set_watchdog(30000);
+    load_status_case();
+    status_quiet("status_first_word");
+    fork
+      core_reset_pulse(RESET_CTL_CYCLES);
+      begin
+        wait (core_rst_n == 1'b0);
+        while (core_live == 1'b1)
+          @(posedge core_clk);
+        queue_stream(GRAM, status_case, 0, 1, 0, 0);
+        queue_stream(MF, status_case, 0, 1, 0, 0);
+      end
+      first_word_after_core_reset("status_first_word");
+    join
+    status_settled("status_first_word", value);
+    if (value[5:0] != 6'h26)
+      fail($sformatf("status_first_word: STATUS %02h, expected 26", value[5:0]));
+    status_quiet("end of status_first_word");
+  endtask
+
+  // The directed cases, all of them for status_reset
+  task automatic test_status_reset(input string name);
+    string cases [7] = '{"status_transfer", "status_sweep", "status_both", "status_ctl", "status_w1c",
+                         "status_assert", "status_first_word"};
+    foreach (cases[i]) begin
+      if (name != "status_reset" && name != cases[i])
+        continue;
+      start_cycles = core_cycle;
+      case (i)
+        0: test_status_transfer();
+        1: test_status_sweep();
+        2: test_status_both();
+        3: test_status_ctl();
+        4: test_status_w1c();
+        5: test_status_assert();
+        default: test_status_first_word();
+      endcase
+    end
+    note($sformatf("%s: %0d core resets met an event held in transfer", name, state_reached));
+  endtask
+
+  // AIMED RESETS
+  // After the random resets, resets aimed at the status crossing from
+  // seeded offsets: framing errors A and B with B while A's snapshot is in
+  // transfer, then a core reset, both resets or a control reset.
+  task automatic aimed_resets(input int id, input int count);
+    logic [31:0] value;
+    int aimed_reached;
+    load_status_case();
+    aimed_reached = state_reached;
+    for (int s = 0; s < 2; s++) begin
+      src_stall_pct[s] = 0;
+      src_burst[s] = 0;
+    end
+    for (int a = 0; a < count; a++) begin
+      int kind;
+      int gap;
+      int lead;
+      string what;
+      kind = rand_range(RNG_AIM, 0, 3);
+      gap = rand_range(RNG_AIM, 2, 5);
+      lead = rand_range(RNG_AIM, 0, 10);
+      what = $sformatf("aimed reset %0d (kind %0d gap %0d lead %0d)", a, kind, gap, lead);
+      status_quiet(what);
+      case (kind)
+        0, 1: words_then_reset(gap, lead, 1, 0.0);
+        2: words_then_reset(gap, lead, 2, rand_range(RNG_AIM, 0, 40) * 1.0);
+        default: begin
+          words_then_reset(gap, 0, 0, 0.0);
+          wait_core(lead);
+          ctl_reset_pulse(RESET_CTL_CYCLES);
+        end
+      endcase
+      if (kind >= 2)
+        commit_case(id, 1'b0);
+      status_settled(what, value);
+      if (kind <= 1)
+        expect_bit(value, ST_CORE_RESET, 1'b1, what);
+      if (kind >= 2)
+        expect_bit(value, ST_CORE_RESET, 1'b0, what);
+      note($sformatf("%s: STATUS %02h", what, value[5:0]));
+    end
+    note($sformatf("aimed resets: %0d core resets met an event held in transfer",
+                   state_reached - aimed_reached));
+    status_quiet("end of the aimed resets");
+  endtask
+
   // DISPATCH
-  task automatic run_test();
-    max_cycles_given = $test$plusargs("max_cycles=");
-    case (test_name)
+  // +test=a,b runs the tests in turn, each with its own watchdog.
+  task automatic run_one(input string name);
+    case (name)
       "workload": test_workload();
       "stalls": test_stalls();
       "commit": test_commit();
@@ -801,6 +1266,29 @@
       "ctl_reset": test_ctl_reset();
       "resets": test_random_resets();
       "registers": test_registers();
-      default: fail($sformatf("unknown test %s", test_name));
+      "status_reset", "status_transfer", "status_sweep", "status_both", "status_ctl", "status_w1c",
+          "status_assert", "status_first_word": test_status_reset(name);
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  task automatic run_test();
+    string list;
+    string part;
+    max_cycles_given = $test$plusargs("max_cycles=");
+    list = test_name;
+    part = "";
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (part.len() > 0) begin
+          test_name = part;
+          run_one(part);
+          start_cycles = core_cycle;
+        end
+        part = "";
+      end else begin
+        part = {part, string'(list[i])};
+      end
+    end
+    test_name = list;
   endtask
