@@ -495,3 +495,87 @@ fix.
      - None needed. 0x5EED0101 differs from 0x5EED0100 in bit 0 only, and
        address 0x003 reads it.
      - ``registers``
+
+
+Speed grade review (release 1.4)
+================================
+
+The speed grade of release 1.4 (the core at 8.680 ns, one period variable
+for both releases, and release 1.3 rebuilt beside it) was reviewed in the
+same way, with only the requirements and the plan at hand. Each case was
+worked through the budgets at both periods and through the build of both
+releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A grade change in a flow file that R7's stages read (the SDC,
+       ``flow/config.mk`` or a stage script) reruns those stages. R7 then
+       no longer gives its DEF (checksum 7cbdfedb), and the ECO patch and
+       the ``[frozen]`` table no longer name R7's instances.
+     - serious
+     - The grade changes only new files, or variables whose defaults
+       reproduce release 1.3, and builds in its own flow variant and build
+       folder.
+     - ``make rebuild-1.3`` in CI (R7 and R7e checksums); sign-off
+       ``frozen`` check of release 1.3
+   * - P2
+     - The specification's limits give the core period only as a ceiling
+       of 9.259 ns. A grade whose design file keeps ``period_ns`` and
+       ``target_ns`` at 9.259 passes every check at 108 MHz.
+     - serious
+     - ``grade/design.json`` gives ``period_ns`` = ``target_ns`` = 8.680,
+       and ``signoff/seedeater_grade.toml`` adds a goal ``period_ns``
+       <= 8.680.
+     - sign-off ``sdc`` check and ``period_ns`` goal of the grade's run
+   * - P3
+     - The power check takes the workload's activity at the bench's clock.
+       With the SDC at 8.680 ns and the workload at 9.259 ns, power is
+       judged at the slower clock, and the check fails on the period.
+     - serious
+     - The design file's period drives both. The grade's design file and
+       SDC are at 8.680 ns, and the bench runs at the design file's clock.
+     - sign-off ``power`` check of the grade's run
+   * - P4
+     - A rule that no run goes to detailed routing with overflow would have
+       stopped R4, R6 and R7, which left global route with 1 to 3
+       overflowed edges and routed with no violation.
+     - minor
+     - A few overflowed edges without a hot spot may go on. Detailed
+       routing must end with no overflow and no router violation.
+     - run records of R8
+   * - P5
+     - A clock moved to help ``ep02_`` takes the slack from elsewhere. An
+       earlier branch for the ``ep01_rdata`` registers shortens the SRAM
+       read into them (``ep01_``), and a later lane subtree shortens the
+       lanes' ``ep04_`` to ``ep05_`` paths.
+     - serious
+     - Slack on both sides is reported for every register whose clock
+       moves. The read registers' branch is made earlier only with an equal
+       increase of the SRAM clock lead.
+     - the grade's estimate on R7e; path report of R8
+   * - P6
+     - A factor of 0.97 on the period in the balance window gives 8.420 ns
+       at 8.680 ns and accepts up to 2.105 ns of stage slack, where the
+       requirement gives 2.100 ns.
+     - serious
+     - ``scripts/balance.py`` takes the period and the uncertainty rule.
+     - balance test case at 8.680 ns (``tests/cases/balance_grade``), in
+       which a slack of 2.103 ns fails
+   * - P7
+     - The period variable reused for the shift mode bounds the crossings
+       and reset pins by ``set_max_delay`` 40 ns, over the specification's
+       one core period.
+     - serious
+     - The SDC bounds crossings and asynchronous inputs by the functional
+       period in both modes. The shift mode keeps its 40 ns period and
+       1.2 ns setup uncertainty.
+     - sign-off ``constrained`` and ``sdc`` checks (``max_delay_ns``) in
+       the shift mode; ``make check-sdc-period``
