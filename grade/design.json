@@ -88,10 +88,10 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/config_grade.mk",
     "sdc": [
-      "flow/seedeater_func.sdc",
-      "flow/seedeater_shift.sdc"
+      "flow/seedeater_func_period.sdc",
+      "flow/seedeater_shift_period.sdc"
     ]
   },
   "goal": null,
