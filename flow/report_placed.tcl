@@ -1,6 +1,7 @@
 # PLACED TIMING
 # Slow corner with ideal clocks, placement parasitics, scan flops, clock
-# gates, 5% OCV and 3% setup uncertainty, as the SDC sets them.
+# gates, 5% OCV and setup uncertainty (3% of the period rounded up to the
+# picosecond, at least 0.278 ns), as the SDC sets them.
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -26,7 +27,9 @@ note "worst hold slack [format %.3f [sta::worst_slack -min]] ns (ideal clocks, b
 # ELEMENT PIPELINE STAGES
 note ""
 note [format "%-8s %8s %12s %12s" stage flops worst_ns path_ns]
-set usable [expr {9.259 * 0.97}]
+# Without CORE_PERIOD_NS the period is release 1.3's 9.259 ns.
+set period [expr {[info exists ::env(CORE_PERIOD_NS)] ? $::env(CORE_PERIOD_NS) : 9.259}]
+set usable [expr {$period - max(ceil(30.0 * $period) / 1000.0, 0.278)}]
 foreach stage {ep01 ep02 ep03 ep04 ep05 ep06} {
     set pins [get_pins -quiet -of_objects [get_cells -quiet *${stage}_*] -filter "direction == input && is_clock == 0"]
     set pins [lsearch -all -inline -not -glob [lmap pin $pins { get_full_name $pin }] */SC?]

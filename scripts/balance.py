@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
 
-PERIOD_NS = 9.259
-UNCERTAINTY = 0.03
+UNCERTAINTY_SHARE = 0.03
+UNCERTAINTY_FLOOR = 0.278  # ns
 FLOOR = 0.75
 STAGES = 6
 CLOCK = "core_clk"
@@ -26,9 +27,15 @@ class ReportError(Exception):
     pass
 
 
-def window():
-    budget = PERIOD_NS * (1 - UNCERTAINTY)
-    return 0.0, budget * (1 - FLOOR)
+def uncertainty(period):
+    """Setup uncertainty: 3% of the period rounded up to the picosecond, never below the specification's 0.278 ns."""
+    picoseconds = math.ceil(round(1000 * UNCERTAINTY_SHARE * period, 6))
+    return max(picoseconds / 1000, UNCERTAINTY_FLOOR)
+
+
+def window(period):
+    usable = period - uncertainty(period)
+    return 0.0, usable * (1 - FLOOR)
 
 
 def facts_file(out_dir, mode, corner):
@@ -51,7 +58,7 @@ def stage_of(pin):
     return int(match.group(1)) if match else None
 
 
-def read_facts(path):
+def read_facts(path, expected):
     worst = {}
     period = None
     ended = False
@@ -90,24 +97,32 @@ def read_facts(path):
         raise ReportError(f"{path}: no end row, so the report is cut short")
     if period is None:
         raise ReportError(f"{path}: no clock row for {CLOCK}")
-    if abs(period - PERIOD_NS) > 0.001:
-        raise ReportError(f"{path}: {CLOCK} is timed at {period} ns, not the specification's {PERIOD_NS} ns")
+    if abs(period - expected) > 0.001:
+        raise ReportError(f"{path}: {CLOCK} is timed at {period} ns, not the {expected:.3f} ns given by --period")
     return worst
+
+
+def period_ns(text):
+    value = float(text)
+    if not value > 0:
+        raise argparse.ArgumentTypeError(f"period {text} ns is not positive")
+    return value
 
 
 def main():
     parser = argparse.ArgumentParser(description="Worst setup slack of each element-pipeline stage against the balance window.")
     parser.add_argument("out_dir", help="output folder of a sign-off run that timed the layout")
+    parser.add_argument("--period", type=period_ns, required=True, help="core clock period of the speed grade in ns")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corner", default="slow", help="corner folder prefix")
     parser.add_argument("--stages", type=int, default=STAGES)
     parser.add_argument("--endpoints", help="file to take the worst endpoint of each stage, one pin a line")
     args = parser.parse_args()
 
-    low, high = window()
+    low, high = window(args.period)
     try:
         path = facts_file(args.out_dir, args.mode, args.corner)
-        worst = read_facts(path)
+        worst = read_facts(path, args.period)
     except (ReportError, OSError, UnicodeDecodeError) as error:
         print(f"balance: FAIL {error}")
         sys.exit(1)
@@ -115,7 +130,7 @@ def main():
     print(f"balance: {path}")
     print(f"A path belongs to stage epNN when it ends at the data pin of a register under u_core whose name starts "
           f"with epNN_ (scan pins left out). Window {low:.3f} to {high:.3f} ns of setup slack, "
-          f"that is {100 * FLOOR:.0f}% to 100% of {PERIOD_NS} ns less {100 * UNCERTAINTY:.0f}% uncertainty.")
+          f"that is {100 * FLOOR:.0f}% to 100% of {args.period:.3f} ns less {uncertainty(args.period):.3f} ns uncertainty.")
     print(f"{'stage':<6} {'endpoints':>9} {'worst ns':>9} {'in window':<9}  endpoint <- startpoint")
 
     failures = 0
