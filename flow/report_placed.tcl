@@ -10,7 +10,7 @@ foreach sram {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist R
     read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
 }
 read_db 3_place.odb
-read_sdc $::env(PROJECT_DIR)/flow/seedeater_func.sdc
+read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
