@@ -161,6 +161,20 @@ pnr-path-report:
 	cat $(PATH_DIR)/worst_paths.txt
 .PHONY: pnr-path-report
 
+# NEAR AND FAILING ENDPOINTS
+# Every core_clk endpoint below SLACK_LIMIT at the slow corner, under this
+# build's constraints and period, sorted by path class.
+SLACK_LIMIT ?= 0.3
+SLACK_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+pnr-slack-classes:
+	mkdir -p $(PATH_DIR)
+	cd $(LAYOUT_RESULTS) && RESULTS_DIR=. PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(SLACK_SPEF) SLACK_LIMIT=$(SLACK_LIMIT) \
+	    REPORT=$(PATH_DIR)/slack_classes.txt $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_DIR)/flow/slack_classes.tcl \
+	    > $(FLOW_BUILD)/slack_classes.log 2>&1 || { tail -20 $(FLOW_BUILD)/slack_classes.log; exit 1; }
+	grep "^worst slack\|^tns" $(FLOW_BUILD)/slack_classes.log
+	python3 scripts/slack_classes.py $(PATH_DIR)/slack_classes.txt
+.PHONY: pnr-slack-classes
+
 # HAND-OFF VIEWS
 # Each corner's parasitics, timing model and (at the slow corner) abstract are
 # written in a laypnr session of its own, since with both corners loaded the
