@@ -104,6 +104,11 @@ clock-report: $(ROUTED_LAYOUT)
 path-report:
 	$(MAKE) --no-print-directory pnr-path-report
 
+# Near and failing endpoints by path class, on the sign-off run's slow parasitics.
+slack-classes:
+	$(MAKE) --no-print-directory pnr-slack-classes
+.PHONY: slack-classes
+
 # CHECKS
 STDCELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 FLOORPLAN_DEF ?= $(LAYOUT_DEF)
