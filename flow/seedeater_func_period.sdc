@@ -84,6 +84,12 @@ set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] $west_inputs
 set_input_delay {*}$core_outside -min 0.0 $west_inputs
 set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] $west_outputs
 set_output_delay {*}$core_outside -min 0.0 $west_outputs
+if {$sdc_mode eq "flow"} {
+    # Hold at the Gram and matched-filter inputs came out 28 ps at sign-off
+    # in release 1.3, the least of the block. The flow repairs them as if
+    # the data could change 80 ps before the clock edge, to leave more.
+    set_input_delay {*}$core_outside -min -0.08 $west_inputs
+}
 
 # EAST SOFT SYMBOLS
 set east_outputs [get_ports {sym_valid sym_last sym_data[*]}]
