@@ -175,6 +175,24 @@ pnr-slack-classes:
 	python3 scripts/slack_classes.py $(PATH_DIR)/slack_classes.txt
 .PHONY: pnr-slack-classes
 
+# PERIOD CONSTRAINTS AGAINST RELEASE 1.3'S
+# Release 1.3's constraints and the period-driven ones at 9.259 ns must be
+# written back the same in both sign-off modes, and differ at 8.680 ns.
+SDC_CHECK_DIR = $(FLOW_BUILD)/sdc_check
+write_constraints = cd $(LAYOUT_RESULTS) && env RESULTS_DIR=. PLATFORM_DIR=$(PLATFORM_DIR) MODE=$(1) SDC=$(2) $(3) OUT=$(4) \
+    $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_DIR)/flow/write_constraints.tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+pnr-check-sdc-period:
+	rm -rf $(SDC_CHECK_DIR) && mkdir -p $(SDC_CHECK_DIR)
+	for mode in func shift; do \
+	    $(call write_constraints,$$mode,$(PROJECT_DIR)/flow/seedeater_func.sdc,,$(SDC_CHECK_DIR)/release_$$mode.sdc); \
+	    $(call write_constraints,$$mode,$(PROJECT_DIR)/flow/seedeater_func_period.sdc,PERIOD=9.259,$(SDC_CHECK_DIR)/period_$$mode.sdc); \
+	    $(call write_constraints,$$mode,$(PROJECT_DIR)/flow/seedeater_func_period.sdc,PERIOD=8.680,$(SDC_CHECK_DIR)/grade_$$mode.sdc); \
+	    diff -q $(SDC_CHECK_DIR)/release_$$mode.sdc $(SDC_CHECK_DIR)/period_$$mode.sdc || exit 1; \
+	    ! diff -q $(SDC_CHECK_DIR)/release_$$mode.sdc $(SDC_CHECK_DIR)/grade_$$mode.sdc > /dev/null || exit 1; \
+	    echo "$$mode: the same at 9.259 ns, $$(diff $(SDC_CHECK_DIR)/release_$$mode.sdc $(SDC_CHECK_DIR)/grade_$$mode.sdc | grep -c '^>') lines differ at 8.680 ns"; \
+	done
+.PHONY: pnr-check-sdc-period
+
 # HAND-OFF VIEWS
 # Each corner's parasitics, timing model and (at the slow corner) abstract are
 # written in a laypnr session of its own, since with both corners loaded the
