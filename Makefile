@@ -24,7 +24,7 @@ EQ_REL12_DIR = $(PROJECT_DIR)/$(REL12_SRC)
 ECO_RTL_FILES = $(RTL_FILES)
 ECO_BUILD = $(FLOW_BUILD)/eco
 ifeq ($(RELEASE),1.3)
-FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+FLOW_BUILD = $(PROJECT_DIR)/build/flow
 FLOW_VARIANT = base
 FLOW_CONFIG = flow/config.mk
 FUNC_SDC = $(PROJECT_DIR)/flow/seedeater_func.sdc
@@ -44,7 +44,7 @@ ROUTED_LAYOUT = eco
 ROUTED_CHECKS = $(LAYOUT_CHECKS),frozen
 EQ_BUILD ?= $(PROJECT_DIR)/build/eq
 else ifeq ($(RELEASE),1.4)
-FLOW_BUILD ?= $(PROJECT_DIR)/build/grade
+FLOW_BUILD = $(PROJECT_DIR)/build/grade
 FLOW_VARIANT = grade
 FLOW_CONFIG = flow/config_grade.mk
 FUNC_SDC = $(PROJECT_DIR)/flow/seedeater_func_period.sdc
@@ -108,6 +108,11 @@ path-report:
 slack-classes:
 	$(MAKE) --no-print-directory pnr-slack-classes
 .PHONY: slack-classes
+
+# The period-driven constraints at 9.259 ns against release 1.3's, on R7e.
+check-sdc-period:
+	$(MAKE) --no-print-directory pnr-check-sdc-period RELEASE=1.3
+.PHONY: check-sdc-period
 
 # CHECKS
 STDCELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
