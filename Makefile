@@ -55,7 +55,7 @@ SIGNOFF_CONFIG ?= signoff/seedeater_grade.toml
 EARLY_CONFIG = $(SIGNOFF_CONFIG)
 ROUTED_LAYOUT = layout
 ROUTED_CHECKS = $(LAYOUT_CHECKS)
-RELEASE_CHECKS = check-drop-in
+RELEASE_CHECKS = views-1.3 check-drop-in
 EQ_BUILD ?= $(FLOW_BUILD)/eq
 else
 $(error RELEASE is 1.4 or 1.3, not $(RELEASE))
@@ -108,6 +108,17 @@ path-report:
 slack-classes:
 	$(MAKE) --no-print-directory pnr-slack-classes
 .PHONY: slack-classes
+
+# The grade's abstract against release 1.3's: outline, pins and keep-out.
+REFERENCE_LEF = $(PROJECT_DIR)/build/flow/views/seedeater.lef
+check-drop-in:
+	python3 scripts/compare_lef.py --lef $(PROJECT_DIR)/build/grade/views/seedeater.lef --reference $(REFERENCE_LEF)
+.PHONY: check-drop-in
+
+# Release 1.3's views, whose abstract the drop-in check reads.
+views-1.3:
+	$(MAKE) --no-print-directory views RELEASE=1.3
+.PHONY: views-1.3
 
 # The period-driven constraints at 9.259 ns against release 1.3's, on R7e.
 check-sdc-period:
@@ -183,27 +194,36 @@ pytest:
 	python3 -m pytest -q tests
 
 # The landing test. Release 1.3 is rebuilt and held to the checksums of
-# its signed-off layouts. The grade gets the bench, coverage and mutants,
-# model and script tests, the model check, the flow at full size to GDS,
-# the early sign-off run on its placed design, the floorplan and scan
-# check, the netlist simulations (each also on a broken copy), the
-# equivalence links that prove and the cloning report, the clock report,
-# the feed points, the views and their checks, and the routed layout's
-# checks with the equiv check.
+# its signed-off layouts, its constraints to the period-driven ones, and
+# its views give the grade's drop-in reference; this runs beside the
+# grade's steps, with its log shown at the end. The grade gets the bench,
+# coverage and mutants, model and script tests, the model check, the flow
+# at full size to GDS, the early sign-off run on its placed design, the
+# floorplan and scan check, the netlist simulations (each also on a broken
+# copy), the equivalence links that prove and the cloning report, the
+# clock report, the feed points, the views and their checks, and the
+# routed layout's checks with the equiv check.
 test:
-	status=0; \
-	$(MAKE) --no-print-directory -k rebuild-1.3 RELEASE=1.3 || status=1; \
-	$(MAKE) --no-print-directory -k test-grade || status=1; \
-	exit $$status
+	mkdir -p build
+	$(MAKE) --no-print-directory -j1 -k test-release-1.3 RELEASE=1.3 > build/test_release_1.3.log 2>&1 & \
+	previous=$$!; \
+	$(MAKE) --no-print-directory -j1 -k test-grade; grade=$$?; \
+	wait $$previous; release=$$?; \
+	cat build/test_release_1.3.log; \
+	$(MAKE) --no-print-directory check-drop-in || grade=1; \
+	echo "release 1.3 steps exit $$release, grade steps exit $$grade"; \
+	test $$release -eq 0 && test $$grade -eq 0
+
+test-release-1.3: rebuild-1.3 check-sdc-period views
 
 # The cloning report reads the equiv check of the routed run there.
 test-grade: CLONING_SIGNOFF = $(FLOW_BUILD)/signoff_routed
 test-grade: bench pytest model-check place early check-placed layout check-floorplan feed-points scan-shift \
     scan-shift-broken four-state four-state-broken four-state-rtl sram-trace sram-trace-broken equiv-synthesis \
-    equiv-broken equiv-eco equiv-eco-broken routed cloning-report clock-report views check-views check-drop-in
+    equiv-broken equiv-eco equiv-eco-broken routed cloning-report clock-report views check-views
 
 .PHONY: all synth floorplan place layout views entry-timing clock-report path-report check-floorplan early bench routed feed-points ir-map \
-    placement-picture signoff signoff-1.3 pytest test test-grade
+    placement-picture signoff signoff-1.3 pytest test test-release-1.3 test-grade
 
 # RELEASE 1.2 SOURCES
 # The 1.2 stages rebuild layout R7 from the 1.2 sources: a copy of rtl/
