@@ -228,15 +228,17 @@ test-grade: bench pytest model-check place early check-placed layout check-floor
 # RELEASE 1.2 SOURCES
 # The 1.2 stages rebuild layout R7 from the 1.2 sources: a copy of rtl/
 # and tb/ with eco/release_1_2.patch applied. A file is replaced only when
-# its content changes.
+# its content changes, and at once, since both releases' builds may ask
+# for the sources at the same time.
 eco-src:
-	rm -rf $(REL12_SRC).new && mkdir -p $(REL12_SRC).new $(REL12_SRC)
-	cp -r rtl tb $(REL12_SRC).new/
-	patch -s -p1 -d $(REL12_SRC).new < eco/release_1_2.patch
-	cd $(REL12_SRC).new && find . -type f | while read file; do \
-	    cmp -s $$file ../src/$$file || { mkdir -p ../src/$$(dirname $$file) && cp $$file ../src/$$file; }; \
-	done
-	rm -rf $(REL12_SRC).new
+	mkdir -p $(REL12_SRC)
+	work=$$(mktemp -d $(PROJECT_DIR)/$(REL12_SRC).XXXXXX) && cp -r rtl tb $$work/ && \
+	patch -s -p1 -d $$work < eco/release_1_2.patch && \
+	cd $$work && find . -type f | while read file; do \
+	    target=$(PROJECT_DIR)/$(REL12_SRC)/$$file; \
+	    cmp -s $$file $$target || { mkdir -p $$(dirname $$target) && cp $$file $$target.$$$$ && mv $$target.$$$$ $$target; }; \
+	done; \
+	status=$$?; rm -rf $$work; exit $$status
 .PHONY: eco-src
 
 $(REL12_RTL_FILES) &: $(wildcard rtl/*.sv tb/*) eco/release_1_2.patch
