@@ -1,0 +1,67 @@
+Speed grade at 115.2 MHz
+========================
+
+The grade closes the 1.3 block at 8.680 ns, 0.579 ns under the 9.259 ns
+that release 1.3 signed off with +0.472 ns of setup slack. We first timed
+the released layout under the grade's constraints to see which paths the
+shorter period reaches, then built layout R8 from the sources of record.
+
+Estimate on R7e
+---------------
+
+R7e, rebuilt from a clean checkout of f038651 (routed DEF md5 f0b9c53c),
+was timed at the slow corner in the func mode with the grade's
+constraints (``CORE_PERIOD_NS=8.680``, 0.278 ns setup uncertainty, 5% OCV)
+on the slow-corner SPEF of the sign-off run S7::
+
+    make slack-classes RELEASE=1.3 FUNC_SDC=$PWD/flow/seedeater_func_period.sdc \
+        CORE_PERIOD_NS=8.680 SIGNOFF_OUT=<S7 sign-off folder>
+
+    worst slack max -0.1083
+    tns max -1.5053
+    core_clk at 8.680 ns, 277 endpoints listed
+
+===========================  =========  =======  ========  ================================================
+Class                        Endpoints  Failing  Worst ns  Worst path
+===========================  =========  =======  ========  ================================================
+ep01 SRAM read               33         0        +0.081    factor_bank[2] A_DOUT[56] to ep01_rdata[56]
+ep02 bank queue to lanes     56         9        -0.108    queue[1] ep01_rdata[44] to lane 3 ep02_re_high[23]
+broadcast registers          77         16       -0.085    bc_wm[30] to lane 1 ep02_im_high[24]
+sequencer to lanes           28         5        -0.042    s3_bank[4] to lane 1 ep02_re_low[18]
+sequencer word map           25         4        -0.026    next_col[4] to nxt_res_bank[0][2]
+back-substitution loop       28         1        -0.022    diag_rd[1] to sa_prod[3][29]
+reciprocal                   14         1        -0.023    ps2_lm[17] to ps3_energy[33]
+lane stages                  16         0        +0.103    lane 1 ep02_mode[1] to ep03_acc_re[62]
+===========================  =========  =======  ========  ================================================
+
+Endpoints are those below +0.3 ns. The worst ep02 path launches from a read
+register whose clock arrives at 2.517 ns and is captured by a lane register
+behind the lane's clock gate at 2.255 ns, so the launch is 0.26 ns late.
+Its 8.06 ns of logic starts with a max-capacitance buffer (0.49 ns) and an
+``a22oi_1`` driving a long wire (0.81 ns). The read register's own capture
+of the SRAM read (ep01) has +0.081 ns: the SRAM is clocked 0.68 ns before
+the register, the access takes 7.67 ns and two inverters on the way to the
+register 0.88 ns.
+
+Plan before the first R8
+------------------------
+
+- ep02 and the broadcast, sequencer and reciprocal classes fail by at most
+  0.11 ns on paths that R7's repair left alone, since they met 9.259 ns
+  with margin. Their cause is drive strength on long wires, not logic
+  depth: a fresh layout whose placement, tree and routed repair all aim at
+  8.680 ns sizes and buffers them. No RTL change is called for.
+- The broadcast registers are cloned from placed timing, so at the grade's
+  period the cloning step itself sees their loads as failing.
+- No clock is moved by hand. An earlier branch for the ``ep01_rdata``
+  registers would give ep02 up to 0.26 ns, but on R7e it takes it from the
+  SRAM read, which has +0.081 ns; it would need the same increase of the
+  SRAM clock lead, which shortens the SRAM inputs' setup. A later lane
+  subtree would take it from the lanes' ep04 to ep05 paths, which had about
+  +0.15 ns at the grade by the same estimate. Both are kept in reserve for a
+  layout whose report shows ep02 left failing.
+- The SRAM read itself keeps the 0.7 ns lead of release 1.3.
+- Hold at the Gram and matched-filter inputs was the block's least at
+  release 1.3 (28 ps at the fast corner). The grade's flow constraints make
+  the flow repair those inputs as if data could change 80 ps before the
+  clock, while sign-off keeps 0 ns.
