@@ -1856,6 +1856,10 @@ Layout of the grade
   their branch is made earlier only together with an equal increase of the
   SRAM clock lead, checked against the setup of the SRAM enables. A later
   lane subtree takes its gain from the lanes' ``ep04_`` to ``ep05_`` paths.
+- Hold at the Gram and matched-filter inputs was the least of release 1.3
+  (28 ps at the fast corner). In the flow mode the grade's constraints set
+  those inputs' minimum external delay to -80 ps, so every hold repair of
+  the flow leaves 80 ps more there; the sign-off modes keep 0 ns.
 
 
 RTL freeze
