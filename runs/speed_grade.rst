@@ -65,3 +65,46 @@ Plan before the first R8
   release 1.3 (28 ps at the fast corner). The grade's flow constraints make
   the flow repair those inputs as if data could change 80 ps before the
   clock, while sign-off keeps 0 ns.
+
+Layouts R8a and R8b
+-------------------
+
+R8a is commit 3f3739f built from an empty folder: fresh synthesis at
+8.680 ns (135,357 cells, 16,154 registers), release 1.3's floorplan, tree,
+routing and ECO stage with the grade's constraints. The floorplan
+generator wrote the same pin, macro and grid settings as for R7
+(``io.tcl``, ``macros.tcl`` and ``floorplan.mk`` byte for byte), so the
+outline, pins and feed points are 1.3's; utilization of the core is 58.91%.
+R8b is commit 16b5278, which adds only the flow's 80 ps of extra hold at the
+west inputs. Figures are the flow's own, at its extraction and both
+corners:
+
+=======================================  ==========  ==========
+Step                                     R8a         R8b
+=======================================  ==========  ==========
+setup after the tree and its repair      +0.43 ns    +0.43 ns
+global route overflow, final             0           0
+setup after routing, before the ECO      +0.598 ns   +0.580 ns
+hold after routing, before the ECO       -0.330 ns   -0.330 ns
+nets routed again by the ECO stage       13,230      13,631
+setup after the ECO stage                +0.557 ns   +0.645 ns
+hold after the ECO stage                 +0.079 ns   +0.071 ns
+router violations                        0           0
+worst hold at a Gram or matched-filter   +0.08 ns    +0.18 ns
+input, fast corner, flow extraction
+=======================================  ==========  ==========
+
+Global routing reached 2 overflowed edges in its passes and ended with
+none; the tightest area (2,368.8, 315.0 um, east of the south SRAM row)
+was at 119% of what detailed routing can fill, 0.3% of the die above
+100%, and detailed routing ended with no violation. The routed hold miss
+before the ECO stage is the flow's global-route estimate against the
+routed wires, as in R7; the ECO stage repairs it with hold buffers.
+
+The sign-off runs of R8a and of R7e after the fold (S7b, first attempt)
+were started side by side, and a third run, the first S8, joined them.
+The three together ran the machine out of memory: the kernel stopped the
+three sign-off processes while their drawing checks ran. Before that, R8a
+had passed 19 checks, among them slack (39 of 39 items at 8.680 ns),
+electrical, clocks, sdc, constrained and power. From then on one full
+sign-off run at a time, with any other run marked first to be stopped.
