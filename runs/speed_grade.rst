@@ -75,7 +75,7 @@ routing and ECO stage with the grade's constraints. The floorplan
 generator wrote the same pin, macro and grid settings as for R7
 (``io.tcl``, ``macros.tcl`` and ``floorplan.mk`` byte for byte), so the
 outline, pins and feed points are 1.3's; utilization of the core is 58.91%.
-R8b is commit 16b5278, which adds only the flow's 80 ps of extra hold at the
+R8b is commit a756cae, which adds only the flow's 80 ps of extra hold at the
 west inputs. Figures are the flow's own, at its extraction and both
 corners:
 
