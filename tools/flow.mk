@@ -14,6 +14,7 @@ FLOW_CONFIG ?= flow/config.mk
 FUNC_SDC ?= $(PROJECT_DIR)/flow/seedeater_func.sdc
 SHIFT_SDC ?= $(PROJECT_DIR)/flow/seedeater_shift.sdc
 FLOW_RTL_FILES ?= $(RTL_FILES)
+FLOW_FLOORPLAN_FILES ?=
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/seedeater/$(FLOW_VARIANT)
 ORFS_LOGS = $(FLOW_BUILD)/orfs/logs/ihp-sg13g2/seedeater/$(FLOW_VARIANT)
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -53,7 +54,7 @@ $(ORFS_RESULTS)/1_2_yosys.v: $(FLOW_BUILD)/synth/seedeater.v $(FUNC_SDC)
 FLOW_CONFIG_FILES = $(subst $(space),$(comma),$(sort flow/config.mk $(FLOW_CONFIG)))
 STAGE_INPUTS = \
     1_synth:$(ORFS_RESULTS)/1_2_yosys.v,$(ORFS_RESULTS)/1_2_yosys.sdc \
-    2_1_floorplan:$(FLOW_CONFIG_FILES),$(FLOW_BUILD)/floorplan/floorplan.mk,$(FLOW_BUILD)/floorplan/io.tcl,$(FLOW_BUILD)/floorplan/macros.tcl,$(FUNC_SDC) \
+    2_1_floorplan:$(FLOW_CONFIG_FILES),$(FLOW_BUILD)/floorplan/floorplan.mk,$(FLOW_BUILD)/floorplan/io.tcl,$(FLOW_BUILD)/floorplan/macros.tcl,$(FUNC_SDC)$(addprefix $(comma),$(FLOW_FLOORPLAN_FILES)) \
     2_3_floorplan_tapcell:flow/tapcell.tcl \
     2_4_floorplan_pdn:flow/pdn.tcl,flow/scan_replace.tcl \
     3_4_place_resized:flow/place_stage.tcl,flow/clone_broadcast.tcl,flow/broadcast_loads.tcl,flow/scan_stitch.tcl \
