@@ -51,6 +51,7 @@ FUNC_SDC = $(PROJECT_DIR)/flow/seedeater_func_period.sdc
 SHIFT_SDC = $(PROJECT_DIR)/flow/seedeater_shift_period.sdc
 CORE_PERIOD_NS = 8.680
 FLOW_RTL_FILES = $(RTL_FILES)
+FLOW_FLOORPLAN_FILES = flow/grade_pins.tcl
 SIGNOFF_CONFIG ?= signoff/seedeater_grade.toml
 EARLY_CONFIG = $(SIGNOFF_CONFIG)
 ROUTED_LAYOUT = layout
@@ -114,6 +115,12 @@ REFERENCE_LEF = $(PROJECT_DIR)/build/flow/views/seedeater.lef
 check-drop-in:
 	python3 scripts/compare_lef.py --lef $(PROJECT_DIR)/build/grade/views/seedeater.lef --reference $(REFERENCE_LEF)
 .PHONY: check-drop-in
+
+# The grade's pins, written from release 1.3's routed R7.
+grade-pins:
+	python3 scripts/pin_placement.py --def build/flow/6_final.def --out flow/grade_pins.tcl \
+	    --source "release 1.3 (layout R7, commit f038651)"
+.PHONY: grade-pins
 
 # Release 1.3's views, whose abstract the drop-in check reads.
 views-1.3:

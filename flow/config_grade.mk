@@ -5,3 +5,8 @@ include $(PROJECT_DIR)/flow/config.mk
 # CONSTRAINTS
 export SDC_FILE = $(PROJECT_DIR)/flow/seedeater_func_period.sdc
 export FLOW_SDC = $(PROJECT_DIR)/flow/seedeater_func_period.sdc
+
+# PINS
+# Every signal pin stays where release 1.3 has it, so that the grade drops
+# into 1.3's place. The pin placer then has nothing left to place.
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/grade_pins.tcl
