@@ -1,212 +1,212 @@
 # Signal pins of release 1.3 (layout R7, commit f038651), written by scripts/pin_placement.py from its
-# routed DEF. Each pin keeps its layer, centre and size.
-place_pin -pin_name {core_clk} -layer Metal2 -location {2402.820 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {core_rst_n} -layer Metal4 -location {2428.860 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {ctl_clk} -layer Metal2 -location {2401.980 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {ctl_rst_n} -layer Metal4 -location {2431.380 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {gram_data[0]} -layer Metal3 -location {0.360 1627.680} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[10]} -layer Metal3 -location {0.360 1615.200} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[11]} -layer Metal3 -location {0.360 1614.240} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[12]} -layer Metal3 -location {0.360 1626.720} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[13]} -layer Metal3 -location {0.360 1528.800} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[14]} -layer Metal3 -location {0.360 1529.760} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[15]} -layer Metal3 -location {0.360 1548.960} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[16]} -layer Metal3 -location {0.360 1613.280} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[17]} -layer Metal3 -location {0.360 1551.840} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[18]} -layer Metal3 -location {0.360 1530.720} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[19]} -layer Metal3 -location {0.360 1532.640} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[1]} -layer Metal3 -location {0.360 1625.760} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[20]} -layer Metal3 -location {0.360 1624.800} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[21]} -layer Metal3 -location {0.360 1623.840} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[22]} -layer Metal3 -location {0.360 1622.880} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[23]} -layer Metal3 -location {0.360 1621.920} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[24]} -layer Metal3 -location {0.360 1562.400} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[25]} -layer Metal3 -location {0.360 1620.960} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[26]} -layer Metal3 -location {0.360 1620.000} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[27]} -layer Metal3 -location {0.360 1603.680} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[28]} -layer Metal3 -location {0.360 1550.880} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[29]} -layer Metal3 -location {0.360 1619.040} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[2]} -layer Metal3 -location {0.360 1531.680} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[30]} -layer Metal3 -location {0.360 1607.520} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[31]} -layer Metal3 -location {0.360 1618.080} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[3]} -layer Metal3 -location {0.360 1533.600} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[4]} -layer Metal3 -location {0.360 1537.440} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[5]} -layer Metal3 -location {0.360 1606.560} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[6]} -layer Metal3 -location {0.360 1617.120} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[7]} -layer Metal3 -location {0.360 1540.320} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[8]} -layer Metal3 -location {0.360 1616.160} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_data[9]} -layer Metal3 -location {0.360 1612.320} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_last} -layer Metal3 -location {0.360 1534.560} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_ready} -layer Metal3 -location {0.360 1535.520} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_slot[0]} -layer Metal3 -location {0.360 1536.480} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_slot[1]} -layer Metal3 -location {0.360 1538.400} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {gram_valid} -layer Metal3 -location {0.360 1539.360} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[0]} -layer Metal3 -location {0.360 842.400} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[10]} -layer Metal3 -location {0.360 843.360} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[11]} -layer Metal3 -location {0.360 857.760} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[12]} -layer Metal3 -location {0.360 844.320} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[13]} -layer Metal3 -location {0.360 845.280} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[14]} -layer Metal3 -location {0.360 854.880} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[15]} -layer Metal3 -location {0.360 846.240} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[16]} -layer Metal3 -location {0.360 847.200} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[17]} -layer Metal3 -location {0.360 848.160} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[18]} -layer Metal3 -location {0.360 933.600} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[19]} -layer Metal3 -location {0.360 849.120} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[1]} -layer Metal3 -location {0.360 850.080} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[20]} -layer Metal3 -location {0.360 851.040} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[21]} -layer Metal3 -location {0.360 914.400} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[22]} -layer Metal3 -location {0.360 885.600} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[23]} -layer Metal3 -location {0.360 852.000} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[24]} -layer Metal3 -location {0.360 899.040} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[25]} -layer Metal3 -location {0.360 895.200} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[26]} -layer Metal3 -location {0.360 852.960} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[27]} -layer Metal3 -location {0.360 856.800} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[28]} -layer Metal3 -location {0.360 853.920} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[29]} -layer Metal3 -location {0.360 866.400} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[2]} -layer Metal3 -location {0.360 855.840} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[30]} -layer Metal3 -location {0.360 918.240} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[31]} -layer Metal3 -location {0.360 868.320} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[3]} -layer Metal3 -location {0.360 858.720} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[4]} -layer Metal3 -location {0.360 908.640} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[5]} -layer Metal3 -location {0.360 859.680} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[6]} -layer Metal3 -location {0.360 860.640} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[7]} -layer Metal3 -location {0.360 941.280} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[8]} -layer Metal3 -location {0.360 869.280} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_data[9]} -layer Metal3 -location {0.360 926.880} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_last} -layer Metal3 -location {0.360 940.320} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_ready} -layer Metal3 -location {0.360 939.360} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_slot[0]} -layer Metal3 -location {0.360 938.400} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_slot[1]} -layer Metal3 -location {0.360 937.440} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {mf_valid} -layer Metal3 -location {0.360 936.480} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {reg_ack} -layer Metal4 -location {2401.980 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_addr[0]} -layer Metal4 -location {2402.820 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_addr[10]} -layer Metal2 -location {2386.020 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_addr[11]} -layer Metal4 -location {2386.020 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_addr[1]} -layer Metal4 -location {2406.180 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_addr[2]} -layer Metal2 -location {2386.860 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_addr[3]} -layer Metal4 -location {2386.860 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_addr[4]} -layer Metal2 -location {2395.260 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_addr[5]} -layer Metal4 -location {2395.260 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_addr[6]} -layer Metal2 -location {2396.940 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_addr[7]} -layer Metal2 -location {2398.620 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_addr[8]} -layer Metal2 -location {2408.700 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_addr[9]} -layer Metal2 -location {2414.580 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[0]} -layer Metal2 -location {2387.700 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[10]} -layer Metal2 -location {2419.620 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[11]} -layer Metal2 -location {2417.940 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[12]} -layer Metal2 -location {2401.140 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[13]} -layer Metal2 -location {2390.220 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[14]} -layer Metal2 -location {2404.500 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[15]} -layer Metal4 -location {2400.300 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[16]} -layer Metal2 -location {2413.740 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[17]} -layer Metal4 -location {2427.180 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[18]} -layer Metal2 -location {2431.380 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[19]} -layer Metal4 -location {2426.340 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[1]} -layer Metal4 -location {2387.700 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[20]} -layer Metal4 -location {2430.540 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[21]} -layer Metal2 -location {2430.540 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[22]} -layer Metal4 -location {2429.700 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[23]} -layer Metal2 -location {2429.700 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[24]} -layer Metal2 -location {2428.860 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[25]} -layer Metal4 -location {2428.020 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[26]} -layer Metal2 -location {2428.020 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[27]} -layer Metal2 -location {2425.500 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[28]} -layer Metal2 -location {2417.100 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[29]} -layer Metal2 -location {2427.180 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[2]} -layer Metal2 -location {2388.540 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[30]} -layer Metal2 -location {2426.340 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[31]} -layer Metal4 -location {2425.500 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[3]} -layer Metal4 -location {2388.540 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[4]} -layer Metal2 -location {2389.380 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[5]} -layer Metal4 -location {2389.380 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[6]} -layer Metal4 -location {2390.220 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[7]} -layer Metal4 -location {2401.140 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[8]} -layer Metal2 -location {2407.860 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_rdata[9]} -layer Metal2 -location {2403.660 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_req} -layer Metal2 -location {2411.220 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[0]} -layer Metal2 -location {2391.060 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[10]} -layer Metal4 -location {2391.060 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[11]} -layer Metal2 -location {2391.900 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[12]} -layer Metal4 -location {2391.900 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[13]} -layer Metal2 -location {2392.740 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[14]} -layer Metal4 -location {2392.740 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[15]} -layer Metal2 -location {2393.580 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[16]} -layer Metal4 -location {2408.700 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[17]} -layer Metal4 -location {2407.860 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[18]} -layer Metal2 -location {2409.540 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[19]} -layer Metal4 -location {2409.540 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[1]} -layer Metal4 -location {2393.580 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[20]} -layer Metal4 -location {2403.660 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[21]} -layer Metal2 -location {2410.380 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[22]} -layer Metal4 -location {2404.500 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[23]} -layer Metal2 -location {2405.340 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[24]} -layer Metal4 -location {2405.340 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[25]} -layer Metal2 -location {2406.180 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[26]} -layer Metal2 -location {2407.020 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[27]} -layer Metal4 -location {2407.020 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[28]} -layer Metal4 -location {2411.220 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[29]} -layer Metal4 -location {2410.380 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[2]} -layer Metal2 -location {2394.420 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[30]} -layer Metal2 -location {2412.060 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[31]} -layer Metal4 -location {2412.060 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[3]} -layer Metal4 -location {2394.420 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[4]} -layer Metal2 -location {2396.100 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[5]} -layer Metal4 -location {2396.100 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[6]} -layer Metal4 -location {2396.940 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[7]} -layer Metal2 -location {2397.780 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[8]} -layer Metal4 -location {2397.780 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_wdata[9]} -layer Metal4 -location {2398.620 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {reg_we} -layer Metal2 -location {2399.460 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {scan_en} -layer Metal2 -location {2400.300 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {scan_in[0]} -layer Metal2 -location {2412.900 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {scan_in[1]} -layer Metal2 -location {2421.300 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {scan_in[2]} -layer Metal2 -location {2422.140 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {scan_in[3]} -layer Metal4 -location {2422.980 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {scan_in[4]} -layer Metal2 -location {2423.820 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {scan_in[5]} -layer Metal4 -location {2423.820 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {scan_in[6]} -layer Metal2 -location {2424.660 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {scan_in[7]} -layer Metal4 -location {2424.660 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {scan_out[0]} -layer Metal4 -location {2414.580 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {scan_out[1]} -layer Metal2 -location {2416.260 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {scan_out[2]} -layer Metal4 -location {2417.100 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {scan_out[3]} -layer Metal4 -location {2419.620 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {scan_out[4]} -layer Metal2 -location {2420.460 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {scan_out[5]} -layer Metal4 -location {2421.300 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {scan_out[6]} -layer Metal2 -location {2422.980 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {scan_out[7]} -layer Metal4 -location {2422.140 0.360} -pin_size {0.200 0.720} -placed_status
-place_pin -pin_name {sym_data[0]} -layer Metal3 -location {2672.760 1060.320} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[10]} -layer Metal3 -location {2672.760 1059.360} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[11]} -layer Metal3 -location {2672.760 1058.400} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[12]} -layer Metal3 -location {2672.760 1057.440} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[13]} -layer Metal3 -location {2672.760 1056.480} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[14]} -layer Metal3 -location {2672.760 1055.520} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[15]} -layer Metal3 -location {2672.760 1054.560} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[16]} -layer Metal3 -location {2672.760 1053.600} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[17]} -layer Metal3 -location {2672.760 1052.640} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[18]} -layer Metal3 -location {2672.760 1051.680} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[19]} -layer Metal3 -location {2672.760 1050.720} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[1]} -layer Metal3 -location {2672.760 1049.760} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[20]} -layer Metal3 -location {2672.760 1048.800} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[21]} -layer Metal3 -location {2672.760 1047.840} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[22]} -layer Metal3 -location {2672.760 1046.880} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[23]} -layer Metal3 -location {2672.760 1045.920} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[24]} -layer Metal3 -location {2672.760 1044.960} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[25]} -layer Metal3 -location {2672.760 1044.000} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[26]} -layer Metal3 -location {2672.760 1043.040} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[27]} -layer Metal3 -location {2672.760 1042.080} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[28]} -layer Metal3 -location {2672.760 1041.120} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[29]} -layer Metal3 -location {2672.760 1040.160} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[2]} -layer Metal3 -location {2672.760 1039.200} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[30]} -layer Metal3 -location {2672.760 1038.240} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[31]} -layer Metal3 -location {2672.760 1037.280} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[3]} -layer Metal3 -location {2672.760 1036.320} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[4]} -layer Metal3 -location {2672.760 1035.360} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[5]} -layer Metal3 -location {2672.760 1034.400} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[6]} -layer Metal3 -location {2672.760 1033.440} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[7]} -layer Metal3 -location {2672.760 1032.480} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[8]} -layer Metal3 -location {2672.760 1031.520} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_data[9]} -layer Metal3 -location {2672.760 1030.560} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_last} -layer Metal3 -location {2672.760 1029.600} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_ready} -layer Metal3 -location {2672.760 1028.640} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {sym_valid} -layer Metal3 -location {2672.760 1027.680} -pin_size {0.720 0.200} -placed_status
-place_pin -pin_name {test_mode} -layer Metal4 -location {2399.460 0.360} -pin_size {0.200 0.720} -placed_status
+# routed DEF. Each pin keeps its layer, centre and size, and is fixed there.
+place_pin -pin_name {core_clk} -layer Metal2 -location {2402.820 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {core_rst_n} -layer Metal4 -location {2428.860 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {ctl_clk} -layer Metal2 -location {2401.980 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {ctl_rst_n} -layer Metal4 -location {2431.380 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {gram_data[0]} -layer Metal3 -location {0.360 1627.680} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[10]} -layer Metal3 -location {0.360 1615.200} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[11]} -layer Metal3 -location {0.360 1614.240} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[12]} -layer Metal3 -location {0.360 1626.720} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[13]} -layer Metal3 -location {0.360 1528.800} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[14]} -layer Metal3 -location {0.360 1529.760} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[15]} -layer Metal3 -location {0.360 1548.960} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[16]} -layer Metal3 -location {0.360 1613.280} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[17]} -layer Metal3 -location {0.360 1551.840} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[18]} -layer Metal3 -location {0.360 1530.720} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[19]} -layer Metal3 -location {0.360 1532.640} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[1]} -layer Metal3 -location {0.360 1625.760} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[20]} -layer Metal3 -location {0.360 1624.800} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[21]} -layer Metal3 -location {0.360 1623.840} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[22]} -layer Metal3 -location {0.360 1622.880} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[23]} -layer Metal3 -location {0.360 1621.920} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[24]} -layer Metal3 -location {0.360 1562.400} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[25]} -layer Metal3 -location {0.360 1620.960} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[26]} -layer Metal3 -location {0.360 1620.000} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[27]} -layer Metal3 -location {0.360 1603.680} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[28]} -layer Metal3 -location {0.360 1550.880} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[29]} -layer Metal3 -location {0.360 1619.040} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[2]} -layer Metal3 -location {0.360 1531.680} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[30]} -layer Metal3 -location {0.360 1607.520} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[31]} -layer Metal3 -location {0.360 1618.080} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[3]} -layer Metal3 -location {0.360 1533.600} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[4]} -layer Metal3 -location {0.360 1537.440} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[5]} -layer Metal3 -location {0.360 1606.560} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[6]} -layer Metal3 -location {0.360 1617.120} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[7]} -layer Metal3 -location {0.360 1540.320} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[8]} -layer Metal3 -location {0.360 1616.160} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_data[9]} -layer Metal3 -location {0.360 1612.320} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_last} -layer Metal3 -location {0.360 1534.560} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_ready} -layer Metal3 -location {0.360 1535.520} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_slot[0]} -layer Metal3 -location {0.360 1536.480} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_slot[1]} -layer Metal3 -location {0.360 1538.400} -pin_size {0.720 0.200}
+place_pin -pin_name {gram_valid} -layer Metal3 -location {0.360 1539.360} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[0]} -layer Metal3 -location {0.360 842.400} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[10]} -layer Metal3 -location {0.360 843.360} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[11]} -layer Metal3 -location {0.360 857.760} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[12]} -layer Metal3 -location {0.360 844.320} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[13]} -layer Metal3 -location {0.360 845.280} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[14]} -layer Metal3 -location {0.360 854.880} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[15]} -layer Metal3 -location {0.360 846.240} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[16]} -layer Metal3 -location {0.360 847.200} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[17]} -layer Metal3 -location {0.360 848.160} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[18]} -layer Metal3 -location {0.360 933.600} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[19]} -layer Metal3 -location {0.360 849.120} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[1]} -layer Metal3 -location {0.360 850.080} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[20]} -layer Metal3 -location {0.360 851.040} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[21]} -layer Metal3 -location {0.360 914.400} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[22]} -layer Metal3 -location {0.360 885.600} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[23]} -layer Metal3 -location {0.360 852.000} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[24]} -layer Metal3 -location {0.360 899.040} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[25]} -layer Metal3 -location {0.360 895.200} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[26]} -layer Metal3 -location {0.360 852.960} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[27]} -layer Metal3 -location {0.360 856.800} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[28]} -layer Metal3 -location {0.360 853.920} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[29]} -layer Metal3 -location {0.360 866.400} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[2]} -layer Metal3 -location {0.360 855.840} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[30]} -layer Metal3 -location {0.360 918.240} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[31]} -layer Metal3 -location {0.360 868.320} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[3]} -layer Metal3 -location {0.360 858.720} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[4]} -layer Metal3 -location {0.360 908.640} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[5]} -layer Metal3 -location {0.360 859.680} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[6]} -layer Metal3 -location {0.360 860.640} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[7]} -layer Metal3 -location {0.360 941.280} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[8]} -layer Metal3 -location {0.360 869.280} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_data[9]} -layer Metal3 -location {0.360 926.880} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_last} -layer Metal3 -location {0.360 940.320} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_ready} -layer Metal3 -location {0.360 939.360} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_slot[0]} -layer Metal3 -location {0.360 938.400} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_slot[1]} -layer Metal3 -location {0.360 937.440} -pin_size {0.720 0.200}
+place_pin -pin_name {mf_valid} -layer Metal3 -location {0.360 936.480} -pin_size {0.720 0.200}
+place_pin -pin_name {reg_ack} -layer Metal4 -location {2401.980 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_addr[0]} -layer Metal4 -location {2402.820 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_addr[10]} -layer Metal2 -location {2386.020 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_addr[11]} -layer Metal4 -location {2386.020 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_addr[1]} -layer Metal4 -location {2406.180 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_addr[2]} -layer Metal2 -location {2386.860 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_addr[3]} -layer Metal4 -location {2386.860 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_addr[4]} -layer Metal2 -location {2395.260 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_addr[5]} -layer Metal4 -location {2395.260 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_addr[6]} -layer Metal2 -location {2396.940 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_addr[7]} -layer Metal2 -location {2398.620 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_addr[8]} -layer Metal2 -location {2408.700 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_addr[9]} -layer Metal2 -location {2414.580 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[0]} -layer Metal2 -location {2387.700 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[10]} -layer Metal2 -location {2419.620 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[11]} -layer Metal2 -location {2417.940 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[12]} -layer Metal2 -location {2401.140 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[13]} -layer Metal2 -location {2390.220 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[14]} -layer Metal2 -location {2404.500 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[15]} -layer Metal4 -location {2400.300 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[16]} -layer Metal2 -location {2413.740 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[17]} -layer Metal4 -location {2427.180 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[18]} -layer Metal2 -location {2431.380 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[19]} -layer Metal4 -location {2426.340 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[1]} -layer Metal4 -location {2387.700 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[20]} -layer Metal4 -location {2430.540 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[21]} -layer Metal2 -location {2430.540 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[22]} -layer Metal4 -location {2429.700 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[23]} -layer Metal2 -location {2429.700 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[24]} -layer Metal2 -location {2428.860 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[25]} -layer Metal4 -location {2428.020 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[26]} -layer Metal2 -location {2428.020 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[27]} -layer Metal2 -location {2425.500 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[28]} -layer Metal2 -location {2417.100 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[29]} -layer Metal2 -location {2427.180 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[2]} -layer Metal2 -location {2388.540 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[30]} -layer Metal2 -location {2426.340 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[31]} -layer Metal4 -location {2425.500 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[3]} -layer Metal4 -location {2388.540 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[4]} -layer Metal2 -location {2389.380 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[5]} -layer Metal4 -location {2389.380 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[6]} -layer Metal4 -location {2390.220 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[7]} -layer Metal4 -location {2401.140 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[8]} -layer Metal2 -location {2407.860 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_rdata[9]} -layer Metal2 -location {2403.660 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_req} -layer Metal2 -location {2411.220 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[0]} -layer Metal2 -location {2391.060 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[10]} -layer Metal4 -location {2391.060 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[11]} -layer Metal2 -location {2391.900 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[12]} -layer Metal4 -location {2391.900 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[13]} -layer Metal2 -location {2392.740 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[14]} -layer Metal4 -location {2392.740 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[15]} -layer Metal2 -location {2393.580 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[16]} -layer Metal4 -location {2408.700 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[17]} -layer Metal4 -location {2407.860 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[18]} -layer Metal2 -location {2409.540 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[19]} -layer Metal4 -location {2409.540 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[1]} -layer Metal4 -location {2393.580 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[20]} -layer Metal4 -location {2403.660 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[21]} -layer Metal2 -location {2410.380 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[22]} -layer Metal4 -location {2404.500 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[23]} -layer Metal2 -location {2405.340 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[24]} -layer Metal4 -location {2405.340 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[25]} -layer Metal2 -location {2406.180 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[26]} -layer Metal2 -location {2407.020 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[27]} -layer Metal4 -location {2407.020 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[28]} -layer Metal4 -location {2411.220 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[29]} -layer Metal4 -location {2410.380 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[2]} -layer Metal2 -location {2394.420 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[30]} -layer Metal2 -location {2412.060 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[31]} -layer Metal4 -location {2412.060 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[3]} -layer Metal4 -location {2394.420 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[4]} -layer Metal2 -location {2396.100 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[5]} -layer Metal4 -location {2396.100 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[6]} -layer Metal4 -location {2396.940 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[7]} -layer Metal2 -location {2397.780 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[8]} -layer Metal4 -location {2397.780 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_wdata[9]} -layer Metal4 -location {2398.620 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {reg_we} -layer Metal2 -location {2399.460 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {scan_en} -layer Metal2 -location {2400.300 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {scan_in[0]} -layer Metal2 -location {2412.900 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {scan_in[1]} -layer Metal2 -location {2421.300 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {scan_in[2]} -layer Metal2 -location {2422.140 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {scan_in[3]} -layer Metal4 -location {2422.980 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {scan_in[4]} -layer Metal2 -location {2423.820 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {scan_in[5]} -layer Metal4 -location {2423.820 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {scan_in[6]} -layer Metal2 -location {2424.660 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {scan_in[7]} -layer Metal4 -location {2424.660 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {scan_out[0]} -layer Metal4 -location {2414.580 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {scan_out[1]} -layer Metal2 -location {2416.260 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {scan_out[2]} -layer Metal4 -location {2417.100 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {scan_out[3]} -layer Metal4 -location {2419.620 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {scan_out[4]} -layer Metal2 -location {2420.460 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {scan_out[5]} -layer Metal4 -location {2421.300 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {scan_out[6]} -layer Metal2 -location {2422.980 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {scan_out[7]} -layer Metal4 -location {2422.140 0.360} -pin_size {0.200 0.720}
+place_pin -pin_name {sym_data[0]} -layer Metal3 -location {2672.760 1060.320} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[10]} -layer Metal3 -location {2672.760 1059.360} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[11]} -layer Metal3 -location {2672.760 1058.400} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[12]} -layer Metal3 -location {2672.760 1057.440} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[13]} -layer Metal3 -location {2672.760 1056.480} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[14]} -layer Metal3 -location {2672.760 1055.520} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[15]} -layer Metal3 -location {2672.760 1054.560} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[16]} -layer Metal3 -location {2672.760 1053.600} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[17]} -layer Metal3 -location {2672.760 1052.640} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[18]} -layer Metal3 -location {2672.760 1051.680} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[19]} -layer Metal3 -location {2672.760 1050.720} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[1]} -layer Metal3 -location {2672.760 1049.760} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[20]} -layer Metal3 -location {2672.760 1048.800} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[21]} -layer Metal3 -location {2672.760 1047.840} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[22]} -layer Metal3 -location {2672.760 1046.880} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[23]} -layer Metal3 -location {2672.760 1045.920} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[24]} -layer Metal3 -location {2672.760 1044.960} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[25]} -layer Metal3 -location {2672.760 1044.000} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[26]} -layer Metal3 -location {2672.760 1043.040} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[27]} -layer Metal3 -location {2672.760 1042.080} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[28]} -layer Metal3 -location {2672.760 1041.120} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[29]} -layer Metal3 -location {2672.760 1040.160} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[2]} -layer Metal3 -location {2672.760 1039.200} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[30]} -layer Metal3 -location {2672.760 1038.240} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[31]} -layer Metal3 -location {2672.760 1037.280} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[3]} -layer Metal3 -location {2672.760 1036.320} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[4]} -layer Metal3 -location {2672.760 1035.360} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[5]} -layer Metal3 -location {2672.760 1034.400} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[6]} -layer Metal3 -location {2672.760 1033.440} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[7]} -layer Metal3 -location {2672.760 1032.480} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[8]} -layer Metal3 -location {2672.760 1031.520} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_data[9]} -layer Metal3 -location {2672.760 1030.560} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_last} -layer Metal3 -location {2672.760 1029.600} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_ready} -layer Metal3 -location {2672.760 1028.640} -pin_size {0.720 0.200}
+place_pin -pin_name {sym_valid} -layer Metal3 -location {2672.760 1027.680} -pin_size {0.720 0.200}
+place_pin -pin_name {test_mode} -layer Metal4 -location {2399.460 0.360} -pin_size {0.200 0.720}

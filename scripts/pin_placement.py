@@ -84,12 +84,12 @@ def main():
         sys.exit(f"pin_placement: {args.def_path}: no signal pins")
     with open(args.out, "w") as out:
         out.write(f"# Signal pins of {args.source}, written by scripts/pin_placement.py from its\n")
-        out.write("# routed DEF. Each pin keeps its layer, centre and size.\n")
+        out.write("# routed DEF. Each pin keeps its layer, centre and size, and is fixed there.\n")
         for pin in sorted(pins, key=lambda pin: pin["name"]):
             x, y = pin["centre"]
             width, height = pin["size"]
             out.write(f"place_pin -pin_name {{{pin['name']}}} -layer {pin['layer']} -location {{{x:.3f} {y:.3f}}} "
-                      f"-pin_size {{{width:.3f} {height:.3f}}} -placed_status\n")
+                      f"-pin_size {{{width:.3f} {height:.3f}}}\n")
     print(f"pin_placement: {len(pins)} pins written to {args.out}")
 
 

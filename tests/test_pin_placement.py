@@ -18,8 +18,8 @@ def test_signal_pins_written(tmp_path):
     assert result.returncode == 0, result.stderr
     lines = [line for line in out.read_text().splitlines() if not line.startswith("#")]
     assert lines == [
-        "place_pin -pin_name {clk} -layer Metal2 -location {60.100 0.360} -pin_size {0.200 0.720} -placed_status",
-        "place_pin -pin_name {data_in[0]} -layer Metal3 -location {0.360 40.000} -pin_size {0.720 0.200} -placed_status",
+        "place_pin -pin_name {clk} -layer Metal2 -location {60.100 0.360} -pin_size {0.200 0.720}",
+        "place_pin -pin_name {data_in[0]} -layer Metal3 -location {0.360 40.000} -pin_size {0.720 0.200}",
     ]
 
 
