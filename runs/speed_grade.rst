@@ -101,6 +101,45 @@ was at 119% of what detailed routing can fill, 0.3% of the die above
 before the ECO stage is the flow's global-route estimate against the
 routed wires, as in R7; the ECO stage repairs it with hold buffers.
 
+Pins of release 1.3: R8c and R8d
+--------------------------------
+
+The first S8 built R8b again from a clean checkout (the same DEF, md5
+e7fddbac) and its views. Its abstract against release 1.3's failed the
+drop-in comparison on 210 pins::
+
+    DIFF pin core_clk: Metal2 2387.600 0.000 2387.800 0.720, reference 2402.720 0.000 2402.920 0.720, moved by -15.120 +0.000 um
+    DIFF pin ctl_rst_n: Metal2 2397.680 0.000 2397.880 0.720, reference Metal4 2431.280 0.000 2431.480 0.720
+    DIFF pin mf_data[0]: Metal3 0.000 941.180 0.720 941.380, reference 0.000 842.300 0.720 842.500, moved by +0.000 +98.880 um
+    compare_lef: FAIL, 210 differences in SIZE, ORIGIN, pins and OBS
+
+The floorplan gives each group of pins its region on its edge, and the pin
+placer chooses the slots within it from the placement, so a new netlist
+gets new slots. We stopped that S8 and made the pins part of the grade's
+floorplan: ``flow/grade_pins.tcl``, written by ``scripts/pin_placement.py``
+from R7's routed DEF, places every signal pin with its layer, centre and
+size before placement. In R8c the pins were marked placed, and the pin
+placer of the placement stage moved them again within their regions; in
+R8d they are fixed, and the pins written back from R8d's DEF equal the
+file. The outline, the keep-out and the grid were already 1.3's.
+
+=======================================  ==========  ==========
+Step (flow figures)                      R8c         R8d
+=======================================  ==========  ==========
+setup after the tree and its repair      +0.24 ns    +0.42 ns
+setup after routing, before the ECO      +0.406 ns   +0.524 ns
+hold after routing, before the ECO       -0.502 ns   -0.221 ns
+nets routed again by the ECO stage       13,051      17,473
+setup after the ECO stage                +0.383 ns   +0.606 ns
+hold after the ECO stage                 +0.061 ns   +0.078 ns
+router violations                        0           0
+worst hold at a west input (fast, flow)  n/a         +0.17 ns
+=======================================  ==========  ==========
+
+R8d's global routing passed through 3 overflowed edges in its last pass
+and ended with none (tightest area at 1,045.8, 1,083.6 um, 114%, 0.3% of
+the die above 100%). R8d is commit 30ba46c, the layout of S8.
+
 The sign-off runs of R8a and of R7e after the fold (S7b, first attempt)
 were started side by side, and a third run, the first S8, joined them.
 The three together ran the machine out of memory: the kernel stopped the
