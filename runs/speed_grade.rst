@@ -104,8 +104,8 @@ routed wires, as in R7; the ECO stage repairs it with hold buffers.
 Pins of release 1.3: R8c and R8d
 --------------------------------
 
-The first S8 built R8b again from a clean checkout (the same DEF, md5
-e7fddbac) and its views. Its abstract against release 1.3's failed the
+The second attempt at S8 (S8b, commit b5e791d) built R8b again from a
+clean checkout (the same DEF, md5 e7fddbac) and its views. Its abstract against release 1.3's failed the
 drop-in comparison on 210 pins::
 
     DIFF pin core_clk: Metal2 2387.600 0.000 2387.800 0.720, reference 2402.720 0.000 2402.920 0.720, moved by -15.120 +0.000 um
@@ -115,7 +115,7 @@ drop-in comparison on 210 pins::
 
 The floorplan gives each group of pins its region on its edge, and the pin
 placer chooses the slots within it from the placement, so a new netlist
-gets new slots. We stopped that S8 and made the pins part of the grade's
+gets new slots. We stopped S8b and made the pins part of the grade's
 floorplan: ``flow/grade_pins.tcl``, written by ``scripts/pin_placement.py``
 from R7's routed DEF, places every signal pin with its layer, centre and
 size before placement. In R8c the pins were marked placed, and the pin
@@ -141,7 +141,8 @@ and ended with none (tightest area at 1,045.8, 1,083.6 um, 114%, 0.3% of
 the die above 100%). R8d is commit 30ba46c, the layout of S8.
 
 The sign-off runs of R8a and of R7e after the fold (S7b, first attempt)
-were started side by side, and a third run, the first S8, joined them.
+were started side by side, and a third run, the first attempt at S8
+(S8a, commit 7d201db), joined them.
 The three together ran the machine out of memory: the kernel stopped the
 three sign-off processes while their drawing checks ran. Before that, R8a
 had passed 19 checks, among them slack (39 of 39 items at 8.680 ns),
