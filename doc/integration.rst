@@ -31,8 +31,8 @@ down between them.
 Pins
 ====
 
-Positions are pin centres in die coordinates, on layout R7 (the same as on
-R5). Every input is modelled as driven by ``sg13g2_buf_2`` and every clock by
+Positions are pin centres in die coordinates, on layout R7, which R7e and
+the grade's R8 keep (``flow/grade_pins.tcl`` lists every pin). Every input is modelled as driven by ``sg13g2_buf_2`` and every clock by
 ``sg13g2_buf_8``. An external delay is the part of the period that the
 neighbour takes, counted from the registers' mean clock arrival. Minimum
 external delays are zero, so hold is checked at the port. Sign-off holds
@@ -64,7 +64,7 @@ every external delay to at least 40% of its period.
      - despreader, abutting
    * - ``sym_*`` (35)
      - east, Metal3
-     - y 961.44 to 1,060.32
+     - y 1,027.68 to 1,060.32
      - ``core_clk``
      - 50%, 4.630 ns
      - 30 fF
@@ -78,21 +78,21 @@ every external delay to at least 40% of its period.
      - register master
    * - ``scan_in``, ``scan_out`` (16)
      - south, Metal2 and Metal4
-     - x 2,391.06 to 2,407.86
+     - x 2,412.90 to 2,424.66
      - chain clock, 40 ns in shift
      - 40%, 16 ns
      - 20 fF
      - test access
    * - ``core_clk``, ``ctl_clk``
-     - south, Metal4 and Metal2
-     - x 2,387.70 and 2,420.46
+     - south, Metal2
+     - x 2,402.82 and 2,401.98
      -
      -
      -
      - clock generation
    * - ``core_rst_n``, ``ctl_rst_n``, ``scan_en``, ``test_mode``
-     - south, Metal2 and Metal4
-     - x 2,386.86 to 2,397.78
+     - south, Metal4, Metal4, Metal2, Metal4
+     - x 2,428.86, 2,431.38, 2,400.30, 2,399.46
      - see Resets
      -
      -
