@@ -593,3 +593,31 @@ ECO result::
 
 Its figures equal S7's, so the record check passed on all 21 figures. It
 took about 60 minutes with the layout.
+
+S7b: release 1.3 after the fold
+-------------------------------
+
+Release 1.4 folds the 1.3 patches into ``rtl/`` and ``tb/`` and makes the
+1.2 sources from ``eco/release_1_2.patch``. S7b rebuilt release 1.3 from a
+clean checkout of 3f3739f with an empty build folder (``make rebuild-1.3
+RELEASE=1.3``), which checks both routed DEFs against the signed-off
+ones::
+
+    cd build/flow && md5sum -c eco/layouts.md5
+    6_final.def: OK
+    eco/6_final.def: OK
+
+and then ran ``signoff run signoff/seedeater_eco.toml`` on that build,
+whose modes now read the period-driven constraints with
+``CORE_PERIOD_NS = 9.259``::
+
+    PASS  frozen       4 of 4 items passed, 932 s
+    PASS  slack        39 of 39 items passed, 1523 s
+    PASS  rtl          7 of 7 items passed, 4722 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS seedeater_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures equal S7's (setup +0.472 ns, hold +0.028 ns, 83.69 mW, VDD
+0.0735%), so release 1.3 stays signed off. A first attempt ran beside two
+other sign-off runs and was stopped with them when the machine ran out of
+memory (``runs/speed_grade.rst``); this one ran with four jobs.
