@@ -194,6 +194,15 @@ pnr-check-sdc-period:
 	done
 .PHONY: pnr-check-sdc-period
 
+# HOLD AT THE WEST INPUTS
+pnr-input-hold:
+	cd $(LAYOUT_RESULTS) && RESULTS_DIR=. PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
+	    $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_DIR)/flow/input_hold.tcl \
+	    > $(FLOW_BUILD)/input_hold.log 2>&1 || { tail -20 $(FLOW_BUILD)/input_hold.log; exit 1; }
+	grep "^input hold: " $(FLOW_BUILD)/input_hold.log | grep -c "ns" | grep -qx 2 || { tail -20 $(FLOW_BUILD)/input_hold.log; exit 1; }
+	grep "^input hold: " $(FLOW_BUILD)/input_hold.log
+.PHONY: pnr-input-hold
+
 # HAND-OFF VIEWS
 # Each corner's parasitics, timing model and (at the slow corner) abstract are
 # written in a laypnr session of its own, since with both corners loaded the
