@@ -105,6 +105,11 @@ clock-report: $(ROUTED_LAYOUT)
 path-report:
 	$(MAKE) --no-print-directory pnr-path-report
 
+# Hold from the Gram and matched-filter inputs, on the sign-off run's fast parasitics.
+input-hold:
+	$(MAKE) --no-print-directory pnr-input-hold
+.PHONY: input-hold
+
 # Near and failing endpoints by path class, on the sign-off run's slow parasitics.
 slack-classes:
 	$(MAKE) --no-print-directory pnr-slack-classes
