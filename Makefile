@@ -41,6 +41,7 @@ LAYOUT_RESULTS ?= $(ECO_RESULTS)
 SIGNOFF_CONFIG ?= signoff/seedeater_eco.toml
 EARLY_CONFIG = signoff/seedeater.toml
 ROUTED_LAYOUT = eco
+VIEW_WAIVERS = flow/view_waivers.tsv
 ROUTED_CHECKS = $(LAYOUT_CHECKS),frozen
 EQ_BUILD ?= $(PROJECT_DIR)/build/eq
 else ifeq ($(RELEASE),1.4)
@@ -55,6 +56,7 @@ FLOW_FLOORPLAN_FILES = flow/grade_pins.tcl
 SIGNOFF_CONFIG ?= signoff/seedeater_grade.toml
 EARLY_CONFIG = $(SIGNOFF_CONFIG)
 ROUTED_LAYOUT = layout
+VIEW_WAIVERS =
 ROUTED_CHECKS = $(LAYOUT_CHECKS)
 RELEASE_CHECKS = views-1.3 check-drop-in
 EQ_BUILD ?= $(FLOW_BUILD)/eq
@@ -145,11 +147,13 @@ check-floorplan:
 	    --config flow/config.mk --lef $(STDCELL_LEF) $(SRAM_LEFS)
 
 # The hand-off views against the routed layout, with a doctored abstract
-# and model that must be caught.
+# and model that must be caught. Release 1.3 waives its sym_ready hold
+# arcs (flow/view_waivers.tsv); the grade's model and layout agree there,
+# and a waiver that no longer matches fails the check.
 check-views:
 	python3 scripts/check_views.py --views $(FLOW_BUILD)/views --def $(LAYOUT_DEF) \
 	    --plan $(FLOW_BUILD)/floorplan/floorplan.json --sdc $(FUNC_SDC) \
-	    --work $(FLOW_BUILD)/check_views --waivers flow/view_waivers.tsv --selftest
+	    --work $(FLOW_BUILD)/check_views $(addprefix --waivers ,$(VIEW_WAIVERS)) --selftest
 .PHONY: check-views
 
 # The floorplan check on the placed design.
