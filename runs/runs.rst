@@ -29,6 +29,10 @@ R5   521f088  4      GDS         +0.536  0.00    +0.026      0            0     
 R6   ae537bc  4      GDS         +0.304  0.00    +0.061      3 edges (a)  0           1.906 (133,757 cells with SRAMs)
 R7   ae537bc  4      GDS         +0.472  0.00    +0.028      1 edge (a)   0           1.906
 R7e  684f35d  4      ECO on R7   +0.472  0.00    +0.028      0 (c)        0           1.907 (133,819 cells, patched)
+R8a  3f3739f  4      GDS (d)     +0.557  0.00    +0.079      0 (a)        0           1.915 (135,357 cells with SRAMs)
+R8b  a756cae  4      GDS (d)     +0.645  0.00    +0.071      0 (a)        0           1.915
+R8c  a37923e  4      GDS (d)     +0.383  0.00    +0.061      0 (a)        0           1.915
+R8   30ba46c  4      GDS         +0.483  0.00    +0.078      0 (a)        0           1.915 (135,347 cells with SRAMs)
 ===  =======  =====  ==========  ======  ======  ==========  ===========  ==========  ================================
 
 R0 is the first run of the project's own clock tree, SRAM lead, routing and
@@ -64,6 +68,15 @@ moved (c: the ECO's incremental global route of the changed nets). Its
 area is that of the 1.2 synthesis netlist with the ECO's cones, which
 sign-off compares the layout with (``eco_1_3.rst``).
 
+R8a to R8 are the 115.2 MHz grade (release 1.4): the 1.3 RTL synthesized
+afresh at 8.680 ns, with 1.3's floorplan and flow and the grade's
+constraints. Its rows are at 8.680 ns and 0.278 ns of setup uncertainty.
+R8b adds 80 ps of hold repair at the west inputs, R8c places 1.3's pins,
+and R8 (built as R8d) fixes them; R8 is the layout of S8 and S8c. (d) The
+flow's own figures after its routed ECO stage, at its extraction: the
+sign-off run of R8a was stopped by the machine running out of memory
+after its slack check had passed, and R8b and R8c were not signed off.
+
 Records: ``grid_and_feed.rst`` (R2 to R4), ``synthesis_counts.rst`` (cell counts and the lane count),
 ``placement.rst`` (P1 to P5 and the early sign-off run), ``route_trial.rst``
 (T1 and T2, the stock clock tree and routing on P5), ``signoff_runs.rst``
@@ -71,4 +84,5 @@ Records: ``grid_and_feed.rst`` (R2 to R4), ``synthesis_counts.rst`` (cell counts
 against the flow at global route), ``rtl_equivalence.rst`` (the rtl check
 without the retimed entry and the 1.0 to 1.1 and 1.1 to 1.2 proofs),
 ``gating_estimate.rst`` and ``clock_gating.rst`` (release 1.2),
-``eco_1_3.rst`` and ``status_reset_bench.rst`` (release 1.3).
+``eco_1_3.rst`` and ``status_reset_bench.rst`` (release 1.3),
+``speed_grade.rst`` (release 1.4).
