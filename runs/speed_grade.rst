@@ -148,3 +148,65 @@ three sign-off processes while their drawing checks ran. Before that, R8a
 had passed 19 checks, among them slack (39 of 39 items at 8.680 ns),
 electrical, clocks, sdc, constrained and power. From then on one full
 sign-off run at a time, with any other run marked first to be stopped.
+
+Sign-off of R8
+--------------
+
+S8 ran ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+30ba46c with an empty build folder. It rebuilt R8 with R8d's DEF and ended::
+
+    PASS  slack        39 of 39 items passed, 711 s
+    PASS  rtl          7 of 7 items passed, 3266 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS seedeater_grade: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's scripts then stopped at the views check::
+
+    fast: 384 arcs, worst sym_last clock to output max at core_clk, +2.4 ps against 19.5 allowed; largest difference 2.4 ps
+    FAIL fast: sym_ready hold min at core_clk: model 614.0 ps, layout 614.1 ps, -0.1 ps, outside the waiver's 0 to +30.0 ps
+
+Release 1.3's views carry a waiver for the ``sym_ready`` hold arc, where
+the model asked for 26 to 54 ps more hold than the layout. In R8 the model
+and the layout agree on that arc to 0.2 ps, so the waiver no longer
+matches and the check fails on it, as it should. The grade's views check
+now runs without the waiver (ebf5a31), and passed on S8's build with all
+384 arcs inside their limits. S8c is the full run again on ebf5a31.
+
+Release 1.3 against the grade
+-----------------------------
+
+=====================================  ====================  ====================
+Figure                                 1.3, R7e (S7)         1.4, R8 (S8)
+=====================================  ====================  ====================
+core period                            9.259 ns              8.680 ns
+setup, func, slow                      +0.472 ns             +0.483 ns
+setup, shift, slow                     +2.232 ns             +2.929 ns
+hold, fast                             +0.028 ns             +0.078 ns
+hold from the west inputs, fast        +0.028 ns             +0.150 ns
+stage slack, ep01 to ep06              0.472 to 0.978 ns     0.483 to 1.067 ns
+core_clk arrival, slow (min to max)    2.156 to 2.345 ns     2.102 to 2.376 ns
+port registers from the mean, slow     79 ps                 88 ps
+SRAM clock lead                        0.58 to 0.98 ns       0.68 to 1.07 ns
+synthesized cells                      133,819 (patched)     135,347
+utilization of the frozen core         58.67%                58.91%
+power on the workload                  83.69 mW at 108 MHz   89.40 mW at 115.2 MHz
+clock network power                    16.30 mW              17.58 mW
+workload length                        1,567,745 ns          1,470,035 ns
+IR drop, VDD and VSS                   0.074%, 0.060%        0.046%, 0.065%
+views check                            383 of 384, 1 waived  384 of 384
+=====================================  ====================  ====================
+
+The workload spans about 169,300 core cycles in both runs, and its energy
+is nearly the same (131.2 uJ in 1.3, 131.4 uJ in the grade), so power rises
+with the clock, 6.8% for 6.7% more frequency. The hold at the west inputs comes from the flow's extra 80 ps
+(``make input-hold`` on S8's build)::
+
+    input hold: worst from the west inputs 0.1499 ns at u_mf_input.in_data[5]$_DFF_P_/D
+    input hold: worst of the block 0.0787 ns
+
+No register's clock was moved by hand. The read registers that sit
+between the SRAM read and the lanes have +0.698 ns on the read side
+(ep01) and +0.483 ns on the lane side (ep02), both inside the window, so
+neither the SRAM lead nor a branch needed to change. The worst setup path
+now runs from the sequencer's ``s3_bank`` into a lane's ``ep02_`` register
+(launch 2.535 ns, capture 2.367 ns, 7.50 ns of data in 40 cells).
