@@ -621,3 +621,23 @@ Its figures equal S7's (setup +0.472 ns, hold +0.028 ns, 83.69 mW, VDD
 0.0735%), so release 1.3 stays signed off. A first attempt ran beside two
 other sign-off runs and was stopped with them when the machine ran out of
 memory (``runs/speed_grade.rst``); this one ran with four jobs.
+
+S8a to S8: the 115.2 MHz grade
+------------------------------
+
+The grade's full runs are ``make signoff SIGNOFF_ARGS=--record`` from a
+clean checkout with an empty build folder, judged by
+``signoff/seedeater_grade.toml`` (``runs/speed_grade.rst``).
+
+- S8a (7d201db) ran beside the sign-off runs of R8a and of S7b's first
+  attempt; the kernel stopped all three sign-off processes when the
+  machine ran out of memory, while their drawing checks ran.
+- S8b (b5e791d) rebuilt R8b and its views. Its abstract failed the drop-in
+  comparison with release 1.3's on 210 pins, which the pin placer had put
+  in other slots of their regions, and we stopped it there.
+- S8 (30ba46c), with 1.3's pins fixed, ended SIGNOFF PASS with 29 checks
+  and nothing pending, and its scripts passed up to the views check,
+  which failed on release 1.3's ``sym_ready`` waiver: R8's model and
+  layout agree on that arc, so the waiver no longer matched. The
+  remaining scripts, run on S8's build with the waiver left out, passed
+  (views check 384 of 384 arcs, model check, picture, path report).
