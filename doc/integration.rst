@@ -9,7 +9,8 @@ Figures marked layout R7 were measured on the routed layout of that name
 (release 1.2) with the views and reports built from it. Release 1.3 is
 layout R7e, R7 with a functional ECO that moved no cell. Its pins, outline,
 grid and timing views are R7's to within the figures given under Release
-1.3 below.
+1.3 below. Release 1.4, the 115.2 MHz grade, is layout R8 in the same
+outline and pins, with the differences given under Release 1.4.
 
 
 Outline and keep-out
@@ -448,6 +449,52 @@ rebuilt from R7e and pass the views check with the same waived
 Software that clears ``STATUS`` by writing 0x1F should write 0x3F from 1.3
 on. A 1.2 driver that masks ``STATUS`` to its five bits keeps working, but it
 does not learn of events that a core reset cleared.
+
+
+Release 1.4
+===========
+
+Release 1.4 is the 115.2 MHz grade of release 1.3: the same RTL, function
+and ``ID`` (0x5EED0101), built afresh as layout R8 at 8.680 ns. It takes
+1.3's place with no change to the chip's floorplan. The outline, every pin
+with its layer and centre, the keep-out and the TopMetal1 straps are
+1.3's, and the grade's abstract equals 1.3's in all of them (``make
+check-drop-in``). What differs is timing and power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.3
+     - 1.4
+   * - ``core_clk`` period in ``func``
+     - 9.259 ns (108 MHz)
+     - 8.680 ns (115.2 MHz)
+   * - west external delay (40%)
+     - 3.704 ns
+     - 3.472 ns
+   * - east external delay (50%)
+     - 4.630 ns
+     - 4.340 ns
+   * - crossing and reset-pin bound, both modes
+     - 9.259 ns
+     - 8.680 ns
+   * - latest register, ``max_clock_tree_path`` at zero slew, slow and fast
+     - ``core_clk`` 2.398 and 0.930 ns, ``ctl_clk`` 0.393 and 0.168 ns
+     - ``core_clk`` 2.374 and 0.953 ns, ``ctl_clk`` 0.504 and 0.211 ns
+   * - power on the workload (typical corner)
+     - 83.7 mW
+     - 89.4 mW
+   * - ``sym_ready`` hold arc
+     - waived in the views check
+     - within the check's limit
+
+The register port, the control clock and the scan shift are unchanged.
+The hand-off SDC of the grade sets ``CORE_PERIOD_NS`` to 8.680 in its first
+line and then derives every period-dependent figure from it; the chip
+reads it as it is. The minimum reset length stays 208.3 ns. Software
+cannot tell the grade from 1.3 by ``ID``, since the two are the same
+function.
 
 
 Other requirements on the chip
