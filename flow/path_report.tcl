@@ -2,16 +2,8 @@
 # One session at the slow corner in the func mode, on the routed layout with
 # the sign-off run's slow-corner SPEF. ENDPOINTS names a file with one
 # register data pin a line, as the balance script lists them.
-set results $::env(RESULTS_DIR)
-set platform $::env(PLATFORM_DIR)
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach sram {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist} {
-    read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
-}
-read_db $results/6_final.odb
-set ::clock_tree_built 1
+set corner slow
+source [file join [file dirname [info script]] load_layout.tcl]
 set ::SDC_MODE func
 source $::env(FUNC_SDC)
 read_spef $::env(SPEF)

@@ -3,16 +3,8 @@
 # a slow-corner SPEF, under the constraints and period of the environment.
 # Every core_clk endpoint below SLACK_LIMIT is listed with its worst path's
 # start point, for scripts/slack_classes.py to sort by class.
-set results $::env(RESULTS_DIR)
-set platform $::env(PLATFORM_DIR)
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach sram {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist} {
-    read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
-}
-read_db $results/6_final.odb
-set ::clock_tree_built 1
+set corner slow
+source [file join [file dirname [info script]] load_layout.tcl]
 set ::SDC_MODE func
 source $::env(FUNC_SDC)
 read_spef $::env(SPEF)
