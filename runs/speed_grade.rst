@@ -210,3 +210,27 @@ between the SRAM read and the lanes have +0.698 ns on the read side
 neither the SRAM lead nor a branch needed to change. The worst setup path
 now runs from the sequencer's ``s3_bank`` into a lane's ``ep02_`` register
 (launch 2.535 ns, capture 2.367 ns, 7.50 ns of data in 40 cells).
+
+The classes of the estimate on R8, at the same period on S8's slow-corner
+SPEF (``make slack-classes SLACK_LIMIT=1.0``)::
+
+    worst slack max 0.4817
+    tns max 0.0000
+
+===========================  ==========  ========  ==========  ========
+Class                        R7e failing R7e worst R8 failing  R8 worst
+===========================  ==========  ========  ==========  ========
+ep01 SRAM read               0           +0.081    0           +0.687
+ep02 bank queue to lanes     9           -0.108    0           +0.568
+broadcast registers          16          -0.085    0           +0.554
+sequencer to lanes           5           -0.042    0           +0.482
+sequencer word map           4           -0.026    0           +0.497
+back-substitution loop       1           -0.022    0           +0.566
+reciprocal                   1           -0.023    0           +0.520
+lane stages                  0           +0.103    0           +0.651
+===========================  ==========  ========  ==========  ========
+
+Every class that failed on R7e gained 0.5 to 0.7 ns in a layout repaired
+at the grade's period, as the plan expected, and the SRAM read gained
+with them, since the tree and the read registers were built for
+8.680 ns as well.
