@@ -37,3 +37,22 @@ seedeater_eco,synth_cells,133819
 seedeater_eco,timed_endpoints,70138
 seedeater_eco,timeslot_cycles_at_8_lanes,30612.5
 seedeater_eco,wire_length_um,7.81177e+06
+seedeater_grade,bench_factor_cycles,50925
+seedeater_grade,bench_lanes,4
+seedeater_grade,bench_slot_cycles,56072
+seedeater_grade,bench_timeslot_cycles,56075
+seedeater_grade,cell_area_um2,2.28984e+06
+seedeater_grade,core_area_um2,6.10717e+06
+seedeater_grade,die_area_um2,6.2142e+06
+seedeater_grade,excepted_endpoints,3394
+seedeater_grade,exceptions,10
+seedeater_grade,hold_slack_ns,0.078293
+seedeater_grade,lanes,4
+seedeater_grade,max_delays_ns,8.68
+seedeater_grade,period_ns,8.68
+seedeater_grade,power_mw,89.3965
+seedeater_grade,setup_slack_ns,0.483344
+seedeater_grade,synth_cells,135347
+seedeater_grade,timed_endpoints,70142
+seedeater_grade,timeslot_cycles_at_8_lanes,30612.5
+seedeater_grade,wire_length_um,7.90015e+06
