@@ -641,3 +641,41 @@ clean checkout with an empty build folder, judged by
   layout agree on that arc, so the waiver no longer matched. The
   remaining scripts, run on S8's build with the waiver left out, passed
   (views check 384 of 384 arcs, model check, picture, path report).
+- S8c (ebf5a31) is the full run again with the views check fixed. It
+  rebuilt R8 with the same DEF (md5 f4b579bd, as R8d, S8 and the CI dry
+  run) and ended::
+
+      PASS  slack        39 of 39 items passed, 755 s
+      PASS  goals        10 of 10 items passed, 0 s
+      N/A   record       19 figures were written to runs/signoff.csv, not compared
+      SIGNOFF PASS seedeater_grade: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+  Every project script passed on the same build, release 1.3's views and
+  the drop-in comparison last, in about 77 minutes in all::
+
+      balance: PASS, 0 stages outside the window, without a path or unplanned
+      VDD        0.549   0.0457      3.0     1389.7,   1383.8  pass
+      VSS        0.782   0.0652      3.0     2662.1,   1485.5  pass
+      scan shift: PASS, 8 chains
+      four-state: PASS
+      floorplan check: utilization 58.91% (ceiling 62%, outline frozen), 6395829 passed, 0 failed
+      rtl_to_synthesis: eqcheck exit 0 after 49 s
+      synthesis_to_merged: eqcheck exit 0 after 4 s
+      eco_rest: eqcheck exit 0 after 10 s
+      cloning report passed
+      sram trace: PASS
+      views check: PASS, 0 failures, 0 arcs outside the limit under a waiver
+      30 figures, 30 equal to the model, 0 not
+      compare_lef: PASS, 0 differences in SIZE, ORIGIN, pins and OBS
+
+  Its figures equal S8's. ``runs/signoff.csv`` holds them under
+  ``seedeater_grade`` (commit 9e3d1cb); the pictures
+  ``placement_units_r8.png``, ``layout_routed_r8.png`` and the IR maps
+  ``ir_vdd_r8.png`` and ``ir_vss_r8.png`` come from this build.
+
+A CI dry run of ebf5a31 (``.ci/run`` with an empty HOME, release 1.3's
+rebuild, constraints check and views beside the grade's steps) passed in
+47 minutes::
+
+    release 1.3 steps exit 0, grade steps exit 0
+    real	47m0.060s
