@@ -2,12 +2,12 @@
 
 Seedeater-JD is the decision-feedback joint detector of a TD-SCDMA/HSDPA
 handset modem, built as one flat hard macro (`seedeater`) in IHP SG13G2 at
-108 MHz. For each timeslot it takes two 16-by-16 Gram blocks and the
+108 MHz (release 1.3) and 115.2 MHz (release 1.4). For each timeslot it takes two 16-by-16 Gram blocks and the
 matched-filter outputs of both data fields, factors the 352-row banded
 Hermitian matrix as L D L^H, whitens both fields by forward substitution and
 slices every QPSK or 16QAM symbol in a back substitution that feeds each
 decision into the rows still to come. It holds ten SRAM macros and, at four
-lanes, 133,757 synthesized cells.
+lanes, 135,347 synthesized cells in the 115.2 MHz grade.
 
 <img src="runs/placement_units_r8.png" width="480" alt="placed cells of layout R8 by unit">
 
