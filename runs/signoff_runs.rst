@@ -679,3 +679,20 @@ rebuild, constraints check and views beside the grade's steps) passed in
 
     release 1.3 steps exit 0, grade steps exit 0
     real	47m0.060s
+
+Release run of 1.4
+------------------
+
+The release run is ``make layout`` and then ``signoff run
+signoff/seedeater_grade.toml --release`` in a clone of commit 9e3d1cb,
+which adds S8c's ``runs/signoff.csv`` to the code of S8c. ``make layout``
+rebuilt R8 from an empty build folder with S8c's DEF (md5 f4b579bd)::
+
+    PASS  slack        39 of 39 items passed
+    PASS  rtl          7 of 7 items passed, 2519 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS seedeater_grade: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal S8c's, so the record check passed on all 21 figures. It
+took about 45 minutes with the layout.

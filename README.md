@@ -73,10 +73,6 @@ Release 1.4 at 115.2 MHz, run S8c on layout R8:
 
 ## What is open
 
-- The grade's release run (`make layout`, then `signoff run
-  signoff/seedeater_grade.toml --release`, from a clean checkout of
-  9e3d1cb, which records S8c) is listed in `runs/signoff_runs.rst` with its
-  verdict.
 - Release 1.3's proofs leave one link open: the layout R7e is proved equal
   to the 1.2 synthesis netlist with the ECO's cones (sign-off equiv), and
   the 1.3 RTL equal to its own fresh synthesis, but those two netlists are
@@ -131,8 +127,9 @@ Release 1.4 at 115.2 MHz, run S8c on layout R8:
 
 ## Release 1.4
 
-Release 1.4 is the 115.2 MHz grade of release 1.3, drop-in for its outline
-and pins. The sources of record are 1.3's (`rtl/`, `tb/`); the grade has its
+Release 1.4 is commit 9e3d1cb: the code of S8c and S8c's figures in
+`runs/signoff.csv`. It is the 115.2 MHz grade of release 1.3, drop-in for
+its outline and pins. The sources of record are 1.3's (`rtl/`, `tb/`); the grade has its
 own design file (`grade/design.json`, 8.680 ns), flow settings
 (`flow/config_grade.mk`, flow variant `grade`, build folder `build/grade`),
 pin file (`flow/grade_pins.tcl`, written from R7) and sign-off configuration
@@ -150,6 +147,7 @@ needed, so the grade's RTL is 1.3's.
 | S7b | `make rebuild-1.3 RELEASE=1.3` and `signoff run signoff/seedeater_eco.toml` from a clean checkout of 3f3739f, after the fold | R7 and R7e checksums equal; SIGNOFF PASS, 31 checks, record 21 of 21 |
 | S8 | `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 30ba46c | SIGNOFF PASS, 29 checks; views check failed on 1.3's stale waiver |
 | S8c | `make signoff SIGNOFF_ARGS=--record` from a clean checkout of ebf5a31 | SIGNOFF PASS, 29 checks; every project script passed, the drop-in check among them |
+| release | `make layout`, then `signoff run signoff/seedeater_grade.toml --release`, from a clean checkout of 9e3d1cb | SIGNOFF PASS, 30 checks, record 21 of 21 |
 | CI | `.ci/run` with an empty HOME on a clean checkout of ebf5a31, both releases side by side | passed in 47 min |
 
 ## Release 1.3
