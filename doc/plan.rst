@@ -1792,7 +1792,11 @@ Drop-in
 R8 keeps release 1.3's outline of 2,673.12 x 2,324.70 um, its pin names,
 positions and layers, the keep-out, and the layers and pitch of the supply
 grid, so the chip's TopMetal2 rails meet the same TopMetal1 straps. The
-floorplan, pin and grid settings are those of release 1.3. ``make
+floorplan and grid settings are those of release 1.3. The pin regions alone
+would let the pin placer choose other slots for a new netlist, so every
+signal pin is fixed before placement at R7's layer, centre and size
+(``flow/grade_pins.tcl``, written from R7's routed DEF by
+``scripts/pin_placement.py``). ``make
 check-drop-in`` compares R8's LEF abstract with release 1.3's (outline,
 every pin with its position and layer, and the keep-out) with
 ``scripts/compare_lef.py``, which fails on a test case with one pin moved.

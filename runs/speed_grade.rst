@@ -175,6 +175,9 @@ now runs without the waiver (ebf5a31), and passed on S8's build with all
 Release 1.3 against the grade
 -----------------------------
 
+S8c, the full run again on ebf5a31, rebuilt the same DEF and gave the
+same figures, and every project script passed (``signoff_runs.rst``).
+
 =====================================  ====================  ====================
 Figure                                 1.3, R7e (S7)         1.4, R8 (S8)
 =====================================  ====================  ====================
