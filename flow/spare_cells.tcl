@@ -49,9 +49,9 @@ foreach inst [$block getInsts] {
     if {![string match CORE* [$master getType]] || [$master getType] eq "CORE_SPACER"} { continue }
     set name [plain [$inst getName]]
     puts $layout "cell [join [centre $inst]]"
-    if {[string match u_reg_port.u_id.* $name] && [string match sg13g2_tie* [$master getName]]} {
+    if {[regexp {^u_reg_port\.u_id[./]} $name] && [string match sg13g2_tie* [$master getName]]} {
         # ID PAIR
-        if {![regexp {\[(\d+)\]} $name - bit]} { error "spare cells: no bit index in $name" }
+        if {![regexp {g_bit\[(\d+)\]} $name - bit]} { error "spare cells: no bit index in $name" }
         set side [expr {[$master getName] eq "sg13g2_tiehi" ? "high" : "low"}]
         puts $layout "id $bit $side [$inst getName] [$master getName] [$master getWidth]"
         foreach iterm [$inst getITerms] {

@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 set id_ties 0
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {![string match u_reg_port.u_id.* $name] || ![string match sg13g2_tie* [[$inst getMaster] getName]]} { continue }
+    # Flat (u_reg_port.u_id.g_bit[3].u_high) or linked from the wrapper's own module (u_reg_port.u_id/g_bit[3].u_high)
+    if {![regexp {^u_reg_port\.u_id[./]} $name] || ![string match sg13g2_tie* [[$inst getMaster] getName]]} { continue }
     $inst setDoNotTouch 1
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

@@ -18,6 +18,7 @@ TIE_FANOUT = 8
 TOLERANCE = 0.001
 ID_PIN = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
 NOT_PLACED_LOGIC = re.compile(r"sg13g2_(fill|decap|antenna)")
+ID_CELL = re.compile(r"u_reg_port\.u_id[./]g_bit\[(\d+)\]\.u_(high|low)$")
 
 
 class Manifest:
@@ -103,38 +104,53 @@ class Checker:
         return None
 
     # ID PAIRS
+    def id_pairs(self):
+        """{bit: {master: name}} of the tie cells under u_reg_port.u_id, flat or linked from the wrapper."""
+        pairs = {}
+        for name, (master, *_) in self.design.components.items():
+            found = ID_CELL.match(name)
+            if found:
+                pairs.setdefault(int(found.group(1)), {}).setdefault(master, []).append(name)
+        return pairs
+
     def check_ids(self, manifest):
+        pairs = self.id_pairs()
+        extra = sorted(set(pairs) - set(range(self.id_bits)))
+        self.expect(not extra, f"id: tie cells for bits {extra} beyond the {self.id_bits} ID bits")
         for bit in range(self.id_bits):
-            prefix = f"u_reg_port.u_id.g_bit[{bit}]"
-            pair = {"sg13g2_tiehi": f"{prefix}.u_high", "sg13g2_tielo": f"{prefix}.u_low"}
-            whole = True
-            for master, name in pair.items():
-                found = self.design.components.get(name)
-                self.expect(found is not None and found[0] == master,
-                            f"id: bit {bit} has no {master} {name}" if found is None else f"id: {name} is {found[0]}, not {master}")
-                whole = whole and found is not None and found[0] == master
-            if not whole:
+            found = pairs.get(bit, {})
+            pair = {}
+            for master in ID_PIN:
+                names = found.get(master, [])
+                self.expect(len(names) == 1, f"id: bit {bit} has {len(names)} {master} cells {names[:3]}, not one")
+                if len(names) == 1:
+                    pair[master] = names[0]
+            others = sorted(set(found) - set(ID_PIN))
+            self.expect(not others, f"id: bit {bit} has cells of {others}")
+            if len(pair) != 2:
                 continue
-            net = f"u_reg_port.u_id.id[{bit}]"
-            driver = self.trace.driver.get(net)
-            drivers = {(name, ID_PIN[master]) for master, name in pair.items()}
-            self.expect(driver in drivers, f"id: {net} is driven by {driver}, not by a pin of its tie pair")
-            readers = [(inst, pin) for inst, pin in self.trace.loads.get(net, [])
-                       if not NOT_PLACED_LOGIC.match(self.trace.masters.get(inst, ""))]
-            self.expect(readers and all(not self.trace.masters.get(inst, "").startswith(("sg13g2_buf", "sg13g2_tie"))
-                                        for inst, _ in readers),
-                        f"id: {net} is read by {readers or 'nothing'}, not by the read logic")
-            for master, name in pair.items():
-                if (name, ID_PIN[master]) == driver:
-                    continue
-                other = self.trace.connections.get(name, {}).get(ID_PIN[master])
-                loads = self.trace.loads.get(other, []) if other else []
-                self.expect(not loads, f"id: the unused tie {name} drives {loads[:3]}")
+
+            # The used tie drives the bit's net into the read logic; the other drives nothing.
+            nets = {master: self.trace.connections.get(name, {}).get(ID_PIN[master]) for master, name in pair.items()}
+            loads = {master: [(inst, pin) for inst, pin in self.trace.loads.get(net, [])
+                              if not NOT_PLACED_LOGIC.match(self.trace.masters.get(inst, ""))] if net else []
+                     for master, net in nets.items()}
+            used = [master for master in ID_PIN if loads[master]]
+            self.expect(len(used) == 1, f"id: bit {bit} has {len(used)} tie cells with loads, not one")
+            if len(used) != 1:
+                continue
+            net, readers = nets[used[0]], loads[used[0]]
+            named = f"u_reg_port.u_id.id[{bit}]"
+            self.expect(named not in self.design.nets or named == net, f"id: {named} is not the net of bit {bit}'s tie ({net})")
+            self.expect(self.trace.driver.get(net) == (pair[used[0]], ID_PIN[used[0]]),
+                        f"id: {net} is driven by {self.trace.driver.get(net)}, not by {pair[used[0]]}")
+            self.expect(all(not self.trace.masters.get(inst, "").startswith(("sg13g2_buf", "sg13g2_tie")) for inst, _ in readers),
+                        f"id: {net} is read by {readers[:3]}, not by the read logic")
             if manifest is None:
                 continue
             for master, name in pair.items():
                 built = manifest.ids.get(name)
-                self.expect(built is not None, f"id: {name} is not in the manifest")
+                self.expect(built is not None and built[0] == bit, f"id: {name} is not in the manifest as bit {bit}")
                 if built is None:
                     continue
                 moved = self.same_place(name, master, *built[2:])

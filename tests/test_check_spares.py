@@ -40,15 +40,13 @@ def test_missing_tie_fails(tmp_path):
     result = run_check(tmp_path, edit=[("    - u_reg_port.u_id.g_bit\\[1\\].u_low sg13g2_tielo + PLACED ( 59040 49140 ) N ;\n", ""),
                                        ("    - _002_ ( u_reg_port.u_id.g_bit\\[1\\].u_low L_LO ) ;\n", "")])
     assert result.returncode == 1
-    assert "id: bit 1 has no sg13g2_tielo u_reg_port.u_id.g_bit[1].u_low" in result.stdout
+    assert "id: bit 1 has 0 sg13g2_tielo cells [], not one" in result.stdout
 
 
 def test_tie_folded_into_logic_fails(tmp_path):
-    result = run_check(tmp_path, edit=[("( u_reg_port.u_id.g_bit\\[0\\].u_low L_LO ) ( reader A1 )", "( reader A1 )"),
-                                       ("( u_reg_port.u_id.g_bit\\[0\\].u_high L_HI ) ;", "( u_reg_port.u_id.g_bit\\[0\\].u_high L_HI ) ( reader A1 ) ;")])
+    result = run_check(tmp_path, edit=[("( u_reg_port.u_id.g_bit\\[0\\].u_low L_LO ) ( reader A1 )", "( reader A1 )")])
     assert result.returncode == 1
-    assert "the unused tie u_reg_port.u_id.g_bit[0].u_high drives" in result.stdout
-    assert "u_reg_port.u_id.id[0] is driven by None" in result.stdout
+    assert "id: bit 0 has 0 tie cells with loads, not one" in result.stdout
 
 
 def test_spare_in_chain_fails(tmp_path):
