@@ -28,10 +28,13 @@ EQ_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.l
 EQ_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
     $(foreach sram,$(EQ_SRAMS),$(EQ_SRAM_DIR)/lef/$(sram).lef)
 EQ_REFERENCE = $(EQ_BUILD)/reference/seedeater.v
-EQ_RTL_FILES ?= $(RTL_FILES)
+RELEASE_RTL_FILES ?= $(RTL_FILES)
+REL_FILES ?= $(RTL_FILES)
+EQ_RTL_FILES ?= $(RELEASE_RTL_FILES)
+EQ_DEFINES ?=
 # The 1.2 sources, against which the release proofs compare
 EQ_REL12_DIR ?= $(CURDIR)
-REL12_RTL_FILES ?= $(abspath $(RTL_FILES))
+REL12_RTL_FILES ?= $(abspath $(REL_FILES))
 
 # A job folder holds its inputs in in/, as eqcheck wants them one level down.
 # The job file is the template with the libraries, threads and budget filled in.
@@ -47,7 +50,7 @@ endef
 # The RTL as word-level cells, nothing optimised.
 $(EQ_REFERENCE): $(EQ_RTL_FILES)
 	mkdir -p $(@D)
-	gatesyn ref --top seedeater -G LANES=$(LANES) $(addprefix --lib ,$(EQ_LIBS)) \
+	gatesyn ref --top seedeater -G LANES=$(LANES) $(EQ_DEFINES) $(addprefix --lib ,$(EQ_LIBS)) \
 	    -o $@ --findings $(@D)/findings.txt $(EQ_RTL_FILES) > $(@D)/ref.log 2>&1 \
 	    || { tail -20 $(@D)/ref.log; exit 1; }
 
@@ -116,7 +119,7 @@ rtl_netlist = NETLIST_LIBS="$(EQ_LIBS)" NETLIST_TOP=$(1) NETLIST_FILES="$(2)" NE
     || { tail -20 $(basename $(3)).log; exit 1; }
 release_files = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(EQ_RELEASE_RTL))
 # the current RTL with the release version of each gated unit, padded
-mixed_files = $$(for file in $(RTL_FILES); do \
+mixed_files = $$(for file in $(REL_FILES); do \
     if grep -q " $$file\$$" $(EQ_UNITS); then echo $(EQ_RELEASE_BUILD)/padded/$$(basename $$file); \
     else echo $(EQ_REL12_DIR)/$$file; fi; done)
 
@@ -140,7 +143,7 @@ $(EQ_RELEASE_BUILD)/seedeater_$(EQ_RELEASE).v: tools/equiv/rtl_netlist.tcl
 # Each gated unit of 1.1 takes the inputs that the current unit added,
 # unread, so that it fits the current design.
 $(EQ_UNITS): $(EQ_RELEASE_BUILD)/seedeater_$(EQ_RELEASE).v $(REL12_RTL_FILES) tools/equiv/release_unit.py
-	python3 tools/equiv/release_unit.py gated --current $(EQ_REL12_DIR) $(EQ_RELEASE_RTL) $(RTL_FILES) > $@.new
+	python3 tools/equiv/release_unit.py gated --current $(EQ_REL12_DIR) $(EQ_RELEASE_RTL) $(REL_FILES) > $@.new
 	rm -rf $(@D)/padded && mkdir -p $(@D)/padded
 	while read unit file; do \
 	    python3 tools/equiv/release_unit.py pad $(EQ_RELEASE_RTL)/$$file $(EQ_REL12_DIR)/$$file $(@D)/padded/$$(basename $$file) || exit 1; \
@@ -180,7 +183,7 @@ equiv-release-broken: $(EQ_UNITS)
 	sed -i "s/(row_k == 5'(entry))/(row_k == 5'(entry == 3 ? 4 : entry))/" $(EQ_RELEASE_BUILD)/broken/recip_unit.sv
 	! cmp -s $(EQ_RELEASE_BUILD)/broken/recip_unit.sv $(filter %/recip_unit.sv,$(REL12_RTL_FILES))
 	grep -q "^recip_unit " $(EQ_UNITS)
-	$(call rtl_netlist,recip_unit,$(addprefix $(EQ_RELEASE_BUILD)/broken/,$(notdir $(RTL_FILES))),$(EQ_RELEASE_BUILD)/broken.v,zero)
+	$(call rtl_netlist,recip_unit,$(addprefix $(EQ_RELEASE_BUILD)/broken/,$(notdir $(REL_FILES))),$(EQ_RELEASE_BUILD)/broken.v,zero)
 	$(call release_unit_job,release_broken,recip_unit,$(EQ_RELEASE_BUILD)/broken.v,$(EQ_RELEASE_BUILD)/broken/recip_unit.sv)
 	EQ_EXE=$(EQ_EXE) tools/equiv/prove.sh --expect-difference $(EQ_BUILD)/release_broken
 	grep -q "Found difference for PO: look_row" $(EQ_BUILD)/release_broken/eqcheck.out
@@ -234,9 +237,9 @@ cloning-report: $(EQ_REFERENCE)
 EQ_ECO_BUILD = $(EQ_BUILD)/eco_rtl
 EQ_ECO_OFF = $(EQ_ECO_BUILD)/off
 EQ_ECO_UNITS = cdc reg_port
-eco_files = $(addprefix $(1)/rtl/,$(notdir $(RTL_FILES)))
+eco_files = $(addprefix $(1)/rtl/,$(notdir $(REL_FILES)))
 # the RTL files of folder $(1) with the padded 1.2 units
-eco_mixed_files = $(foreach file,$(notdir $(RTL_FILES)),$(if $(filter $(basename $(file)),$(EQ_ECO_UNITS)),$(EQ_ECO_BUILD)/padded/$(file),$(1)/rtl/$(file)))
+eco_mixed_files = $(foreach file,$(notdir $(REL_FILES)),$(if $(filter $(basename $(file)),$(EQ_ECO_UNITS)),$(EQ_ECO_BUILD)/padded/$(file),$(1)/rtl/$(file)))
 
 # job $(1) from template $(2): golden $(3) against candidate $(4)
 define eco_job
@@ -301,3 +304,45 @@ equiv-eco-broken: eco-netlists
 	grep "Found difference for PO: reg_rdata\[0\]" $(EQ_BUILD)/eco_broken_reg_port/eqcheck.out
 
 .PHONY: eco-off-src eco-netlists equiv-eco equiv-eco-block equiv-eco-broken
+
+# RELEASE 1.5 RTL
+# The 1.5 RTL with the identity of 1.4 (spare/design.json) must equal the
+# 1.4 RTL from reset on both clocks, and a copy with another identity must
+# not. The 1.5 RTL with its own identity must then equal the 1.4 RTL with
+# that identity written into its register port, so the two differ in the
+# identity alone. The identity ties are library cells, which the checker
+# reads from Liberty.
+EQ_ID_BUILD = $(EQ_BUILD)/id_rtl
+EQ_ID_RTL = $(filter-out %/id_straps.sv,$(REL14_RTL_FILES))
+id_netlist = NETLIST_DEFINES="$$(python3 scripts/design_defines.py $(1) --rtl --style plain)" $(call rtl_netlist,seedeater,$(2),$(3),$(4))
+id_value = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["defines"]["SEEDEATER_ID"])' $(1))
+
+EQ_ID_NETLISTS = $(EQ_ID_BUILD)/rtl_1.5.v
+$(EQ_ID_NETLISTS): $(REL14_RTL_FILES) $(abspath $(RTL_FILES)) spare/design.json metal/design.json scripts/design_defines.py \
+    tools/equiv/rtl_netlist.tcl
+	rm -rf $(EQ_ID_BUILD) && mkdir -p $(EQ_ID_BUILD)/written
+	$(call rtl_netlist,seedeater,$(REL14_RTL_FILES),$(EQ_ID_BUILD)/rtl_1.4.v,keep)
+	$(call id_netlist,spare/design.json,$(abspath $(RTL_FILES)),$(EQ_ID_BUILD)/rtl_1.5_base.v,zero)
+	cp $(REL14_RTL_FILES) $(EQ_ID_BUILD)/written/
+	sed -i "s/ID_VALUE = 32'h5EED_0101;/ID_VALUE = $(call id_value,metal/design.json);/" $(EQ_ID_BUILD)/written/reg_port.sv
+	test $$(diff $(EQ_ID_BUILD)/written/reg_port.sv $(filter %/reg_port.sv,$(REL14_RTL_FILES)) | grep -c '^[<>]') -eq 2
+	$(call rtl_netlist,seedeater,$(addprefix $(EQ_ID_BUILD)/written/,$(notdir $(REL_FILES))),$(EQ_ID_BUILD)/rtl_1.4_written.v,keep)
+	$(call id_netlist,metal/design.json,$(abspath $(RTL_FILES)),$(EQ_ID_BUILD)/rtl_1.5.v,zero)
+
+equiv-id: $(EQ_ID_NETLISTS)
+	$(call eco_job,id_base,release_rest,$(EQ_ID_BUILD)/rtl_1.4.v,$(EQ_ID_BUILD)/rtl_1.5_base.v)
+	$(call eco_job,id_value,release_rest,$(EQ_ID_BUILD)/rtl_1.4_written.v,$(EQ_ID_BUILD)/rtl_1.5.v)
+	status=0; \
+	for job in id_base id_value; do \
+	    EQ_EXE=$(EQ_EXE) tools/equiv/prove.sh $(EQ_BUILD)/$$job || status=1; \
+	done; \
+	exit $$status
+
+# The 1.5 RTL with its own identity against the 1.4 RTL must end with a
+# difference at the read data.
+equiv-id-broken: $(EQ_ID_NETLISTS)
+	$(call eco_job,id_broken,release_rest,$(EQ_ID_BUILD)/rtl_1.4.v,$(EQ_ID_BUILD)/rtl_1.5.v)
+	EQ_EXE=$(EQ_EXE) tools/equiv/prove.sh --expect-difference $(EQ_BUILD)/id_broken
+	grep "Found difference for PO: reg_rdata" $(EQ_BUILD)/id_broken/eqcheck.out
+
+.PHONY: equiv-id equiv-id-broken

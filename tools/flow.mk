@@ -35,8 +35,46 @@ define synthesize
 	grep -E "FLOW-040|^cells|^area|worst slack" $(@D)/synth.log
 endef
 
+ifeq ($(SYNTH_IDENTITY),)
 $(FLOW_BUILD)/synth/seedeater.v: $(FLOW_RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	$(call synthesize,$(FLOW_RTL_FILES))
+else
+# Release 1.5: the block with the identity wrapper as a box, and the wrapper
+# on its own with the identity of a design file. The netlist holds both
+# modules. Built with a recorded run's choices, the block comes out as that
+# run's.
+IDENTITY_RTL = $(filter %/id_straps.sv,$(FLOW_RTL_FILES))
+BLOCK_RTL_FILES = $(filter-out %/id_straps.sv,$(FLOW_RTL_FILES))
+IDENTITY_SCRIPTS = tools/synth.tcl tools/synth_id.tcl tools/synth_id_straps.tcl scripts/design_defines.py
+# synthesize_identity DESIGN FILE, CHOICES: into the target's folder
+define synthesize_identity
+	test -n "$(IDENTITY_RTL)"
+	mkdir -p $(@D)/block $(@D)/wrapper
+	printf '// Ports of the identity wrapper, which the block reads as a box.\nmodule id_straps (\n  output logic [31:0] id\n);\nendmodule\n' \
+	    > $(@D)/block/id_straps_box.sv
+	SYNTH_OUT_DIR=$(@D)/block PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LANES=$(LANES) SDC_MODE=flow \
+	SYNTH_FILES="$(abspath $(BLOCK_RTL_FILES)) $(@D)/block/id_straps_box.sv" SYNTH_SDC=$(FUNC_SDC) SYNTH_LIKE=$(2) \
+	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_EXE) tools/synth_id.tcl > $(@D)/block/synth.log 2>&1 \
+	    || { tail -20 $(@D)/block/synth.log; exit 1; }
+	grep -E "FLOW-040|FLOW-063|worst slack" $(@D)/block/synth.log
+	SYNTH_OUT_DIR=$(@D)/wrapper PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_FILES="$(abspath $(IDENTITY_RTL))" \
+	SYNTH_DEFINES="$$(python3 scripts/design_defines.py $(1) --rtl --style plain)" \
+	    $(SYNTH_EXE) tools/synth_id_straps.tcl > $(@D)/wrapper/synth.log 2>&1 \
+	    || { tail -20 $(@D)/wrapper/synth.log; exit 1; }
+	test $$(grep -c "^  sg13g2_tie" $(@D)/wrapper/id_straps.v) -eq 64
+	cat $(@D)/block/seedeater.v $(@D)/wrapper/id_straps.v > $@.new && mv $@.new $@
+endef
+
+$(FLOW_BUILD)/synth/seedeater.v: $(FLOW_RTL_FILES) $(FUNC_SDC) $(SYNTH_IDENTITY) $(IDENTITY_SCRIPTS)
+	$(call synthesize_identity,$(SYNTH_IDENTITY),)
+
+# The metal change's netlist, held against R9's synthesis.
+METAL_BUILD = $(FLOW_BUILD)/metal
+$(METAL_BUILD)/synth/seedeater.v: $(FLOW_BUILD)/synth/seedeater.v $(IDENTITY_DESIGN) $(IDENTITY_SCRIPTS)
+	mkdir -p $(@D)
+	cp $(FLOW_BUILD)/synth/block/choices.txt $(@D)/like.txt
+	$(call synthesize_identity,$(IDENTITY_DESIGN),$(@D)/like.txt)
+endif
 
 # LAYOUT STAGES
 # The stock flow takes the netlist as given; its own synthesis step is skipped.

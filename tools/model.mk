@@ -4,6 +4,7 @@ MODEL_LANES ?= 4 8 12
 MODEL_CASES ?= $(sort $(basename $(notdir $(wildcard $(PROJECT_DIR)/tests/cases/*.hex))))
 MODEL_BUILD ?= $(PROJECT_DIR)/build/model
 MODEL_DIR = $(abspath $(MODEL_BUILD))
+MODEL_DEFINES = $(shell python3 scripts/design_defines.py metal/design.json --rtl --bench)
 MODEL_FIGURES = $(PROJECT_DIR)/tests/cases/cycle_counts.txt
 
 # CYCLE FIGURES
@@ -16,7 +17,7 @@ model-figures: $(RTL_FILES) tb/seedeater_tb.sv tb/seedeater_tb_tests.svh scripts
 	cd $(MODEL_DIR) && for lanes in $(MODEL_LANES); do \
 	    printf 'module lanes_override;\n  defparam seedeater_tb.dut.LANES = %d;\nendmodule\n' $$lanes > lanes_$$lanes.sv; \
 	    for name in $(MODEL_CASES); do \
-	        $(SIM_RUN) -I $(PROJECT_DIR)/tb $(abspath $(RTL_FILES)) $(PROJECT_DIR)/tb/seedeater_tb.sv lanes_$$lanes.sv \
+	        $(SIM_RUN) $(MODEL_DEFINES) -I $(PROJECT_DIR)/tb $(abspath $(RTL_FILES)) $(PROJECT_DIR)/tb/seedeater_tb.sv lanes_$$lanes.sv \
 	            --top seedeater_tb --top lanes_override +test=workload +slots=1 +cases=$$name \
 	            +case_dir=$(PROJECT_DIR)/tests/cases > workload_$${lanes}_$$name.log 2>&1 \
 	            || { tail -20 workload_$${lanes}_$$name.log; echo "run of $$name at $$lanes lanes failed"; exit 1; }; \

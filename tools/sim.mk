@@ -7,7 +7,7 @@ SIM_SEED ?= 1
 SIM_TIMEOUT ?= 600
 NETLIST ?= $(FLOW_BUILD)/6_final.v
 CHAIN_REPORT ?= $(FLOW_BUILD)/scan_chains.rpt
-SIM_RTL_FILES ?= $(RTL_FILES)
+SIM_RTL_FILES ?= $(RELEASE_RTL_FILES)
 SIM_TB_DIR ?= $(PROJECT_DIR)/tb
 SIM_BUILD ?= $(FLOW_BUILD)/sim
 SIM_DIR = $(abspath $(SIM_BUILD))
@@ -19,8 +19,10 @@ SIM_MACRO_MODELS = $(addprefix $(SIM_KIT)/sg13g2_sram/verilog/, \
     RM_IHPSG13_1P_1024x64_c2_bm_bist.v RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_1024x32_c2_bm_bist.v)
 SIM_MODELS = $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SIM_CELL_MODEL) \
     $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SIM_MACRO_MODELS)
+# Release 1.5's RTL and bench take the identity from a design file's defines.
+SIM_DEFINES ?=
 SIM_RUN = timeout $(SIM_TIMEOUT) $(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
-    -nospecify --timescale 1ns/1ps +define+FUNCTIONAL --seed $(SIM_SEED) $(addprefix -v ,$(SIM_MODELS))
+    -nospecify --timescale 1ns/1ps +define+FUNCTIONAL $(SIM_DEFINES) --seed $(SIM_SEED) $(addprefix -v ,$(SIM_MODELS))
 BREAK_NETLIST = python3 $(PROJECT_DIR)/scripts/break_netlist.py --models $(SIM_CELL_MODEL) $(SIM_MACRO_MODELS)
 
 # sim_pass TOP, DESIGN FILES, PLUSARGS, LOG, PASS LINE

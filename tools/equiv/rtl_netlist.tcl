@@ -3,7 +3,13 @@ yosys -import
 foreach library $::env(NETLIST_LIBS) {
     read_liberty -lib $library
 }
-read_slang --top $::env(NETLIST_TOP) -G LANES=$::env(LANES) {*}$::env(NETLIST_FILES)
+set defines {}
+if {[info exists ::env(NETLIST_DEFINES)]} {
+    foreach define $::env(NETLIST_DEFINES) {
+        lappend defines -D $define
+    }
+}
+read_slang --top $::env(NETLIST_TOP) -G LANES=$::env(LANES) {*}$defines {*}$::env(NETLIST_FILES)
 hierarchy -check -top $::env(NETLIST_TOP)
 
 # GENERIC GATES
