@@ -1,7 +1,8 @@
 # Seedeater-JD block build. The tools that run each step are listed in tools/README.rst.
 PROJECT_DIR := $(CURDIR)
 LANES ?= 4
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("grade/design.json"))["files"]))' 2>/dev/null)
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+RTL_FILES ?= $(call design_files,metal/design.json)
 SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 SRAM_LEFS = $(SRAM_LEF_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
     $(SRAM_LEF_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
@@ -11,17 +12,25 @@ STDCELL_SLOW_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p0
 all: place
 
 # RELEASES
-# rtl/ and tb/ hold release 1.3's sources. RELEASE selects the build:
-#   1.4  the 115.2 MHz grade, layout R8 from rtl/ at 8.680 ns (the default)
+# rtl/ and tb/ hold release 1.5's sources. RELEASE selects the build:
+#   1.5  the grade with spare cells and identity ties, layout R9 from rtl/
+#        at 8.680 ns, and the metal-only change of the identity on it
+#        (layout R9m) (the default)
+#   1.4  the 115.2 MHz grade, layout R8 from the 1.4 sources
 #   1.3  layout R7 rebuilt from the 1.2 sources by the 1.2 stages, and the
 #        ECO of release 1.3 on it (layout R7e)
-# Release 1.3's stages read its own constraints and settings, which stay
-# as they were, since each stage is tied to the content of its inputs.
-RELEASE ?= 1.4
+# The 1.4 sources are a copy of rtl/ and tb/ with eco/release_1_4.patch
+# applied, and the 1.2 sources that copy with eco/release_1_2.patch. The
+# older releases' stages read their own constraints and settings, which
+# stay as they were, since each stage is tied to the content of its inputs.
+RELEASE ?= 1.5
+REL14_SRC = build/rel14/src
 REL12_SRC = build/rel12/src
-REL12_RTL_FILES = $(addprefix $(PROJECT_DIR)/$(REL12_SRC)/,$(RTL_FILES))
+REL_FILES = $(patsubst $(REL14_SRC)/%,%,$(call design_files,grade/design.json))
+REL14_RTL_FILES = $(addprefix $(PROJECT_DIR)/$(REL14_SRC)/,$(REL_FILES))
+REL12_RTL_FILES = $(addprefix $(PROJECT_DIR)/$(REL12_SRC)/,$(REL_FILES))
 EQ_REL12_DIR = $(PROJECT_DIR)/$(REL12_SRC)
-ECO_RTL_FILES = $(RTL_FILES)
+ECO_RTL_FILES = $(REL14_RTL_FILES)
 ECO_BUILD = $(FLOW_BUILD)/eco
 ifeq ($(RELEASE),1.3)
 FLOW_BUILD = $(PROJECT_DIR)/build/flow
@@ -31,6 +40,8 @@ FUNC_SDC = $(PROJECT_DIR)/flow/seedeater_func.sdc
 SHIFT_SDC = $(PROJECT_DIR)/flow/seedeater_shift.sdc
 CORE_PERIOD_NS = 9.259
 FLOW_RTL_FILES = $(REL12_RTL_FILES)
+RELEASE_RTL_FILES = $(REL14_RTL_FILES)
+SIM_TB_DIR = $(PROJECT_DIR)/$(REL14_SRC)/tb
 NETLIST ?= $(ECO_BUILD)/6_final.v
 LAYOUT_DEF ?= $(ECO_BUILD)/6_final.def
 CHAIN_REPORT ?= $(ECO_BUILD)/scan_chains.rpt
@@ -51,7 +62,9 @@ FLOW_CONFIG = flow/config_grade.mk
 FUNC_SDC = $(PROJECT_DIR)/flow/seedeater_func_period.sdc
 SHIFT_SDC = $(PROJECT_DIR)/flow/seedeater_shift_period.sdc
 CORE_PERIOD_NS = 8.680
-FLOW_RTL_FILES = $(RTL_FILES)
+FLOW_RTL_FILES = $(REL14_RTL_FILES)
+RELEASE_RTL_FILES = $(REL14_RTL_FILES)
+SIM_TB_DIR = $(PROJECT_DIR)/$(REL14_SRC)/tb
 FLOW_FLOORPLAN_FILES = flow/grade_pins.tcl
 SIGNOFF_CONFIG ?= signoff/seedeater_grade.toml
 EARLY_CONFIG = $(SIGNOFF_CONFIG)
@@ -60,8 +73,32 @@ VIEW_WAIVERS =
 ROUTED_CHECKS = $(LAYOUT_CHECKS)
 RELEASE_CHECKS = views-1.3 check-drop-in
 EQ_BUILD ?= $(FLOW_BUILD)/eq
+else ifeq ($(RELEASE),1.5)
+FLOW_BUILD = $(PROJECT_DIR)/build/spare
+FLOW_VARIANT = spare
+FLOW_CONFIG = flow/config_spare.mk
+FUNC_SDC = $(PROJECT_DIR)/flow/seedeater_func_period.sdc
+SHIFT_SDC = $(PROJECT_DIR)/flow/seedeater_shift_period.sdc
+CORE_PERIOD_NS = 8.680
+FLOW_RTL_FILES = $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
+RELEASE_RTL_FILES = $(FLOW_RTL_FILES)
+SIM_TB_DIR = $(PROJECT_DIR)/tb
+FLOW_FLOORPLAN_FILES = flow/grade_pins.tcl flow/spare_footprint.tcl
+# R9 is synthesized with the identity of 1.4, the metal change with 1.5's.
+# IDENTITY_DESIGN names the identity that the build under test must read.
+SYNTH_IDENTITY = spare/design.json
+IDENTITY_DESIGN ?= metal/design.json
+SIM_DEFINES = $(shell python3 scripts/design_defines.py $(IDENTITY_DESIGN) --rtl --bench)
+EQ_DEFINES = $(shell python3 scripts/design_defines.py $(IDENTITY_DESIGN) --rtl --style dash)
+SIGNOFF_CONFIG ?= signoff/seedeater_metal.toml
+EARLY_CONFIG = signoff/seedeater_spare.toml
+ROUTED_LAYOUT = metal
+VIEW_WAIVERS =
+ROUTED_CHECKS = $(LAYOUT_CHECKS),frozen
+RELEASE_CHECKS = views-1.3 check-drop-in
+EQ_BUILD ?= $(FLOW_BUILD)/eq
 else
-$(error RELEASE is 1.4 or 1.3, not $(RELEASE))
+$(error RELEASE is 1.5, 1.4 or 1.3, not $(RELEASE))
 endif
 export PROJECT_DIR FLOW_BUILD FUNC_SDC CORE_PERIOD_NS
 
@@ -241,23 +278,35 @@ test-grade: bench pytest model-check place early check-placed layout check-floor
 .PHONY: all synth floorplan place layout views entry-timing clock-report path-report check-floorplan early bench routed feed-points ir-map \
     placement-picture signoff signoff-1.3 pytest test test-release-1.3 test-grade
 
-# RELEASE 1.2 SOURCES
-# The 1.2 stages rebuild layout R7 from the 1.2 sources: a copy of rtl/
-# and tb/ with eco/release_1_2.patch applied. A file is replaced only when
-# its content changes, and at once, since both releases' builds may ask
-# for the sources at the same time.
-eco-src:
-	mkdir -p $(REL12_SRC)
-	work=$$(mktemp -d $(PROJECT_DIR)/$(REL12_SRC).XXXXXX) && cp -r rtl tb $$work/ && \
-	patch -s -p1 -d $$work < eco/release_1_2.patch && \
+# OLDER SOURCES
+# The 1.4 sources are a copy of rtl/ and tb/ with eco/release_1_4.patch
+# applied (git diff -R of the 1.5 sources against 1.4's), and the 1.2
+# sources a copy of those with eco/release_1_2.patch. A file is replaced
+# only when its content changes, and at once, since several releases'
+# builds may ask for the sources at the same time.
+# copy_sources FROM, PATCH, TO
+define copy_sources
+	mkdir -p $(3)
+	work=$$(mktemp -d $(PROJECT_DIR)/$(3).XXXXXX) && cp -r $(1)/rtl $(1)/tb $$work/ && \
+	patch -s -p1 -d $$work < $(2) && \
 	cd $$work && find . -type f | while read file; do \
-	    target=$(PROJECT_DIR)/$(REL12_SRC)/$$file; \
+	    target=$(PROJECT_DIR)/$(3)/$$file; \
 	    cmp -s $$file $$target || { mkdir -p $$(dirname $$target) && cp $$file $$target.$$$$ && mv $$target.$$$$ $$target; }; \
 	done; \
 	status=$$?; rm -rf $$work; exit $$status
-.PHONY: eco-src
+endef
 
-$(REL12_RTL_FILES) &: $(wildcard rtl/*.sv tb/*) eco/release_1_2.patch
+rel14-src:
+	$(call copy_sources,.,eco/release_1_4.patch,$(REL14_SRC))
+
+eco-src: rel14-src
+	$(call copy_sources,$(REL14_SRC),eco/release_1_2.patch,$(REL12_SRC))
+.PHONY: rel14-src eco-src
+
+$(REL14_RTL_FILES) &: $(wildcard rtl/*.sv tb/*) eco/release_1_4.patch
+	$(MAKE) --no-print-directory rel14-src
+
+$(REL12_RTL_FILES) &: $(wildcard rtl/*.sv tb/*) eco/release_1_4.patch eco/release_1_2.patch
 	$(MAKE) --no-print-directory eco-src
 
 # RELEASE 1.3 ECO

@@ -1,31 +1,31 @@
 {
   "top": "seedeater",
   "files": [
-    "rtl/sync_2ff.sv",
-    "rtl/reset_sync.sv",
-    "rtl/cg_cell.sv",
-    "rtl/sram_1024x64.sv",
-    "rtl/sram_512x32.sv",
-    "rtl/sram_1024x32.sv",
-    "rtl/factor_word_map.sv",
-    "rtl/recip_seed_table.sv",
-    "rtl/cmac_lane.sv",
-    "rtl/lane_array.sv",
-    "rtl/gram_expander.sv",
-    "rtl/recip_unit.sv",
-    "rtl/sym_fifo.sv",
-    "rtl/slice_unit.sv",
-    "rtl/factor_bank_queue.sv",
-    "rtl/back_order_table.sv",
-    "rtl/sequencer.sv",
-    "rtl/detector_core.sv",
-    "rtl/gram_input.sv",
-    "rtl/mf_input.sv",
-    "rtl/slot_pairing.sv",
-    "rtl/stream_banks.sv",
-    "rtl/reg_port.sv",
-    "rtl/cdc.sv",
-    "rtl/seedeater.sv"
+    "build/rel14/src/rtl/sync_2ff.sv",
+    "build/rel14/src/rtl/reset_sync.sv",
+    "build/rel14/src/rtl/cg_cell.sv",
+    "build/rel14/src/rtl/sram_1024x64.sv",
+    "build/rel14/src/rtl/sram_512x32.sv",
+    "build/rel14/src/rtl/sram_1024x32.sv",
+    "build/rel14/src/rtl/factor_word_map.sv",
+    "build/rel14/src/rtl/recip_seed_table.sv",
+    "build/rel14/src/rtl/cmac_lane.sv",
+    "build/rel14/src/rtl/lane_array.sv",
+    "build/rel14/src/rtl/gram_expander.sv",
+    "build/rel14/src/rtl/recip_unit.sv",
+    "build/rel14/src/rtl/sym_fifo.sv",
+    "build/rel14/src/rtl/slice_unit.sv",
+    "build/rel14/src/rtl/factor_bank_queue.sv",
+    "build/rel14/src/rtl/back_order_table.sv",
+    "build/rel14/src/rtl/sequencer.sv",
+    "build/rel14/src/rtl/detector_core.sv",
+    "build/rel14/src/rtl/gram_input.sv",
+    "build/rel14/src/rtl/mf_input.sv",
+    "build/rel14/src/rtl/slot_pairing.sv",
+    "build/rel14/src/rtl/stream_banks.sv",
+    "build/rel14/src/rtl/reg_port.sv",
+    "build/rel14/src/rtl/cdc.sv",
+    "build/rel14/src/rtl/seedeater.sv"
   ],
   "inc": [],
   "clocks": [
@@ -55,10 +55,10 @@
   "bench": {
     "top": "seedeater_tb",
     "files": [
-      "tb/seedeater_tb.sv"
+      "build/rel14/src/tb/seedeater_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/rel14/src/tb"
     ],
     "data": [
       "tests/cases"

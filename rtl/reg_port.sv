@@ -29,8 +29,6 @@ module reg_port #(
   input  logic [31:0] status_factor_cycles
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5EED_0101;  // revision 1.3
-
   localparam logic [9:0] ADDR_ID = 10'h000;
   localparam logic [9:0] ADDR_LANES = 10'h001;
   localparam logic [9:0] ADDR_CTRL = 10'h002;
@@ -151,6 +149,13 @@ module reg_port #(
     end
   end
 
+  // IDENTITY
+  logic [31:0] id_value;
+
+  id_straps u_id (
+    .id(id_value)
+  );
+
   // READ DATA
   logic [31:0] read_value;
   logic [3:0]  lanes_value;
@@ -159,7 +164,7 @@ module reg_port #(
 
   always_comb begin
     case (addr_seen)
-      ADDR_ID: read_value = ID_VALUE;
+      ADDR_ID: read_value = id_value;
       ADDR_LANES: read_value = {28'b0, lanes_value};
       ADDR_CTRL: read_value = {30'b0, shadow_mmse, shadow_enable};
       ADDR_ACTIVE: read_value = {16'b0, shadow_active};

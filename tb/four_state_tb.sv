@@ -12,7 +12,7 @@ module four_state_tb;
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h008;
   localparam logic [11:0] ADDR_COMMIT = 12'h018;
-  localparam logic [31:0] ID_VALUE = 32'h5EED_0101;
+  localparam logic [31:0] ID_VALUE = `EXPECTED_ID;  // what the build under test must read
 
   // CLOCKS
   logic core_clk = 1'b0;

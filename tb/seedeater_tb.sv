@@ -22,7 +22,7 @@ module seedeater_tb;
   localparam logic [11:0] ADDR_SLOT_COUNT = 12'h024;
   localparam logic [11:0] ADDR_SLOT_CYCLES = 12'h028;
   localparam logic [11:0] ADDR_FACTOR_CYCLES = 12'h02C;
-  localparam logic [31:0] ID_VALUE = 32'h5EED_0101;
+  localparam logic [31:0] ID_VALUE = `EXPECTED_ID;  // what the build under test must read
   localparam logic [31:0] CASE_HEADER = 32'h5EED_0100;  // first word of every case file
 
   // STATUS BITS
