@@ -295,6 +295,48 @@ def check(args):
     return 0
 
 
+# SHORT
+def short(path, nets_path, out):
+    """A copy of a layout with a short: the nearest Metal2 segment of another
+    net is added to the first routed net of the list, for a check of the
+    window DRC to fail on."""
+    _, sections = read_def(path)
+    nets = dict(sections["NETS"])
+    routed = [name for name in (line.strip() for line in open(nets_path)) if name in nets and net_parts(nets[name])[1]]
+    if not routed:
+        raise SystemExit(f"{path}: no routed net of {nets_path}")
+    net = routed[0]
+    point = re.search(r"\( (\d+) (\d+)", net_parts(nets[net])[1][0])
+    x, y = int(point.group(1)), int(point.group(2))
+    best = None
+    for name, text in nets.items():
+        if name == net:
+            continue
+        for element in net_parts(text)[1]:
+            segment = re.fullmatch(r"Metal2 \( (\d+) (\d+) \) \( \* (\d+) \)", element)
+            if segment:
+                span = abs(int(segment.group(1)) - x) + abs(int(segment.group(2)) - y)
+                if best is None or span < best[0]:
+                    best = (span, name, element)
+    if best is None:
+        raise SystemExit(f"{path}: no Metal2 segment to copy")
+    text = nets[net]
+    text = text[:text.rindex(";")] + f"\n      NEW {best[2]} ;\n"
+    with open(path) as source, open(out, "w") as target:
+        skipping = False
+        for line in source:
+            words = line.split()
+            if not skipping and words[:2] == ["-", net]:
+                target.write(text)
+                skipping = not line.rstrip().endswith(";")
+                continue
+            if skipping:
+                skipping = not line.rstrip().endswith(";")
+                continue
+            target.write(line)
+    print(f"short: {best[2]} of {best[1]} added to {net}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Splice the rerouted nets of a metal-only ECO into the start DEF, and check the result against the start.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -312,7 +354,14 @@ def main():
     checker.add_argument("--filler-pattern", default=r"sg13g2_fill_")
     checker.add_argument("--created-prefix", default="metal_eco_net_")
     checker.add_argument("--report")
+    shorter = commands.add_parser("short")
+    shorter.add_argument("--def", dest="def_path", required=True)
+    shorter.add_argument("--nets", required=True, help="changed nets, one a line")
+    shorter.add_argument("--out", required=True)
     args = parser.parse_args()
+    if args.command == "short":
+        short(args.def_path, args.nets, args.out)
+        return 0
     if args.command == "splice":
         splice(args.start, args.routed, args.nets, args.out)
         return 0
