@@ -69,8 +69,9 @@ def expand(kind, width, names):
 
 
 class Netlist:
-    """A flat gate-level module: instances with their pin nets, ports and
-    the single driver of every net."""
+    """A gate-level netlist flattened from its top module: instances with
+    their pin nets, ports and the single driver of every net. A module
+    instantiated inside the file is inlined, its cells named INSTANCE/CELL."""
 
     def __init__(self, path, masters):
         self.path = path
@@ -80,51 +81,24 @@ class Netlist:
             raise SystemExit(f"{path}: {error}")
         text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
         text = re.sub(r"//[^\n]*", " ", text)
-        modules = re.findall(r"\bmodule\s+(\S+?)\s*[(;]", text)
-        if len(modules) != 1:
-            raise SystemExit(f"{path}: {len(modules)} modules, a flat netlist has one")
-        body = text[text.index(";", text.index("module")) + 1:text.rindex("endmodule")]
-        self.inputs, self.outputs = [], []
-        self.instances = {}
-        alias = {}
-        for statement in body.split(";"):
-            statement = statement.strip()
-            if not statement:
-                continue
-            declaration = re.match(r"^(input|output|inout|wire)\s+(?:wire\s+)?(\[\s*\d+\s*:\s*\d+\s*\])?\s*(.*)$", statement, re.S)
-            if declaration:
-                kind, width, names = declaration.groups()
-                width = width.replace(" ", "") if width else None
-                if kind == "input":
-                    self.inputs += expand(kind, width, names)
-                elif kind in ("output", "inout"):
-                    self.outputs += expand(kind, width, names)
-                continue
-            assign = re.match(r"^assign\s+(" + IDENTIFIER + r")\s*=\s*(" + IDENTIFIER + r"|1'b[01])$", statement + " ", re.S)
-            if assign:
-                alias[self.net(assign.group(1))] = self.net(assign.group(2))
-                continue
-            instance = re.match(r"^([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((.*)\)$", statement, re.S)
-            if not instance:
-                raise SystemExit(f"{path}: unparsed statement: {statement[:120]}")
-            master, name, pins = instance.group(1), unescape(instance.group(2)), instance.group(3)
-            if master not in masters:
-                raise SystemExit(f"{path}: master {master} of {name} is in no LEF")
-            connections = {}
-            for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)", pins):
-                net = net.strip()
-                if net.startswith("{"):
-                    bits = self.concatenation(net, f"{name}/{pin}")
-                    for index, bit in enumerate(reversed(bits)):
-                        connections[f"{pin}[{index}]"] = bit
-                elif net:
-                    connections[pin] = self.net(net)
-            if name in self.instances:
-                raise SystemExit(f"{path}: instance {name} twice")
-            self.instances[name] = (master, connections)
+        modules = {}
+        for match in re.finditer(r"\bmodule\s+(\S+?)\s*[(;](.*?)\bendmodule\b", text, re.S):
+            name, rest = match.group(1), match.group(2)
+            if name in modules:
+                raise SystemExit(f"{path}: module {name} twice")
+            modules[name] = self.parse(rest[rest.index(";") + 1:])
+        if not modules:
+            raise SystemExit(f"{path}: no module read")
+        used = {master for module in modules.values() for master, _ in module["instances"].values()}
+        tops = [name for name in modules if name not in used]
+        if len(tops) != 1:
+            raise SystemExit(f"{path}: {len(tops)} top modules ({' '.join(tops)}), one is needed")
+        top = modules[tops[0]]
+        self.inputs, self.outputs = top["inputs"], top["outputs"]
+        self.instances, self.alias = {}, {}
+        self.inline(top, modules, masters, "", {})
         if not self.instances:
             raise SystemExit(f"{path}: no instances read")
-        self.alias = alias
         self.driver = {}
         for port in self.inputs:
             self.set_driver(port, f"port {port}")
@@ -135,6 +109,75 @@ class Netlist:
                     raise SystemExit(f"{path}: {master} has no pin {pin} ({name})")
                 if direction in ("OUTPUT", "INOUT"):
                     self.set_driver(net, f"{name}/{pin}")
+
+    def parse(self, body):
+        module = {"inputs": [], "outputs": [], "instances": {}, "alias": {}}
+        for statement in body.split(";"):
+            statement = statement.strip()
+            if not statement:
+                continue
+            declaration = re.match(r"^(input|output|inout|wire)\s+(?:wire\s+)?(\[\s*\d+\s*:\s*\d+\s*\])?\s*(.*)$", statement, re.S)
+            if declaration:
+                kind, width, names = declaration.groups()
+                width = width.replace(" ", "") if width else None
+                if kind == "input":
+                    module["inputs"] += expand(kind, width, names)
+                elif kind in ("output", "inout"):
+                    module["outputs"] += expand(kind, width, names)
+                continue
+            assign = re.match(r"^assign\s+(" + IDENTIFIER + r")\s*=\s*(" + IDENTIFIER + r"|1'b[01])$", statement + " ", re.S)
+            if assign:
+                module["alias"][self.net(assign.group(1))] = self.net(assign.group(2))
+                continue
+            instance = re.match(r"^([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((.*)\)$", statement, re.S)
+            if not instance:
+                raise SystemExit(f"{self.path}: unparsed statement: {statement[:120]}")
+            master, name, pins = instance.group(1), unescape(instance.group(2)), instance.group(3)
+            connections = {}
+            for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)", pins):
+                net = net.strip()
+                if net.startswith("{"):
+                    bits = self.concatenation(net, f"{name}/{pin}")
+                    for index, bit in enumerate(reversed(bits)):
+                        connections[f"{pin}[{index}]"] = bit
+                elif net:
+                    connections[pin] = self.net(net)
+            if name in module["instances"]:
+                raise SystemExit(f"{self.path}: instance {name} twice")
+            module["instances"][name] = (master, connections)
+        return module
+
+    def inline(self, module, modules, masters, prefix, ports):
+        """Instances of MODULE under PREFIX, with its port bits on the nets
+        that PORTS gives and its own nets named PREFIX + net."""
+        def outer(net):
+            if net.startswith("const "):
+                return net
+            if net in ports:
+                return ports[net]
+            return prefix + net
+        for net, source in module["alias"].items():
+            self.alias[outer(net)] = outer(source)
+        for name, (master, connections) in module["instances"].items():
+            full = prefix + name
+            if master in modules:
+                child = modules[master]
+                child_ports = {}
+                for bit in child["inputs"] + child["outputs"]:
+                    base, _, index = bit.partition("[")
+                    if bit in connections:
+                        child_ports[bit] = outer(connections[bit])
+                    elif base in connections and index:
+                        child_ports[bit] = outer(f"{connections[base]}[{index}")
+                    elif base in connections:
+                        child_ports[bit] = outer(connections[base])
+                self.inline(child, modules, masters, full + "/", child_ports)
+                continue
+            if master not in masters:
+                raise SystemExit(f"{self.path}: master {master} of {full} is in no LEF and no module")
+            if full in self.instances:
+                raise SystemExit(f"{self.path}: instance {full} twice")
+            self.instances[full] = (master, {pin: outer(net) for pin, net in connections.items()})
 
     @staticmethod
     def net(text):
@@ -235,7 +278,7 @@ def allowed_move(move, patterns, old, new):
     _, _, before, after = move
     if " " in before or " " in after:
         return False
-    old_cell, after_cell = before.split("/")[0], after.split("/")[0]
+    old_cell, after_cell = before.rpartition("/")[0], after.rpartition("/")[0]
     for pattern in patterns:
         if not (glob_match(pattern, old_cell) and glob_match(pattern, after_cell)):
             continue
@@ -253,8 +296,8 @@ def allowed_move(move, patterns, old, new):
 
 def patch_edit(move, old, new):
     name, pin, before, after = move
-    old_cell, old_pin = before.split("/")
-    new_cell, new_pin = after.split("/")
+    old_cell, _, old_pin = before.rpartition("/")
+    new_cell, _, new_pin = after.rpartition("/")
     return {
         "instance": name,
         "pin": pin,
@@ -265,7 +308,7 @@ def patch_edit(move, old, new):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare two flat gate-level netlists by instances and by the driver of every input pin.")
+    parser = argparse.ArgumentParser(description="Compare two gate-level netlists by instances and by the driver of every input pin.")
     parser.add_argument("--old", required=True)
     parser.add_argument("--new", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files with every master's pins")

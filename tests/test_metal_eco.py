@@ -172,3 +172,19 @@ def test_mask_outside_the_allowed_fails(tmp_path):
     result = check(tmp_path, spliced(tmp_path), "--allowed-masks", "Metal1")
     assert result.returncode == 1
     assert "masks changed outside Metal1: Metal2" in result.stderr
+
+
+def test_wrapper_module_is_inlined(tmp_path):
+    hier = CASES / "hier_old.v"
+    result = run("netlist_diff.py", "--old", hier, "--new", CASES / "hier_new.v", "--lef", LEF,
+                 "--allow-moves-within", "u_id/g_bit[*].u_*", "--expect-moves", 1, "--patch", tmp_path / "patch.json")
+    assert result.returncode == 0, result.stdout + result.stderr
+    edits = json.loads((tmp_path / "patch.json").read_text())["edits"]
+    assert [(edit["instance"], edit["pin"], edit["new_driver"]["instance"]) for edit in edits] == [("_11_", "B", "u_id/g_bit[1].u_high")]
+
+
+def test_wrapper_with_a_changed_reader_fails():
+    result = run("netlist_diff.py", "--old", CASES / "hier_old.v", "--new", CASES / "hier_bad.v", "--lef", LEF,
+                 "--allow-moves-within", "u_id/g_bit[*].u_*")
+    assert result.returncode == 1
+    assert "DIFFERS master: instance _11_" in result.stdout
