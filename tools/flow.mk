@@ -74,6 +74,27 @@ $(METAL_BUILD)/synth/seedeater.v: $(FLOW_BUILD)/synth/seedeater.v $(IDENTITY_DES
 	mkdir -p $(@D)
 	cp $(FLOW_BUILD)/synth/block/choices.txt $(@D)/like.txt
 	$(call synthesize_identity,$(IDENTITY_DESIGN),$(@D)/like.txt)
+
+# The spliced layout of the metal change, read into a database that the
+# stock flow's final report extracts and streams, as for the ECO of 1.3.
+# It runs again only when the content of its inputs changes.
+METAL_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/seedeater/metal15
+METAL_LOGS = $(FLOW_BUILD)/orfs/logs/ihp-sg13g2/seedeater/metal15
+METAL_FINAL_INPUTS = $(METAL_BUILD)/6_final.def $(ORFS_RESULTS)/6_final.sdc flow/metal_database.tcl
+pnr-metal-final:
+	mkdir -p $(METAL_RESULTS) $(METAL_LOGS)
+	sum=$$(cat $(METAL_FINAL_INPUTS) | sha256sum | cut -c1-64); \
+	if [ -f $(METAL_RESULTS)/6_final.def ] && [ "$$(cat $(METAL_RESULTS)/metal.inputs 2>/dev/null)" = "$$sum" ]; then \
+	    echo "metal change's final inputs unchanged"; exit 0; fi; \
+	rm -f $(METAL_RESULTS)/*; \
+	cd $(METAL_RESULTS) && env PLATFORM_DIR=$(PLATFORM_DIR) METAL_DEF=$(METAL_BUILD)/6_final.def METAL_OUT=$(METAL_RESULTS) \
+	    METAL_LEFS="$(SRAM_LEFS)" $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_DIR)/flow/metal_database.tcl \
+	    > $(METAL_LOGS)/6_0_database.log 2>&1 || { tail -20 $(METAL_LOGS)/6_0_database.log; exit 1; }; \
+	cp $(ORFS_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc; \
+	$(ORFS_MAKE) FLOW_VARIANT=metal15 do-6_report do-gds > $(METAL_LOGS)/6_final.log 2>&1 \
+	    || { tail -20 $(METAL_LOGS)/6_final.log; exit 1; }; \
+	echo $$sum > $(METAL_RESULTS)/metal.inputs
+.PHONY: pnr-metal-final
 endif
 
 # LAYOUT STAGES
@@ -110,7 +131,8 @@ pnr-stale:
 	    echo $$sum > $(ORFS_RESULTS)/$$stage.inputs; \
 	done
 
-pnr-floorplan: $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/floorplan/floorplan.mk pnr-stale
+FLOW_EXTRA_STALE ?=
+pnr-floorplan: $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/floorplan/floorplan.mk pnr-stale $(FLOW_EXTRA_STALE)
 	$(ORFS_MAKE) floorplan
 
 pnr-place: pnr-floorplan

@@ -65,6 +65,16 @@ four-state-broken: $(NETLIST) $(SIM_TB_DIR)/four_state_tb.sv scripts/break_netli
 	$(BREAK_NETLIST) --netlist $(NETLIST) --out $(SIM_DIR)/free_reset.v --free-reset sym_valid
 	$(call sim_fail,four_state_tb,$(SIM_DIR)/free_reset.v,,$(SIM_DIR)/four_state_broken.log,four-state: FAIL)
 
+# The netlist again, with the bench expecting the identity of another
+# build's design file, must fail at the identity read.
+WRONG_ID_DESIGN ?=
+four-state-wrong-id: $(NETLIST) $(SIM_TB_DIR)/four_state_tb.sv | $(SIM_DIR)
+	test -n "$(WRONG_ID_DESIGN)"
+	$(MAKE) --no-print-directory four-state-expect-wrong-id IDENTITY_DESIGN=$(WRONG_ID_DESIGN)
+
+four-state-expect-wrong-id:
+	$(call sim_fail,four_state_tb,$(abspath $(NETLIST)),,$(SIM_DIR)/four_state_wrong_id.log,four-state: ID reads)
+
 # The RTL's assertions are left out: in the first cycles the synchronized
 # reset is still unknown, and disable iff (!rst_n) does not hold them off.
 four-state-rtl: $(SIM_RTL_FILES) $(SIM_TB_DIR)/four_state_tb.sv | $(SIM_DIR)
@@ -125,4 +135,4 @@ sram-trace-broken: $(SRAM_TRACE_RTL) $(NETLIST) scripts/compare_sram_trace.py sc
 	    --top sram_trace_tb $(SRAM_TRACE_PLUSARGS) +trace=$(SIM_DIR)/sram_swap_enable.trace > $(SIM_DIR)/sram_swap_enable.log 2>&1
 	$(call sram_trace_differs,sram_swap_enable)
 
-.PHONY: scan-shift scan-shift-broken four-state four-state-broken four-state-rtl sram-trace sram-trace-broken
+.PHONY: scan-shift scan-shift-broken four-state four-state-broken four-state-wrong-id four-state-expect-wrong-id four-state-rtl sram-trace sram-trace-broken
