@@ -83,7 +83,8 @@ CORE_PERIOD_NS = 8.680
 FLOW_RTL_FILES = $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
 RELEASE_RTL_FILES = $(FLOW_RTL_FILES)
 SIM_TB_DIR = $(PROJECT_DIR)/tb
-FLOW_FLOORPLAN_FILES = flow/grade_pins.tcl flow/spare_footprint.tcl
+FLOW_FLOORPLAN_FILES = flow/grade_pins.tcl
+FLOW_EXTRA_STALE = pnr-spare-stale
 # R9 is synthesized with the identity of 1.4, the metal change with 1.5's.
 # IDENTITY_DESIGN names the identity that the build under test must read.
 SYNTH_IDENTITY = spare/design.json
@@ -92,10 +93,22 @@ SIM_DEFINES = $(shell python3 scripts/design_defines.py $(IDENTITY_DESIGN) --rtl
 EQ_DEFINES = $(shell python3 scripts/design_defines.py $(IDENTITY_DESIGN) --rtl --style dash)
 SIGNOFF_CONFIG ?= signoff/seedeater_metal.toml
 EARLY_CONFIG = signoff/seedeater_spare.toml
+# The metal change moves the read pins of the identity bits that differ
+# between the two design files, from one tie of their pair to the other.
+METAL_START_DEF = $(FLOW_BUILD)/6_final.def
+METAL_PAIRS = u_reg_port.u_id/g_bit[*].u_*
+METAL_EXPECT_MOVES = $(shell python3 -c 'import json, sys; value = lambda path: int(json.load(open(path))["defines"]["SEEDEATER_ID"].split("h")[1], 16); print(bin(value(sys.argv[1]) ^ value(sys.argv[2])).count("1"))' $(SYNTH_IDENTITY) $(IDENTITY_DESIGN))
+METAL_RESULTS_DIR = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/seedeater/metal15
+NETLIST ?= $(METAL_RESULTS_DIR)/6_final.v
+LAYOUT_DEF ?= $(FLOW_BUILD)/metal/6_final.def
+SYNTH_NETLIST ?= $(FLOW_BUILD)/metal/synth/seedeater.v
+SYNTH_STAGES ?= $(FLOW_BUILD)/metal/synth/block/stages
+LAYOUT_RESULTS ?= $(METAL_RESULTS_DIR)
 ROUTED_LAYOUT = metal
+WRONG_ID_DESIGN = $(SYNTH_IDENTITY)
 VIEW_WAIVERS =
 ROUTED_CHECKS = $(LAYOUT_CHECKS),frozen
-RELEASE_CHECKS = views-1.3 check-drop-in
+RELEASE_CHECKS = views-1.3 check-drop-in spare-checks equiv-id equiv-id-broken four-state-wrong-id
 EQ_BUILD ?= $(FLOW_BUILD)/eq
 else
 $(error RELEASE is 1.5, 1.4 or 1.3, not $(RELEASE))
@@ -106,6 +119,8 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
 include tools/model.mk
+include tools/spare.mk
+include tools/metal.mk
 
 # SYNTHESIS
 synth: $(FLOW_BUILD)/synth/seedeater.v
@@ -126,6 +141,19 @@ place: pnr-place
 # The routed DEF, netlist and GDS are the sign-off command's inputs.
 layout: pnr-final
 	cp $(ORFS_RESULTS)/6_final.def $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_final.v $(FLOW_BUILD)/
+
+# RELEASE 1.5 METAL CHANGE
+# The spares and identity pairs of R9 are checked on every stage's DEF. The
+# metal change (R9m) takes the pin moves of the 1.5 netlist against R9's
+# synthesis onto R9's routed layout; the stock flow's final report then
+# extracts and streams it.
+spare-checks: layout
+	$(MAKE) --no-print-directory pnr-spare-defs check-spares
+
+metal: layout $(FLOW_BUILD)/metal/synth/seedeater.v
+	$(MAKE) --no-print-directory metal-eco
+	$(MAKE) --no-print-directory pnr-metal-final
+.PHONY: spare-checks metal
 
 # GDS, LEF, Liberty at each corner, routed netlist, SPEF and SDC.
 views: $(ROUTED_LAYOUT)
@@ -229,8 +257,9 @@ placement-picture:
 # The whole sign-off run on the routed layout of RELEASE, then the
 # project's own checks of what the command does not measure, and the
 # proofs of the RTL against releases 1.2 and 1.1. SIGNOFF_ARGS=--record
-# writes the run's figures into runs/signoff.csv. make signoff judges the
-# grade and make signoff-1.3 release 1.3.
+# writes the run's figures into runs/signoff.csv. make signoff judges
+# release 1.5 (R9m), make signoff-1.4 and make signoff-1.3 the older
+# releases, and make signoff-r9 runs the sign-off command alone on R9.
 SIGNOFF_ARGS ?=
 signoff: place layout $(ROUTED_LAYOUT) views
 	$(MAKE) --no-print-directory feed-points
@@ -243,40 +272,57 @@ signoff: place layout $(ROUTED_LAYOUT) views
 signoff-1.3:
 	$(MAKE) --no-print-directory signoff RELEASE=1.3
 
+signoff-1.4:
+	$(MAKE) --no-print-directory signoff RELEASE=1.4
+
+signoff-r9: place layout
+	$(MAKE) --no-print-directory feed-points LAYOUT_DEF=$(FLOW_BUILD)/6_final.def
+	signoff run signoff/seedeater_spare.toml --out $(FLOW_BUILD)/signoff_r9 -j $(PNR_THREADS) $(SIGNOFF_ARGS)
+
 pytest:
 	python3 -m pytest -q tests
 
-# The landing test. Release 1.3 is rebuilt and held to the checksums of
-# its signed-off layouts, its constraints to the period-driven ones, and
-# its views give the grade's drop-in reference; this runs beside the
-# grade's steps, with its log shown at the end. The grade gets the bench,
-# coverage and mutants, model and script tests, the model check, the flow
-# at full size to GDS, the early sign-off run on its placed design, the
+# The landing test. Releases 1.3 and 1.4 are rebuilt side by side and held
+# to the checksums of their signed-off layouts (R7, R7e, R8); release 1.3's
+# constraints are held to the period-driven ones, and its views give the
+# drop-in reference. Beside them run release 1.5's steps that need no
+# layout: the bench, coverage and mutants, the model and script tests, and
+# the proofs of its RTL and of 1.3's. Release 1.5's layouts R9 and R9m are
+# built after the older ones: the flow at full size to GDS, the early
+# sign-off run on R9's placed design, the spare and identity checks after
+# every stage, the metal change with its netlist gate and checks, the
 # floorplan and scan check, the netlist simulations (each also on a broken
-# copy), the equivalence links that prove and the cloning report, the
-# clock report, the feed points, the views and their checks, and the
-# routed layout's checks with the equiv check.
+# copy or with the wrong identity expected), the equivalence links and the
+# cloning report, the clock report, the feed points, the views and their
+# checks, the drop-in comparison, and R9m's routed checks with frozen and
+# equiv.
 test:
 	mkdir -p build
 	$(MAKE) --no-print-directory -j1 -k test-release-1.3 RELEASE=1.3 > build/test_release_1.3.log 2>&1 & \
-	previous=$$!; \
-	$(MAKE) --no-print-directory -j1 -k test-grade; grade=$$?; \
-	wait $$previous; release=$$?; \
-	cat build/test_release_1.3.log; \
-	$(MAKE) --no-print-directory check-drop-in || grade=1; \
-	echo "release 1.3 steps exit $$release, grade steps exit $$grade"; \
-	test $$release -eq 0 && test $$grade -eq 0
+	previous13=$$!; \
+	$(MAKE) --no-print-directory -j1 -k test-release-1.4 RELEASE=1.4 > build/test_release_1.4.log 2>&1 & \
+	previous14=$$!; \
+	$(MAKE) --no-print-directory -j1 -k test-rtl; rtl=$$?; \
+	wait $$previous13; release13=$$?; wait $$previous14; release14=$$?; \
+	cat build/test_release_1.3.log build/test_release_1.4.log; \
+	$(MAKE) --no-print-directory -j1 -k test-layout; layout=$$?; \
+	echo "release 1.3 steps exit $$release13, release 1.4 steps exit $$release14, 1.5 RTL steps exit $$rtl, 1.5 layout steps exit $$layout"; \
+	test $$release13 -eq 0 && test $$release14 -eq 0 && test $$rtl -eq 0 && test $$layout -eq 0
 
 test-release-1.3: rebuild-1.3 check-sdc-period views
 
+test-release-1.4: rebuild-1.4
+
+test-rtl: bench pytest model-check equiv-id equiv-id-broken equiv-eco equiv-eco-broken four-state-rtl
+
 # The cloning report reads the equiv check of the routed run there.
-test-grade: CLONING_SIGNOFF = $(FLOW_BUILD)/signoff_routed
-test-grade: bench pytest model-check place early check-placed layout check-floorplan feed-points scan-shift \
-    scan-shift-broken four-state four-state-broken four-state-rtl sram-trace sram-trace-broken equiv-synthesis \
-    equiv-broken equiv-eco equiv-eco-broken routed cloning-report clock-report views check-views
+test-layout: CLONING_SIGNOFF = $(FLOW_BUILD)/signoff_routed
+test-layout: place early check-placed layout spare-checks metal check-floorplan feed-points scan-shift scan-shift-broken \
+    four-state four-state-broken four-state-wrong-id sram-trace sram-trace-broken equiv-synthesis equiv-broken \
+    routed cloning-report clock-report views check-views check-drop-in
 
 .PHONY: all synth floorplan place layout views entry-timing clock-report path-report check-floorplan early bench routed feed-points ir-map \
-    placement-picture signoff signoff-1.3 pytest test test-release-1.3 test-grade
+    placement-picture signoff signoff-1.3 signoff-1.4 signoff-r9 pytest test test-release-1.3 test-release-1.4 test-rtl test-layout
 
 # OLDER SOURCES
 # The 1.4 sources are a copy of rtl/ and tb/ with eco/release_1_4.patch
@@ -345,4 +391,9 @@ eco-frozen:
 rebuild-1.3:
 	$(MAKE) --no-print-directory eco RELEASE=1.3
 	cd build/flow && md5sum -c $(PROJECT_DIR)/eco/layouts.md5
-.PHONY: rebuild-1.3
+
+# RELEASE 1.4 REBUILD
+rebuild-1.4:
+	$(MAKE) --no-print-directory layout RELEASE=1.4
+	cd build/grade && md5sum -c $(PROJECT_DIR)/eco/layout_r8.md5
+.PHONY: rebuild-1.3 rebuild-1.4

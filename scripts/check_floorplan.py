@@ -431,9 +431,13 @@ class Checker:
         if lengths:
             self.expect(max(lengths) - min(lengths) <= CHAIN_SPREAD,
                         f"chains: core_clk chains hold {min(lengths)} to {max(lengths)} flops, more than {CHAIN_SPREAD} apart")
-        orphans = sorted(scan.flops - set(owner))
+        # Spare flops stay out of every chain, with their clocks tied off.
+        spares_on_chains = sorted(flop for flop in owner if flop.startswith(SPARE_PREFIX))
+        self.expect(not spares_on_chains, f"chains: {len(spares_on_chains)} spare flops are on a chain, such as {spares_on_chains[:3]}")
+        orphans = sorted(f for f in scan.flops - set(owner) if not f.startswith(SPARE_PREFIX))
         self.expect(not orphans, f"chains: {len(orphans)} of {len(scan.flops)} scan flops are on no chain, such as {orphans[:3]}")
-        plain = sorted(n for n, (m, *_) in self.design.components.items() if m.startswith("sg13g2_df"))
+        plain = sorted(n for n, (m, *_) in self.design.components.items()
+                       if m.startswith("sg13g2_df") and not n.startswith(SPARE_PREFIX))
         self.expect(not plain, f"chains: {len(plain)} flops are not scan flops, such as {plain[:3]}")
 
     def chain_table(self):
@@ -445,6 +449,9 @@ class Checker:
             lines.append(f"{index:<6} {len(chain.flops):>6} {chain.lockups:>7} {chain.inversions:>9}  "
                          f"{chain.end or 'none':<12} {first + ' / ' + last:<40} {clocks}")
         return lines
+
+
+SPARE_PREFIX = "spare_"
 
 
 class Chain:
