@@ -396,9 +396,8 @@ All registers are 32 bits wide. Unused bits read 0 and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5EED0101
-     - identity: [31:16] 0x5EED, [15:8] 0x01, [7:0] revision (0x01 from
-       release 1.3, which adds ``STATUS[5]``; 0x00 before)
+     - 0x5EED1102
+     - identity (see Identity below)
    * - 0x004
      - ``LANES``
      - RO
@@ -464,6 +463,39 @@ All registers are 32 bits wide. Unused bits read 0 and ignore writes.
      - RO
      - 0
      - reads 0, writes are ignored
+
+Identity
+~~~~~~~~
+
+``ID`` tells software which block it drives. Each of its 32 bits is driven
+by one of a pair of tie cells, one high and one low, so a later release can
+change any bit by a change to the metal layers alone (plan, Spare cells and
+the metal-programmable ID).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - release 1.5
+   * - [31:16]
+     - signature
+     - 0x5EED
+   * - [15:12]
+     - clock grade: 0 for 108 MHz, 1 for 115.2 MHz
+     - 0x1
+   * - [11:8]
+     - register map generation
+     - 0x1
+   * - [7:0]
+     - revision: 0x00 to release 1.2, 0x01 in 1.3 and 1.4 (``STATUS[5]``), 0x02
+       from 1.5
+     - 0x02
+
+Releases 1.3 and 1.4 both read 0x5EED0101, since the clock grade field was
+defined with release 1.5. Release 1.5 reads 0x5EED1102, which no earlier
+release reads. Its base layout R9 still reads 0x5EED0101, and release 1.5
+sets the new value in metal.
 
 Configuration
 -------------

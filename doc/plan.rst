@@ -1866,6 +1866,137 @@ Layout of the grade
   the flow leaves 80 ps more there; the sign-off modes keep 0 ns.
 
 
+Spare cells and the metal-programmable ID (release 1.5)
+=======================================================
+
+Release 1.5 is the grade made ready for production: a new base layout R9
+at 8.680 ns that holds spare cells and an identity set by tie cells, and a
+metal-only change of R9 (layout R9m) that gives the grade its own ``ID``.
+Once the chip's base layers are fixed, a later fix must be made in metal
+alone, and release 1.3's change needed 85 gates and 4 flops. Every target
+of release 1.4 holds for R9 and R9m at 8.680 ns, and R9m drops into 1.3's
+and 1.4's place.
+
+Identity
+--------
+
+Every bit of ``ID`` comes from ``id_straps`` (``rtl/id_straps.sv``), which
+holds one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` for each of the 32
+bits and connects the bit to one of them. The same 64 cells exist whatever
+the value, so a bit changes by moving one net from one tie of its pair to
+the other, in Metal1 to Metal3 and their vias. The value comes from the
+define ``SEEDEATER_ID`` of the design file: ``spare/design.json`` gives
+0x5EED0101 (R9, as release 1.4 reads), ``metal/design.json`` 0x5EED1102
+(release 1.5). The interface specification gives the fields.
+
+Two steps of the flow would lose the pairs:
+
+- Synthesis that reads the tie cells' Liberty folds them into the read
+  logic. Worse, it sees their values, and a change of one bit then changes
+  the whole netlist: held against the same recorded choices, the block
+  came out with 135,509 cells at 0x5EED0101 and 136,236 at 0x5EED1102. We
+  therefore synthesize the block with ``id_straps`` as a box and the
+  wrapper on its own, with every cell kept, and the netlist holds both
+  modules. The block's synthesis text is then the same for every value.
+- The floorplan stage removes dead logic and then replaces every tie cell
+  that is not ``dont_touch`` with new ties at its loads. R9's
+  ``PRE_FLOORPLAN_TCL`` (``flow/spare_id_ties.tcl``) sets ``dont_touch``
+  on the 64 cells and their nets before either step runs.
+
+Each pair is placed touching the gate that reads its bit, after the
+chains are stitched, and fixed. A pair must lie within 30 um of its
+reader, and each read pin must be driven by a tie pin of its own pair.
+
+Spare cells
+-----------
+
+The spares are placed in clusters on a 250 um grid over the core, wherever
+a grid square holds placed cells, so that every placed standard cell lies
+within 300 um (Manhattan) of a cluster. With the platform's wire model,
+300 um of wire is about 52 fF, which a size-1 gate drives in about
+0.35 ns at the slow corner, 4% of the period (an estimate from the
+Liberty tables, not a timed path). Every grid cluster holds inverters
+(sizes 1, 2, 4), buffers (1, 2, 4), NAND2/3, NOR2/3, NAND2B, NOR2B, AND2,
+OR2, A21OI, A22OI, A221OI, O21AI, MUX2, XOR2, one reset flop
+(``sg13g2_dfrbpq_1``), one scan flop (``sg13g2_sdfrbpq_1``) and one tie
+of each kind. Two more clusters sit by the register port and two by the
+crossings, each with half of release 1.3's change by type, so that either
+unit alone has a whole change of that size within reach.
+
+- Inputs are tied to ``sg13g2_tielo`` cells of the same cluster, at most
+  eight loads each (the library's fan-out limit), and outputs are open.
+- The flops' clock, data, reset and scan pins are tied too, so they sit
+  in reset on no clock and in no chain.
+- Logic spares and their tie nets are ``dont_touch``. Spare flops are not,
+  since a ``dont_touch`` flop stops the clock tree builder.
+- All spares are fixed, so legalization, the tree, repair and filler
+  insertion leave them in place.
+
+The spare area must keep the final utilization below 62%. The count and
+area of the spares are reported apart from the synthesized cells.
+
+How the flow keeps them
+-----------------------
+
+``flow/scan_stitch.tcl`` stitches every scan flop not on ``ctl_clk`` into
+chains 0 to 6, and ``flow/scan_replace.tcl`` expects a connected ``Q_N``,
+so spares added before stitching would end in a chain that never shifts
+or stop the floorplan stage. R9's ``PRE_RESIZE_TCL``
+(``flow/spare_stage.tcl``) therefore sources ``flow/place_stage.tcl``,
+which clones and stitches, and only then places the spares and the
+identity pairs (``flow/spare_cells.tcl`` with ``scripts/spare_plan.py``,
+which finds rows, blockages and units by query). R9 is the flow variant
+``spare`` with ``flow/config_spare.mk`` in ``build/spare``, so no file
+that R7's and R8's stages read changes. After the floorplan, placement,
+tree, routing and final stages, ``scripts/check_spares.py`` holds the
+spares and pairs to their names, masters and places, and finds no spare
+in any chain (``make spare-checks``).
+
+The metal-only change
+---------------------
+
+The change starts from R9's routed layout and takes its edits from the
+synthesis of the 1.5 RTL, built with ``synthesize -like`` on R9's recorded
+choices. ``scripts/netlist_diff.py`` compares the two netlists cell by
+cell and pin by pin, and allows only a pin that moves between the two
+ties of one pair. It must find exactly the bits in which the two design
+files' identities differ (three for 0x5EED0101 to 0x5EED1102), and
+anything more stops the change. That netlist is ``files.synth`` of
+release 1.5.
+
+``scripts/metal_eco_map.py`` maps each move onto the pair's own tie, or
+onto the nearest spare of the needed type within reach, and fails on a
+type that no spare within reach has. ``flow/metal_eco.tcl`` moves the
+pins, holds every other net as special wiring, and routes only the
+changed nets on Metal2 and Metal3. Their wiring is spliced into R9's DEF,
+so no other net changes. No cell is added, moved, resized or removed,
+fillers included, and timing cannot be repaired, so a fix that does not
+close by routing and spares alone is not a metal-only fix.
+
+The masks that the identity change needs are Metal1, Via1, Metal2, Via2
+and Metal3, since signals start on Metal2 and the pins are on Metal1.
+Metal4, Metal5, TopMetal1, TopMetal2 and Via3, Via4, TopVia1 and TopVia2
+are held, as are every base layer, the pins, the outline and the clock
+tree (``[frozen]`` of ``signoff/seedeater_metal.toml``).
+
+Sources and proofs
+------------------
+
+``rtl/`` and ``tb/`` hold release 1.5. ``eco/release_1_4.patch`` turns a
+copy of them into the 1.4 sources in ``build/rel14/src``, which the 1.4
+and 1.3 design files and R8's flow read, and ``eco/release_1_2.patch``
+turns that copy into the 1.2 sources. ``make equiv-id`` proves the 1.5 RTL
+with 1.4's identity equal to the 1.4 RTL, and the 1.5 RTL with its own
+identity equal to the 1.4 RTL with that identity written in, so the two
+differ in the identity alone. ``make equiv-id-broken`` must find the
+difference at ``reg_rdata`` between the 1.5 RTL and the 1.4 RTL.
+
+The benches read the identity that the build under test must show from
+the bench define ``EXPECTED_ID`` of its design file. A sign-off fault
+(``tests/faults/expected_id.patch``) makes release 1.5's bench expect R9's
+value, which must fail, and ``make four-state-wrong-id`` does the same for
+the four-state run of R9m's netlist.
+
 RTL freeze
 ==========
 
