@@ -279,6 +279,21 @@ signoff-r9: place layout
 	$(MAKE) --no-print-directory feed-points LAYOUT_DEF=$(FLOW_BUILD)/6_final.def
 	signoff run signoff/seedeater_spare.toml --out $(FLOW_BUILD)/signoff_r9 -j $(PNR_THREADS) $(SIGNOFF_ARGS)
 
+# The kit's extra DRC rules, once, on the release's GDS. Included files
+# cannot override one another, so the run gets its own copy of the block
+# settings with the extra rules on, and more patience for a deck that took
+# three hours on one core.
+DRC_EXTRA_DIR = build/drc_extra
+drc-extra:
+	mkdir -p $(DRC_EXTRA_DIR)
+	grep -q "^extra_rules = false" signoff/seedeater_block.toml
+	sed "s/^extra_rules = false.*/extra_rules = true/" signoff/seedeater_block.toml > $(DRC_EXTRA_DIR)/seedeater_block.toml
+	sed -e "s|\"signoff/seedeater_block.toml\"|\"$(DRC_EXTRA_DIR)/seedeater_block.toml\"|" \
+	    -e "/^design = /a patience = 6" $(SIGNOFF_CONFIG) > $(DRC_EXTRA_DIR)/$(notdir $(SIGNOFF_CONFIG))
+	grep -q "^patience = 6" $(DRC_EXTRA_DIR)/$(notdir $(SIGNOFF_CONFIG))
+	signoff run $(DRC_EXTRA_DIR)/$(notdir $(SIGNOFF_CONFIG)) --only drc --out $(DRC_EXTRA_DIR)/signoff -j 4
+.PHONY: drc-extra
+
 pytest:
 	python3 -m pytest -q tests
 

@@ -579,3 +579,75 @@ releases.
        1.2 ns setup uncertainty.
      - sign-off ``constrained`` and ``sdc`` checks (``max_delay_ns``) in
        the shift mode; ``make check-sdc-period``
+
+
+Metal-programmable release review (release 1.5)
+===============================================
+
+The plan of release 1.5 (spare cells and tie-driven ``ID`` bits in a new
+base layout R9, and a metal-only change that gives the grade its own
+``ID``) was worked through case by case against the flow's stage scripts
+and the build of all three releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Spare scan flops placed before stitching are stitched into chains 0
+       to 6 by ``scan_stitch.tcl`` and, with their clocks tied off, never
+       shift; or ``scan_replace.tcl`` stops the floorplan stage at a flop
+       with no ``Q_N`` net.
+     - serious
+     - The spares are added in R9's own place hook after
+       ``flow/place_stage.tcl`` has stitched the chains; the stitching and
+       scan scripts stay as they are.
+     - ``make spare-checks`` (no spare in a chain, after every stage);
+       ``make check-floorplan``; ``make scan-shift``
+   * - M2
+     - The floorplan's tie repair replaces the identity ties with new ties
+       at their loads and its dead-logic removal deletes the unused tie of
+       each pair; synthesis folds the ties into the read logic, leaving no
+       pin for a metal change to move.
+     - serious
+     - ``dont_touch`` on the 64 ties and their nets in R9's
+       ``PRE_FLOORPLAN_TCL``, before both steps; synthesis reads the
+       wrapper as a box and builds it alone with every cell kept.
+     - ``make spare-checks`` (every pair whole and each read pin on a tie
+       pin); the wrapper's 64-cell count in the synthesis recipe
+   * - M3
+     - A fresh synthesis of the 1.5 RTL differs from R9's in many places,
+       so a comparison "only in the identity nets" fails, or a proof link
+       is left open between R9's netlist and release 1.5's.
+     - serious
+     - The 1.5 netlist is built with R9's recorded choices, and with the
+       wrapper as a box the block's synthesis text is the same for every
+       value; the comparison is a gate on the metal change.
+     - ``make metal-diff`` (exactly three moves within pairs);
+       ``tests/test_metal_eco.py``; sign-off ``equiv`` against
+       ``files.synth``
+   * - M4
+     - With ``rtl/`` at 1.5, the 1.3 and 1.4 builds synthesize 1.5,
+       ``release_1_2.patch`` no longer applies, and the four-state bench's
+       fixed ``ID`` fails on R9 or R9m.
+     - serious
+     - ``eco/release_1_4.patch`` gives a 1.4 copy that the older design
+       files and R8's flow read, and the 1.2 copy is patched from it; the
+       benches take the expected identity from the design file's define.
+     - ``make rebuild-1.3`` and ``make rebuild-1.4`` in CI (R7, R7e and
+       R8 checksums); ``make four-state`` and ``make four-state-wrong-id``;
+       the sign-off fault ``tests/faults/expected_id.patch``
+   * - M5
+     - A copy of the configuration that adds ``extra_rules = true`` ends in
+       a configuration error, since included files cannot override one
+       another, and without more patience the three-hour deck times out.
+     - minor
+     - The extra-rules target writes a configuration with its own copy of
+       the block settings without that line, ``extra_rules = true`` and
+       ``patience = 6``, and runs ``--only drc`` with its own ``--out``.
+     - ``make drc-extra`` (run record in ``runs/``)
