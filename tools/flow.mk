@@ -40,12 +40,13 @@ $(FLOW_BUILD)/synth/seedeater.v: $(FLOW_RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	$(call synthesize,$(FLOW_RTL_FILES))
 else
 # Release 1.5: the block with the identity wrapper as a box, and the wrapper
-# on its own with the identity of a design file. The netlist holds both
-# modules. Built with a recorded run's choices, the block comes out as that
-# run's.
+# on its own with the identity of a design file. The wrapper's ties are then
+# written into the block under the instance's name, since laypnr names the
+# cells of a linked module with a '/' that its own SPEF cannot be read back
+# by. Built with a recorded run's choices, the block comes out as that run's.
 IDENTITY_RTL = $(filter %/id_straps.sv,$(FLOW_RTL_FILES))
 BLOCK_RTL_FILES = $(filter-out %/id_straps.sv,$(FLOW_RTL_FILES))
-IDENTITY_SCRIPTS = tools/synth.tcl tools/synth_id.tcl tools/synth_id_straps.tcl scripts/design_defines.py
+IDENTITY_SCRIPTS = tools/synth.tcl tools/synth_id.tcl tools/synth_id_straps.tcl scripts/design_defines.py scripts/inline_wrapper.py
 # synthesize_identity DESIGN FILE, CHOICES: into the target's folder
 define synthesize_identity
 	test -n "$(IDENTITY_RTL)"
@@ -62,7 +63,9 @@ define synthesize_identity
 	    $(SYNTH_EXE) tools/synth_id_straps.tcl > $(@D)/wrapper/synth.log 2>&1 \
 	    || { tail -20 $(@D)/wrapper/synth.log; exit 1; }
 	test $$(grep -c "^  sg13g2_tie" $(@D)/wrapper/id_straps.v) -eq 64
-	cat $(@D)/block/seedeater.v $(@D)/wrapper/id_straps.v > $@.new && mv $@.new $@
+	cat $(@D)/block/seedeater.v $(@D)/wrapper/id_straps.v > $(@D)/seedeater_modules.v
+	python3 scripts/inline_wrapper.py --netlist $(@D)/seedeater_modules.v --module id_straps --out $@.new
+	mv $@.new $@
 endef
 
 $(FLOW_BUILD)/synth/seedeater.v: $(FLOW_RTL_FILES) $(FUNC_SDC) $(SYNTH_IDENTITY) $(IDENTITY_SCRIPTS)
