@@ -96,7 +96,7 @@ EARLY_CONFIG = signoff/seedeater_spare.toml
 # The metal change moves the read pins of the identity bits that differ
 # between the two design files, from one tie of their pair to the other.
 METAL_START_DEF = $(FLOW_BUILD)/6_final.def
-METAL_PAIRS = u_reg_port.u_id/g_bit[*].u_*
+METAL_PAIRS = u_reg_port.u_id.g_bit[*].u_*
 METAL_EXPECT_MOVES = $(shell python3 -c 'import json, sys; value = lambda path: int(json.load(open(path))["defines"]["SEEDEATER_ID"].split("h")[1], 16); print(bin(value(sys.argv[1]) ^ value(sys.argv[2])).count("1"))' $(SYNTH_IDENTITY) $(IDENTITY_DESIGN))
 METAL_RESULTS_DIR = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/seedeater/metal15
 NETLIST ?= $(METAL_RESULTS_DIR)/6_final.v
@@ -182,10 +182,10 @@ slack-classes:
 	$(MAKE) --no-print-directory pnr-slack-classes
 .PHONY: slack-classes
 
-# The grade's abstract against release 1.3's: outline, pins and keep-out.
+# The release's abstract against release 1.3's: outline, pins and keep-out.
 REFERENCE_LEF = $(PROJECT_DIR)/build/flow/views/seedeater.lef
 check-drop-in:
-	python3 scripts/compare_lef.py --lef $(PROJECT_DIR)/build/grade/views/seedeater.lef --reference $(REFERENCE_LEF)
+	python3 scripts/compare_lef.py --lef $(FLOW_BUILD)/views/seedeater.lef --reference $(REFERENCE_LEF)
 .PHONY: check-drop-in
 
 # The grade's pins, written from release 1.3's routed R7.

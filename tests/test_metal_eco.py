@@ -188,3 +188,23 @@ def test_wrapper_with_a_changed_reader_fails():
                  "--allow-moves-within", "u_id/g_bit[*].u_*")
     assert result.returncode == 1
     assert "DIFFERS master: instance _11_" in result.stdout
+
+
+def test_wrapper_inlined_into_one_module(tmp_path):
+    flat = tmp_path / "flat.v"
+    result = run("inline_wrapper.py", "--netlist", CASES / "hier_old.v", "--module", "id_straps", "--out", flat)
+    assert result.returncode == 0, result.stdout + result.stderr
+    text = flat.read_text()
+    assert text.count("module ") == 1 and "id_straps" not in text
+    assert "sg13g2_tiehi \\u_id.g_bit[0].u_high  (\n    .L_HI(_1_)" in text
+    assert "wire \\u_id.g_bit[0].low ;" in text
+
+
+def test_wrapper_with_other_logic_is_refused(tmp_path):
+    bad = tmp_path / "bad.v"
+    bad.write_text((CASES / "hier_old.v").read_text().replace(
+        "  sg13g2_tielo \\g_bit[1].u_low  (.L_LO(id[1]));",
+        "  sg13g2_inv_1 _9_ (.A(_3_), .Y(id[1]));"))
+    result = run("inline_wrapper.py", "--netlist", bad, "--module", "id_straps", "--out", tmp_path / "flat.v")
+    assert result.returncode != 0
+    assert "not a one-pin cell" in result.stderr
