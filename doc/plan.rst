@@ -1896,8 +1896,10 @@ Two steps of the flow would lose the pairs:
   the whole netlist: held against the same recorded choices, the block
   came out with 135,509 cells at 0x5EED0101 and 136,236 at 0x5EED1102. We
   therefore synthesize the block with ``id_straps`` as a box and the
-  wrapper on its own, with every cell kept, and the netlist holds both
-  modules. The block's synthesis text is then the same for every value.
+  wrapper on its own, with every cell kept, and write the wrapper's 64
+  ties into the block as ``u_reg_port.u_id.g_bit[N].u_high`` and
+  ``.u_low`` (``scripts/inline_wrapper.py``). The block's synthesis text
+  is then the same for every value.
 - The floorplan stage removes dead logic and then replaces every tie cell
   that is not ``dont_touch`` with new ties at its loads. R9's
   ``PRE_FLOORPLAN_TCL`` (``flow/spare_id_ties.tcl``) sets ``dont_touch``
