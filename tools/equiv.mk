@@ -48,9 +48,11 @@ endef
 
 # REFERENCE
 # The RTL as word-level cells, nothing optimised.
+# Release 1.5 reads its identity wrapper as a box here, as its synthesis does.
+EQ_REFERENCE_BOXES ?=
 $(EQ_REFERENCE): $(EQ_RTL_FILES)
 	mkdir -p $(@D)
-	gatesyn ref --top seedeater -G LANES=$(LANES) $(EQ_DEFINES) $(addprefix --lib ,$(EQ_LIBS)) \
+	gatesyn ref --top seedeater -G LANES=$(LANES) $(EQ_DEFINES) $(addprefix --blackbox ,$(EQ_REFERENCE_BOXES)) $(addprefix --lib ,$(EQ_LIBS)) \
 	    -o $@ --findings $(@D)/findings.txt $(EQ_RTL_FILES) > $(@D)/ref.log 2>&1 \
 	    || { tail -20 $(@D)/ref.log; exit 1; }
 
@@ -82,9 +84,9 @@ equiv: equiv-inputs
 
 # The first two links alone: the RTL against synthesis, and synthesis
 # against the layout netlist with its clones merged back.
-equiv-synthesis: equiv-inputs
+equiv-synthesis: equiv-inputs $(EQ_EXTRA_INPUTS)
 	status=0; \
-	for job in rtl_to_synthesis synthesis_to_merged; do \
+	for job in rtl_to_synthesis synthesis_to_merged $(EQ_EXTRA_JOBS); do \
 	    EQ_EXE=$(EQ_EXE) tools/equiv/prove.sh $(EQ_BUILD)/$$job || status=1; \
 	done; \
 	exit $$status
@@ -346,3 +348,21 @@ equiv-id-broken: $(EQ_ID_NETLISTS)
 	grep "Found difference for PO: reg_rdata" $(EQ_BUILD)/id_broken/eqcheck.out
 
 .PHONY: equiv-id equiv-id-broken
+
+# RELEASE 1.5 SYNTHESIS LINKS
+# The block's synthesis reads the identity wrapper as a box, so the RTL is
+# proved against the block netlist with the wrapper a box on both sides
+# (rtl_to_synthesis), the wrapper's RTL against its own netlist, and the
+# two modules against the netlist with the wrapper written into the block.
+EQ_IDENTITY_DIR ?=
+identity-inputs:
+	test -f $(EQ_IDENTITY_DIR)/wrapper/id_straps.v && test -f $(EQ_IDENTITY_DIR)/seedeater_modules.v
+	$(call eq_job,identity_wrapper,identity_wrapper)
+	gatesyn ref --top id_straps $(EQ_DEFINES) $(addprefix --lib ,$(EQ_LIBS)) \
+	    -o $(EQ_BUILD)/identity_wrapper/in/reference.v $(filter %/id_straps.sv,$(EQ_RTL_FILES)) \
+	    > $(EQ_BUILD)/identity_wrapper/ref.log 2>&1 || { tail -20 $(EQ_BUILD)/identity_wrapper/ref.log; exit 1; }
+	cp $(EQ_IDENTITY_DIR)/wrapper/id_straps.v $(EQ_BUILD)/identity_wrapper/in/wrapper.v
+	$(call eq_job,identity_joined,synthesis_to_merged)
+	cp $(EQ_IDENTITY_DIR)/seedeater_modules.v $(EQ_BUILD)/identity_joined/in/synthesis.v
+	cp $(EQ_IDENTITY_DIR)/seedeater.v $(EQ_BUILD)/identity_joined/in/merged.v
+.PHONY: identity-inputs
