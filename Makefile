@@ -144,8 +144,13 @@ place: pnr-place
 
 # CLOCK TREE, ROUTING, GDS
 # The routed DEF, netlist and GDS are the sign-off command's inputs.
+# The copies are renewed only with a new layout, since the stream step
+# stamps each GDS with the time it was written.
 layout: pnr-final
-	cp $(ORFS_RESULTS)/6_final.def $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_final.v $(FLOW_BUILD)/
+	if ! cmp -s $(ORFS_RESULTS)/6_final.def $(FLOW_BUILD)/6_final.def || ! cmp -s $(ORFS_RESULTS)/6_final.v $(FLOW_BUILD)/6_final.v \
+	    || [ ! -f $(FLOW_BUILD)/6_final.gds ]; then \
+	    cp $(ORFS_RESULTS)/6_final.def $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_final.v $(FLOW_BUILD)/; \
+	fi
 
 # RELEASE 1.5 METAL CHANGE
 # The spares and identity pairs of R9 are checked on every stage's DEF. The
@@ -155,8 +160,17 @@ layout: pnr-final
 spare-checks: layout
 	$(MAKE) --no-print-directory pnr-spare-defs check-spares
 
+# The change runs again only when the content of its inputs changes.
+METAL_INPUTS = $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/synth/seedeater.v $(FLOW_BUILD)/metal/synth/seedeater.v \
+    flow/metal_eco.tcl flow/metal_eco_drc.tcl scripts/netlist_diff.py scripts/metal_eco_map.py scripts/metal_eco_def.py tools/metal.mk
 metal: layout $(FLOW_BUILD)/metal/synth/seedeater.v
-	$(MAKE) --no-print-directory metal-eco
+	sum=$$(cat $(METAL_INPUTS) | sha256sum | cut -c1-64); \
+	if [ -f $(FLOW_BUILD)/metal/6_final.gds ] && [ "$$(cat $(FLOW_BUILD)/metal/metal.inputs 2>/dev/null)" = "$$sum" ]; then \
+	    echo "metal change's inputs unchanged"; \
+	else \
+	    rm -f $(FLOW_BUILD)/metal/metal.inputs; \
+	    $(MAKE) --no-print-directory metal-eco && echo $$sum > $(FLOW_BUILD)/metal/metal.inputs || exit 1; \
+	fi
 	$(MAKE) --no-print-directory pnr-metal-final
 .PHONY: spare-checks metal
 
