@@ -497,6 +497,55 @@ cannot tell the grade from 1.3 by ``ID``, since the two are the same
 function.
 
 
+Release 1.5
+===========
+
+Release 1.5 replaces release 1.4 in the same place: the same outline,
+pins with their layers and centres, keep-out and TopMetal1 straps (``make
+check-drop-in`` against 1.3's abstract), the same clocks, resets, external
+delays and hand-off SDC at 8.680 ns. It is built as base layout R9, which
+holds spare cells and a metal-programmable ``ID``, and a metal-only change
+of R9 (layout R9m) that sets ``ID`` to 0x5EED1102. Software tells the
+grade from release 1.3 by ``ID[15:12]`` (1 for 115.2 MHz) and release 1.5
+by ``ID[7:0]`` = 0x02 (interface specification, Identity).
+
+Spare cells
+-----------
+
+R9 holds 2,972 spare cells (34,038 um2) in 80 clusters: 72 on a 250 um grid
+over the placed core, 4 more where placed cells lay beyond reach of the
+grid's, two beside the register port and two beside the crossings. Every placed standard cell lies within 300 um of a cluster.
+A grid cluster holds inverters and buffers in sizes 1, 2 and 4, NAND2,
+NAND3, NOR2, NOR3, NAND2B, NOR2B, AND2, OR2, A21OI, A22OI, A221OI,
+O21AI, MUX2, XOR2, a reset flop, a scan flop and a tie of each kind. The
+clusters by the register port and the crossings each hold half of
+release 1.3's change by type, so either unit has a change of 85 gates and
+4 flops within reach. The cells are named ``spare_<cluster>_...``; their
+inputs are tied low through ``sg13g2_tielo`` cells of the cluster, their
+outputs are open, and the flops sit in reset with their clocks tied off
+and in no scan chain. None of them switches, so they add leakage only.
+
+A later fix in metal uses them as follows. The change is synthesized
+against R9's recorded choices, compared with R9's netlist
+(``scripts/netlist_diff.py``), and each new gate is mapped onto the
+nearest free spare of its type (``scripts/metal_eco_map.py``). Its input
+pins leave the tie nets and join the signals, its output joins the net it
+drives, and only the changed nets are routed. Such a fix changes Metal1
+to Metal3 and Via1 and Via2 at least, and higher layers if the nets run
+far; no base layer changes. A flop used as a spare needs its clock pin on
+a clock net, which the tree of R9 does not reach, so a flop fix also
+changes the clock wiring near the cluster and must be timed by the chip.
+
+Identity
+--------
+
+Each ``ID`` bit is read from one of a pair of tie cells,
+``u_reg_port.u_id.g_bit[N].u_high`` and ``.u_low``, placed beside the
+gate that reads it. Release 1.5 moved bits 0, 1 and 12 from R9's
+0x5EED0101, which changed six nets in Metal1, Metal2, Metal3, Via1 and
+Via2. A later revision of ``ID`` is made the same way.
+
+
 Other requirements on the chip
 ==============================
 
