@@ -56,3 +56,22 @@ seedeater_grade,synth_cells,135347
 seedeater_grade,timed_endpoints,70142
 seedeater_grade,timeslot_cycles_at_8_lanes,30612.5
 seedeater_grade,wire_length_um,7.90015e+06
+seedeater_metal,bench_factor_cycles,50925
+seedeater_metal,bench_lanes,4
+seedeater_metal,bench_slot_cycles,56072
+seedeater_metal,bench_timeslot_cycles,56075
+seedeater_metal,cell_area_um2,2.31645e+06
+seedeater_metal,core_area_um2,6.10717e+06
+seedeater_metal,die_area_um2,6.2142e+06
+seedeater_metal,excepted_endpoints,3394
+seedeater_metal,exceptions,10
+seedeater_metal,hold_slack_ns,0.075993
+seedeater_metal,lanes,4
+seedeater_metal,max_delays_ns,8.68
+seedeater_metal,period_ns,8.68
+seedeater_metal,power_mw,89.6903
+seedeater_metal,setup_slack_ns,0.186501
+seedeater_metal,synth_cells,135063
+seedeater_metal,timed_endpoints,70146
+seedeater_metal,timeslot_cycles_at_8_lanes,30612.5
+seedeater_metal,wire_length_um,8.00862e+06
