@@ -22,3 +22,30 @@ main decks, which ended clean after about 15 minutes each. Density was not
 checked: the block carries no metal fill, and the chip fills it and meets
 the density rules at chip level (``doc/integration.rst``, Fill and
 density). The SRAMs are the kit's and were not checked inside.
+
+Extra DRC rules on layout R9m
+-----------------------------
+
+Release 1.5 runs them with ``make drc-extra``, which writes
+``build/drc_extra/seedeater_metal.toml``: release 1.5's configuration with
+a copy of ``signoff/seedeater_block.toml`` whose ``extra_rules`` line is
+``extra_rules = true``, and ``patience = 6``, since included files cannot
+override one another. It ran once on R9m's GDS (streamed from the routed
+DEF of md5 6b896245, the DEF of S9m's clean build), with ``-j 4``, beside
+the sign-off runs S9 and S9m. The sign-off command split the maximum rule
+set into six decks and ran them four at a time::
+
+    extra0: Number of DRC errors for maximum rule set: 0, completed in 5092.52 seconds (5.9 GB)
+    extra1: Number of DRC errors for maximum rule set: 0, completed in 718.65 seconds
+    extra2: Number of DRC errors for maximum rule set: 0, completed in 2134.85 seconds
+    extra3: Number of DRC errors for maximum rule set: 0, completed in 2359.13 seconds
+    extra4: Number of DRC errors for maximum rule set: 0, completed in 2588.71 seconds
+    extra5: Number of DRC errors for maximum rule set: 0, completed in 1384.33 seconds
+    PASS  drc          3 of 3 items passed, 6073 s
+      note: black boxes, not checked inside: RM_IHPSG13_1P_1024x32_c2_bm_bist, ... (the kit's)
+      note: density was not checked
+
+The run took 1 h 41 min from start to verdict, the GDS copy and the main
+decks included; the whole run held about 18 GB at its peak with four decks
+at once. As for R4, density and the inside of the kit's SRAMs were not
+checked. R9 itself, R7e and R8 were not run through the extra rules.

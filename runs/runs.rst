@@ -33,6 +33,8 @@ R8a  3f3739f  4      GDS (d)     +0.557  0.00    +0.079      0 (a)        0     
 R8b  a756cae  4      GDS (d)     +0.645  0.00    +0.071      0 (a)        0           1.915
 R8c  a37923e  4      GDS (d)     +0.383  0.00    +0.061      0 (a)        0           1.915
 R8   30ba46c  4      GDS         +0.483  0.00    +0.078      0 (a)        0           1.915 (135,347 cells with SRAMs)
+R9   cfb5310  4      GDS         +0.187  0.00    +0.076      0 (a)        0           1.916 (135,063 cells with SRAMs)
+R9m  cfb5310  4      GDS (e)     +0.187  0.00    +0.076      0 (a)        0           1.916 (135,063 cells with SRAMs)
 ===  =======  =====  ==========  ======  ======  ==========  ===========  ==========  ================================
 
 R0 is the first run of the project's own clock tree, SRAM lead, routing and
@@ -77,6 +79,12 @@ flow's own figures after its routed ECO stage, at its extraction: the
 sign-off run of R8a was stopped by the machine running out of memory
 after its slack check had passed, and R8b and R8c were not signed off.
 
+R9 is the grade with 2,972 spare cells (34,038 um2, not counted in the
+area) and 32 pairs of identity ties, from the 1.5 RTL at 0x5EED0101
+(release 1.5); R9m is the metal-only change of R9 that sets 0x5EED1102.
+(e) Six nets rerouted in Metal1 to Metal3, no cell changed. R9 is the
+layout of S9 and R9m of S9m (``release_1_5.rst``).
+
 Records: ``grid_and_feed.rst`` (R2 to R4), ``synthesis_counts.rst`` (cell counts and the lane count),
 ``placement.rst`` (P1 to P5 and the early sign-off run), ``route_trial.rst``
 (T1 and T2, the stock clock tree and routing on P5), ``signoff_runs.rst``
@@ -85,4 +93,4 @@ against the flow at global route), ``rtl_equivalence.rst`` (the rtl check
 without the retimed entry and the 1.0 to 1.1 and 1.1 to 1.2 proofs),
 ``gating_estimate.rst`` and ``clock_gating.rst`` (release 1.2),
 ``eco_1_3.rst`` and ``status_reset_bench.rst`` (release 1.3),
-``speed_grade.rst`` (release 1.4).
+``speed_grade.rst`` (release 1.4), ``release_1_5.rst`` and ``drc_extra.rst`` (release 1.5).
