@@ -696,3 +696,97 @@ rebuilt R8 from an empty build folder with S8c's DEF (md5 f4b579bd)::
 
 Its figures equal S8c's, so the record check passed on all 21 figures. It
 took about 45 minutes with the layout.
+
+Release 1.5: R9 and R9m
+-----------------------
+
+Release 1.5 changed the sources of record, so the older releases were
+built again from a clean checkout of 417d900, the commit that moved
+``rtl/`` and ``tb/`` to 1.5 and made the 1.4 and 1.2 copies. R8 and R7,
+R7e rebuilt with the DEFs of the signed-off layouts::
+
+    f4b579bd14fee9fd1911d9fab590f115  build/grade/6_final.def
+    7cbdfedbf02539d64aad69d220e0b7fd  build/flow/6_final.def
+    f0b9c53c9674ee87738912da23a0ee47  build/flow/eco/6_final.def
+
+and ``signoff run signoff/seedeater_grade.toml`` on that build ended
+SIGNOFF PASS with 30 checks, record 21 of 21, every figure equal to S8c's
+(setup +0.483 ns, hold +0.078 ns, 89.40 mW), with the bench, coverage
+and mutants run on the 1.4 copy in ``build/rel14/src``.
+``signoff run signoff/seedeater_eco.toml`` on the same build was stopped
+twice by the machine running out of memory, beside other sign-off runs.
+The second attempt passed 20 checks (lock, design, size, structure,
+bench, crossings, placement, coverage, antenna, grid, parasitics,
+electrical, slack, corners, frozen, exceptions, constrained, clocks, sdc,
+power) before it was stopped; ir, equiv, gatesim, mutants, drc, lvs, rtl,
+goals, faults and record did not run after the change.
+
+S9 is ``signoff run signoff/seedeater_spare.toml --record`` on R9 (routed
+DEF md5 e16dccd0), whose design file gives the bench and RTL R9's
+identity, 0x5EED0101. Its first two attempts were stopped by the machine
+running out of memory, with three sign-off runs and the extra DRC at
+once; the third ran beside S9m alone.
+Its third attempt ended::
+
+    PASS  slack        39 of 39 items passed
+    PASS  rtl          7 of 7 items passed
+    SIGNOFF PASS seedeater_spare: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.187 ns (func) and +2.461 ns (shift), hold +0.076 ns,
+89.69 mW and IR drops of 0.044% and 0.055%, the same figures as S9m's.
+``runs/signoff.csv`` holds them under ``seedeater_spare`` (a91cb90).
+
+S9m is one ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
+of cfb5310 with an empty build folder, from 16:19 to 18:15 without a
+restart. It built R9 and R9m (DEF md5 e16dccd0 and 6b896245, the same as
+the development build), their views, and R7 and R7e for the drop-in
+reference, and then ran every project script::
+
+    PASS  frozen       12 of 12 items passed (base_layers, pins, outline, clock_tree and eight held layers, 0 changes each)
+    PASS  faults       1 of 1 items passed, 150 s
+    PASS  rtl          7 of 7 items passed, 3597 s
+    SIGNOFF PASS seedeater_metal: 31 passed; not applicable: rebuilt, levels, record
+
+and then every project script, among them::
+
+    balance: PASS, 0 stages outside the window, without a path or unplanned
+    scan shift: PASS, 8 chains
+    four-state: PASS
+    floorplan check: utilization 58.94% (ceiling 62%, outline frozen), 6419823 passed, 0 failed
+    rtl_to_synthesis: eqcheck exit 0 after 72 s
+    identity_wrapper: eqcheck exit 0 after 0 s
+    identity_joined: eqcheck exit 0 after 3 s
+    release_rest: eqcheck exit 0 after 23 s
+    eco_rest: eqcheck exit 0 after 24 s
+    cloning report passed
+    sram trace: PASS
+    views check: PASS, 0 failures, 0 arcs outside the limit under a waiver
+    30 figures, 30 equal to the model, 0 not
+    compare_lef: PASS, 0 differences in SIZE, ORIGIN, pins and OBS
+    spare check (final): 32 ID pairs, 2972 spare cells (34038.1 um2) in 80 clusters, ...; 11953 passed, 0 failed
+    id_base: eqcheck exit 0 after 15 s
+    id_value: eqcheck exit 0 after 14 s
+    id_broken: eqcheck exit 1 after 25 s (a difference was expected)
+    four-state: ID reads 5eed1102, not 5eed0101 (the run that expects R9's identity, which must fail)
+
+It took 1 h 56 min, beside the extra DRC run and S9. ``runs/signoff.csv``
+holds its figures under ``seedeater_metal`` (b5ca540); the pictures
+``placement_units_r9m.png``, ``ir_vdd_r9m.png`` and ``ir_vss_r9m.png`` come
+from this build.
+
+Release run of 1.5
+------------------
+
+The release run is ``signoff run signoff/seedeater_metal.toml --release``
+on S9m's build, with the clone checked out at b5ca540, which adds S9m's
+``runs/signoff.csv`` to the code of S9m (cfb5310); R9 and R9m are the
+layouts of S9m (DEF md5 e16dccd0 and 6b896245)::
+
+    PASS  frozen       12 of 12 items passed
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS seedeater_metal: 32 passed; not applicable: rebuilt, levels
+
+A first attempt beside the 1.3 run and a CI dry run stopped when the
+machine stalled; the second ran beside the 1.3 run alone and took 48
+minutes.
+
