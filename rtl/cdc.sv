@@ -40,8 +40,13 @@ module cdc (
   localparam int STATUS_WIDTH = 118;
 
   // CONFIGURATION, CONTROL SIDE
-  // The bus has no reset and loads only while the handshake is idle at
-  // both ends, so a control reset can't change a set the core is copying.
+  // The bus has no reset. It loads while the handshake is idle at both
+  // ends, which during a control reset is at every control edge, since the
+  // reset clears the request and the synchronized acknowledge that idleness
+  // is judged from. The core copies a set two to three core cycles after
+  // the request rises, and the first reload comes at the first control edge
+  // after the reset asserts, at least one control period after the request
+  // rose.
   logic                 cfg_req;
   logic                 cfg_ack_sync;
   logic                 cfg_fetch_sync;
@@ -94,8 +99,9 @@ module cdc (
   assign commit_pending = commit_queued | commit_in_flight;
 
   // CONFIGURATION, CORE SIDE
-  // The set is copied when the request arrives and acknowledged once the
-  // detector has taken it, which may be a whole timeslot later.
+  // The set is copied when the request arrives and acknowledged once it is
+  // copied. A later transfer replaces the copy, and the detector takes the
+  // newest copy at the next timeslot start.
   logic                 cfg_req_sync;
   logic                 cfg_captured;
   logic                 cfg_capture;
@@ -126,7 +132,7 @@ module cdc (
     end else begin
       cfg_captured <= cfg_req_sync;
       cfg_offer <= cfg_offer_next;
-      cfg_ack <= cfg_req_sync & cfg_captured & ~cfg_offer_next;
+      cfg_ack <= cfg_req_sync & cfg_captured;
       if (cfg_taken && cfg_offer) begin
         cfg_fetch <= 1'b0;
       end

@@ -30,7 +30,7 @@
   ],
   "inc": [],
   "defines": {
-    "SEEDEATER_ID": "32'h5EED0101"
+    "SEEDEATER_ID": "32'h5EED1103"
   },
   "clocks": [
     {
@@ -83,7 +83,7 @@
       "+test=registers,status_reset +seed=9"
     ],
     "defines": {
-      "EXPECTED_ID": "32'h5EED0101"
+      "EXPECTED_ID": "32'h5EED1103"
     }
   },
   "spec": "doc/plan.rst",
