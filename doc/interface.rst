@@ -282,7 +282,12 @@ it is still high in the cycle after a ``last`` that closes the only free
 bank, so the stream takes exactly one more word. That word waits in a skid
 register and is written first when a bank frees, so nothing is lost.
 ``ready`` is then low until a bank frees, and rises at the edge after the
-bank frees (one edge later if the skid register holds a word).
+bank frees (one edge later if the skid register holds a word). A word held
+in the skid register is counted when it is written into a bank, so a
+framing error that it causes is raised then.
+
+A Gram bank frees when the back substitution of its timeslot starts, and a
+matched-filter bank when the timeslot ends.
 
 The detector runs one timeslot at a time, from a Gram bank and a
 matched-filter bank with equal tags. It compares the oldest complete bank of
@@ -396,7 +401,7 @@ All registers are 32 bits wide. Unused bits read 0 and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5EED1102
+     - 0x5EED1103
      - identity (see Identity below)
    * - 0x004
      - ``LANES``
@@ -477,7 +482,7 @@ the metal-programmable ID).
 
    * - bits
      - field
-     - release 1.5
+     - release 1.6
    * - [31:16]
      - signature
      - 0x5EED
@@ -489,13 +494,13 @@ the metal-programmable ID).
      - 0x1
    * - [7:0]
      - revision: 0x00 to release 1.2, 0x01 in 1.3 and 1.4 (``STATUS[5]``), 0x02
-       from 1.5
-     - 0x02
+       in 1.5, 0x03 from 1.6 (``commit_pending`` clears when the core has
+       copied the set)
+     - 0x03
 
 Releases 1.3 and 1.4 both read 0x5EED0101, since the clock grade field was
-defined with release 1.5. Release 1.5 reads 0x5EED1102, which no earlier
-release reads. Its base layout R9 still reads 0x5EED0101, and release 1.5
-sets the new value in metal.
+defined with release 1.5. Release 1.5 reads 0x5EED1102 and release 1.6
+reads 0x5EED1103.
 
 Configuration
 -------------
@@ -505,11 +510,12 @@ what was written, not the set that the core runs, and writing them has no
 effect on the detector until a commit. Writing 1 to ``COMMIT[0]`` queues a
 commit and sets ``commit_pending``. When the crossing is idle at both ends,
 the shadows as they stand then are loaded into the crossing and sent to the
-core in one transfer. The core makes the set active at the next timeslot
-start, or at once while no timeslot runs. ``commit_pending`` clears when
-the core has taken the set, about one core cycle and two to three control
-cycles after it does. A timeslot always runs with one set from start to
-end.
+core in one transfer. The core copies a set when it arrives and keeps the
+newest copy for the next timeslot start, or makes it active at once while
+no timeslot runs. ``commit_pending`` clears when the core has copied the
+set, about one core cycle and two to three control cycles after the copy,
+also while a timeslot runs. A timeslot always runs with one set from start
+to end.
 
 After a core reset the core has no set. It asks the control side, which
 resends the last set it sent, or a queued commit instead if one waits. The
@@ -679,12 +685,14 @@ Where requests meet
      - The commit is queued. Several such commits collapse into one, which
        is sent when the previous transfer has finished at both ends and
        carries the shadows as they are then. ``commit_pending`` stays set
-       until the core has taken that last set.
+       until the core has copied that last set.
    * - shadow write while a commit is in transfer
      - The set in transfer does not change. The write changes only the
        shadow, which goes to the core with the next commit.
    * - commit during a timeslot
-     - The set becomes active at the next timeslot start.
+     - The set becomes active at the next timeslot start. A later commit
+       during the same timeslot replaces it, and the next timeslot runs on
+       the last set that the core copied before it started.
    * - status read while a snapshot arrives
      - The read returns the old or the new value of that register, and
        which one is free. Reads of two registers are two transfers and may
@@ -740,16 +748,25 @@ Where requests meet
        ``commit_pending`` stays clear while the reset values are sent.
    * - core reset during a configuration transfer
      - The transfer completes after the reset. The core, having no set,
-       takes the offered set at once, and ``commit_pending`` then clears.
-   * - core reset after the core took a set but before ``commit_pending``
+       copies the set and makes it active at once, and ``commit_pending``
+       then clears.
+   * - core reset after the core copied a set but before ``commit_pending``
        reads 0
      - The core loses the set and ``commit_pending`` still clears. The core
        fetches the same set again before it starts a timeslot.
    * - control reset during a configuration transfer
-     - The set the core is copying does not change, since the bus is not
-       cleared by the reset and loads only when both ends are idle. A set
-       the core has copied stays offered and may still be taken. The reset
-       values follow and replace it.
+     - The bus is not cleared by the reset, but the reset clears the
+       request and the synchronized acknowledge, so the bus takes the reset
+       values at every control edge while the reset lasts. The core copies
+       a set two to three core cycles after the request rises, and the
+       first reload comes at the first control edge after the reset
+       asserts, at least one control period after the request rose. The
+       set the core is copying therefore does not change while three core
+       periods are shorter than one control period (26.040 ns against
+       26.042 ns at the grade's clocks) and the request synchronizer
+       resolves at its first sample. A set the core has copied stays
+       offered and may still become active. The reset values follow and
+       replace it.
    * - core or control reset during a status transfer
      - A snapshot is sent after the reset, and the registers end with its
        values. After a control reset the snapshot that was in transfer is

@@ -1581,9 +1581,19 @@ Crossings
      - ``reset_sync``
 
 A source loads its bus registers only when the handshake is idle at both
-ends, and its reset clears only the request, not the bus. A reset of the
-sending domain therefore never changes a bus while the other side captures
-it. The idle state of each handshake is the state that both resets restore.
+ends, and its reset clears only the request, not the bus. A core reset
+therefore never changes the status bus while the control side captures it.
+The configuration bus is different, because its idleness is judged from
+the request and the synchronized acknowledge, which the control reset
+clears. While a control reset lasts the bus takes the reset shadows at
+every control edge, whatever the core side holds. The core copies a set
+two to three core cycles after the request rises, and the first reload
+comes at the first control edge after the reset asserts, at least one
+control period after the request rose. The copy is therefore made before
+the bus changes while three core periods are shorter than one control
+period (26.040 ns against 26.042 ns at the grade's clocks) and the request
+synchronizer resolves at its first sample. The idle state of each handshake
+is the state that both resets restore.
 
 Every crossing path is bounded by ``set_max_delay`` of one core period
 (9.259 ns) with ``set_false_path -hold``, and the reset pins likewise.
