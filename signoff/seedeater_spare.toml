@@ -19,7 +19,14 @@ name = "shift"
 sdc = ["flow/seedeater_shift_period.sdc"]
 vars = { CORE_PERIOD_NS = "8.680" }
 
-# R9 is signed off at the grade's period, with the identity of 1.4.
 [[goal]]
 figure = "period_ns"
 max = 8.680
+
+[[fault]]
+patch = "tests/faults/commit_ack.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/previous_id.patch"
+fails = "bench"
