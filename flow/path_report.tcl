@@ -1,7 +1,9 @@
 # WORST PATH OF EACH ELEMENT-PIPELINE STAGE
 # One session at the slow corner in the func mode, on the routed layout with
-# the sign-off run's slow-corner SPEF. ENDPOINTS names a file with one
-# register data pin a line, as the balance script lists them.
+# the sign-off run's slow-corner SPEF. ENDPOINTS names a file with one pin a
+# line, as the balance script lists them: a register data pin for each ep
+# stage, then a write-queue register or factor-bank macro pin for the path
+# into the banks.
 set corner slow
 source [file join [file dirname [info script]] load_layout.tcl]
 set ::SDC_MODE func

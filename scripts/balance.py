@@ -8,7 +8,9 @@ from pathlib import Path
 UNCERTAINTY_SHARE = 0.03
 UNCERTAINTY_FLOOR = 0.278  # ns
 FLOOR = 0.75
-STAGES = 6
+RANKS = 6
+BANK_STAGE = RANKS + 1
+BANKS = 6
 CLOCK = "core_clk"
 
 # Row kinds that the sign-off timing facts hold. Only slack and clock rows are
@@ -19,8 +21,21 @@ KINDS = {
     "unannotated", "warning", "width", "worst",
 }
 SCAN_PINS = {"SCD", "SCE"}
-STAGE = re.compile(r"^ep(\d\d)_")
+RANK = re.compile(r"^ep(\d\d)_")
 NUMBER = re.compile(r"-?\d+(\.\d+)?([eE][-+]?\d+)?")
+
+# Bank stage endpoints
+QUEUE = re.compile(r"^u_core\.g_queue\[(\d+)\]\.u_queue\.queue_(?:data|addr|half)[01](?:\[\d+\])?(?:\$.*)?$")
+MACRO = re.compile(r"^u_core\.u_factor_bank\[(\d+)\]\.u_macro$")
+MACRO_PIN = re.compile(r"^(A_DIN|A_ADDR|A_BM)\[\d+\]$|^(A_MEN|A_WEN|A_REN)$")
+MACRO_GROUPS = {"A_DIN": "data", "A_ADDR": "address", "A_BM": "mask", "A_MEN": "enable", "A_WEN": "enable",
+                "A_REN": "enable"}
+GROUPS = ("queue", "data", "address", "mask", "enable")
+
+BANK_RULE = (
+    "The path into the factor banks is judged as stage 7 of its own, not folded into ep06, so that the long "
+    "ep05-to-ep06 path cannot hide a short path into the banks."
+)
 
 
 class ReportError(Exception):
@@ -50,16 +65,39 @@ def facts_file(out_dir, mode, corner):
 
 
 def stage_of(pin):
-    """Stage number of a setup endpoint, or None where it is not an element-pipeline register's data pin."""
+    """Stage, group and bank of a setup endpoint, or None where it belongs to no stage. Group and bank are None
+    for an epNN_ register."""
     instance, _, terminal = pin.rpartition("/")
+    macro = MACRO.match(instance)
+    if macro:
+        match = MACRO_PIN.match(terminal)
+        if not match:
+            return None
+        return BANK_STAGE, MACRO_GROUPS[match.group(1) or match.group(2)], int(macro.group(1))
     if not instance.startswith("u_core.") or terminal in SCAN_PINS:
         return None
-    match = STAGE.match(instance.rsplit(".", 1)[-1])
-    return int(match.group(1)) if match else None
+    queue = QUEUE.match(instance)
+    if queue:
+        return BANK_STAGE, "queue", int(queue.group(1))
+    match = RANK.match(instance.rsplit(".", 1)[-1])
+    return (int(match.group(1)), None, None) if match else None
+
+
+def keep_worst(table, key, slack, endpoint, startpoint):
+    count = table[key][3] + 1 if key in table else 1
+    if key not in table or slack < table[key][0]:
+        table[key] = (slack, endpoint, startpoint, count)
+    else:
+        table[key] = table[key][:3] + (count,)
 
 
 def read_facts(path, expected):
+    """Worst setup path of each stage and of each group of the bank stage, the (group, bank) pairs seen and the
+    ranks beyond the planned ones."""
     worst = {}
+    groups = {}
+    seen = set()
+    unplanned = set()
     period = None
     ended = False
     for number, line in enumerate(path.read_text().splitlines(), 1):
@@ -84,14 +122,17 @@ def read_facts(path, expected):
             side, role, slack, endpoint, startpoint = fields[1], fields[2], float(fields[4]), fields[5], fields[6]
             if side != "max" or role != "setup":
                 continue
-            stage = stage_of(endpoint)
-            if stage is None:
+            found = stage_of(endpoint)
+            if found is None:
                 continue
-            count = worst.get(stage, (None, None, None, 0))[3] + 1
-            if stage not in worst or slack < worst[stage][0]:
-                worst[stage] = (slack, endpoint, startpoint, count)
-            else:
-                worst[stage] = worst[stage][:3] + (count,)
+            stage, group, bank = found
+            if group is None and not 1 <= stage <= RANKS:
+                unplanned.add(stage)
+                continue
+            keep_worst(worst, stage, slack, endpoint, startpoint)
+            if group:
+                keep_worst(groups, group, slack, endpoint, startpoint)
+                seen.add((group, bank))
 
     if not ended:
         raise ReportError(f"{path}: no end row, so the report is cut short")
@@ -99,7 +140,7 @@ def read_facts(path, expected):
         raise ReportError(f"{path}: no clock row for {CLOCK}")
     if abs(period - expected) > 0.001:
         raise ReportError(f"{path}: {CLOCK} is timed at {period} ns, not the {expected:.3f} ns given by --period")
-    return worst
+    return worst, groups, seen, unplanned
 
 
 def period_ns(text):
@@ -109,50 +150,84 @@ def period_ns(text):
     return value
 
 
+def label(stage):
+    return "banks" if stage == BANK_STAGE else f"ep{stage:02d}"
+
+
+def share(slack, usable):
+    return f"{100 * (usable - slack) / usable:.2f}%"
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Worst setup slack of each element-pipeline stage against the balance window.")
+    parser = argparse.ArgumentParser(
+        description="Worst setup slack of each element-pipeline stage, the path into the factor banks as the last, "
+                    "against the balance window.",
+        epilog=BANK_RULE)
     parser.add_argument("out_dir", help="output folder of a sign-off run that timed the layout")
     parser.add_argument("--period", type=period_ns, required=True, help="core clock period of the speed grade in ns")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corner", default="slow", help="corner folder prefix")
-    parser.add_argument("--stages", type=int, default=STAGES)
     parser.add_argument("--endpoints", help="file to take the worst endpoint of each stage, one pin a line")
     args = parser.parse_args()
 
     low, high = window(args.period)
+    usable = args.period - uncertainty(args.period)
     try:
         path = facts_file(args.out_dir, args.mode, args.corner)
-        worst = read_facts(path, args.period)
+        worst, groups, seen, unplanned = read_facts(path, args.period)
     except (ReportError, OSError, UnicodeDecodeError) as error:
+        # An endpoint list left from an earlier run must not pass for this one.
+        if args.endpoints:
+            Path(args.endpoints).write_text("")
         print(f"balance: FAIL {error}")
         sys.exit(1)
 
     print(f"balance: {path}")
     print(f"A path belongs to stage epNN when it ends at the data pin of a register under u_core whose name starts "
-          f"with epNN_ (scan pins left out). Window {low:.3f} to {high:.3f} ns of setup slack, "
-          f"that is {100 * FLOOR:.0f}% to 100% of {args.period:.3f} ns less {uncertainty(args.period):.3f} ns uncertainty.")
-    print(f"{'stage':<6} {'endpoints':>9} {'worst ns':>9} {'in window':<9}  endpoint <- startpoint")
+          f"with epNN_ (scan pins left out). Stage 7 (banks) takes the paths into the factor banks, which end at the "
+          f"data pins of the write-queue registers queue_data, queue_addr and queue_half under "
+          f"u_core.g_queue[N].u_queue, or at the data, address, mask and enable pins of u_core.u_factor_bank[N].u_macro. "
+          f"{BANK_RULE}")
+    print(f"Window {low:.3f} to {high:.3f} ns of setup slack, that is {100 * FLOOR:.0f}% to 100% of "
+          f"{args.period:.3f} ns less {uncertainty(args.period):.3f} ns uncertainty.")
+    print(f"{'stage':<8} {'endpoints':>9} {'worst ns':>9} {'path':>7} {'in window':<9}  endpoint <- startpoint")
 
     failures = 0
-    for stage in range(1, args.stages + 1):
-        label = f"ep{stage:02d}"
+    for stage in range(1, BANK_STAGE + 1):
         if stage not in worst:
-            print(f"{label:<6} {0:>9} {'-':>9} {'no path':<9}")
+            print(f"{label(stage):<8} {0:>9} {'-':>9} {'-':>7} {'no path':<9}")
             failures += 1
             continue
         slack, endpoint, startpoint, count = worst[stage]
         inside = low <= slack <= high
         failures += not inside
-        print(f"{label:<6} {count:>9} {slack:>9.3f} {'yes' if inside else 'NO':<9}  {endpoint} <- {startpoint}")
-    if args.endpoints:
-        pins = [worst[stage][1] for stage in range(1, args.stages + 1) if stage in worst]
-        Path(args.endpoints).write_text("".join(pin + "\n" for pin in pins))
-    extra = sorted(s for s in worst if s > args.stages or s < 1)
-    for stage in extra:
-        print(f"ep{stage:02d}   registers found beyond the {args.stages} planned stages")
+        print(f"{label(stage):<8} {count:>9} {slack:>9.3f} {share(slack, usable):>7} {'yes' if inside else 'NO':<9}  "
+              f"{endpoint} <- {startpoint}")
+
+    # BANK STAGE GROUPS
+    # The groups are shown for the record. The stage is judged on its worst path alone.
+    for group in GROUPS:
+        if group in groups:
+            slack, endpoint, startpoint, count = groups[group]
+            print(f" {group:<7} {count:>9} {slack:>9.3f} {share(slack, usable):>7} {'':<9}  {endpoint} <- {startpoint}")
+    missing = [f"{group} of bank {bank}" for bank in range(BANKS) for group in GROUPS if (group, bank) not in seen]
+    if missing and BANK_STAGE in worst:
+        print(f"banks    no endpoints for {', '.join(missing)}")
+        failures += 1
+    extra_banks = sorted({bank for _, bank in seen if bank >= BANKS})
+    if extra_banks:
+        print(f"banks    endpoints of unplanned banks {', '.join(str(bank) for bank in extra_banks)}")
         failures += 1
 
-    print(f"balance: {'FAIL' if failures else 'PASS'}, {failures} stages outside the window, without a path or unplanned")
+    if args.endpoints:
+        pins = [worst[stage][1] for stage in range(1, BANK_STAGE + 1) if stage in worst]
+        Path(args.endpoints).write_text("".join(pin + "\n" for pin in pins))
+    for stage in sorted(unplanned):
+        print(f"ep{stage:02d}     registers found beyond the {RANKS} planned ranks")
+        failures += 1
+
+    print(f"balance: {'FAIL' if failures else 'PASS'}, {failures} stages outside the window, without a path, "
+          f"short of endpoints or unplanned")
     sys.exit(1 if failures else 0)
 
 

@@ -22,26 +22,34 @@ def run_balance(out_dir, period=RELEASE_PERIOD):
     return subprocess.run(command, capture_output=True, text=True, check=False)
 
 
-def edited_case(tmp_path, keep):
-    lines = (CASES / "balance_pass" / CORNER / "sta.tsv").read_text().splitlines()
+def edited_case(tmp_path, keep, extra=(), source=CASES / "balance_pass", change=lambda line: line):
+    lines = (source / CORNER / "sta.tsv").read_text().splitlines()
+    lines = [change(line) for line in lines if keep(line)]
+    lines[-1:-1] = extra
     (tmp_path / CORNER).mkdir(parents=True)
-    (tmp_path / CORNER / "sta.tsv").write_text("".join(f"{line}\n" for line in lines if keep(line)))
+    (tmp_path / CORNER / "sta.tsv").write_text("".join(f"{line}\n" for line in lines))
     return tmp_path
+
+
+def endpoint(line):
+    fields = line.split("\t")
+    return fields[5] if fields[0] == "slack" else ""
 
 
 def test_balanced_report_passes():
     result = run_balance(CASES / "balance_pass")
     assert result.returncode == 0, result.stdout + result.stderr
     assert "balance: PASS" in result.stdout
-    assert "ep03           1     0.119 yes" in result.stdout
+    assert "ep03             1     0.119  98.67% yes" in result.stdout
+    assert "banks           30     1.931  78.50% yes        u_core.u_factor_bank[2].u_macro/A_ADDR[4]" in result.stdout
     assert "Window 0.000 to 2.245 ns of setup slack, that is 75% to 100% of 9.259 ns less 0.278 ns uncertainty." in result.stdout
 
 
 def test_stage_out_of_window_fails():
     result = run_balance(CASES / "balance_window")
     assert result.returncode == 1, result.stdout + result.stderr
-    assert "ep02           1    -0.038 NO" in result.stdout
-    assert "ep06           1     2.417 NO" in result.stdout
+    assert "ep02             1    -0.038 100.43% NO" in result.stdout
+    assert "ep06             1     2.417  73.09% NO" in result.stdout
     assert "2 stages outside the window" in result.stdout
 
 
@@ -60,13 +68,94 @@ def test_missing_report_fails(tmp_path):
 def test_stage_without_path_fails(tmp_path):
     result = run_balance(edited_case(tmp_path, lambda line: "ep04_" not in line))
     assert result.returncode == 1, result.stdout + result.stderr
-    assert "no path" in result.stdout
+    assert "ep04             0         -       - no path" in result.stdout
 
 
 def test_report_cut_short_fails(tmp_path):
     result = run_balance(edited_case(tmp_path, lambda line: line != "end"))
     assert result.returncode == 1, result.stdout + result.stderr
     assert "no end row" in result.stdout
+
+
+# BANK STAGE
+
+def test_bank_stage_leaves_out_other_pins():
+    result = run_balance(CASES / "balance_pass")
+    for group, count in (("queue", 6), ("data", 6), ("address", 6), ("mask", 6), ("enable", 6)):
+        assert f" {group:<7} {count:>9}" in result.stdout
+    assert "u_mf_bank" not in result.stdout
+    assert "fill[0]" not in result.stdout
+    assert "/SCD" not in result.stdout
+
+
+def test_bank_stage_below_floor_fails(tmp_path):
+    result = run_balance(edited_case(tmp_path, lambda line: True, change=lambda line: line.replace("\t1.931000\t", "\t2.300000\t")))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "banks           30     2.300  74.39% NO         u_core.u_factor_bank[2].u_macro/A_ADDR[4]" in result.stdout
+    assert "1 stages outside the window" in result.stdout
+
+
+def test_grade_bank_stage_below_floor_fails(tmp_path):
+    # 2.103 ns lies inside a window taken from 97% of the period (2.105 ns).
+    result = run_balance(edited_case(tmp_path, lambda line: True, source=CASES / "balance_grade" / "in_window",
+                                     change=lambda line: line.replace("\t1.931000\t", "\t2.103000\t")), GRADE_PERIOD)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "banks           30     2.103  74.97% NO" in result.stdout
+    assert "1 stages outside the window" in result.stdout
+
+
+def test_bank_stage_without_endpoints_fails(tmp_path):
+    result = run_balance(edited_case(tmp_path, lambda line: not ("u_factor_bank" in endpoint(line) or "queue_" in endpoint(line))))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "banks            0         -       - no path" in result.stdout
+    assert "balance: FAIL, 1 stages" in result.stdout
+
+
+def test_bank_stage_without_macro_pins_fails(tmp_path):
+    result = run_balance(edited_case(tmp_path, lambda line: "u_factor_bank" not in endpoint(line)))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "banks            6     5.810" in result.stdout
+    assert "no endpoints for data of bank 0, address of bank 0, mask of bank 0, enable of bank 0, data of bank 1" in result.stdout
+
+
+def test_bank_without_queue_endpoints_fails(tmp_path):
+    result = run_balance(edited_case(tmp_path, lambda line: "g_queue[4].u_queue.queue_data0[7]$_DFFE_PP_/D" not in line))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "banks    no endpoints for queue of bank 4\n" in result.stdout
+
+
+def test_unplanned_bank_fails(tmp_path):
+    extra = ["slack\tmax\tsetup\t0\t2.000000\tu_core.u_factor_bank[6].u_macro/A_DIN[0]\tu_core.g_queue[6].u_queue.queue_data0[0]$_DFFE_PP_/Q"]
+    result = run_balance(edited_case(tmp_path, lambda line: True, extra))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "endpoints of unplanned banks 6" in result.stdout
+
+
+def test_unplanned_rank_is_not_the_bank_stage(tmp_path):
+    extra = ["slack\tmax\tsetup\t0\t1.000000\tu_core.u_lanes.ep07_data[0]$_DFF_P_/D\tu_core.u_lanes.ep06_data[0]$_DFF_P_/Q"]
+    result = run_balance(edited_case(tmp_path, lambda line: True, extra))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "ep07     registers found beyond the 6 planned ranks" in result.stdout
+    assert "banks           30     1.931" in result.stdout
+
+
+def test_endpoints_file_holds_every_stage(tmp_path):
+    pins = tmp_path / "stage_ends.txt"
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "balance.py"), str(CASES / "balance_pass"),
+                             "--period", RELEASE_PERIOD, "--endpoints", str(pins)], capture_output=True, text=True, check=False)
+    assert result.returncode == 0, result.stdout + result.stderr
+    lines = pins.read_text().splitlines()
+    assert len(lines) == 7
+    assert lines[-1] == "u_core.u_factor_bank[2].u_macro/A_ADDR[4]"
+
+
+def test_unread_report_empties_endpoints_file(tmp_path):
+    pins = tmp_path / "stage_ends.txt"
+    pins.write_text("u_core.u_lanes.ep06_data[6]$_DFF_P_/D\n" * 7)
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "balance.py"), str(CASES / "balance_garbled"),
+                             "--period", RELEASE_PERIOD, "--endpoints", str(pins)], capture_output=True, text=True, check=False)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert pins.read_text() == ""
 
 
 # SPEED GRADE
@@ -88,14 +177,15 @@ def test_grade_stage_inside_window_passes():
     assert result.returncode == 0, result.stdout + result.stderr
     assert "balance: PASS" in result.stdout
     assert "of 8.680 ns less 0.278 ns uncertainty" in result.stdout
-    assert "ep06           1     2.099 yes" in result.stdout
+    assert "ep06             1     2.099  75.02% yes" in result.stdout
+    assert "banks           30     1.931  77.02% yes" in result.stdout
 
 
 def test_grade_stage_over_window_fails():
     # 2.103 ns lies inside a window taken from 97% of the period (2.105 ns).
     result = run_balance(CASES / "balance_grade" / "over_window", GRADE_PERIOD)
     assert result.returncode == 1, result.stdout + result.stderr
-    assert "ep06           1     2.103 NO" in result.stdout
+    assert "ep06             1     2.103  74.97% NO" in result.stdout
     assert "1 stages outside the window" in result.stdout
 
 
