@@ -205,15 +205,16 @@ pnr-entry-timing:
 	done
 
 # WORST PATHS
-# The worst setup path of each ep stage in a session at the slow corner on
-# the sign-off run's parasitics, then a summary of those and of the sign-off
-# run's own worst setup (slow) and hold (fast) paths in the func mode.
+# The worst setup path of each ep stage and of the path into the factor
+# banks in a session at the slow corner on the sign-off run's parasitics,
+# then a summary of those and of the sign-off run's own worst setup (slow)
+# and hold (fast) paths in the func mode.
 PATH_DIR = $(FLOW_BUILD)/reports
 SIGNOFF_TIMING = $(SIGNOFF_OUT)/timing/func
 pnr-path-report:
 	mkdir -p $(PATH_DIR)
 	python3 scripts/balance.py $(SIGNOFF_OUT) --period $(CORE_PERIOD_NS) --endpoints $(PATH_DIR)/stage_ends.txt > $(PATH_DIR)/balance.txt || true
-	test "$$(wc -l < $(PATH_DIR)/stage_ends.txt)" -eq 6 || { cat $(PATH_DIR)/balance.txt; exit 1; }
+	test "$$(wc -l < $(PATH_DIR)/stage_ends.txt)" -eq 7 || { cat $(PATH_DIR)/balance.txt; exit 1; }
 	cd $(LAYOUT_RESULTS) && RESULTS_DIR=. PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	    ENDPOINTS=$(PATH_DIR)/stage_ends.txt PATH_REPORT=$(PATH_DIR)/stage_paths.rpt \
 	    $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_DIR)/flow/path_report.tcl \
