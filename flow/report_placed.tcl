@@ -43,6 +43,22 @@ foreach stage {ep01 ep02 ep03 ep04 ep05 ep06} {
     note [format "%-8s %8d %12.3f %12.3f" $stage $flops $worst [expr {$usable - $worst}]]
 }
 
+# The path into the factor banks is the last stage: the write queues and the
+# macros' write pins.
+set queues [get_cells -quiet -hierarchical {*u_queue.queue_data* *u_queue.queue_addr* *u_queue.queue_half*}]
+set pins [get_pins -quiet -of_objects $queues -filter "direction == input && is_clock == 0"]
+set pins [lsearch -all -inline -not -glob [lmap pin $pins { get_full_name $pin }] */SC?]
+set pins [lsearch -all -inline -not -glob $pins */RESET_B]
+foreach name {A_DIN* A_ADDR* A_BM* A_MEN A_WEN A_REN} {
+    lappend pins {*}[lmap pin [get_pins -quiet u_core.u_factor_bank*.u_macro/$name] { get_full_name $pin }]
+}
+if {[llength $pins]} {
+    set worst [tcl::mathfunc::min {*}[lmap pin $pins { get_property [get_pins $pin] slack_max }]]
+    note [format "%-8s %8d %12.3f %12.3f" banks [llength $queues] $worst [expr {$usable - $worst}]]
+} else {
+    note [format "%-8s %8d %12s %12s" banks 0 - -]
+}
+
 # BROADCAST LOADS
 # Counted through buffers and inverters alike.
 proc loads_through_buffers {net} {
