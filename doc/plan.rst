@@ -746,29 +746,41 @@ number, so no stage is added to close timing. Each rank is named
    * - rank
      - work
      - worst path, placed at 8 lanes (ns)
+     - worst path, R10 routed (ns)
    * - ``ep01_``
      - read capture at the bank's pins (7.3 to 7.5 ns access, about 7.9 ns
        with OCV)
      - 8.85
+     - 7.788
    * - ``ep02_``
      - bank-to-lane select across the band and the four half-products of
        the complex multiply (upper and lower halves of the element)
      - 8.55
+     - 7.986
    * - ``ep03_``
      - alignment by sh_el and a three-input 64-bit accumulate, which starts
        at -A[i][j] 2^30 (or -y 2^23 for a z job)
      - 8.52
+     - 7.925
    * - ``ep04_``
      - rnd(val, pre) and the 20-bit saturation, held in the lane until the
        result bus grants it
      - 7.61
+     - 7.805
    * - ``ep05_``
      - selection of the granted t and its multiply by the reciprocal of its
        column, one multiplier pair shared by all lanes
      - 8.49
+     - 7.987
    * - ``ep06_``
      - rounding and saturation to 16 bits, the write data
      - 5.90
+     - 7.484
+   * - banks
+     - the write queue (``queue_data``, ``queue_addr``, ``queue_half``) and
+       the macro's data, address, mask and enable pins
+     -
+     - 7.064
 
 The Gram element is subtracted at the start of the accumulation, so the
 accumulator holds -val and ``ep04_`` forms t from it with the sign turned.
@@ -776,13 +788,21 @@ After ``ep06_`` the result enters the write queue of its bank and is written
 into the SRAM when the bank has no read.
 
 Every stage must have its worst path between 75% and 100% of the period
-after uncertainty, which is 6.74 to 8.98 ns at the slow corner. A stage that
-is short takes logic from its neighbours. The path into the factor banks
-counts as the last stage. The figures above come from the placement run of
-the core at commit 3e057d1 at eight lanes (ideal clocks, slow corner), the
-last run before the default became four lanes. Five stages are inside
-the window, but ``ep06_`` is below its floor, so the balance requirement is
-not yet met. It is judged on the sign-off timing after routing.
+after uncertainty, which is 6.302 to 8.402 ns at the grade's 8.680 ns (slow
+corner). A stage that is short takes logic from its neighbours. The path
+into the factor banks counts as the last stage. It ends at the write-queue
+registers and at the write pins of the six factor-bank macros, and
+``scripts/balance.py`` fails unless every group of every bank has a path.
+The placed figures come from the core at commit 3e057d1 at eight lanes
+(ideal clocks, slow corner, 9.259 ns). The routed figures come from the
+sign-off timing of layout R10 at four lanes (run S10), where every stage
+lies inside the window, from 84.1% of the usable period (banks) to 95.1%
+(``ep05_``). The bank stage is inside the window through its control
+paths. Its enable pins take 84.1%, its queue registers 81.3%, its mask pins
+76.7% and its address pins 70.6%, while the path from the queue to the
+macro's data pins has no logic and takes 39.1%. The macro clocks lead the
+registers' by about 1.0 ns (Clocks and clock gating), which lengthens every
+path into the macro pins by that much.
 
 The registers that steer every lane (pivot entry, reciprocal, shifts,
 column exponent and group control) are named ``bc_``. After global
