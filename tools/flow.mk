@@ -275,14 +275,19 @@ pnr-input-hold:
 # and test controls as clocked checks. The abstract is then opened over the
 # process monitor keep-out.
 VIEW_DIR = $(FLOW_BUILD)/views
-# The grade's hand-off constraints name their period, so that they stand alone.
-ifeq ($(notdir $(FUNC_SDC)),seedeater_func_period.sdc)
-HANDOFF_SDC = { echo "set CORE_PERIOD_NS $(CORE_PERIOD_NS)"; cat $(FUNC_SDC); } > $(VIEW_DIR)/seedeater_func.sdc && \
-    { echo "set SDC_MODE shift"; cat $(VIEW_DIR)/seedeater_func.sdc; } > $(VIEW_DIR)/seedeater_shift.sdc
-else
-HANDOFF_SDC = cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEW_DIR)/
-endif
 VIEW_WORK = $(FLOW_BUILD)/view_sessions
+# Each mode's hand-off constraints are the block's constraints as the timer
+# holds them after reading them in that mode at the build's period, with
+# the port budgets taken on the slow view's parasitics. So each file sets
+# its own mode and period and reads no variable or helper. laypnr's banner
+# line goes, as it names the build the tool came from.
+HANDOFF_SDC = for mode in func shift; do \
+	    (cd $(VIEW_WORK) && env RESULTS_DIR=$(LAYOUT_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(VIEW_DIR)/seedeater_slow.spef HANDOFF=1 \
+	        MODE=$$mode SDC=$(FUNC_SDC) PERIOD=$(CORE_PERIOD_NS) OUT=$(VIEW_WORK)/seedeater_$$mode.sdc \
+	        $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_DIR)/flow/write_constraints.tcl) \
+	        > $(VIEW_WORK)/sdc_$$mode.log 2>&1 || { tail -20 $(VIEW_WORK)/sdc_$$mode.log; exit 1; }; \
+	    grep -v "^\# generated-by: " $(VIEW_WORK)/seedeater_$$mode.sdc > $(VIEW_DIR)/seedeater_$$mode.sdc || exit 1; \
+	done
 KIT_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
 pnr-views:
 	rm -rf $(VIEW_DIR) $(VIEW_WORK)
@@ -305,6 +310,18 @@ pnr-views:
 	cp $(LAYOUT_RESULTS)/6_final.v $(VIEW_DIR)/seedeater.v
 	$(HANDOFF_SDC)
 	ls -l $(VIEW_DIR)
+
+# HAND-OFF CONSTRAINTS CHECK
+# The views' constraints of each mode, read alone and after the other
+# mode's file in one session, against the block's constraints sourced in
+# that mode, on the slow view's parasitics. The files as first written,
+# with the period and mode set ahead of the block's constraints, must fail.
+HANDOFF_CHECK_DIR = $(FLOW_BUILD)/check_handoff_sdc
+pnr-check-handoff-sdc:
+	python3 scripts/check_handoff_sdc.py --func $(VIEW_DIR)/seedeater_func.sdc --shift $(VIEW_DIR)/seedeater_shift.sdc \
+	    --source $(FUNC_SDC) --period $(CORE_PERIOD_NS) --layout $(LAYOUT_RESULTS) --spef $(VIEW_DIR)/seedeater_slow.spef \
+	    --platform $(PLATFORM_DIR) --timer "$(PNR_EXE)" --threads $(PNR_THREADS) --work $(HANDOFF_CHECK_DIR) --selftest
+.PHONY: pnr-check-handoff-sdc
 
 # TOOL CHECK
 check-tools:
