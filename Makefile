@@ -137,6 +137,13 @@ check-views:
 	    --work $(FLOW_BUILD)/check_views $(addprefix --waivers ,$(VIEW_WAIVERS)) --selftest
 .PHONY: check-views
 
+# The hand-off constraints of each mode, read alone and after the other
+# mode's file in one session, against the block's own constraints. The
+# files as first written must fail.
+check-handoff-sdc:
+	$(MAKE) --no-print-directory pnr-check-handoff-sdc
+.PHONY: check-handoff-sdc
+
 # The floorplan check on the placed design.
 check-placed:
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(FLOW_BUILD)/placed.def

@@ -556,11 +556,11 @@ Every project script passed on the same build::
     scan shift: PASS, 8 chains
     four-state: PASS
     floorplan check: utilization 58.67% (ceiling 62%, outline frozen), 6270651 passed, 0 failed
-    rtl_to_synthesis: eqcheck exit 0 after 57 s
-    synthesis_to_merged: eqcheck exit 0 after 4 s
-    eco_rest: eqcheck exit 0 after 10 s
-    eco_cdc: eqcheck exit 0 after 0 s
-    eco_reg_port: eqcheck exit 0 after 1 s
+    rtl_to_synthesis: equivalence checker exit 0 after 57 s
+    synthesis_to_merged: equivalence checker exit 0 after 4 s
+    eco_rest: equivalence checker exit 0 after 10 s
+    eco_cdc: equivalence checker exit 0 after 0 s
+    eco_reg_port: equivalence checker exit 0 after 1 s
     cloning report passed
     sram trace: PASS
     views check: PASS, 0 failures, 2 arcs outside the limit under a waiver
@@ -659,9 +659,9 @@ clean checkout with an empty build folder, judged by
       scan shift: PASS, 8 chains
       four-state: PASS
       floorplan check: utilization 58.91% (ceiling 62%, outline frozen), 6395829 passed, 0 failed
-      rtl_to_synthesis: eqcheck exit 0 after 49 s
-      synthesis_to_merged: eqcheck exit 0 after 4 s
-      eco_rest: eqcheck exit 0 after 10 s
+      rtl_to_synthesis: equivalence checker exit 0 after 49 s
+      synthesis_to_merged: equivalence checker exit 0 after 4 s
+      eco_rest: equivalence checker exit 0 after 10 s
       cloning report passed
       sram trace: PASS
       views check: PASS, 0 failures, 0 arcs outside the limit under a waiver
@@ -753,20 +753,20 @@ and then every project script, among them::
     scan shift: PASS, 8 chains
     four-state: PASS
     floorplan check: utilization 58.94% (ceiling 62%, outline frozen), 6419823 passed, 0 failed
-    rtl_to_synthesis: eqcheck exit 0 after 72 s
-    identity_wrapper: eqcheck exit 0 after 0 s
-    identity_joined: eqcheck exit 0 after 3 s
-    release_rest: eqcheck exit 0 after 23 s
-    eco_rest: eqcheck exit 0 after 24 s
+    rtl_to_synthesis: equivalence checker exit 0 after 72 s
+    identity_wrapper: equivalence checker exit 0 after 0 s
+    identity_joined: equivalence checker exit 0 after 3 s
+    release_rest: equivalence checker exit 0 after 23 s
+    eco_rest: equivalence checker exit 0 after 24 s
     cloning report passed
     sram trace: PASS
     views check: PASS, 0 failures, 0 arcs outside the limit under a waiver
     30 figures, 30 equal to the model, 0 not
     compare_lef: PASS, 0 differences in SIZE, ORIGIN, pins and OBS
     spare check (final): 32 ID pairs, 2972 spare cells (34038.1 um2) in 80 clusters, ...; 11953 passed, 0 failed
-    id_base: eqcheck exit 0 after 15 s
-    id_value: eqcheck exit 0 after 14 s
-    id_broken: eqcheck exit 1 after 25 s (a difference was expected)
+    id_base: equivalence checker exit 0 after 15 s
+    id_value: equivalence checker exit 0 after 14 s
+    id_broken: equivalence checker exit 1 after 25 s (a difference was expected)
     four-state: ID reads 5eed1102, not 5eed0101 (the run that expects R9's identity, which must fail)
 
 It took 1 h 56 min, beside the extra DRC run and S9. ``runs/signoff.csv``
