@@ -39,7 +39,7 @@ ifeq ($(SYNTH_IDENTITY),)
 $(FLOW_BUILD)/synth/seedeater.v: $(FLOW_RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	$(call synthesize,$(FLOW_RTL_FILES))
 else
-# Release 1.5: the block with the identity wrapper as a box, and the wrapper
+# The block with the identity wrapper as a box, and the wrapper
 # on its own with the identity of a design file. The wrapper's ties are then
 # written into the block under the instance's name, since laypnr names the
 # cells of a linked module with a '/' that its own SPEF cannot be read back
@@ -71,33 +71,6 @@ endef
 $(FLOW_BUILD)/synth/seedeater.v: $(FLOW_RTL_FILES) $(FUNC_SDC) $(SYNTH_IDENTITY) $(IDENTITY_SCRIPTS)
 	$(call synthesize_identity,$(SYNTH_IDENTITY),)
 
-# The metal change's netlist, held against R9's synthesis.
-METAL_BUILD = $(FLOW_BUILD)/metal
-$(METAL_BUILD)/synth/seedeater.v: $(FLOW_BUILD)/synth/seedeater.v $(IDENTITY_DESIGN) $(IDENTITY_SCRIPTS)
-	mkdir -p $(@D)
-	cp $(FLOW_BUILD)/synth/block/choices.txt $(@D)/like.txt
-	$(call synthesize_identity,$(IDENTITY_DESIGN),$(@D)/like.txt)
-
-# The spliced layout of the metal change, read into a database that the
-# stock flow's final report extracts and streams, as for the ECO of 1.3.
-# It runs again only when the content of its inputs changes.
-METAL_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/seedeater/metal15
-METAL_LOGS = $(FLOW_BUILD)/orfs/logs/ihp-sg13g2/seedeater/metal15
-METAL_FINAL_INPUTS = $(METAL_BUILD)/6_final.def $(ORFS_RESULTS)/6_final.sdc flow/metal_database.tcl
-pnr-metal-final:
-	mkdir -p $(METAL_RESULTS) $(METAL_LOGS)
-	sum=$$(cat $(METAL_FINAL_INPUTS) | sha256sum | cut -c1-64); \
-	if [ -f $(METAL_RESULTS)/6_final.def ] && [ "$$(cat $(METAL_RESULTS)/metal.inputs 2>/dev/null)" = "$$sum" ]; then \
-	    echo "metal change's final inputs unchanged"; exit 0; fi; \
-	rm -f $(METAL_RESULTS)/*; \
-	cd $(METAL_RESULTS) && env PLATFORM_DIR=$(PLATFORM_DIR) METAL_DEF=$(METAL_BUILD)/6_final.def METAL_OUT=$(METAL_RESULTS) \
-	    METAL_LEFS="$(SRAM_LEFS)" $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_DIR)/flow/metal_database.tcl \
-	    > $(METAL_LOGS)/6_0_database.log 2>&1 || { tail -20 $(METAL_LOGS)/6_0_database.log; exit 1; }; \
-	cp $(ORFS_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc; \
-	$(ORFS_MAKE) FLOW_VARIANT=metal15 do-6_report do-gds > $(METAL_LOGS)/6_final.log 2>&1 \
-	    || { tail -20 $(METAL_LOGS)/6_final.log; exit 1; }; \
-	echo $$sum > $(METAL_RESULTS)/metal.inputs
-.PHONY: pnr-metal-final
 endif
 
 # LAYOUT STAGES
@@ -240,24 +213,6 @@ pnr-slack-classes:
 	python3 scripts/slack_classes.py $(PATH_DIR)/slack_classes.txt
 .PHONY: pnr-slack-classes
 
-# PERIOD CONSTRAINTS AGAINST RELEASE 1.3'S
-# Release 1.3's constraints and the period-driven ones at 9.259 ns must be
-# written back the same in both sign-off modes, and differ at 8.680 ns.
-SDC_CHECK_DIR = $(FLOW_BUILD)/sdc_check
-write_constraints = cd $(LAYOUT_RESULTS) && env RESULTS_DIR=. PLATFORM_DIR=$(PLATFORM_DIR) MODE=$(1) SDC=$(2) $(3) OUT=$(4) \
-    $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_DIR)/flow/write_constraints.tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
-pnr-check-sdc-period:
-	rm -rf $(SDC_CHECK_DIR) && mkdir -p $(SDC_CHECK_DIR)
-	for mode in func shift; do \
-	    $(call write_constraints,$$mode,$(PROJECT_DIR)/flow/seedeater_func.sdc,,$(SDC_CHECK_DIR)/release_$$mode.sdc); \
-	    $(call write_constraints,$$mode,$(PROJECT_DIR)/flow/seedeater_func_period.sdc,PERIOD=9.259,$(SDC_CHECK_DIR)/period_$$mode.sdc); \
-	    $(call write_constraints,$$mode,$(PROJECT_DIR)/flow/seedeater_func_period.sdc,PERIOD=8.680,$(SDC_CHECK_DIR)/grade_$$mode.sdc); \
-	    diff -q $(SDC_CHECK_DIR)/release_$$mode.sdc $(SDC_CHECK_DIR)/period_$$mode.sdc || exit 1; \
-	    ! diff -q $(SDC_CHECK_DIR)/release_$$mode.sdc $(SDC_CHECK_DIR)/grade_$$mode.sdc > /dev/null || exit 1; \
-	    echo "$$mode: the same at 9.259 ns, $$(diff $(SDC_CHECK_DIR)/release_$$mode.sdc $(SDC_CHECK_DIR)/grade_$$mode.sdc | grep -c '^>') lines differ at 8.680 ns"; \
-	done
-.PHONY: pnr-check-sdc-period
-
 # HOLD AT THE WEST INPUTS
 pnr-input-hold:
 	cd $(LAYOUT_RESULTS) && RESULTS_DIR=. PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
@@ -329,31 +284,3 @@ check-tools:
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 .PHONY: check-tools
-
-# RELEASE 1.3 ECO
-# Synthesis of the patched RTL, the ECO stage on the routed layout R7 and
-# the stock flow's final report and GDS merge on its database. The stage
-# runs again only when the content of its inputs changes.
-ECO_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/seedeater/eco13
-ECO_LOGS = $(FLOW_BUILD)/orfs/logs/ihp-sg13g2/seedeater/eco13
-ECO_INPUTS = $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.sdc $(ECO_BUILD)/patch.tcl flow/functional_eco.tcl scripts/check_floorplan.py
-
-$(ECO_BUILD)/synth/seedeater.v: $(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl
-	$(call synthesize,$(ECO_RTL_FILES))
-
-pnr-eco:
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	sum=$$(cat $(ECO_INPUTS) | sha256sum | cut -c1-64); \
-	if [ -f $(ECO_RESULTS)/6_final.def ] && [ "$$(cat $(ECO_RESULTS)/eco.inputs 2>/dev/null)" = "$$sum" ]; then \
-	    echo "ECO stage inputs unchanged"; exit 0; fi; \
-	rm -f $(ECO_RESULTS)/*; \
-	cd $(ECO_RESULTS) && env PLATFORM_DIR=$(PLATFORM_DIR) ECO_START=$(ORFS_RESULTS)/6_final.odb \
-	    ECO_SDC=$(ORFS_RESULTS)/6_final.sdc ECO_PATCH=$(ECO_BUILD)/patch.tcl ECO_REPORT=$(ECO_BUILD)/eco.rpt ECO_CHAIN_REPORT=$(ECO_BUILD)/scan_chains.rpt \
-	    ECO_OUT=$(ECO_RESULTS) ECO_CHAIN_SPREAD=$(ECO_CHAIN_SPREAD) \
-	    $(PNR_EXE) -threads $(PNR_THREADS) -exit $(PROJECT_DIR)/flow/functional_eco.tcl \
-	    > $(ECO_LOGS)/7_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/7_eco.log; exit 1; }; \
-	grep "^eco: " $(ECO_LOGS)/7_eco.log | grep -v "eco: hold [0-9]"; \
-	$(ORFS_MAKE) FLOW_VARIANT=eco13 do-6_report do-gds > $(ECO_LOGS)/7_final.log 2>&1 \
-	    || { tail -20 $(ECO_LOGS)/7_final.log; exit 1; }; \
-	echo $$sum > $(ECO_RESULTS)/eco.inputs
-.PHONY: pnr-eco
