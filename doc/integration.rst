@@ -286,7 +286,7 @@ Views
 =====
 
 ``make views`` builds the hand-off views from the routed layout into
-``build/flow/views``, after building the layout itself. Each corner is
+``build/spare/views``, after building the layout itself. Each corner is
 written in a session of its own, because with both corners loaded the fast
 model takes the slow clock-to-output times.
 
@@ -317,7 +317,9 @@ model takes the slow clock-to-output times.
      - the routed netlist, scan stitched, without the antenna diodes
    * - SDC
      - ``seedeater_func.sdc``, ``seedeater_shift.sdc``
-     - the block's constraints of both modes, copied from ``flow/``
+     - the block's constraints in each mode at the build's period, as the
+       timer holds them after reading, written back by ``write_sdc``
+       (``flow/write_constraints.tcl``)
    * - reference model
      - ``model/`` in the repository
      - bit-exact model of the arithmetic, with its vectors
@@ -334,8 +336,24 @@ constraints copy differs from the block's constraints in two ways:
   the reset pins and test controls get input delays at both clocks, so the
   models carry recovery/removal and setup/hold arcs for them (Resets).
 
-The SDC files source the sign-off command's port budget helper
-(``at_mean_arrival``), which the chip's timing run needs as well.
+Each SDC file stands alone. It is written by ``write_sdc`` in a session
+that reads the routed layout, the slow view's SPEF and then the block's
+constraints in its mode at the build's period, so it sets its own clocks,
+period and case analysis, and reads no variable or helper. The port budgets
+count from the register that ``at_mean_arrival`` chose in that session,
+named by ``-reference_pin`` from the block's top, so the chip reads the file
+with the block as the current instance. The exceptions keep their reasons
+as ``-comment``, and each case analysis has its reason above it. The other
+comments of the block's constraints are not carried over. The port delays
+are written without ``-add_delay``, so a file read after the other mode's
+file replaces its budgets instead of keeping the larger ones.
+
+``make check-handoff-sdc`` reads each file alone, and after the other
+mode's file in one session, and compares clocks, case analysis and timing
+with the block's constraints sourced in that mode, on the slow view's SPEF.
+It also runs on the files in their earlier form, with the period and mode
+set ahead of the block's constraints, and these must fail. The comparison
+and the choice of reference pin use the slow corner only.
 
 The kit's own corner rules extract about three times the capacitance of the
 flow's rules on this layout (0.49 against 0.16 pF on ``sym_data[15]``), so
