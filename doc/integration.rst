@@ -564,6 +564,24 @@ gate that reads it. Release 1.5 moved bits 0, 1 and 12 from R9's
 Via2. A later revision of ``ID`` is made the same way.
 
 
+Release 1.6
+===========
+
+Release 1.6 replaces release 1.5 in the same place. Its abstract equals
+1.5's (outline, 212 pins with their layers and positions, 12 keep-out
+rectangles), and the clocks, resets and external delays are the same at
+8.680 ns. It is built as a new layout, R10, from the 1.6 RTL with the same
+spare cells and identity pairs as R9, and ``ID`` reads 0x5EED1103.
+
+Software sees one change. The core copies a configuration set when it
+arrives and keeps the newest copy for the next timeslot start, so a second
+commit during a timeslot now takes effect at the next start, and a commit
+with enable clear stops the detector after the running timeslot.
+``commit_pending`` clears when the core has copied the set, a few cycles
+after the commit even while a timeslot runs, so it no longer tells software
+that a set has become active. The hand-off SDC files now stand alone, one
+file a mode (Views).
+
 Other requirements on the chip
 ==============================
 
