@@ -72,7 +72,7 @@
       "+test=workload",
       "+test=stalls +seed=1 +cases=zf_qpsk_all,mmse_qam16_all,zf_active9",
       "+test=stalls +seed=2 +cases=mmse_mixed,mmse_active1,zf_nonpos,zf_ill_sat,inactive_all",
-      "+test=commit +seed=3",
+      "+test=commit,commit_replace,commit_stop +seed=3",
       "+test=tags +seed=4",
       "+test=core_reset +seed=5",
       "+test=ctl_reset +seed=6",

@@ -46,6 +46,10 @@ module seedeater_tb;
   localparam int EVENT_IDLE_CYCLES = 16;        // crossing idle: 4 core and 4 control cycles
   localparam int EVENT_CROSS_CYCLES = 40;       // snapshot in transfer: 8 core and 8 control cycles
   localparam int SLOT_CYCLES_SLACK = 12;        // start-of-slot latency inside the block
+  // With the configuration crossing idle, the core copies a committed set
+  // within a few cycles, whether or not a timeslot runs, and commit_pending
+  // then clears. Counted from the commit's completing edge, with spare.
+  localparam int COPY_CTL_CYCLES = 16;
   // SLOT_CYCLES may also count one or two cycles more than the ports show,
   // by where the block puts the start and end edges
 
@@ -675,6 +679,7 @@ module seedeater_tb;
   bit    sink_hold_low = 1'b0;
   int    symbol_index = 0;
   int    slot_mismatch_reports = 0;
+  int    word_errors = 0;                       // words unlike the expected, all pairs
   int    last_end_cycle = 0;
   bit    measure_valid = 1'b1;
   done_t done_q [$];
@@ -758,6 +763,7 @@ module seedeater_tb;
     expected_last = (symbol_index == total - 1);
     words_checked++;
     if (sym_data !== expected || sym_last !== expected_last) begin
+      word_errors++;
       slot_mismatch_reports++;
       if (slot_mismatch_reports <= 6)
         fail($sformatf("pair %0d (%s slot %0d) word %0d of %0d: expected %08h last %0d, seen %08h last %0d",
@@ -970,7 +976,7 @@ module seedeater_tb;
     enable_cycle = last_ack_cycle - 1;
   endfunction
 
-  // Poll COMMIT[0] until the core has taken the set.
+  // Poll COMMIT[0] until the core has copied the set.
   task automatic wait_taken(input int max_ctl_cycles, input string what);
     logic [31:0] value;
     int waited;
@@ -982,6 +988,20 @@ module seedeater_tb;
     end
     if (value[0])
       fail($sformatf("%s: commit_pending still set after %0d ctl cycles", what, waited));
+  endtask
+
+  // commit_pending must clear within COPY_CTL_CYCLES of the commit that
+  // ended at control cycle `since`, even while a timeslot runs.
+  task automatic expect_copied(input int since, input string what);
+    logic [31:0] value;
+    do
+      reg_read(ADDR_COMMIT, value);
+    while (value[0] && ctl_cycle - since < COPY_CTL_CYCLES);
+    if (value[0])
+      fail($sformatf("%s: commit_pending still set %0d ctl cycles after the commit, expected clear once the core has copied the set",
+                     what, ctl_cycle - since));
+    else if (verbose)
+      note($sformatf("%s: commit_pending clear %0d ctl cycles after the commit", what, ctl_cycle - since));
   endtask
 
   task automatic commit_case(input int id, input bit wait_for_core);

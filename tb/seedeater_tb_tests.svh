@@ -221,13 +221,13 @@
   // STALLS
   // Every listed case with random stalls on all three streams. The next
   // case's set is committed while the last slot of the previous one runs, so
-  // it must apply from the next slot on.
+  // it must apply from the next slot on. The core copies it at once, and
+  // commit_pending clears while that slot still runs.
   task automatic test_stalls();
     int ids [$];
     int per_case;
     int hold_pair;
     int previous_last;
-    logic [31:0] value;
     default_cases("zf_qpsk_all,mmse_qam16_all");
     per_case = setting("slots", 1);
     set_watchdog(30000 + run_cases.size() * per_case * 80000);
@@ -258,10 +258,7 @@
       if (i > 0) begin
         wait_pair_running(previous_last, rand_range(RNG_TEST, 100, 5000));
         commit_case(ids[i], 1'b0);
-        wait_ctl(20);
-        reg_read(ADDR_COMMIT, value);
-        if (expect_q.size() > 0 && int'(expect_q[0].seq) == previous_last && !value[0])
-          fail("commit_pending clear while the set waits for the next timeslot");
+        expect_copied(ctl_cycle, "commit while the previous case's last slot runs");
       end
       for (int t = 0; t < per_case; t++)
         queue_slot(ids[i], t % case_slots[ids[i]]);
@@ -276,9 +273,9 @@
   endtask
 
   // COMMIT
-  // A set committed during a timeslot applies from the next one; a commit
-  // held behind a pending one goes out with the shadows of its sending time;
-  // a set committed across a timeslot start applies to it whole or not at all.
+  // A set committed during a timeslot is copied at once and applies from the
+  // next one; a shadow written after the copy waits for the next commit; a
+  // set committed across a timeslot start applies to it whole or not at all.
   task automatic test_commit();
     int id;
     int base;
@@ -301,17 +298,15 @@
     wait_pair_running(base, rand_range(RNG_TEST, 200, 8000));
     write_set(case_ctrl[id] | 32'h1, 32'h0, case_qam16[id], case_noise[id]);
     commit();
-    wait_ctl(20);
-    reg_expect(ADDR_COMMIT, 32'h1, 32'h1, "commit during a timeslot");
-    // held commit, shadows corrected before it is sent
+    expect_copied(ctl_cycle, "commit during a timeslot");
+    // shadow written after the copy
     reg_write(ADDR_ACTIVE, 32'h0000_00FF);
-    commit();
-    reg_write(ADDR_ACTIVE, case_active[id]);
-    reg_expect(ADDR_ACTIVE, 32'hFFFF_FFFF, case_active[id], "shadow during a held commit");
+    reg_expect(ADDR_ACTIVE, 32'hFFFF_FFFF, 32'h0000_00FF, "shadow after the copy");
     wait_pair_running(base + 1, 200);
-    reg_expect(ADDR_COMMIT, 32'h1, 32'h1, "held commit after the first was taken");
+    reg_write(ADDR_ACTIVE, case_active[id]);
+    commit();
+    expect_copied(ctl_cycle, "commit during a timeslot with no active code");
     wait_drain(4 * 60000, "commit during timeslots");
-    wait_taken(200, "held commit");
 
     // across a timeslot start
     for (int p = 0; p < points; p++) begin
@@ -343,6 +338,188 @@
       commit_case(id, 1'b1);
     end
     clear_status("end of commit");
+  endtask
+
+  // TWO SETS IN ONE TIMESLOT
+  // Timeslot A runs and B waits with both banks complete. Two sets are
+  // committed during A, the second 20 to 220 control cycles after the first.
+  int commit_first_case = -1;
+  int commit_second_case = -1;
+
+  task automatic load_commit_cases();
+    if (commit_first_case < 0)
+      commit_first_case = load_case("zf_qpsk_all");
+    if (commit_second_case < 0)
+      commit_second_case = load_case("mmse_mixed");
+  endtask
+
+  // The set of this case with one field changed, so that a timeslot of the
+  // case run on it gives other words: a mask with one active code more or
+  // less, QPSK and 16QAM exchanged, or the other mode where NOISE is set.
+  task automatic altered_set(input int id, input int kind, output logic [31:0] ctrl,
+                             output logic [31:0] active, output logic [31:0] qam16,
+                             output logic [31:0] noise, output string change);
+    ctrl = case_ctrl[id] | 32'h1;
+    active = case_active[id];
+    qam16 = case_qam16[id];
+    noise = case_noise[id];
+    if (kind == 2 && case_noise[id][15:0] == 0)
+      kind = 0;
+    case (kind)
+      1: begin
+        qam16 = case_qam16[id] ^ 32'h0000_FFFF;
+        change = "QAM16";
+      end
+      2: begin
+        ctrl = ctrl ^ 32'h2;
+        change = "mode";
+      end
+      default: begin
+        active = case_active[id] ^ (32'h1 << rand_range(RNG_TEST, 0, 15));
+        if (active == 0)
+          active = 32'h1;
+        change = "ACTIVE";
+      end
+    endcase
+  endtask
+
+  // Queue A of the first case and B of the second, and return once A has
+  // run for a few thousand cycles with B paired behind it.
+  task automatic two_slots_waiting(input int first, input int second, output int pair);
+    pair = pair_seq;
+    queue_slot(first, rand_range(RNG_TEST, 0, case_slots[first] - 1));
+    queue_slot(second, rand_range(RNG_TEST, 0, case_slots[second] - 1));
+    while (pair_seq < pair + 2)
+      @(negedge core_clk);
+    wait_pair_running(pair, rand_range(RNG_TEST, 1000, 6000));
+    if (finished_seq >= pair)
+      fail($sformatf("bench: pair %0d ended before the commits", pair));
+  endtask
+
+  // Second commit at `gap` control cycles after the first, which ended at
+  // control cycle `since`; the set's shadows are written before the wait.
+  task automatic second_commit(input int since, input int gap, input logic [31:0] ctrl,
+                               input logic [31:0] active, input logic [31:0] qam16,
+                               input logic [31:0] noise, output int taken_gap);
+    write_set(ctrl, active, qam16, noise);
+    expect_copied(since, "first of two commits during a timeslot");
+    while (ctl_cycle - since < gap)
+      @(negedge ctl_clk);
+    taken_gap = ctl_cycle - since;
+    commit();
+    expect_copied(ctl_cycle, "second of two commits during a timeslot");
+  endtask
+
+  // B runs on the second set, which is its case's, and the first never runs.
+  task automatic test_commit_replace();
+    int pair;
+    int kind;
+    int gap;
+    int taken_gap;
+    int ended;
+    int words_before;
+    logic [31:0] ctrl;
+    logic [31:0] active;
+    logic [31:0] qam16;
+    logic [31:0] noise;
+    string change;
+    set_watchdog(40000 + 2 * 70000);
+    load_commit_cases();
+    if (commit_first_case < 0 || commit_second_case < 0)
+      return;
+    commit_case(commit_first_case, 1'b1);
+    if (!monitor_on)
+      monitor_start(-1);
+    ended = slots_checked;
+    two_slots_waiting(commit_first_case, commit_second_case, pair);
+    kind = rand_range(RNG_TEST, 0, 2);
+    gap = rand_range(RNG_TEST, 20, 220);
+    altered_set(commit_second_case, kind, ctrl, active, qam16, noise, change);
+    write_set(ctrl, active, qam16, noise);
+    commit();
+    second_commit(ctl_cycle, gap, case_ctrl[commit_second_case] | 32'h1,
+                  case_active[commit_second_case], case_qam16[commit_second_case],
+                  case_noise[commit_second_case], taken_gap);
+    if (finished_seq >= pair)
+      fail($sformatf("bench: pair %0d ended before the second commit", pair));
+    note($sformatf("pair %0d running: first set with another %s (ctrl %0h active %04h qam16 %04h), second set %0d ctl cycles later",
+                   pair, change, ctrl, active[15:0], qam16[15:0], taken_gap));
+    words_before = word_errors;
+    wait_drain(3 * 70000, "two commits in one timeslot");
+    if (slots_checked != ended + 2)
+      fail($sformatf("%0d timeslots after two commits, expected 2", slots_checked - ended));
+    if (word_errors != words_before)
+      fail($sformatf("pairs %0d and %0d: %0d words unlike those of the second set committed during pair %0d",
+                     pair, pair + 1, word_errors - words_before, pair));
+  endtask
+
+  // ENABLE CLEARED IN ONE TIMESLOT
+  // An enabled set and then enable clear committed during A: no timeslot
+  // starts within a specified timeslot and a margin after A has ended. B
+  // then runs on its case's set once that is committed.
+  task automatic test_commit_stop();
+    int pair;
+    int kind;
+    int gap;
+    int taken_gap;
+    int ended;
+    int factor;
+    int slot;
+    int stop_cycle;
+    bit started;
+    logic [31:0] lanes;
+    logic [31:0] ctrl;
+    logic [31:0] active;
+    logic [31:0] qam16;
+    logic [31:0] noise;
+    string change;
+    load_commit_cases();
+    if (commit_first_case < 0 || commit_second_case < 0)
+      return;
+    reg_read(ADDR_LANES, lanes);
+    if (!specified_cycles(int'(lanes[3:0]), factor, slot)) begin
+      fail($sformatf("no specified timeslot at %0d lanes, so the wait for a start has no length",
+                     lanes[3:0]));
+      return;
+    end
+    set_watchdog(40000 + 3 * 70000);
+    commit_case(commit_first_case, 1'b1);
+    if (!monitor_on)
+      monitor_start(-1);
+    ended = slots_checked;
+    two_slots_waiting(commit_first_case, commit_second_case, pair);
+    kind = rand_range(RNG_TEST, 0, 2);
+    gap = rand_range(RNG_TEST, 20, 220);
+    altered_set(commit_second_case, kind, ctrl, active, qam16, noise, change);
+    write_set(ctrl, active, qam16, noise);
+    commit();
+    second_commit(ctl_cycle, gap, ctrl & ~32'h1, active, qam16, noise, taken_gap);
+    if (finished_seq >= pair)
+      fail($sformatf("bench: pair %0d ended before the second commit", pair));
+    note($sformatf("pair %0d running: enabled set with another %s, enable clear %0d ctl cycles later",
+                   pair, change, taken_gap));
+
+    while (finished_seq < pair)
+      @(negedge core_clk);
+    stop_cycle = core_cycle;
+    started = 1'b0;
+    while (!started && core_cycle - stop_cycle < slot + 1000) begin
+      @(negedge core_clk);
+      started = sym_valid === 1'b1 || finished_seq > pair;
+    end
+    if (started)
+      fail($sformatf("a timeslot ran %0d cycles after pair %0d ended, though enable clear was committed during it",
+                     core_cycle - stop_cycle, pair));
+    else
+      note($sformatf("no timeslot in %0d cycles after pair %0d ended", core_cycle - stop_cycle, pair));
+    reg_expect(ADDR_SLOT_COUNT, 32'hFFFF_FFFF, 32'(core_count_model),
+               "after the wait with enable clear");
+
+    commit_case(commit_second_case, 1'b0);
+    mark_enable();
+    wait_drain(70000, "enable set again after enable clear");
+    if (slots_checked != ended + 2)
+      fail($sformatf("%0d timeslots around enable clear, expected 2", slots_checked - ended));
   endtask
 
   // TAGS
@@ -1261,6 +1438,8 @@
       "workload": test_workload();
       "stalls": test_stalls();
       "commit": test_commit();
+      "commit_replace": test_commit_replace();
+      "commit_stop": test_commit_stop();
       "tags": test_tags();
       "core_reset": test_core_reset();
       "ctl_reset": test_ctl_reset();
