@@ -891,7 +891,7 @@
     src_abort[GRAM] = 1'b1;
     src_abort[MF] = 1'b1;
     src_in_step = 1'b0;
-    // a running slot would hold the commit back: stop it first
+    // end any running slot before the aimed resets
     core_reset_pulse(RESET_CTL_CYCLES);
     wait_taken(200, "before the last core reset");
     status_after_reset("core reset after the random resets");
