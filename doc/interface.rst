@@ -743,8 +743,9 @@ Where requests meet
        short and is dropped with a framing error. The core asks for the
        committed set before it starts a timeslot.
    * - control reset during a timeslot
-     - The timeslot finishes with the active set. The core takes the reset
-       values, with enable clear, at the next timeslot start.
+     - The timeslot finishes with the active set. The core copies the
+       reset values, with enable clear, and makes them active at the next
+       timeslot start.
        ``commit_pending`` stays clear while the reset values are sent.
    * - core reset during a configuration transfer
      - The transfer completes after the reset. The core, having no set,
