@@ -79,18 +79,18 @@ seedeater_spare,bench_factor_cycles,50925
 seedeater_spare,bench_lanes,4
 seedeater_spare,bench_slot_cycles,56072
 seedeater_spare,bench_timeslot_cycles,56075
-seedeater_spare,cell_area_um2,2.31645e+06
+seedeater_spare,cell_area_um2,2.31701e+06
 seedeater_spare,core_area_um2,6.10717e+06
 seedeater_spare,die_area_um2,6.2142e+06
 seedeater_spare,excepted_endpoints,3394
 seedeater_spare,exceptions,10
-seedeater_spare,hold_slack_ns,0.075993
+seedeater_spare,hold_slack_ns,0.085905
 seedeater_spare,lanes,4
 seedeater_spare,max_delays_ns,8.68
 seedeater_spare,period_ns,8.68
-seedeater_spare,power_mw,89.6903
-seedeater_spare,setup_slack_ns,0.186501
-seedeater_spare,synth_cells,135063
-seedeater_spare,timed_endpoints,70146
+seedeater_spare,power_mw,89.315
+seedeater_spare,setup_slack_ns,0.414881
+seedeater_spare,synth_cells,135213
+seedeater_spare,timed_endpoints,70142
 seedeater_spare,timeslot_cycles_at_8_lanes,30612.5
-seedeater_spare,wire_length_um,8.00862e+06
+seedeater_spare,wire_length_um,7.88703e+06
