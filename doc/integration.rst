@@ -570,8 +570,10 @@ Release 1.6
 Release 1.6 replaces release 1.5 in the same place. Its abstract equals
 1.5's (outline, 212 pins with their layers and positions, 12 keep-out
 rectangles), and the clocks, resets and external delays are the same at
-8.680 ns. It is built as a new layout, R10, from the 1.6 RTL with the same
-spare cells and identity pairs as R9, and ``ID`` reads 0x5EED1103.
+8.680 ns. It is built as a new layout, R10, from the 1.6 RTL by the flow of
+R9, with spare cells placed by the same plan (2,937 cells in 79 clusters,
+every placed cell within 271 um of one) and the same identity pairs, and
+``ID`` reads 0x5EED1103.
 
 Software sees one change. The core copies a configuration set when it
 arrives and keeps the newest copy for the next timeslot start, so a second

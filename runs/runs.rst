@@ -35,6 +35,7 @@ R8c  a37923e  4      GDS (d)     +0.383  0.00    +0.061      0 (a)        0     
 R8   30ba46c  4      GDS         +0.483  0.00    +0.078      0 (a)        0           1.915 (135,347 cells with SRAMs)
 R9   cfb5310  4      GDS         +0.187  0.00    +0.076      0 (a)        0           1.916 (135,063 cells with SRAMs)
 R9m  cfb5310  4      GDS (e)     +0.187  0.00    +0.076      0 (a)        0           1.916 (135,063 cells with SRAMs)
+R10  26e0cd7  4      GDS         +0.415  0.00    +0.086      0            0           1.912 (135,213 cells with SRAMs)
 ===  =======  =====  ==========  ======  ======  ==========  ===========  ==========  ================================
 
 R0 is the first run of the project's own clock tree, SRAM lead, routing and
@@ -85,6 +86,10 @@ area) and 32 pairs of identity ties, from the 1.5 RTL at 0x5EED0101
 (e) Six nets rerouted in Metal1 to Metal3, no cell changed. R9 is the
 layout of S9 and R9m of S9m (``release_1_5.rst``).
 
+R10 is release 1.6: the 1.6 RTL at 0x5EED1103 through the flow of R9, with
+2,937 spare cells in 79 clusters (33,634 um2, not counted in the area). It
+is the layout of S10 (``release_1_6.rst``).
+
 Records: ``grid_and_feed.rst`` (R2 to R4), ``synthesis_counts.rst`` (cell counts and the lane count),
 ``placement.rst`` (P1 to P5 and the early sign-off run), ``route_trial.rst``
 (T1 and T2, the stock clock tree and routing on P5), ``signoff_runs.rst``
@@ -93,4 +98,5 @@ against the flow at global route), ``rtl_equivalence.rst`` (the rtl check
 without the retimed entry and the 1.0 to 1.1 and 1.1 to 1.2 proofs),
 ``gating_estimate.rst`` and ``clock_gating.rst`` (release 1.2),
 ``eco_1_3.rst`` and ``status_reset_bench.rst`` (release 1.3),
-``speed_grade.rst`` (release 1.4), ``release_1_5.rst`` and ``drc_extra.rst`` (release 1.5).
+``speed_grade.rst`` (release 1.4), ``release_1_5.rst`` and ``drc_extra.rst`` (release 1.5),
+``release_1_6.rst`` (release 1.6).

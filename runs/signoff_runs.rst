@@ -790,3 +790,24 @@ A first attempt beside the 1.3 run and a CI dry run stopped when the
 machine stalled; the second ran beside the 1.3 run alone and took 48
 minutes.
 
+
+Release 1.6: S10
+----------------
+
+S10 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of 26e0cd7
+with an empty build folder: the whole of release 1.6, from synthesis of the
+1.6 RTL through layout R10 (DEF md5 6821d30d) and its views to the sign-off
+command and every project script, in 70 minutes::
+
+    PASS  faults       2 of 2 items passed, 152 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS seedeater_spare: 30 passed; not applicable: frozen, rebuilt, levels, record
+    balance: PASS, 0 stages outside the window, without a path, short of endpoints or unplanned
+    cloning report passed
+    hand-off constraints check: PASS, 0 failures
+    spare check (final): 32 ID pairs, 2937 spare cells (33633.5 um2) in 79 clusters, farthest cell 270.7 um from a cluster; 11818 passed, 0 failed
+
+Its figures stand in ``runs/signoff.csv`` under ``seedeater_spare``
+(a922dc5), where they replace those of S9 on R9. The pictures
+``placement_units_r10.png``, ``ir_vdd_r10.png`` and ``ir_vss_r10.png`` come
+from this build; ``release_1_6.rst`` has the comparison with S9m.
