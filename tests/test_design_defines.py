@@ -16,13 +16,13 @@ def test_release_designs_name_their_identity():
     base = run(ROOT / "spare" / "design.json", "--rtl", "--bench")
     metal = run(ROOT / "metal" / "design.json", "--rtl", "--bench")
     assert base.returncode == 0 and metal.returncode == 0
-    assert shlex.split(base.stdout) == ["+define+SEEDEATER_ID=32'h5EED0101", "+define+EXPECTED_ID=32'h5EED0101"]
+    assert shlex.split(base.stdout) == ["+define+SEEDEATER_ID=32'h5EED1103", "+define+EXPECTED_ID=32'h5EED1103"]
     assert shlex.split(metal.stdout) == ["+define+SEEDEATER_ID=32'h5EED1102", "+define+EXPECTED_ID=32'h5EED1102"]
 
 
 def test_plain_words_for_the_environment():
     result = run(ROOT / "spare" / "design.json", "--rtl", "--style", "plain")
-    assert result.stdout.split() == ["SEEDEATER_ID=32'h5EED0101"]
+    assert result.stdout.split() == ["SEEDEATER_ID=32'h5EED1103"]
 
 
 def test_missing_defines_fail(tmp_path):
