@@ -811,3 +811,21 @@ Its figures stand in ``runs/signoff.csv`` under ``seedeater_spare``
 (a922dc5), where they replace those of S9 on R9. The pictures
 ``placement_units_r10.png``, ``ir_vdd_r10.png`` and ``ir_vss_r10.png`` come
 from this build; ``release_1_6.rst`` has the comparison with S9m.
+
+Release run of 1.6
+------------------
+
+The release run is ``signoff run signoff/seedeater_spare.toml --release`` on
+S10's build, with the clone checked out at 08bcc32, which adds S10's
+``runs/signoff.csv``, the run records, a bench comment and a script test's
+expected identity to the code of S10 (26e0cd7); R10 is S10's layout (DEF
+md5 6821d30d)::
+
+    PASS  faults       2 of 2 items passed, 125 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS seedeater_spare: 31 passed; not applicable: frozen, rebuilt, levels
+
+A first attempt at a922dc5 was stopped when a landing-test dry run showed
+two script tests still expecting R9's identity; they were fixed in 08bcc32
+and the run started again there. It took 51 minutes, beside the second
+dry run and, for its last 17 minutes, the extra DRC run.
