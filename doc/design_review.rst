@@ -524,8 +524,8 @@ releases.
      - The grade changes only new files, or variables whose defaults
        reproduce release 1.3, and builds in its own flow variant and build
        folder.
-     - ``make rebuild-1.3`` in CI (R7 and R7e checksums); sign-off
-       ``frozen`` check of release 1.3
+     - ``make rebuild-1.3`` in CI to release 1.5 (R7 and R7e checksums);
+       sign-off ``frozen`` check of release 1.3
    * - P2
      - The specification's limits give the core period only as a ceiling
        of 9.259 ns. A grade whose design file keeps ``period_ns`` and
@@ -639,8 +639,9 @@ and the build of all three releases.
      - ``eco/release_1_4.patch`` gives a 1.4 copy that the older design
        files and R8's flow read, and the 1.2 copy is patched from it; the
        benches take the expected identity from the design file's define.
-     - ``make rebuild-1.3`` and ``make rebuild-1.4`` in CI (R7, R7e and
-       R8 checksums); ``make four-state`` and ``make four-state-wrong-id``;
+     - ``make rebuild-1.3`` and ``make rebuild-1.4`` in CI to release 1.5
+       (R7, R7e and R8 checksums); ``make four-state`` and ``make
+       four-state-wrong-id``;
        the sign-off fault ``tests/faults/expected_id.patch``
    * - M5
      - A copy of the configuration that adds ``extra_rules = true`` ends in

@@ -2029,6 +2029,20 @@ the bench define ``EXPECTED_ID`` of its design file. A sign-off fault
 value, which must fail, and ``make four-state-wrong-id`` does the same for
 the four-state run of R9m's netlist.
 
+Release 1.6
+===========
+
+Release 1.6 acknowledges a configuration transfer once the core has copied
+the set (interface specification, Configuration), hands over stand-alone
+constraints for each mode, and judges the path into the factor banks as
+the last stage of the balance. It is built as layout R10 from ``rtl/`` by
+the flow of R9 at 8.680 ns, with spare cells placed by the same plan and
+``ID`` 0x5EED1103, and it drops into release 1.5's place. The make targets
+of releases 1.3 to 1.5 that the sections above name (the rebuilds, the
+ECO, the metal change and the proofs against earlier RTL) are at commit
+2d8491e.
+
+
 RTL freeze
 ==========
 
@@ -2052,31 +2066,7 @@ leaves the netlist the same.
 Open items
 ==========
 
-The full sign-off run S7 of release 1.3 passed every check on layout R7e,
-the ECO of R7, with no retimed entry, and the balance script put every stage
-inside its window (``runs/signoff_runs.rst``). What remains open:
-
-- The layout is proved equal to the 1.2 synthesis netlist with the ECO's
-  cones, and the 1.3 RTL to its own synthesis, but those two netlists are
-  not proved equal; the rtl check compares the RTL with the layout directly
-  (see Status across a core reset).
-
-- The four-lane design holds about 34% more cells than the requirement's
-  estimate of 100,000 (see Lane count and area), after the entry clock
-  gates took 14,888 hold cells out.
-- The views check waives the ``sym_ready`` hold arc, where the model writer
-  and the sign-off timer time one ``a221oi_1`` differently and the model
-  asks for up to 54 ps more hold than the layout needs.
-- The Gram expander's diagonal, the bank queues' entries and the lanes'
-  enable groups are not gated (about 7.4 mW by the estimate).
-- The rtl check pairs every register, but about 1,050 compare points
-  (products and address sums) rest on its random cycles because its prover
-  stops at its conflict limit. The equivalence checker proves the RTL equal
-  to synthesis.
-- The equivalence checker gives no answer on the link through the cloned
-  ``bc_`` registers. The cloning report relies on the two complete proofs.
-- Five mutants survive at four lanes (``runs/mutants.rst``).
-- The kit's extra DRC rules and the density rules are not part of the
-  sign-off run (``runs/drc_extra.rst``).
-- A core reset clears the event held in the status crossing. From release
-  1.3, ``STATUS[5]`` shows it (see Status across a core reset).
+The full sign-off run S10 of release 1.6 passed every check on layout R10,
+and the balance script put every stage, the path into the factor banks
+included, inside its window (``runs/release_1_6.rst``). The README lists
+what remains open.
