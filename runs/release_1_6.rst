@@ -174,19 +174,19 @@ command and then every project script, and took 70 minutes::
     30 figures, 30 equal to the model, 0 not
     four-state: ID reads 5eed1103, not 5eed1102 (the run that expects release 1.5's identity, which must fail)
 
-==========================  ===============  ===============
-figure                      S9m (R9m, 1.5)   S10 (R10, 1.6)
-==========================  ===============  ===============
-setup, func / shift (ns)    +0.187 / +2.461  +0.415 / +2.642
-hold (ns)                   +0.076           +0.086
-power (mW), clock network   89.69, 18.03     89.31, 17.60
-IR drop VDD / VSS           0.044% / 0.055%  0.045% / 0.057%
-synthesized cells           135,063          135,213
-port register skew (ps)     105              111
-coverage lines / branches   99.50% / 98.73%  99.50% / 98.73%
-mutants all / control       29/30, 16/20     29/30, 16/20
-rtl points on random cycles 1,046 of 51,158  1,043 of 51,155
-==========================  ===============  ===============
+===========================  ===============  ===============
+figure                       S9m (R9m, 1.5)   S10 (R10, 1.6)
+===========================  ===============  ===============
+setup, func / shift (ns)     +0.187 / +2.461  +0.415 / +2.642
+hold (ns)                    +0.076           +0.086
+power (mW), clock network    89.69, 18.03     89.31, 17.60
+IR drop VDD / VSS            0.044% / 0.055%  0.045% / 0.057%
+synthesized cells            135,063          135,213
+port register skew (ps)      105              111
+coverage lines / branches    99.50% / 98.73%  99.50% / 98.73%
+mutants all / control        29/30, 16/20     29/30, 16/20
+rtl points on random cycles  1,046 of 51,158  1,043 of 51,155
+===========================  ===============  ===============
 
 The better setup slack is the spread of a fresh synthesis and placement,
 not a change of the design; the worst path is again in the lanes
