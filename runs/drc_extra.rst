@@ -49,3 +49,24 @@ The run took 1 h 41 min from start to verdict, the GDS copy and the main
 decks included; the whole run held about 18 GB at its peak with four decks
 at once. As for R4, density and the inside of the kit's SRAMs were not
 checked. R9 itself, R7e and R8 were not run through the extra rules.
+
+Extra DRC rules on layout R10
+-----------------------------
+
+Release 1.6 ran ``make drc-extra`` in S10's clone at 08bcc32 on R10's GDS
+(the routed DEF of md5 6821d30d), with ``-j 4``, beside the last 17
+minutes of the release run and then alone. A first attempt beside S10 was
+stopped after 50 minutes, when the two runs left under 3 GB of memory
+free::
+
+    extra0: Number of DRC errors for maximum rule set: 0, completed in 3293.69 seconds (6.4 GB)
+    extra1: Number of DRC errors for maximum rule set: 0, completed in 577.78 seconds
+    extra2: Number of DRC errors for maximum rule set: 0, completed in 1452.67 seconds
+    extra3: Number of DRC errors for maximum rule set: 0, completed in 1346.05 seconds
+    extra4: Number of DRC errors for maximum rule set: 0, completed in 1728.72 seconds
+    extra5: Number of DRC errors for maximum rule set: 0, completed in 797.75 seconds
+    PASS  drc          3 of 3 items passed, 4121 s
+      note: density was not checked
+
+The run took 69 minutes from start to verdict. Density and the inside of
+the kit's SRAMs were not checked.

@@ -195,7 +195,7 @@ draw's numbers 19, 96, 103, 105 and 106. The fault that plants the old
 acknowledge failed the bench, and so did the one that makes the bench
 expect release 1.5's identity.
 
-Not run: the kit's extra DRC rules on R10's GDS were started with ``make
-drc-extra`` beside S10 and stopped after 50 minutes, when the two runs
-together left under 3 GB of memory free; they have not been run on R10.
-The density rules were not checked.
+The kit's extra DRC rules ran on R10's GDS after S10 with ``make
+drc-extra`` and found 0 errors in all six decks (``drc_extra.rst``); a
+first attempt beside S10 was stopped after 50 minutes, when the two runs
+left under 3 GB of memory free. The density rules were not checked.

@@ -63,7 +63,7 @@ Release 1.6 at 115.2 MHz, run S10 on layout R10 (commit 26e0cd7):
 | cells | about 100,000 (estimate) | 135,213 synthesized | S10 | 35% over the estimate |
 | static IR drop, fed at the chip's TopMetal2 crossings | <= 3% per rail | VDD 0.045%, VSS 0.057% (0.55 and 0.68 mV) | S10 | met |
 | power | | 89.3 mW on the workload at 115.2 MHz (typical corner), clock network 17.6 mW; 1.5: 89.7 mW | S10 | measured |
-| routing, antennas, DRC, LVS | clean | 0 router violations; routing, antenna, main DRC decks, LVS pass | S10 | met; the kit's extra rules not run on R10 |
+| routing, antennas, DRC, LVS | clean | 0 router violations; routing, antenna, main DRC decks, LVS pass; the kit's extra rules clean on R10 (`make drc-extra`) | S10 | met |
 | equivalence | final netlist equal to the RTL | rtl check 7 of 7, equiv check 6 of 6 against the synthesis; RTL to synthesis and the identity wrapper links proved (`make equiv-synthesis`) | S10 | met |
 | bench, gate-level runs | pass | 16 of 16 on RTL at 8.680 ns; 24 of 24 on the two netlists | S10 | met |
 | coverage | 90% lines and branches | 99.50% lines, 98.73% branches | S10 | met |
@@ -114,10 +114,10 @@ Release 1.6 at 115.2 MHz, run S10 on layout R10 (commit 26e0cd7):
 - Five mutants survive at four lanes (`runs/mutants.rst`); two are caught
   at eight lanes, and no proof could clear any of them.
 - The kit's extra DRC rules and the density rules are not part of the
-  sign-off runs. They have not been run on R10 in full: a run beside S10 was
-  stopped after 50 minutes to keep memory for S10. They ran clean on R9m
-  (`runs/drc_extra.rst`) and on layout R4. The block carries no metal fill,
-  and the chip fills it (`doc/integration.rst`).
+  sign-off runs. The extra rules ran once on R10's GDS with `make
+  drc-extra` (clean, 6 decks of the maximum rule set with 0 errors, 69
+  min, `runs/drc_extra.rst`); density was not checked. The block carries
+  no metal fill, and the chip fills it (`doc/integration.rst`).
 - The units are not placed in the rows and spine of the plan's first
   floorplan; a trial of that arrangement failed global route
   (`runs/placement_plan.rst`).
@@ -181,7 +181,7 @@ of `commit_pending`. The sign-off configuration is
 | drop-in | `scripts/compare_lef.py` on R10's abstract against release 1.5's (R9m, built at 2d8491e) | PASS, 0 differences in SIZE, ORIGIN, 212 pins and 12 OBS |
 | S10 | `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 26e0cd7 | SIGNOFF PASS, 30 checks, both faults caught; every project script passed, in 70 min |
 | release | `signoff run signoff/seedeater_spare.toml --release` on S10's build, checked out at 08bcc32 | SIGNOFF PASS, 31 checks, record 21 of 21 |
-| extra DRC | `make drc-extra` on R10's GDS | not run: stopped after 50 min beside S10, when the two runs left under 3 GB of memory free |
+| extra DRC | `make drc-extra` on R10's GDS, in S10's clone at 08bcc32 | clean, 6 decks with 0 errors, 69 min; a first attempt beside S10 was stopped for memory |
 | CI, first | `.ci/run` with an empty HOME on a clean checkout of 99884f0 | failed in 35 min on two script tests that still expected R9's identity in `spare/design.json`; every other step passed |
 | CI | `.ci/run` with an empty HOME on a clean checkout of 08bcc32 | passed in 35 min (2,083 s) |
 
