@@ -149,9 +149,9 @@ Release 1.6 at 115.2 MHz, run S10 on layout R10 (commit 26e0cd7):
 Release 1.6 is commit 08bcc32: the code of S10 (26e0cd7), in which only a
 comment of the bench and the expected identity of a script test have
 changed since, with S10's figures in `runs/signoff.csv` (recorded in
-a922dc5) and the run records; later commits change the README and run
-records only. The
-three faults and their fixes are recorded in `runs/release_1_6.rst`:
+a922dc5) and the run records; later commits change documents and run
+records only. The three faults and their fixes are recorded in
+`runs/release_1_6.rst`:
 
 - `rtl/cdc.sv` acknowledges a configuration transfer once the core has
   copied the set, so a later commit replaces the held copy and the next
