@@ -759,15 +759,12 @@ Where requests meet
      - The bus is not cleared by the reset, but the reset clears the
        request and the synchronized acknowledge, so the bus takes the reset
        values at every control edge while the reset lasts. The core copies
-       a set two to three core cycles after the request rises, and the
-       first reload comes at the first control edge after the reset
-       asserts, at least one control period after the request rose. The
-       set the core is copying therefore does not change while three core
-       periods are shorter than one control period (26.040 ns against
-       26.042 ns at the grade's clocks) and the request synchronizer
-       resolves at its first sample. A set the core has copied stays
-       offered and may still become active. The reset values follow and
-       replace it.
+       a set two core edges after it first samples the request. The control
+       reset asserts on a control edge and clears the request there, and
+       the bus first reloads one control period later, so a set that the
+       core copies never changes (7.5 ns to spare at 108 MHz, less the
+       control reset's own delay). A set the core has copied stays offered
+       and may still become active. The reset values follow and replace it.
    * - core or control reset during a status transfer
      - A snapshot is sent after the reset, and the registers end with its
        values. After a control reset the snapshot that was in transfer is

@@ -1607,13 +1607,11 @@ The configuration bus is different, because its idleness is judged from
 the request and the synchronized acknowledge, which the control reset
 clears. While a control reset lasts the bus takes the reset shadows at
 every control edge, whatever the core side holds. The core copies a set
-two to three core cycles after the request rises, and the first reload
-comes at the first control edge after the reset asserts, at least one
-control period after the request rose. The copy is therefore made before
-the bus changes while three core periods are shorter than one control
-period (26.040 ns against 26.042 ns at the grade's clocks) and the request
-synchronizer resolves at its first sample. The idle state of each handshake
-is the state that both resets restore.
+two core edges after it first samples the request. The control reset
+asserts on a control edge and clears the request there, and the bus first
+reloads one control period later, so a set that the core copies never
+changes (7.5 ns to spare at 108 MHz, less the control reset's own delay).
+The idle state of each handshake is the state that both resets restore.
 
 Every crossing path is bounded by ``set_max_delay`` of one core period
 (9.259 ns) with ``set_false_path -hold``, and the reset pins likewise.

@@ -74,17 +74,10 @@ Release 1.6 at 115.2 MHz, run S10 on layout R10 (commit 26e0cd7):
 
 ## What is open
 
-- The configuration bus reloads at every control edge while a control
-  reset lasts. The set that the core is copying stays intact only while
-  three core periods are shorter than one control period (26.040 ns
-  against 26.042 ns at the grade's clocks, about 2 ps with no allowance for
-  clock skew) and the core's request synchronizer resolves at its first
-  sample. With a slower core clock, 108 MHz among them (three periods are
-  27.78 ns), or a late-resolving synchronizer, a control reset in the first
-  control period after a request can change the bus while the core copies
-  it; the copy is then the old set, the reset values or, inside the flops'
-  setup window, a mix, and a timeslot can start on it before the reset
-  values replace it. This is as in release 1.5; no test covers it.
+- No constraint holds the control reset's path through the configuration
+  request to the core within the 7.5 ns by which the bus outlasts the
+  core's copy at 108 MHz (the crossing bound is one core period), and the
+  layout's delays on that path were not reported.
 - The bank stage of the balance lies inside the window through its
   control paths (84.1%); the hop from the write queue to the macros' data
   pins has no logic and takes 39.1% of the usable period, so judged alone
